@@ -1,0 +1,196 @@
+.. ===========================================================================
+.. interface.rst  Ports, handshakes and registers of Kiewa-DPT
+.. ===========================================================================
+
+==============================
+Kiewa-DPT interface
+==============================
+
+1 Top-level ports
+=================
+
+The ports of ``kiewa_dpt`` are listed below. Inputs are sampled and outputs
+change on the rising edge of their clock.
+
+==================== ===== ======= ========== ====================================================
+Port                 Dir   Width   Clock      Function
+==================== ===== ======= ========== ====================================================
+``clk``              in    1                  core clock, southwest corner
+``rst_n``            in    1       async      core reset, active low
+``ring_clk``         in    1                  ring clock, north edge
+``ring_rst_n``       in    1       async      ring reset, active low
+``rf_valid``         in    1       clk        input beat valid, west edge
+``rf_ready``         out   1       clk        input beat ready
+``rf_first``         in    1       clk        beat 0 of an input line
+``rf_data``          in    128     clk        pre and post samples of four lanes
+``out_valid``        out   1       clk        output beat valid, east edge
+``out_ready``        in    1       clk        output beat ready
+``out_first``        out   1       clk        beat 0 of an output line
+``out_data``         out   128     clk        displacement and strain of four lanes
+``ring_in_valid``    in    1       ring_clk   ring nibble valid, north edge
+``ring_in_data``     in    4       ring_clk   ring nibble
+``ring_out_valid``   out   1       ring_clk   forwarded nibble valid
+``ring_out_data``    out   4       ring_clk   forwarded nibble
+``scan_en``          in    1       clk        scan shift enable, south edge
+``scan_mode``        in    1       static     scan mode, also selects the ring clock
+``scan_in``          in    40      clk        scan chain inputs
+``scan_out``         out   40      clk        scan chain outputs
+==================== ===== ======= ========== ====================================================
+
+2 Streams
+=========
+
+2.1 Handshake
+-------------
+
+``rf_*`` and ``out_*`` are valid/ready streams. A beat transfers on a rising
+edge of ``clk`` where valid and ready are both high. The block holds
+``out_data`` and ``out_first`` steady while ``out_valid`` is high and
+``out_ready`` is low, and never lowers ``out_valid`` before the beat is taken.
+The block does not need the same of ``rf_valid``. Its ready outputs do not
+depend on the valid inputs in the same cycle.
+
+2.2 Input beats
+---------------
+
+Lane ``k`` takes its pre sample from ``rf_data[32k+15:32k]`` and its post
+sample from ``rf_data[32k+31:32k+16]``. Samples are 16-bit two's complement.
+``rf_first`` marks beat 0 of a 544-beat line. Section 2.9 of the specification
+gives the framing rules for a missing, early or late flag.
+
+``rf_ready`` is low while ``rst_n`` is low and after a core reset until the
+configuration file has arrived from the ring node. It also falls when a lane's
+memory interlock holds input back, or when the output stalls far enough to
+fill the pipeline.
+
+2.3 Output beats
+----------------
+
+Lane ``k`` returns displacement on ``out_data[32k+15:32k]`` and strain on
+``out_data[32k+31:32k+16]``, both signed 16-bit. Displacement has eight
+fractional bits (samples) and strain twelve. ``out_first`` marks beat 0 of a
+512-beat line, which is sample 0, the shallowest. ``out_valid`` is low while
+``rst_n`` is low.
+
+3 Register ring
+===============
+
+3.1 Frames
+----------
+
+The ring carries 4-bit nibbles at ``ring_clk``. A frame is a run of exactly
+six nibbles with ``ring_in_valid`` high, preceded and followed by at least one
+cycle with it low. The nibbles are listed below.
+
+======= =================================================================
+Nibble  Content
+======= =================================================================
+0       node address; this node answers to 1
+1       bit 3 write (1) or read (0), bits 2:0 register address
+2       data bits 3:0
+3       data bits 7:4
+4       data bits 11:8
+5       data bits 15:12
+======= =================================================================
+
+Every nibble received appears on ``ring_out_*`` three ring-clock cycles later.
+In a read frame addressed to this node, nibbles 2 to 5 leave with the value
+that the register held when nibble 1 arrived. A write frame addressed to this
+node is forwarded unchanged and writes the register in the cycle after its
+last nibble. A run of valid nibbles that is shorter or longer than six is
+forwarded unchanged and writes nothing. Frames with another node address are
+forwarded unchanged.
+
+3.2 Registers
+-------------
+
+The register map is given below. Bits not listed read as 0 and are ignored on
+write.
+
+===== ============== ====== ======= ========================================================
+Addr  Name           Access Reset   Content
+===== ============== ====== ======= ========================================================
+0     PENALTY        RW     0x0008  bits 7:0, step penalty ``P``
+1     COST_SHIFT     RW     0x0008  bits 3:0, ``cost_shift``
+2     LINE_COUNT     RO     0x0000  bits 15:0, output lines sent since the core reset, modulo 2^16
+3     STATUS         RO     0x0000  bit 0 framing error, bit 1 core configured
+4-7   (none)         RO     0x0000  reads as 0
+===== ============== ====== ======= ========================================================
+
+LINE_COUNT counts an output line when its beat 511 is taken. STATUS bit 1 is
+high once the core has left reset and received the file. Both read values
+come from the core through the status handshake and trail the core by at most
+4 ring-clock periods plus 4 core-clock periods. Both read 0 after a ring reset
+until the next status transfer, and after a core reset until the core has
+sent its new state.
+
+3.3 Reset behaviour of the ring
+-------------------------------
+
+While ``ring_rst_n`` is low, ``ring_out_valid`` is low and received nibbles
+are dropped. After release the decoder drops nibbles until it has seen
+``ring_in_valid`` low, so it never starts inside a frame. A frame in progress
+at the release is neither forwarded nor acted on.
+
+4 Requests that meet
+====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+========================================== ================================================================
+Case                                       Outcome
+========================================== ================================================================
+Write and read of one lane memory address  Never in one cycle. The next line's write waits until the
+                                           backtrack has read the address (specification section 3.2).
+Write and read of one reorder address      The same rule, with the write of line ``n+1`` waiting for
+                                           the read of line ``n``.
+Configuration write at a line boundary     The line uses the old or the new file, the same in all four
+                                           lanes, within the window of specification section 2.10.
+Configuration write in mid-line            The line in progress keeps its file, and the next line whose
+                                           beat 0 comes after the window uses the new one.
+Two writes close together                  The file is sent after each write. A line uses a file that
+                                           existed, and the last write wins.
+Ring frame during a ring reset             Dropped, not forwarded, no register changes.
+Ring frame during a core reset             Handled as usual. The file is sent when the core leaves reset.
+Core reset during a configuration transfer The core loads the whole file or nothing, and the ring node
+                                           sends the file again after the reset.
+Ring reset during a transfer               The core loads the whole file or nothing, then receives the
+                                           reset values.
+Misplaced ``rf_first``                     Specification section 2.9.
+LINE_COUNT read as a line completes        The old or the new count.
+========================================== ================================================================
+
+5 Lane ports
+============
+
+The ports of ``dpt_lane`` are listed below. Every input but ``trk_ready`` goes
+straight to a register, and every output comes from one. ``trk_ready`` drives
+the enables of the lane's output skid buffer directly.
+
+===================== ===== ======= ============================================
+Port                  Dir   Width   Function
+===================== ===== ======= ============================================
+``clk``               in    1       core clock
+``rst_n``             in    1       reset, already synchronized by the top
+``in_valid``          in    1       input beat valid
+``in_ready``          out   1       input beat ready
+``in_first``          in    1       beat 0 of a line, restarts the lane's line
+``in_pre``            in    16      pre sample
+``in_post``           in    16      post sample
+``cfg_penalty``       in    8       penalty, taken with ``in_first``
+``cfg_cost_shift``    in    4       cost shift, taken with ``in_first``
+``trk_valid``         out   1       track sample valid
+``trk_ready``         in    1       track sample ready
+``trk_lag``           out   4       lag ``t(s)``
+``trk_cost_prev``     out   6       ``C(s,t-1)``, 0 at lag 0
+``trk_cost``          out   6       ``C(s,t)``
+``trk_cost_next``     out   6       ``C(s,t+1)``, 0 at lag ``LAGS``-1
+``scan_en``           in    1       scan shift enable
+``scan_mode``         in    1       scan mode
+``scan_in``           in    8       scan chain inputs
+``scan_out``          out   8       scan chain outputs
+===================== ===== ======= ============================================
+
+Track samples leave in the order 511 down to 0 for each complete line, and a
+line that is abandoned by ``in_first`` produces none.

@@ -1,0 +1,395 @@
+.. ===========================================================================
+.. specification.rst  Kiewa-DPT block specification
+.. ===========================================================================
+
+=====================================
+Kiewa-DPT displacement tracker
+=====================================
+
+1 Design
+========
+
+Kiewa-DPT tracks axial displacement between a pre-compression and a
+post-compression RF line in four lanes at once, and computes the axial strain
+of each lane from the displacement. It is the tracking block of an ultrafast
+strain-imaging ultrasound processor, built in IHP SG13G2 and clocked at
+115 MHz (8.70 ns).
+
+Each lane holds a sliding sum-of-absolute-differences (SAD) unit with a
+16-sample kernel over ``LAGS`` lags, an add-compare-select (ACS) array that
+charges a penalty for each one-lag step, and a backtracker. The lane is
+hardened once as ``dpt_lane`` and placed four times in the top level
+``kiewa_dpt``. The top level holds the input split, one subsample fit and one
+strain unit per lane, a reorder buffer that restores depth order, the output
+stage and the register-ring node.
+
+A line is 544 input beats. A lane accepts a new line every 544 cycles, so a
+lane processes over 211,000 lines per second, and the four lanes together over
+845,000. The output line is 512 beats, one for each depth sample.
+
+The table below gives the main parameters.
+
+=========================== ============ ======================================
+Parameter                   Value        Note
+=========================== ============ ======================================
+Core clock ``clk``          8.70 ns      115 MHz
+Ring clock ``ring_clk``     20.0 ns      asynchronous to ``clk``
+Shift clock                 40.0 ns      ``clk`` pin in mode ``shift``
+Lanes                       4            ``u_lane0`` to ``u_lane3``
+``LAGS``                    16           12 to 16 accepted
+Kernel                      16 samples
+Input line                  544 beats
+Output line                 512 beats
+SRAM macros                 18           RM_IHPSG13_2P_512x32_c2_bm_bist
+Scan chains                 40           8 a lane, 8 at the top
+=========================== ============ ======================================
+
+2 Function
+==========
+
+2.1 Samples and lines
+---------------------
+
+Beat ``n`` of a line (``n`` = 0 to 543) carries, for each lane ``k``, the pre
+sample ``pre[n]`` on ``rf_data[32k+15:32k]`` and the post sample ``post[n]``
+on ``rf_data[32k+31:32k+16]``. Samples are 16-bit two's complement.
+
+For output sample ``s`` (0 to 511) and lag ``l`` (0 to ``LAGS``-1) the lane
+uses ``pre[s]`` to ``pre[s+15]`` and ``post[s+l]`` to ``post[s+l+15]``.
+Sample ``s`` is therefore complete once beat ``s+14+LAGS`` has been accepted,
+and sample 511 at ``LAGS`` = 16 needs beat 541. Beats 542 and 543 carry no
+sample that any output uses, but they keep the line length at 544 beats.
+
+2.2 Cost
+--------
+
+The SAD is an unsigned 20-bit sum. Each term is the magnitude of a 17-bit
+signed difference, at most 65,535, and sixteen terms stay below 2^20.
+
+.. code-block:: text
+
+   SAD(s,l) = sum over j = 0..15 of | pre[s+j] - post[s+l+j] |
+   C(s,l)   = min( SAD(s,l) >> cost_shift , 63 )
+
+``cost_shift`` is 4 bits (0 to 15) and the shift is logical. ``C`` is 6 bits.
+
+2.3 Path metrics
+----------------
+
+The ACS array computes ``D(s,l)`` for each sample in order, with the step
+penalty ``P`` (``penalty``, 8 bits, unsigned).
+
+.. code-block:: text
+
+   D(-1,l) = 0
+   stay    = D(s-1,l)
+   down    = D(s-1,l-1) + P        (only where l >= 1)
+   up      = D(s-1,l+1) + P        (only where l <= LAGS-2)
+   D(s,l)  = C(s,l) + min(stay, down, up)
+
+Path metrics are held modulo 2^14. A metric ``a`` is less than ``b`` when
+``(a - b) mod 2^14`` is 2^13 or more. The spread between any two lags of one
+sample is below ``(LAGS-1)(P+63)``, at most 4,770, which is less than 2^13, so
+the modulo order equals the true order and no normalisation is needed.
+
+The pointer ``ptr(s,l)`` records the winner. Ties go to ``stay``, and a tie
+between ``down`` and ``up`` goes to ``down``.
+
+============ ======= ==================================
+Winner       ``ptr`` Lag of the previous sample
+============ ======= ==================================
+stay         0       ``l``
+down         1       ``l-1``
+up           2       ``l+1``
+============ ======= ==================================
+
+Code 3 is never written.
+
+2.4 Track
+---------
+
+The track starts at ``t(511)``, the lag of least ``D(511,l)`` in the modulo
+order, the lowest lag on a tie. It follows the pointers back to sample 0.
+
+.. code-block:: text
+
+   t(s-1) = t(s) + { 0, -1, +1 }[ ptr(s, t(s)) ]     for s = 511 down to 1
+
+For each sample the lane reports ``t(s)``, ``C(s,t(s))`` and the costs of the
+two neighbouring lags. A neighbour outside 0 to ``LAGS``-1 reports cost 0.
+Samples leave the lane from 511 down to 0.
+
+2.5 Subsample fit
+-----------------
+
+The fit places the minimum of a parabola through the three costs
+``c0 = C(s,t-1)``, ``c1 = C(s,t)`` and ``c2 = C(s,t+1)``. The offset is held in
+units of 1/256 sample and lies between -128 and +128.
+
+.. code-block:: text
+
+   den = c0 - 2*c1 + c2
+   num = c0 - c2
+   off = 0                                   if t = 0, t = LAGS-1 or den <= 0
+   off = +128                                else if num >= den
+   off = -128                                else if -num >= den
+   off = sign(num) * floor(128*|num| / den)  otherwise
+
+The quotient is truncated toward zero. The offset is zero at both edge lags and
+wherever ``den`` is not positive, because the parabola there has no minimum
+between the neighbours.
+
+2.6 Displacement
+----------------
+
+Displacement ``d(s) = 256*t(s) + off(s)`` is a signed 16-bit value with eight
+fractional bits, in samples. A positive value means that the post line is
+delayed against the pre line. It lies between 0 and 256*(``LAGS``-1).
+
+2.7 Strain
+----------
+
+Strain is the least-squares slope of displacement over nine samples. The
+window is held inside the line at both ends.
+
+.. code-block:: text
+
+   c         = min( max(s, 4), 507 )
+   S(s)      = sum over i = -4..4 of i * d(c+i)
+   strain(s) = ( S(s)*4369 + 8192 ) >>> 14
+
+``S`` fits in 18 bits signed. The shift is arithmetic, so the result is
+rounded half up. The constant 4369/16384 approximates 4/15, which turns the
+slope ``S/60`` in units of 1/256 sample per sample into units of 1/4096, so
+strain is a signed 16-bit value with twelve fractional bits. ``|strain|`` stays
+below 20,481, and no saturation is needed. Samples 0 to 3 repeat the strain of
+sample 4, and samples 508 to 511 repeat that of sample 507.
+
+2.8 Output line
+---------------
+
+Output beat ``s`` (0 to 511) of a line carries sample ``s`` in depth order.
+Lane ``k`` places ``d(s)`` on ``out_data[32k+15:32k]`` and ``strain(s)`` on
+``out_data[32k+31:32k+16]``. ``out_first`` is high on beat 0 only. Output lines
+leave in the order in which their input lines completed.
+
+2.9 Line framing
+----------------
+
+Beat 0 of an input line carries ``rf_first``. The input split counts accepted
+beats. The rules below define every case.
+
+- After a core reset the input split accepts and drops beats until one
+  carries ``rf_first``. That beat is beat 0 of a line.
+- A line is complete once its beat 541 has been accepted. A complete line is
+  always output in full.
+- A beat with ``rf_first`` at beat 1 to 541 abandons the line in progress. No
+  output comes from that line, the framing error bit is set, and the beat is
+  beat 0 of a new line.
+- A beat with ``rf_first`` at beat 542 or 543 sets the framing error bit and
+  starts a new line. The completed line is still output.
+- The beat after beat 543 must carry ``rf_first``. If it does not, the framing
+  error bit is set and beats are dropped until one carries ``rf_first``.
+
+The framing error bit is sticky and clears only at a core reset. The lane
+receives the line start as ``in_first`` with the beat, so a restarted line
+restarts every lane's beat count, window, sums and path metrics together with
+the top.
+
+2.10 Configuration
+------------------
+
+``penalty`` and ``cost_shift`` live in the ring node's register file, which is
+the master copy (see the interface specification for the register map). Each
+write to either register sends the whole file to the core through the held-data
+handshake. The core keeps the last value received as pending, and the input
+split applies it to the line whose beat 0 it accepts next. The values travel
+with beat 0 to every lane (``cfg_penalty``, ``cfg_cost_shift`` with
+``in_first``), and cost compression and ACS each load their own copy when
+sample 0 of the new line reaches them, so the tail of the previous line keeps
+its old values.
+
+A line whose beat 0 is accepted before the last nibble of the writing frame
+uses the old values. A line whose beat 0 is accepted 5 ring-clock periods plus
+8 core-clock periods or more after that nibble uses the new values. A line in
+between uses either, the same in all four lanes.
+
+3 Pipeline
+==========
+
+3.1 Lane
+--------
+
+The lane holds the units below, each in its own module.
+
+======================= ======================== =================================================
+Unit                    Module                   Content
+======================= ======================== =================================================
+Input stage             ``dpt_lane_input``       skid buffer, beat counter, line start, forward enable
+Windows                 ``dpt_sad_window``       32-tap pre and post shift registers
+SAD                     ``dpt_sad``              entering and leaving terms, sliding 20-bit sums, cost
+ACS                     ``dpt_acs``              one cell a lag, modulo metrics, pointer and cost packing
+Track start             ``dpt_track_start``      pipelined minimum over ``D(511,l)``
+Backtracker             ``dpt_backtrack``        read address, read word, lag register, output skid buffer
+Memory                  ``dpt_sram_512x32``      kit macro wrapper, port A writes, port B reads
+Clock gate              ``dpt_clock_gate``       wrapper of ``sg13g2_slgcp_1``
+======================= ======================== =================================================
+
+The windows and sliding sums advance only on accepted beats. Each later stage
+moves on its own valid bit, so the tail of a line drains to the memory and the
+track start without further input. The forward units and the backtracker have
+their own clock gates, enabled while their stage or its skid buffer holds
+data. SRAM clock pins and the registers that capture read data stay on
+ungated branches, and idle macros hold ``A_MEN`` and ``B_MEN`` low.
+
+3.2 Lane memory
+---------------
+
+Each macro word holds four lags of one sample. Macro ``m`` holds lags ``4m`` to
+``4m+3``, lag ``4m+j`` in bits ``8j+7:8j`` as ``{ptr[1:0], C[5:0]}``. A lag
+that ``LAGS`` leaves out is written as zero. ``LAGS`` = 16 uses four macros a
+lane, and ``LAGS`` from 12 to 15 still uses ``ceil(LAGS/4)``.
+
+Line parity alternates the address direction. A line of even parity writes
+sample ``s`` at address ``s``, one of odd parity at address ``511-s``. The
+parity toggles only when a line has written sample 511, so a line that replaces
+an abandoned one writes in the abandoned line's direction, over addresses that
+the backtrack has already read.
+
+The backtrack of a line reads sample 511 first and sample 0 last, which is the
+order in which the next line writes the same addresses. Sample ``s`` of the
+next line may be written only once the backtrack has read ``s+1`` or more
+samples of the line before. The lane enforces this at its input. It accepts
+beat ``b`` only while ``b - (14+LAGS) < r``, where ``r`` counts the backtrack's
+reads of the line before and is reset when a line writes sample 511. With
+steady input the write trails the read by about 15 samples, and a backtrack
+stalled on ``trk_ready`` stops the input before any write could pass the read.
+Port A therefore never writes the address that port B reads in the same cycle,
+which the macro does not handle.
+
+3.3 Backtrack loop
+------------------
+
+The read address of each step is known from the line's parity and a counter,
+so it does not depend on the lag. Read data is captured in the cycle after the
+read in a 128-bit register next to the macro pins. The loop then holds only the
+lag register, a 16-to-1 selector of the 2-bit pointer in that word, and a
+small adder. The output skid buffer lets ``trk_ready`` drive its enables
+directly, without a register at the pin.
+
+3.4 Top level
+-------------
+
+The top level holds the units below.
+
+======================= ======================== =================================================
+Unit                    Module                   Content
+======================= ======================== =================================================
+Input split             ``dpt_input_split``      skid buffer on ``rf_*``, taken flags, framing
+Subsample fit           ``dpt_subsample_fit``    one a lane, pipelined divider
+Reorder                 ``dpt_reorder``          two ``dpt_sram_512x32``, lanes 0-1 north, 2-3 south
+Strain                  ``dpt_strain``           one a lane, nine-sample window, constant scaling
+Output stage            ``dpt_output``           skid buffer on ``out_*``
+Ring node               ``dpt_ring_node``        frame decoder and register file, ring domain
+Crossings               ``dpt_sync``             two-flop synchronizer
+                        ``dpt_handshake``        held-data four-phase handshake
+                        ``dpt_reset_sync``       reset synchronizer
+Clock mux               ``dpt_clock_mux``        ``clk`` to the ring domain in scan mode
+======================= ======================== =================================================
+
+The top takes a track sample from all four lanes in the same cycle, so the
+fits, the reorder writes and the strain units run in lockstep. The reorder
+buffer uses the lane's alternating address scheme with the same rule. Line
+``n`` is read in depth order, and line ``n+1`` writes sample ``s`` only once
+the read of line ``n`` has passed the address, so the write waits for the
+read. The output skid buffer sits at the east edge of the column, and
+registers on the output bus keep the path to the east pins inside its budget.
+
+3.5 Latency and rate
+--------------------
+
+The latency from a line's last input beat to its first output beat is at most
+600 cycles, and 512 of them are the backtrack. The stages below make the
+budget.
+
+================================================= ==========
+Stage                                             Cycles
+================================================= ==========
+Input split, lane input, windows and SAD          8
+ACS, write and track start                        8
+Backtrack to sample 0                             515
+Fit                                               12
+Reorder write and read, strain window to sample 8 12
+Strain and output                                 6
+Total                                             561
+================================================= ==========
+
+The sustained rate with no stall is 4 x 512 / 544 = 3.76 output samples per
+cycle, against 3.7 required. A unit that adds one cycle a line costs 0.007.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+``clk`` runs the whole core. ``ring_clk`` runs the ring node's decoder and
+register file, and is asynchronous to ``clk``. Two paths cross: the
+configuration file from ring to core and the status from core to ring, each
+through a ``dpt_handshake``. The core reset also crosses to the ring domain,
+through a ``dpt_reset_sync``, so that the ring node knows when to send the
+file again.
+
+4.2 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. The minimum low time of each is two
+ring-clock periods (40 ns), which also covers two core-clock periods and the
+ring-domain copy of the core reset.
+
+================= ==========================================================
+Reset             Effect when asserted alone
+================= ==========================================================
+``rst_n``         Core state is cleared. ``rf_ready`` and ``out_valid`` go
+                  low. Lines in progress are lost. The framing error bit and
+                  the line count clear. The ring node keeps its file, sees the
+                  core reset end, and sends the whole file again. ``rf_ready``
+                  stays low until that copy has arrived.
+``ring_rst_n``    The register file returns to its reset values and the
+                  decoder drops the frame in progress. After release the
+                  decoder waits for ``ring_in_valid`` low before it takes a
+                  frame. The ring node sends the file again, so the core takes
+                  the reset values from its next line boundary on. The core
+                  keeps running.
+================= ==========================================================
+
+The held-data registers of both handshakes have no reset and change only
+while their handshake is idle on both sides. A side that leaves reset waits
+until the other side is idle before it starts a transfer. A transfer cut by
+either reset therefore loads either the whole word or nothing. No port accepts
+a transfer while the logic behind it is in reset.
+
+4.3 Modes
+---------
+
+The block has two modes.
+
+========= ================== ======================================================
+Mode      ``clk`` period     Settings
+========= ================== ======================================================
+func      8.70 ns            ``scan_mode`` and ``scan_en`` low
+shift     40.0 ns            ``scan_mode`` and ``scan_en`` high, ring domain clocked
+                             from ``clk``, clock gates open, reset synchronizers
+                             bypassed
+========= ================== ======================================================
+
+4.4 Scan
+--------
+
+Every flop is a scan flop (``sg13g2_sdfrbp_1``), swapped after the floorplan
+and stitched by placement after the first global placement. A chain holds at
+most 500 flops. Each lane has 8 chains between its own ``scan_in`` and
+``scan_out`` pins, and lane ``k`` uses top ports ``scan_in[8k+7:8k]`` and
+``scan_out[8k+7:8k]``. The top's core domain uses ports 32 to 38, and the ring
+domain uses port 39 alone. No chain ends on the first stage of a synchronizer.

@@ -1,0 +1,23 @@
+# dpt_lane: the specification's limits for the hardened lane
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000                  # twice the planned 16,000
+
+[limits]
+ir_drop_pct = 1.5              # half of the 3% rail limit, the rest is the top's
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.70
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
