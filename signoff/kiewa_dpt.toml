@@ -1,0 +1,38 @@
+# ==========================================================================
+# kiewa_dpt.toml  Sign-off configuration of the top level
+# ==========================================================================
+
+include = "signoff/kiewa_dpt.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/kiewa_dpt/synth.v"
+def   = "build/kiewa_dpt/final.def"
+gds   = "build/kiewa_dpt/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/kiewa_dpt.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kiewa_dpt.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "dpt_lane"
+lef  = "build/dpt_lane/dpt_lane.lef"
+gds  = "build/dpt_lane/final.gds"
+lib  = { slow = "build/dpt_lane/dpt_lane_slow.lib", typical = "build/dpt_lane/dpt_lane_typ.lib", fast = "build/dpt_lane/dpt_lane_fast.lib" }
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after the floorplan"
