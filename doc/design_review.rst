@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. design_review.rst  Review findings and the tests that cover them
+.. ===========================================================================
+
+=============================
+Kiewa-DPT design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The table below lists each fault that was shown with a failing
+case, its fix in the specification, and the testbench run or layout run that
+covers it. Testbench runs are named by their ``+test`` plusarg.
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+R1    A fit that repeats the edge cost beyond lag 0 and lag        serious   Offset 0 at both edge lags and wherever the parabola has     model self-test of the three cases; ``edges``
+      ``LAGS``-1 always reads -0.5 at lag 0, so a displacement               no minimum (denominator not positive).                       (displacement ramp 0 to 2 samples, no strain spike)
+      ramp steps by one sample and strain spikes. Costs
+      10, 30, 20 gave +0.17 toward the worse neighbour.
+R2    A configuration change at a line boundary reached the ACS    serious   Configuration travels with beat 0, and cost compression and  ``config`` (penalty and shift changed at every
+      while samples 510 and 511 of the previous line were still              ACS load it when sample 0 reaches them.                      boundary, checked against the model)
+      there.
+R3    A reset of one domain left the core and the ring file        serious   The ring file is the master, sent again after either reset;  ``reset_core``, ``reset_ring``, ``reset_both``
+      disagreeing, so lines used values that readback did not                ``rf_ready`` stays low until it arrives.
+      show.
+R4    A ring reset released mid-frame took a data nibble as a      serious   The decoder waits for ``ring_in_valid`` low after reset.     ``reset_ring`` (release in each nibble),
+      header, and a core reset mid-line misframed every later                Line flags, dropped beats until ``rf_first``, sticky error.  ``framing``, ``reset_core``
+      line.
+R5    A forward enable tied to input beats stranded the last       serious   Later stages move on their own valid bits, and each clock    ``tail`` (one line then 5,000 idle cycles, and
+      samples of a line, and a closed backtrack gate stranded                gate stays open while its stage holds data.                  ``out_ready`` low over the last beats)
+      samples 1 and 0.
+R6    Strain at sample 0 needs samples 0 to 8, so the latency      minor     Latency table corrected to 561 cycles.                       ``workload`` (latency measured and asserted at 600)
+      table was 4 cycles short.
+R7    Unshared clock tree on both sides of a top-to-lane path      serious   Lane budgets carry 0.26 ns of OCV in each direction, and     flat setup and hold through the lane pins at both
+      costs 0.26 ns, not 0.13 ns, so a lane that met its budget              column port registers branch close to the lane pins.         corners at all four placements (layout runs)
+      failed flat hold.
+R8    The reorder macros at the top had no supply connection,      serious   A local Metal5 strap grid over both reorder macros.          ``check_power_grid`` and the sign-off grid, macros
+      because no top strap crossed their Metal4 pins.                                                                                     and ir checks at the top
+R9    Read-word registers on the gated branch could not share      minor     Capture registers on the macro's ungated branch, within      slow-corner path from ``B_CLK`` to the capture
+      the macro's last clock branch, which cost 0.3 ns.                      0.2 ns of its clock pin.                                     registers (lane placement run)
+R10   Global-route adjustments left about 128 usable tracks in     minor     Low routing adjustment in the channels, trunk kept out,      global-route congestion over both channels at the
+      a 40 um channel, fewer than a 130-signal bus.                          part of a bus at the die edge if needed.                     top
+===== ============================================================ ========= ============================================================ ====================================================
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each is settled in the
+specification, and the table names the test that covers it.
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+S1    An early ``rf_first`` restarted the top's beat count but     serious   ``in_first`` in the lane's input group restarts its beat     ``framing`` (flag at beat 300, later lines aligned)
+      not the lanes', which had no line-start input, so every                count, sums and metrics.
+      later line was misframed.
+S2    After an abandoned line, the replacement wrote in the        serious   Address direction changes only after a line has written      ``framing`` (replacement while the backtrack runs)
+      other direction and overwrote a good line before its                   sample 511, and the memory assertion checks every write.
+      backtrack read it.
+S3    The output bus was said to miss its 4.3 ns budget once       none      The budget counts from the mean clock arrival at the         placed timing at the top (``out_*`` paths)
+      clock insertion is counted.                                            registers, so insertion does not use it. The output stage
+                                                                             still has its own register at the column's east side.
+S4    A ring reset during a configuration transfer could load a    serious   Held data without reset, a change only while both sides are  ``reset_both`` (each reset in each cycle of a
+      mix of old and cleared bits into the core.                             idle, and a side leaving reset waits for the other.          transfer)
+S5    A registered ``trk_ready`` at the lane pin loses or          serious   ``trk_ready`` drives the output skid buffer's enables        ``stalls`` (``out_ready`` stalls reach the lanes)
+      repeats track samples.                                                 directly and has its own port budget.
+S6    An ``rf_first`` at beat 542 or 543 abandoned a line that     minor     A line is complete once beat 541 is accepted. A later flag   ``framing`` (flags at beats 541, 542 and 543)
+      may already have been sent.                                            sets the error bit and the line is still output.
+===== ============================================================ ========= ============================================================ ====================================================
