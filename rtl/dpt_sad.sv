@@ -1,0 +1,188 @@
+// ==========================================================================
+// dpt_sad.sv  Sliding sums of absolute differences and costs
+// ==========================================================================
+
+module dpt_sad
+  import dpt_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic                               window_valid,
+  input  logic                               window_first,
+  input  logic                               window_enter,
+  input  logic                               window_leave,
+  input  logic                               window_sample,
+  input  logic                               window_sample_first,
+  input  logic [7:0]                         window_penalty,
+  input  logic [3:0]                         window_cost_shift,
+  input  logic [SAMPLE_BITS-1:0]             enter_pre,
+  input  logic [SAMPLE_BITS-1:0]             leave_pre,
+  input  logic [LAGS-1:0][SAMPLE_BITS-1:0]   enter_post,
+  input  logic [LAGS-1:0][SAMPLE_BITS-1:0]   leave_post,
+
+  output logic                               cost_valid,
+  output logic                               cost_first,
+  output logic [7:0]                         cost_penalty,
+  output logic [LAGS-1:0][COST_BITS-1:0]     cost,
+  output logic                               busy
+);
+
+  logic                                   term_valid;
+  logic                                   term_first;
+  logic                                   term_sample;
+  logic                                   term_sample_first;
+  logic [7:0]                             term_penalty;
+  logic [3:0]                             term_cost_shift;
+  logic [LAGS-1:0][SAMPLE_BITS-1:0]       enter_term;
+  logic [LAGS-1:0][SAMPLE_BITS-1:0]       leave_term;
+
+  logic                                   sum_valid;
+  logic                                   sum_sample_first;
+  logic [7:0]                             sum_penalty;
+  logic [3:0]                             sum_cost_shift;
+  logic [LAGS-1:0][SAD_BITS-1:0]          sum;
+
+  logic [3:0]                             cost_shift_q;
+  logic [3:0]                             cost_shift;
+
+  // ==========================================================================
+  // Absolute differences
+  // ==========================================================================
+
+  // Both differences are formed and the sign of one picks the other, which
+  // keeps the magnitude to one carry chain.
+  for (genvar lag = 0; lag < LAGS; lag++) begin : g_term
+    logic [SAMPLE_BITS:0]   enter_forward;
+    logic [SAMPLE_BITS-1:0] enter_backward;
+    logic [SAMPLE_BITS:0]   leave_forward;
+    logic [SAMPLE_BITS-1:0] leave_backward;
+    logic [SAMPLE_BITS-1:0] enter_magnitude;
+    logic [SAMPLE_BITS-1:0] leave_magnitude;
+
+    assign enter_forward   = {enter_pre[SAMPLE_BITS-1], enter_pre} - {enter_post[lag][SAMPLE_BITS-1], enter_post[lag]};
+    assign enter_backward  = enter_post[lag] - enter_pre;
+    assign enter_magnitude = enter_forward[SAMPLE_BITS] ? enter_backward : enter_forward[SAMPLE_BITS-1:0];
+
+    assign leave_forward   = {leave_pre[SAMPLE_BITS-1], leave_pre} - {leave_post[lag][SAMPLE_BITS-1], leave_post[lag]};
+    assign leave_backward  = leave_post[lag] - leave_pre;
+    assign leave_magnitude = leave_forward[SAMPLE_BITS] ? leave_backward : leave_forward[SAMPLE_BITS-1:0];
+
+    always_ff @(posedge clk) begin
+      if (window_valid) begin
+        enter_term[lag] <= window_enter ? enter_magnitude : '0;
+        leave_term[lag] <= window_leave ? leave_magnitude : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= window_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_valid) begin
+      term_first        <= window_first;
+      term_sample       <= window_sample;
+      term_sample_first <= window_sample_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_valid & window_sample_first) begin
+      term_penalty    <= window_penalty;
+      term_cost_shift <= window_cost_shift;
+    end
+  end
+
+  // ==========================================================================
+  // Sliding sums
+  // ==========================================================================
+
+  // The first beat of a line clears the sums, and its terms are masked.
+  for (genvar lag = 0; lag < LAGS; lag++) begin : g_sum
+    logic [SAD_BITS-1:0] sum_base;
+
+    assign sum_base = term_first ? '0 : sum[lag];
+
+    always_ff @(posedge clk) begin
+      if (term_valid) begin
+        sum[lag] <= sum_base + SAD_BITS'(enter_term[lag]) - SAD_BITS'(leave_term[lag]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= term_valid & term_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      sum_sample_first <= term_sample_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid & term_sample_first) begin
+      sum_penalty    <= term_penalty;
+      sum_cost_shift <= term_cost_shift;
+    end
+  end
+
+  // ==========================================================================
+  // Cost compression
+  // ==========================================================================
+
+  // The shift of a line is loaded when its sample 0 gets here, so the
+  // samples of the line before keep their own.
+  assign cost_shift = sum_sample_first ? sum_cost_shift : cost_shift_q;
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      cost_shift_q <= cost_shift;
+    end
+  end
+
+  for (genvar lag = 0; lag < LAGS; lag++) begin : g_cost
+    logic [SAD_BITS-1:0] shifted;
+
+    assign shifted = sum[lag] >> cost_shift;
+
+    always_ff @(posedge clk) begin
+      if (sum_valid) begin
+        cost[lag] <= |shifted[SAD_BITS-1:COST_BITS] ? '1 : shifted[COST_BITS-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cost_valid <= 1'b0;
+    end else begin
+      cost_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      cost_first <= sum_sample_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid & sum_sample_first) begin
+      cost_penalty <= sum_penalty;
+    end
+  end
+
+  assign busy = term_valid | sum_valid | cost_valid;
+
+endmodule
