@@ -1,0 +1,192 @@
+// ==========================================================================
+// dpt_input_split.sv  RF input skid buffer, framing and lane fan-out
+// ==========================================================================
+
+module dpt_input_split
+  import dpt_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // configuration from the ring node
+  input  logic         config_load,
+  input  logic [11:0]  config_file,
+  output logic         configured,
+
+  // RF input
+  input  logic         rf_valid,
+  output logic         rf_ready,
+  input  logic         rf_first,
+  input  logic [127:0] rf_data,
+
+  // lanes
+  output logic [3:0]   lane_valid,
+  input  logic [3:0]   lane_ready,
+  output logic         lane_first,
+  output logic [127:0] lane_data,
+  output logic [7:0]   cfg_penalty,
+  output logic [3:0]   cfg_cost_shift,
+
+  output logic         framing_error
+);
+
+  localparam int BEAT_BITS = 10;
+  localparam logic [BEAT_BITS-1:0] LINE_END = BEAT_BITS'(LINE_BEATS);
+
+  // ==========================================================================
+  // Configuration state
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      configured <= 1'b0;
+    end else if (config_load) begin
+      configured <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Skid buffer
+  // ==========================================================================
+
+  logic         head_valid;
+  logic         head_first;
+  logic [127:0] head_data;
+  logic         spare_valid;
+  logic         spare_first;
+  logic [127:0] spare_data;
+  logic         push;
+  logic         pop;
+  logic [1:0]   fill_next;
+  logic         ready_next;
+
+  assign push = rf_valid && rf_ready;
+
+  // The spare entry takes the beat that arrives while the head is blocked.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (pop) begin
+        head_valid  <= spare_valid || push;
+        spare_valid <= spare_valid && push;
+      end else if (push) begin
+        head_valid  <= 1'b1;
+        spare_valid <= head_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && spare_valid) begin
+      head_first <= spare_first;
+      head_data  <= spare_data;
+    end else if (push && (pop || !head_valid)) begin
+      head_first <= rf_first;
+      head_data  <= rf_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && head_valid && (spare_valid || !pop)) begin
+      spare_first <= rf_first;
+      spare_data  <= rf_data;
+    end
+  end
+
+  // Ready comes from a register. It is high only when an entry is still free
+  // after this edge, so any beat that it lets in has room.
+  assign fill_next  = 2'(head_valid) + 2'(spare_valid) + 2'(push) - 2'(pop);
+  assign ready_next = configured && (fill_next < 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rf_ready <= 1'b0;
+    end else begin
+      rf_ready <= ready_next;
+    end
+  end
+
+  // ==========================================================================
+  // Line framing
+  // ==========================================================================
+
+  logic                 hunting;
+  logic [BEAT_BITS-1:0] beat_count;
+  logic                 line_ended;
+  logic                 drop;
+  logic                 stage_free;
+  logic                 stage_load;
+
+  assign line_ended = (beat_count == LINE_END);
+  assign drop       = hunting ? !head_first : (line_ended && !head_first);
+  assign stage_load = head_valid && !drop && stage_free;
+  assign pop        = head_valid && (drop || stage_free);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hunting       <= 1'b1;
+      beat_count    <= '0;
+      framing_error <= 1'b0;
+    end else if (pop) begin
+      if (drop) begin
+        hunting <= 1'b1;
+      end else begin
+        hunting <= 1'b0;
+      end
+      if (head_first) begin
+        beat_count <= BEAT_BITS'(1);
+      end else if (!drop) begin
+        beat_count <= beat_count + BEAT_BITS'(1);
+      end
+      // a flag inside a line, or none after beat 543
+      if (!hunting && (head_first != line_ended)) begin
+        framing_error <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lane stage
+  // ==========================================================================
+
+  logic       stage_valid;
+  logic [3:0] taken;
+  logic       stage_done;
+
+  // A beat is done once every lane has taken it.
+  assign stage_done = stage_valid && ((taken | lane_ready) == 4'hf);
+  assign stage_free = !stage_valid || stage_done;
+  assign lane_valid = {4{stage_valid}} & ~taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      taken       <= 4'h0;
+    end else begin
+      if (stage_free) begin
+        stage_valid <= stage_load;
+        taken       <= 4'h0;
+      end else begin
+        taken <= taken | lane_ready;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      lane_first <= head_first;
+      lane_data  <= head_data;
+    end
+  end
+
+  // pending file applied at beat 0
+  always_ff @(posedge clk) begin
+    if (stage_load && head_first) begin
+      cfg_penalty    <= config_file[7:0];
+      cfg_cost_shift <= config_file[11:8];
+    end
+  end
+
+endmodule

@@ -1,0 +1,206 @@
+// ==========================================================================
+// dpt_subsample_fit.sv  Parabolic subsample fit at the track
+// ==========================================================================
+
+module dpt_subsample_fit
+  import dpt_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 track_valid,
+  input  logic [LAG_BITS-1:0]  track_lag,
+  input  logic [COST_BITS-1:0] cost_prev,
+  input  logic [COST_BITS-1:0] cost,
+  input  logic [COST_BITS-1:0] cost_next,
+
+  output logic                 fit_valid,
+  output logic [15:0]          displacement
+);
+
+  localparam logic [LAG_BITS-1:0] LAST_LAG = LAG_BITS'(LAGS - 1);
+
+  // one restoring division step on a remainder below the divisor
+  function automatic logic [7:0] divide_step(input logic [6:0] remainder, input logic [6:0] divisor);
+    logic [7:0] doubled;
+    doubled = {remainder, 1'b0};
+    if (doubled >= {1'b0, divisor}) begin
+      return {1'b1, 7'(doubled - {1'b0, divisor})};
+    end
+    return {1'b0, doubled[6:0]};
+  endfunction
+
+  // last step, quotient bit only
+  function automatic logic divide_bit(input logic [6:0] remainder, input logic [6:0] divisor);
+    return ({remainder, 1'b0} >= {1'b0, divisor});
+  endfunction
+
+  // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  logic                 input_valid;
+  logic [LAG_BITS-1:0]  input_lag;
+  logic [COST_BITS-1:0] input_prev;
+  logic [COST_BITS-1:0] input_cost;
+  logic [COST_BITS-1:0] input_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= track_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_valid) begin
+      input_lag  <= track_lag;
+      input_prev <= cost_prev;
+      input_cost <= cost;
+      input_next <= cost_next;
+    end
+  end
+
+  // ==========================================================================
+  // Numerator, denominator and special cases
+  // ==========================================================================
+
+  logic signed [8:0]   denominator;
+  logic signed [7:0]   numerator;
+  logic [6:0]          magnitude;
+  logic                offset_zero;
+  logic                offset_clamped;
+
+  logic                setup_valid;
+  logic [LAG_BITS-1:0] setup_lag;
+  logic                setup_zero;
+  logic                setup_clamped;
+  logic                setup_negative;
+  logic [6:0]          setup_remainder;
+  logic [6:0]          setup_divisor;
+
+  assign denominator    = 9'(input_prev) - 9'({input_cost, 1'b0}) + 9'(input_next);
+  assign numerator      = 8'(input_prev) - 8'(input_next);
+  assign magnitude      = numerator[7] ? 7'(-numerator) : 7'(numerator);
+  assign offset_zero    = (input_lag == '0) || (input_lag == LAST_LAG) || (denominator <= 0);
+  assign offset_clamped = ({2'b00, magnitude} >= denominator);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_valid <= 1'b0;
+    end else begin
+      setup_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    setup_lag       <= input_lag;
+    setup_zero      <= offset_zero;
+    setup_clamped   <= offset_clamped;
+    setup_negative  <= numerator[7];
+    setup_remainder <= magnitude;
+    setup_divisor   <= denominator[6:0];
+  end
+
+  // ==========================================================================
+  // Divider, 128 |num| / den in three stages
+  // ==========================================================================
+
+  // Only a magnitude below the divisor reaches the quotient, so seven
+  // quotient bits are enough.
+  logic [2:0]          divide_valid;
+  logic [LAG_BITS-1:0] divide_lag      [3];
+  logic                divide_zero     [3];
+  logic                divide_clamped  [3];
+  logic                divide_negative [3];
+  logic [6:0]          divide_quotient [3];
+  logic [6:0]          divide_divisor  [2];
+  logic [6:0]          divide_remainder[2];
+
+  logic [7:0] step_a;
+  logic [7:0] step_b;
+  logic [7:0] step_c;
+  logic [7:0] step_d;
+  logic [7:0] step_e;
+  logic [7:0] step_f;
+  logic       step_g;
+
+  assign step_a = divide_step(setup_remainder, setup_divisor);
+  assign step_b = divide_step(step_a[6:0], setup_divisor);
+  assign step_c = divide_step(step_b[6:0], setup_divisor);
+  assign step_d = divide_step(divide_remainder[0], divide_divisor[0]);
+  assign step_e = divide_step(step_d[6:0], divide_divisor[0]);
+  assign step_f = divide_step(divide_remainder[1], divide_divisor[1]);
+  assign step_g = divide_bit(step_f[6:0], divide_divisor[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_valid <= 3'b000;
+    end else begin
+      divide_valid <= {divide_valid[1:0], setup_valid};
+    end
+  end
+
+  // quotient bits 6 to 4
+  always_ff @(posedge clk) begin
+    divide_lag[0]       <= setup_lag;
+    divide_zero[0]      <= setup_zero;
+    divide_clamped[0]   <= setup_clamped;
+    divide_negative[0]  <= setup_negative;
+    divide_divisor[0]   <= setup_divisor;
+    divide_remainder[0] <= step_c[6:0];
+    divide_quotient[0]  <= {step_a[7], step_b[7], step_c[7], 4'd0};
+  end
+
+  // quotient bits 3 and 2
+  always_ff @(posedge clk) begin
+    divide_lag[1]       <= divide_lag[0];
+    divide_zero[1]      <= divide_zero[0];
+    divide_clamped[1]   <= divide_clamped[0];
+    divide_negative[1]  <= divide_negative[0];
+    divide_divisor[1]   <= divide_divisor[0];
+    divide_remainder[1] <= step_e[6:0];
+    divide_quotient[1]  <= {divide_quotient[0][6:4], step_d[7], step_e[7], 2'd0};
+  end
+
+  // quotient bits 1 and 0
+  always_ff @(posedge clk) begin
+    divide_lag[2]      <= divide_lag[1];
+    divide_zero[2]     <= divide_zero[1];
+    divide_clamped[2]  <= divide_clamped[1];
+    divide_negative[2] <= divide_negative[1];
+    divide_quotient[2] <= {divide_quotient[1][6:2], step_f[7], step_g};
+  end
+
+  // ==========================================================================
+  // Offset and displacement
+  // ==========================================================================
+
+  logic signed [8:0] offset;
+
+  always_comb begin
+    if (divide_zero[2]) begin
+      offset = 9'sd0;
+    end else if (divide_clamped[2]) begin
+      offset = divide_negative[2] ? -9'sd128 : 9'sd128;
+    end else if (divide_negative[2]) begin
+      offset = -signed'({2'b00, divide_quotient[2]});
+    end else begin
+      offset = signed'({2'b00, divide_quotient[2]});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_valid <= 1'b0;
+    end else begin
+      fit_valid <= divide_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    displacement <= {4'd0, divide_lag[2], 8'd0} + 16'(offset);
+  end
+
+endmodule

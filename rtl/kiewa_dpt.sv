@@ -1,0 +1,393 @@
+// ==========================================================================
+// kiewa_dpt.sv  Four-lane displacement tracker top level
+// ==========================================================================
+
+module kiewa_dpt
+  import dpt_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   ring_clk,
+  input  logic                   ring_rst_n,
+
+  // RF input, west edge
+  input  logic                   rf_valid,
+  output logic                   rf_ready,
+  input  logic                   rf_first,
+  input  logic [127:0]           rf_data,
+
+  // output, east edge
+  output logic                   out_valid,
+  input  logic                   out_ready,
+  output logic                   out_first,
+  output logic [127:0]           out_data,
+
+  // register ring, north edge
+  input  logic                   ring_in_valid,
+  input  logic [3:0]             ring_in_data,
+  output logic                   ring_out_valid,
+  output logic [3:0]             ring_out_data,
+
+  // test
+  input  logic                   scan_en,
+  input  logic                   scan_mode,
+  // Ports 39 to 32 feed chains that are stitched in the layout.
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic core_rst_n;
+  logic ring_domain_clk;
+  logic ring_domain_rst_n;
+  logic core_rst_ring_n;
+
+  dpt_reset_sync u_core_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (core_rst_n)
+  );
+
+  dpt_clock_mux u_ring_clock (
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .scan_mode       (scan_mode),
+    .ring_domain_clk (ring_domain_clk)
+  );
+
+  dpt_reset_sync u_ring_reset (
+    .clk         (ring_domain_clk),
+    .async_rst_n (ring_rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (ring_domain_rst_n)
+  );
+
+  // The ring node sees the end of a core reset through its own copy.
+  dpt_reset_sync u_core_reset_ring (
+    .clk         (ring_domain_clk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .sync_rst_n  (core_rst_ring_n)
+  );
+
+  // ==========================================================================
+  // Register ring and crossings
+  // ==========================================================================
+
+  logic        file_valid;
+  logic        file_ready;
+  logic [11:0] file_data;
+  logic        config_load;
+  logic [11:0] config_file;
+  logic        status_valid;
+  logic        status_ready;
+  logic [17:0] status_word;
+  logic        status_load;
+  logic [17:0] status_data;
+
+  dpt_ring_node u_ring_node (
+    .ring_clk       (ring_domain_clk),
+    .ring_rst_n     (ring_domain_rst_n),
+    .core_rst_n     (core_rst_ring_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .file_valid     (file_valid),
+    .file_ready     (file_ready),
+    .file_data      (file_data),
+    .status_load    (status_load),
+    .status_data    (status_data)
+  );
+
+  dpt_handshake #(
+    .WIDTH (12)
+  ) u_config_crossing (
+    .src_clk   (ring_domain_clk),
+    .src_rst_n (ring_domain_rst_n),
+    .src_valid (file_valid && core_rst_ring_n),
+    .src_ready (file_ready),
+    .src_data  (file_data),
+    .dst_clk   (clk),
+    .dst_rst_n (core_rst_n),
+    .dst_load  (config_load),
+    .dst_data  (config_file)
+  );
+
+  dpt_handshake #(
+    .WIDTH (18)
+  ) u_status_crossing (
+    .src_clk   (clk),
+    .src_rst_n (core_rst_n),
+    .src_valid (status_valid),
+    .src_ready (status_ready),
+    .src_data  (status_word),
+    .dst_clk   (ring_domain_clk),
+    .dst_rst_n (ring_domain_rst_n),
+    .dst_load  (status_load),
+    .dst_data  (status_data)
+  );
+
+  // ==========================================================================
+  // Status to the ring
+  // ==========================================================================
+
+  logic        configured;
+  logic        framing_error;
+  logic [15:0] line_count;
+  logic [17:0] status_sent;
+  logic        status_resend;
+
+  assign status_word  = {configured, framing_error, line_count};
+  assign status_valid = status_resend || (status_word != status_sent);
+
+  // A new file follows every ring reset, so the status is sent again then to
+  // refill the ring node's cleared copy.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_sent   <= 18'd0;
+      status_resend <= 1'b1;
+    end else if (status_valid && status_ready) begin
+      status_sent   <= status_word;
+      status_resend <= config_load;
+    end else if (config_load) begin
+      status_resend <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Input split
+  // ==========================================================================
+
+  logic [3:0]   lane_valid;
+  logic [3:0]   lane_ready;
+  logic         lane_first;
+  logic [127:0] lane_data;
+  logic [7:0]   cfg_penalty;
+  logic [3:0]   cfg_cost_shift;
+
+  dpt_input_split u_input_split (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .config_load    (config_load),
+    .config_file    (config_file),
+    .configured     (configured),
+    .rf_valid       (rf_valid),
+    .rf_ready       (rf_ready),
+    .rf_first       (rf_first),
+    .rf_data        (rf_data),
+    .lane_valid     (lane_valid),
+    .lane_ready     (lane_ready),
+    .lane_first     (lane_first),
+    .lane_data      (lane_data),
+    .cfg_penalty    (cfg_penalty),
+    .cfg_cost_shift (cfg_cost_shift),
+    .framing_error  (framing_error)
+  );
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  logic [3:0]  trk_valid;
+  logic        trk_ready;
+  logic [3:0]  trk_lag       [4];
+  logic [5:0]  trk_cost_prev [4];
+  logic [5:0]  trk_cost      [4];
+  logic [5:0]  trk_cost_next [4];
+
+  dpt_lane u_lane0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .in_valid       (lane_valid[0]),
+    .in_ready       (lane_ready[0]),
+    .in_first       (lane_first),
+    .in_pre         (lane_data[15:0]),
+    .in_post        (lane_data[31:16]),
+    .cfg_penalty    (cfg_penalty),
+    .cfg_cost_shift (cfg_cost_shift),
+    .trk_valid      (trk_valid[0]),
+    .trk_ready      (trk_ready),
+    .trk_lag        (trk_lag[0]),
+    .trk_cost_prev  (trk_cost_prev[0]),
+    .trk_cost       (trk_cost[0]),
+    .trk_cost_next  (trk_cost_next[0]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in[7:0]),
+    .scan_out       (scan_out[7:0])
+  );
+
+  dpt_lane u_lane1 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .in_valid       (lane_valid[1]),
+    .in_ready       (lane_ready[1]),
+    .in_first       (lane_first),
+    .in_pre         (lane_data[47:32]),
+    .in_post        (lane_data[63:48]),
+    .cfg_penalty    (cfg_penalty),
+    .cfg_cost_shift (cfg_cost_shift),
+    .trk_valid      (trk_valid[1]),
+    .trk_ready      (trk_ready),
+    .trk_lag        (trk_lag[1]),
+    .trk_cost_prev  (trk_cost_prev[1]),
+    .trk_cost       (trk_cost[1]),
+    .trk_cost_next  (trk_cost_next[1]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in[15:8]),
+    .scan_out       (scan_out[15:8])
+  );
+
+  dpt_lane u_lane2 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .in_valid       (lane_valid[2]),
+    .in_ready       (lane_ready[2]),
+    .in_first       (lane_first),
+    .in_pre         (lane_data[79:64]),
+    .in_post        (lane_data[95:80]),
+    .cfg_penalty    (cfg_penalty),
+    .cfg_cost_shift (cfg_cost_shift),
+    .trk_valid      (trk_valid[2]),
+    .trk_ready      (trk_ready),
+    .trk_lag        (trk_lag[2]),
+    .trk_cost_prev  (trk_cost_prev[2]),
+    .trk_cost       (trk_cost[2]),
+    .trk_cost_next  (trk_cost_next[2]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in[23:16]),
+    .scan_out       (scan_out[23:16])
+  );
+
+  dpt_lane u_lane3 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .in_valid       (lane_valid[3]),
+    .in_ready       (lane_ready[3]),
+    .in_first       (lane_first),
+    .in_pre         (lane_data[111:96]),
+    .in_post        (lane_data[127:112]),
+    .cfg_penalty    (cfg_penalty),
+    .cfg_cost_shift (cfg_cost_shift),
+    .trk_valid      (trk_valid[3]),
+    .trk_ready      (trk_ready),
+    .trk_lag        (trk_lag[3]),
+    .trk_cost_prev  (trk_cost_prev[3]),
+    .trk_cost       (trk_cost[3]),
+    .trk_cost_next  (trk_cost_next[3]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in[31:24]),
+    .scan_out       (scan_out[31:24])
+  );
+
+  // The top's own chains are stitched in the layout.
+  assign scan_out[SCAN_CHAINS-1:4*LANE_CHAINS] = '0;
+
+  // ==========================================================================
+  // Track intake and subsample fit
+  // ==========================================================================
+
+  // All four lanes hand over a track sample in the same cycle, so the fits,
+  // the reorder writes and the strain units stay in lockstep.
+  logic        track_room;
+  logic [3:0]  fit_valid;
+  logic [63:0] fit_displacement;
+
+  assign trk_ready = track_room && (trk_valid == 4'hf);
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_fit
+    dpt_subsample_fit u_fit (
+      .clk          (clk),
+      .rst_n        (core_rst_n),
+      .track_valid  (trk_ready),
+      .track_lag    (trk_lag[lane]),
+      .cost_prev    (trk_cost_prev[lane]),
+      .cost         (trk_cost[lane]),
+      .cost_next    (trk_cost_next[lane]),
+      .fit_valid    (fit_valid[lane]),
+      .displacement (fit_displacement[16*lane +: 16])
+    );
+  end
+
+  // ==========================================================================
+  // Reorder and strain
+  // ==========================================================================
+
+  logic         output_room;
+  logic         output_reserve;
+  logic         window_shift;
+  logic [63:0]  read_data;
+  logic         delay_shift;
+  logic         strain_load;
+  logic         strain_take;
+  logic         strain_hold;
+  logic         stream_valid;
+  logic         stream_first;
+  logic         stream_last;
+  logic [127:0] stream_data;
+
+  dpt_reorder u_reorder (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .track_take     (trk_ready),
+    .track_room     (track_room),
+    .write_valid    (fit_valid == 4'hf),
+    .write_data     (fit_displacement),
+    .output_room    (output_room),
+    .output_reserve (output_reserve),
+    .window_shift   (window_shift),
+    .read_data      (read_data),
+    .delay_shift    (delay_shift),
+    .strain_load    (strain_load),
+    .strain_take    (strain_take),
+    .strain_hold    (strain_hold),
+    .stream_valid   (stream_valid),
+    .stream_first   (stream_first),
+    .stream_last    (stream_last)
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_strain
+    dpt_strain u_strain (
+      .clk              (clk),
+      .window_shift     (window_shift),
+      .displacement_in  (read_data[16*lane +: 16]),
+      .delay_shift      (delay_shift),
+      .strain_load      (strain_load),
+      .strain_take      (strain_take),
+      .strain_hold      (strain_hold),
+      .displacement_out (stream_data[32*lane +: 16]),
+      .strain_out       (stream_data[32*lane+16 +: 16])
+    );
+  end
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  dpt_output u_output (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .stream_valid   (stream_valid),
+    .stream_first   (stream_first),
+    .stream_last    (stream_last),
+    .stream_data    (stream_data),
+    .output_room    (output_room),
+    .output_reserve (output_reserve),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_first      (out_first),
+    .out_data       (out_data),
+    .line_count     (line_count)
+  );
+
+endmodule
