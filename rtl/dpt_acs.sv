@@ -36,7 +36,6 @@ module dpt_acs
   logic [ADDR_BITS-1:0]                   sample_count;
   logic [ADDR_BITS-1:0]                   sample;
 
-  logic [LAGS-1:0][METRIC_BITS-1:0]       metric_plus;
   logic [LAGS-1:0][1:0]                   pointer;
   logic [LAGS-1:0][COST_BITS-1:0]         written_cost;
   logic                                   write_last;
@@ -88,10 +87,14 @@ module dpt_acs
       prep_first   <= cost_first;
       prep_last    <= &sample;
       prep_address <= sample ^ {ADDR_BITS{write_parity}};
-      prep_cost    <= cost;
-      for (int lag = 0; lag < LAGS; lag++) begin
-        prep_cost_plus[lag] <= PLUS_BITS'(cost[lag]) + PLUS_BITS'(penalty);
-      end
+    end
+  end
+
+  // data words load on every edge and are read only beside a valid bit
+  always_ff @(posedge clk) begin
+    prep_cost <= cost;
+    for (int lag = 0; lag < LAGS; lag++) begin
+      prep_cost_plus[lag] <= PLUS_BITS'(cost[lag]) + PLUS_BITS'(penalty);
     end
   end
 
@@ -99,12 +102,15 @@ module dpt_acs
   // Add-compare-select
   // ==========================================================================
 
-  // Each lag keeps D and D+P, so the loop holds only the compare, the select
-  // and one adder. Sample 0 starts from D(-1,l) = 0.
+  // The three sums are formed beside the compares and the select comes
+  // last, so the loop holds one adder or one compare, not both. The
+  // compares fold the penalty in as a third operand. Sample 0 starts from
+  // D(-1,l) = 0.
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_cell
     logic [METRIC_BITS-1:0] stay;
     logic [METRIC_BITS-1:0] down;
     logic [METRIC_BITS-1:0] up;
+    logic [METRIC_BITS-1:0] step;
     logic [METRIC_BITS-1:0] down_minus_stay;
     logic [METRIC_BITS-1:0] up_minus_stay;
     logic [METRIC_BITS-1:0] up_minus_down;
@@ -113,44 +119,61 @@ module dpt_acs
     logic                   up_beats_down;
     logic                   take_stay;
     logic                   take_down;
-    logic [METRIC_BITS-1:0] best;
+    logic [METRIC_BITS-1:0] stay_sum;
+    logic [METRIC_BITS-1:0] down_sum;
+    logic [METRIC_BITS-1:0] up_sum;
     logic [1:0]             choice;
 
     assign stay = metric[lag];
+    assign step = METRIC_BITS'(penalty_q);
 
     if (lag > 0) begin : g_down
-      assign down = metric_plus[lag-1];
+      assign down = metric[lag-1];
     end else begin : g_no_down
       assign down = stay;
     end
 
     if (lag < LAGS - 1) begin : g_up
-      assign up = metric_plus[lag+1];
+      assign up = metric[lag+1];
     end else begin : g_no_up
       assign up = stay;
     end
 
     // modulo compares, a < b when a - b has its top bit set
-    assign down_minus_stay = down - stay;
-    assign up_minus_stay   = up - stay;
+    assign down_minus_stay = down + step - stay;
+    assign up_minus_stay   = up + step - stay;
     assign up_minus_down   = up - down;
     assign down_wins       = lag > 0 && down_minus_stay[METRIC_BITS-1];
     assign up_wins         = lag < LAGS - 1 && up_minus_stay[METRIC_BITS-1];
     assign up_beats_down   = lag == 0 || (lag < LAGS - 1 && up_minus_down[METRIC_BITS-1]);
 
+    // candidate sums
+    assign stay_sum = stay + METRIC_BITS'(prep_cost[lag]);
+    assign down_sum = down + METRIC_BITS'(prep_cost_plus[lag]);
+    assign up_sum   = up + METRIC_BITS'(prep_cost_plus[lag]);
+
     // ties go to stay, then to down
     assign take_stay = prep_first || !(down_wins || up_wins);
     assign take_down = !take_stay && !up_beats_down;
-    assign best      = prep_first ? '0 : take_stay ? stay : take_down ? down : up;
     assign choice    = take_stay ? 2'd0 : take_down ? 2'd1 : 2'd2;
 
     always_ff @(posedge clk) begin
       if (prep_valid) begin
-        metric[lag]       <= best + METRIC_BITS'(prep_cost[lag]);
-        metric_plus[lag]  <= best + METRIC_BITS'(prep_cost_plus[lag]);
-        pointer[lag]      <= choice;
-        written_cost[lag] <= prep_cost[lag];
+        if (prep_first) begin
+          metric[lag] <= METRIC_BITS'(prep_cost[lag]);
+        end else if (take_stay) begin
+          metric[lag] <= stay_sum;
+        end else if (take_down) begin
+          metric[lag] <= down_sum;
+        end else begin
+          metric[lag] <= up_sum;
+        end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      pointer[lag]      <= choice;
+      written_cost[lag] <= prep_cost[lag];
     end
   end
 

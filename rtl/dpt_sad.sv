@@ -36,6 +36,8 @@ module dpt_sad
   logic [3:0]                             term_cost_shift;
   logic [LAGS-1:0][SAMPLE_BITS-1:0]       enter_term;
   logic [LAGS-1:0][SAMPLE_BITS-1:0]       leave_term;
+  logic [LAGS-1:0]                        enter_sign;
+  logic [LAGS-1:0]                        leave_sign;
 
   logic                                   sum_valid;
   logic                                   sum_sample_first;
@@ -50,29 +52,20 @@ module dpt_sad
   // Absolute differences
   // ==========================================================================
 
-  // Both differences are formed and the sign of one picks the other, which
-  // keeps the magnitude to one carry chain.
+  // A term is held as its ones' complement magnitude and the sign, and the
+  // sum adds the sign back, so each term needs one carry chain.
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_term
-    logic [SAMPLE_BITS:0]   enter_forward;
-    logic [SAMPLE_BITS-1:0] enter_backward;
-    logic [SAMPLE_BITS:0]   leave_forward;
-    logic [SAMPLE_BITS-1:0] leave_backward;
-    logic [SAMPLE_BITS-1:0] enter_magnitude;
-    logic [SAMPLE_BITS-1:0] leave_magnitude;
+    logic [SAMPLE_BITS:0] enter_difference;
+    logic [SAMPLE_BITS:0] leave_difference;
 
-    assign enter_forward   = {enter_pre[SAMPLE_BITS-1], enter_pre} - {enter_post[lag][SAMPLE_BITS-1], enter_post[lag]};
-    assign enter_backward  = enter_post[lag] - enter_pre;
-    assign enter_magnitude = enter_forward[SAMPLE_BITS] ? enter_backward : enter_forward[SAMPLE_BITS-1:0];
-
-    assign leave_forward   = {leave_pre[SAMPLE_BITS-1], leave_pre} - {leave_post[lag][SAMPLE_BITS-1], leave_post[lag]};
-    assign leave_backward  = leave_post[lag] - leave_pre;
-    assign leave_magnitude = leave_forward[SAMPLE_BITS] ? leave_backward : leave_forward[SAMPLE_BITS-1:0];
+    assign enter_difference = {enter_pre[SAMPLE_BITS-1], enter_pre} - {enter_post[lag][SAMPLE_BITS-1], enter_post[lag]};
+    assign leave_difference = {leave_pre[SAMPLE_BITS-1], leave_pre} - {leave_post[lag][SAMPLE_BITS-1], leave_post[lag]};
 
     always_ff @(posedge clk) begin
-      if (window_valid) begin
-        enter_term[lag] <= window_enter ? enter_magnitude : '0;
-        leave_term[lag] <= window_leave ? leave_magnitude : '0;
-      end
+      enter_term[lag] <= window_enter ? enter_difference[SAMPLE_BITS-1:0] ^ {SAMPLE_BITS{enter_difference[SAMPLE_BITS]}} : '0;
+      enter_sign[lag] <= window_enter & enter_difference[SAMPLE_BITS];
+      leave_term[lag] <= window_leave ? leave_difference[SAMPLE_BITS-1:0] ^ {SAMPLE_BITS{leave_difference[SAMPLE_BITS]}} : '0;
+      leave_sign[lag] <= window_leave & leave_difference[SAMPLE_BITS];
     end
   end
 
@@ -104,14 +97,22 @@ module dpt_sad
   // ==========================================================================
 
   // The first beat of a line clears the sums, and its terms are masked.
+  // Subtracting the leaving term as its complement plus one turns the two
+  // sign corrections into the single-bit operands below.
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_sum
     logic [SAD_BITS-1:0] sum_base;
+    logic [SAD_BITS-1:0] leave_complement;
 
-    assign sum_base = term_first ? '0 : sum[lag];
+    assign sum_base         = term_first ? '0 : sum[lag];
+    assign leave_complement = ~SAD_BITS'(leave_term[lag]);
 
     always_ff @(posedge clk) begin
       if (term_valid) begin
-        sum[lag] <= sum_base + SAD_BITS'(enter_term[lag]) - SAD_BITS'(leave_term[lag]);
+        sum[lag] <= sum_base
+                  + SAD_BITS'(enter_term[lag])
+                  + leave_complement
+                  + SAD_BITS'(enter_sign[lag])
+                  + SAD_BITS'(!leave_sign[lag]);
       end
     end
   end
@@ -157,9 +158,7 @@ module dpt_sad
     assign shifted = sum[lag] >> cost_shift;
 
     always_ff @(posedge clk) begin
-      if (sum_valid) begin
-        cost[lag] <= |shifted[SAD_BITS-1:COST_BITS] ? '1 : shifted[COST_BITS-1:0];
-      end
+      cost[lag] <= |shifted[SAD_BITS-1:COST_BITS] ? '1 : shifted[COST_BITS-1:0];
     end
   end
 
