@@ -1,0 +1,51 @@
+# ==========================================================================
+# place.tcl  Lane global placement, scan stitching, detailed placement
+# ==========================================================================
+
+source flow/dpt_lane/setup.tcl
+set stage_input $build_dir/2_2_pdn.odb
+source flow/lib/open.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+set_routing_layers -signal $signal_layers
+
+# --------------------------------------------------------------------------
+# First global placement
+# --------------------------------------------------------------------------
+
+# Wire length alone, so that the netlist stays as synthesis wrote it until
+# the chains are stitched
+global_placement -density $place_density
+stage_save 3_1_global
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+set scan_inputs  {}
+set scan_outputs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_inputs  "scan_in\[$chain\]"
+    lappend scan_outputs "scan_out\[$chain\]"
+}
+scan_stitch [scan_flops sg13g2_sdfrbp_1] $scan_inputs $scan_outputs $scan_length $scan_avoid_last
+global_connect
+stage_save 3_2_stitch
+
+# --------------------------------------------------------------------------
+# Timing-driven placement and repair
+# --------------------------------------------------------------------------
+
+global_placement -timing_driven -incremental -density $place_density
+
+# The scan enable is held by case analysis in functional mode, and would
+# keep every flop as a load without -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_report 3_3_place
+stage_save 3_3_place 1
+write_verilog $build_dir/3_3_place.v

@@ -1,0 +1,105 @@
+# ==========================================================================
+# flow.mk  Synthesis and layout stages of both levels
+# ==========================================================================
+
+LANE_DIR := $(BUILD)/dpt_lane
+TOP_DIR  := $(BUILD)/synth
+
+LANE_RTL := rtl/dpt_pkg.sv rtl/dpt_clock_gate.sv rtl/dpt_sram_512x32.sv \
+            rtl/dpt_lane_input.sv rtl/dpt_sad_window.sv rtl/dpt_sad.sv rtl/dpt_acs.sv \
+            rtl/dpt_track_start.sv rtl/dpt_backtrack.sv rtl/dpt_lane.sv
+TOP_RTL  := rtl/dpt_pkg.sv rtl/dpt_clock_gate.sv rtl/dpt_sram_512x32.sv \
+            rtl/dpt_sync.sv rtl/dpt_reset_sync.sv rtl/dpt_handshake.sv rtl/dpt_clock_mux.sv \
+            rtl/dpt_input_split.sv rtl/dpt_subsample_fit.sv rtl/dpt_reorder.sv rtl/dpt_strain.sv \
+            rtl/dpt_output.sv rtl/dpt_ring_node.sv rtl/dpt_lane.sv rtl/kiewa_dpt.sv
+
+# The lane's timing view joins the top's synthesis once the lane has one
+LANE_VIEW := $(wildcard $(LANE_DIR)/dpt_lane_slow.lib)
+
+FLOW_LIB  := flow/lib/open.tcl flow/lib/tracks.tcl flow/lib/scan.tcl flow/lib/report.tcl
+LANE_FLOW := flow/dpt_lane/setup.tcl $(FLOW_LIB) constraints/dpt_lane.func.sdc
+
+# --------------------------------------------------------------------------
+# Checksum stamps
+# --------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only
+# when they change, so a stage reruns on a change of content and not of
+# date alone.
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+.PHONY: synth-lane synth-top synth
+synth: synth-lane synth-top
+synth-lane: $(LANE_DIR)/synth.v
+synth-top: $(TOP_DIR)/kiewa_dpt.v
+
+$(LANE_DIR)/synth.sum: FORCE
+	$(call stamp,$@,$(LANE_RTL) tools/synth.tcl constraints/dpt_lane.func.sdc)
+
+$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.sum
+	$(call synthesize,dpt_lane,$@,$(LANE_DIR)/synth_stages,constraints/dpt_lane.func.sdc,$(LANE_RTL),,)
+	@grep -E '^(cells|registers|area|worst slack)' $(@:.v=.log)
+
+$(TOP_DIR)/synth.sum: FORCE
+	$(call stamp,$@,$(TOP_RTL) tools/synth.tcl constraints/kiewa_dpt.func.sdc $(LANE_VIEW))
+
+$(TOP_DIR)/kiewa_dpt.v: $(TOP_DIR)/synth.sum
+	$(call synthesize,kiewa_dpt,$@,$(TOP_DIR)/stages,constraints/kiewa_dpt.func.sdc,$(TOP_RTL),dpt_lane,$(LANE_VIEW))
+	@grep -E '^(cells|registers|area|worst slack)' $(@:.v=.log)
+
+# --------------------------------------------------------------------------
+# Lane layout
+# --------------------------------------------------------------------------
+
+.PHONY: floorplan-lane place-lane image-lane ci-lane
+floorplan-lane: $(LANE_DIR)/2_2_pdn.odb
+place-lane: $(LANE_DIR)/3_3_place.odb
+
+$(LANE_DIR)/floorplan.sum: $(LANE_DIR)/synth.v FORCE
+	$(call stamp,$@,$(LANE_DIR)/synth.v $(LANE_FLOW) flow/dpt_lane/floorplan.tcl)
+
+$(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/floorplan.sum
+	$(call layout,flow/dpt_lane/floorplan.tcl,$(LANE_DIR)/floorplan.log)
+
+$(LANE_DIR)/pdn.sum: $(LANE_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp,$@,$(LANE_DIR)/2_1_floorplan.odb $(LANE_FLOW) flow/dpt_lane/pdn.tcl)
+
+$(LANE_DIR)/2_2_pdn.odb: $(LANE_DIR)/pdn.sum
+	$(call layout,flow/dpt_lane/pdn.tcl,$(LANE_DIR)/pdn.log)
+
+$(LANE_DIR)/place.sum: $(LANE_DIR)/2_2_pdn.odb FORCE
+	$(call stamp,$@,$(LANE_DIR)/2_2_pdn.odb $(LANE_FLOW) flow/dpt_lane/place.tcl)
+
+$(LANE_DIR)/3_3_place.odb $(LANE_DIR)/3_3_place.def $(LANE_DIR)/3_3_place.v &: $(LANE_DIR)/place.sum
+	$(call layout,flow/dpt_lane/place.tcl,$(LANE_DIR)/place.log)
+	@head -7 $(LANE_DIR)/reports/3_3_place.rpt
+
+image-lane: $(LANE_DIR)/3_3_place.png
+
+$(LANE_DIR)/3_3_place.png: $(LANE_DIR)/3_3_place.def flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
+		openroad -exit -no_splash flow/lib/image.tcl > $(LANE_DIR)/image.log 2>&1
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+# Through placement, then the constraint, macro and supply checks and the
+# floorplan and scan targets on the placed DEF
+ci-lane: $(LANE_DIR)/3_3_place.def
+	$(call layout_checks,flow/dpt_lane/setup.tcl,3_3_place,$(LANE_DIR)/checks.log) || \
+		{ grep '^FAIL' $(LANE_DIR)/checks.log | head -40; exit 1; }
+	@tail -1 $(LANE_DIR)/checks.log
+	python3 scripts/check_floorplan.py --setup flow/dpt_lane/setup.tcl \
+		--limits signoff/dpt_lane.limits.toml $(LANE_DIR)/3_3_place.def
