@@ -33,7 +33,6 @@ module dpt_ring_node (
   logic [7:0]  penalty;
   logic [3:0]  cost_shift;
   logic        status_valid;
-  logic [17:0] status_word;
   logic        file_reset_n;
   logic        file_pending;
   logic        write_strobe;
@@ -75,13 +74,6 @@ module dpt_ring_node (
       status_valid <= 1'b0;
     end else if (status_load) begin
       status_valid <= 1'b1;
-    end
-  end
-
-  // status word without reset, qualified by status_valid
-  always_ff @(posedge ring_clk) begin
-    if (status_load) begin
-      status_word <= status_data;
     end
   end
 
@@ -136,8 +128,8 @@ module dpt_ring_node (
     case (in_data[2:0])
       3'd0:    register_value = {8'd0, penalty};
       3'd1:    register_value = {12'd0, cost_shift};
-      3'd2:    register_value = status_valid ? status_word[15:0] : 16'd0;
-      3'd3:    register_value = status_valid ? {14'd0, status_word[17:16]} : 16'd0;
+      3'd2:    register_value = status_valid ? status_data[15:0] : 16'd0;
+      3'd3:    register_value = status_valid ? {14'd0, status_data[17:16]} : 16'd0;
       default: register_value = 16'd0;
     endcase
   end
