@@ -134,7 +134,7 @@ module dpt_backtrack
   end
 
   for (genvar index = 0; index < FIELDS; index++) begin : g_field
-    if (index < LAGS) begin : g_used
+    if (index < MACROS * 4) begin : g_used
       assign field[index] = word[8*index +: 8];
     end else begin : g_unused
       assign field[index] = '0;

@@ -44,7 +44,6 @@ module dpt_lane_input
   localparam logic [BEAT_BITS-1:0] FIRST_SAMPLE_BEAT = BEAT_BITS'(LAG_SPAN + KERNEL - 2);
   localparam logic [BEAT_BITS-1:0] FINAL_SAMPLE_BEAT = BEAT_BITS'(LAST_BEAT);
   localparam logic [BEAT_BITS-1:0] FINAL_LINE_BEAT   = BEAT_BITS'(LINE_BEATS - 1);
-  localparam logic [BEAT_BITS-1:0] GUARD_BEAT        = BEAT_BITS'(LAGS + KERNEL - 2);
 
   logic                   port_valid;
   logic                   port_ready;
@@ -128,13 +127,17 @@ module dpt_lane_input
   // Write interlock
   // ==========================================================================
 
+  // Beat b completes sample b - 30 and is taken only while that sample is
+  // below the read count of the line before. At LAGS = 16 this is the
+  // rule b - (14+LAGS) < r; below 16 lags the samples keep the same beats.
+  //
   // in_ready is registered, so it governs the beat after the one that may
   // already be on the port. The check uses that later beat index, one more
   // than the next, which is never smaller than the beat actually accepted.
   assign next_index    = beat_valid ? beat_index + 1'b1 : beat_count;
   assign guard_index   = next_index + 1'b1;
-  assign guard_limit   = {1'b0, GUARD_BEAT} + {1'b0, read_count};
-  assign guard_blocked = guard_index >= GUARD_BEAT
+  assign guard_limit   = {1'b0, FIRST_SAMPLE_BEAT} + {1'b0, read_count};
+  assign guard_blocked = guard_index >= FIRST_SAMPLE_BEAT
                        && guard_index <= FINAL_SAMPLE_BEAT
                        && {1'b0, guard_index} >= guard_limit;
 
