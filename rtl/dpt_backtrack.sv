@@ -214,7 +214,11 @@ module dpt_backtrack
   end
 
   // a word is read only when its entry is free
-  assert property (@(posedge gated_clk) !word_valid || |fill);
+  always_ff @(posedge gated_clk) begin
+    if (word_valid) begin
+      assert (|fill);
+    end
+  end
 
   assign trk_valid     = entry_valid[0];
   assign trk_lag       = entry[0].lag;

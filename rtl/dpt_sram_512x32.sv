@@ -17,7 +17,9 @@ module dpt_sram_512x32 (
   // The macro has no same-address handling between its ports, so the
   // address schedule must keep a write and a read of one word apart.
   always_ff @(posedge clk) begin
-    assert (!(wr_en && rd_en) || wr_addr != rd_addr);
+    if (wr_en && rd_en) begin
+      assert (wr_addr != rd_addr);
+    end
   end
 
   // port A writes, port B reads, BIST off
