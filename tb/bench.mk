@@ -1,0 +1,65 @@
+# ==========================================================================
+# bench.mk  Testbench build and runs in Verilator
+# ==========================================================================
+
+BENCH_DIR = $(BUILD)/bench
+BENCH_TOP = kiewa_dpt_tb
+BENCH_OBJ = $(BENCH_DIR)/obj
+BENCH_EXE = $(BENCH_OBJ)/V$(BENCH_TOP)
+KIT_REF   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# RTL, model and bench in the order of the design description, each once
+BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); s = []; [s.append(f) for f in d["files"] + d["bench"]["files"] if f not in s]; print(" ".join(s))')
+
+# The macros and the clock gate cell come from the kit's own models.
+BENCH_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+BENCH_FLAGS = --binary --timing --timescale 1ns/1ps -DFUNCTIONAL \
+              -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+              --build-jobs 4 --top-module $(BENCH_TOP)
+
+# core clock period given to every run, as sign-off does
+BENCH_PERIOD = +period_ns=8.70
+
+.PHONY: bench bench-one bench-build
+bench-build: $(BENCH_EXE)
+
+$(BENCH_EXE): $(BENCH_SOURCES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_OBJ) $(BENCH_MODELS) $(BENCH_SOURCES) \
+		> $(BENCH_DIR)/build.log 2>&1 || (grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; false)
+
+# One run: its log, its time and a verdict taken from its last line.
+# Lines that start with "- " are the simulator's own closing report.
+define bench_run
+	name=$$(echo "$(1)" | sed 's/^+//; s/ +/,/g'); \
+	log=$(BENCH_DIR)/logs/$$name.log; \
+	start=$$(date +%s.%N); \
+	$(BENCH_EXE) $(1) $(BENCH_PERIOD) > $$log 2>&1; \
+	code=$$?; \
+	seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.2f", $$2 - $$1}'); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+		verdict=pass; else verdict=FAIL; fi; \
+	printf '%-24s %-5s %6s s  %s\n' "$$name" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	[ $$verdict = pass ]
+endef
+
+bench: $(BENCH_EXE)
+	@mkdir -p $(BENCH_DIR)/logs
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+		( $(call bench_run,$$run) ) || failed=$$((failed + 1)); \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "$$failed runs failed"; \
+	[ $$failed -eq 0 ]
+
+# make bench-one RUN="+test=stalls +seed=2"
+RUN ?= +test=workload
+bench-one: $(BENCH_EXE)
+	@mkdir -p $(BENCH_DIR)/logs
+	@$(call bench_run,$(RUN))
