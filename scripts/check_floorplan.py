@@ -51,7 +51,7 @@ def main():
     setup = read_setup(args.setup)
     limits = tomllib.load(open(args.limits, "rb"))
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref")
-    sizes = read_sizes(f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef")
+    sizes = read_sizes(os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
     sizes.update(read_sizes(f"{kit}/sg13g2_sram/lef/{setup['macro_master']}.lef"))
 
     text = open(args.def_file).read()

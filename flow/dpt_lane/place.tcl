@@ -47,5 +47,16 @@ check_placement -verbose
 
 estimate_parasitics -placement
 stage_report 3_3_place
+
+# Read and write paths of the macros
+set macro_cells [get_cells -hierarchical -filter "ref_name == $macro_master"]
+with_output_to_variable macro_paths {
+    report_checks -path_delay max -from $macro_cells -format end -group_path_count 4
+    report_checks -path_delay max -to $macro_cells -format end -group_path_count 4
+    report_checks -path_delay max -from $macro_cells -digits 3
+}
+set channel [open $build_dir/reports/3_3_place_macros.rpt w]
+puts $channel $macro_paths
+close $channel
 stage_save 3_3_place 1
 write_verilog $build_dir/3_3_place.v

@@ -3,7 +3,10 @@
 # ==========================================================================
 
 # A stage starts from the netlist (stage_input ends in .v) or from the
-# database that the stage before it saved.
+# database that the stage before it saved. The technology and cell LEF are
+# the platform's, which sign-off reads too. The kit's own technology LEF
+# names its Metal5 to TopMetal1 via rule differently, and a DEF written with
+# it can't be read against the platform's.
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -14,8 +17,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 if {[file extension $stage_input] eq ".odb"} {
     read_db $stage_input
 } else {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
     foreach lef $extra_lefs { read_lef $lef }
 }
