@@ -22,7 +22,7 @@ set_thread_count 4
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 foreach lib $extra { read_liberty $lib }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Flops map to sg13g2_dfrbp_1 alone, which the layout swaps one for one to
 # sg13g2_sdfrbp_1. Delay cells are left to hold repair.

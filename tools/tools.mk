@@ -39,7 +39,7 @@ eqcheck: $(BUILD)/dpt_lane/3_3_place.v
 	gatesyn ref --top dpt_lane $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
 		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(LANE_RTL) > $(EQ_DIR)/ref.log 2>&1
 	sed -e 's/^\( *\)output \(\[7:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
-		-e '/^module dpt_lane/,/);/s/, *scan_out\b//' $< > $(EQ_DIR)/in/net.v
+		-e '/^module dpt_lane/,/);/{/^ *scan_out,$$/d;s/, *scan_out\b//}' $< > $(EQ_DIR)/in/net.v
 	cp -r $(BUILD)/dpt_lane/synth_stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
