@@ -51,9 +51,9 @@ Left to the top for detours and repair               1.39       1.51
 
 Inside the lane, an input has 8.70 - 0.26 - 3.00 = 5.44 ns from its pin to
 the setup point of its register, and an output has the same from the
-register's clock pin to the lane pin. The placed lane meets both with
-margin, because the port registers sit at the west edge of the band next
-to the pins.
+register's clock pin to the lane pin. After placement, with ideal clocks,
+the lane's input paths had at least 2.27 ns of slack against this budget
+and its output paths 4.56 ns.
 
 2.2 Hold
 --------
