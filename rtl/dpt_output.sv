@@ -12,9 +12,9 @@ module dpt_output (
   input  logic         stream_last,
   input  logic [127:0] stream_data,
 
-  // credit for the reorder reads
-  output logic         output_room,
-  input  logic         output_reserve,
+  // buffer state for the reorder reads and the stream
+  output logic         read_room,
+  output logic         advance,
 
   // output port
   output logic         out_valid,
@@ -25,67 +25,54 @@ module dpt_output (
   output logic [15:0]  line_count
 );
 
-  // Reads are issued against credit, and a credit returns when its beat
-  // leaves the buffer. Eight entries cover the seven cycles from a read to
-  // the buffer, so the stream runs at one beat a cycle.
-  localparam int DEPTH      = 8;
-  localparam int INDEX_BITS = 3;
-
-  // ==========================================================================
-  // Credit count
-  // ==========================================================================
-
-  logic [INDEX_BITS:0] credit_used;
-  logic                pop;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      credit_used <= '0;
-    end else if (output_reserve && !pop) begin
-      credit_used <= credit_used + (INDEX_BITS+1)'(1);
-    end else if (pop && !output_reserve) begin
-      credit_used <= credit_used - (INDEX_BITS+1)'(1);
-    end
-  end
-
-  assign output_room = (credit_used < (INDEX_BITS+1)'(DEPTH));
+  localparam int DEPTH = 3;
 
   // ==========================================================================
   // Buffer
   // ==========================================================================
 
-  logic [129:0]          entry [DEPTH];
-  logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
-  logic [INDEX_BITS:0]   fill;
-  logic                  last;
-  logic [129:0]          head;
+  logic [129:0] entry [DEPTH];
+  logic [1:0]   write_index;
+  logic [1:0]   read_index;
+  logic [1:0]   fill;
+  logic         push;
+  logic         pop;
+  logic         load_output;
+  logic [129:0] head;
 
+  // The stream moves while an entry is free. A read may start only while two
+  // are free, because its word reaches the capture registers one cycle later
+  // and must move on at once.
+  assign advance   = (fill < 2'(DEPTH));
+  assign read_room = (fill < 2'(DEPTH - 1));
+
+  assign push = stream_valid && advance;
+  assign load_output = !out_valid || out_ready;
+  assign pop         = load_output && (fill != 2'd0);
   assign head = entry[read_index];
-  assign pop  = (fill != '0) && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
-    if (stream_valid) begin
+    if (push) begin
       entry[write_index] <= {stream_last, stream_first, stream_data};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_index  <= '0;
-      fill        <= '0;
+      write_index <= 2'd0;
+      read_index  <= 2'd0;
+      fill        <= 2'd0;
     end else begin
-      if (stream_valid) begin
-        write_index <= write_index + INDEX_BITS'(1);
+      if (push) begin
+        write_index <= (write_index == 2'(DEPTH - 1)) ? 2'd0 : write_index + 2'd1;
       end
       if (pop) begin
-        read_index <= read_index + INDEX_BITS'(1);
+        read_index <= (read_index == 2'(DEPTH - 1)) ? 2'd0 : read_index + 2'd1;
       end
-      if (stream_valid && !pop) begin
-        fill <= fill + (INDEX_BITS+1)'(1);
-      end else if (pop && !stream_valid) begin
-        fill <= fill - (INDEX_BITS+1)'(1);
+      if (push && !pop) begin
+        fill <= fill + 2'd1;
+      end else if (pop && !push) begin
+        fill <= fill - 2'd1;
       end
     end
   end
@@ -94,27 +81,25 @@ module dpt_output (
   // Output registers
   // ==========================================================================
 
+  logic last;
+
   // out_data and out_first hold while a beat waits for out_ready.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (!out_valid || out_ready) begin
-      out_valid <= pop;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last      <= 1'b0;
       out_first <= 1'b0;
-    end else if (pop) begin
-      last      <= head[129];
+      last      <= 1'b0;
+    end else if (load_output) begin
+      out_valid <= pop;
       out_first <= head[128];
+      last      <= head[129];
     end
   end
 
+  // out_ready has little of the period left, so it only enables these
+  // registers, and an empty buffer loads a word that out_valid does not cover.
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (load_output) begin
       out_data <= head[127:0];
     end
   end
@@ -123,11 +108,19 @@ module dpt_output (
   // Line count
   // ==========================================================================
 
+  // out_ready arrives late in the cycle, so the count follows one cycle after
+  // the last beat is taken.
+  logic line_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      line_done  <= 1'b0;
       line_count <= 16'd0;
-    end else if (out_valid && out_ready && last) begin
-      line_count <= line_count + 16'd1;
+    end else begin
+      line_done <= out_valid && out_ready && last;
+      if (line_done) begin
+        line_count <= line_count + 16'd1;
+      end
     end
   end
 

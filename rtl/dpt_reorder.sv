@@ -16,9 +16,9 @@ module dpt_reorder
   input  logic        write_valid,
   input  logic [63:0] write_data,
 
-  // output credit
-  input  logic        output_room,
-  output logic        output_reserve,
+  // output buffer state
+  input  logic        read_room,
+  input  logic        advance,
 
   // strain stream
   output logic        window_shift,
@@ -84,13 +84,14 @@ module dpt_reorder
   logic [STEP_BITS-1:0] read_limit_next;
 
   assign read_start  = (step == STEP_IDLE) && read_pending;
-  assign step_issue  = (step != STEP_IDLE) && output_room;
+  // A step goes only when the output buffer leaves room for the stream to
+  // advance in the next cycle. The capture registers reload every cycle, so
+  // their word must move on before the next read lands in them.
+  assign step_issue  = (step != STEP_IDLE) && read_room;
   assign read_enable = step_issue && (step < STEP_READS);
 
   // The line being read is always the one before the line being written.
   assign read_address = write_parity ? step[ADDR_BITS-1:0] : ~step[ADDR_BITS-1:0];
-
-  assign output_reserve = step_issue && (step >= STEP_BITS'(FIRST_OUT));
 
   always_comb begin
     step_next = step;
@@ -207,42 +208,54 @@ module dpt_reorder
   logic                 capture_valid;
   logic                 window_valid;
   logic                 sum_valid;
+  logic                 partial_valid;
   logic                 scaled_valid;
   logic [STEP_BITS-1:0] fetch_step;
   logic [STEP_BITS-1:0] capture_step;
   logic [STEP_BITS-1:0] window_step;
   logic [STEP_BITS-1:0] sum_step;
+  logic [STEP_BITS-1:0] partial_step;
   logic [STEP_BITS-1:0] scaled_step;
 
+  // The fetch stage always moves, because its word is already in the macro.
+  // Later stages move on advance.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid   <= 1'b0;
       capture_valid <= 1'b0;
       window_valid  <= 1'b0;
       sum_valid     <= 1'b0;
+      partial_valid <= 1'b0;
       scaled_valid  <= 1'b0;
     end else begin
-      fetch_valid   <= step_issue;
-      capture_valid <= fetch_valid;
-      window_valid  <= capture_valid;
-      sum_valid     <= window_valid;
-      scaled_valid  <= sum_valid;
+      assert (advance || !fetch_valid);
+      fetch_valid <= step_issue;
+      if (advance) begin
+        capture_valid <= fetch_valid;
+        window_valid  <= capture_valid;
+        sum_valid     <= window_valid;
+        partial_valid <= sum_valid;
+        scaled_valid  <= partial_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_step   <= step;
-    capture_step <= fetch_step;
-    window_step  <= capture_step;
-    sum_step     <= window_step;
-    scaled_step  <= sum_step;
+    fetch_step <= step;
+    if (advance) begin
+      capture_step <= fetch_step;
+      window_step  <= capture_step;
+      sum_step     <= window_step;
+      partial_step <= sum_step;
+      scaled_step  <= partial_step;
+    end
   end
 
   // Step i carries the strain of sample i-4 and leaves sample i-8. Samples 0
   // to 3 keep the strain of sample 4, and 508 to 511 that of sample 507.
-  assign window_shift = capture_valid;
-  assign delay_shift  = scaled_valid;
-  assign strain_load  = scaled_valid && (scaled_step >= STEP_BITS'(FIRST_OUT));
+  assign window_shift = advance && capture_valid;
+  assign delay_shift  = advance && scaled_valid;
+  assign strain_load  = advance && scaled_valid && (scaled_step >= STEP_BITS'(FIRST_OUT));
   assign strain_take  = (scaled_step == STEP_BITS'(FIRST_OUT));
   assign strain_hold  = (scaled_step < STEP_BITS'(FIRST_OUT + 4)) || (scaled_step >= STEP_BITS'(STEPS - 4));
 
@@ -251,7 +264,7 @@ module dpt_reorder
       stream_valid <= 1'b0;
       stream_first <= 1'b0;
       stream_last  <= 1'b0;
-    end else begin
+    end else if (advance) begin
       stream_valid <= strain_load;
       stream_first <= strain_load && (scaled_step == STEP_BITS'(FIRST_OUT));
       stream_last  <= strain_load && (scaled_step == STEP_BITS'(STEPS - 1));

@@ -4,6 +4,7 @@
 
 module dpt_strain (
   input  logic        clk,
+  input  logic        advance,
 
   input  logic        window_shift,
   input  logic [15:0] displacement_in,
@@ -53,13 +54,26 @@ module dpt_strain (
   assign slope_sum    = 18'(difference_1) + (18'(difference_2) <<< 1) + 18'(difference_3) + (18'(difference_3) <<< 1) + (18'(difference_4) <<< 2);
 
   always_ff @(posedge clk) begin
-    sum              <= slope_sum;
-    sum_displacement <= window[8];
+    if (advance) begin
+      sum              <= slope_sum;
+      sum_displacement <= window[8];
+    end
   end
 
   // ==========================================================================
   // Scaling by 4369 / 16384, rounded half up
   // ==========================================================================
+
+  // 4369 is 17 times 257, so the product is built in two stages of one adder each.
+  logic signed [22:0] partial;
+  logic        [15:0] partial_displacement;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      partial              <= (23'(sum) <<< 4) + 23'(sum);
+      partial_displacement <= sum_displacement;
+    end
+  end
 
   // The low bits of the product only carry into the result.
   // verilator lint_off UNUSEDSIGNAL
@@ -68,11 +82,13 @@ module dpt_strain (
   logic signed [15:0] scaled;
   logic        [15:0] scaled_displacement;
 
-  assign product = (31'(sum) <<< 12) + (31'(sum) <<< 8) + (31'(sum) <<< 4) + 31'(sum) + ROUNDING;
+  assign product = (31'(partial) <<< 8) + 31'(partial) + ROUNDING;
 
   always_ff @(posedge clk) begin
-    scaled              <= product[29:14];
-    scaled_displacement <= sum_displacement;
+    if (advance) begin
+      scaled              <= product[29:14];
+      scaled_displacement <= partial_displacement;
+    end
   end
 
   // ==========================================================================

@@ -108,15 +108,15 @@ module dpt_subsample_fit
   // ==========================================================================
 
   // Only a magnitude below the divisor reaches the quotient, so seven
-  // quotient bits are enough.
-  logic [2:0]          divide_valid;
-  logic [LAG_BITS-1:0] divide_lag      [3];
-  logic                divide_zero     [3];
-  logic                divide_clamped  [3];
-  logic                divide_negative [3];
-  logic [6:0]          divide_quotient [3];
-  logic [6:0]          divide_divisor  [2];
-  logic [6:0]          divide_remainder[2];
+  // quotient bits are enough. Two bits are found in each stage.
+  logic [3:0]          divide_valid;
+  logic [LAG_BITS-1:0] divide_lag      [4];
+  logic                divide_zero     [4];
+  logic                divide_clamped  [4];
+  logic                divide_negative [4];
+  logic [6:0]          divide_quotient [4];
+  logic [6:0]          divide_divisor  [3];
+  logic [6:0]          divide_remainder[3];
 
   logic [7:0] step_a;
   logic [7:0] step_b;
@@ -128,49 +128,60 @@ module dpt_subsample_fit
 
   assign step_a = divide_step(setup_remainder, setup_divisor);
   assign step_b = divide_step(step_a[6:0], setup_divisor);
-  assign step_c = divide_step(step_b[6:0], setup_divisor);
-  assign step_d = divide_step(divide_remainder[0], divide_divisor[0]);
-  assign step_e = divide_step(step_d[6:0], divide_divisor[0]);
-  assign step_f = divide_step(divide_remainder[1], divide_divisor[1]);
-  assign step_g = divide_bit(step_f[6:0], divide_divisor[1]);
+  assign step_c = divide_step(divide_remainder[0], divide_divisor[0]);
+  assign step_d = divide_step(step_c[6:0], divide_divisor[0]);
+  assign step_e = divide_step(divide_remainder[1], divide_divisor[1]);
+  assign step_f = divide_step(step_e[6:0], divide_divisor[1]);
+  assign step_g = divide_bit(divide_remainder[2], divide_divisor[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      divide_valid <= 3'b000;
+      divide_valid <= 4'b0000;
     end else begin
-      divide_valid <= {divide_valid[1:0], setup_valid};
+      divide_valid <= {divide_valid[2:0], setup_valid};
     end
   end
 
-  // quotient bits 6 to 4
+  // quotient bits 6 and 5
   always_ff @(posedge clk) begin
     divide_lag[0]       <= setup_lag;
     divide_zero[0]      <= setup_zero;
     divide_clamped[0]   <= setup_clamped;
     divide_negative[0]  <= setup_negative;
     divide_divisor[0]   <= setup_divisor;
-    divide_remainder[0] <= step_c[6:0];
-    divide_quotient[0]  <= {step_a[7], step_b[7], step_c[7], 4'd0};
+    divide_remainder[0] <= step_b[6:0];
+    divide_quotient[0]  <= {step_a[7], step_b[7], 5'd0};
   end
 
-  // quotient bits 3 and 2
+  // quotient bits 4 and 3
   always_ff @(posedge clk) begin
     divide_lag[1]       <= divide_lag[0];
     divide_zero[1]      <= divide_zero[0];
     divide_clamped[1]   <= divide_clamped[0];
     divide_negative[1]  <= divide_negative[0];
     divide_divisor[1]   <= divide_divisor[0];
-    divide_remainder[1] <= step_e[6:0];
-    divide_quotient[1]  <= {divide_quotient[0][6:4], step_d[7], step_e[7], 2'd0};
+    divide_remainder[1] <= step_d[6:0];
+    divide_quotient[1]  <= {divide_quotient[0][6:5], step_c[7], step_d[7], 3'd0};
   end
 
-  // quotient bits 1 and 0
+  // quotient bits 2 and 1
   always_ff @(posedge clk) begin
-    divide_lag[2]      <= divide_lag[1];
-    divide_zero[2]     <= divide_zero[1];
-    divide_clamped[2]  <= divide_clamped[1];
-    divide_negative[2] <= divide_negative[1];
-    divide_quotient[2] <= {divide_quotient[1][6:2], step_f[7], step_g};
+    divide_lag[2]       <= divide_lag[1];
+    divide_zero[2]      <= divide_zero[1];
+    divide_clamped[2]   <= divide_clamped[1];
+    divide_negative[2]  <= divide_negative[1];
+    divide_divisor[2]   <= divide_divisor[1];
+    divide_remainder[2] <= step_f[6:0];
+    divide_quotient[2]  <= {divide_quotient[1][6:3], step_e[7], step_f[7], 1'b0};
+  end
+
+  // quotient bit 0
+  always_ff @(posedge clk) begin
+    divide_lag[3]      <= divide_lag[2];
+    divide_zero[3]     <= divide_zero[2];
+    divide_clamped[3]  <= divide_clamped[2];
+    divide_negative[3] <= divide_negative[2];
+    divide_quotient[3] <= {divide_quotient[2][6:1], step_g};
   end
 
   // ==========================================================================
@@ -180,14 +191,14 @@ module dpt_subsample_fit
   logic signed [8:0] offset;
 
   always_comb begin
-    if (divide_zero[2]) begin
+    if (divide_zero[3]) begin
       offset = 9'sd0;
-    end else if (divide_clamped[2]) begin
-      offset = divide_negative[2] ? -9'sd128 : 9'sd128;
-    end else if (divide_negative[2]) begin
-      offset = -signed'({2'b00, divide_quotient[2]});
+    end else if (divide_clamped[3]) begin
+      offset = divide_negative[3] ? -9'sd128 : 9'sd128;
+    end else if (divide_negative[3]) begin
+      offset = -signed'({2'b00, divide_quotient[3]});
     end else begin
-      offset = signed'({2'b00, divide_quotient[2]});
+      offset = signed'({2'b00, divide_quotient[3]});
     end
   end
 
@@ -195,12 +206,12 @@ module dpt_subsample_fit
     if (!rst_n) begin
       fit_valid <= 1'b0;
     end else begin
-      fit_valid <= divide_valid[2];
+      fit_valid <= divide_valid[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    displacement <= {4'd0, divide_lag[2], 8'd0} + 16'(offset);
+    displacement <= {4'd0, divide_lag[3], 8'd0} + 16'(offset);
   end
 
 endmodule

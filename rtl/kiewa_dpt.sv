@@ -323,8 +323,8 @@ module kiewa_dpt
   // Reorder and strain
   // ==========================================================================
 
-  logic         output_room;
-  logic         output_reserve;
+  logic         read_room;
+  logic         advance;
   logic         window_shift;
   logic [63:0]  read_data;
   logic         delay_shift;
@@ -343,8 +343,8 @@ module kiewa_dpt
     .track_room     (track_room),
     .write_valid    (fit_valid == 4'hf),
     .write_data     (fit_displacement),
-    .output_room    (output_room),
-    .output_reserve (output_reserve),
+    .read_room      (read_room),
+    .advance        (advance),
     .window_shift   (window_shift),
     .read_data      (read_data),
     .delay_shift    (delay_shift),
@@ -359,6 +359,7 @@ module kiewa_dpt
   for (genvar lane = 0; lane < 4; lane++) begin : g_strain
     dpt_strain u_strain (
       .clk              (clk),
+      .advance          (advance),
       .window_shift     (window_shift),
       .displacement_in  (read_data[16*lane +: 16]),
       .delay_shift      (delay_shift),
@@ -381,8 +382,8 @@ module kiewa_dpt
     .stream_first   (stream_first),
     .stream_last    (stream_last),
     .stream_data    (stream_data),
-    .output_room    (output_room),
-    .output_reserve (output_reserve),
+    .read_room      (read_room),
+    .advance        (advance),
     .out_valid      (out_valid),
     .out_ready      (out_ready),
     .out_first      (out_first),
