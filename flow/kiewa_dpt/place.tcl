@@ -1,0 +1,99 @@
+# ==========================================================================
+# place.tcl  Column placement, scan stitching and channel congestion
+# ==========================================================================
+
+source flow/kiewa_dpt/setup.tcl
+set stage_input $build_dir/2_2_pdn.odb
+source flow/lib/open.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The placer reads the same adjustments as the router
+routing_adjustments
+
+# --------------------------------------------------------------------------
+# First global placement
+# --------------------------------------------------------------------------
+
+# Wire length alone, so that the netlist stays as synthesis wrote it until
+# the chains are stitched
+global_placement -density $place_density -pad_left 1 -pad_right 1
+stage_save 3_1_global
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# Ring-domain flops take their clock from the clock mux and form chains of
+# their own
+set core_flops {}
+set ring_flops {}
+foreach inst [scan_flops sg13g2_sdfrbp_1] {
+    set driver [scan_driver [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match *u_ring_clock* [[$driver getInst] getName]]} {
+        lappend ring_flops $inst
+    } else {
+        lappend core_flops $inst
+    }
+}
+
+proc scan_ports {chains} {
+    set inputs  [lmap chain $chains { string cat "scan_in\[$chain\]" }]
+    set outputs [lmap chain $chains { string cat "scan_out\[$chain\]" }]
+    list $inputs $outputs
+}
+lassign [scan_ports $scan_core_chains] inputs outputs
+scan_stitch $core_flops $inputs $outputs $scan_length $scan_avoid_last
+lassign [scan_ports $scan_ring_chains] inputs outputs
+scan_stitch $ring_flops $inputs $outputs $scan_length $scan_avoid_last
+global_connect
+stage_save 3_2_stitch
+
+# --------------------------------------------------------------------------
+# Timing-driven placement and repair
+# --------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -incremental \
+    -density $place_density -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_report 3_3_place
+stage_save 3_3_place 1
+
+# --------------------------------------------------------------------------
+# Routability
+# --------------------------------------------------------------------------
+
+set congestion_file $build_dir/reports/3_3_place_congestion.rpt
+file delete -force $congestion_file
+global_route -allow_congestion -congestion_iterations 50 \
+    -congestion_report_file $congestion_file
+
+# Congested gcells by region. The router writes no file when nothing is
+# congested.
+set regions [die_regions]
+set counts [dict create west_channel 0 east_channel 0 elsewhere 0]
+if {[file exists $congestion_file]} {
+    set stream [open $congestion_file]
+    foreach line [split [read $stream] "\n"] {
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
+        set x [expr {($x1 + $x2) / 2.0}]
+        set y [expr {($y1 + $y2) / 2.0}]
+        set where elsewhere
+        foreach name {west_channel east_channel} {
+            lassign [dict get $regions $name] left bottom right top
+            if {$x > $left && $x < $right && $y > $bottom && $y < $top} { set where $name }
+        }
+        dict incr counts $where
+    }
+    close $stream
+}
+puts "place: congested gcells [dict get $counts west_channel] in the west channel,\
+    [dict get $counts east_channel] in the east channel, [dict get $counts elsewhere] elsewhere"
