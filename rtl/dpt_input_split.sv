@@ -52,9 +52,11 @@ module dpt_input_split
   logic         head_valid;
   logic         head_first;
   logic [127:0] head_data;
+  logic [11:0]  head_file;
   logic         spare_valid;
   logic         spare_first;
   logic [127:0] spare_data;
+  logic [11:0]  spare_file;
   logic         push;
   logic         pop;
   logic [1:0]   fill_next;
@@ -78,13 +80,17 @@ module dpt_input_split
     end
   end
 
+  // Each beat carries the pending file as it stood when the beat was
+  // accepted, so a beat 0 that waits for the lanes keeps its file.
   always_ff @(posedge clk) begin
     if (pop && spare_valid) begin
       head_first <= spare_first;
       head_data  <= spare_data;
+      head_file  <= spare_file;
     end else if (push && (pop || !head_valid)) begin
       head_first <= rf_first;
       head_data  <= rf_data;
+      head_file  <= config_file;
     end
   end
 
@@ -92,6 +98,7 @@ module dpt_input_split
     if (push && head_valid && (spare_valid || !pop)) begin
       spare_first <= rf_first;
       spare_data  <= rf_data;
+      spare_file  <= config_file;
     end
   end
 
@@ -181,11 +188,11 @@ module dpt_input_split
     end
   end
 
-  // pending file applied at beat 0
+  // file applied at beat 0
   always_ff @(posedge clk) begin
     if (stage_load && head_first) begin
-      cfg_penalty    <= config_file[7:0];
-      cfg_cost_shift <= config_file[11:8];
+      cfg_penalty    <= head_file[7:0];
+      cfg_cost_shift <= head_file[11:8];
     end
   end
 
