@@ -7,7 +7,51 @@ set stage_input $build_dir/2_2_pdn.odb
 source flow/lib/open.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
+source flow/lib/region.tcl
 set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Lag groups
+# --------------------------------------------------------------------------
+
+# Each field holds lags * width bits. Lags 4m to 4m+3 go beside macro m.
+set macros [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $macro_master"] { get_full_name $cell }]]
+set macros [lmap name $macros { $block findInst $name }]
+set band_y0 0.0
+set band_y1 1e9
+foreach macro $macros {
+    set box [$macro getBBox]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    if {[$macro getOrient] eq "MX"} {
+        set band_y0 [expr {max($band_y0, [$box yMax] / $units + $macro_halo)}]
+    } else {
+        set band_y1 [expr {min($band_y1, [$box yMin] / $units - $macro_halo)}]
+    }
+}
+set groups [lrepeat [llength $macros] {}]
+foreach field $lag_fields {
+    set prefix "$field\\\["
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first $prefix $name] == 0 && [scan [string range $name [string length $prefix] end] %d bit] == 1} {
+            lappend found [list $inst $bit]
+        }
+    }
+    if {![llength $found]} { error "place: no registers of $field" }
+    set width [expr {([tcl::mathfunc::max {*}[lmap item $found { lindex $item 1 }]] + 1) / $lags}]
+    foreach item $found {
+        lassign $item inst bit
+        set group [expr {$bit / $width / 4}]
+        lset groups $group [concat [lindex $groups $group] [list $inst]]
+    }
+}
+set index 0
+foreach macro $macros insts $groups {
+    region_keep lag_group_$index [region_beside $macro [list $band_y0 $band_y1] $lag_depth] $insts
+    incr index
+}
 
 # --------------------------------------------------------------------------
 # First global placement

@@ -87,6 +87,17 @@ set scan_avoid_last {}
 # Placement
 # --------------------------------------------------------------------------
 
+# Add-compare-select registers, packed by lag, stay beside the macro that
+# stores their lags, so that the cells run as a U along the band. The read
+# word registers of each macro join them, since the macro's read binds the
+# clock. The lag count comes from the size package.
+set lag_depth  60.0
+set lag_fields {u_acs.metric u_acs.pointer u_acs.written_cost u_acs.prep_cost u_acs.prep_cost_plus
+                u_backtrack.word}
+set package [open rtl/dpt_pkg.sv]
+regexp {LAGS\s*=\s*(\d+)} [read $package] -> lags
+close $package
+
 set place_density 0.62
 set utilization_target    54.0
 set utilization_tolerance 6.0
