@@ -16,7 +16,7 @@ TOP_RTL  := rtl/dpt_pkg.sv rtl/dpt_clock_gate.sv rtl/dpt_sram_512x32.sv \
 # The lane's timing view joins the top's synthesis once the lane has one
 LANE_VIEW := $(wildcard $(LANE_DIR)/dpt_lane_slow.lib)
 
-FLOW_LIB  := flow/lib/open.tcl flow/lib/tracks.tcl flow/lib/scan.tcl flow/lib/report.tcl
+FLOW_LIB  := flow/lib/open.tcl flow/lib/tracks.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/region.tcl
 LANE_FLOW := flow/dpt_lane/setup.tcl $(FLOW_LIB) constraints/dpt_lane.func.sdc
 
 # --------------------------------------------------------------------------
@@ -79,7 +79,7 @@ $(LANE_DIR)/2_2_pdn.odb: $(LANE_DIR)/pdn.sum
 	$(call layout,flow/dpt_lane/pdn.tcl,$(LANE_DIR)/pdn.log)
 
 $(LANE_DIR)/place.sum: $(LANE_DIR)/2_2_pdn.odb FORCE
-	$(call stamp,$@,$(LANE_DIR)/2_2_pdn.odb $(LANE_FLOW) flow/dpt_lane/place.tcl)
+	$(call stamp,$@,$(LANE_DIR)/2_2_pdn.odb $(LANE_FLOW) flow/dpt_lane/place.tcl rtl/dpt_pkg.sv)
 
 $(LANE_DIR)/3_3_place.odb $(LANE_DIR)/3_3_place.def $(LANE_DIR)/3_3_place.v &: $(LANE_DIR)/place.sum
 	$(call layout,flow/dpt_lane/place.tcl,$(LANE_DIR)/place.log)
