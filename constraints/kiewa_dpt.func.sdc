@@ -21,7 +21,7 @@ set_clock_uncertainty 0.60 [get_clocks ring_clk]
 # combinational generated clock there keeps the ring registers on a clock of
 # their own, so their latency is traced through the mux and not through its
 # select.
-set ring_mux [get_pins u_clock_mux.u_mux/X]
+set ring_mux [get_pins u_ring_clock.u_mux/X]
 create_generated_clock -name ring_core -combinational \
     -source [get_ports ring_clk] -master_clock ring_clk $ring_mux
 set_clock_uncertainty 0.60 [get_clocks ring_core]
@@ -88,8 +88,9 @@ set_output_delay {*}$core -min 0.00 [get_ports {scan_out[*]}]
 # --------------------------------------------------------------------------
 
 # Both resets are asserted asynchronously and released through a
-# synchronizer, so their ports are bounded to one core period and take no
-# hold check.
+# synchronizer in their own domain, and the core reset also reaches a
+# synchronizer of its own in the ring domain. Their ports are bounded to one
+# core period and take no hold check.
 set_max_delay 8.70 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -98,8 +99,6 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set_max_delay 8.70 -ignore_clock_latency -from [get_clocks ring_core] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_core] -to [get_clocks clk]
 
-# The status handshake holds its data the same way into the ring domain,
-# and the synchronized core reset enters the ring domain's reset
-# synchronizer on this path too.
+# The status handshake holds its data the same way into the ring domain.
 set_max_delay 8.70 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_core]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_core]

@@ -17,7 +17,7 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 # Scan mode selects clk at the clock mux, so the ring domain shifts from the
 # core pin. A combinational generated clock on the mux output keeps the ring
 # registers' latency traced through the mux and not through its select.
-set ring_mux [get_pins u_clock_mux.u_mux/X]
+set ring_mux [get_pins u_ring_clock.u_mux/X]
 create_generated_clock -name ring_shift -combinational \
     -source [get_ports clk] -master_clock clk $ring_mux
 set_clock_uncertainty -setup 0.26 [get_clocks ring_shift]
