@@ -91,8 +91,8 @@ module dpt_output (
       last      <= 1'b0;
     end else if (load_output) begin
       out_valid <= pop;
-      out_first <= head[128];
-      last      <= head[129];
+      out_first <= pop && head[128];
+      last      <= pop && head[129];
     end
   end
 

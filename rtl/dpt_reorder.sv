@@ -61,7 +61,7 @@ module dpt_reorder
       write_count  <= '0;
       write_parity <= 1'b0;
     end else if (write_valid) begin
-      assert ({1'b0, write_count} < read_limit);
+      assert (({1'b0, write_count} < read_limit) !== 1'b0);
       write_count <= write_count + ADDR_BITS'(1);
       if (line_written) begin
         write_parity <= !write_parity;
@@ -228,7 +228,7 @@ module dpt_reorder
       partial_valid <= 1'b0;
       scaled_valid  <= 1'b0;
     end else begin
-      assert (advance || !fetch_valid);
+      assert (fetch_valid !== 1'b1 || advance !== 1'b0);
       fetch_valid <= step_issue;
       if (advance) begin
         capture_valid <= fetch_valid;
