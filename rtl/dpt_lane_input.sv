@@ -59,9 +59,10 @@ module dpt_lane_input
   logic                   accept;
   logic [BEAT_BITS-1:0]   beat_index;
   logic [BEAT_BITS-1:0]   next_index;
-  logic [BEAT_BITS-1:0]   guard_index;
+  logic [BEAT_BITS-1:0]   later_index;
   logic [BEAT_BITS:0]     guard_limit;
-  logic                   guard_blocked;
+  logic                   next_blocked;
+  logic                   later_blocked;
 
   // ==========================================================================
   // Port registers
@@ -131,21 +132,25 @@ module dpt_lane_input
   // below the read count of the line before. At LAGS = 16 this is the
   // rule b - (14+LAGS) < r; below 16 lags the samples keep the same beats.
   //
-  // in_ready is registered, so it governs the beat after the one that may
-  // already be on the port. The check uses that later beat index, one more
-  // than the next, which is never smaller than the beat actually accepted.
+  // in_ready is registered, so the beat it governs is either the next one
+  // or, if a beat is on the port now, the one after. Both are checked,
+  // because only the first of them may still be a sample beat at the end
+  // of the line.
   assign next_index    = beat_valid ? beat_index + 1'b1 : beat_count;
-  assign guard_index   = next_index + 1'b1;
+  assign later_index   = next_index + 1'b1;
   assign guard_limit   = {1'b0, FIRST_SAMPLE_BEAT} + {1'b0, read_count};
-  assign guard_blocked = guard_index >= FIRST_SAMPLE_BEAT
-                       && guard_index <= FINAL_SAMPLE_BEAT
-                       && {1'b0, guard_index} >= guard_limit;
+  assign next_blocked  = next_index >= FIRST_SAMPLE_BEAT
+                       && next_index <= FINAL_SAMPLE_BEAT
+                       && {1'b0, next_index} >= guard_limit;
+  assign later_blocked = later_index >= FIRST_SAMPLE_BEAT
+                       && later_index <= FINAL_SAMPLE_BEAT
+                       && {1'b0, later_index} >= guard_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !guard_blocked;
+      ready_q <= !(next_blocked | later_blocked);
     end
   end
 

@@ -152,13 +152,23 @@ module dpt_sad
     end
   end
 
-  for (genvar lag = 0; lag < LAGS; lag++) begin : g_cost
-    logic [SAD_BITS-1:0] shifted;
+  // The shift is split into a step of four and a step of one, and each
+  // step keeps only the bits that can still reach the cost.
+  localparam int COARSE_BITS = COST_BITS + 3;
 
-    assign shifted = sum[lag] >> cost_shift;
+  for (genvar lag = 0; lag < LAGS; lag++) begin : g_cost
+    logic [SAD_BITS-1:0]    coarse_full;
+    logic [COARSE_BITS-1:0] coarse;
+    logic                   coarse_saturate;
+    logic [COARSE_BITS-1:0] fine;
+
+    assign coarse_full     = sum[lag] >> {cost_shift[3:2], 2'b00};
+    assign coarse          = coarse_full[COARSE_BITS-1:0];
+    assign coarse_saturate = |coarse_full[SAD_BITS-1:COARSE_BITS];
+    assign fine            = coarse >> cost_shift[1:0];
 
     always_ff @(posedge clk) begin
-      cost[lag] <= |shifted[SAD_BITS-1:COST_BITS] ? '1 : shifted[COST_BITS-1:0];
+      cost[lag] <= coarse_saturate || |fine[COARSE_BITS-1:COST_BITS] ? '1 : fine[COST_BITS-1:0];
     end
   end
 
