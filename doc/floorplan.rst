@@ -122,8 +122,9 @@ registers of the reorder buffer are placed along these edges.
 
 The placer sets the top's cells in the column rows, with the lanes fixed.
 The input split gathers at the west side of the column, where the RF bus
-arrives, and the output stage at the east side. The ring node is pulled
-north by its pins and lies between the north memory and the column centre.
+arrives, and the output stage at the east side. The ring node is kept in a
+strip 40 um deep across the column just under the north memory, which are
+the nearest rows to its pins on the north edge.
 
 5 Pins
 ======
@@ -291,12 +292,12 @@ lane clock was ideal. The table below gives them.
 =============================================== ==========================
 Figure                                          Value
 =============================================== ==========================
-Worst setup slack, slow corner, placed          +1.015 ns (target -0.44 or better)
+Worst setup slack, slow corner, placed          +1.019 ns (target -0.44 or better)
 Total negative setup slack                      0
 Utilization of the column rows                  31%
 Top chains                                      7 of 458 or 459, 1 of 106
 Congested gcells at global route, west channel  0
-Congested gcells at global route, east channel  1
+Congested gcells at global route, east channel  0
 Congested gcells elsewhere                      1
 =============================================== ==========================
 

@@ -7,10 +7,32 @@ set stage_input $build_dir/2_2_pdn.odb
 source flow/lib/open.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
+source flow/lib/region.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The placer reads the same adjustments as the router
 routing_adjustments
+
+# --------------------------------------------------------------------------
+# Ring node
+# --------------------------------------------------------------------------
+
+# The ring node is kept in a strip across the column just under the north
+# memory, the nearest rows to its pins on the north edge.
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_cell && [string match *north* [$inst getName]]} {
+        set memory_bottom [expr {[[$inst getBBox] yMin] / $units}]
+    }
+}
+lassign [dict get [die_regions] column] column_west - column_east -
+set ring_top [expr {$memory_bottom - $row_halo}]
+set ring_box [list $column_west [expr {$ring_top - $ring_depth}] $column_east $ring_top]
+set ring_cells [lmap inst [$block getInsts] {
+    if {[string match u_ring_node.* [$inst getName]]} { set inst } else continue
+}]
+region_keep ring_node $ring_box $ring_cells
 
 # --------------------------------------------------------------------------
 # First global placement

@@ -55,6 +55,7 @@ set sram_m5_pitch   20.0
 set signal_layers Metal2-TopMetal1
 set clock_layers  Metal3-TopMetal1
 set place_density 0.55
+set ring_depth    40.0
 
 # Top chains: ports 32 to 38 for the core domain, 39 for the ring domain
 set scan_core_chains {32 33 34 35 36 37 38}
