@@ -46,10 +46,18 @@ module dpt_output (
   assign advance   = (fill < 2'(DEPTH));
   assign read_room = (fill < 2'(DEPTH - 1));
 
-  assign push = stream_valid && advance;
+  assign push        = stream_valid && advance;
   assign load_output = !out_valid || out_ready;
   assign pop         = load_output && (fill != 2'd0);
-  assign head = entry[read_index];
+
+  // read_index stays below DEPTH, so the last arm serves entry 2
+  always_comb begin
+    case (read_index)
+      2'd0:    head = entry[0];
+      2'd1:    head = entry[1];
+      default: head = entry[2];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (push) begin

@@ -23,8 +23,14 @@ module dpt_reset_sync (
     end
   end
 
-  // Scan shift drives the reset straight from the pin, so no chain waits on
-  // the synchronizer.
-  assign sync_rst_n = scan_mode ? async_rst_n : second_stage;
+  // Scan shift drives the reset straight from the pin. A kit mux keeps the
+  // bypass one cell, so synthesis cannot build it of gates that could glitch
+  // on the reset net.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (second_stage),
+    .A1 (async_rst_n),
+    .S  (scan_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule
