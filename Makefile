@@ -29,7 +29,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-function     && echo "function pass" >> $(CI_DIR)/results || echo "function fail" >> $(CI_DIR)/results
 	-@$(MAKE) --no-print-directory ci-lane-function && echo "lane-function pass" >> $(CI_DIR)/results || echo "lane-function fail" >> $(CI_DIR)/results
 	-@$(MAKE) --no-print-directory ci-lane          && echo "lane-flow pass" >> $(CI_DIR)/results || echo "lane-flow fail" >> $(CI_DIR)/results
-	-@$(MAKE) --no-print-directory eqcheck-lane     && echo "lane-equivalence pass" >> $(CI_DIR)/results || echo "lane-equivalence fail" >> $(CI_DIR)/results
+	-@$(MAKE) --no-print-directory eqcheck          && echo "lane-equivalence pass" >> $(CI_DIR)/results || echo "lane-equivalence fail" >> $(CI_DIR)/results
 	-@$(MAKE) --no-print-directory ci-early-lane    && echo "lane-early pass" >> $(CI_DIR)/results || echo "lane-early fail" >> $(CI_DIR)/results
 	-@$(MAKE) --no-print-directory ci-early-top     && echo "top-early pass" >> $(CI_DIR)/results || echo "top-early fail" >> $(CI_DIR)/results
 	@python3 scripts/ci_summary.py $(CI_DIR)/results
@@ -41,7 +41,7 @@ ci-lane-function:
 	$(SIGNOFF) run signoff/dpt_lane.toml --only lock,design,bench -j $(NPROC) --out $(CI_DIR)/dpt_lane-function
 
 ci-early-lane:
-	$(SIGNOFF) run signoff/dpt_lane.toml --early $(BUILD)/dpt_lane/ci_placed.def -j $(NPROC) --out $(CI_DIR)/dpt_lane-early
+	$(SIGNOFF) run signoff/dpt_lane.toml --early $(BUILD)/dpt_lane/3_3_place.def -j $(NPROC) --out $(CI_DIR)/dpt_lane-early
 
-ci-early-top:
-	$(SIGNOFF) run signoff/kiewa_dpt.toml --early $(BUILD)/kiewa_dpt/synth.v -j $(NPROC) --out $(CI_DIR)/kiewa_dpt-early
+ci-early-top: synth-top
+	$(SIGNOFF) run signoff/kiewa_dpt.toml --early $(BUILD)/synth/kiewa_dpt.v -j $(NPROC) --out $(CI_DIR)/kiewa_dpt-early

@@ -20,6 +20,25 @@ sdc  = ["constraints/dpt_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/dpt_lane.shift.sdc"]
 
+# ---------------------------------------------------------------- port budgets
+# One set for all four placements, derived in the lane budget document
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.15, 3.0]
+output_ns = [-0.30, 3.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [-0.15, 16.0]
+output_ns = [-0.30, 16.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/kiewa_dpt/synth.v"
+synth = "build/synth/kiewa_dpt.v"
 def   = "build/kiewa_dpt/final.def"
 gds   = "build/kiewa_dpt/final.gds"
 
@@ -19,6 +19,20 @@ sdc  = ["constraints/kiewa_dpt.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/kiewa_dpt.shift.sdc"]
+
+# ---------------------------------------------------------------- clocks
+# Generated clocks at the ring clock mux
+[[timing.clock]]
+name           = "ring_core"
+modes          = ["func"]
+period_ns      = 20.0
+uncertainty_ns = [0.6, 0.6]
+
+[[timing.clock]]
+name           = "ring_shift"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.26]
 
 # ---------------------------------------------------------------- macros
 [[macro]]
