@@ -102,9 +102,8 @@ module dpt_acs
   // Add-compare-select
   // ==========================================================================
 
-  // The three sums are formed beside the compares and the select comes
-  // last, so the loop holds one adder or one compare, not both. The
-  // compares fold the penalty in as a third operand. Sample 0 starts from
+  // The candidate sums are formed beside the compares and selected last,
+  // to keep one adder or one compare in the loop. Sample 0 starts from
   // D(-1,l) = 0.
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_cell
     logic [METRIC_BITS-1:0] stay;

@@ -76,7 +76,7 @@ module dpt_backtrack
     end
   end
 
-  // The read address follows a counter and the line parity, never the lag.
+  // start and issue
   assign start_take = start_valid & !armed & !read_enable & !data_valid & !word_valid;
   assign credit     = in_flight < 4'(DEPTH);
   assign issue      = (armed | start_take) & credit;

@@ -89,8 +89,7 @@ module dpt_lane
   // Clock gates
   // ==========================================================================
 
-  // Each gate stays open while its stages or its output buffer hold data,
-  // so the tail of a line drains without further input.
+  // open while any stage or the output buffer holds data
   assign forward_enable   = beat_valid | window_valid | sad_busy | acs_busy | track_busy;
   assign backtrack_enable = backtrack_busy;
 
@@ -215,8 +214,7 @@ module dpt_lane
   // Memory
   // ==========================================================================
 
-  // A write of sample s must trail the backtrack read of the same address,
-  // which the input interlock ensures by r > s.
+  // writes trail the backtrack reads of the line before
   always_ff @(posedge clk) begin
     if (write_enable) begin
       assert (read_count > {1'b0, write_address ^ {ADDR_BITS{write_parity}}});
@@ -265,8 +263,8 @@ module dpt_lane
   // Scan
   // ==========================================================================
 
-  // Chains are stitched in the layout, which drives scan_out and reads
-  // scan_in and scan_mode. The sink below only keeps lint quiet.
+  // Chains are stitched in the layout. The sink keeps the unread scan
+  // inputs out of lint.
   assign scan_out    = '0;
   assign unused_scan = ^{scan_mode, scan_in};
 

@@ -128,14 +128,10 @@ module dpt_lane_input
   // Write interlock
   // ==========================================================================
 
-  // Beat b completes sample b - 30 and is taken only while that sample is
-  // below the read count of the line before. At LAGS = 16 this is the
-  // rule b - (14+LAGS) < r; below 16 lags the samples keep the same beats.
-  //
-  // in_ready is registered, so the beat it governs is either the next one
-  // or, if a beat is on the port now, the one after. Both are checked,
-  // because only the first of them may still be a sample beat at the end
-  // of the line.
+  // Beat b is taken only while b - 30 < r, which is b - (14+LAGS) < r at
+  // 16 lags. The registered ready governs either the next beat or the one
+  // after it, and both are checked because only the first may still be a
+  // sample beat at the end of a line.
   assign next_index    = beat_valid ? beat_index + 1'b1 : beat_count;
   assign later_index   = next_index + 1'b1;
   assign guard_limit   = {1'b0, FIRST_SAMPLE_BEAT} + {1'b0, read_count};

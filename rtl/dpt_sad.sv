@@ -52,8 +52,8 @@ module dpt_sad
   // Absolute differences
   // ==========================================================================
 
-  // A term is held as its ones' complement magnitude and the sign, and the
-  // sum adds the sign back, so each term needs one carry chain.
+  // A term is kept as its ones' complement magnitude and its sign, and the
+  // sum adds the sign back, to keep one carry chain a term.
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_term
     logic [SAMPLE_BITS:0] enter_difference;
     logic [SAMPLE_BITS:0] leave_difference;
@@ -96,9 +96,7 @@ module dpt_sad
   // Sliding sums
   // ==========================================================================
 
-  // The first beat of a line clears the sums, and its terms are masked.
-  // Subtracting the leaving term as its complement plus one turns the two
-  // sign corrections into the single-bit operands below.
+  // cleared by the first beat of a line, leaving term as complement plus one
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_sum
     logic [SAD_BITS-1:0] sum_base;
     logic [SAD_BITS-1:0] leave_complement;
@@ -152,8 +150,7 @@ module dpt_sad
     end
   end
 
-  // The shift is split into a step of four and a step of one, and each
-  // step keeps only the bits that can still reach the cost.
+  // shift by fours, then by ones
   localparam int COARSE_BITS = COST_BITS + 3;
 
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_cost

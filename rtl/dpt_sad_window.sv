@@ -33,8 +33,8 @@ module dpt_sad_window
   output logic [LAGS-1:0][SAMPLE_BITS-1:0]   leave_post
 );
 
-  // Tap k holds the sample of k beats ago. The entering term of a beat is
-  // 15 beats old and the leaving term 31, for every LAGS.
+  // Tap k holds the sample of k beats ago. Terms enter at tap 15 and leave
+  // at tap 31 for every LAGS.
   localparam int LAG_SPAN = 1 << LAG_BITS;
   localparam int TAPS     = LAG_SPAN + KERNEL;
   localparam int ENTER    = LAG_SPAN - 1;

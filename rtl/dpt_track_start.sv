@@ -109,6 +109,13 @@ module dpt_track_start
     end
   end
 
+  // a new line completes only after the backtrack took the last start
+  always_ff @(posedge clk) begin
+    if (quarter_valid) begin
+      assert (!start_valid);
+    end
+  end
+
   assign busy = quarter_valid | start_valid;
 
 endmodule
