@@ -123,13 +123,13 @@ module dpt_input_split
   logic [BEAT_BITS-1:0] beat_count;
   logic                 line_ended;
   logic                 drop;
-  logic                 stage_free;
-  logic                 stage_load;
+  logic [3:0]           taken;
+  logic                 done;
 
   assign line_ended = (beat_count == LINE_END);
   assign drop       = hunting ? !head_first : (line_ended && !head_first);
-  assign stage_load = head_valid && !drop && stage_free;
-  assign pop        = head_valid && (drop || stage_free);
+  assign done       = !drop && ((taken | lane_ready) == 4'hf);
+  assign pop        = head_valid && (drop || done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,11 +137,7 @@ module dpt_input_split
       beat_count    <= '0;
       framing_error <= 1'b0;
     end else if (pop) begin
-      if (drop) begin
-        hunting <= 1'b1;
-      end else begin
-        hunting <= 1'b0;
-      end
+      hunting <= drop;
       if (head_first) begin
         beat_count <= BEAT_BITS'(1);
       end else if (!drop) begin
@@ -155,44 +151,24 @@ module dpt_input_split
   end
 
   // ==========================================================================
-  // Lane stage
+  // Lanes
   // ==========================================================================
 
-  logic       stage_valid;
-  logic [3:0] taken;
-  logic       stage_done;
-
-  // A beat is done once every lane has taken it.
-  assign stage_done = stage_valid && ((taken | lane_ready) == 4'hf);
-  assign stage_free = !stage_valid || stage_done;
-  assign lane_valid = {4{stage_valid}} & ~taken;
+  // The head beat goes to all four lanes, and it is done once every lane has
+  // taken it.
+  assign lane_valid     = {4{head_valid && !drop}} & ~taken;
+  assign lane_first     = head_first;
+  assign lane_data      = head_data;
+  assign cfg_penalty    = head_file[7:0];
+  assign cfg_cost_shift = head_file[11:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
-      taken       <= 4'h0;
+      taken <= 4'h0;
+    end else if (pop || !head_valid) begin
+      taken <= 4'h0;
     end else begin
-      if (stage_free) begin
-        stage_valid <= stage_load;
-        taken       <= 4'h0;
-      end else begin
-        taken <= taken | lane_ready;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_load) begin
-      lane_first <= head_first;
-      lane_data  <= head_data;
-    end
-  end
-
-  // file applied at beat 0
-  always_ff @(posedge clk) begin
-    if (stage_load && head_first) begin
-      cfg_penalty    <= head_file[7:0];
-      cfg_cost_shift <= head_file[11:8];
+      taken <= taken | lane_ready;
     end
   end
 

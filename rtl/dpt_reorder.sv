@@ -36,8 +36,8 @@ module dpt_reorder
 
   // A line is read in 512 steps and then flushed through the strain window in
   // eight more, so the last samples see the window held at the line end.
-  localparam int STEPS      = SAMPLES + 8;
-  localparam int FIRST_OUT  = 8;
+  localparam int STEPS     = SAMPLES + 8;
+  localparam int FIRST_OUT = 8;
 
   localparam logic [STEP_BITS-1:0] STEP_IDLE  = STEP_BITS'(STEPS);
   localparam logic [STEP_BITS-1:0] STEP_READS = STEP_BITS'(SAMPLES);
@@ -83,10 +83,10 @@ module dpt_reorder
   logic                 read_pending_next;
   logic [STEP_BITS-1:0] read_limit_next;
 
-  assign read_start  = (step == STEP_IDLE) && read_pending;
   // A step goes only when the output buffer leaves room for the stream to
   // advance in the next cycle. The capture registers reload every cycle, so
   // their word must move on before the next read lands in them.
+  assign read_start  = (step == STEP_IDLE) && read_pending;
   assign step_issue  = (step != STEP_IDLE) && read_room;
   assign read_enable = step_issue && (step < STEP_READS);
 
