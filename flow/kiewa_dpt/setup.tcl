@@ -112,3 +112,18 @@ proc routing_adjustments {} {
     set column [dict get [die_regions] column]
     set_global_routing_region_adjustment $column -layer Metal3 -adjustment 0.45
 }
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+set trunk_cell       sg13g2_buf_16
+set feed_cell        sg13g2_buf_8
+set tree_cells       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set feed_offset      10.0
+set cluster_size     8
+set cluster_diameter 60.0
+set hold_margin      0.05
+set delay_cell       sg13g2_dlygate4sd3_1
+set delay_cell_step  0.5
+set max_delay_cells  12

@@ -1,0 +1,285 @@
+# ==========================================================================
+# cts.tcl  Core clock trunk, lane branches and column tree
+# ==========================================================================
+
+source flow/kiewa_dpt/setup.tcl
+set stage_input $build_dir/3_3_place.odb
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+routing_adjustments
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+# --------------------------------------------------------------------------
+# Net helpers
+# --------------------------------------------------------------------------
+
+# Inserts a buffer at x y um that takes the given loads off their net and
+# drives them from a new net, which it returns
+proc clock_buffer {name master net loads x y} {
+    global db block units
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set out  [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $out
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    set master_width  [[$inst getMaster] getWidth]
+    set master_height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {round($x * $units) - $master_width / 2}] [expr {round($y * $units) - $master_height / 2}]
+    $inst setPlacementStatus PLACED
+    return $out
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+proc is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc is_register {inst} {
+    [$inst getMaster] isSequential
+}
+
+# Registers that a lane output feeds, or that drive a lane input, through
+# buffers
+proc registers_after {net} {
+    set found {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            lappend found $inst
+        } elseif {[is_buffer $inst]} {
+            set next [[$inst findITerm X] getNet]
+            if {$next ne "NULL"} { lappend found {*}[registers_after $next] }
+        }
+    }
+    return $found
+}
+
+proc register_before {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} { return [list $inst] }
+        if {[is_buffer $inst]} {
+            set previous [[$inst findITerm A] getNet]
+            if {$previous ne "NULL"} { return [register_before $previous] }
+        }
+    }
+    return {}
+}
+
+# --------------------------------------------------------------------------
+# Trunk
+# --------------------------------------------------------------------------
+
+# From the pin at the southwest corner the trunk runs unbuffered along the
+# south edge channel, which has no rows, to the west gap beside the south
+# memory. Two buffers then carry it up the gap and across to the root at
+# the column centre.
+set clock_net [[$block findBTerm clk] getNet]
+set die       [$block getDieArea]
+set core      [$block getCoreArea]
+set centre_x  [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
+set centre_y  [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
+lassign [dict get [die_regions] column] column_west - - -
+set gap_x     [expr {$column_west + $side_channel / 2.0 + $row_halo}]
+set entry_y   [expr {[$core yMin] / $units + 10.0}]
+
+set net [clock_buffer clock_trunk_entry $trunk_cell $clock_net [loads_of $clock_net] $gap_x $entry_y]
+set net [clock_buffer clock_trunk_gap $trunk_cell $net [loads_of $net] $gap_x [expr {($entry_y + $centre_y) / 2.0}]]
+set root_net [clock_buffer clock_root $trunk_cell $net [loads_of $net] $centre_x $centre_y]
+
+# --------------------------------------------------------------------------
+# Lane branches
+# --------------------------------------------------------------------------
+
+# Each lane gets a branch of two buffers, halfway to its clock pin and beside
+# it. The lane pin and the column registers on that lane's ports hang from
+# the second, so that a path across the lane boundary shares all of the tree
+# down to the lane feed. The four branches are mirror images of one another.
+set tree_nets {}
+set branch_inputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_cell} continue
+    set lane_name [$inst getName]
+    set clock_pin [$inst findITerm clk]
+    set box [$clock_pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set toward [expr {$pin_x < $centre_x ? 1 : -1}]
+
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net eq $root_net} continue
+        if {[$iterm isOutputSignal]} {
+            lappend registers {*}[registers_after $net]
+        } else {
+            lappend registers {*}[register_before $net]
+        }
+    }
+    set loads [list $clock_pin]
+    foreach register [lsort -unique $registers] {
+        set clock_input [$register findITerm CLK]
+        if {[$clock_input getNet] eq $root_net} { lappend loads $clock_input }
+    }
+
+    set middle [clock_buffer ${lane_name}_clock_branch $trunk_cell $root_net $loads \
+        [expr {($centre_x + $pin_x) / 2.0}] [expr {($centre_y + $pin_y) / 2.0}]]
+    lappend branch_inputs [[$block findInst ${lane_name}_clock_branch] findITerm A]
+    set feed [clock_buffer ${lane_name}_clock_feed $feed_cell $middle [loads_of $middle] \
+        [expr {$pin_x + $toward * $feed_offset}] $pin_y]
+    lappend tree_nets [$feed getName]
+    puts [format "cts: %s branch at %.1f %.1f, %d port registers" $lane_name $pin_x $pin_y [expr {[llength $loads] - 1}]]
+}
+
+# --------------------------------------------------------------------------
+# Column tap
+# --------------------------------------------------------------------------
+
+# Every other sink on the root hangs from a column tap beside it, so that
+# the root drives five buffers alone and the four branches stay matched.
+set column_loads [lmap iterm [loads_of $root_net] { if {$iterm ni $branch_inputs} { set iterm } else continue }]
+set column_net [clock_buffer clock_column_tap $trunk_cell $root_net $column_loads $centre_x [expr {$centre_y - 8.0}]]
+lappend tree_nets [$column_net getName]
+
+# The memory clock pins are taken off before the tree is built, because the
+# builder would put them on a shallow tree of their own and clock them early.
+# Each memory rejoins the leaf net of the register that captures its read
+# data, which sits beside its pins.
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} continue
+    set capture {}
+    foreach iterm [$inst getITerms] {
+        if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            set capture [lindex [registers_after [$iterm getNet]] 0]
+            if {$capture ne ""} break
+        }
+    }
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        lappend memory_pins [list $iterm $capture]
+    }
+}
+
+# The ring domain is clocked through the clock mux
+foreach inst [$block getInsts] {
+    if {[string match u_ring_clock* [$inst getName]]} {
+        lappend tree_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
+
+detailed_placement
+set_dont_touch [get_cells {clock_trunk_entry clock_trunk_gap clock_root clock_column_tap
+                           *_clock_branch *_clock_feed}]
+
+# --------------------------------------------------------------------------
+# Trees
+# --------------------------------------------------------------------------
+
+# Each lane feed balances its port registers against the lane's own
+# insertion delay, which the lane's timing view gives. CTS_ARGS carries any
+# options of the tree builder beyond OpenROAD's own.
+set tree_options [list -buf_list $tree_cells -root_buf $feed_cell \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter]
+if {[info exists ::env(CTS_ARGS)]} {
+    lappend tree_options {*}$::env(CTS_ARGS)
+}
+clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
+
+foreach pair $memory_pins {
+    lassign $pair iterm capture
+    if {$capture eq ""} {
+        $iterm connect $column_net
+    } else {
+        $iterm connect [[$capture findITerm CLK] getNet]
+    }
+}
+
+# Port delays count from the mean clock arrival once the tree is built
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Column against lanes
+# --------------------------------------------------------------------------
+
+# Latest clock arrival inside the lane, from its timing view
+proc lane_insertion {} {
+    global lane_lib
+    if {![file exists $lane_lib]} { return 0.0 }
+    set stream [open $lane_lib]
+    set text [read $stream]
+    close $stream
+    if {[regexp {max_clock_tree_path;[^\}]*cell_rise[^\}]*values\("([0-9.]+)} $text -> value]} {
+        return $value
+    }
+    return 0.0
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    expr {$sum / [llength $pins]}
+}
+
+# Delay cells go in front of the column tap until the column registers are
+# clocked no earlier than the lane registers, less half a delay cell.
+set lane_pins   [get_pins -quiet {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
+set column_pins {}
+foreach pin [get_pins */CLK] {
+    if {"clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} { lappend column_pins $pin }
+}
+set internal    [lane_insertion]
+set tap_input   [[$block findInst clock_column_tap] findITerm A]
+unset_dont_touch [get_cells clock_column_tap]
+for {set count 0} {$count < $max_delay_cells} {incr count} {
+    set gap [expr {[mean_arrival $lane_pins] + $internal - [mean_arrival $column_pins]}]
+    if {$gap < $delay_cell_step / 2.0} break
+    set net [$tap_input getNet]
+    clock_buffer clock_column_delay_$count $delay_cell $net [list $tap_input] \
+        $centre_x [expr {$centre_y - 8.0 - 4.0 * ($count + 1)}]
+    estimate_parasitics -placement
+}
+puts [format "cts: %d delay cells in front of the column, lanes %.3f ns later than the column" \
+    $count [expr {[mean_arrival $lane_pins] + $internal - [mean_arrival $column_pins]}]]
+
+set_dont_touch [get_cells {clock_column_tap clock_column_delay_*}]
+
+detailed_placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+stage_report 4_1_cts
+with_output_to_variable latency { report_clock_latency -include_internal_latency }
+with_output_to_variable skew { report_clock_skew -include_internal_latency }
+set stream [open $build_dir/reports/4_1_cts_clock.rpt w]
+puts $stream $latency
+puts $stream $skew
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    puts $stream [with_output_to_variable path {
+        report_checks -to [get_pins $lane/in_valid] -path_delay max -format full_clock_expanded
+    }]
+}
+close $stream
+stage_save 4_1_cts 1
