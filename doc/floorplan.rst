@@ -199,48 +199,61 @@ check, which has not been run yet.
 7.1 Structure
 -------------
 
-The core clock runs as a buffered trunk from the pin at the southwest
-corner east along the south edge channel, up the west gap beside the south
-memory and into the column, to a root at the column centre. From the root,
-four matched branches of 863.67 um each reach the lane clock pins. The
-column registers hang from the same root and are balanced against the
-lanes' internal insertion delay. The column registers on lane ports branch
-from the lane feeds close to the lane pins, to shorten the unshared tree.
-The trunk and branches never run in a middle channel, which has no rows for
-their buffers.
+The core clock runs from the pin at the southwest corner east along the
+south edge channel, which has no rows, to a first trunk buffer at the south
+end of the west gap. A second buffer halfway up the gap and the root buffer
+at the column centre complete the trunk. The root drives five buffers
+alone, which are four lane branches and the column tap.
 
-The two memory clock pin edges lie 737 um above and below the root, and the
-memories are clocked on ungated branches from it.
+Each branch has a buffer halfway to its lane clock pin and a feed beside the
+pin, and the four branches are mirror images of one another, 863.67 um long
+each. The feed clocks the lane and the column registers on that lane's
+ports, so that a path across the lane boundary shares the tree down to the
+feed. The tree builder balances those registers against the lane's internal
+insertion delay, which the lane's timing view gives.
+
+The column tap clocks every other register. Delay cells in front of it are
+added one at a time until the column registers are clocked no earlier than
+the lane registers. The memory clock pins are taken off before the tree is
+built and rejoin the leaf net of the register that captures their read
+data, so that each memory and its capture registers share the last branch.
+No clock buffer stands in a middle channel.
 
 7.2 Budgets
 -----------
 
 Insertion delay is budgeted at the slow corner as below. The lane's share is
-the latest arrival that the lane publishes at its clock pin.
+the latest arrival that the lane publishes at its clock pin. The first tree
+was built with placement parasitics and a lane view that claims 1.8 ns of
+internal insertion, and its figures are estimates.
 
-=================================================== ============ ===========
-Segment                                             Length       Budget (ns)
-=================================================== ============ ===========
-Trunk, clock pin to root                            about 2.9 mm 1.1
-Branch, root to lane clock pin                      0.86 mm      0.4
-Lane tree, lane clock pin to lane registers                      1.8
-Total to lane registers and macros                               3.3
-Column tree, root to column registers and memories               2.2
-Limit from the core pin to any register or macro                 5.1
-=================================================== ============ ===========
+=================================================== ============ =========== ==========
+Segment                                             Length       Budget (ns) First tree
+=================================================== ============ =========== ==========
+Trunk, clock pin to root output                     about 2.9 mm 1.6         1.47
+Branch, root output to lane clock pin               0.86 mm      0.8         0.72
+Lane tree, lane clock pin to lane registers                      1.8         1.80
+Total to lane registers and macros                               4.2         3.99
+Column tree, root output to column registers                     2.7         2.55 to 2.65
+Limit from the core pin to any register or macro                 5.1         4.13
+=================================================== ============ =========== ==========
+
+The trunk runs unbuffered for its first 1.6 mm, along the south edge
+channel, which takes 0.67 ns. The column tap is delayed by two delay cells,
+so that the column registers are clocked with the lane registers.
 
 Skew across the core domain is limited to 0.7 ns, all 36 macro clock pins
 included. It is shared out as follows.
 
-=================================================== ===========
-Part                                                Budget (ns)
-=================================================== ===========
+=================================================== =========== ==========
+Part                                                Budget (ns) First tree
+=================================================== =========== ==========
 Spread inside one lane, earliest to latest arrival  0.30
-Mismatch between the four branches                  0.05
-Column against the lanes' mean arrival              0.20
+Mismatch between the four branches                  0.05        0.006
+Column against the lanes' mean arrival              0.20        0.04
 Reserve                                             0.15
-Limit                                               0.70
-=================================================== ===========
+Limit, all registers and macro clock pins           0.70        0.59
+=================================================== =========== ==========
 
 The cost of the unshared tree on paths across the lane boundary is carried
 in the lane port budgets.
@@ -281,6 +294,7 @@ Target              Database           Content
                     2_2_pdn            power grid and its connection check
 ``place-top``       3_1_global to      placement, scan stitching, repair, legalization,
                     3_3_place          slow-corner timing and channel congestion
+``cts-top``         4_1_cts            trunk, branches, feeds, column tree, hold repair
 ``image-top``                          pictures of placement, grid and congestion
 =================== ================== ================================================
 
@@ -301,5 +315,7 @@ Congested gcells at global route, east channel  0
 Congested gcells elsewhere                      1
 =============================================== ==========================
 
-The clock tree, routing, static drop and sign-off checks of the top have not
-been run.
+After the clock tree the worst setup slack was -0.06 ns, on one scan path
+into the first stage of the ring reset synchronizer, and hold met with
+595 hold buffers (2.2% of cell area). Routing, the static drop and the
+sign-off checks of the top have not been run.
