@@ -22,7 +22,7 @@ module dpt_acs
   output logic                                 busy
 );
 
-  localparam int PLUS_BITS = COST_BITS + 4;
+  localparam int PLUS_BITS = COST_BITS + 3;
 
   logic                                   prep_valid;
   logic                                   prep_first;
@@ -121,7 +121,6 @@ module dpt_acs
     logic [METRIC_BITS-1:0] stay_sum;
     logic [METRIC_BITS-1:0] down_sum;
     logic [METRIC_BITS-1:0] up_sum;
-    logic [1:0]             choice;
 
     assign stay = metric[lag];
     assign step = METRIC_BITS'(penalty_q);
@@ -154,7 +153,6 @@ module dpt_acs
     // ties go to stay, then to down
     assign take_stay = prep_first || !(down_wins || up_wins);
     assign take_down = !take_stay && !up_beats_down;
-    assign choice    = take_stay ? 2'd0 : take_down ? 2'd1 : 2'd2;
 
     always_ff @(posedge clk) begin
       if (prep_valid) begin
@@ -171,8 +169,34 @@ module dpt_acs
     end
 
     always_ff @(posedge clk) begin
-      pointer[lag]      <= choice;
       written_cost[lag] <= prep_cost[lag];
+    end
+
+    // the edge lags can only step inward, so they keep one pointer bit
+    if (lag == 0) begin : g_pointer_up
+      logic moved_up;
+
+      always_ff @(posedge clk) begin
+        moved_up <= !take_stay;
+      end
+
+      assign pointer[lag] = {moved_up, 1'b0};
+    end else if (lag == LAGS - 1) begin : g_pointer_down
+      logic moved_down;
+
+      always_ff @(posedge clk) begin
+        moved_down <= !take_stay;
+      end
+
+      assign pointer[lag] = {1'b0, moved_down};
+    end else begin : g_pointer
+      logic [1:0] choice;
+
+      always_ff @(posedge clk) begin
+        choice <= take_stay ? 2'd0 : take_down ? 2'd1 : 2'd2;
+      end
+
+      assign pointer[lag] = choice;
     end
   end
 

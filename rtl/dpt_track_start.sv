@@ -44,6 +44,8 @@ module dpt_track_start
   candidate_t [LEAVES-1:0]   leaf;
   candidate_t [LEAVES/2-1:0] level_one;
   candidate_t [LEAVES/4-1:0] level_two;
+  logic [3:0][METRIC_BITS-1:0] quarter_metric;
+  logic [3:0][1:0]             quarter_lag;
   candidate_t [LEAVES/4-1:0] quarter;
   candidate_t [1:0]          level_three;
   logic [LAG_BITS-1:0]       winner_lag;
@@ -77,10 +79,18 @@ module dpt_track_start
     end
   end
 
+  // the quarter number gives the high lag bits and presence
   always_ff @(posedge clk) begin
     if (line_done) begin
-      quarter <= level_two;
+      for (int index = 0; index < 4; index++) begin
+        quarter_metric[index] <= level_two[index].metric;
+        quarter_lag[index]    <= level_two[index].lag[1:0];
+      end
     end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_quarter
+    assign quarter[index] = '{present: 4 * index < LAGS, lag: {2'(index), quarter_lag[index]}, metric: quarter_metric[index]};
   end
 
   // ==========================================================================
