@@ -12,10 +12,11 @@ TOP_FLOW    := flow/kiewa_dpt/setup.tcl $(FLOW_LIB) constraints/kiewa_dpt.func.s
 TOP_LANE_VIEWS := $(LANE_LEF) $(wildcard $(LANE_LIB))
 TOP_SETTINGS   := TOP_NETLIST=$(TOP_NETLIST) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
 
-.PHONY: floorplan-top place-top cts-top image-top
+.PHONY: floorplan-top place-top cts-top route-top image-top
 floorplan-top: $(TOP_LAYOUT)/2_2_pdn.odb
 place-top: $(TOP_LAYOUT)/3_3_place.odb
 cts-top: $(TOP_LAYOUT)/4_1_cts.odb
+route-top: $(TOP_LAYOUT)/5_2_route.odb
 image-top: $(TOP_LAYOUT)/pictures/placement.png
 
 # --------------------------------------------------------------------------
@@ -58,6 +59,17 @@ $(TOP_LAYOUT)/4_1_cts.odb $(TOP_LAYOUT)/4_1_cts.def &: $(TOP_LAYOUT)/cts.sum
 	$(TOP_SETTINGS) $(call layout,flow/kiewa_dpt/cts.tcl,$(TOP_LAYOUT)/cts.log)
 	@head -7 $(TOP_LAYOUT)/reports/4_1_cts.rpt
 	@grep -E '^cts:' $(TOP_LAYOUT)/cts.log
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+$(TOP_LAYOUT)/route.sum: $(TOP_LAYOUT)/4_1_cts.odb FORCE
+	$(call stamp,$@,$(TOP_LAYOUT)/4_1_cts.odb $(TOP_FLOW) flow/kiewa_dpt/route.tcl)
+
+$(TOP_LAYOUT)/5_2_route.odb $(TOP_LAYOUT)/5_2_route.def &: $(TOP_LAYOUT)/route.sum
+	$(TOP_SETTINGS) $(call layout,flow/kiewa_dpt/route.tcl,$(TOP_LAYOUT)/route.log)
+	@head -7 $(TOP_LAYOUT)/reports/5_2_route.rpt
 
 # --------------------------------------------------------------------------
 # Pictures

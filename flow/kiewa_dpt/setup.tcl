@@ -123,7 +123,16 @@ set tree_cells       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set feed_offset      10.0
 set cluster_size     8
 set cluster_diameter 60.0
-set hold_margin      0.05
+set hold_margin      0.10
 set delay_cell       sg13g2_dlygate4sd3_1
 set delay_cell_step  0.5
 set max_delay_cells  12
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# No decap cells in the fill, which break Metal1 spacing
+set antenna_cell     sg13g2_antennanp
+set fill_cells       {sg13g2_fill_1 sg13g2_fill_2}
+set route_iterations 64
