@@ -295,6 +295,8 @@ Target              Database           Content
 ``place-top``       3_1_global to      placement, scan stitching, repair, legalization,
                     3_3_place          slow-corner timing and channel congestion
 ``cts-top``         4_1_cts            trunk, branches, feeds, column tree, hold repair
+``route-top``       5_1_global,        hold repair at global route, antennas, detailed
+                    5_2_route          route, fill, extraction
 ``image-top``                          pictures of placement, grid and congestion
 =================== ================== ================================================
 
@@ -303,9 +305,9 @@ lane abstract and slow timing view written from the lane's placed database
 in place of the lane's delivered views. Its figures are estimates, and the
 lane clock was ideal. The table below gives them.
 
-=============================================== ==========================
+=============================================== ===================================
 Figure                                          Value
-=============================================== ==========================
+=============================================== ===================================
 Worst setup slack, slow corner, placed          +1.019 ns (target -0.44 or better)
 Total negative setup slack                      0
 Utilization of the column rows                  31%
@@ -313,9 +315,14 @@ Top chains                                      7 of 458 or 459, 1 of 106
 Congested gcells at global route, west channel  0
 Congested gcells at global route, east channel  0
 Congested gcells elsewhere                      1
-=============================================== ==========================
+=============================================== ===================================
 
-After the clock tree the worst setup slack was -0.06 ns, on one scan path
-into the first stage of the ring reset synchronizer, and hold met with
-595 hold buffers (2.2% of cell area). Routing, the static drop and the
-sign-off checks of the top have not been run.
+The lane had no clock tree yet, so for the clock tree and routing its view
+was given the 1.8 ns of internal insertion budgeted in section 7.2. After
+the clock tree the worst setup slack was -0.06 ns, on one scan path
+into the first stage of the ring reset synchronizer. The routed top has no
+router violations. On the flow's own extraction at the slow corner its
+worst setup slack is +0.69 ns and its worst hold slack +0.01 ns, with
+1,011 hold buffers (about 3% of cell area). The static drop and the
+sign-off checks of the top have not been run, and the routed figures rest
+on the lane view described above.
