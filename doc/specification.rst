@@ -259,9 +259,11 @@ the backtrack has already read.
 The backtrack of a line reads sample 511 first and sample 0 last, which is the
 order in which the next line writes the same addresses. Sample ``s`` of the
 next line may be written only once the backtrack has read ``s+1`` or more
-samples of the line before. The lane enforces this at its input. It accepts
-beat ``b`` only while ``b - (14+LAGS) < r``, where ``r`` counts the backtrack's
-reads of the line before and is reset when a line writes sample 511. With
+samples of the line before. The lane enforces this at its input. It computes
+sample ``s`` when beat ``s+30`` arrives, whatever ``LAGS`` is, and accepts beat
+``b`` only while ``b - 30 < r``, where ``r`` counts the backtrack's reads of the
+line before and is reset when a line writes sample 511. Beats 542 and 543 carry
+no sample and are exempt. With
 steady input the write trails the read by about 15 samples, and a backtrack
 stalled on ``trk_ready`` stops the input before any write could pass the read.
 Port A therefore never writes the address that port B reads in the same cycle,
