@@ -1,0 +1,67 @@
+# ==========================================================================
+# cts.tcl  Lane clock tree and timing repair
+# ==========================================================================
+
+source flow/dpt_lane/setup.tcl
+set stage_input $build_dir/3_3_place.odb
+source flow/lib/corners.tcl
+source flow/lib/report.tcl
+source flow/lib/clock.tcl
+set_routing_layers -signal $signal_layers
+
+# --------------------------------------------------------------------------
+# Settings
+# --------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold
+# at most 8 sinks.
+set tree_cells       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set root_cell        sg13g2_buf_16
+set cluster_size     8
+set cluster_diameter 100
+set buffer_distance  300
+set max_skew         0.15
+set setup_margin     0.20
+set hold_margin      0.10
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+clock_tree_synthesis -buf_list $tree_cells -root_buf $root_cell \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -distance_between_buffers $buffer_distance -max_skew $max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# The shift enable is left free during repair, so that the scan paths get
+# hold repair too. Sign-off holds it in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+stage_report 4_0_tree
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+
+set before_hold [clock_cell_names]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+stage_report 4_1_cts
+stage_save 4_1_cts 1
+clock_report $build_dir/reports/4_1_cts_clock.rpt $before_hold $macro_master u_backtrack.word
