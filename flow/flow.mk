@@ -19,6 +19,19 @@ LANE_VIEW := $(wildcard $(LANE_DIR)/dpt_lane_slow.lib)
 FLOW_LIB  := flow/lib/open.tcl flow/lib/tracks.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/region.tcl
 LANE_FLOW := flow/dpt_lane/setup.tcl $(FLOW_LIB) constraints/dpt_lane.func.sdc
 
+# Stages after the tree repair at both corners
+LANE_REPAIR := flow/lib/corners.tcl
+
+# Views and layouts that the GDS merge and the top take
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LANE_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+LANE_GDS     := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+LANE_VIEWS   := $(LANE_DIR)/dpt_lane.lef $(LANE_DIR)/dpt_lane_slow.lib \
+                $(LANE_DIR)/dpt_lane_typ.lib $(LANE_DIR)/dpt_lane_fast.lib
+
 # --------------------------------------------------------------------------
 # Checksum stamps
 # --------------------------------------------------------------------------
@@ -62,7 +75,7 @@ $(TOP_DIR)/kiewa_dpt.v: $(TOP_DIR)/synth.sum
 # Lane layout
 # --------------------------------------------------------------------------
 
-.PHONY: floorplan-lane place-lane image-lane ci-lane
+.PHONY: floorplan-lane place-lane cts-lane route-lane gds-lane views-lane image-lane ci-lane
 floorplan-lane: $(LANE_DIR)/2_2_pdn.odb
 place-lane: $(LANE_DIR)/3_3_place.odb
 
@@ -85,11 +98,73 @@ $(LANE_DIR)/3_3_place.odb $(LANE_DIR)/3_3_place.def $(LANE_DIR)/3_3_place.v &: $
 	$(call layout,flow/dpt_lane/place.tcl,$(LANE_DIR)/place.log)
 	@head -7 $(LANE_DIR)/reports/3_3_place.rpt
 
+cts-lane: $(LANE_DIR)/4_1_cts.odb
+
+$(LANE_DIR)/cts.sum: $(LANE_DIR)/3_3_place.odb FORCE
+	$(call stamp,$@,$(LANE_DIR)/3_3_place.odb $(LANE_FLOW) $(LANE_REPAIR) flow/lib/clock.tcl flow/dpt_lane/cts.tcl)
+
+$(LANE_DIR)/4_1_cts.odb: $(LANE_DIR)/cts.sum
+	$(call layout,flow/dpt_lane/cts.tcl,$(LANE_DIR)/cts.log)
+	@head -7 $(LANE_DIR)/reports/4_1_cts.rpt
+	@sed -n '1,8p' $(LANE_DIR)/reports/4_1_cts_clock.rpt
+
+# Detailed routing runs on eight threads
+route-lane: $(LANE_DIR)/final.def $(LANE_DIR)/final.png
+
+$(LANE_DIR)/route.sum: $(LANE_DIR)/4_1_cts.odb FORCE
+	$(call stamp,$@,$(LANE_DIR)/4_1_cts.odb $(LANE_FLOW) $(LANE_REPAIR) flow/dpt_lane/route.tcl)
+
+$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef &: $(LANE_DIR)/route.sum
+	$(call layout_threads,flow/dpt_lane/route.tcl,$(LANE_DIR)/route.log,8)
+	@head -7 $(LANE_DIR)/reports/5_2_route.rpt
+
+gds-lane: $(LANE_DIR)/final.gds
+
+$(LANE_DIR)/gds.sum: $(LANE_DIR)/final.def FORCE
+	$(call stamp,$@,$(LANE_DIR)/final.def flow/lib/gds.py)
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/gds.sum
+	klayout -zz -r flow/lib/gds.py -rd def=$(LANE_DIR)/final.def -rd out=$@ -rd top=dpt_lane \
+		-rd map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(LANE_LEFS)" -rd gds="$(LANE_GDS)" \
+		> $(LANE_DIR)/gds.log 2>&1 || { tail -5 $(LANE_DIR)/gds.log; exit 1; }
+	@tail -1 $(LANE_DIR)/gds.log
+
+# Abstract and timing views, one corner to a session
+views-lane: $(LANE_VIEWS)
+
+$(LANE_DIR)/views.sum: $(LANE_DIR)/final.odb FORCE
+	$(call stamp,$@,$(LANE_DIR)/final.odb flow/dpt_lane/setup.tcl flow/dpt_lane/views.tcl constraints/dpt_lane.func.sdc)
+
+$(LANE_VIEWS) &: $(LANE_DIR)/views.sum
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner $(call layout,flow/dpt_lane/views.tcl,$(LANE_DIR)/views_$$corner.log) || exit 1; \
+	done
+
 image-lane: $(LANE_DIR)/3_3_place.png
 
 $(LANE_DIR)/3_3_place.png: $(LANE_DIR)/3_3_place.def flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
 		openroad -exit -no_splash flow/lib/image.tcl > $(LANE_DIR)/image.log 2>&1
+
+$(LANE_DIR)/final.png: $(LANE_DIR)/final.def flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
+		openroad -exit -no_splash flow/lib/image.tcl > $(LANE_DIR)/image_final.log 2>&1
+
+# --------------------------------------------------------------------------
+# Lane sign-off
+# --------------------------------------------------------------------------
+
+# The full run takes 10 to 40 minutes. The quick run covers slack and
+# electrical checks between layouts.
+.PHONY: signoff-lane signoff-lane-quick
+signoff-lane: $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
+	$(SIGNOFF) run signoff/dpt_lane.toml -j 8 > $(LANE_DIR)/signoff.log 2>&1; \
+		status=$$?; tail -3 $(LANE_DIR)/signoff.log; exit $$status
+
+signoff-lane-quick: $(LANE_DIR)/final.def
+	$(SIGNOFF) run signoff/dpt_lane.toml --only slack,electrical -j 8 \
+		--out $(BUILD)/signoff/dpt_lane-quick > $(LANE_DIR)/signoff_quick.log 2>&1; \
+		status=$$?; tail -3 $(LANE_DIR)/signoff_quick.log; exit $$status
 
 # --------------------------------------------------------------------------
 # Continuous integration
