@@ -41,24 +41,33 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------------------
 
 # Cell rails in the column, TopMetal1 upright straps and TopMetal2 straps
-# across the whole die, which are the block's supply pins. The pairs are
-# centred on the middle of the column and on the middle channels, so that
-# the short TopMetal1 pieces left between two lanes still meet a TopMetal2
-# strap of each net.
-set core   [$block getCoreArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+# across the whole die, which are the block's supply pins. Each strap layer
+# carries VSS and VDD in pairs.
+#
+# The TopMetal1 pairs start in the middle of each side channel, where the
+# lane feeds and their clock buffers sit, and are spread evenly between
+# the two. The rails there are otherwise fed from a strap 37 um away, the
+# nearest being blocked over the lane.
+#
+# The TopMetal2 pairs are centred on the middle channels, so that the short
+# TopMetal1 pieces left between two lanes meet a strap of each net.
+set core     [$block getCoreArea]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set core_x   [expr {[$core xMin] / double($dbu)}]
 set core_y   [expr {[$core yMin] / double($dbu)}]
-set tm1_spacing   [expr {$strap_pair_step - $strap_tm1_width}]
-set tm2_spacing   [expr {$strap_pair_step - $strap_tm2_width}]
-set tm1_offset [expr {fmod($centre_x - $strap_pair_step / 2.0 - $strap_tm1_width / 2.0 - $core_x, $strap_pitch)}]
-set tm2_offset [expr {fmod($centre_y - $strap_pair_step / 2.0 - $strap_tm2_width / 2.0 - $core_y, $strap_pitch)}]
+lassign [dict get [die_regions] column] lane_edge_west - lane_edge_east -
+set side_west  [expr {$lane_edge_west + $side_channel / 2.0}]
+set side_east  [expr {$lane_edge_east - $side_channel / 2.0}]
+set tm1_pitch  [expr {round(($side_east - $side_west) / round(($side_east - $side_west) / $strap_pitch) * 100) / 100.0}]
+set tm1_spacing [expr {$strap_tm1_step - $strap_tm1_width}]
+set tm1_offset  [expr {fmod($side_west - $strap_tm1_step / 2.0 - $core_x, $tm1_pitch)}]
+set tm2_spacing [expr {$strap_tm2_step - $strap_tm2_width}]
+set tm2_offset  [expr {fmod($centre_y - $strap_tm2_step / 2.0 - $core_y, $strap_pitch)}]
 
 define_pdn_grid -name top -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1    -width $rail_width -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap_tm1_width -spacing $tm1_spacing \
-    -pitch $strap_pitch -offset $tm1_offset
+    -pitch $tm1_pitch -offset $tm1_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap_tm2_width -spacing $tm2_spacing \
     -pitch $strap_pitch -offset $tm2_offset
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}

@@ -39,12 +39,14 @@ set row_halo         4.0
 # Power grid
 # --------------------------------------------------------------------------
 
-# VSS and VDD straps in pairs, 16 um apart centre to centre, every 50 um
+# VSS and VDD straps in pairs about every 50 um. A TopMetal1 pair, 10 um
+# apart centre to centre, fits a side channel.
 set rail_width       0.44
 set strap_pitch     50.0
 set strap_tm1_width  4.0
+set strap_tm1_step  10.0
 set strap_tm2_width  6.0
-set strap_pair_step 16.0
+set strap_tm2_step  16.0
 set sram_m5_width    3.0
 set sram_m5_pitch   20.0
 
