@@ -159,19 +159,22 @@ are shared between the two.
 6.1 Straps
 ----------
 
-The top carries power on TopMetal1 and TopMetal2. Every strap layer carries
-VSS and VDD in pairs, 16 um apart centre to centre, with one pair every
-50 um. The pairs are centred on the column centre and on the middle
-channels, so the short TopMetal1 pieces between two lanes meet a TopMetal2
-strap of each net. The table below gives the layers.
+The top carries power on TopMetal1 and TopMetal2, each with VSS and VDD
+straps in pairs about every 50 um. TopMetal1 is blocked over the lanes, so
+its pairs lie in the column. The first and last pairs sit in the middle of
+the side channels, where the lane feeds and their clock buffers are placed,
+and the others are spread evenly between them. The TopMetal2 pairs are
+centred on the middle channels, so that the short TopMetal1 pieces between
+two lanes meet a TopMetal2 strap of each net. The table below gives the
+layers.
 
 =========== ========== ============ ============== ===========================================
-Layer       Width (um) Pitch (um)   Where          Role
+Layer       Width (um) Pitch (um)   Pair step (um) Role
 =========== ========== ============ ============== ===========================================
-Metal1      0.44       3.78         column rows    cell rails
-Metal5      3.00       20.0         memories       local straps across the memory pins
-TopMetal1   4.00       50.0         column         upright straps, stacked vias to the rails
-TopMetal2   6.00       50.0         whole core     block supply pins, joins lanes and column
+Metal1      0.44       3.78                        cell rails in the column
+Metal5      3.00       20.0                        local straps across the memory pins
+TopMetal1   4.00       49.96        10             upright straps, stacked vias to the rails
+TopMetal2   6.00       50.0         16             block supply pins, joins lanes and column
 =========== ========== ============ ============== ===========================================
 
 The lanes bring their own grid with supply pins on TopMetal1. The top adds
@@ -189,9 +192,14 @@ reach the TopMetal1 straps above. One strap crosses every 10 um, so the
 The limit of 3% on each rail is shared out as 1.5% inside the lane and 1.5%
 at the top, because the drops of the two levels add. At the top the supply
 enters on the TopMetal2 straps, which are the block pins, and reaches a lane
-through one via array. The column cells are at most 25 um along a rail from
-a strap of their net. The top's share is measured by the sign-off drop
-check, which has not been run yet.
+through one via array. A column cell is at most 25 um along a rail from a
+strap of its net.
+
+An estimate from the routed top, with the top's own cells alone at an
+activity of 0.1 and a supply of 1.08 V, gave 31 mW and a worst drop of
+0.18% on VDD and 0.19% on VSS. Before the side-channel pairs were added
+the clock buffers beside the lane pins saw 1.23% and 1.31%. The sign-off
+drop check, which adds the lanes' current, has not been run.
 
 7 Clocking
 ==========
@@ -252,7 +260,7 @@ Spread inside one lane, earliest to latest arrival  0.30
 Mismatch between the four branches                  0.05        0.006
 Column against the lanes' mean arrival              0.20        0.04
 Reserve                                             0.15
-Limit, all registers and macro clock pins           0.70        0.59
+Limit, all registers and macro clock pins           0.70        0.57
 =================================================== =========== ==========
 
 The cost of the unshared tree on paths across the lane boundary is carried
@@ -300,29 +308,29 @@ Target              Database           Content
 ``image-top``                          pictures of placement, grid and congestion
 =================== ================== ================================================
 
-The first placement used the synthesized top netlist (14,582 cells), with a
-lane abstract and slow timing view written from the lane's placed database
-in place of the lane's delivered views. Its figures are estimates, and the
-lane clock was ideal. The table below gives them.
+The first run used the synthesized top netlist (14,582 cells), with a lane
+abstract and slow timing view written from the lane's placed database in
+place of the lane's delivered views. The lane had no clock tree yet, so its
+view was given the 1.8 ns of internal insertion budgeted in section 7.2.
+All figures below are estimates at the slow corner, the routed ones on the
+flow's own extraction.
 
 =============================================== ===================================
 Figure                                          Value
 =============================================== ===================================
-Worst setup slack, slow corner, placed          +1.019 ns (target -0.44 or better)
-Total negative setup slack                      0
+Worst setup slack, placed, ideal clocks         +0.63 ns (target -0.44 or better)
 Utilization of the column rows                  31%
 Top chains                                      7 of 458 or 459, 1 of 106
 Congested gcells at global route, west channel  0
 Congested gcells at global route, east channel  0
-Congested gcells elsewhere                      1
+Congested gcells elsewhere                      3
+Worst setup slack after the clock tree          -0.06 ns
+Worst setup slack, routed                       +0.73 ns
+Worst hold slack, routed                        +0.02 ns
+Hold buffers, routed                            1,091, 3.5% of cell area
+Router violations                               0
 =============================================== ===================================
 
-The lane had no clock tree yet, so for the clock tree and routing its view
-was given the 1.8 ns of internal insertion budgeted in section 7.2. After
-the clock tree the worst setup slack was -0.06 ns, on one scan path
-into the first stage of the ring reset synchronizer. The routed top has no
-router violations. On the flow's own extraction at the slow corner its
-worst setup slack is +0.69 ns and its worst hold slack +0.01 ns, with
-1,011 hold buffers (about 3% of cell area). The static drop and the
-sign-off checks of the top have not been run, and the routed figures rest
-on the lane view described above.
+The setup miss after the clock tree is one scan path into the first stage
+of the ring reset synchronizer, and it closes after routing. The static
+drop and the sign-off checks of the top have not been run.
