@@ -240,7 +240,7 @@ Segment                                             Length       Budget (ns) Fir
 =================================================== ============ =========== ==========
 Trunk, clock pin to root output                     about 2.9 mm 1.6         1.47
 Branch, root output to lane clock pin               0.86 mm      0.8         0.72
-Lane tree, lane clock pin to lane registers                      1.8         1.80
+Lane tree, lane clock pin to lane registers                      1.8         1.80 (view)
 Total to lane registers and macros                               4.2         3.99
 Column tree, root output to column registers                     2.7         2.55 to 2.65
 Limit from the core pin to any register or macro                 5.1         4.13
