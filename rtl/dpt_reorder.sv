@@ -204,18 +204,36 @@ module dpt_reorder
   // Strain stream control
   // ==========================================================================
 
-  logic                 fetch_valid;
-  logic                 capture_valid;
-  logic                 window_valid;
-  logic                 sum_valid;
-  logic                 partial_valid;
-  logic                 scaled_valid;
-  logic [STEP_BITS-1:0] fetch_step;
-  logic [STEP_BITS-1:0] capture_step;
-  logic [STEP_BITS-1:0] window_step;
-  logic [STEP_BITS-1:0] sum_step;
-  logic [STEP_BITS-1:0] partial_step;
-  logic [STEP_BITS-1:0] scaled_step;
+  // Each step carries four flags down the stream: it leaves a sample (from
+  // step 8 on), it leaves sample 0, it keeps the strain of the step before,
+  // and it leaves sample 511.
+  typedef struct packed {
+    logic output_sample;
+    logic first;
+    logic hold;
+    logic last;
+  } step_flags_t;
+
+  logic        fetch_valid;
+  logic        capture_valid;
+  logic        window_valid;
+  logic        sum_valid;
+  logic        partial_valid;
+  logic        scaled_valid;
+  step_flags_t step_flags;
+  step_flags_t fetch_flags;
+  step_flags_t capture_flags;
+  step_flags_t window_flags;
+  step_flags_t sum_flags;
+  step_flags_t partial_flags;
+  step_flags_t scaled_flags;
+
+  // Step i carries the strain of sample i-4 and leaves sample i-8. Samples 0
+  // to 3 keep the strain of sample 4, and 508 to 511 that of sample 507.
+  assign step_flags.output_sample = (step >= STEP_BITS'(FIRST_OUT));
+  assign step_flags.first         = (step == STEP_BITS'(FIRST_OUT));
+  assign step_flags.hold          = (step < STEP_BITS'(FIRST_OUT + 4)) || (step >= STEP_BITS'(STEPS - 4));
+  assign step_flags.last          = (step == STEP_BITS'(STEPS - 1));
 
   // The fetch stage always moves, because its word is already in the macro.
   // Later stages move on advance.
@@ -241,23 +259,21 @@ module dpt_reorder
   end
 
   always_ff @(posedge clk) begin
-    fetch_step <= step;
+    fetch_flags <= step_flags;
     if (advance) begin
-      capture_step <= fetch_step;
-      window_step  <= capture_step;
-      sum_step     <= window_step;
-      partial_step <= sum_step;
-      scaled_step  <= partial_step;
+      capture_flags <= fetch_flags;
+      window_flags  <= capture_flags;
+      sum_flags     <= window_flags;
+      partial_flags <= sum_flags;
+      scaled_flags  <= partial_flags;
     end
   end
 
-  // Step i carries the strain of sample i-4 and leaves sample i-8. Samples 0
-  // to 3 keep the strain of sample 4, and 508 to 511 that of sample 507.
   assign window_shift = advance && capture_valid;
   assign delay_shift  = advance && scaled_valid;
-  assign strain_load  = advance && scaled_valid && (scaled_step >= STEP_BITS'(FIRST_OUT));
-  assign strain_take  = (scaled_step == STEP_BITS'(FIRST_OUT));
-  assign strain_hold  = (scaled_step < STEP_BITS'(FIRST_OUT + 4)) || (scaled_step >= STEP_BITS'(STEPS - 4));
+  assign strain_load  = advance && scaled_valid && scaled_flags.output_sample;
+  assign strain_take  = scaled_flags.first;
+  assign strain_hold  = scaled_flags.hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,8 +282,8 @@ module dpt_reorder
       stream_last  <= 1'b0;
     end else if (advance) begin
       stream_valid <= strain_load;
-      stream_first <= strain_load && (scaled_step == STEP_BITS'(FIRST_OUT));
-      stream_last  <= strain_load && (scaled_step == STEP_BITS'(STEPS - 1));
+      stream_first <= strain_load && scaled_flags.first;
+      stream_last  <= strain_load && scaled_flags.last;
     end
   end
 
