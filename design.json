@@ -80,7 +80,8 @@
   "spec": "doc/specification.rst",
   "model": "model/dpt_model.sv",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "dpt_lane"
   ],
   "platform": "ihp-sg13g2",
   "goal": {

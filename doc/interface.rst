@@ -94,8 +94,11 @@ Nibble  Content
 ======= =================================================================
 
 Every nibble received appears on ``ring_out_*`` three ring-clock cycles later.
-In a read frame addressed to this node, nibbles 2 to 5 leave with the value
-that the register held when nibble 1 arrived. A write frame addressed to this
+A run whose nibble 0 is 1 and whose nibble 1 asks for a read has its nibbles 2
+to 5, as far as they exist, replaced by the value that the register held when
+nibble 1 arrived. The decision rests on nibbles 0 and 1 alone, because the
+run's length is not known when nibble 2 leaves, so a read run of five or seven
+nibbles is answered too. A write frame addressed to this
 node is forwarded unchanged and writes the register in the cycle after its
 last nibble. A run of valid nibbles that is shorter or longer than six is
 forwarded unchanged and writes nothing. Frames with another node address are
@@ -120,7 +123,7 @@ Addr  Name           Access Reset   Content
 LINE_COUNT counts an output line when its beat 511 is taken. STATUS bit 1 is
 high once the core has left reset and received the file. Both read values
 come from the core through the status handshake and trail the core by at most
-4 ring-clock periods plus 4 core-clock periods. Both read 0 after a ring reset
+12 ring-clock periods plus 12 core-clock periods. Both read 0 after a ring reset
 until the next status transfer, and after a core reset until the core has
 sent its new state.
 

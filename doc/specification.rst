@@ -210,9 +210,11 @@ sample 0 of the new line reaches them, so the tail of the previous line keeps
 its old values.
 
 A line whose beat 0 is accepted before the last nibble of the writing frame
-uses the old values. A line whose beat 0 is accepted 5 ring-clock periods plus
-8 core-clock periods or more after that nibble uses the new values. A line in
-between uses either, the same in all four lanes.
+uses the old values. A line whose beat 0 is accepted 12 ring-clock periods
+plus 12 core-clock periods or more after that nibble uses the new values. A
+line in between uses either, the same in all four lanes. The window allows for
+a transfer that is already under way when the write ends, since the new file
+waits for its round trip.
 
 3 Pipeline
 ==========
