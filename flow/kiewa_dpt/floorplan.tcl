@@ -94,13 +94,14 @@ foreach inst [$block getInsts] {
 
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 
-# Rows that cross the middle channels keep only their part in the column.
-# Rails and their via stacks would otherwise block Metal2 to Metal5 along
-# the channels, which are left to the two buses.
+# Rows that cross the middle channels keep only their part in the column,
+# without the side channels. Rails and their via stacks would otherwise
+# block Metal2 to Metal5 along the channels and where the buses turn into
+# the column.
 set channel_bottom [expr {round(($south_y + $lane_height) * $dbu)}]
 set channel_top    [expr {round($north_y * $dbu)}]
-set keep_left      [expr {round([snap_up [expr {$west_x + $lane_width + $row_halo}] $site_width] * $dbu)}]
-set keep_right     [expr {round([snap [expr {$east_x - $row_halo}] $site_width] * $dbu)}]
+set keep_left      [expr {round($column_x * $dbu)}]
+set keep_right     [expr {round($column_x2 * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $channel_bottom || [$box yMin] >= $channel_top} continue

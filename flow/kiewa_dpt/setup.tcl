@@ -104,14 +104,16 @@ proc die_regions {} {
 # Global-route adjustments, read by the placer and the router. Horizontal
 # layers stay low outside the column, because each middle channel has 95
 # tracks on Metal3 and 95 on Metal5 for a bus of 131 signals. The column,
-# which holds the cells, gets the usual cut on Metal3.
+# which holds most cells, gets the usual cut on Metal3. The side channels
+# keep the low figure, since the buses turn there.
 proc routing_adjustments {} {
     set_global_routing_layer_adjustment Metal2    0.65
     set_global_routing_layer_adjustment Metal3    0.10
     set_global_routing_layer_adjustment Metal4    0.15
     set_global_routing_layer_adjustment Metal5    0.10
     set_global_routing_layer_adjustment TopMetal1 0.15
-    set column [dict get [die_regions] column]
+    lassign [dict get [die_regions] column] west south east north
+    set column [list [expr {$west + $::side_channel}] $south [expr {$east - $::side_channel}] $north]
     set_global_routing_region_adjustment $column -layer Metal3 -adjustment 0.45
 }
 
