@@ -62,8 +62,10 @@ plain channels.
 
 The core is the bounding box of the four lanes, from (19.68, 18.90) to
 (3868.80, 1935.36) um. Rows are cut 4 um clear of every lane and memory.
-Rows that cross the middle channels keep only their part in the column, so
-the channels carry no rails, no via stacks and no cells. The edge channels
+Rows at the height of the middle channels keep only their part in the
+column and lose it in the side channels, so the channels and the mouths
+where the buses turn into the column carry no rails, no via stacks and no
+cells. The edge channels
 hold pins and wires only.
 
 After placement the column holds 1.143 mm2 of rows and 0.350 mm2 of cells,
@@ -231,38 +233,39 @@ No clock buffer stands in a middle channel.
 -----------
 
 Insertion delay is budgeted at the slow corner as below. The lane's share is
-the latest arrival that the lane publishes at its clock pin. The first tree
-was built with placement parasitics and a lane view that claims 1.8 ns of
-internal insertion, and its figures are estimates.
+the earliest and latest arrival that the lane publishes at its clock pin.
+The figures of the first routed top are given beside the budgets, on the
+flow's own extraction and without the 5% derates.
 
-=================================================== ============ =========== ==========
-Segment                                             Length       Budget (ns) First tree
-=================================================== ============ =========== ==========
-Trunk, clock pin to root output                     about 2.9 mm 1.6         1.47
-Branch, root output to lane clock pin               0.86 mm      0.8         0.72
-Lane tree, lane clock pin to lane registers                      1.8         1.80 (view)
-Total to lane registers and macros                               4.2         3.99
-Column tree, root output to column registers                     2.7         2.55 to 2.65
-Limit from the core pin to any register or macro                 5.1         4.13
-=================================================== ============ =========== ==========
+=================================================== ============ =========== ============
+Segment                                             Length       Budget (ns) Routed (ns)
+=================================================== ============ =========== ============
+Trunk, clock pin to root output                     about 2.9 mm 1.6         0.73
+Branch, root output to lane clock pin               0.86 mm      0.8         0.49
+Lane tree, lane clock pin to lane registers                      1.8         1.04 to 1.78
+Total to lane registers and macros                               4.2         2.26 to 3.00
+Column tree, root output to column registers                     2.7         1.71 to 2.23
+Limit from the core pin to any register or macro                 5.1         3.00
+=================================================== ============ =========== ============
 
 The trunk runs unbuffered for its first 1.6 mm, along the south edge
-channel, which takes 0.67 ns. The column tap is delayed by two delay cells,
-so that the column registers are clocked with the lane registers.
+channel. The column tap is delayed by a delay cell, so that the column
+registers are clocked with the lane registers.
 
 Skew across the core domain is limited to 0.7 ns, all 36 macro clock pins
 included. It is shared out as follows.
 
-=================================================== =========== ==========
-Part                                                Budget (ns) First tree
-=================================================== =========== ==========
-Spread inside one lane, earliest to latest arrival  0.30
-Mismatch between the four branches                  0.05        0.006
-Column against the lanes' mean arrival              0.20        0.04
+=================================================== =========== ============
+Part                                                Budget (ns) Routed (ns)
+=================================================== =========== ============
+Spread inside one lane, earliest to latest arrival  0.30        0.26 (view)
+Mismatch between the four branches                  0.05        0.011
+Column against the lanes' mean arrival              0.20        0.06
 Reserve                                             0.15
-Limit, all registers and macro clock pins           0.70        0.57
-=================================================== =========== ==========
+Limit, all registers and macro clock pins           0.70        0.69
+=================================================== =========== ============
 
+With the 5% derates applied to both ends, the same spread reads 0.98 ns.
 The cost of the unshared tree on paths across the lane boundary is carried
 in the lane port budgets.
 
@@ -273,18 +276,19 @@ The top routes signals on Metal2 to TopMetal1 and the clock on Metal3 to
 TopMetal1. A middle channel of 39.90 um has 95 horizontal tracks on Metal3
 and 95 on Metal5 at a pitch of 0.42 um, for a bus of 131 signals. The
 global router therefore cuts horizontal capacity only lightly outside the
-column, and the usual cut on Metal3 applies in the column alone. The table
+column, and the usual cut on Metal3 applies in the column alone, not in the
+side channels, where the buses turn. The table
 below gives the adjustments, which the placer reads too.
 
-=========== ================ ==================
-Layer       Whole die        Added in column
-=========== ================ ==================
+=========== ================ ==========================
+Layer       Whole die        Added in the column proper
+=========== ================ ==========================
 Metal2      0.65
 Metal3      0.10             0.45
 Metal4      0.15
 Metal5      0.10
 TopMetal1   0.15
-=========== ================ ==================
+=========== ================ ==========================
 
 With 0.10 the router sees about 171 tracks in each channel. Part of a bus
 moves to the die-edge margin only if the global route shows overflow there.
@@ -308,29 +312,28 @@ Target              Database           Content
 ``image-top``                          pictures of placement, grid and congestion
 =================== ================== ================================================
 
-The first run used the synthesized top netlist (14,582 cells), with a lane
-abstract and slow timing view written from the lane's placed database in
-place of the lane's delivered views. The lane had no clock tree yet, so its
-view was given the 1.8 ns of internal insertion budgeted in section 7.2.
-All figures below are estimates at the slow corner, the routed ones on the
-flow's own extraction.
+The first run used the synthesized top netlist (14,582 cells) and the
+lane's own abstract and slow timing view, written from the routed lane.
+All figures below are at the slow corner, the routed ones on the flow's
+own extraction.
 
 =============================================== ===================================
 Figure                                          Value
 =============================================== ===================================
-Worst setup slack, placed, ideal clocks         +0.63 ns (target -0.44 or better)
+Worst setup slack, placed, ideal clocks         +0.46 ns (target -0.44 or better)
 Utilization of the column rows                  31%
 Top chains                                      7 of 458 or 459, 1 of 106
 Congested gcells at global route, west channel  0
 Congested gcells at global route, east channel  0
-Congested gcells elsewhere                      3
-Worst setup slack after the clock tree          -0.06 ns
-Worst setup slack, routed                       +0.73 ns
-Worst hold slack, routed                        +0.02 ns
-Hold buffers, routed                            1,091, 3.5% of cell area
+Congested gcells elsewhere                      1
+Worst setup slack after the clock tree          +0.13 ns
+Worst setup slack, routed                       +0.83 ns
+Worst hold slack, routed                        +0.07 ns
+Hold buffers, routed                            675, 2.2% of cell area
 Router violations                               0
 =============================================== ===================================
 
-The setup miss after the clock tree is one scan path into the first stage
-of the ring reset synchronizer, and it closes after routing. The static
-drop and the sign-off checks of the top have not been run.
+Before the rows and the column's Metal3 cut were taken out of the bus
+mouths, the same run had 5 congested gcells in each channel and 4 beside
+them. The static drop and the sign-off checks of the top have not been
+run.
