@@ -199,8 +199,9 @@ strap of its net.
 
 An estimate from the routed top, with the top's own cells alone at an
 activity of 0.1 and a supply of 1.08 V, gave 31 mW and a worst drop of
-0.18% on VDD and 0.19% on VSS. Before the side-channel pairs were added
-the clock buffers beside the lane pins saw 1.23% and 1.31%. The sign-off
+0.17% on VDD and 0.16% on VSS. In earlier runs without the side-channel
+pairs, or with an end strap that overhung the rows and so got no vias, the
+clock buffers beside the lane pins saw up to 1.31%. The sign-off
 drop check, which adds the lanes' current, has not been run.
 
 7 Clocking
@@ -241,11 +242,11 @@ flow's own extraction and without the 5% derates.
 Segment                                             Length       Budget (ns) Routed (ns)
 =================================================== ============ =========== ============
 Trunk, clock pin to root output                     about 2.9 mm 1.6         0.73
-Branch, root output to lane clock pin               0.86 mm      0.8         0.49
+Branch, root output to lane clock pin               0.86 mm      0.8         0.50
 Lane tree, lane clock pin to lane registers                      1.8         1.04 to 1.78
-Total to lane registers and macros                               4.2         2.26 to 3.00
+Total to lane registers and macros                               4.2         2.27 to 3.01
 Column tree, root output to column registers                     2.7         1.71 to 2.23
-Limit from the core pin to any register or macro                 5.1         3.00
+Limit from the core pin to any register or macro                 5.1         3.01
 =================================================== ============ =========== ============
 
 The trunk runs unbuffered for its first 1.6 mm, along the south edge
@@ -259,10 +260,10 @@ included. It is shared out as follows.
 Part                                                Budget (ns) Routed (ns)
 =================================================== =========== ============
 Spread inside one lane, earliest to latest arrival  0.30        0.26 (view)
-Mismatch between the four branches                  0.05        0.011
+Mismatch between the four branches                  0.05        0.009
 Column against the lanes' mean arrival              0.20        0.06
 Reserve                                             0.15
-Limit, all registers and macro clock pins           0.70        0.69
+Limit, all registers and macro clock pins           0.70        0.70
 =================================================== =========== ============
 
 With the 5% derates applied to both ends, the same spread reads 0.98 ns.
@@ -325,11 +326,11 @@ Utilization of the column rows                  31%
 Top chains                                      7 of 458 or 459, 1 of 106
 Congested gcells at global route, west channel  0
 Congested gcells at global route, east channel  0
-Congested gcells elsewhere                      1
+Congested gcells elsewhere                      5, in the side channels
 Worst setup slack after the clock tree          +0.13 ns
-Worst setup slack, routed                       +0.83 ns
-Worst hold slack, routed                        +0.07 ns
-Hold buffers, routed                            675, 2.2% of cell area
+Worst setup slack, routed                       +0.84 ns
+Worst hold slack, routed                        +0.06 ns
+Hold buffers, routed                            682, 2.2% of cell area
 Router violations                               0
 =============================================== ===================================
 

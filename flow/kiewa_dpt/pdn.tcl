@@ -44,10 +44,12 @@ foreach inst [$block getInsts] {
 # across the whole die, which are the block's supply pins. Each strap layer
 # carries VSS and VDD in pairs.
 #
-# The TopMetal1 pairs start in the middle of each side channel, where the
-# lane feeds and their clock buffers sit, and are spread evenly between
-# the two. The rails there are otherwise fed from a strap 37 um away, the
-# nearest being blocked over the lane.
+# The TopMetal1 pairs start in each side channel, where the lane feeds and
+# their clock buffers sit, and are spread evenly between the two. The
+# outer strap of each end pair lies wholly over the rows, which stop 4 um
+# short of the lane, or it gets no vias to the rails. Without these pairs
+# the rails there are fed from a strap 37 um away, the nearest being
+# blocked over the lane.
 #
 # The TopMetal2 pairs are centred on the middle channels, so that the short
 # TopMetal1 pieces left between two lanes meet a strap of each net.
@@ -56,8 +58,9 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set core_x   [expr {[$core xMin] / double($dbu)}]
 set core_y   [expr {[$core yMin] / double($dbu)}]
 lassign [dict get [die_regions] column] lane_edge_west - lane_edge_east -
-set side_west  [expr {$lane_edge_west + $side_channel / 2.0}]
-set side_east  [expr {$lane_edge_east - $side_channel / 2.0}]
+set pair_inset [expr {$row_halo + $strap_tm1_width / 2.0 + $strap_tm1_step / 2.0 + 0.5}]
+set side_west  [expr {$lane_edge_west + $pair_inset}]
+set side_east  [expr {$lane_edge_east - $pair_inset}]
 set tm1_pitch  [expr {round(($side_east - $side_west) / round(($side_east - $side_west) / $strap_pitch) * 100) / 100.0}]
 set tm1_spacing [expr {$strap_tm1_step - $strap_tm1_width}]
 set tm1_offset  [expr {fmod($side_west - $strap_tm1_step / 2.0 - $core_x, $tm1_pitch)}]
