@@ -221,7 +221,9 @@ pin, and the four branches are mirror images of one another, 863.67 um long
 each. The feed clocks the lane and the column registers on that lane's
 ports, so that a path across the lane boundary shares the tree down to the
 feed. The tree builder balances those registers against the lane's internal
-insertion delay, which the lane's timing view gives.
+insertion delay, which the lane's timing view gives. Its own skew is bounded
+to 0.5 ns, because unbounded it clocked the port registers up to 1.35 ns
+apart in order to gain slack.
 
 The column tap clocks every other register. Delay cells in front of it are
 added one at a time until the column registers are clocked no earlier than
