@@ -14,6 +14,7 @@ help:
 -include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/kiewa_dpt.mk
 
 # ==========================================================================
 # Continuous integration
