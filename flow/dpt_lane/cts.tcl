@@ -51,8 +51,6 @@ stage_report 4_0_tree
 
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-
-set before_hold [clock_cell_names]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -64,4 +62,4 @@ check_placement -verbose
 estimate_parasitics -placement
 stage_report 4_1_cts
 stage_save 4_1_cts 1
-clock_report $build_dir/reports/4_1_cts_clock.rpt $before_hold $macro_master u_backtrack.word
+clock_report $build_dir/reports/4_1_cts_clock.rpt $macro_master u_backtrack.word

@@ -6,6 +6,7 @@ source flow/dpt_lane/setup.tcl
 set stage_input $build_dir/4_1_cts.odb
 source flow/lib/corners.tcl
 source flow/lib/report.tcl
+source flow/lib/clock.tcl
 set_routing_layers -signal $signal_layers
 
 set_propagated_clock [all_clocks]
@@ -103,3 +104,4 @@ write_verilog $build_dir/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 stage_report 5_2_route
+clock_report $build_dir/reports/5_2_route_clock.rpt $macro_master u_backtrack.word

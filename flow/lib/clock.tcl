@@ -2,13 +2,6 @@
 # clock.tcl  Clock arrival, capture skew and hold cell reports
 # ==========================================================================
 
-# Names of every instance, so that cells added later can be told apart
-proc clock_cell_names {} {
-    set names [dict create]
-    foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
-    return $names
-}
-
 # Earliest and latest arrival of the rising clock edge at a pin
 proc clock_arrival {pin scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
@@ -25,9 +18,9 @@ proc clock_area {inst} {
 }
 
 # Insertion and skew at every scene, the skew between each macro's read
-# clock and its capture registers, and the area of cells added since the
-# names in before were taken
-proc clock_report {file before macro_master capture} {
+# clock and its capture registers, and the area of the hold cells, which
+# repair names hold followed by a number
+proc clock_report {file macro_master capture} {
     set block [ord::get_db_block]
     set flops {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -106,7 +99,7 @@ proc clock_report {file before macro_master capture} {
         if {[$master isBlock] || [$master isFiller]} continue
         set area [clock_area $inst]
         set total [expr {$total + $area}]
-        if {![dict exists $before [$inst getName]]} {
+        if {[regexp {^hold\d+$} [$inst getName]]} {
             set added [expr {$added + $area}]
             incr added_count
         }

@@ -2,12 +2,12 @@
 # gds.py  Merge a routed DEF with the cell layouts
 # ==========================================================================
 
+# KLayout ends with exit code 0 on sys.exit, so faults raise instead.
 # Run as: klayout -zz -r flow/lib/gds.py -rd def=IN.def -rd out=OUT.gds
 #         -rd lefs="A.lef B.lef" -rd gds="A.gds B.gds" -rd map=LAYERS.map
 #         -rd top=NAME [-rd allow_empty=REGEX]
 
 import re
-import sys
 
 import klayout.db as db
 
@@ -33,7 +33,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"gds: no cell {top} in {def_file}")
+    raise RuntimeError(f"gds: no cell {top} in {def_file}")
 
 # --------------------------------------------------------------------------
 # Cell layouts
@@ -52,7 +52,7 @@ for path in gds_files:
 missing = sorted(name for name in placed
                  if layout.cell(name).is_empty() and not empty_allowed.search(name))
 if missing:
-    sys.exit("gds: no layout for " + " ".join(missing))
+    raise RuntimeError("gds: no layout for " + " ".join(missing))
 
 # --------------------------------------------------------------------------
 # Output
