@@ -1,0 +1,6 @@
+level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+dpt_lane,01-clock-tree-160um,dc032ff,cts,0.741,0.000,0.100,,,
+dpt_lane,01-clock-tree,dc032ff,cts,0.947,0.000,0.101,,,428480
+dpt_lane,02-global-route-0.65,d979c11,groute,0.959,0.000,0.100,3375,,
+dpt_lane,02-global-route,d979c11,route,0.776,0.000,0.100,174,0,430156
+dpt_lane,03-first-signoff,a4f3f63,signoff,0.800,0.000,0.089,174,0,430156
