@@ -32,13 +32,15 @@ $(BENCH_EXE): $(BENCH_SOURCES) tb/bench.mk
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_OBJ) $(BENCH_MODELS) $(BENCH_SOURCES) \
 		> $(BENCH_DIR)/build.log 2>&1 || (grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; false)
 
-# One run: its log, its time and a verdict taken from its last line.
-# Lines that start with "- " are the simulator's own closing report.
+# $(call bench_run,PLUSARGS,COMMAND,LOG_FOLDER) gives one run its log, its
+# time and a verdict from its last line. Lines that start with "- " are the
+# simulator's own closing report.
 define bench_run
 	name=$$(echo "$(1)" | sed 's/^+//; s/ +/,/g'); \
-	log=$(BENCH_DIR)/logs/$$name.log; \
+	log=$(3)/$$name.log; \
+	mkdir -p $(3); \
 	start=$$(date +%s.%N); \
-	$(BENCH_EXE) $(1) $(BENCH_PERIOD) > $$log 2>&1; \
+	$(2) $(1) $(BENCH_PERIOD) > $$log 2>&1; \
 	code=$$?; \
 	seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.2f", $$2 - $$1}'); \
 	last=$$(grep -v '^- ' $$log | tail -1); \
@@ -48,18 +50,22 @@ define bench_run
 	[ $$verdict = pass ]
 endef
 
-bench: $(BENCH_EXE)
-	@mkdir -p $(BENCH_DIR)/logs
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+# the runs of the design description, one a line
+BENCH_RUNS = $(BENCH_DIR)/runs.txt
+.PHONY: $(BENCH_RUNS)
+$(BENCH_RUNS):
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+bench: $(BENCH_EXE) $(BENCH_RUNS)
 	@failed=0; \
 	while read -r run; do \
-		( $(call bench_run,$$run) ) || failed=$$((failed + 1)); \
-	done < $(BENCH_DIR)/runs.txt; \
+		( $(call bench_run,$$run,$(BENCH_EXE),$(BENCH_DIR)/logs) ) || failed=$$((failed + 1)); \
+	done < $(BENCH_RUNS); \
 	echo "$$failed runs failed"; \
 	[ $$failed -eq 0 ]
 
 # make bench-one RUN="+test=stalls +seed=2"
 RUN ?= +test=workload
 bench-one: $(BENCH_EXE)
-	@mkdir -p $(BENCH_DIR)/logs
-	@$(call bench_run,$(RUN))
+	@$(call bench_run,$(RUN),$(BENCH_EXE),$(BENCH_DIR)/logs)

@@ -468,7 +468,6 @@ module kiewa_dpt_tb;
   beat_t in_queue[$];
   int    in_gap_percent      = 0;
   int    in_withdraw_percent = 0;
-  bit    in_hold             = 1'b0;
 
   always @(posedge clk) begin
     cycle++;
@@ -478,7 +477,7 @@ module kiewa_dpt_tb;
       accept_beat(taken.data, taken.first);
     end
 
-    if (in_queue.size() != 0 && !in_hold && (input_random() % 100) >= in_gap_percent) begin
+    if (in_queue.size() != 0 && (input_random() % 100) >= in_gap_percent) begin
       if (rf_valid && rf_ready !== 1'b1 && (input_random() % 100) < in_withdraw_percent) begin
         rf_valid <= 1'b0;
         rf_first <= 1'b0;
@@ -905,13 +904,18 @@ module kiewa_dpt_tb;
     end
   endfunction
 
+  // Every lane draws its own profile, so over a few lines each lane's track
+  // visits every lag in both directions.
   function automatic stim_line speckle_line();
     stim_line line;
     line = new();
-    fill_lane(line, 0, KIND_RAMP,  data_uniform(0.5, 2.5), data_uniform(4.0, 6.0), 1000.0, 30);
-    fill_lane(line, 1, KIND_SINE,  data_uniform(6.0, 8.0), 2.5, 1000.0, 30);
-    fill_lane(line, 2, KIND_RAMP,  3.3, 3.3, 1000.0, 30);
-    fill_lane(line, 3, KIND_STEPS, data_uniform(10.0, 11.0), 1.6, 1000.0, 30);
+    for (int k = 0; k < LANES; k++) begin
+      case (data_random() % 3)
+        0:       fill_lane(line, k, KIND_RAMP, data_uniform(0.0, 15.0), data_uniform(0.0, 15.0), 1000.0, 30);
+        1:       fill_lane(line, k, KIND_SINE, data_uniform(3.0, 12.0), data_uniform(1.0, 3.0), 1000.0, 30);
+        default: fill_lane(line, k, KIND_STEPS, data_uniform(0.0, 9.0), data_uniform(0.5, 3.0), 1000.0, 30);
+      endcase
+    end
     return line;
   endfunction
 
@@ -1166,8 +1170,8 @@ module kiewa_dpt_tb;
   endtask
 
   task automatic test_reset_both();
-    realtime offsets [8] = '{1.0, 9.0, 17.0, 29.0, 43.0, 61.0, 89.0, 131.0};
-    watchdog_limit = 16000;
+    realtime offsets [12] = '{1.0, 9.0, 17.0, 25.0, 37.0, 49.0, 61.0, 77.0, 93.0, 109.0, 127.0, 149.0};
+    watchdog_limit = 40000;
     config_write(200, 2);
     for (int i = 0; i < 3; i++)
       push_line(speckle_line());
@@ -1181,13 +1185,14 @@ module kiewa_dpt_tb;
     core_reset_release();
     wait_input_sent();
 
-    // resets in each cycle of a transfer, just before a line starts
-    for (int i = 0; i < 8; i++) begin
-      int     writes_before;
-      longint start;
-      int     lead;
+    // Ring resets at every offset after a pair of writes, timed so that the
+    // next line starts just after the pulse.
+    for (int i = 0; i < 12; i++) begin
+      int       writes_before;
+      longint   start;
+      int       lead;
       stim_line line;
-      line = speckle_line();
+      line  = speckle_line();
       start = in_accepted;
       push_line(line);
       lead = int'((300.0 + offsets[i] + 2.0 * RESET_NS) / clk_period);
@@ -1198,13 +1203,32 @@ module kiewa_dpt_tb;
       while (writes_seen < writes_before + 2)
         @(posedge ring_clk);
       #(offsets[i]);
-      if (i % 2 == 0)
-        pulse_ring_reset();
-      else
-        pulse_core_reset();
+      pulse_ring_reset();
     end
     push_line(speckle_line());
     wait_drain(3000);
+
+    // Core resets at the same offsets in mid-line, each followed by one line
+    // that must come out before the next pulse.
+    for (int i = 0; i < 12; i++) begin
+      int     writes_before;
+      longint start;
+      start = in_accepted;
+      push_beats(speckle_line(), 250, 1'b1);
+      wait_accepted(start + 200);
+      writes_before = writes_seen;
+      ring_write(REG_PENALTY, (i % 2 == 0) ? 8'hff : 8'h00);
+      ring_write(REG_COST_SHIFT, (i % 2 == 0) ? 4'hf : 4'h0);
+      while (writes_seen < writes_before + 2)
+        @(posedge ring_clk);
+      #(offsets[i]);
+      pulse_core_reset();
+      push_line(speckle_line());
+      wait_drain(3000);
+    end
+    $display("reset_both: %0d lines out, %0d started inside a configuration window", lines_out, ambiguous_lines);
+    if (lines_out < 24)
+      fail($sformatf("reset_both: %0d lines out, expected at least 24", lines_out));
   endtask
 
   task automatic test_config();
@@ -1277,6 +1301,35 @@ module kiewa_dpt_tb;
       fail($sformatf("ramp strain deviation %0d and %0d over 150 and 450", strain_inner, strain_all));
   endtask
 
+  // samples at an inner lag whose fit has no minimum, and clamped offsets
+  task automatic count_fit_cases(stim_line line, int penalty, int shift);
+    lane_model lane;
+    int        no_minimum;
+    int        clamped;
+    no_minimum = 0;
+    clamped    = 0;
+    for (int k = 0; k < LANES; k++) begin
+      lane = new(LAGS);
+      for (int n = 0; n < LINE_BEATS; n++) begin
+        lane.pre[n]  = sample_value(line.beat[n][32 * k +: 16]);
+        lane.post[n] = sample_value(line.beat[n][32 * k + 16 +: 16]);
+      end
+      lane.find_sad();
+      lane.run(penalty, shift);
+      for (int s = 0; s < SAMPLES; s++) begin
+        if (lane.track[s] > 0 && lane.track[s] < LAGS - 1) begin
+          if (lane.cost_prev[s] - 2 * lane.cost_here[s] + lane.cost_next[s] <= 0)
+            no_minimum++;
+          else if (lane.offset[s] == 128 || lane.offset[s] == -128)
+            clamped++;
+        end
+      end
+    end
+    $display("edges: %0d samples tracked where the fit has no minimum, %0d clamped", no_minimum, clamped);
+    if (no_minimum == 0)
+      fail("edges: no sample tracked where the fit has no minimum");
+  endtask
+
   task automatic test_edges();
     stim_line line;
     int       model_errors;
@@ -1333,6 +1386,7 @@ module kiewa_dpt_tb;
     fill_lane(line, 3, KIND_RAMP, 0.0, 15.0, 1000.0, 30);
     push_line(line);
     wait_accepted(in_accepted + 1);
+    count_fit_cases(line, 255, 3);
 
     // free tracks with no penalty
     config_write(0, 5);
