@@ -101,7 +101,17 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 stage_report 5_2_route
 clock_report $build_dir/reports/5_2_route_clock.rpt $macro_master u_backtrack.word
+
+# Read paths from each macro's clock pin to its capture registers
+set macro_cells [get_cells -hierarchical -filter "ref_name == $macro_master"]
+with_output_to_variable read_paths {
+    report_checks -path_delay max -corner slow -from $macro_cells -to [get_cells u_backtrack.word*] \
+        -group_path_count 4 -endpoint_path_count 1 -format full_clock_expanded -digits 3
+}
+set stream [open $build_dir/reports/5_2_route_macros.rpt w]
+puts $stream $read_paths
+close $stream

@@ -33,7 +33,7 @@ set copy_file [open $view_sdc w]
 puts $copy_file [join $lines \n]
 close $copy_file
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
