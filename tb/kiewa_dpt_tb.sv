@@ -16,7 +16,7 @@ module kiewa_dpt_tb;
   localparam int  LANES         = 4;
   localparam int  LAST_BEAT     = 541;
   localparam real RING_PERIOD   = 20.0;
-  localparam real RING_PHASE    = 7.3;
+  localparam real RING_PHASE    = 7.31;
   localparam real RESET_NS      = 40.0;
   localparam int  LATENCY_LIMIT = 600;
   localparam real RATE_LIMIT    = 3.7;
@@ -469,8 +469,12 @@ module kiewa_dpt_tb;
   int    in_gap_percent      = 0;
   int    in_withdraw_percent = 0;
 
-  always @(posedge clk) begin
+  // Counted on the falling edge, so every block at the rising edge reads the
+  // same cycle number in any simulator.
+  always @(negedge clk)
     cycle++;
+
+  always @(posedge clk) begin
     if (rst_n === 1'b1 && rf_valid && rf_ready === 1'b1) begin
       beat_t taken;
       taken = in_queue.pop_front();
