@@ -155,10 +155,13 @@ $(LANE_DIR)/final.png: $(LANE_DIR)/final.def flow/lib/image.tcl
 # --------------------------------------------------------------------------
 
 # The full run takes 10 to 40 minutes. The quick run covers slack and
-# electrical checks between layouts.
+# electrical checks between layouts. SIGNOFF_ARGS=--record renews the
+# recorded figures in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff-lane signoff-lane-quick
 signoff-lane: $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
-	$(SIGNOFF) run signoff/dpt_lane.toml -j 8 > $(LANE_DIR)/signoff.log 2>&1; \
+	$(SIGNOFF) run signoff/dpt_lane.toml -j 8 $(SIGNOFF_ARGS) > $(LANE_DIR)/signoff.log 2>&1; \
 		status=$$?; tail -3 $(LANE_DIR)/signoff.log; exit $$status
 
 signoff-lane-quick: $(LANE_DIR)/final.def
