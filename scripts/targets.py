@@ -1,0 +1,261 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# targets.py  Targets that the sign-off command does not measure
+# ==========================================================================
+
+import argparse
+import csv
+import json
+import os
+import re
+import sys
+
+INSERTION_LIMIT_NS = 5.1
+SKEW_LIMIT_NS = 0.7
+HOLD_SHARE_LIMIT_PCT = 10.0
+RAIL_LIMIT_PCT = 3.0
+LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
+NOT_CELLS = ("sg13g2_fill", "sg13g2_decap", "sg13g2_tap")
+
+
+FIGURES = []
+
+
+class Missing(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        raise Missing(f"{error.strerror}: {path}")
+
+
+# ==========================================================================
+# Layout files
+# ==========================================================================
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in read_text(path).splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def def_components(path):
+    text = read_text(path)
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    body = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not body:
+        raise Missing(f"no COMPONENTS section in {path}")
+    components = re.findall(r"^\s*- (\S+) (\S+)", body.group(1), re.M)
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)
+    return units, components, rows
+
+
+def cell_areas(path, sizes, macros):
+    _, components, _ = def_components(path)
+    cells = hold = macro = 0.0
+    for name, master in components:
+        if master not in sizes:
+            raise Missing(f"{path}: no LEF size for {master}")
+        if master in macros:
+            macro += sizes[master]
+        elif not master.startswith(NOT_CELLS):
+            cells += sizes[master]
+            if name.startswith("hold"):
+                hold += sizes[master]
+    return cells, hold, macro
+
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+def clock_tree(folder, corners):
+    lines, failures = [], []
+    lines.append("Core clock arrival from the clk pin, rising edge (ns)")
+    lines.append(f"{'corner':<7} {'derates':<8} {'sinks':>6} {'earliest':>9} {'latest':>8} {'skew':>6}  latest sink")
+    for corner in corners:
+        path = os.path.join(folder, f"arrivals_{corner}.tsv")
+        rows = list(csv.DictReader(read_text(path).splitlines(), delimiter="\t"))
+        macros = sum(1 for row in rows if row["kind"] == "macro")
+        if macros != 36:
+            failures.append(f"{corner}: {macros} macro clock pins found, not 36")
+        lanes = {lane: sum(1 for row in rows if row["pin"].startswith(lane + "/")) for lane in LANES}
+        if min(lanes.values()) == 0:
+            failures.append(f"{corner}: no sinks in {', '.join(lane for lane, count in lanes.items() if not count)}")
+        for derated in (False, True):
+            early_key, late_key = ("early_derated", "late_derated") if derated else ("early", "late")
+            earliest = min(rows, key=lambda row: float(row[early_key]))
+            latest = max(rows, key=lambda row: float(row[late_key]))
+            first, last = float(earliest[early_key]), float(latest[late_key])
+            lines.append(f"{corner:<7} {'5%' if derated else 'none':<8} {len(rows):>6} {first:>9.3f} {last:>8.3f} "
+                         f"{last - first:>6.3f}  {latest['pin']}")
+            if not derated:
+                FIGURES.append(f"insertion {last:.2f} ns and skew {last - first:.2f} ns at {corner}")
+                if last > INSERTION_LIMIT_NS:
+                    failures.append(f"insertion {last:.3f} ns at {corner} (limit {INSERTION_LIMIT_NS})")
+                if last - first > SKEW_LIMIT_NS:
+                    failures.append(f"skew {last - first:.3f} ns at {corner} (limit {SKEW_LIMIT_NS})")
+
+        # Spread of each group without derates
+        groups = {}
+        for row in rows:
+            group = row["pin"].split("/")[0] if row["pin"].startswith(LANES) else "column"
+            groups.setdefault(f"{group} {row['kind']}s", []).append((float(row["early"]), float(row["late"])))
+        for group, values in sorted(groups.items()):
+            lines.append(f"        {group:<16} {len(values):>6} {min(v[0] for v in values):>9.3f} "
+                         f"{max(v[1] for v in values):>8.3f}")
+    lines.append("Limits apply to the figures without derates, from the earliest early")
+    lines.append("to the latest late arrival over the core domain.")
+    return lines, failures
+
+
+def hold_buffers(lane_def, top_def, sizes, macros):
+    lines, failures = [], []
+    lane = cell_areas(lane_def, sizes, macros)
+    top = cell_areas(top_def, sizes, macros)
+    total = (top[0] + 4 * lane[0], top[1] + 4 * lane[1])
+    lines.append("Hold buffers (instances named hold*) against standard-cell area, fill left out")
+    lines.append(f"{'level':<14} {'cells um2':>12} {'hold um2':>10} {'share':>7}")
+    for name, (cells, hold) in (("dpt_lane", lane[:2]), ("kiewa_dpt own", top[:2]), ("total, 4 lanes", total)):
+        share = 100.0 * hold / cells
+        if name.startswith("total"):
+            FIGURES.append(f"hold buffers {share:.1f}%")
+        lines.append(f"{name:<14} {cells:>12.0f} {hold:>10.0f} {share:>6.2f}%")
+        if share > HOLD_SHARE_LIMIT_PCT:
+            failures.append(f"hold buffers {share:.2f}% of {name} (limit {HOLD_SHARE_LIMIT_PCT}%)")
+    return lines, failures
+
+
+def utilization(placed_def, sizes, macros, target, tolerance):
+    lines, failures = [], []
+    units, components, rows = def_components(placed_def)
+    if not rows:
+        raise Missing(f"no rows in {placed_def}")
+    row_height = 3.78
+    west = min(float(row[0]) for row in rows) / units
+    east = max(float(row[0]) + float(row[2]) * float(row[3]) for row in rows) / units
+    south = min(float(row[1]) for row in rows) / units
+    north = max(float(row[1]) for row in rows) / units + row_height
+    cells, _, macro = cell_areas(placed_def, sizes, macros)
+    core = (east - west) * (north - south)
+    value = 100.0 * cells / (core - macro)
+    FIGURES.append(f"lane utilization {value:.1f}%")
+    lines.append("Lane utilization after placement, before the clock tree")
+    lines.append(f"core {east - west:.2f} x {north - south:.2f} um, macros {macro:.0f} um2, cells {cells:.0f} um2")
+    lines.append(f"utilization {value:.2f}% (target {target:.0f}, tolerance {tolerance:.0f} points)")
+    if abs(value - target) > tolerance:
+        failures.append(f"lane utilization {value:.2f}% (target {target:.0f} +- {tolerance:.0f})")
+    return lines, failures
+
+
+def sign_off_report(folder, name, layout):
+    # The full run writes to NAME; other runs of the same level are used when
+    # they judged ir, newest first.
+    candidates = [os.path.join(folder, name, "report.json")]
+    if os.path.isdir(folder):
+        others = [os.path.join(folder, entry, "report.json") for entry in os.listdir(folder)
+                  if entry.startswith(name + "-") and not entry.endswith(".early")]
+        candidates += sorted((path for path in others if os.path.exists(path)), key=os.path.getmtime, reverse=True)
+    for path in candidates:
+        if not os.path.exists(path):
+            continue
+        report = json.load(open(path))
+        check = report.get("checks", {}).get("ir")
+        if not check or not check.get("items"):
+            continue
+        if os.path.exists(layout) and os.path.getmtime(path) < os.path.getmtime(layout):
+            raise Missing(f"{path} is older than {layout}")
+        rails = {}
+        for item in check["items"]:
+            match = re.match(r"drop/(\S+)$", item["name"])
+            value = re.match(r"([\d.]+) %", item.get("text", ""))
+            if not match or not value:
+                raise Missing(f"{path}: unread ir item {item['name']}: {item.get('text')}")
+            rails[match.group(1)] = float(value.group(1))
+        return path, rails
+    raise Missing(f"no sign-off report of {name} with the ir check under {folder}")
+
+
+def ir_drop(folder, lane_layout, top_layout):
+    lines, failures = [], []
+    levels = {}
+    for name, layout in (("dpt_lane", lane_layout), ("kiewa_dpt", top_layout)):
+        try:
+            path, rails = sign_off_report(folder, name, layout)
+            levels[name] = rails
+            lines.append(f"{name}: {path}")
+        except Missing as error:
+            failures.append(f"IR drop of {name} not measured ({error})")
+            lines.append(f"{name}: {error}")
+    if len(levels) < 2:
+        return lines, failures
+    lane, top = levels["dpt_lane"], levels["kiewa_dpt"]
+    lines.append("Static IR drop, lane plus top")
+    lines.append(f"{'rail':<6} {'lane %':>7} {'top %':>7} {'sum %':>7}")
+    for rail in sorted(set(lane) | set(top)):
+        if rail not in lane or rail not in top:
+            failures.append(f"rail {rail} is judged at one level only")
+            continue
+        total = lane[rail] + top[rail]
+        FIGURES.append(f"IR drop {total:.2f}% on {rail}")
+        lines.append(f"{rail:<6} {lane[rail]:>7.3f} {top[rail]:>7.3f} {total:>7.3f}")
+        if total > RAIL_LIMIT_PCT:
+            failures.append(f"IR drop {total:.3f}% on {rail} (limit {RAIL_LIMIT_PCT}%)")
+    return lines, failures
+
+
+# ==========================================================================
+# Report
+# ==========================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--arrivals", required=True, help="folder of the flat arrival tables")
+    parser.add_argument("--lane-def", required=True)
+    parser.add_argument("--lane-placed-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--lane-setup", required=True)
+    parser.add_argument("--signoff", required=True, help="folder of the sign-off reports")
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+
+    sizes = lef_sizes(args.lef)
+    macros = {"RM_IHPSG13_2P_512x32_c2_bm_bist", "dpt_lane"}
+    setup = dict(re.findall(r"^set (utilization_\w+)\s+(\S+)", read_text(args.lane_setup), re.M))
+
+    sections = [
+        ("clock tree", lambda: clock_tree(args.arrivals, ("slow", "fast"))),
+        ("hold buffers", lambda: hold_buffers(args.lane_def, args.top_def, sizes, macros)),
+        ("utilization", lambda: utilization(args.lane_placed_def, sizes, macros,
+                                            float(setup["utilization_target"]), float(setup["utilization_tolerance"]))),
+        ("ir drop", lambda: ir_drop(args.signoff, args.lane_def, args.top_def)),
+    ]
+    body, failures = [], []
+    for name, section in sections:
+        try:
+            lines, missed = section()
+        except (Missing, KeyError, ValueError, ZeroDivisionError) as error:
+            lines, missed = [f"{name}: could not be measured: {error}"], [f"{name} not measured ({error})"]
+        body += [""] + lines
+        failures += missed
+
+    if failures:
+        print(f"targets FAIL {'; '.join(failures)}; measured {', '.join(FIGURES)}")
+    else:
+        print(f"targets PASS {', '.join(FIGURES)}")
+    print("\n".join(body))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
