@@ -48,7 +48,7 @@ SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_SIM = timeout 900 poppy sim -nospecify --timescale 1ns/1ps --top scan_tb --seed 1 --cache $(SCAN_DIR)/cache
 
 check-scan: check-netlist
-	@rm -rf $(SCAN_DIR)/lane.* $(SCAN_DIR)/top.* && mkdir -p $(SCAN_DIR)
+	@rm -rf $(CHECKS_DIR)/scan.txt $(SCAN_DIR)/lane.* $(SCAN_DIR)/top.* && mkdir -p $(SCAN_DIR)
 	-@$(SCAN_SIM) $(CHECK_MODELS) $(CHECK_LANE_NETLIST) tests/scan/scan_tb.sv \
 		> $(SCAN_DIR)/lane.log 2>&1; echo $$? > $(SCAN_DIR)/lane.status
 	-@$(SCAN_SIM) -DSCAN_TOP $(CHECK_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) tests/scan/scan_tb.sv \
@@ -69,7 +69,7 @@ XPROP_SIM  = timeout 900 poppy sim -nospecify --timescale 1ns/1ps --top xprop_tb
 XPROP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 check-xprop: check-netlist
-	@rm -rf $(XPROP_DIR)/*.log $(XPROP_DIR)/*.status && mkdir -p $(XPROP_DIR)
+	@rm -rf $(CHECKS_DIR)/xprop.txt $(XPROP_DIR)/*.log $(XPROP_DIR)/*.status && mkdir -p $(XPROP_DIR)
 	-@$(XPROP_SIM) $(CHECK_MODELS) $(XPROP_RTL) tests/xprop/xprop_tb.sv \
 		> $(XPROP_DIR)/rtl.log 2>&1; echo $$? > $(XPROP_DIR)/rtl.status
 	-@$(XPROP_SIM) $(CHECK_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) tests/xprop/xprop_tb.sv \
@@ -86,3 +86,106 @@ check-xprop: check-netlist
 		grep -E '^ *[0-9]+ (core|ring) cycle|^(core cycles|rf_ready first|XPROP)|ERROR' $(XPROP_DIR)/$$run.log | head -14; \
 	  done; } > $(CHECKS_DIR)/xprop.txt
 	@$(call check_verdict,$(CHECKS_DIR)/xprop.txt)
+
+# --------------------------------------------------------------------------
+# Flat timing
+# --------------------------------------------------------------------------
+
+# One session a mode and corner, each with both levels' netlists and their
+# own parasitics. The sessions in functional mode also write the clock
+# arrival tables that check-targets reads.
+FLAT_DIR      = $(CHECKS_DIR)/flat
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+FLAT_INPUTS   = FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST)
+
+# Slow runs with maximum RC and fast with minimum. The flow extracts at
+# nominal only, so each level's SPEF is scaled by the spread of the kit's
+# own maximum and minimum extraction decks about their nominal deck, as
+# measured on the routed lane: capacitance +11.4% and -11.9%, resistance
+# +11.0% and -11.0%.
+RC_SCALE_slow = 1.114 1.110
+RC_SCALE_fast = 0.881 0.890
+
+# $(call corner_spef,SOURCE,TARGET,CORNER)
+corner_spef = test -f $(1) && sed -e '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT $(word 1,$(RC_SCALE_$(3))) PF/' \
+	-e '1,30s/^\*R_UNIT 1 OHM$$/*R_UNIT $(word 2,$(RC_SCALE_$(3))) OHM/' $(1) > $(2) && \
+	grep -q '^\*C_UNIT $(word 1,$(RC_SCALE_$(3))) PF' $(2)
+
+# $(call flat_spefs,FOLDER,REPORT)
+define flat_spefs
+	@mkdir -p $(1)/spef
+	@if ! { $(foreach corner,slow fast,$(call corner_spef,$(CHECK_LANE_SPEF),$(1)/spef/lane_$(corner).spef,$(corner)) && \
+		$(call corner_spef,$(CHECK_TOP_SPEF),$(1)/spef/top_$(corner).spef,$(corner)) &&) true; }; then \
+		echo "$(notdir $(basename $(2))) FAIL parasitics not read from $(CHECK_LANE_SPEF) and $(CHECK_TOP_SPEF)" > $(2); \
+		cat $(2); exit 1; fi
+endef
+
+check-flat: check-netlist
+	@rm -rf $(CHECKS_DIR)/flat.txt $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(call flat_spefs,$(FLAT_DIR),$(CHECKS_DIR)/flat.txt)
+	@for session in $(FLAT_SESSIONS); do \
+		( corner=$${session#*_}; FLAT_MODE=$${session%_*} FLAT_CORNER=$$corner $(FLAT_INPUTS) FLAT_OUT=$(FLAT_DIR) \
+			FLAT_LANE_SPEF=$(FLAT_DIR)/spef/lane_$$corner.spef FLAT_TOP_SPEF=$(FLAT_DIR)/spef/top_$$corner.spef \
+			timeout 900 laypnr -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$session.log 2>&1; \
+			echo $$? > $(FLAT_DIR)/$$session.status ) & \
+	done; wait
+	@failed=""; \
+	for session in $(FLAT_SESSIONS); do \
+		if [ "$$(cat $(FLAT_DIR)/$$session.status)" != 0 ] || ! grep -q "^$$session PASS" $(FLAT_DIR)/$$session.txt 2>/dev/null; then \
+			failed="$$failed $$session"; fi; \
+	done; \
+	{ if [ -z "$$failed" ]; then echo "flat PASS setup and hold in func and shift at slow and fast, lane budgets held"; \
+	  else echo "flat FAIL in$$failed"; fi; \
+	  echo; \
+	  for session in $(FLAT_SESSIONS); do \
+		if [ -f $(FLAT_DIR)/$$session.txt ]; then cat $(FLAT_DIR)/$$session.txt; \
+		else echo "$$session FAIL no result, exit $$(cat $(FLAT_DIR)/$$session.status), $$(grep -m1 -i error $(FLAT_DIR)/$$session.log)"; fi; \
+	  done; \
+	  for session in $(FLAT_SESSIONS); do \
+		echo; echo "$$session"; sed -n '1,/^Path of the least/p' $(FLAT_DIR)/$$session.rpt 2>/dev/null | head -24; \
+	  done; } > $(CHECKS_DIR)/flat.txt
+	@$(call check_verdict,$(CHECKS_DIR)/flat.txt)
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+# Clock arrivals come from the flat sessions in functional mode, rerun here
+# so that this check stands alone. Hold buffers and IR drop are read from
+# the routed layouts and the sign-off reports, utilization from the placed
+# lane.
+TARGETS_DIR = $(CHECKS_DIR)/targets
+TARGETS_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+              $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+              $(CHECK_LANE_DIR)/dpt_lane.lef
+CHECK_TOP_DEF ?= $(firstword $(wildcard $(CHECK_TOP_DIR)/final.def) $(CHECK_TOP_DIR)/5_2_route.def)
+
+check-targets: check-netlist
+	@rm -rf $(CHECKS_DIR)/targets.txt $(TARGETS_DIR) && mkdir -p $(TARGETS_DIR)
+	$(call flat_spefs,$(TARGETS_DIR),$(CHECKS_DIR)/targets.txt)
+	@for corner in slow fast; do \
+		( FLAT_MODE=func FLAT_CORNER=$$corner $(FLAT_INPUTS) FLAT_OUT=$(TARGETS_DIR) \
+			FLAT_LANE_SPEF=$(TARGETS_DIR)/spef/lane_$$corner.spef FLAT_TOP_SPEF=$(TARGETS_DIR)/spef/top_$$corner.spef \
+			timeout 900 laypnr -threads 1 -exit scripts/flat_timing.tcl > $(TARGETS_DIR)/func_$$corner.log 2>&1 ) & \
+	done; wait
+	@python3 scripts/targets.py --arrivals $(TARGETS_DIR) --lane-def $(CHECK_LANE_DIR)/final.def \
+		--lane-placed-def $(CHECK_LANE_DIR)/3_3_place.def --top-def $(CHECK_TOP_DEF) \
+		--lane-setup flow/dpt_lane/setup.tcl --signoff $(BUILD)/signoff \
+		$(foreach lef,$(TARGETS_LEF),--lef $(lef)) > $(CHECKS_DIR)/targets.txt 2>&1; true
+	@$(call check_verdict,$(CHECKS_DIR)/targets.txt)
+
+# --------------------------------------------------------------------------
+# All checks
+# --------------------------------------------------------------------------
+
+# Every check runs whatever the others give, and the summary holds their
+# verdict lines.
+checks:
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets
+	@for check in scan xprop flat targets; do head -1 $(CHECKS_DIR)/$$check.txt 2>/dev/null || echo "$$check FAIL no report"; done \
+		> $(CHECKS_DIR)/checks.txt
+	@cat $(CHECKS_DIR)/checks.txt
+	@! grep -qv ' PASS' $(CHECKS_DIR)/checks.txt
