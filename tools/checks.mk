@@ -2,6 +2,7 @@
 # checks.mk  Project checks beside the sign-off command
 # ==========================================================================
 
+CHECKS_MK  := $(lastword $(MAKEFILE_LIST))
 BUILD      ?= build
 CHECKS_DIR := $(BUILD)/checks
 CHECK_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -179,12 +180,13 @@ check-targets: check-netlist
 # --------------------------------------------------------------------------
 
 # Every check runs whatever the others give, and the summary holds their
-# verdict lines.
+# verdict lines. The checks run from this file alone, so that no rule of
+# the flow can be reached from here.
 checks:
-	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan
-	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop
-	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat
-	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets
+	-@$(MAKE) --no-print-directory -f $(CHECKS_MK) BUILD=$(BUILD) check-scan
+	-@$(MAKE) --no-print-directory -f $(CHECKS_MK) BUILD=$(BUILD) check-xprop
+	-@$(MAKE) --no-print-directory -f $(CHECKS_MK) BUILD=$(BUILD) check-flat
+	-@$(MAKE) --no-print-directory -f $(CHECKS_MK) BUILD=$(BUILD) check-targets
 	@for check in scan xprop flat targets; do head -1 $(CHECKS_DIR)/$$check.txt 2>/dev/null || echo "$$check FAIL no report"; done \
 		> $(CHECKS_DIR)/checks.txt
 	@cat $(CHECKS_DIR)/checks.txt
