@@ -260,7 +260,6 @@ module kiewa_dpt_tb;
     int           mismatches;
     bit           last_beat_seen;
     longint       last_beat_cycle;
-    longint       first_out_cycle;
   endclass
 
   expected_line expected[$];
@@ -399,7 +398,6 @@ module kiewa_dpt_tb;
       fail($sformatf("line %0d beat %0d: out_first is %b", line.id, beat, first));
 
     if (beat == 0) begin
-      line.first_out_cycle = cycle;
       first_out_cycles.push_back(cycle);
       if (line.last_beat_seen && latency_check_on) begin
         int latency;
