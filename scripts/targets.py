@@ -114,8 +114,10 @@ def clock_tree(folder, corners):
         for group, values in sorted(groups.items()):
             lines.append(f"        {group:<16} {len(values):>6} {min(v[0] for v in values):>9.3f} "
                          f"{max(v[1] for v in values):>8.3f}")
-    lines.append("Limits apply to the figures without derates, from the earliest early")
-    lines.append("to the latest late arrival over the core domain.")
+    lines.append("Limits apply to the figures without derates, from the earliest early to the")
+    lines.append("latest late arrival over the core domain. Arrivals count from the clock edge at")
+    lines.append("the clk pin and include the delay of the driving cell that the constraints put")
+    lines.append("there (about 0.15 ns at slow), so they overstate the insertion by that much.")
     return lines, failures
 
 
