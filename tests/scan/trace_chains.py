@@ -42,7 +42,6 @@ def instances(body):
 def trace(body, chains, lane_lengths):
     readers = {}
     flops = 0
-    lanes = {}
     for master, name, pins in instances(body):
         if SCAN_FLOP.fullmatch(master):
             flops += 1
@@ -50,7 +49,6 @@ def trace(body, chains, lane_lengths):
         elif master == "assign":
             readers.setdefault(pins["A"], []).append(("pass", "buf", pins["Y"]))
         elif master == "dpt_lane":
-            lanes[name] = pins
             width = len(split_bus(pins["scan_in"]))
             ins = list(reversed(split_bus(pins["scan_in"])))
             outs = list(reversed(split_bus(pins["scan_out"])))
@@ -59,7 +57,8 @@ def trace(body, chains, lane_lengths):
         else:
             for prefix, (input_pin, output_pin) in PASS_CELLS.items():
                 if master.startswith(prefix) and input_pin in pins and output_pin in pins:
-                    readers.setdefault(pins[input_pin].strip(), []).append(("pass", "inv" if prefix == "sg13g2_inv" else "buf", pins[output_pin].strip()))
+                    kind = "inv" if prefix == "sg13g2_inv" else "buf"
+                    readers.setdefault(pins[input_pin].strip(), []).append(("pass", kind, pins[output_pin].strip()))
 
     lengths = {}
     for chain in chains:
@@ -89,7 +88,11 @@ def trace(body, chains, lane_lengths):
                 break
             kind, name, net, inverted = found[0]
             if kind == "lane":
-                length += lane_lengths[int(name.split(":")[1])]
+                inside = lane_lengths[int(name.split(":")[1])]
+                if inside < 0:
+                    length = -1
+                    break
+                length += inside
             elif kind == "flop":
                 length += 1
         lengths[chain] = (length, inverted)
