@@ -15,6 +15,7 @@ help:
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/kiewa_dpt.mk
+-include tools/checks.mk
 
 # ==========================================================================
 # Continuous integration
