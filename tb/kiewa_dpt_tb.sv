@@ -496,6 +496,25 @@ module kiewa_dpt_tb;
     end
   end
 
+  // rf_valid is inverted for a moment in mid-cycle and put back before the
+  // next rising edge, and rf_ready must not follow it.
+  bit ready_probe = 1'b0;
+
+  always @(negedge clk) begin
+    if (ready_probe && rst_n === 1'b1) begin
+      logic ready_before;
+      logic valid_kept;
+      ready_before = rf_ready;
+      valid_kept   = rf_valid;
+      #1;
+      rf_valid = !valid_kept;
+      #1;
+      if (rf_ready !== ready_before)
+        fail("rf_ready changed with rf_valid in mid-cycle");
+      rf_valid = valid_kept;
+    end
+  end
+
   // ==========================================================================
   // Output stream and port assertions
   // ==========================================================================
@@ -1081,6 +1100,7 @@ module kiewa_dpt_tb;
 
   task automatic test_stalls();
     watchdog_limit      = 14000;
+    ready_probe         = 1'b1;
     in_gap_percent      = 15;
     in_withdraw_percent = 30;
     out_stall_percent   = 30;
