@@ -1107,6 +1107,15 @@ module kiewa_dpt_tb;
     for (int i = 0; i < 4; i++)
       push_line(speckle_line());
 
+    // configuration writes near each line boundary
+    fork
+      for (int i = 1; i < 4; i++) begin
+        wait_accepted(LINE_BEATS * i - 60 + ring_random() % 120);
+        ring_write(REG_PENALTY, ring_random() % 256);
+        ring_write(REG_COST_SHIFT, 4 + ring_random() % 7);
+      end
+    join_none
+
     // a long output stall fills the pipeline and stops the input
     wait_output_beat(200);
     out_hold_low = 1'b1;
@@ -1135,12 +1144,23 @@ module kiewa_dpt_tb;
     pulse_core_reset();
     out_stall_percent = 0;
 
+    // a write and a read over the ring while the core is held in reset
+    @(posedge clk);
+    #2.3;
+    core_reset_assert();
+    ring_write(REG_COST_SHIFT, 7);
+    ring_frame(NODE_ADDRESS, REG_PENALTY, 0, 6);
+    while (ring_queue.size() != 0)
+      @(posedge ring_clk);
+    repeat (4) @(posedge ring_clk);
+    core_reset_release();
+
     for (int i = 0; i < 2; i++)
       push_line(speckle_line());
     wait_drain(3000);
     repeat (20) @(posedge clk);
     expect_read(REG_PENALTY, 21, "after core resets");
-    expect_read(REG_COST_SHIFT, 5, "after core resets");
+    expect_read(REG_COST_SHIFT, 7, "after core resets");
     expect_read(REG_LINE_COUNT, line_count, "after core resets");
     expect_read(REG_STATUS, 2, "after core resets");
   endtask
@@ -1422,7 +1442,9 @@ module kiewa_dpt_tb;
   endtask
 
   task automatic test_framing();
-    watchdog_limit = 9000;
+    watchdog_limit      = 9000;
+    in_gap_percent      = 10;
+    in_withdraw_percent = 20;
     push_garbage(37);
     push_line(speckle_line());
     push_beats(speckle_line(), 300, 1'b1);
