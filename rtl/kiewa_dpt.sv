@@ -166,7 +166,7 @@ module kiewa_dpt
   // ==========================================================================
 
   logic [3:0]   lane_valid;
-  logic [3:0]   lane_ready;
+  logic [3:0]   feed_ready;
   logic         lane_first;
   logic [127:0] lane_data;
   logic [7:0]   cfg_penalty;
@@ -183,7 +183,7 @@ module kiewa_dpt
     .rf_first       (rf_first),
     .rf_data        (rf_data),
     .lane_valid     (lane_valid),
-    .lane_ready     (lane_ready),
+    .lane_ready     (feed_ready),
     .lane_first     (lane_first),
     .lane_data      (lane_data),
     .cfg_penalty    (cfg_penalty),
@@ -192,32 +192,183 @@ module kiewa_dpt
   );
 
   // ==========================================================================
-  // Lanes
+  // Lane port banks
   // ==========================================================================
 
-  logic [3:0]  trk_valid;
-  logic        trk_ready;
-  logic [3:0]  trk_lag       [4];
-  logic [5:0]  trk_cost_prev [4];
-  logic [5:0]  trk_cost      [4];
-  logic [5:0]  trk_cost_next [4];
+  // Each lane has its own feed and intake registers, placed beside its pins,
+  // so no path to or from a lane pin crosses the column or meets another
+  // lane within the cycle.
+  typedef struct packed {
+    logic                   first;
+    logic [SAMPLE_BITS-1:0] pre;
+    logic [SAMPLE_BITS-1:0] post;
+    logic [7:0]             penalty;
+    logic [3:0]             cost_shift;
+  } feed_beat_t;
+
+  typedef struct packed {
+    logic [LAG_BITS-1:0]  lag;
+    logic [COST_BITS-1:0] cost_prev;
+    logic [COST_BITS-1:0] cost;
+    logic [COST_BITS-1:0] cost_next;
+  } track_sample_t;
+
+  logic [3:0]    lane_in_valid;
+  logic [3:0]    lane_in_ready;
+  feed_beat_t    lane_in_beat  [4];
+  logic [3:0]    trk_valid;
+  logic [3:0]    trk_ready;
+  track_sample_t trk_sample    [4];
+  logic [3:0]    intake_valid;
+  track_sample_t intake_sample [4];
+  logic          track_room;
+  logic          track_take;
+
+  // The four intake heads leave in the same cycle, so the fits, the reorder
+  // writes and the strain units stay in lockstep.
+  assign track_take = track_room && (intake_valid == 4'hf);
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+
+    // feed buffer
+    feed_beat_t feed_beat;
+    feed_beat_t feed_head;
+    feed_beat_t feed_spare;
+    logic       feed_head_valid;
+    logic       feed_spare_valid;
+    logic       feed_room;
+    logic       feed_push;
+    logic       feed_pop;
+    logic [1:0] feed_fill_next;
+
+    assign feed_beat.first      = lane_first;
+    assign feed_beat.pre        = lane_data[32*lane +: 16];
+    assign feed_beat.post       = lane_data[32*lane+16 +: 16];
+    assign feed_beat.penalty    = cfg_penalty;
+    assign feed_beat.cost_shift = cfg_cost_shift;
+
+    assign feed_push = lane_valid[lane] && feed_ready[lane];
+    assign feed_pop  = feed_head_valid && lane_in_ready[lane];
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        feed_head_valid  <= 1'b0;
+        feed_spare_valid <= 1'b0;
+      end else if (feed_pop) begin
+        feed_head_valid  <= feed_spare_valid || feed_push;
+        feed_spare_valid <= feed_spare_valid && feed_push;
+      end else if (feed_push) begin
+        feed_head_valid  <= 1'b1;
+        feed_spare_valid <= feed_head_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (feed_pop && feed_spare_valid) begin
+        feed_head <= feed_spare;
+      end else if (feed_push && (feed_pop || !feed_head_valid)) begin
+        feed_head <= feed_beat;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (feed_push && feed_head_valid && (feed_spare_valid || !feed_pop)) begin
+        feed_spare <= feed_beat;
+      end
+    end
+
+    assign feed_fill_next = 2'(feed_head_valid) + 2'(feed_spare_valid) + 2'(feed_push) - 2'(feed_pop);
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        feed_room <= 1'b0;
+      end else begin
+        feed_room <= (feed_fill_next < 2'd2);
+      end
+    end
+
+    assign feed_ready[lane]    = feed_room;
+    assign lane_in_valid[lane] = feed_head_valid;
+    assign lane_in_beat[lane]  = feed_head;
+
+    // track intake buffer
+    track_sample_t intake_head;
+    track_sample_t intake_spare;
+    logic          intake_head_valid;
+    logic          intake_spare_valid;
+    logic          intake_room;
+    logic          intake_push;
+    logic          intake_pop;
+    logic [1:0]    intake_fill_next;
+
+    assign intake_push = trk_valid[lane] && trk_ready[lane];
+    assign intake_pop  = track_take;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        intake_head_valid  <= 1'b0;
+        intake_spare_valid <= 1'b0;
+      end else if (intake_pop) begin
+        intake_head_valid  <= intake_spare_valid || intake_push;
+        intake_spare_valid <= intake_spare_valid && intake_push;
+      end else if (intake_push) begin
+        intake_head_valid  <= 1'b1;
+        intake_spare_valid <= intake_head_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (intake_pop && intake_spare_valid) begin
+        intake_head <= intake_spare;
+      end else if (intake_push && (intake_pop || !intake_head_valid)) begin
+        intake_head <= trk_sample[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (intake_push && intake_head_valid && (intake_spare_valid || !intake_pop)) begin
+        intake_spare <= trk_sample[lane];
+      end
+    end
+
+    // The lane takes trk_ready straight into its output buffer enables, so
+    // it comes from a register here and never from the join.
+    assign intake_fill_next = 2'(intake_head_valid) + 2'(intake_spare_valid) + 2'(intake_push) - 2'(intake_pop);
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        intake_room <= 1'b0;
+      end else begin
+        intake_room <= (intake_fill_next < 2'd2);
+      end
+    end
+
+    assign trk_ready[lane]     = intake_room;
+    assign intake_valid[lane]  = intake_head_valid;
+    assign intake_sample[lane] = intake_head;
+
+  end
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
 
   dpt_lane u_lane0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .in_valid       (lane_valid[0]),
-    .in_ready       (lane_ready[0]),
-    .in_first       (lane_first),
-    .in_pre         (lane_data[15:0]),
-    .in_post        (lane_data[31:16]),
-    .cfg_penalty    (cfg_penalty),
-    .cfg_cost_shift (cfg_cost_shift),
+    .in_valid       (lane_in_valid[0]),
+    .in_ready       (lane_in_ready[0]),
+    .in_first       (lane_in_beat[0].first),
+    .in_pre         (lane_in_beat[0].pre),
+    .in_post        (lane_in_beat[0].post),
+    .cfg_penalty    (lane_in_beat[0].penalty),
+    .cfg_cost_shift (lane_in_beat[0].cost_shift),
     .trk_valid      (trk_valid[0]),
-    .trk_ready      (trk_ready),
-    .trk_lag        (trk_lag[0]),
-    .trk_cost_prev  (trk_cost_prev[0]),
-    .trk_cost       (trk_cost[0]),
-    .trk_cost_next  (trk_cost_next[0]),
+    .trk_ready      (trk_ready[0]),
+    .trk_lag        (trk_sample[0].lag),
+    .trk_cost_prev  (trk_sample[0].cost_prev),
+    .trk_cost       (trk_sample[0].cost),
+    .trk_cost_next  (trk_sample[0].cost_next),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[7:0]),
@@ -227,19 +378,19 @@ module kiewa_dpt
   dpt_lane u_lane1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .in_valid       (lane_valid[1]),
-    .in_ready       (lane_ready[1]),
-    .in_first       (lane_first),
-    .in_pre         (lane_data[47:32]),
-    .in_post        (lane_data[63:48]),
-    .cfg_penalty    (cfg_penalty),
-    .cfg_cost_shift (cfg_cost_shift),
+    .in_valid       (lane_in_valid[1]),
+    .in_ready       (lane_in_ready[1]),
+    .in_first       (lane_in_beat[1].first),
+    .in_pre         (lane_in_beat[1].pre),
+    .in_post        (lane_in_beat[1].post),
+    .cfg_penalty    (lane_in_beat[1].penalty),
+    .cfg_cost_shift (lane_in_beat[1].cost_shift),
     .trk_valid      (trk_valid[1]),
-    .trk_ready      (trk_ready),
-    .trk_lag        (trk_lag[1]),
-    .trk_cost_prev  (trk_cost_prev[1]),
-    .trk_cost       (trk_cost[1]),
-    .trk_cost_next  (trk_cost_next[1]),
+    .trk_ready      (trk_ready[1]),
+    .trk_lag        (trk_sample[1].lag),
+    .trk_cost_prev  (trk_sample[1].cost_prev),
+    .trk_cost       (trk_sample[1].cost),
+    .trk_cost_next  (trk_sample[1].cost_next),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[15:8]),
@@ -249,19 +400,19 @@ module kiewa_dpt
   dpt_lane u_lane2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .in_valid       (lane_valid[2]),
-    .in_ready       (lane_ready[2]),
-    .in_first       (lane_first),
-    .in_pre         (lane_data[79:64]),
-    .in_post        (lane_data[95:80]),
-    .cfg_penalty    (cfg_penalty),
-    .cfg_cost_shift (cfg_cost_shift),
+    .in_valid       (lane_in_valid[2]),
+    .in_ready       (lane_in_ready[2]),
+    .in_first       (lane_in_beat[2].first),
+    .in_pre         (lane_in_beat[2].pre),
+    .in_post        (lane_in_beat[2].post),
+    .cfg_penalty    (lane_in_beat[2].penalty),
+    .cfg_cost_shift (lane_in_beat[2].cost_shift),
     .trk_valid      (trk_valid[2]),
-    .trk_ready      (trk_ready),
-    .trk_lag        (trk_lag[2]),
-    .trk_cost_prev  (trk_cost_prev[2]),
-    .trk_cost       (trk_cost[2]),
-    .trk_cost_next  (trk_cost_next[2]),
+    .trk_ready      (trk_ready[2]),
+    .trk_lag        (trk_sample[2].lag),
+    .trk_cost_prev  (trk_sample[2].cost_prev),
+    .trk_cost       (trk_sample[2].cost),
+    .trk_cost_next  (trk_sample[2].cost_next),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[23:16]),
@@ -271,19 +422,19 @@ module kiewa_dpt
   dpt_lane u_lane3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .in_valid       (lane_valid[3]),
-    .in_ready       (lane_ready[3]),
-    .in_first       (lane_first),
-    .in_pre         (lane_data[111:96]),
-    .in_post        (lane_data[127:112]),
-    .cfg_penalty    (cfg_penalty),
-    .cfg_cost_shift (cfg_cost_shift),
+    .in_valid       (lane_in_valid[3]),
+    .in_ready       (lane_in_ready[3]),
+    .in_first       (lane_in_beat[3].first),
+    .in_pre         (lane_in_beat[3].pre),
+    .in_post        (lane_in_beat[3].post),
+    .cfg_penalty    (lane_in_beat[3].penalty),
+    .cfg_cost_shift (lane_in_beat[3].cost_shift),
     .trk_valid      (trk_valid[3]),
-    .trk_ready      (trk_ready),
-    .trk_lag        (trk_lag[3]),
-    .trk_cost_prev  (trk_cost_prev[3]),
-    .trk_cost       (trk_cost[3]),
-    .trk_cost_next  (trk_cost_next[3]),
+    .trk_ready      (trk_ready[3]),
+    .trk_lag        (trk_sample[3].lag),
+    .trk_cost_prev  (trk_sample[3].cost_prev),
+    .trk_cost       (trk_sample[3].cost),
+    .trk_cost_next  (trk_sample[3].cost_next),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (scan_in[31:24]),
@@ -294,26 +445,21 @@ module kiewa_dpt
   assign scan_out[SCAN_CHAINS-1:4*LANE_CHAINS] = '0;
 
   // ==========================================================================
-  // Track intake and subsample fit
+  // Subsample fit
   // ==========================================================================
 
-  // All four lanes hand over a track sample in the same cycle, so the fits,
-  // the reorder writes and the strain units stay in lockstep.
-  logic        track_room;
   logic [3:0]  fit_valid;
   logic [63:0] fit_displacement;
-
-  assign trk_ready = track_room && (trk_valid == 4'hf);
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_fit
     dpt_subsample_fit u_fit (
       .clk          (clk),
       .rst_n        (core_rst_n),
-      .track_valid  (trk_ready),
-      .track_lag    (trk_lag[lane]),
-      .cost_prev    (trk_cost_prev[lane]),
-      .cost         (trk_cost[lane]),
-      .cost_next    (trk_cost_next[lane]),
+      .track_valid  (track_take),
+      .track_lag    (intake_sample[lane].lag),
+      .cost_prev    (intake_sample[lane].cost_prev),
+      .cost         (intake_sample[lane].cost),
+      .cost_next    (intake_sample[lane].cost_next),
       .fit_valid    (fit_valid[lane]),
       .displacement (fit_displacement[16*lane +: 16])
     );
@@ -339,7 +485,7 @@ module kiewa_dpt
   dpt_reorder u_reorder (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .track_take     (trk_ready),
+    .track_take     (track_take),
     .track_room     (track_room),
     .write_valid    (fit_valid == 4'hf),
     .write_data     (fit_displacement),
