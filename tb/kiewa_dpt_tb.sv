@@ -12,7 +12,7 @@ module kiewa_dpt_tb;
   // Settings
   // ==========================================================================
 
-  localparam int  LAGS          = 16;
+  localparam int  LAGS          = dpt_pkg::LAGS;
   localparam int  LANES         = 4;
   localparam int  LAST_BEAT     = 541;
   localparam real RING_PERIOD   = 20.0;
