@@ -156,13 +156,29 @@ module dpt_reorder
     end
   end
 
+  // track_take comes late from the lane intake registers at the far corners
+  // of the column, so both outcomes are compared first and it only selects.
+  logic room_cleared;
+  logic room_held;
+  logic room_taken;
+
+  assign room_cleared = (read_limit_next != '0);
+  assign room_held    = (admit_count < read_limit_next);
+  assign room_taken   = (admit_count + STEP_BITS'(1) < read_limit_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       admit_count <= '0;
       track_room  <= 1'b0;
     end else begin
       admit_count <= admit_next;
-      track_room  <= (admit_next < read_limit_next);
+      if (line_written) begin
+        track_room <= room_cleared;
+      end else if (track_take) begin
+        track_room <= room_taken;
+      end else begin
+        track_room <= room_held;
+      end
     end
   end
 

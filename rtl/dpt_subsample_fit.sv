@@ -53,13 +53,13 @@ module dpt_subsample_fit
     end
   end
 
+  // The data registers load every cycle, so the late lockstep join drives
+  // only the valid bit and not these enables.
   always_ff @(posedge clk) begin
-    if (track_valid) begin
-      input_lag  <= track_lag;
-      input_prev <= cost_prev;
-      input_cost <= cost;
-      input_next <= cost_next;
-    end
+    input_lag  <= track_lag;
+    input_prev <= cost_prev;
+    input_cost <= cost;
+    input_next <= cost_next;
   end
 
   // ==========================================================================
