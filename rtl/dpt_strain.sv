@@ -47,10 +47,18 @@ module dpt_strain (
   logic signed [17:0] sum;
   logic        [15:0] sum_displacement;
 
-  assign difference_1 = 17'(window[3]) - 17'(window[5]);
-  assign difference_2 = 17'(window[2]) - 17'(window[6]);
-  assign difference_3 = 17'(window[1]) - 17'(window[7]);
-  assign difference_4 = 17'(window[0]) - 17'(window[8]);
+  // The differences of mirrored taps are registered as the window shifts,
+  // from the taps that are about to move into place, so the weighted sum
+  // starts from registers and fits the period.
+  always_ff @(posedge clk) begin
+    if (window_shift) begin
+      difference_1 <= 17'(window[2]) - 17'(window[4]);
+      difference_2 <= 17'(window[1]) - 17'(window[5]);
+      difference_3 <= 17'(window[0]) - 17'(window[6]);
+      difference_4 <= 17'(signed'(displacement_in)) - 17'(window[7]);
+    end
+  end
+
   assign slope_sum    = 18'(difference_1) + (18'(difference_2) <<< 1) + 18'(difference_3) + (18'(difference_3) <<< 1) + (18'(difference_4) <<< 2);
 
   always_ff @(posedge clk) begin
