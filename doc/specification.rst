@@ -36,7 +36,7 @@ Core clock ``clk``          8.70 ns      115 MHz
 Ring clock ``ring_clk``     20.0 ns      asynchronous to ``clk``
 Shift clock                 40.0 ns      ``clk`` pin in mode ``shift``
 Lanes                       4            ``u_lane0`` to ``u_lane3``
-``LAGS``                    16           12 to 16 accepted
+``LAGS``                    13           12 to 16 accepted
 Kernel                      16 samples
 Input line                  544 beats
 Output line                 512 beats
@@ -249,8 +249,9 @@ ungated branches, and idle macros hold ``A_MEN`` and ``B_MEN`` low.
 
 Each macro word holds four lags of one sample. Macro ``m`` holds lags ``4m`` to
 ``4m+3``, lag ``4m+j`` in bits ``8j+7:8j`` as ``{ptr[1:0], C[5:0]}``. A lag
-that ``LAGS`` leaves out is written as zero. ``LAGS`` = 16 uses four macros a
-lane, and ``LAGS`` from 12 to 15 still uses ``ceil(LAGS/4)``.
+that ``LAGS`` leaves out is written as zero. ``LAGS`` from 13 to 16 uses four macros a
+lane and 12 uses three, since a lane uses ``ceil(LAGS/4)``. The block is built
+with ``LAGS`` = 13, so macro 3 holds lag 12 alone.
 
 Line parity alternates the address direction. A line of even parity writes
 sample ``s`` at address ``s``, one of odd parity at address ``511-s``. The
@@ -309,7 +310,26 @@ the read of line ``n`` has passed the address, so the write waits for the
 read. The output skid buffer sits at the east edge of the column, and
 registers on the output bus keep the path to the east pins inside its budget.
 
-3.5 Latency and rate
+3.5 Size
+--------
+
+The first synthesis of the lane at 16 lags held about 21,500 cells against the
+16,000 planned. The lag count is set to 13, the nearest count to the planned
+size that keeps four macros a lane and so the 18 macros of the block. The
+table below gives the sizes synthesized at the slow corner from the RTL of
+commit a6751ec.
+
+================ ========== ========== ==========================
+Level            Cells      Registers  Note
+================ ========== ========== ==========================
+Lane, 16 lags    21,485     3,089      first synthesis
+Lane, 13 lags    18,424     2,798      as built
+Top              16,309     3,698      lanes as black boxes
+================ ========== ========== ==========================
+
+The lag-count record of the synthesis runs holds the counts at 12 to 16 lags.
+
+3.6 Latency and rate
 --------------------
 
 The latency from a line's last input beat to its first output beat is at most
