@@ -302,8 +302,12 @@ Crossings               ``dpt_sync``             two-flop synchronizer
 Clock mux               ``dpt_clock_mux``        ``clk`` to the ring domain in scan mode
 ======================= ======================== =================================================
 
-The top takes a track sample from all four lanes in the same cycle, so the
-fits, the reorder writes and the strain units run in lockstep. The reorder
+Each lane has its own bank of top registers at its pins. A feed bank, a
+two-entry skid buffer with a registered ready, drives every lane input, and an
+intake bank of the same kind takes the track stream, so ``trk_ready`` is a
+register of the top and no lane port path crosses the column. The top takes a
+track sample from the four intake heads in the same cycle, so the fits, the
+reorder writes and the strain units run in lockstep. The reorder
 buffer uses the lane's alternating address scheme with the same rule. Line
 ``n`` is read in depth order, and line ``n+1`` writes sample ``s`` only once
 the read of line ``n`` has passed the address, so the write waits for the
@@ -347,6 +351,9 @@ Reorder write and read, strain window to sample 8 12
 Strain and output                                 6
 Total                                             561
 ================================================= ==========
+
+The lane port banks add two cycles to the input split and the fit, which the
+spare cycles absorb. The workload run of the testbench measures 551 cycles.
 
 The sustained rate with no stall is 4 x 512 / 544 = 3.76 output samples per
 cycle, against 3.7 required. A unit that adds one cycle a line costs 0.007.
