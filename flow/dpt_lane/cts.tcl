@@ -42,6 +42,10 @@ read_sdc $sdc
 # The shift enable is left free during repair, so that the scan paths get
 # hold repair too. Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
+
+# Its setup is met in shift mode, where the enable has 24 ns, so repair
+# leaves its functional setup alone.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 stage_report 4_0_tree
 

@@ -15,6 +15,10 @@ set ::clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 
+# Its setup is met in shift mode, where the enable has 24 ns, so repair
+# leaves its functional setup alone.
+set_false_path -setup -from [get_ports scan_en]
+
 # --------------------------------------------------------------------------
 # Settings
 # --------------------------------------------------------------------------
