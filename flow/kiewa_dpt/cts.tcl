@@ -109,6 +109,7 @@ set root_net [clock_buffer clock_root $trunk_cell $net [loads_of $net] $centre_x
 # down to the lane feed. The four branches are mirror images of one another.
 set tree_nets {}
 set branch_inputs {}
+set port_registers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $lane_cell} continue
     set lane_name [$inst getName]
@@ -131,7 +132,10 @@ foreach inst [$block getInsts] {
     set loads [list $clock_pin]
     foreach register [lsort -unique $registers] {
         set clock_input [$register findITerm CLK]
-        if {[$clock_input getNet] eq $root_net} { lappend loads $clock_input }
+        if {[$clock_input getNet] eq $root_net} {
+            lappend loads $clock_input
+            lappend port_registers [$register getName]
+        }
     }
 
     set middle [clock_buffer ${lane_name}_clock_branch $trunk_cell $root_net $loads \
@@ -174,10 +178,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The ring domain is clocked through the clock mux
-foreach inst [$block getInsts] {
-    if {[string match u_ring_clock* [$inst getName]]} {
-        lappend tree_nets [[[$inst findITerm X] getNet] getName]
+# The ring domain is clocked through the clock mux. Its core clock input,
+# which only scan shift selects, is taken off the column tree and rejoins
+# the column tap after it. The ring tree then starts about as late as the
+# column's own trees, to avoid shift hold misses from the core into the
+# ring domain.
+set ring_mux [$block findInst u_ring_clock.u_mux]
+lappend tree_nets [[[$ring_mux findITerm X] getNet] getName]
+set ring_core_input {}
+foreach iterm [$ring_mux getITerms] {
+    if {[$iterm getNet] eq $column_net} {
+        $iterm disconnect
+        lappend ring_core_input $iterm
     }
 }
 
@@ -190,15 +202,18 @@ set_dont_touch [get_cells {clock_trunk_entry clock_trunk_gap clock_root clock_co
 # --------------------------------------------------------------------------
 
 # Each lane feed balances its port registers against the lane's own
-# insertion delay, which the lane's timing view gives. CTS_ARGS carries any
-# options of the tree builder beyond OpenROAD's own.
+# insertion delay, which the lane's timing view gives. The skew bound stops
+# the builder from clocking port registers apart to gain slack. CTS_ARGS
+# carries any options of the tree builder beyond OpenROAD's own.
 set tree_options [list -buf_list $tree_cells -root_buf $feed_cell \
-    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter]
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    -max_skew $tree_max_skew]
 if {[info exists ::env(CTS_ARGS)]} {
     lappend tree_options {*}$::env(CTS_ARGS)
 }
 clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
 
+foreach iterm $ring_core_input { $iterm connect $column_net }
 foreach pair $memory_pins {
     lassign $pair iterm capture
     if {$capture eq ""} {
@@ -242,6 +257,7 @@ proc mean_arrival {pins} {
 set lane_pins   [get_pins -quiet {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
 set column_pins {}
 foreach pin [get_pins */CLK] {
+    if {[string range [get_full_name $pin] 0 end-4] in $port_registers} continue
     if {"clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} { lappend column_pins $pin }
 }
 set internal    [lane_insertion]
@@ -261,9 +277,19 @@ puts [format "cts: %d delay cells in front of the column, lanes %.3f ns later th
 set_dont_touch [get_cells {clock_column_tap clock_column_delay_*}]
 
 detailed_placement
+
+# --------------------------------------------------------------------------
+# Hold repair
+# --------------------------------------------------------------------------
+
+source flow/kiewa_dpt/scenes.tcl
+estimate_parasitics -placement
+scene_slacks tree
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+scene_slacks repaired
 
 # --------------------------------------------------------------------------
 # Reports
@@ -271,14 +297,14 @@ check_placement -verbose
 
 estimate_parasitics -placement
 stage_report 4_1_cts
-with_output_to_variable latency { report_clock_latency -include_internal_latency }
-with_output_to_variable skew { report_clock_skew -include_internal_latency }
+with_output_to_variable latency { report_clock_latency -include_internal_latency -scenes func_slow }
+with_output_to_variable skew { report_clock_skew -include_internal_latency -scenes func_slow }
 set stream [open $build_dir/reports/4_1_cts_clock.rpt w]
 puts $stream $latency
 puts $stream $skew
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     puts $stream [with_output_to_variable path {
-        report_checks -to [get_pins $lane/in_valid] -path_delay max -format full_clock_expanded
+        report_checks -to [get_pins $lane/in_valid] -path_delay max -scene func_slow -format full_clock_expanded
     }]
 }
 close $stream

@@ -35,6 +35,52 @@ set ring_cells [lmap inst [$block getInsts] {
 region_keep ring_node $ring_box $ring_cells
 
 # --------------------------------------------------------------------------
+# Lane port banks
+# --------------------------------------------------------------------------
+
+# The feed and intake cells of lane k (g_lane[k].*) are kept in a box of
+# the column rows beside u_lane<k>'s pins, spanning the pins and deep enough
+# for the bank at bank_fill. The box starts at the lane edge, so that the
+# side channel rows hold the first registers.
+foreach lane_inst [$block getInsts] {
+    if {[[$lane_inst getMaster] getName] ne $lane_cell} continue
+    set lane_name [$lane_inst getName]
+    set index [string range $lane_name end end]
+    set pin_low  1e9
+    set pin_high -1e9
+    foreach iterm [$lane_inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set pin_low  [expr {min($pin_low, [$box yMin] / $units)}]
+        set pin_high [expr {max($pin_high, [$box yMax] / $units)}]
+    }
+
+    # The database keeps the brackets of these names escaped
+    set prefix "g_lane\\\[$index\\\]."
+    set bank_cells {}
+    set bank_area 0.0
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] != 0} continue
+        lappend bank_cells $inst
+        set master [$inst getMaster]
+        set bank_area [expr {$bank_area + [$master getWidth] * [$master getHeight] / $units / $units}]
+    }
+
+    set bottom [expr {$pin_low - $bank_margin}]
+    set top    [expr {$pin_high + $bank_margin}]
+    set depth  [expr {$bank_area / $bank_fill / ($top - $bottom)}]
+    set lane_box [$lane_inst getBBox]
+    if {[$lane_inst getOrient] in {MY R180}} {
+        set west [expr {[$lane_box xMax] / $units + $row_halo}]
+        set east [expr {$west + $depth}]
+    } else {
+        set east [expr {[$lane_box xMin] / $units - $row_halo}]
+        set west [expr {$east - $depth}]
+    }
+    region_keep bank_$index [list $west $bottom $east $top] $bank_cells
+}
+
+# --------------------------------------------------------------------------
 # First global placement
 # --------------------------------------------------------------------------
 
@@ -65,10 +111,40 @@ proc scan_ports {chains} {
     set outputs [lmap chain $chains { string cat "scan_out\[$chain\]" }]
     list $inputs $outputs
 }
+
+# The core domain holds more flops than its chains take at the limit. The
+# northernmost core flops that do not fit head the ring chain, so that it
+# crosses once from the core domain to the ring domain, near the ring node.
+set chain_count  [expr {[llength $scan_core_chains] + [llength $scan_ring_chains]}]
+set flop_count   [expr {[llength $core_flops] + [llength $ring_flops]}]
+set chain_length [expr {($flop_count + $chain_count - 1) / $chain_count}]
+set spill_count  [expr {max(0, [llength $core_flops] - [llength $scan_core_chains] * $chain_length)}]
+set by_height [lsort -integer -decreasing -index 1 \
+    [lmap inst $core_flops { list $inst [lindex [scan_center $inst] 1] }]]
+set spill_flops [lmap point [lrange $by_height 0 [expr {$spill_count - 1}]] { lindex $point 0 }]
+set core_flops  [lmap point [lrange $by_height $spill_count end] { lindex $point 0 }]
+
 lassign [scan_ports $scan_core_chains] inputs outputs
 scan_stitch $core_flops $inputs $outputs $scan_length $scan_avoid_last
 lassign [scan_ports $scan_ring_chains] inputs outputs
-scan_stitch $ring_flops $inputs $outputs $scan_length $scan_avoid_last
+scan_stitch $ring_flops $inputs $outputs [expr {$scan_length - $spill_count}] $scan_avoid_last
+
+# Splice the spilled core flops between the ring chain's input and its
+# first flop
+set ring_input [scan_port_net [lindex $inputs 0]]
+set ring_first [lmap iterm [$ring_input getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { set iterm } else continue
+}]
+foreach iterm $ring_first { $iterm disconnect }
+set previous $ring_input
+foreach inst [scan_order $spill_flops] {
+    set scan_data [$inst findITerm SCD]
+    if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
+    $scan_data connect $previous
+    set previous [scan_pin_net $inst Q]
+}
+foreach iterm $ring_first { $iterm connect $previous }
+puts "scan: $spill_count core flops ahead of [llength $ring_flops] ring flops on [lindex $inputs 0]"
 global_connect
 stage_save 3_2_stitch
 

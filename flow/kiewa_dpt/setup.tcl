@@ -58,6 +58,8 @@ set signal_layers Metal2-TopMetal1
 set clock_layers  Metal3-TopMetal1
 set place_density 0.55
 set ring_depth    40.0
+set bank_margin   20.0
+set bank_fill      0.45
 
 # Top chains: ports 32 to 38 for the core domain, 39 for the ring domain
 set scan_core_chains {32 33 34 35 36 37 38}
@@ -127,6 +129,7 @@ set tree_cells       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set feed_offset      10.0
 set cluster_size     8
 set cluster_diameter 60.0
+set tree_max_skew    0.15
 set hold_margin      0.10
 set delay_cell       sg13g2_dlygate4sd3_1
 set delay_cell_step  0.5
@@ -138,5 +141,6 @@ set max_delay_cells  12
 
 # No decap cells in the fill, which break Metal1 spacing
 set antenna_cell     sg13g2_antennanp
-set fill_cells       {sg13g2_fill_1 sg13g2_fill_2}
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
+set setup_margin     0.10
