@@ -25,6 +25,36 @@ set setup_margin     0.20
 set hold_margin      0.10
 
 # --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# Sign-off wants a buffer behind each input that meets logic rather than a
+# register (trk_ready). Repair would take such a buffer out again, so it is
+# kept untouched.
+set port_buffer_cell sg13g2_buf_2
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isSequential] && ![string match sg13g2_buf_* [$master getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} continue
+    set x [expr {[[$block getCoreArea] xMin] / double($units) + 5.0}]
+    set y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2.0 / $units}]
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+        -buffer_name port_buffer -net_name port_net -location [list $x $y]]
+    set_dont_touch $buffer
+    puts "cts: buffer behind [$bterm getName]"
+}
+detailed_placement
+
+# --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
 
