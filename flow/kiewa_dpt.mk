@@ -7,7 +7,7 @@ TOP_NETLIST ?= $(BUILD)/synth/kiewa_dpt.v
 LANE_LEF    ?= $(BUILD)/dpt_lane/dpt_lane.lef
 LANE_LIB    ?= $(BUILD)/dpt_lane/dpt_lane_slow.lib
 TOP_FLOW    := flow/kiewa_dpt/setup.tcl $(FLOW_LIB) constraints/kiewa_dpt.func.sdc
-TOP_SCENES  := flow/kiewa_dpt/scenes.tcl constraints/kiewa_dpt.shift.sdc $(wildcard $(BUILD)/dpt_lane/dpt_lane_fast.lib)
+TOP_SCENES  := flow/kiewa_dpt/scenes.tcl flow/kiewa_dpt/budgets.tcl constraints/kiewa_dpt.shift.sdc $(wildcard $(BUILD)/dpt_lane/dpt_lane_fast.lib)
 
 # The lane's timing view joins the top once it exists
 TOP_LANE_VIEWS := $(LANE_LEF) $(wildcard $(LANE_LIB))

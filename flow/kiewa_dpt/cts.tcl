@@ -223,6 +223,17 @@ foreach pair $memory_pins {
     }
 }
 
+# Repair would otherwise shorten the lane feeds' trees to gain slack on the
+# port registers' own paths, which undoes their balance against the lanes
+set tree_cells_built {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] eq "CLOCK"} { lappend tree_cells_built [$inst getName] }
+}
+set_dont_touch [get_cells $tree_cells_built]
+puts "cts: [llength $tree_cells_built] tree cells kept as built"
+
 # Port delays count from the mean clock arrival once the tree is built
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -233,17 +244,28 @@ estimate_parasitics -placement
 # Column against lanes
 # --------------------------------------------------------------------------
 
-# Latest clock arrival inside the lane, from its timing view
-proc lane_insertion {} {
+# Latest clock arrival inside the lane at the slew of its clock pin, from
+# its timing view
+proc lane_insertion {slew} {
     global lane_lib
     if {![file exists $lane_lib]} { return 0.0 }
     set stream [open $lane_lib]
     set text [read $stream]
     close $stream
-    if {[regexp {max_clock_tree_path;[^\}]*cell_rise[^\}]*values\("([0-9.]+)} $text -> value]} {
-        return $value
+    if {![regexp {lu_table_template\(template_2\)[^\}]*index_1\("([^"]+)"} $text -> index] ||
+        ![regexp {max_clock_tree_path;[^\}]*cell_rise[^\}]*values\("([^"]+)"} $text -> values]} {
+        return 0.0
     }
-    return 0.0
+    set index  [split $index ,]
+    set values [split $values ,]
+    for {set point 1} {$point < [llength $index] - 1} {incr point} {
+        if {$slew <= [lindex $index $point]} break
+    }
+    set x0 [lindex $index [expr {$point - 1}]]
+    set x1 [lindex $index $point]
+    set y0 [lindex $values [expr {$point - 1}]]
+    set y1 [lindex $values $point]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
 proc mean_arrival {pins} {
@@ -252,39 +274,66 @@ proc mean_arrival {pins} {
     expr {$sum / [llength $pins]}
 }
 
-# Delay cells go in front of the column tap until the column registers are
-# clocked no earlier than the lane registers, less half a delay cell.
+# Arrivals are compared on global routes, because the placement estimate
+# makes the long unbuffered trunk and branches slower than they route.
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+
 set lane_pins   [get_pins -quiet {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
 set column_pins {}
 foreach pin [get_pins */CLK] {
     if {[string range [get_full_name $pin] 0 end-4] in $port_registers} continue
     if {"clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} { lappend column_pins $pin }
 }
-set internal    [lane_insertion]
-set tap_input   [[$block findInst clock_column_tap] findITerm A]
-unset_dont_touch [get_cells clock_column_tap]
-for {set count 0} {$count < $max_delay_cells} {incr count} {
-    set gap [expr {[mean_arrival $lane_pins] + $internal - [mean_arrival $column_pins]}]
-    if {$gap < $delay_cell_step / 2.0} break
-    set net [$tap_input getNet]
-    clock_buffer clock_column_delay_$count $delay_cell $net [list $tap_input] \
-        $centre_x [expr {$centre_y - 8.0 - 4.0 * ($count + 1)}]
-    estimate_parasitics -placement
+set lane_slew [get_property [lindex $lane_pins 0] slew_max_rise]
+set internal  [lane_insertion $lane_slew]
+proc column_gap {} {
+    expr {[mean_arrival $::lane_pins] + $::internal - [mean_arrival $::column_pins]}
 }
-puts [format "cts: %d delay cells in front of the column, lanes %.3f ns later than the column" \
-    $count [expr {[mean_arrival $lane_pins] + $internal - [mean_arrival $column_pins]}]]
+
+# Delay cells go in front of the column tap, the largest that does not
+# overshoot first, until the column registers are clocked with the lanes'
+# latest registers
+set tap_input [[$block findInst clock_column_tap] findITerm A]
+unset_dont_touch [get_cells clock_column_tap]
+set count 0
+foreach master $delay_cells {
+    while {$count < $max_delay_cells && [column_gap] > $balance_tolerance} {
+        set net [$tap_input getNet]
+        clock_buffer clock_column_delay_$count $master $net [list $tap_input] \
+            $centre_x [expr {$centre_y - 8.0 - 4.0 * ($count + 1)}]
+        estimate_parasitics -global_routing
+        if {[column_gap] < -$balance_tolerance} {
+            set cell [$block findInst clock_column_delay_$count]
+            set input_net [[$cell findITerm A] getNet]
+            set output_net [[$cell findITerm X] getNet]
+            $tap_input disconnect
+            $tap_input connect $input_net
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output_net
+            estimate_parasitics -global_routing
+            break
+        }
+        incr count
+    }
+}
+puts [format "cts: %d delay cells in front of the column, lanes %.3f ns later than the column, lane tree %.3f ns at %.3f ns slew" \
+    $count [column_gap] $internal $lane_slew]
 
 set_dont_touch [get_cells {clock_column_tap clock_column_delay_*}]
 
 detailed_placement
 
 # --------------------------------------------------------------------------
-# Hold repair
+# Repair
 # --------------------------------------------------------------------------
 
 source flow/kiewa_dpt/scenes.tcl
 estimate_parasitics -placement
 scene_slacks tree
+lane_output_budgets on
+repair_timing -setup -setup_margin $setup_margin
+lane_output_budgets off
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

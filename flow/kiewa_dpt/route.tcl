@@ -76,7 +76,9 @@ scene_slacks groute
 # could only estimate, and the changed nets are routed again.
 global_route -start_incremental
 repair_design
+lane_output_budgets on
 repair_timing -setup -setup_margin $setup_margin
+lane_output_budgets off
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

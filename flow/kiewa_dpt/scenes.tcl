@@ -36,6 +36,7 @@ define_scene func_fast  -mode func  -liberty $fast_libs
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 set_mode func
+source flow/kiewa_dpt/budgets.tcl
 set scene_names {func_slow func_fast shift_slow shift_fast}
 
 proc scene_slacks {label} {

@@ -130,10 +130,11 @@ set feed_offset      10.0
 set cluster_size     8
 set cluster_diameter 60.0
 set tree_max_skew    0.15
-set hold_margin      0.10
-set delay_cell       sg13g2_dlygate4sd3_1
-set delay_cell_step  0.5
+set hold_margin      0.13
+set delay_cells      {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set max_delay_cells  12
+set balance_tolerance 0.06
+
 
 # --------------------------------------------------------------------------
 # Routing
