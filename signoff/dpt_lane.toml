@@ -49,3 +49,9 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the lane's clock gates take their test enable from scan_en, and scan_mode stays in the port list that the plan fixes for every level"
