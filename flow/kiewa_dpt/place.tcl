@@ -152,6 +152,9 @@ stage_save 3_2_stitch
 # Timing-driven placement and repair
 # --------------------------------------------------------------------------
 
+# Every port meets a buffer before any logic or register
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 global_placement -timing_driven -routability_driven -incremental \
     -density $place_density -pad_left 1 -pad_right 1
 
