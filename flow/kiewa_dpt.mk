@@ -79,12 +79,13 @@ $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYO
 # GDS
 # --------------------------------------------------------------------------
 
-# The lane's own GDS takes the place of its abstract
-TOP_LEFS := $(LANE_LEFS) $(LANE_LEF)
+# The lane's own GDS takes the place of its abstract. The DEF reader looks
+# for a relative LEF path from the DEF's folder, so the lane's is absolute.
+TOP_LEFS := $(LANE_LEFS) $(abspath $(LANE_LEF))
 TOP_GDS  := $(LANE_GDS) $(LANE_DIR)/final.gds
 
 $(TOP_LAYOUT)/gds.sum: $(TOP_LAYOUT)/final.def $(LANE_DIR)/final.gds FORCE
-	$(call stamp,$@,$(TOP_LAYOUT)/final.def $(LANE_DIR)/final.gds flow/lib/gds.py)
+	$(call stamp,$@,$(TOP_LAYOUT)/final.def $(LANE_DIR)/final.gds $(TOP_LEFS) flow/lib/gds.py)
 
 $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/gds.sum
 	klayout -zz -r flow/lib/gds.py -rd def=$(TOP_LAYOUT)/final.def -rd out=$@ -rd top=kiewa_dpt \
