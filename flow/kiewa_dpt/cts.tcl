@@ -18,11 +18,12 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 # --------------------------------------------------------------------------
 
 # Inserts a buffer at x y um that takes the given loads off their net and
-# drives them from a new net, which it returns
+# drives them from a new net, which it returns. The net is named apart from
+# the cell, because netlist readers refuse a net and a cell of one name.
 proc clock_buffer {name master net loads x y} {
     global db block units
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    set out  [odb::dbNet_create $block $name]
+    set out  [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
     foreach load $loads {
         $load disconnect
