@@ -22,12 +22,13 @@ set dont_use {sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg
 # Outline
 # --------------------------------------------------------------------------
 
-# 3188 sites by 246 rows, about 1530 x 930 um of core, with a margin of ten
-# Metal2 pitches and one row to the die edge. The first synthesis placed
-# 439,000 um2 of cells, which fills 54% of this core less the macros.
+# 3034 sites by 232 rows, about 1456 x 877 um of core, with a margin of ten
+# Metal2 pitches and one row to the die edge. The 13-lag lane placed about
+# 365,000 um2 of cells, which fills 54% of this core less the macros, and
+# the outline keeps the top at about 2:1.
 set site          CoreSite
-set core_sites    3188
-set core_rows     246
+set core_sites    3034
+set core_rows     232
 set core_margin_x 4.80
 set core_margin_y 3.78
 
@@ -40,7 +41,9 @@ set core_margin_y 3.78
 set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set macro_slots  {{west north R0} {east north R0} {east south MX} {west south MX}}
 set macro_halo   10.0
-set macro_channel 80.0
+# A gap between the macros of a row narrower than this gets no rows, since
+# cells there crowd its mouth
+set macro_channel 170.0
 
 # --------------------------------------------------------------------------
 # Pins
@@ -92,7 +95,7 @@ set scan_avoid_last {}
 # word registers of each macro join them, since the macro's read binds the
 # clock. The lag count comes from the size package.
 set lag_depth  60.0
-set lag_fields {u_acs.metric u_acs.pointer u_acs.written_cost u_acs.prep_cost u_acs.prep_cost_plus
+set lag_fields {u_acs.metric u_acs.written_cost u_acs.prep_cost u_acs.prep_cost_plus
                 u_backtrack.word}
 set package [open rtl/dpt_pkg.sv]
 regexp {LAGS\s*=\s*(\d+)} [read $package] -> lags
