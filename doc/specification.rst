@@ -424,3 +424,36 @@ most 500 flops. Each lane has 8 chains between its own ``scan_in`` and
 ``scan_out`` pins, and lane ``k`` uses top ports ``scan_in[8k+7:8k]`` and
 ``scan_out[8k+7:8k]``. The top's core domain uses ports 32 to 38, and the ring
 domain uses port 39 alone. No chain ends on the first stage of a synchronizer.
+
+5 Outline
+=========
+
+The outline is fixed at RTL freeze from 54% utilization in the lane, where
+utilization is the standard-cell area after placement, before the clock tree,
+over the core area less the macro footprints. The lane's width follows from
+its macros and its height from utilization. The floorplan section gives the
+placement of lanes, column, macros and pins within this outline.
+
+The derivation below uses the lane placed at 13 lags by the placement stage of
+commit a459ae7, which placed 358,200 um2 of cells at 53.1% utilization.
+
+=============================================== ================== ==============
+Quantity                                        Derivation         Value
+=============================================== ================== ==============
+Macro footprint                                 685.49 x 219.77    150,651 um2
+Lane core width                                 2 x 685.49 + 85    1456.32 um
+Lane core area at 54%                           358,200 / 0.54     663,300 um2
+                                                + 4 macros         1,265,900 um2
+Lane core height                                area / width       876.96 um
+Lane outline with its margins                                      1465.92 x 884.52 um
+Die width                                       2 lanes + column   about 3741 um
+                                                730 + 4 x 20
+Die height                                      2 lanes + 40 + 2   about 1847 um
+                                                x 20
+Aspect ratio                                                       2.03:1
+=============================================== ================== ==============
+
+The 85 um gap between the two macros of a row carries no cells, because cells
+there crowded its mouth in global routing. The channels keep their planned
+widths (40 um between north and south lanes, 20 um at the die edge and beside
+the column), and no channel is wider than 40 um.
