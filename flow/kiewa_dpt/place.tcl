@@ -113,8 +113,10 @@ proc scan_ports {chains} {
 }
 
 # The core domain holds more flops than its chains take at the limit. The
-# northernmost core flops that do not fit head the ring chain, so that it
-# crosses once from the core domain to the ring domain, near the ring node.
+# northernmost core flops that do not fit follow the ring flops on the ring
+# chain, so that the chain crosses once between the domains, near the ring
+# node. The chain ends on a core flop, because its scan output is timed on
+# the core clock.
 set chain_count  [expr {[llength $scan_core_chains] + [llength $scan_ring_chains]}]
 set flop_count   [expr {[llength $core_flops] + [llength $ring_flops]}]
 set chain_length [expr {($flop_count + $chain_count - 1) / $chain_count}]
@@ -129,22 +131,29 @@ scan_stitch $core_flops $inputs $outputs $scan_length $scan_avoid_last
 lassign [scan_ports $scan_ring_chains] inputs outputs
 scan_stitch $ring_flops $inputs $outputs [expr {$scan_length - $spill_count}] $scan_avoid_last
 
-# Splice the spilled core flops between the ring chain's input and its
-# first flop
-set ring_input [scan_port_net [lindex $inputs 0]]
-set ring_first [lmap iterm [$ring_input getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { set iterm } else continue
-}]
-foreach iterm $ring_first { $iterm disconnect }
-set previous $ring_input
-foreach inst [scan_order $spill_flops] {
-    set scan_data [$inst findITerm SCD]
-    if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
-    $scan_data connect $previous
-    set previous [scan_pin_net $inst Q]
+# Splice the spilled core flops between the last ring flop and the buffer
+# that drives the chain's scan output, with no synchronizer's first stage
+# at the end
+if {$spill_count > 0} {
+    set spill_order [scan_order $spill_flops]
+    for {set index [expr {[llength $spill_order] - 1}]} {$index > 0} {incr index -1} {
+        set name [[lindex $spill_order $index] getName]
+        if {![llength [lmap pattern $scan_avoid_last { if {[string match $pattern $name]} { set pattern } else continue }]]} break
+    }
+    set spill_order [concat [lreplace $spill_order $index $index] [list [lindex $spill_order $index]]]
+    set output_buffer [[scan_driver [scan_port_net [lindex $outputs 0]]] getInst]
+    set buffer_input  [$output_buffer findITerm A]
+    set previous [$buffer_input getNet]
+    $buffer_input disconnect
+    foreach inst $spill_order {
+        set scan_data [$inst findITerm SCD]
+        if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
+        $scan_data connect $previous
+        set previous [scan_pin_net $inst Q]
+    }
+    $buffer_input connect $previous
 }
-foreach iterm $ring_first { $iterm connect $previous }
-puts "scan: $spill_count core flops ahead of [llength $ring_flops] ring flops on [lindex $inputs 0]"
+puts "scan: [llength $ring_flops] ring flops ahead of $spill_count core flops on [lindex $inputs 0]"
 global_connect
 stage_save 3_2_stitch
 
