@@ -28,23 +28,22 @@ set hold_margin      0.10
 # Port buffers
 # --------------------------------------------------------------------------
 
-# Sign-off wants a buffer behind each input that meets logic rather than a
-# register (trk_ready). Repair would take such a buffer out again, so it is
-# kept untouched.
+# Sign-off wants a buffer behind each input that meets anything but a
+# register, and the router's antenna diode on an input counts as such
+# (in_first). Every data input therefore gets a buffer beside its pin, which
+# also gives the input hold paths some delay. Repair would take such a
+# buffer out again, so it is kept untouched.
 set port_buffer_cell sg13g2_buf_2
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set logic 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && ![$master isSequential] && ![string match sg13g2_buf_* [$master getName]]} {
-            set logic 1
-        }
-    }
-    if {!$logic} continue
+    if {[$bterm getName] in $clock_ports} continue
     set x [expr {[[$block getCoreArea] xMin] / double($units) + 5.0}]
     set y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2.0 / $units}]
     set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
