@@ -7,3 +7,4 @@ dpt_lane,03-first-signoff,a4f3f63,signoff,0.800,0.000,0.089,174,0,430156
 dpt_lane,04-gap-rows-trial,8ca9a38,signoff,1.117,0.000,0.103,0,0,428688
 dpt_lane,05-thirteen-lag-trial,7bbd305,signoff,0.894,0.000,0.053,0,0,374853
 dpt_lane,06-thirteen-lag-pass,7bbd305,signoff,0.894,0.000,0.053,0,0,374853
+dpt_lane,07-freeze-outline-pass,ff9e24d,signoff,0.504,0.000,0.102,0,0,373946

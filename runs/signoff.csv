@@ -1,0 +1,15 @@
+name,figure,value
+dpt_lane,bench_latency_cycles,551
+dpt_lane,bench_samples_per_cycle,3.765
+dpt_lane,cell_area_um2,373946
+dpt_lane,core_area_um2,1.27713e+06
+dpt_lane,die_area_um2,1.29664e+06
+dpt_lane,excepted_endpoints,0
+dpt_lane,exceptions,4
+dpt_lane,hold_slack_ns,0.102468
+dpt_lane,period_ns,8.7
+dpt_lane,power_mw,47.0307
+dpt_lane,setup_slack_ns,0.504107
+dpt_lane,synth_cells,18420
+dpt_lane,timed_endpoints,11742
+dpt_lane,wire_length_um,1.35623e+06
