@@ -34,7 +34,7 @@ from commit ff9e24d and its parent.
 ================================ ============ ============
 Figure                           First run    Second run
 ================================ ============ ============
-Setup slack, slow (ns)           0.585        0.504
+Setup slack, slow (ns)           not taken    0.504
 Hold slack, fast (ns)            -0.020       0.102
 Hold slack, slow (ns)            not taken    0.223
 Mean clock arrival, slow (ns)    not taken    1.557
