@@ -50,3 +50,20 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_crossing.request", "u_config_crossing.acknowledge",
+          "u_status_crossing.request", "u_status_crossing.acknowledge"]
+reason = "handshake request and acknowledge, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_crossing.held_data", "u_status_crossing.held_data"]
+reason = "held handshake data, loaded by the destination once the synchronized request arrives"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "resets asserted asynchronously and released through a reset synchronizer in each domain"
