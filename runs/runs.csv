@@ -8,3 +8,6 @@ dpt_lane,04-gap-rows-trial,8ca9a38,signoff,1.117,0.000,0.103,0,0,428688
 dpt_lane,05-thirteen-lag-trial,7bbd305,signoff,0.894,0.000,0.053,0,0,374853
 dpt_lane,06-thirteen-lag-pass,7bbd305,signoff,0.894,0.000,0.053,0,0,374853
 dpt_lane,07-freeze-outline-pass,ff9e24d,signoff,0.504,0.000,0.102,0,0,373946
+kiewa_dpt,01-lane-banks,0b77f85,route,0.874,0.000,0.041,,0,
+kiewa_dpt,02-port-budgets,80d0ace,route,0.320,0.000,0.055,,0,
+kiewa_dpt,03-first-signoff,f80589b,signoff,0.765,0.000,0.078,7,0,439380
