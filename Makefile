@@ -37,7 +37,7 @@ ci:
 	@python3 scripts/ci_summary.py $(CI_DIR)/results
 
 ci-function:
-	$(SIGNOFF) run signoff/kiewa_dpt.toml --only lock,design,bench,mutants -j $(NPROC) --out $(CI_DIR)/kiewa_dpt-function
+	$(SIGNOFF) run signoff/kiewa_dpt.toml --only lock,design,bench,coverage,mutants -j $(NPROC) --out $(CI_DIR)/kiewa_dpt-function
 
 ci-lane-function:
 	$(SIGNOFF) run signoff/dpt_lane.toml --only lock,design,bench -j $(NPROC) --out $(CI_DIR)/dpt_lane-function
