@@ -215,7 +215,7 @@ module dpt_backtrack
 
   // a word is read only when its entry is free
   always_ff @(posedge gated_clk) begin
-    if (word_valid) begin
+    if (rst_n && word_valid) begin
       assert (|fill);
     end
   end

@@ -216,7 +216,7 @@ module dpt_lane
 
   // writes trail the backtrack reads of the line before
   always_ff @(posedge clk) begin
-    if (write_enable) begin
+    if (rst_n && write_enable) begin
       assert (read_count > {1'b0, write_address ^ {ADDR_BITS{write_parity}}});
     end
   end

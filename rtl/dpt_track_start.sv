@@ -119,9 +119,11 @@ module dpt_track_start
     end
   end
 
-  // a new line completes only after the backtrack took the last start
+  // a new line completes only after the backtrack took the last start. The
+  // check waits for reset, since a random start state may hold both flags
+  // until the first edge applies the reset.
   always_ff @(posedge clk) begin
-    if (quarter_valid) begin
+    if (rst_n && quarter_valid) begin
       assert (!start_valid);
     end
   end
