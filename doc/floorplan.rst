@@ -28,9 +28,9 @@ four figures in the flow's settings, and is fixed at RTL freeze.
 2.1 Derivation
 --------------
 
-The lane abstract measures 1539.84 x 937.44 um. It holds the lane core of
-about 1530 x 930 um that gives 54% utilization in the lane, with its own
-margins. The column is as wide as a reorder memory (685.49 um) plus about
+The lane abstract measures 1465.92 x 884.52 um. It holds the lane core of
+1456.32 x 876.96 um that gives 54% utilization in the lane at 13 lags, with
+its own margins. The column is as wide as a reorder memory (685.49 um) plus about
 22 um on each side for the row halo, the strap ends and the pins.
 
 The die width and height follow from the lane and the channels. Lane
@@ -43,16 +43,16 @@ gives the parts.
 Part                            Across (um)  Upright (um)
 =============================== ============ ============
 Edge channel                    19.68        18.90
-Lane                            1539.84      937.44
+Lane                            1465.92      884.52
 Side channel or middle channel  19.68        39.90
 Column                          730.08
 Side channel                    19.68
-Lane                            1539.84      937.44
+Lane                            1465.92      884.52
 Edge channel                    19.68        18.90
-Die                             3888.48      1952.58
+Die                             3740.64      1846.74
 =============================== ============ ============
 
-The die is 1.99:1 and holds 7.59 mm2. The first plan gave about
+The die is 2.03:1 and holds 6.91 mm2. The first plan gave about
 3630 x 1800 um from a lane estimate of 1410 x 860 um, and the outline has
 grown with the lane. The middle channel stays under the 40 um limit on
 plain channels.
@@ -61,16 +61,15 @@ plain channels.
 -----------------
 
 The core is the bounding box of the four lanes, from (19.68, 18.90) to
-(3868.80, 1935.36) um. Rows are cut 4 um clear of every lane and memory.
+(3720.96, 1829.52) um. Rows are cut 4 um clear of every lane and memory.
 Rows at the height of the middle channels keep only their part in the
 column and lose it in the side channels, so the channels and the mouths
 where the buses turn into the column carry no rails, no via stacks and no
-cells. The edge channels
-hold pins and wires only.
+cells. The edge channels hold pins and wires only.
 
-After placement the column holds 1.143 mm2 of rows and 0.350 mm2 of cells,
-a utilization of 31%. The column width is set by the memory, not by the
-logic.
+After placement the top's own cells cover 0.404 mm2, 34% of the core less
+the lanes and memories (run 04). The column width is set by the memory,
+not by the logic.
 
 3 Lanes
 =======
@@ -81,16 +80,16 @@ is the lower left corner of the placed outline.
 =========== ======= ============= ====================== ==============
 Instance    Corner  Orientation   Origin (um)            Pin edge
 =========== ======= ============= ====================== ==============
-``u_lane0`` NW      MY            (19.68, 996.24)        east
-``u_lane1`` NE      R0            (2328.96, 996.24)      west
+``u_lane0`` NW      MY            (19.68, 943.32)        east
+``u_lane1`` NE      R0            (2255.04, 943.32)      west
 ``u_lane2`` SW      R180          (19.68, 18.90)         east
-``u_lane3`` SE      MX            (2328.96, 18.90)       west
+``u_lane3`` SE      MX            (2255.04, 18.90)       west
 =========== ======= ============= ====================== ==============
 
 In R0 the lane pins lie on its west edge, inside the band between its two
-macro rows. Every lane clock pin lies 385.08 um across and 478.59 um
-upright from the die centre (1944.24, 976.29 um), so each branch from a
-root at the centre has the same Manhattan length of 863.67 um.
+macro rows. Every lane clock pin lies 384.72 um across and 452.13 um
+upright from the die centre (1870.32, 923.37 um), so each branch from a
+root at the centre has the same Manhattan length of 836.85 um.
 
 TopMetal1 over each lane, out to the die edge, carries the lane's own grid
 and is blocked for the top. The top reaches the lanes only on Metal2 to
@@ -112,11 +111,11 @@ column.
 ============================== ============= ==================== ===================
 Instance                       Orientation   Origin (um)          Pin edge at (um)
 ============================== ============= ==================== ===================
-``u_reorder.u_north.u_macro``  R0            (1601.28, 1713.60)   y = 1713.60
-``u_reorder.u_south.u_macro``  MX            (1601.28, 18.90)     y = 238.67
+``u_reorder.u_north.u_macro``  R0            (1527.36, 1607.76)   y = 1607.76
+``u_reorder.u_south.u_macro``  MX            (1527.36, 18.90)     y = 238.67
 ============================== ============= ==================== ===================
 
-Both pin edges lie 737 um from the horizontal centre line. The read-data
+Both pin edges lie about 684.5 um from the horizontal centre line. The read-data
 registers of the reorder buffer are placed along these edges.
 
 4.2 Logic
@@ -128,6 +127,23 @@ arrives, and the output stage at the east side. The ring node is kept in a
 strip 40 um deep across the column just under the north memory, which are
 the nearest rows to its pins on the north edge.
 
+Each lane has its own bank of feed and intake registers (``g_lane[k].*``,
+140 cells), which drive every lane input and take the track stream. A bank
+is kept in a region that starts at its lane's edge, spans the lane's pin
+band with 20 um more at each end, and is as deep as the bank's area at 45%
+fill. The table below gives the regions of run 04.
+
+=========== ========================= =========================
+Bank        Across (um)               Upright (um)
+=========== ========================= =========================
+``bank_0``  1489.60 to 1552.21        1214.28 to 1556.88
+``bank_1``  2188.43 to 2251.04        1214.28 to 1556.88
+``bank_2``  1489.60 to 1552.21        289.86 to 632.46
+``bank_3``  2188.43 to 2251.04        289.86 to 632.46
+=========== ========================= =========================
+
+Every port meets a ``sg13g2_buf_4`` before any logic or register.
+
 5 Pins
 ======
 
@@ -137,23 +153,30 @@ table below gives the groups.
 ========================================== ====== ======================== ================= ==========
 Ports                                      Edge   Span (um)                Layers            Pitch (um)
 ========================================== ====== ======================== ================= ==========
-``rf_*`` (131)                             west   y 962.64 to 989.94       Metal3, Metal5    0.42
-``out_*`` (131)                            east   y 962.64 to 989.94       Metal3, Metal5    0.42
+``rf_*`` (131)                             west   y 909.72 to 937.02       Metal3, Metal5    0.42
+``out_*`` (131)                            east   y 909.72 to 937.02       Metal3, Metal5    0.42
 ``clk``, ``rst_n``                         south  x 9.12 and 11.04         Metal2            1.92
-``ring_*`` (12)                            north  west gap, x about 1580   Metal2, Metal4    0.96
-``scan_en``, ``scan_mode``                 south  west gap, x about 1580   Metal2, Metal4    0.96
-Chains 0 to 7, 16 to 23 and 32 to 35       south  west gap, x about 1580   Metal2, Metal4    0.96
-Chains 8 to 15, 24 to 31 and 36 to 39      south  east gap, x about 2308   Metal2, Metal4    0.96
+``ring_*`` (12)                            north  west gap, x about 1506   Metal2, Metal4    0.96
+``scan_en``, ``scan_mode``                 south  west gap, x about 1506   Metal2, Metal4    0.96
+Chains 0 to 7, 16 to 23 and 32 to 35       south  west gap, x about 1506   Metal2, Metal4    0.96
+Chains 8 to 15, 24 to 31 and 36 to 39      south  east gap, x about 2234   Metal2, Metal4    0.96
 ========================================== ====== ======================== ================= ==========
 
 The stream pins sit on every Metal3 and Metal5 track of a 27.3 um span in
-the mouth of the middle channel (956.34 to 996.24 um), with the bits of the
+the mouth of the middle channel (903.42 to 943.32 um), with the bits of the
 north lanes to the north. The core clock pin is on the south edge at its
 west end, so that the clock trunk runs along the south edge channel and
 never enters a middle channel. The gaps are the strips of about 42 um
 between a lane and a memory. Scan pins of the west lanes sit in the west
 gap and those of the east lanes in the east gap, and the top's own chains
 are shared between the two.
+
+The top's core domain holds 3,860 flops, more than its seven chains take
+at the limit of 500. The chains on ports 32 to 38 take 496 flops each, cut
+in stripes from the north. The 388 northernmost core flops that remain head
+the ring chain on port 39, ahead of the 106 ring flops, so that this chain
+crosses once from the core domain into the ring domain, near the ring
+node. An eighth core chain would need a ninth top chain port pair.
 
 6 Power grid
 ============
@@ -201,8 +224,11 @@ An estimate from the routed top, with the top's own cells alone at an
 activity of 0.1 and a supply of 1.08 V, gave 31 mW and a worst drop of
 0.17% on VDD and 0.16% on VSS. In earlier runs without the side-channel
 pairs, or with an end strap that overhung the rows and so got no vias, the
-clock buffers beside the lane pins saw up to 1.31%. The sign-off
-drop check, which adds the lanes' current, has not been run.
+clock buffers beside the lane pins saw up to 1.31%. The sign-off drop
+check of run 04, which adds each lane's current from its own run (232 mW in
+all), gave 0.032% on VDD and 0.044% on VSS at the top, with ideal supplies
+on the TopMetal2 pins. With the lane's own figures the sums are 0.067% and
+0.095% against the 3% limit.
 
 7 Clocking
 ==========
@@ -217,58 +243,75 @@ at the column centre complete the trunk. The root drives five buffers
 alone, which are four lane branches and the column tap.
 
 Each branch has a buffer halfway to its lane clock pin and a feed beside the
-pin, and the four branches are mirror images of one another, 863.67 um long
+pin, and the four branches are mirror images of one another, 836.85 um long
 each. The feed clocks the lane and the column registers on that lane's
 ports, so that a path across the lane boundary shares the tree down to the
 feed. The tree builder balances those registers against the lane's internal
 insertion delay, which the lane's timing view gives. Its own skew is bounded
-to 0.5 ns, because unbounded it clocked the port registers up to 1.35 ns
-apart in order to gain slack.
+to 0.15 ns, because unbounded it clocked the port registers up to 1.35 ns
+apart in order to gain slack. Once built, every cell that drives a clock
+net is kept from repair, which would otherwise shorten the lane feeds'
+trees to gain slack on the port registers' own paths.
 
-The column tap clocks every other register. Delay cells in front of it are
-added one at a time until the column registers are clocked no earlier than
-the lane registers. The memory clock pins are taken off before the tree is
-built and rejoin the leaf net of the register that captures their read
-data, so that each memory and its capture registers share the last branch.
-No clock buffer stands in a middle channel.
+The column tap clocks every other register. Delay cells in front of it bring
+the column registers' mean arrival to the lanes' latest arrival, which is
+the lane clock pins' arrival plus the lane's latest internal delay at the
+slew of its clock pin. Arrivals are compared on global-route parasitics,
+and the cells are taken largest first from ``sg13g2_dlygate4sd3_1``,
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_2``, each kept only where it does
+not overshoot by more than 0.06 ns. The memory clock pins are taken off
+before the tree is built and rejoin the leaf net of the register that
+captures their read data, so that each memory and its capture registers
+share the last branch. No clock buffer stands in a middle channel.
+
+The ring domain is clocked through the clock mux, which has a tree of its
+own. The mux's core clock input, which only scan shift selects, hangs from
+the column tap itself, so that in shift mode the ring registers are clocked
+about as late as the column's own registers. On a leaf of the column tree
+they were clocked 1.3 ns after the core registers, and the ring node's
+inputs missed hold by 0.50 ns.
 
 7.2 Budgets
 -----------
 
 Insertion delay is budgeted at the slow corner as below. The lane's share is
 the earliest and latest arrival that the lane publishes at its clock pin.
-The figures of the first routed top are given beside the budgets, on the
-flow's own extraction and without the 5% derates.
+The routed figures are those of run 04, from flat timing of both levels at
+maximum RC with the 5% late derate, along one path to a lane register and
+one to a column register.
 
 =================================================== ============ =========== ============
 Segment                                             Length       Budget (ns) Routed (ns)
 =================================================== ============ =========== ============
-Trunk, clock pin to root output                     about 2.9 mm 1.6         0.73
-Branch, root output to lane clock pin               0.86 mm      0.8         0.50
-Lane tree, lane clock pin to lane registers                      1.8         1.04 to 1.78
-Total to lane registers and macros                               4.2         2.27 to 3.01
-Column tree, root output to column registers                     2.7         1.71 to 2.23
-Limit from the core pin to any register or macro                 5.1         3.01
+Trunk, clock pin to root output                     about 2.8 mm 1.6         0.80
+Branch, root output to lane clock pin               0.84 mm      0.8         0.52
+Lane tree, lane clock pin to lane registers                      1.8         1.55
+Total to lane registers and macros                               4.2         2.87
+Column tree, root output to column registers                     2.7         2.18
+Limit from the core pin to any register or macro                 5.1         2.86
 =================================================== ============ =========== ============
 
-The trunk runs unbuffered for its first 1.6 mm, along the south edge
-channel. The column tap is delayed by a delay cell, so that the column
-registers are clocked with the lane registers.
+The last row is the latest arrival over all 15,088 core-domain sinks
+without derates. The trunk runs unbuffered for its first 1.5 mm, along the
+south edge channel. Two delay cells in front of the column tap
+(``sg13g2_dlygate4sd3_1`` and ``sg13g2_dlygate4sd1_1``, 0.92 ns) clock the
+column registers with the lane registers.
 
 Skew across the core domain is limited to 0.7 ns, all 36 macro clock pins
-included. It is shared out as follows.
+included. It is shared out as follows, with the figures of run 04 without
+derates.
 
 =================================================== =========== ============
 Part                                                Budget (ns) Routed (ns)
 =================================================== =========== ============
-Spread inside one lane, earliest to latest arrival  0.30        0.26 (view)
-Mismatch between the four branches                  0.05        0.009
-Column against the lanes' mean arrival              0.20        0.06
+Spread inside one lane, earliest to latest arrival  0.30        0.14
+Mismatch between the four branches                  0.05        0.003
+Column against the lanes' mean arrival              0.20        0.08
 Reserve                                             0.15
-Limit, all registers and macro clock pins           0.70        0.70
+Limit, all registers and macro clock pins           0.70        0.22
 =================================================== =========== ============
 
-With the 5% derates applied to both ends, the same spread reads 0.98 ns.
+With the 5% derates applied to both ends, the same spread reads 0.50 ns.
 The cost of the unshared tree on paths across the lane boundary is carried
 in the lane port budgets.
 
@@ -296,47 +339,67 @@ TopMetal1   0.15
 With 0.10 the router sees about 171 tracks in each channel. Part of a bus
 moves to the die-edge margin only if the global route shows overflow there.
 
+The lane abstract does not tell how much gate and diffusion the lane's own
+wires add behind a pin, so an antenna fault across the lane edge would not
+show on the abstract. Before global routing a ``sg13g2_antennanp`` is
+placed in the column beside every lane input and beside every top gate that
+a lane output drives, 450 diodes in all. The router's own antenna repair
+follows global routing. The rows are filled with ``sg13g2_fill_*`` cells
+alone before detailed routing, because the decap cells break Metal1
+spacing.
+
 9 Flow and results
 ==================
 
 The stages are run by make in the order below. Each saves its database in
-build/kiewa_dpt, and the placed design is also written as DEF for sign-off.
+build/kiewa_dpt, and the placed and final designs are also written as DEF.
+Clock tree and routing repair work in four scenes, functional and shift
+mode at the slow and fast corners, and setup repair also bounds the top's
+side of every lane path by the lane port budgets.
 
-=================== ================== ================================================
-Target              Database           Content
-=================== ================== ================================================
-``floorplan-top``   2_1_floorplan,     outline, lanes, memories, rows, pins, scan flops,
-                    2_2_pdn            power grid and its connection check
-``place-top``       3_1_global to      placement, scan stitching, repair, legalization,
-                    3_3_place          slow-corner timing and channel congestion
-``cts-top``         4_1_cts            trunk, branches, feeds, column tree, hold repair
-``route-top``       5_1_global,        hold repair at global route, antennas, detailed
-                    5_2_route          route, fill, extraction
-``image-top``                          pictures of placement, grid and congestion
-=================== ================== ================================================
+======================= ================== ================================================
+Target                  Output             Content
+======================= ================== ================================================
+``floorplan-top``       2_1_floorplan,     outline, lanes, memories, rows, pins, scan flops,
+                        2_2_pdn            power grid and its connection check
+``place-top``           3_1_global to      placement, lane banks, scan stitching, port
+                        3_3_place          buffers, repair, legalization, congestion
+``cts-top``             4_1_cts            trunk, branches, feeds, column tree and delay,
+                                           setup and hold repair
+``route-top``           final.odb, .def,   lane diodes, repair at global route, antennas,
+                        .v, .spef          fill, detailed route, extraction
+``gds-top``             final.gds          the routed top merged with the cell, memory and
+                                           lane layouts
+``image-top``           final.png,         pictures of the final layout, placement, grid
+                        pictures/          and congestion
+``signoff-top``                            the sign-off command on the top
+``signoff-top-quick``                      timing, constraints and electrical checks only
+``signoff``                                every level from its sources, the sign-off
+                                           command on both and the project's own checks
+======================= ================== ================================================
 
-The first run used the synthesized top netlist (14,582 cells) and the
-lane's own abstract and slow timing view, written from the routed lane.
-All figures below are at the slow corner, the routed ones on the flow's
-own extraction.
+The figures below are those of run 04, on the synthesized top netlist of
+the 13-lag RTL (16,864 cells) and the lane's final views at 13 lags. Flow
+figures are on the flow's own extraction and include the lane budget
+bounds, flat figures on both levels' parasitics at maximum RC for slow and
+minimum RC for fast, and sign-off figures on the sign-off's own
+extraction.
 
-=============================================== ===================================
+=============================================== =================================
 Figure                                          Value
-=============================================== ===================================
-Worst setup slack, placed, ideal clocks         +0.46 ns (target -0.44 or better)
-Utilization of the column rows                  31%
-Top chains                                      7 of 458 or 459, 1 of 106
-Congested gcells at global route, west channel  0
-Congested gcells at global route, east channel  0
-Congested gcells elsewhere                      5, in the side channels
-Worst setup slack after the clock tree          +0.13 ns
-Worst setup slack, routed                       +0.84 ns
-Worst hold slack, routed                        +0.06 ns
-Hold buffers, routed                            682, 2.2% of cell area
-Router violations                               0
-=============================================== ===================================
-
-Before the rows and the column's Metal3 cut were taken out of the bus
-mouths, the same run had 5 congested gcells in each channel and 4 beside
-them. The static drop and the sign-off checks of the top have not been
-run.
+=============================================== =================================
+Worst setup slack, placed, ideal clocks         +0.57 ns
+Utilization after placement                     34%
+Top chains                                      7 of 496, 1 of 494
+Congested gcells at placement                   8 edges, 11 tracks, with free tracks
+Worst setup slack, routed, slow                 +0.21 ns
+Worst hold slack, routed, slow and fast         +0.21 ns and +0.05 ns
+Flat setup and hold, func, slow                 +0.11 ns and +0.19 ns
+Flat hold, func, fast                           +0.008 ns
+Sign-off setup and hold                         +0.14 ns and +0.016 ns
+Hold buffers, share of the top's cell area      2.32% (1.61% with the lanes)
+Insertion and skew, slow, flat, no derates      2.86 ns and 0.22 ns
+Overflow at global route                        6 tracks on 5 edges, with free tracks
+Router violations and antenna faults            0 and 0
+Static drop at the top, VDD and VSS             0.032% and 0.044%
+=============================================== =================================
