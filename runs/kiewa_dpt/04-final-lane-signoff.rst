@@ -84,9 +84,17 @@ Every simulation of the routed netlist passed with every seed. The
 synthesized netlist now fails with seed 3 only, where run 03 failed with
 seeds 1 and 3 and the intermediate run with none, always on the same lane
 assertion and at the same time. The failure follows the random start
-state, not the layout, and its cause was not found. The record check needs
+state, not the layout. Once the lane's clocked assertions were held until
+reset had acted, the simulation check alone passed on this layout.
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 119 s
+
+The record check needs
 a row of the top in the recorded sign-off figures, which a run with
-``--record`` writes. Neither was mended in this run. The worst setup path
+``--record`` writes, and was not mended. The levels check will want a
+lane run on the RTL with the held assertions. The worst setup path
 at sign-off runs from ``scan_in[39]`` into the first ring flop, now that
 the ring chain starts in the ring domain, and the least hold is within the
 ring reset synchronizer at the fast corner.
