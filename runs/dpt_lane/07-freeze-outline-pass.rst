@@ -49,3 +49,12 @@ Power (mW)                       not taken    47.0
 The figures were written to the sign-off record by the second run. The
 static drop is over the lane's own TopMetal1 pins, so the top's share is
 added by the own target check.
+
+A third whole run followed commit 887df8a, which holds the lane's clocked
+assertions until reset has acted (the top's gate-level simulation from a
+random start had stopped on one at the first clock edge). The netlist and
+layout did not change, and the run passed with the same figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpt_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
