@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. README.rst  Layout pictures and how they were made
+.. ===========================================================================
+
+==================
+Layout pictures
+==================
+
+The pictures in this folder are generated files. Each was drawn from a
+merged GDS by the layout picture script with KLayout and the kit's layer
+properties, with the command below.
+
+.. code-block:: text
+
+   klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd png=PNG -rd width=PIXELS
+
+The table below gives the layout that each picture shows.
+
+=================== ============================= ====================================
+Picture             Layout                        GDS
+=================== ============================= ====================================
+``kiewa_dpt.png``   top run 04, commit 1cc075d    ``build/kiewa_dpt/final.gds``, 900
+``dpt_lane.png``    lane run 07, commit ff9e24d   ``build/dpt_lane/final.gds``, 700
+=================== ============================= ====================================
