@@ -422,8 +422,12 @@ Every flop is a scan flop (``sg13g2_sdfrbp_1``), swapped after the floorplan
 and stitched by placement after the first global placement. A chain holds at
 most 500 flops. Each lane has 8 chains between its own ``scan_in`` and
 ``scan_out`` pins, and lane ``k`` uses top ports ``scan_in[8k+7:8k]`` and
-``scan_out[8k+7:8k]``. The top's core domain uses ports 32 to 38, and the ring
-domain uses port 39 alone. No chain ends on the first stage of a synchronizer.
+``scan_out[8k+7:8k]``. The top's core domain fills ports 32 to 38 with 496
+flops each. Port 39 takes the 106 ring-domain flops first and then the 388
+core flops left over, so its chain crosses from the ring domain to the core
+domain once and ends on a core flop. The plan gave the ring flops a chain of
+their own, which needs a ninth top chain. No chain ends on the first stage of
+a synchronizer.
 
 5 Outline
 =========
