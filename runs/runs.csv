@@ -14,3 +14,4 @@ kiewa_dpt,03-first-signoff,f80589b,signoff,0.765,0.000,0.078,7,0,439380
 kiewa_dpt,04-final-lane-signoff,30a37c6,signoff,0.142,0.000,0.016,6,0,439100
 dpt_lane,07-freeze-outline-pass-rerun,887df8a,signoff,0.504,0.000,0.102,0,0,373946
 kiewa_dpt,05-top-signoff-pass,17c9686,signoff,0.142,0.000,0.016,6,0,439101
+kiewa_dpt,06-release-run,e6d11a3,signoff,0.142,0.000,0.016,6,0,439101

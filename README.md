@@ -15,9 +15,9 @@ register-ring node. The design holds about 90,000 cells and 18 SRAM macros.
 **Status: signed off at both levels.** The sign-off command gives SIGNOFF PASS
 on the lane (run 07 of the lane records) and on the top with all four lanes
 placed (run 05 of the top records), and the project's own checks pass on the
-same layouts, all built by make from commit e6d11a3's sources. A release run
-of `make signoff` from a clean checkout is recorded in the top's run records
-where it finished. The RTL is frozen. The outline derived at freeze is in the
+same layouts. A release run of `make signoff` from a clean checkout of commit
+e6d11a3 rebuilt both levels to GDS and gave SIGNOFF PASS at both levels with
+every own check passing (run 06 of the top records). The RTL is frozen. The outline derived at freeze is in the
 specification, section 5, and an RTL change now needs a reason from a report,
 a review or a failing test, named in its commit.
 
