@@ -21,3 +21,8 @@ uncertainty_ns = [0.05, 0.26]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Lane outline fixed at RTL freeze from 54% utilization: 1465.92 x 884.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 1297000

@@ -79,3 +79,9 @@ min = 3.7
 [[goal]]
 figure = "bench_latency_cycles"
 max = 600
+
+# Outline fixed at RTL freeze from 54% utilization in the lanes:
+# about 3741 x 1847 um, 2.03:1
+[[goal]]
+figure = "die_area_um2"
+max = 6910000
