@@ -244,6 +244,28 @@ their own clock gates, enabled while their stage or its skid buffer holds
 data. SRAM clock pins and the registers that capture read data stay on
 ungated branches, and idle macros hold ``A_MEN`` and ``B_MEN`` low.
 
+The gates follow the rules below, counted in cycles of the lane's ``clk``. An
+enable that is high in one cycle lets the next rising edge through.
+
+==================== ===================================================================
+Gate                 Rule
+==================== ===================================================================
+``u_forward_gate``   Enable high in every cycle in which a beat is accepted at
+                     ``in_valid`` and ``in_ready``. Enable low no later than the later
+                     of 8 cycles after the last accepted beat and 1 cycle after the
+                     backtrack enable rises for the last line's track start.
+``u_backtrack_gate`` Enable high from the cycle after the backtracker takes a track
+                     start. Enable low no later than 1 cycle after the line's last
+                     track sample (sample 0) is taken at ``trk_valid`` and
+                     ``trk_ready``, unless the next line's start is already waiting.
+==================== ===================================================================
+
+In an idle gap both gates of every lane are therefore closed from 8 cycles
+after the last beat, once the backtracker has finished, and each opens in time
+for the first beat or track start that follows. A beat that is accepted while
+the forward gate is closed is never lost, because the enable rises in the cycle
+of acceptance.
+
 3.2 Lane memory
 ---------------
 
