@@ -31,13 +31,13 @@ layout_checks = CHECK_SETUP=$(1) CHECK_STAGE=$(2) laypnr -threads 4 -exit flow/l
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real folder with its inputs one folder below. Scan
 # outputs are taken off both sides, and the scan enable is held low.
-EQ_DIR  = $(BUILD)/dpt_lane/eqcheck
+EQ_DIR  = $(BUILD)/dpt_lane/equivalence
 EQ_KIT  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQ_LIBS = $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
           $(EQ_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/dpt_lane/3_3_place.v
+.PHONY: equivalence
+equivalence: $(BUILD)/dpt_lane/3_3_place.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top dpt_lane $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
 		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(LANE_RTL) > $(EQ_DIR)/ref.log 2>&1
