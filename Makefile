@@ -16,6 +16,9 @@ help:
 -include flow/flow.mk
 -include flow/kiewa_dpt.mk
 -include tools/checks.mk
+-include flow/handoff.mk
+-include flow/reports.mk
+-include flow/paths.mk
 
 # ==========================================================================
 # Continuous integration
@@ -31,7 +34,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-function     && echo "function pass" >> $(CI_DIR)/results || echo "function fail" >> $(CI_DIR)/results
 	-@$(MAKE) --no-print-directory ci-lane-function && echo "lane-function pass" >> $(CI_DIR)/results || echo "lane-function fail" >> $(CI_DIR)/results
 	-@$(MAKE) --no-print-directory ci-lane          && echo "lane-flow pass" >> $(CI_DIR)/results || echo "lane-flow fail" >> $(CI_DIR)/results
-	-@$(MAKE) --no-print-directory eqcheck          && echo "lane-equivalence pass" >> $(CI_DIR)/results || echo "lane-equivalence fail" >> $(CI_DIR)/results
+	-@$(MAKE) --no-print-directory equivalence      && echo "lane-equivalence pass" >> $(CI_DIR)/results || echo "lane-equivalence fail" >> $(CI_DIR)/results
 	-@$(MAKE) --no-print-directory ci-early-lane    && echo "lane-early pass" >> $(CI_DIR)/results || echo "lane-early fail" >> $(CI_DIR)/results
 	-@$(MAKE) --no-print-directory ci-early-top     && echo "top-early pass" >> $(CI_DIR)/results || echo "top-early fail" >> $(CI_DIR)/results
 	@python3 scripts/ci_summary.py $(CI_DIR)/results
