@@ -1,0 +1,203 @@
+.. ===========================================================================
+.. integration.rst  Integration notes for the chip team
+.. ===========================================================================
+
+==============================
+Kiewa-DPT integration notes
+==============================
+
+1 Design
+========
+
+Kiewa-DPT is delivered as one hard block, ``kiewa_dpt``, that holds four
+placements of the hardened lane ``dpt_lane`` and a central column. The block
+is timed in IHP SG13G2 at 115 MHz (8.70 ns) with 5% OCV at the slow corner
+(1.08 V, 125 C) for setup and at the slow and fast (1.32 V, -40 C) corners for
+hold. Every figure below comes from the release run named in the README unless
+another run is given.
+
+The chip team receives the GDS, the abstract, the timing models, the netlists,
+the parasitics and the constraints of both levels from ``make handoff``
+(section 11), together with the clock and hold report and the lane's port
+budgets with its published clock.
+
+2 Outline and orientation
+=========================
+
+The block is a rectangle of 3740.64 x 1846.74 um (2.03:1), placed R0 with the
+core clock pin at its southwest corner, beside the chip's clock input pad. The
+west edge faces the frame-buffer controller, which abuts it, and the east
+edge faces the route to the scan converter. The lanes sit at the four corners
+(``u_lane0`` NW, ``u_lane1`` NE, ``u_lane2`` SW, ``u_lane3`` SE) and the column
+runs north to south between them. The floorplan document gives the placement
+of lanes, column and memories in full.
+
+3 Pins
+======
+
+Signal pins sit on the edge that their data flow meets. The table below gives
+each group with its layers and position, as the routed block places them.
+
+========================================== ====== ======================== =================
+Ports                                      Edge   Position (um)            Layers
+========================================== ====== ======================== =================
+``rf_valid``, ``rf_ready``, ``rf_first``,  west   y 909.72 to 937.02       Metal3, Metal5
+``rf_data[127:0]``
+``out_valid``, ``out_ready``,              east   y 909.72 to 937.02       Metal3, Metal5
+``out_first``, ``out_data[127:0]``
+``clk``, ``rst_n``                         south  x 9.12 and 11.04         Metal2
+``ring_clk``, ``ring_rst_n``,              north  x about 1506             Metal2, Metal4
+``ring_in_*``, ``ring_out_*``
+``scan_en``, ``scan_mode``                 south  x about 1506             Metal2, Metal4
+``scan_in``, ``scan_out`` 0-7, 16-23,      south  x about 1506             Metal2, Metal4
+32-35
+``scan_in``, ``scan_out`` 8-15, 24-31,     south  x about 2234             Metal2, Metal4
+36-39
+========================================== ====== ======================== =================
+
+The stream pins fill every Metal3 and Metal5 track of a 27.3 um span at
+0.42 um pitch, so the chip's wires to them arrive on those two layers
+straight from the west and from the east.
+
+4 Supply
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply
+pins are the horizontal TopMetal2 straps of the block's own grid, 6 um wide,
+in pairs every 50 um across the whole width of the die. The chip's grid joins
+them by continuing its own TopMetal2 straps onto the block's at the east and
+west edges, on the same 50 um pitch, or by a TopMetal2 ring around the block
+that each strap reaches. Every strap of each net must be joined, because the
+block's static drop figures assume supply at every TopMetal2 pin.
+
+5 Layers
+========
+
+The block uses every routing layer. The lanes route signals on Metal1 to
+Metal5 and carry their grid on Metal5 and TopMetal1. The column routes
+signals on Metal1 to TopMetal1, and the block's grid uses TopMetal1 and
+TopMetal2. The chip may therefore route no signal over the block. Its abstract
+gives obstructions on every layer up to TopMetal2, with the TopMetal2 supply
+pins left open.
+
+6 Clock
+=======
+
+The core clock enters at ``clk`` on the south edge, 9.12 um from the west
+corner, on Metal2. Inside the block it runs as a buffered trunk along the
+south channel to a root at the centre of the column, and from there over
+matched branches to the four lane clock pins and the column. The chip's clock
+must arrive at ``clk`` with a transition no slower than that of a
+``sg13g2_buf_4`` driving the pin, which the constraints assume.
+
+The table below gives the block's insertion delay from the edge at ``clk`` to
+its sinks, flops and the 36 macro clock pins together, without derates. The
+chip's tree balances against these figures. They include the delay of the
+assumed driver (about 0.15 ns at slow).
+
+======== ============= ============ ========== ==============
+Corner   Earliest (ns) Latest (ns)  Skew (ns)  Limit
+======== ============= ============ ========== ==============
+slow     2.638         2.862        0.224      5.1 insertion, 0.7 skew
+fast     1.070         1.182        0.113
+======== ============= ============ ========== ==============
+
+The ring clock ``ring_clk`` (50 MHz, asynchronous to ``clk``) enters on the
+north edge and clocks the ring node alone through the clock mux
+``u_ring_clock``. In shift mode the mux selects ``clk`` instead, so both
+domains shift from the core pin.
+
+7 Port timing
+=============
+
+The constraints give each port group a delay from the chip's clock edge, as
+the requirements state them. The delays count from the mean clock arrival at
+the block's registers, so the block's insertion delay is not charged against
+them. The hand-off constraints give that arrival as a number for each corner.
+
+============================ ========== =========== ===========================
+Ports                        Max (ns)   Min (ns)    Clock
+============================ ========== =========== ===========================
+``rf_*`` inputs, ``rf_ready``  3.50     0.00        ``clk``
+``out_ready``, ``out_*``        4.30     0.00        ``clk``
+``ring_in_*``, ``ring_out_*``   9.00     0.00        ``ring_clk``
+``scan_*``                      4.35     0.00        ``clk`` (16.0 in shift)
+``rst_n``, ``ring_rst_n``       8.70     no hold     asynchronous, bounded
+============================ ========== =========== ===========================
+
+Every input is driven by a ``sg13g2_buf_4`` and every output drives 10 fF
+in the constraints. A chip that drives or loads a port more heavily must time
+that port again from the hand-off views.
+
+8 Resets
+========
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Each must stay low for at least
+two ring-clock periods (40 ns). The resets can be applied in either order and
+alone. After ``rst_n`` ends, ``rf_ready`` stays low until the ring node has
+sent its configuration to the core. After ``ring_rst_n`` ends, the ring node
+waits for ``ring_in_valid`` low before it takes a frame. The specification
+gives the effect of each reset in full.
+
+9 Scan
+======
+
+The block has 40 scan chains, each between its own ``scan_in`` and
+``scan_out`` pins, and none longer than 500 flops. Lane ``k`` uses ports
+``8k`` to ``8k+7``, and the column uses ports 32 to 39. Shift runs at 25 MHz
+(40 ns), with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` selects ``clk``
+for the ring domain at the clock mux, opens the clock gates through
+``scan_en`` and bypasses the reset synchronizers, so both domains shift from
+``clk``. Port 39 holds the 106 ring-domain flops followed by 388 core flops.
+
+========= ======== ================= ===============
+Ports     Chains   Flops each        Level
+========= ======== ================= ===============
+0 to 31   32       349 or 350        lanes
+32 to 38  7        496               column
+39        1        494               ring and column
+========= ======== ================= ===============
+
+10 Ring
+=======
+
+The ring carries 4-bit frames with a valid bit in and out on the north edge,
+at 50 MHz with 9 ns input and output delay. The block is ring node 1 and
+forwards every frame that is not its own three cycles later. The interface
+document gives the frame format and the register map.
+
+11 Hand-off files
+=================
+
+``make handoff`` writes the views below into ``build/handoff/`` from the final
+databases, and ``make signoff`` runs it after the layouts.
+
+======================= ============================================================
+View                    Content
+======================= ============================================================
+GDS                     merged block with lanes, memories and filler cells
+LEF                     abstracts of both levels, pins, supply pins and obstructions
+Liberty                 timing models of both levels at slow, typical and fast
+Verilog                 final netlists of both levels
+SPEF                    parasitics of both levels at maximum, nominal and minimum RC
+SDC                     constraints of both levels by mode and corner, standalone
+======================= ============================================================
+
+12 Power
+========
+
+At the activity of the sustained workload run, the sign-off power check
+gives 232 mW for the block at the typical corner, of which the 18 memories take 197 mW. The static drop is 0.07% of the supply on VDD and 0.10% on
+VSS over both levels, against the limit of 3% a rail, which the floorplan
+document shares out as 1.5% to the lane and 1.5% to the top.
+
+13 Open items
+=============
+
+The items below are open at hand-off.
+
+- Metal fill and the density rules have not been run on the block.
+- The thinnest hold margin is at the fast corner inside the ring reset
+  synchronizer.
+- Port 39 mixes the ring-domain flops with core flops in one chain.
