@@ -115,17 +115,18 @@ the requirements state them. The delays count from the mean clock arrival at
 the block's registers, so the block's insertion delay is not charged against
 them. The hand-off constraints give that arrival as a number for each corner.
 
-============================ ========== =========== ===========================
-Ports                        Max (ns)   Min (ns)    Clock
-============================ ========== =========== ===========================
-``rf_*`` inputs, ``rf_ready``  3.50     0.00        ``clk``
-``out_ready``, ``out_*``        4.30     0.00        ``clk``
-``ring_in_*``, ``ring_out_*``   9.00     0.00        ``ring_clk``
-``scan_*``                      4.35     0.00        ``clk`` (16.0 in shift)
-``rst_n``, ``ring_rst_n``       8.70     no hold     asynchronous, bounded
-============================ ========== =========== ===========================
+================================= ========== =========== ========================
+Ports                             Max (ns)   Min (ns)    Clock
+================================= ========== =========== ========================
+``rf_*`` inputs, ``rf_ready``     3.50       0.00        ``clk``
+``out_ready``, ``out_*``          4.30       0.00        ``clk``
+``ring_in_*``, ``ring_out_*``     9.00       0.00        ``ring_clk``
+``scan_*``                        4.35       0.00        ``clk``
+``rst_n``, ``ring_rst_n``         8.70       no hold     asynchronous, bounded
+================================= ========== =========== ========================
 
-Every input is driven by a ``sg13g2_buf_4`` and every output drives 10 fF
+In shift mode every port but the resets and clocks has 16.0 ns of the
+40 ns period outside the block. Every input is driven by a ``sg13g2_buf_4`` and every output drives 10 fF
 in the constraints. A chip that drives or loads a port more heavily must time
 that port again from the hand-off views.
 
