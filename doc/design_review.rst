@@ -67,7 +67,8 @@ S3    The output bus was said to miss its 4.3 ns budget once       wrong     The
 S4    A ring reset during a configuration transfer could load a    serious   Held data without reset, a change only while both sides are  ``reset_both`` (each reset in each cycle of a
       mix of old and cleared bits into the core.                             idle, and a side leaving reset waits for the other.          transfer)
 S5    A registered ``trk_ready`` at the lane pin loses or          serious   ``trk_ready`` drives the output skid buffer's enables        ``stalls`` (``out_ready`` stalls reach the lanes)
-      repeats track samples.                                                 directly and has its own port budget.
+      repeats track samples.                                                 directly. It keeps the common 3.00 ns input budget,          and the lane sign-off slack from ``trk_ready``
+                                                                             whose inside share holds its longer path.
 S6    An ``rf_first`` at beat 542 or 543 abandoned a line that     minor     A line is complete once beat 541 is accepted. A later flag   ``framing`` (flags at beats 541, 542 and 543)
       may already have been sent.                                            sets the error bit and the line is still output.
 ===== ============================================================ ========= ============================================================ ====================================================
