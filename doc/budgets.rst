@@ -60,7 +60,7 @@ drives the enables of the backtracker's output skid buffer directly, so its
 inside path fans out to every entry register and is the longest input path
 of the lane. It keeps the common budget of 3.00 ns, because that path fits in
 the 5.44 ns inside share with margin. In the lane's sign-off (run 07 of the
-lane records) its worst setup slack is 2.18 ns at the slow corner, against
+lane records, rerun at commit 887df8a) its worst setup slack is 2.18 ns at the slow corner, against
 at least 3.81 ns for the inputs that go straight to a register. A budget of
 its own would only give the top time that its register beside the lane pin
 does not need.

@@ -61,7 +61,7 @@ S1    An early ``rf_first`` restarted the top's beat count but     serious   ``i
 S2    After an abandoned line, the replacement wrote in the        serious   Address direction changes only after a line has written      ``framing`` (replacement while the backtrack runs)
       other direction and overwrote a good line before its                   sample 511, and the memory assertion checks every write.
       backtrack read it.
-S3    The output bus was said to miss its 4.3 ns budget once       wrong     The budget counts from the mean clock arrival at the         top sign-off slack of run 05              
+S3    The output bus was said to miss its 4.3 ns budget once       wrong     The budget counts from the mean clock arrival at the         top sign-off run 05, commit 17c9686     
       clock insertion is counted.                                            registers, so insertion does not use it. The output stage
                                                                              still has its own register at the column's east side.
 S4    A ring reset during a configuration transfer could load a    serious   Held data without reset, a change only while both sides are  ``reset_both`` (each reset in each cycle of a

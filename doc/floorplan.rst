@@ -68,7 +68,7 @@ where the buses turn into the column carry no rails, no via stacks and no
 cells. The edge channels hold pins and wires only.
 
 After placement the top's own cells cover 0.404 mm2, 34% of the core less
-the lanes and memories (run 04). The column width is set by the memory,
+the lanes and memories (run 04 of the top records, commit 30a37c6). The column width is set by the memory,
 not by the logic.
 
 3 Lanes
@@ -131,7 +131,7 @@ Each lane has its own bank of feed and intake registers (``g_lane[k].*``,
 140 cells), which drive every lane input and take the track stream. A bank
 is kept in a region that starts at its lane's edge, spans the lane's pin
 band with 20 um more at each end, and is as deep as the bank's area at 45%
-fill. The table below gives the regions of run 04.
+fill. The table below gives the regions of run 04 (commit 30a37c6).
 
 =========== ========================= =========================
 Bank        Across (um)               Upright (um)
@@ -225,7 +225,7 @@ activity of 0.1 and a supply of 1.08 V, gave 31 mW and a worst drop of
 0.17% on VDD and 0.16% on VSS. In earlier runs without the side-channel
 pairs, or with an end strap that overhung the rows and so got no vias, the
 clock buffers beside the lane pins saw up to 1.31%. The sign-off drop
-check of run 04, which adds each lane's current from its own run (232 mW in
+check of run 04 (commit 30a37c6), which adds each lane's current from its own run (232 mW in
 all), gave 0.032% on VDD and 0.044% on VSS at the top, with ideal supplies
 on the TopMetal2 pins. With the lane's own figures the sums are 0.067% and
 0.095% against the 3% limit.
@@ -276,7 +276,7 @@ inputs missed hold by 0.50 ns.
 
 Insertion delay is budgeted at the slow corner as below. The lane's share is
 the earliest and latest arrival that the lane publishes at its clock pin.
-The routed figures are those of run 04, from flat timing of both levels at
+The routed figures are those of run 04 (commit 30a37c6), from flat timing of both levels at
 maximum RC with the 5% late derate, along one path to a lane register and
 one to a column register.
 
@@ -298,7 +298,7 @@ south edge channel. Two delay cells in front of the column tap
 column registers with the lane registers.
 
 Skew across the core domain is limited to 0.7 ns, all 36 macro clock pins
-included. It is shared out as follows, with the figures of run 04 without
+included. It is shared out as follows, with the figures of run 04 (commit 30a37c6) without
 derates.
 
 =================================================== =========== ============
@@ -378,7 +378,7 @@ Target                  Output             Content
                                            command on both and the project's own checks
 ======================= ================== ================================================
 
-The figures below are those of run 04, on the synthesized top netlist of
+The figures below are those of run 04 (commit 30a37c6), on the synthesized top netlist of
 the 13-lag RTL (16,864 cells) and the lane's final views at 13 lags. Flow
 figures are on the flow's own extraction and include the lane budget
 bounds, flat figures on both levels' parasitics at maximum RC for slow and
