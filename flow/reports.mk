@@ -1,0 +1,62 @@
+# ==========================================================================
+# reports.mk  Lane clock windows and the clock and hold report
+# ==========================================================================
+
+REPORTS_DIR     = $(BUILD)/reports
+REPORT_LANE_DIR = $(BUILD)/dpt_lane
+REPORT_TOP_DIR  = $(BUILD)/kiewa_dpt
+
+# Only the final files of both levels are read, and none is a
+# prerequisite, so that a report never starts a rebuild of a layout.
+REPORT_INPUTS = $(REPORT_LANE_DIR)/final.v $(REPORT_LANE_DIR)/final.spef \
+                $(REPORT_TOP_DIR)/final.v $(REPORT_TOP_DIR)/final.spef
+
+.PHONY: clock-windows clock-report report-inputs report-spefs
+
+report-inputs:
+	@for file in $(REPORT_INPUTS); do \
+		test -f $$file || { echo "reports: missing $$file"; exit 1; }; done
+
+# --------------------------------------------------------------------------
+# Corner parasitics
+# --------------------------------------------------------------------------
+
+# Slow takes maximum RC and fast minimum, scaled from the nominal SPEF by
+# the factors that the flat timing check uses.
+report-spefs: report-inputs
+	@test -n "$(RC_SCALE_slow)" && test -n "$(RC_SCALE_fast)" || \
+		{ echo "reports: no RC scale factors for the corners"; exit 1; }
+	@rm -rf $(REPORTS_DIR)/spef && mkdir -p $(REPORTS_DIR)/spef
+	@$(foreach corner,slow fast,$(call corner_spef,$(REPORT_LANE_DIR)/final.spef,$(REPORTS_DIR)/spef/lane_$(corner).spef,$(corner)) && \
+		$(call corner_spef,$(REPORT_TOP_DIR)/final.spef,$(REPORTS_DIR)/spef/top_$(corner).spef,$(corner)) &&) true
+
+# --------------------------------------------------------------------------
+# Clock windows
+# --------------------------------------------------------------------------
+
+# The top's sessions go first, because the lane alone is timed with the
+# slew that the top delivers at its clk pin. Two sessions run side by side.
+WINDOWS_DIR    = $(REPORTS_DIR)/windows
+WINDOWS_INPUTS = WINDOW_OUT=$(WINDOWS_DIR) WINDOW_LANE_NETLIST=$(REPORT_LANE_DIR)/final.v \
+                 WINDOW_TOP_NETLIST=$(REPORT_TOP_DIR)/final.v
+
+# $(call window_session,LEVEL,MODE,CORNER)
+window_session = ( WINDOW_LEVEL=$(1) WINDOW_MODE=$(2) WINDOW_CORNER=$(3) $(WINDOWS_INPUTS) \
+	WINDOW_LANE_SPEF=$(REPORTS_DIR)/spef/lane_$(3).spef WINDOW_TOP_SPEF=$(REPORTS_DIR)/spef/top_$(3).spef \
+	WINDOW_PIN_SLEWS=$(WINDOWS_DIR)/pin_slews.txt \
+	timeout 600 $(call layout_threads,scripts/clock_windows.tcl,$(WINDOWS_DIR)/$(1)_$(2)_$(3).log,1); \
+	echo $$? > $(WINDOWS_DIR)/$(1)_$(2)_$(3).status )
+
+clock-windows: report-spefs
+	@rm -rf $(WINDOWS_DIR) $(REPORTS_DIR)/clock_windows.txt $(REPORTS_DIR)/clock_windows_check.txt
+	@mkdir -p $(WINDOWS_DIR)
+	@$(call window_session,top,func,slow) & $(call window_session,top,func,fast) & wait
+	@$(call window_session,top,shift,slow) & $(call window_session,top,shift,fast) & wait
+	@cat $(WINDOWS_DIR)/pin_slew_func_slow.txt $(WINDOWS_DIR)/pin_slew_func_fast.txt > $(WINDOWS_DIR)/pin_slews.txt
+	@$(call window_session,lane,func,slow) & $(call window_session,lane,func,fast) & wait
+	@for session in top_func_slow top_func_fast top_shift_slow top_shift_fast lane_func_slow lane_func_fast; do \
+		if [ "$$(cat $(WINDOWS_DIR)/$$session.status)" != 0 ]; then \
+			echo "windows FAIL $$session exit $$(cat $(WINDOWS_DIR)/$$session.status): $$(grep -m1 -i error $(WINDOWS_DIR)/$$session.log)"; \
+			exit 1; fi; done
+	@python3 scripts/clock_windows.py --sessions $(WINDOWS_DIR) \
+		--windows $(REPORTS_DIR)/clock_windows.txt --check $(REPORTS_DIR)/clock_windows_check.txt
