@@ -60,3 +60,35 @@ clock-windows: report-spefs
 			exit 1; fi; done
 	@python3 scripts/clock_windows.py --sessions $(WINDOWS_DIR) \
 		--windows $(REPORTS_DIR)/clock_windows.txt --check $(REPORTS_DIR)/clock_windows_check.txt
+
+# --------------------------------------------------------------------------
+# Clock and hold report
+# --------------------------------------------------------------------------
+
+# One session a mode and corner on the routed top with its lanes. The
+# report opens with the files that it read and their checksums.
+REPORT_DIR      = $(REPORTS_DIR)/report
+REPORT_SESSIONS = func_slow func_fast shift_slow shift_fast
+
+# $(call report_session,MODE,CORNER)
+report_session = ( REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_OUT=$(REPORT_DIR) \
+	REPORT_LANE_NETLIST=$(REPORT_LANE_DIR)/final.v REPORT_TOP_NETLIST=$(REPORT_TOP_DIR)/final.v \
+	REPORT_LANE_SPEF=$(REPORTS_DIR)/spef/lane_$(2).spef REPORT_TOP_SPEF=$(REPORTS_DIR)/spef/top_$(2).spef \
+	timeout 600 $(call layout_threads,scripts/clock_report.tcl,$(REPORT_DIR)/$(1)_$(2).log,1); \
+	echo $$? > $(REPORT_DIR)/$(1)_$(2).status )
+
+clock-report: report-spefs
+	@rm -rf $(REPORT_DIR) $(REPORTS_DIR)/clock_report.txt && mkdir -p $(REPORT_DIR)
+	@$(call report_session,func,slow) & $(call report_session,func,fast) & wait
+	@$(call report_session,shift,slow) & $(call report_session,shift,fast) & wait
+	@for session in $(REPORT_SESSIONS); do \
+		if [ "$$(cat $(REPORT_DIR)/$$session.status)" != 0 ] || [ ! -s $(REPORT_DIR)/$$session.txt ]; then \
+			echo "clock report FAIL $$session exit $$(cat $(REPORT_DIR)/$$session.status): $$(grep -m1 -i error $(REPORT_DIR)/$$session.log)"; \
+			exit 1; fi; done
+	@{ echo "Kiewa-DPT clock and hold report, written by scripts/clock_report.tcl (make clock-report)"; \
+	   echo; echo "Inputs, SHA-256"; \
+	   sha256sum $(REPORT_INPUTS) | sed 's/^\(.\{16\}\)[0-9a-f]*/\1/'; \
+	   echo; echo "Summary by session"; cat $(foreach session,$(REPORT_SESSIONS),$(REPORT_DIR)/$(session).summary); \
+	   cat $(foreach session,$(REPORT_SESSIONS),$(REPORT_DIR)/$(session).txt); } > $(REPORTS_DIR)/clock_report.txt
+	@echo "clock report written to $(REPORTS_DIR)/clock_report.txt"
+	@head -12 $(REPORTS_DIR)/clock_report.txt | tail -5
