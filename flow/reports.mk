@@ -47,17 +47,21 @@ window_session = ( WINDOW_LEVEL=$(1) WINDOW_MODE=$(2) WINDOW_CORNER=$(3) $(WINDO
 	timeout 600 $(call layout_threads,scripts/clock_windows.tcl,$(WINDOWS_DIR)/$(1)_$(2)_$(3).log,1); \
 	echo $$? > $(WINDOWS_DIR)/$(1)_$(2)_$(3).status )
 
+# $(call window_status,SESSIONS)
+window_status = for session in $(1); do \
+	if [ "$$(cat $(WINDOWS_DIR)/$$session.status)" != 0 ]; then \
+		echo "windows FAIL $$session exit $$(cat $(WINDOWS_DIR)/$$session.status): $$(grep -m1 -i error $(WINDOWS_DIR)/$$session.log)"; \
+		exit 1; fi; done
+
 clock-windows: report-spefs
 	@rm -rf $(WINDOWS_DIR) $(REPORTS_DIR)/clock_windows.txt $(REPORTS_DIR)/clock_windows_check.txt
 	@mkdir -p $(WINDOWS_DIR)
 	@$(call window_session,top,func,slow) & $(call window_session,top,func,fast) & wait
 	@$(call window_session,top,shift,slow) & $(call window_session,top,shift,fast) & wait
+	@$(call window_status,top_func_slow top_func_fast top_shift_slow top_shift_fast)
 	@cat $(WINDOWS_DIR)/pin_slew_func_slow.txt $(WINDOWS_DIR)/pin_slew_func_fast.txt > $(WINDOWS_DIR)/pin_slews.txt
 	@$(call window_session,lane,func,slow) & $(call window_session,lane,func,fast) & wait
-	@for session in top_func_slow top_func_fast top_shift_slow top_shift_fast lane_func_slow lane_func_fast; do \
-		if [ "$$(cat $(WINDOWS_DIR)/$$session.status)" != 0 ]; then \
-			echo "windows FAIL $$session exit $$(cat $(WINDOWS_DIR)/$$session.status): $$(grep -m1 -i error $(WINDOWS_DIR)/$$session.log)"; \
-			exit 1; fi; done
+	@$(call window_status,lane_func_slow lane_func_fast)
 	@python3 scripts/clock_windows.py --sessions $(WINDOWS_DIR) \
 		--windows $(REPORTS_DIR)/clock_windows.txt --check $(REPORTS_DIR)/clock_windows_check.txt
 
