@@ -97,3 +97,126 @@ Every port but ``clk`` has a ``sg13g2_buf_4`` driver, and every output a
 from the slow-corner synthesis reports and the cells' fast-corner tables,
 and flat timing of both levels with extracted parasitics at all four
 placements is the check that replaces them.
+
+4 Published clock
+=================
+
+4.1 Windows
+-----------
+
+The lane's clock is published by the tolerance method, as the earliest and
+latest arrival of its leading and trailing edges (Distortion and Tolerance
+Mechanisms in High-Speed Clock Delivery, section on clock tolerance). Two
+sets of windows are given. The first is at the lane's ``clk`` pin, from the
+flat timing of the routed top with all four lanes and their parasitics, and
+covers every placement. The second is inside the lane, from its ``clk`` pin
+to its sinks, from the routed lane alone timed with the slew that the top
+delivers at the pin (0.062 ns at slow, 0.025 ns at fast). Both take the 5%
+derates of the constraints, early 0.95 and late 1.05 on cells and nets,
+with maximum RC at slow and minimum RC at fast. Arrivals of the trailing
+edge count from the ideal falling edge at the core pin.
+
+``make clock-windows`` writes the figures to build/reports/clock_windows.txt,
+which the lane's timing views and the integration notes take as they stand.
+The table below gives them from run 01 of the report records (scripts of
+commit 266ad61 on the layouts of commit e6d11a3).
+
+=================================== ======== ================ ================
+Place                               Corner   Leading (ns)     Trailing (ns)
+=================================== ======== ================ ================
+``clk`` pin, all four lanes         slow     1.169 to 1.317   1.163 to 1.307
+Inside, registers on input ports    slow     1.345 to 1.600   1.311 to 1.547
+Inside, registers on output ports   slow     1.349 to 1.600   1.315 to 1.544
+Inside, all 2,798 flops             slow     1.341 to 1.608   1.307 to 1.560
+Inside, 8 macro clock pins          slow     1.353 to 1.581   1.324 to 1.538
+``clk`` pin, all four lanes         fast     0.476 to 0.543   0.479 to 0.546
+Inside, registers on input ports    fast     0.550 to 0.662   0.536 to 0.641
+Inside, registers on output ports   fast     0.550 to 0.662   0.536 to 0.641
+Inside, all 2,798 flops             fast     0.550 to 0.662   0.536 to 0.643
+Inside, 8 macro clock pins          fast     0.541 to 0.632   0.534 to 0.622
+=================================== ======== ================ ================
+
+The four pins lie within 0.005 ns of one another at either corner, so one
+window serves every placement. The trailing edge keeps within 0.015 ns of
+the leading edge at the pin and within 0.05 ns inside, because the tree
+holds only non-inverting buffers and two clock gates. The mean arrival of
+the lane's flops from its pin, from which the budgets count, is 1.469 ns at
+slow and 0.609 ns at fast. Shift mode uses the same tree, so its leading
+windows are the same and its trailing edge counts from 20 ns.
+
+4.2 Window arithmetic
+---------------------
+
+A path across the lane boundary joins a column register, clocked anywhere
+in its window from C\ :sub:`e` to C\ :sub:`l`, and a lane register, clocked
+at the lane pin anywhere from P\ :sub:`e` to P\ :sub:`l` plus its inside
+arrival. The lane's own timing covers the part from its mean arrival M to
+its registers, so only two clock terms reach the top.
+
+* A = C\ :sub:`l` - (P\ :sub:`e` + M), the column clocked late against the
+  lane's earliest reference, binds input setup and output hold.
+* B = (P\ :sub:`l` + M) - C\ :sub:`e`, the lane's latest reference against
+  the column clocked early, binds input hold and output setup.
+
+With D the top's share of a path outside the clock (column clock to lane
+pin for inputs, lane pin to the column register's setup or hold point for
+outputs), the published budgets hold for any arrival inside the windows
+when the four margins below are not negative.
+
+=============== ===================================
+Check           Margin
+=============== ===================================
+Input setup     input max - A - D\ :sub:`max`
+Input hold      D\ :sub:`min` - B - input min
+Output setup    output max - B - D\ :sub:`max`
+Output hold     D\ :sub:`min` - output min - A
+=============== ===================================
+
+The column windows are those of the 140 or 141 registers on each lane's
+ports, the worst over the four banks, and D is the worst over the paths
+through the lane pins in the same flat sessions. The table below gives the
+result from run 01 of the report records.
+
+====== ====== ======= ======= =========== ========== ============ ===========
+Mode   Corner A (ns)  B (ns)  Input setup Input hold Output setup Output hold
+====== ====== ======= ======= =========== ========== ============ ===========
+func   slow   0.367   0.203   0.985       0.280      0.474        0.323
+func   fast   0.156   0.113   2.170       0.173      1.991        0.300
+shift  slow   0.367   0.203   14.615      0.280      13.474       0.323
+shift  fast   0.156   0.113   15.463      0.173      14.991       0.300
+====== ====== ======= ======= =========== ========== ============ ===========
+
+Every margin is positive, so the budgets of section 3 hold in both modes
+for every arrival inside the published windows. The thinnest are input hold
+at fast (0.173 ns) and output setup at slow (0.474 ns). The top's share of
+that output path is 2.32 ns, which uses 1.39 ns of the 1.51 ns that
+section 2.1 leaves to the top beyond its estimate of 0.93 ns. The target
+fails when a margin is negative.
+
+4.3 Origin of the 0.26 ns
+-------------------------
+
+The windows carry no credit for the tree that both registers share, so
+each side counts its own insertion from the core pin. At slow the column
+registers arrive at 2.80 ns on average and the lane's flops at 1.24 ns plus
+1.47 ns. The 5% derate moves each side by 5% of its insertion in opposite
+directions, 0.14 ns on the column and 0.14 ns on the lane, or 0.28 ns in
+each direction, which is the 0.26 ns of section 1 for about 2.6 ns on each
+side. Of the lane's share, 0.07 ns lies inside the lane and is carried by
+its own timing against the mean arrival, so 0.06 ns reaches the top at the
+pin. The rest of A is spread and balance, as the table below shows for
+slow.
+
+===================================================== ==========
+Part of A at slow                                     Value (ns)
+===================================================== ==========
+Column late derate and bank spread above the mean     0.208
+Column mean against the lane mean (2.797 - 2.712)     0.085
+Lane pin mean against its early arrival               0.074
+A                                                     0.367
+===================================================== ==========
+
+At fast the same parts give 0.105, 0.018 and 0.033 ns, or 0.156 ns. Both
+fit the 0.56 ns that section 2.1 allows for the unshared tree and the port
+register spread, and A at fast stays under the 0.26 ns that the output
+minimum of section 2.2 assumes.
