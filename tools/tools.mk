@@ -21,6 +21,10 @@ layout = laypnr -threads 4 -exit $(1) > $(2) 2>&1
 # $(call layout_threads,SCRIPT,LOG,THREADS), for detailed routing
 layout_threads = laypnr -threads $(3) -exit $(1) > $(2) 2>&1
 
+# $(call layout_eco,SCRIPT,LOG,THREADS), with the router's wiring check as a hook
+ECO_HOOKS  = tools/eco_hooks.tcl
+layout_eco = ECO_HOOKS=$(ECO_HOOKS) laypnr -threads $(3) -exit $(1) > $(2) 2>&1
+
 # $(call layout_checks,SETUP,STAGE,LOG)
 layout_checks = CHECK_SETUP=$(1) CHECK_STAGE=$(2) laypnr -threads 4 -exit flow/lib/checks.tcl > $(3) 2>&1
 
