@@ -75,7 +75,7 @@ $(TOP_DIR)/kiewa_dpt.v: $(TOP_DIR)/synth.sum
 # Lane layout
 # --------------------------------------------------------------------------
 
-.PHONY: floorplan-lane place-lane cts-lane route-lane gds-lane views-lane image-lane ci-lane
+.PHONY: floorplan-lane place-lane cts-lane route-lane eco-lane gds-lane views-lane image-lane ci-lane
 floorplan-lane: $(LANE_DIR)/2_2_pdn.odb
 place-lane: $(LANE_DIR)/3_3_place.odb
 
@@ -108,15 +108,25 @@ $(LANE_DIR)/4_1_cts.odb: $(LANE_DIR)/cts.sum
 	@head -7 $(LANE_DIR)/reports/4_1_cts.rpt
 	@sed -n '1,8p' $(LANE_DIR)/reports/4_1_cts_clock.rpt
 
-# Detailed routing runs on eight threads
+# Detailed routing runs on eight threads. The ECO stage after it writes the
+# final views, which every later stage reads.
 route-lane: $(LANE_DIR)/final.def $(LANE_DIR)/final.png
+eco-lane: $(LANE_DIR)/final.def
 
 $(LANE_DIR)/route.sum: $(LANE_DIR)/4_1_cts.odb FORCE
 	$(call stamp,$@,$(LANE_DIR)/4_1_cts.odb $(LANE_FLOW) $(LANE_REPAIR) flow/dpt_lane/route.tcl)
 
-$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef &: $(LANE_DIR)/route.sum
+$(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.def $(LANE_DIR)/5_2_route.v $(LANE_DIR)/5_2_route.spef &: $(LANE_DIR)/route.sum
 	$(call layout_threads,flow/dpt_lane/route.tcl,$(LANE_DIR)/route.log,8)
 	@head -7 $(LANE_DIR)/reports/5_2_route.rpt
+
+$(LANE_DIR)/eco.sum: $(LANE_DIR)/5_2_route.odb FORCE
+	$(call stamp,$@,$(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef $(LANE_FLOW) \
+		constraints/dpt_lane.shift.sdc flow/lib/eco.tcl flow/dpt_lane/eco.tcl $(ECO_HOOKS))
+
+$(LANE_DIR)/final.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.spef &: $(LANE_DIR)/eco.sum
+	$(call layout_eco,flow/dpt_lane/eco.tcl,$(LANE_DIR)/eco.log,6)
+	@grep -E '^(cells|outcome)' $(LANE_DIR)/reports/5_3_eco.rpt
 
 gds-lane: $(LANE_DIR)/final.gds
 

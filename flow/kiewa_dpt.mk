@@ -13,11 +13,12 @@ TOP_SCENES  := flow/kiewa_dpt/scenes.tcl flow/kiewa_dpt/budgets.tcl constraints/
 TOP_LANE_VIEWS := $(LANE_LEF) $(wildcard $(LANE_LIB))
 TOP_SETTINGS   := TOP_NETLIST=$(TOP_NETLIST) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
 
-.PHONY: floorplan-top place-top cts-top route-top image-top gds-top signoff-top signoff-top-quick
+.PHONY: floorplan-top place-top cts-top route-top eco-top image-top gds-top signoff-top signoff-top-quick
 floorplan-top: $(TOP_LAYOUT)/2_2_pdn.odb
 place-top: $(TOP_LAYOUT)/3_3_place.odb
 cts-top: $(TOP_LAYOUT)/4_1_cts.odb
 route-top: $(TOP_LAYOUT)/final.def
+eco-top: $(TOP_LAYOUT)/final.def
 image-top: $(TOP_LAYOUT)/pictures/placement.png $(TOP_LAYOUT)/final.png
 gds-top: $(TOP_LAYOUT)/final.gds
 
@@ -70,10 +71,24 @@ $(TOP_LAYOUT)/4_1_cts.odb $(TOP_LAYOUT)/4_1_cts.def &: $(TOP_LAYOUT)/cts.sum
 $(TOP_LAYOUT)/route.sum: $(TOP_LAYOUT)/4_1_cts.odb FORCE
 	$(call stamp,$@,$(TOP_LAYOUT)/4_1_cts.odb $(TOP_FLOW) $(TOP_SCENES) flow/kiewa_dpt/route.tcl)
 
-$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef &: $(TOP_LAYOUT)/route.sum
+$(TOP_LAYOUT)/5_2_route.odb $(TOP_LAYOUT)/5_2_route.def $(TOP_LAYOUT)/5_2_route.v $(TOP_LAYOUT)/5_2_route.spef &: $(TOP_LAYOUT)/route.sum
 	$(TOP_SETTINGS) $(call layout_threads,flow/kiewa_dpt/route.tcl,$(TOP_LAYOUT)/route.log,8)
 	@head -7 $(TOP_LAYOUT)/reports/5_2_route.rpt
 	@grep -E '^(route|groute|repaired|routed):' $(TOP_LAYOUT)/route.log
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+
+# Repair on extracted parasitics, and a reroute of what changed, write the
+# final views
+$(TOP_LAYOUT)/eco.sum: $(TOP_LAYOUT)/5_2_route.odb FORCE
+	$(call stamp,$@,$(TOP_LAYOUT)/5_2_route.odb $(TOP_LAYOUT)/5_2_route.spef $(TOP_FLOW) $(TOP_SCENES) \
+		flow/lib/eco.tcl flow/kiewa_dpt/eco.tcl $(ECO_HOOKS))
+
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef &: $(TOP_LAYOUT)/eco.sum
+	$(TOP_SETTINGS) $(call layout_eco,flow/kiewa_dpt/eco.tcl,$(TOP_LAYOUT)/eco.log,6)
+	@grep -E '^(cells|outcome)' $(TOP_LAYOUT)/reports/5_3_eco.rpt
 
 # --------------------------------------------------------------------------
 # GDS

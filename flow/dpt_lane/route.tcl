@@ -1,5 +1,5 @@
 # ==========================================================================
-# route.tcl  Lane routing, antenna repair, fill and final views
+# route.tcl  Lane routing, antenna repair, fill and routed views
 # ==========================================================================
 
 source flow/dpt_lane/setup.tcl
@@ -96,17 +96,17 @@ detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/5_2_antenna.rpt
 
 # --------------------------------------------------------------------------
-# Final views
+# Routed views
 # --------------------------------------------------------------------------
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/5_2_route.odb
+write_def $build_dir/5_2_route.def
+write_verilog $build_dir/5_2_route.v
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/5_2_route.spef
 stage_report 5_2_route
 clock_report $build_dir/reports/5_2_route_clock.rpt $macro_master u_backtrack.word
 

@@ -1,5 +1,5 @@
 # ==========================================================================
-# route.tcl  Lane diodes, routing, fill and final views of the top
+# route.tcl  Lane diodes, routing, fill and routed views of the top
 # ==========================================================================
 
 source flow/kiewa_dpt/setup.tcl
@@ -105,18 +105,18 @@ detailed_route -output_drc $build_dir/reports/5_2_route_drc.rpt \
 check_antennas -report_file $build_dir/reports/5_2_antenna.rpt
 
 # --------------------------------------------------------------------------
-# Final views
+# Routed views
 # --------------------------------------------------------------------------
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/5_2_route.odb
+write_def $build_dir/5_2_route.def
+write_verilog $build_dir/5_2_route.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+write_spef $build_dir/5_2_route.spef
+read_spef $build_dir/5_2_route.spef
 scene_slacks routed
 stage_report 5_2_route
 with_output_to_variable latency { report_clock_latency -include_internal_latency -scenes func_slow }
