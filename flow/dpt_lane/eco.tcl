@@ -139,5 +139,8 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 eco_read_parasitics $build_dir/final.spef $build_dir/eco
 set after [eco_timing_figures]
-eco_report $before $after $route_before $route_after [expr {[clock seconds] - $started}] \
-    "repaired, [llength $touched] nets rerouted"
+set outcome "repaired, [llength $touched] nets rerouted"
+if {[eco_needs_repair $after]} {
+    append outcome ", still failing timing or limits"
+}
+eco_report $before $after $route_before $route_after [expr {[clock seconds] - $started}] $outcome

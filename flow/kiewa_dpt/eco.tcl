@@ -65,6 +65,43 @@ repair_timing -setup -setup_margin $setup_margin
 lane_output_budgets off
 repair_timing -hold -hold_margin $hold_margin
 
+# The lane abstract carries no antenna areas. Every lane input keeps a
+# diode on its net, and every new gate that a lane drives gets one beside
+# it, as the route stage gives the others.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diode_index 0
+proc eco_diode {net x y} {
+    global block diode_master diode_index
+    while {[$block findInst eco_diode_$diode_index] ne "NULL"} { incr diode_index }
+    set diode [odb::dbInst_create $block $diode_master eco_diode_$diode_index]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    puts "eco: diode eco_diode_$diode_index on [$net getName]"
+}
+
+foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne $lane_cell} continue
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$iterm isInputSignal]} {
+            set masters [lmap load [$net getITerms] { [[$load getInst] getMaster] getName }]
+            if {$antenna_cell in $masters} continue
+            set box [$iterm getBBox]
+            eco_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            continue
+        }
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal] || $inst eq $lane || [dict exists [lindex $snapshot 0] [$inst getName]]} continue
+            eco_diode $net {*}[$inst getLocation]
+        }
+    }
+}
+global_connect
+
 # Legalize the new and resized cells only
 set locked [eco_lock $snapshot]
 detailed_placement
@@ -113,5 +150,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 eco_read_parasitics $build_dir/final.spef $build_dir/eco
 set after [eco_timing_figures]
-eco_report $before $after $route_before $route_after [expr {[clock seconds] - $started}] \
-    "repaired, [llength $touched] nets rerouted"
+set outcome "repaired, [llength $touched] nets rerouted"
+if {[eco_needs_repair $after]} {
+    append outcome ", still failing timing or limits"
+}
+eco_report $before $after $route_before $route_after [expr {[clock seconds] - $started}] $outcome
