@@ -366,8 +366,10 @@ Target                  Output             Content
                         3_3_place          buffers, repair, legalization, congestion
 ``cts-top``             4_1_cts            trunk, branches, feeds, column tree and delay,
                                            setup and hold repair
-``route-top``           final.odb, .def,   lane diodes, repair at global route, antennas,
-                        .v, .spef          fill, detailed route, extraction
+``route-top``           5_2_route.odb,     lane diodes, repair at global route, antennas,
+                        .def, .v, .spef    fill, detailed route, extraction
+``eco-top``             final.odb, .def,   timing in the four scenes on extracted wires,
+                        .v, .spef          repair and reroute of touched nets, route checks
 ``gds-top``             final.gds          the routed top merged with the cell, memory and
                                            lane layouts
 ``image-top``           final.png,         pictures of the final layout, placement, grid

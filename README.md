@@ -65,6 +65,7 @@ RTL, and runs the sign-off command's early checks on both levels. It took
 | `make bench` | all testbench runs in Verilator |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
 | `make place-lane`, `make route-lane`, `make gds-lane`, `make views-lane` | lane layout stages and hand-off views |
+| `make eco-lane`, `make eco-top` | repair on the routed database of each level, writing the final views |
 | `make floorplan-top` ... `make route-top`, `make gds-top` | top layout stages |
 | `make signoff-lane`, `make signoff-top` | the sign-off command on each level |
 | `make signoff` | every level from a clean checkout to GDS, sign-off and the own checks |
