@@ -15,8 +15,8 @@ kiewa_dpt,04-final-lane-signoff,30a37c6,signoff,0.142,0.000,0.016,6,0,439100
 dpt_lane,07-freeze-outline-pass-rerun,887df8a,signoff,0.504,0.000,0.102,0,0,373946
 kiewa_dpt,05-top-signoff-pass,17c9686,signoff,0.142,0.000,0.016,6,0,439101
 kiewa_dpt,06-release-run,e6d11a3,signoff,0.142,0.000,0.016,6,0,439101
-dpt_lane,08-eco,07fb4f5,eco,0.228,0.000,0.079,,0,373946
-dpt_lane,08-eco-repair-trial,07fb4f5,eco,0.048,0.000,0.050,,0,381724
-kiewa_dpt,07-eco,07fb4f5,eco,0.116,0.000,0.008,,0,439101
-kiewa_dpt,07-eco-repair-trial,07fb4f5,eco,0.117,0.000,0.070,,0,443474
-kiewa_dpt,07-eco-stress-trial,07fb4f5,eco,0.111,0.000,-0.390,,0,509032
+dpt_lane,08-eco,6d70af6,eco,0.228,0.000,0.079,,0,373946
+dpt_lane,08-eco-repair-trial,6d70af6,eco,0.048,0.000,0.050,,0,381724
+kiewa_dpt,07-eco,6d70af6,eco,0.116,0.000,0.008,,0,439101
+kiewa_dpt,07-eco-repair-trial,6d70af6,eco,0.117,0.000,0.070,,0,443474
+kiewa_dpt,07-eco-stress-trial,6d70af6,eco,0.111,0.000,-0.390,,0,509032

@@ -19,7 +19,7 @@ the routed ones. Either way the stage stops unless the router's DRC, the
 antenna check, the open and unrouted net counts and the placement check are
 all clean.
 
-The first run, from commit 07fb4f5, started from the signed-off routed lane
+The first run, from commit 6d70af6, started from the signed-off routed lane
 of run 07. It found nothing to repair and changed nothing. The four final
 files are byte for byte those of the signed-off layout.
 

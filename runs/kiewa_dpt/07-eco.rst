@@ -13,7 +13,7 @@ lane budgets of the flow, on the route stage's extraction scaled to maximum
 RC at slow and minimum RC at fast. Setup repair, where it runs, holds the
 top's side of each lane output to its budget as the route stage does.
 
-The first run, from commit 07fb4f5, started from the signed-off routed top
+The first run, from commit 6d70af6, started from the signed-off routed top
 of run 05 with the lane views of the lane's run 07. It found nothing to
 repair and changed nothing. The four final files are byte for byte those of
 the signed-off layout.
