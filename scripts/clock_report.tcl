@@ -295,7 +295,7 @@ append summary [format " hold %.3f" $hold_wns]
 rule "Hold, $mode at $corner, worst endpoints"
 line "worst hold slack %.3f ns" $hold_wns
 with_output_to_variable ends {
-    report_checks -path_delay min -group_path_count 12 -endpoint_path_count 1 -format end -digits 3
+    report_checks -path_delay min -group_path_count 8 -endpoint_path_count 1 -format end -digits 3
 }
 append text $ends
 if {$corner eq "fast"} {
