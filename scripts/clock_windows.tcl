@@ -69,7 +69,6 @@ if {$level eq "top"} {
     puts $stream [join $kept "\n"]
     close $stream
     read_sdc $lane_sdc
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 
     set stream [open $::env(WINDOW_PIN_SLEWS)]
     set slews [read $stream]
@@ -99,7 +98,7 @@ set period [get_property [get_clocks clk] period]
 set half   [expr {$period / 2.0}]
 
 # ==========================================================================
-# Arrival helpers
+# Arrivals
 # ==========================================================================
 
 # Earliest and latest arrival of both edges at a pin, the trailing edge
