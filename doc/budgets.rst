@@ -119,7 +119,7 @@ edge count from the ideal falling edge at the core pin.
 ``make clock-windows`` writes the figures to build/reports/clock_windows.txt,
 which the lane's timing views and the integration notes take as they stand.
 The table below gives them from run 01 of the report records (scripts of
-commit 266ad61 on the layouts of commit e6d11a3).
+commit f922025 on the layouts of commit e6d11a3).
 
 =================================== ======== ================ ================
 Place                               Corner   Leading (ns)     Trailing (ns)

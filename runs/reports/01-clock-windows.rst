@@ -6,7 +6,7 @@
 01 Lane clock windows, first run
 =================================
 
-``make clock-windows`` was run at commit 266ad61 on the signed-off layouts
+``make clock-windows`` was run at commit f922025 on the signed-off layouts
 of both levels, which are those of the release run (run 06 of the top
 records, commit e6d11a3). The routed top DEF has the checksum that the top's
 sign-off report lists for it (49b4595433f66b0b). The target read the final
