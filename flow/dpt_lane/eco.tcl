@@ -56,7 +56,10 @@ set hold_margin  0.05
 eco_read_parasitics $build_dir/5_2_route.spef $build_dir/eco
 set before [eco_timing_figures]
 set route_before [eco_route_figures before]
-set repair_needed [eco_needs_repair $before]
+# A hold slack under the margin is repaired as well, because the
+# fast-corner figures of this extraction and of sign-off's differ by a few
+# picoseconds.
+set repair_needed [eco_needs_repair $before $hold_margin]
 
 # --------------------------------------------------------------------------
 # Nothing to repair

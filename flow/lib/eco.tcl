@@ -112,9 +112,9 @@ proc eco_route_figures {label} {
     return $figures
 }
 
-proc eco_needs_repair {figures} {
+proc eco_needs_repair {figures {hold_floor 0.0}} {
     foreach scene $::scene_names {
-        if {[dict get $figures $scene setup_wns] < 0 || [dict get $figures $scene hold_wns] < 0} { return 1 }
+        if {[dict get $figures $scene setup_wns] < 0 || [dict get $figures $scene hold_wns] < $hold_floor} { return 1 }
     }
     expr {[tcl::mathop::+ {*}[dict values [dict get $figures limits]]] > 0}
 }
