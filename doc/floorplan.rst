@@ -173,10 +173,11 @@ are shared between the two.
 
 The top's core domain holds 3,860 flops, more than its seven chains take
 at the limit of 500. The chains on ports 32 to 38 take 496 flops each, cut
-in stripes from the north. The 388 northernmost core flops that remain head
-the ring chain on port 39, ahead of the 106 ring flops, so that this chain
-crosses once from the core domain into the ring domain, near the ring
-node. An eighth core chain would need a ninth top chain port pair.
+in stripes from the north. Port 39 takes the 106 ring-domain flops first,
+from the first stage of the ring reset synchronizer at ``scan_in[39]``, and
+then the 388 core flops that remain, so this chain crosses once from the ring
+domain into the core domain and ends on a core flop. An eighth core chain
+would need a ninth top chain port pair.
 
 6 Power grid
 ============
