@@ -11,6 +11,10 @@ KIT_REF   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # RTL, model and bench in the order of the design description, each once
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); s = []; [s.append(f) for f in d["files"] + d["bench"]["files"] if f not in s]; print(" ".join(s))')
 
+# The clock gate probes are bound in the project's own runs. The sign-off
+# bench leaves them out, since it must not reach inside the design.
+BENCH_PROBES = tb/kiewa_dpt_gate_bind.sv
+
 # The macros and the clock gate cell come from the kit's own models.
 BENCH_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -27,14 +31,15 @@ BENCH_PERIOD = +period_ns=8.70
 .PHONY: bench bench-one bench-build
 bench-build: $(BENCH_EXE)
 
-$(BENCH_EXE): $(BENCH_SOURCES) tb/bench.mk
+$(BENCH_EXE): $(BENCH_SOURCES) $(BENCH_PROBES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) --Mdir $(BENCH_OBJ) $(BENCH_MODELS) $(BENCH_SOURCES) \
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_OBJ) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_PROBES) \
 		> $(BENCH_DIR)/build.log 2>&1 || (grep -A3 '%Error' $(BENCH_DIR)/build.log | head -40; false)
 
 # $(call bench_run,PLUSARGS,COMMAND,LOG_FOLDER) gives one run its log, its
 # time and a verdict from its last line. Lines that start with "- " are the
-# simulator's own closing report.
+# simulator's own closing report. A gate check that did not run fails here,
+# because these builds always bind the probes.
 define bench_run
 	name=$$(echo "$(1)" | sed 's/^+//; s/ +/,/g'); \
 	log=$(3)/$$name.log; \
@@ -44,7 +49,8 @@ define bench_run
 	code=$$?; \
 	seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.2f", $$2 - $$1}'); \
 	last=$$(grep -v '^- ' $$log | tail -1); \
-	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && \
+		! grep -q '^gate check not run' $$log; then \
 		verdict=pass; else verdict=FAIL; fi; \
 	printf '%-24s %-5s %6s s  %s\n' "$$name" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	[ $$verdict = pass ]
@@ -69,3 +75,5 @@ bench: $(BENCH_EXE) $(BENCH_RUNS)
 RUN ?= +test=workload
 bench-one: $(BENCH_EXE)
 	@$(call bench_run,$(RUN),$(BENCH_EXE),$(BENCH_DIR)/logs)
+
+-include tools/sim.mk

@@ -4,6 +4,55 @@
 
 `timescale 1ns / 1ps
 
+// ==========================================================================
+// Lane clock gate probes
+// ==========================================================================
+
+package kiewa_dpt_gate_probe_pkg;
+
+  localparam int GATE_FORWARD   = 0;
+  localparam int GATE_BACKTRACK = 1;
+
+  bit     gate_seen  [4][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
+  longint gate_edges [4][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
+
+endpackage
+
+// Bound to the kit's clock gate cell from a file of its own, because the
+// sign-off bench must not reach inside the design. The lane and the gate
+// come from the instance path, which keeps u_laneN and the gate's name in
+// RTL, in a flattened design and in the lane's routed netlist.
+module kiewa_dpt_gate_probe (
+  input wire gated_clock
+);
+
+  import kiewa_dpt_gate_probe_pkg::*;
+
+  int lane = -1;
+  int gate = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 4 < path.len(); i++) begin
+      if (path.substr(i, i + 3) == "lane" && path[i + 4] >= "0" && path[i + 4] <= "3")
+        lane = path[i + 4] - "0";
+      if (path.substr(i, i + 11) == "forward_gate")
+        gate = GATE_FORWARD;
+      if (path.substr(i, i + 13) == "backtrack_gate")
+        gate = GATE_BACKTRACK;
+    end
+    #0.5;
+    if (lane >= 0 && gate >= 0)
+      gate_seen[lane][gate] = 1'b1;
+  end
+
+  always @(posedge gated_clock)
+    if (lane >= 0 && gate >= 0)
+      gate_edges[lane][gate]++;
+
+endmodule
+
 module kiewa_dpt_tb;
 
   import dpt_model::*;
@@ -338,6 +387,7 @@ module kiewa_dpt_tb;
     end
     lines_completed++;
     expected.push_back(line);
+    end_backtrack_watch();
   endfunction
 
   function void start_line(logic [127:0] data);
@@ -399,6 +449,7 @@ module kiewa_dpt_tb;
 
     if (beat == 0) begin
       first_out_cycles.push_back(cycle);
+      watch_backtrack(line.id);
       if (line.last_beat_seen && latency_check_on) begin
         int latency;
         latency = int'(cycle - line.last_beat_cycle);
@@ -455,6 +506,167 @@ module kiewa_dpt_tb;
   endfunction
 
   // ==========================================================================
+  // Lane clock gates
+  // ==========================================================================
+
+  // A beat taken at rf_* passes two registers to reach a lane, and the
+  // input split and feed bank buffers hold at most four beats between them.
+  localparam int FEED_CYCLES   = 6;
+  localparam int FORWARD_DRAIN = 8;
+
+  bit     gate_check_on        = 1'b1;
+  bit     gate_gaps_required   = 1'b0;
+  int     gates_visible        = 0;
+  longint gate_edges_before    [LANES][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
+  longint forward_last_edge    [LANES]    = '{default: 0};
+  longint backtrack_last_edge  [LANES]    = '{default: 0};
+  bit     backtrack_failed     [LANES]    = '{default: 1'b0};
+  longint first_out_of_line    [int];
+
+  int     gate_first_line      = 0;
+  longint gap_start            = -1;
+  int     gap_line             = -1;
+  int     gap_previous         = -1;
+  int     forward_judged       = 0;
+  int     forward_unjudged     = 0;
+  longint forward_worst        = -1;
+  int     backtrack_line       = -1;
+  longint backtrack_from       = 0;
+  int     backtrack_judged     = 0;
+  longint backtrack_margin     = -1;
+
+  function void count_gates();
+    gates_visible = 0;
+    for (int k = 0; k < LANES; k++)
+      for (int g = 0; g < 2; g++)
+        if (kiewa_dpt_gate_probe_pkg::gate_seen[k][g])
+          gates_visible++;
+  endfunction
+
+  function bit gates_judged();
+    return gate_check_on && gates_visible == 2 * LANES;
+  endfunction
+
+  // Called once a cycle, after the rising edge has settled.
+  function void record_gate_edges();
+    longint edges;
+    for (int k = 0; k < LANES; k++) begin
+      edges = kiewa_dpt_gate_probe_pkg::gate_edges[k][kiewa_dpt_gate_probe_pkg::GATE_FORWARD];
+      if (edges != gate_edges_before[k][0])
+        forward_last_edge[k] = cycle;
+      gate_edges_before[k][0] = edges;
+
+      edges = kiewa_dpt_gate_probe_pkg::gate_edges[k][kiewa_dpt_gate_probe_pkg::GATE_BACKTRACK];
+      if (edges != gate_edges_before[k][1]) begin
+        backtrack_last_edge[k] = cycle;
+        if (gates_judged() && backtrack_line >= 0 && cycle > backtrack_from && !backtrack_failed[k]) begin
+          backtrack_failed[k] = 1'b1;
+          fail($sformatf("lane %0d: backtrack clock gate passed an edge %0d cycles after beat 0 of line %0d left, with no later line complete",
+                         k, cycle - backtrack_from, backtrack_line));
+        end
+      end
+      gate_edges_before[k][1] = edges;
+    end
+  endfunction
+
+  // An input gap runs from the last accepted beat to the next one. The
+  // forward gate must be closed from 8 cycles after the lane took the last
+  // beat, which the interlock may hold back until the backtrack of the
+  // line before has read its samples, and from 1 cycle after the backtrack
+  // took this line's track start. The backtrack reads all 512 samples of a
+  // line before its beat 0 can leave, so that start lies at least 512 cycles
+  // before beat 0.
+  function void judge_forward_gap(longint end_cycle);
+    longint settle;
+    longint deadline;
+    if (!gates_judged() || gap_start < 0 || end_cycle - gap_start <= FEED_CYCLES + FORWARD_DRAIN + 1)
+      return;
+
+    settle = gap_start;
+    if (gap_previous >= gate_first_line) begin
+      if (!first_out_of_line.exists(gap_previous)) begin
+        forward_unjudged++;
+        return;
+      end
+      if (first_out_of_line[gap_previous] > settle)
+        settle = first_out_of_line[gap_previous];
+    end
+    deadline = settle + FEED_CYCLES + FORWARD_DRAIN;
+    if (gap_line >= 0) begin
+      if (!first_out_of_line.exists(gap_line)) begin
+        forward_unjudged++;
+        return;
+      end
+      if (first_out_of_line[gap_line] - SAMPLES + 3 > deadline)
+        deadline = first_out_of_line[gap_line] - SAMPLES + 3;
+    end
+    if (end_cycle <= deadline + 1) begin
+      forward_unjudged++;
+      return;
+    end
+
+    forward_judged++;
+    for (int k = 0; k < LANES; k++) begin
+      if (forward_last_edge[k] - gap_start > forward_worst)
+        forward_worst = forward_last_edge[k] - gap_start;
+      if (forward_last_edge[k] > deadline)
+        fail($sformatf("lane %0d: forward clock gate passed an edge %0d cycles after the last beat, %0d cycles past its bound",
+                       k, forward_last_edge[k] - gap_start, forward_last_edge[k] - deadline));
+    end
+  endfunction
+
+  function void note_last_beat();
+    gap_start = cycle;
+    if (!frame_dropping && frame_beat > LAST_BEAT) begin
+      gap_line     = lines_completed - 1;
+      gap_previous = lines_completed - 2;
+    end else begin
+      gap_line     = -1;
+      gap_previous = lines_completed - 1;
+    end
+    for (int k = 0; k < LANES; k++)
+      forward_last_edge[k] = cycle;
+  endfunction
+
+  // The backtrack gate is watched from beat 0 of a line until a later line
+  // completes, since beat 0 leaves only after the lane's last track sample.
+  function void watch_backtrack(int line_id);
+    first_out_of_line[line_id] = cycle;
+    if (line_id != lines_completed - 1)
+      return;
+    backtrack_line = line_id;
+    backtrack_from = cycle;
+    for (int k = 0; k < LANES; k++) begin
+      backtrack_failed[k] = 1'b0;
+      if (gates_judged() && (backtrack_margin < 0 || cycle - backtrack_last_edge[k] < backtrack_margin))
+        backtrack_margin = cycle - backtrack_last_edge[k];
+    end
+  endfunction
+
+  function void end_backtrack_watch();
+    if (backtrack_line >= 0 && gates_judged() && cycle > backtrack_from + 1)
+      backtrack_judged++;
+    backtrack_line = -1;
+  endfunction
+
+  function void report_gates();
+    if (gates_visible == 0) begin
+      $display("gate check not run: no lane clock gate is visible to this bench");
+      return;
+    end
+    if (gates_visible != 2 * LANES) begin
+      fail($sformatf("gate check: %0d of %0d lane clock gates visible", gates_visible, 2 * LANES));
+      return;
+    end
+    judge_forward_gap(cycle);
+    end_backtrack_watch();
+    $display("gate check: %0d input gaps judged, %0d not, forward gates last ticked %0d cycles after the last beat; %0d backtrack idle periods judged, gates closed %0d cycles before beat 0 left",
+             forward_judged, forward_unjudged, forward_worst, backtrack_judged, backtrack_margin);
+    if (gate_gaps_required && (forward_judged == 0 || backtrack_judged == 0))
+      fail("gate check: no idle gap was judged");
+  endfunction
+
+  // ==========================================================================
   // Input stream
   // ==========================================================================
 
@@ -469,14 +681,18 @@ module kiewa_dpt_tb;
 
   // Counted on the falling edge, so every block at the rising edge reads the
   // same cycle number in any simulator.
-  always @(negedge clk)
+  always @(negedge clk) begin
+    record_gate_edges();
     cycle++;
+  end
 
   always @(posedge clk) begin
     if (rst_n === 1'b1 && rf_valid && rf_ready === 1'b1) begin
       beat_t taken;
+      judge_forward_gap(cycle);
       taken = in_queue.pop_front();
       accept_beat(taken.data, taken.first);
+      note_last_beat();
     end
 
     if (in_queue.size() != 0 && (input_random() % 100) >= in_gap_percent) begin
@@ -785,6 +1001,9 @@ module kiewa_dpt_tb;
     configured     = 1'b0;
     release_watch  = 1'b0;
     note_status();
+    end_backtrack_watch();
+    gap_start       = -1;
+    gate_first_line = lines_completed;
   endtask
 
   // The ring node sends the file again once it has seen the core reset end.
@@ -835,6 +1054,7 @@ module kiewa_dpt_tb;
     #31.7;
     core_reset_release();
     repeat (4) @(posedge ring_clk);
+    count_gates();
   endtask
 
   // ==========================================================================
@@ -1100,6 +1320,7 @@ module kiewa_dpt_tb;
 
   task automatic test_stalls();
     watchdog_limit      = 14000;
+    gate_gaps_required  = 1'b1;
     ready_probe         = 1'b1;
     in_gap_percent      = 15;
     in_withdraw_percent = 30;
@@ -1466,8 +1687,9 @@ module kiewa_dpt_tb;
 
   task automatic test_tail();
     longint idle_start;
-    watchdog_limit   = 13000;
-    latency_check_on = 1'b1;
+    watchdog_limit     = 13000;
+    gate_gaps_required = 1'b1;
+    latency_check_on   = 1'b1;
     push_line(speckle_line());
     wait_input_sent();
     idle_start = cycle;
@@ -1567,6 +1789,7 @@ module kiewa_dpt_tb;
   // ==========================================================================
 
   task automatic finish_run();
+    report_gates();
     if (order_faults != 0)
       fail($sformatf("model: modulo order disagreed with the exact order %0d times", order_faults));
     $display("%0d lines out, %0d input beats accepted, %0d dropped, %0d cycles", lines_out, in_accepted, in_dropped, cycle);
