@@ -34,6 +34,14 @@ modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.26]
 
+# ---------------------------------------------------------------- bench
+# The same testbench with the lane clock gate probes bound. It runs for
+# coverage and mutants only, because the main bench must not reach inside.
+[[extra_bench]]
+top      = "kiewa_dpt_tb"
+files    = ["model/dpt_model.sv", "tb/kiewa_dpt_tb.sv", "tb/kiewa_dpt_gate_bind.sv"]
+plusargs = ["+test=tail", "+test=stalls +seed=1", "+test=stalls +seed=2"]
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
