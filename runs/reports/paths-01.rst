@@ -126,6 +126,30 @@ in that path 0.018 ns faster, and the report would then have missed the
 sign-off's figure in shift. Its own extraction also gave the lane 2.8% more
 capacitance than the sign-off deck.
 
+ECO layouts
+-----------
+
+The same commit was run by hand on the final layouts of the ECO stage (run 08
+of the top records), and the result was compared with that stage's own
+sign-off runs of both levels. All sixteen figures matched again. Against the
+older sign-off reports in the build folder the report noted that they
+predate the layouts and left the differences unjudged. The table below gives
+the top's hold rows at fast that changed, in ns.
+
+============== ====== ======== ======== ===================================================
+Class          Mode   Before   After    Worst path after
+============== ====== ======== ======== ===================================================
+reg_to_reg     func   +0.016   +0.124   ``u_ring_node.in_data[0]`` to ``u_ring_node.addressed``
+memory_write   func   +0.056   +0.123   ``g_fit[1].u_fit.displacement[10]`` to north ``A_DIN[26]``
+memory_write   shift  +0.056   +0.123   the same
+whole level    func   +0.016   +0.123   the memory write above
+whole level    shift  +0.056   +0.122   ``scan_in[39]`` to ``u_ring_reset.first_stage``
+============== ====== ======== ======== ===================================================
+
+After the ECO the top's least hold margins at fast are spread over the
+reorder memory's write data, the ring node, and the ring and RF ports, all
+between +0.12 and +0.19 ns. Setup moved by 0.013 ns at most.
+
 Bad inputs
 ----------
 
@@ -147,4 +171,4 @@ falls in a class. The top sees each lane through its timing view, so the
 lane's internal paths appear only in the lane's own rows, and flat timing
 across both levels remains the project's own flat check. A layout changed
 after sign-off is compared with the older report, and the report then says
-so and does not judge the difference.
+so and does not judge the difference. That test goes by file times only.
