@@ -30,23 +30,23 @@ hold at fast, where every class is tightest. The report file
 ``build/paths/path_classes.txt`` holds both corners with the startpoint and
 endpoint of every row.
 
-========= ================== ========== ========= ========== =========
-Level     Class              func setup func hold shift setup shift hold
-========= ================== ========== ========= ========== =========
-dpt_lane  reg_to_reg         +0.504     +0.106    +31.804    +0.106
-dpt_lane  memory_read        +0.927     +2.226    +32.227    +2.226
-dpt_lane  memory_write       +4.748     +0.102    +36.048    +0.102
-dpt_lane  lane_input         +1.780     +0.131    +20.080    +0.131
-dpt_lane  lane_output        +2.457     +0.277    +20.757    +0.277
-kiewa_dpt reg_to_reg         +2.149     +0.016    +33.165    +0.128
-kiewa_dpt memory_read        +0.829     +2.261    +32.129    +2.261
-kiewa_dpt memory_write       +4.652     +0.056    +35.952    +0.056
-kiewa_dpt lane_input         +3.071     +0.444    +35.266    +0.444
-kiewa_dpt lane_output        +3.257     +0.715    +34.557    +0.715
-kiewa_dpt top_input          +0.142     +0.142    +3.546     +0.121
-kiewa_dpt top_output         +0.538     +0.169    +20.189    +0.274
-kiewa_dpt crossing           +7.074     none      none       none
-========= ================== ========== ========= ========== =========
+========= ============= =========== ========== =========== ==========
+Level     Class         func setup  func hold  shift setup shift hold
+========= ============= =========== ========== =========== ==========
+dpt_lane  reg_to_reg    +0.504      +0.106     +31.804     +0.106
+dpt_lane  memory_read   +0.927      +2.226     +32.227     +2.226
+dpt_lane  memory_write  +4.748      +0.102     +36.048     +0.102
+dpt_lane  lane_input    +1.780      +0.131     +20.080     +0.131
+dpt_lane  lane_output   +2.457      +0.277     +20.757     +0.277
+kiewa_dpt reg_to_reg    +2.149      +0.016     +33.165     +0.128
+kiewa_dpt memory_read   +0.829      +2.261     +32.129     +2.261
+kiewa_dpt memory_write  +4.652      +0.056     +35.952     +0.056
+kiewa_dpt lane_input    +3.071      +0.444     +35.266     +0.444
+kiewa_dpt lane_output   +3.257      +0.715     +34.557     +0.715
+kiewa_dpt top_input     +0.142      +0.142     +3.546      +0.121
+kiewa_dpt top_output    +0.538      +0.169     +20.189     +0.274
+kiewa_dpt crossing      +7.074      none       none        none
+========= ============= =========== ========== =========== ==========
 
 The crossing class has no hold path in func, because both handshakes carry a
 hold false path, and no path at all in shift, where the ring domain is
