@@ -138,9 +138,9 @@ signoff-top-quick: $(TOP_LAYOUT)/final.def
 		status=$$?; tail -3 $(TOP_LAYOUT)/signoff_quick.log; exit $$status
 
 # Every level from its sources to GDS, the lane first, then the command on
-# both levels and the project's own checks. Each step is a make of its own,
-# so that the top's synthesis and layout find the lane views that the step
-# before it wrote.
+# both levels, the project's own checks, the hand-off views and the reports.
+# Each step is a make of its own, so that the top's synthesis and layout
+# find the lane views that the step before it wrote.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory route-lane gds-lane views-lane
@@ -149,4 +149,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -f tools/checks.mk BUILD=$(BUILD) checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory clock-windows || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory path-classes || status=1; \
 	exit $$status
