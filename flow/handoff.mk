@@ -1,0 +1,137 @@
+# ==========================================================================
+# handoff.mk  Hand-off views of both levels
+# ==========================================================================
+
+# The views are made from the final files of both levels and the lane views,
+# which are checked in the recipes and never named as prerequisites, so
+# that the hand-off never starts a layout stage.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_SCRATCH := $(HANDOFF_DIR)/scratch
+HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
+HANDOFF_JOBS    ?= 3
+
+HANDOFF_LANE_IN := $(BUILD)/dpt_lane
+HANDOFF_TOP_IN  := $(BUILD)/kiewa_dpt
+HANDOFF_INPUTS  := $(foreach level,$(HANDOFF_LANE_IN) $(HANDOFF_TOP_IN),$(addprefix $(level)/final.,odb def v gds)) \
+                   $(HANDOFF_LANE_IN)/dpt_lane.lef $(foreach corner,slow typ fast,$(HANDOFF_LANE_IN)/dpt_lane_$(corner).lib)
+
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_LEFS     := $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# $(call handoff_lefs,LEVEL): the LEFs that read the level's DEF
+handoff_lefs = $(HANDOFF_LEFS) $(if $(filter kiewa_dpt,$(1)),$(abspath $(HANDOFF_LANE_IN)/dpt_lane.lef))
+
+HANDOFF_LEVELS  := dpt_lane kiewa_dpt
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SESSIONS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                    $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+
+# $(call handoff_part,SESSION,INDEX): level, mode or corner of a session
+handoff_part = $(word $(2),$(subst ., ,$(1)))
+
+# RC corner of each timing corner
+HANDOFF_RC_slow := max
+HANDOFF_RC_typ  := nom
+HANDOFF_RC_fast := min
+
+# Sign-off runs whose slack the fresh sessions must reproduce
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+
+.PHONY: handoff handoff-inputs handoff-check
+.PHONY: $(addprefix handoff-spef.,$(HANDOFF_LEVELS)) $(addprefix handoff-sdc.,$(HANDOFF_SESSIONS))
+.PHONY: $(addprefix handoff-model.,$(HANDOFF_CORNERS)) $(addprefix handoff-session.,$(HANDOFF_SESSIONS))
+
+# --------------------------------------------------------------------------
+# All views and their check
+# --------------------------------------------------------------------------
+
+# Each step is a make of its own, with up to HANDOFF_JOBS single-thread
+# sessions side by side.
+handoff:
+	@$(MAKE) --no-print-directory handoff-inputs
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-spef.,$(HANDOFF_LEVELS))
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-sdc.,$(HANDOFF_SESSIONS))
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-model.,$(HANDOFF_CORNERS))
+	@$(MAKE) --no-print-directory handoff-check
+	@cd $(HANDOFF_DIR) && ls -l dpt_lane kiewa_dpt > files.txt
+
+# --------------------------------------------------------------------------
+# Copied views
+# --------------------------------------------------------------------------
+
+handoff-inputs:
+	@missing=""; for file in $(HANDOFF_INPUTS); do test -s $$file || missing="$$missing $$file"; done; \
+		if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; exit 1; fi
+	@rm -rf $(HANDOFF_DIR)/dpt_lane $(HANDOFF_DIR)/kiewa_dpt $(HANDOFF_DIR)/check $(HANDOFF_SCRATCH) $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF_DIR)/dpt_lane $(HANDOFF_DIR)/kiewa_dpt $(HANDOFF_DIR)/check $(HANDOFF_SCRATCH) $(HANDOFF_LOGS)
+	cp $(HANDOFF_LANE_IN)/final.gds $(HANDOFF_DIR)/dpt_lane/dpt_lane.gds
+	cp $(HANDOFF_LANE_IN)/final.v $(HANDOFF_DIR)/dpt_lane/dpt_lane.v
+	cp $(HANDOFF_LANE_IN)/dpt_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_IN)/dpt_lane_$(corner).lib) \
+		$(HANDOFF_DIR)/dpt_lane/
+	cp $(HANDOFF_TOP_IN)/final.gds $(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt.gds
+	cp $(HANDOFF_TOP_IN)/final.v $(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt.v
+
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+
+# Extraction runs in OpenROAD from the final DEF, as sign-off's does. The
+# router's own extractor, on the same rules, gave the lane 0.10 ns less
+# setup slack at slow than sign-off.
+$(addprefix handoff-spef.,$(HANDOFF_LEVELS)): handoff-spef.%:
+	HANDOFF_LEVEL=$* HANDOFF_DIR=$(HANDOFF_DIR)/$* HANDOFF_DEF=$(BUILD)/$*/final.def \
+		HANDOFF_LEFS="$(call handoff_lefs,$*)" \
+		openroad -no_splash -no_init -threads 1 -exit flow/handoff/parasitics.tcl \
+		> $(HANDOFF_LOGS)/spef.$*.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/spef.$*.log; exit 1; }
+	@tail -1 $(HANDOFF_LOGS)/spef.$*.log
+
+# --------------------------------------------------------------------------
+# Constraints by mode and corner
+# --------------------------------------------------------------------------
+
+# The arrivals are measured in OpenROAD on the final DEF, in the same kind
+# of session as sign-off's, so that each budget counts from the same
+# reference register. In the router's own timer the constraints chose other
+# registers, and its slack on the top differed from sign-off's by up to
+# 27 ps at typical and fast.
+$(addprefix handoff-sdc.,$(HANDOFF_SESSIONS)): handoff-sdc.%:
+	HANDOFF_LEVEL=$(call handoff_part,$*,1) HANDOFF_MODE=$(call handoff_part,$*,2) \
+		HANDOFF_CORNER=$(call handoff_part,$*,3) HANDOFF_DIR=$(HANDOFF_DIR)/$(call handoff_part,$*,1) \
+		HANDOFF_DEF=$(BUILD)/$(call handoff_part,$*,1)/final.def HANDOFF_LANE_DIR=$(HANDOFF_DIR)/dpt_lane \
+		HANDOFF_LEFS="$(call handoff_lefs,$(call handoff_part,$*,1))" \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/$(call handoff_part,$*,1)/$(call handoff_part,$*,1)_$(HANDOFF_RC_$(call handoff_part,$*,3)).spef \
+		openroad -no_splash -no_init -threads 1 -exit flow/handoff/constraints.tcl > $(HANDOFF_LOGS)/sdc.$*.log 2>&1 || \
+		{ tail -5 $(HANDOFF_LOGS)/sdc.$*.log; exit 1; }
+	@grep '^constraints: ' $(HANDOFF_LOGS)/sdc.$*.log | grep -v wrote
+
+# --------------------------------------------------------------------------
+# Top-level timing models and abstract
+# --------------------------------------------------------------------------
+
+$(addprefix handoff-model.,$(HANDOFF_CORNERS)): handoff-model.%:
+	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR)/kiewa_dpt HANDOFF_DB=$(HANDOFF_TOP_IN)/final.odb \
+		HANDOFF_LANE_DIR=$(HANDOFF_DIR)/dpt_lane HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) \
+		$(call layout_threads,flow/handoff/model.tcl,$(HANDOFF_LOGS)/model.$*.log,1) || \
+		{ tail -5 $(HANDOFF_LOGS)/model.$*.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Check in fresh sessions
+# --------------------------------------------------------------------------
+
+# Each session loads only the hand-off set, in plain OpenSTA as a chip team
+# would. A session that fails leaves no result, which the comparison then
+# fails on.
+$(addprefix handoff-session.,$(HANDOFF_SESSIONS)): handoff-session.%:
+	-@rm -f $(HANDOFF_DIR)/check/$*.tsv
+	-@HANDOFF_LEVEL=$(call handoff_part,$*,1) HANDOFF_MODE=$(call handoff_part,$*,2) \
+		HANDOFF_CORNER=$(call handoff_part,$*,3) HANDOFF_ROOT=$(HANDOFF_DIR) \
+		HANDOFF_RESULT=$(HANDOFF_DIR)/check/$*.tsv \
+		sta -no_init -no_splash -exit flow/handoff/check.tcl > $(HANDOFF_LOGS)/check.$*.log 2>&1
+
+handoff-check:
+	@mkdir -p $(HANDOFF_DIR)/check $(HANDOFF_LOGS)
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-session.,$(HANDOFF_SESSIONS))
+	@python3 flow/handoff/compare.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
+		> $(HANDOFF_DIR)/check.txt 2>&1; status=$$?; cat $(HANDOFF_DIR)/check.txt; exit $$status
