@@ -14,9 +14,7 @@ CHECK_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_LANE_DIR     ?= $(BUILD)/dpt_lane
 CHECK_TOP_DIR      ?= $(BUILD)/kiewa_dpt
 CHECK_LANE_NETLIST ?= $(CHECK_LANE_DIR)/final.v
-CHECK_LANE_SPEF    ?= $(CHECK_LANE_DIR)/final.spef
 CHECK_TOP_DB       ?= $(firstword $(wildcard $(CHECK_TOP_DIR)/final.odb) $(CHECK_TOP_DIR)/5_2_route.odb)
-CHECK_TOP_SPEF     ?= $(firstword $(wildcard $(CHECK_TOP_DIR)/final.spef) $(CHECK_TOP_DIR)/5_2_route.spef)
 CHECK_TOP_NETLIST  ?= $(CHECKS_DIR)/kiewa_dpt.v
 
 CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -99,11 +97,11 @@ FLAT_DIR      = $(CHECKS_DIR)/flat
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 FLAT_INPUTS   = FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST)
 
-# Slow runs with maximum RC and fast with minimum. The flow extracts at
-# nominal only, so each level's SPEF is scaled by the spread of the kit's
-# own maximum and minimum extraction decks about their nominal deck, as
-# measured on the routed lane: capacitance +11.4% and -11.9%, resistance
-# +11.0% and -11.0%.
+# Corner factors on the flow's nominal SPEF, measured on the routed lane
+# as the spread of the kit's own maximum and minimum extraction decks about
+# their nominal deck: capacitance +11.4% and -11.9%, resistance +11.0% and
+# -11.0%. The clock reports scale with them, and the flat check no longer
+# does.
 RC_SCALE_slow = 1.114 1.110
 RC_SCALE_fast = 0.881 0.890
 
@@ -112,12 +110,24 @@ corner_spef = test -f $(1) && sed -e '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT $(word 1,$(
 	-e '1,30s/^\*R_UNIT 1 OHM$$/*R_UNIT $(word 2,$(RC_SCALE_$(3))) OHM/' $(1) > $(2) && \
 	grep -q '^\*C_UNIT $(word 1,$(RC_SCALE_$(3))) PF' $(2)
 
+# Slow runs with maximum RC and fast with minimum. Both levels take the
+# hand-off parasitics, which repeat sign-off's extraction with the kit's
+# nominal rules and its corner factors on capacitance (1.12 and 0.88), so
+# make handoff must run first.
+CHECK_HANDOFF ?= $(BUILD)/handoff
+FLAT_RC_slow   = max
+FLAT_RC_fast   = min
+
+# $(call flat_spef,LEVEL,TARGET,CORNER)
+flat_spef = test -s $(CHECK_HANDOFF)/$(1)/$(1)_$(FLAT_RC_$(3)).spef && \
+	ln -sfn $(abspath $(CHECK_HANDOFF)/$(1)/$(1)_$(FLAT_RC_$(3)).spef) $(2)
+
 # $(call flat_spefs,FOLDER,REPORT)
 define flat_spefs
 	@mkdir -p $(1)/spef
-	@if ! { $(foreach corner,slow fast,$(call corner_spef,$(CHECK_LANE_SPEF),$(1)/spef/lane_$(corner).spef,$(corner)) && \
-		$(call corner_spef,$(CHECK_TOP_SPEF),$(1)/spef/top_$(corner).spef,$(corner)) &&) true; }; then \
-		echo "$(notdir $(basename $(2))) FAIL parasitics not read from $(CHECK_LANE_SPEF) and $(CHECK_TOP_SPEF)" > $(2); \
+	@if ! { $(foreach corner,slow fast,$(call flat_spef,dpt_lane,$(1)/spef/lane_$(corner).spef,$(corner)) && \
+		$(call flat_spef,kiewa_dpt,$(1)/spef/top_$(corner).spef,$(corner)) &&) true; }; then \
+		echo "$(notdir $(basename $(2))) FAIL parasitics not found in $(CHECK_HANDOFF), run make handoff" > $(2); \
 		cat $(2); exit 1; fi
 endef
 
