@@ -113,13 +113,17 @@ corner_spef = test -f $(1) && sed -e '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT $(word 1,$(
 # Slow runs with maximum RC and fast with minimum. Both levels take the
 # hand-off parasitics, which repeat sign-off's extraction with the kit's
 # nominal rules and its corner factors on capacitance (1.12 and 0.88), so
-# make handoff must run first.
+# make handoff must run first. A SPEF older than its level's final DEF is
+# refused, because it describes an earlier layout.
 CHECK_HANDOFF ?= $(BUILD)/handoff
 FLAT_RC_slow   = max
 FLAT_RC_fast   = min
+FLAT_DEF_dpt_lane  = $(CHECK_LANE_DIR)/final.def
+FLAT_DEF_kiewa_dpt = $(CHECK_TOP_DEF)
 
 # $(call flat_spef,LEVEL,TARGET,CORNER)
 flat_spef = test -s $(CHECK_HANDOFF)/$(1)/$(1)_$(FLAT_RC_$(3)).spef && \
+	test $(CHECK_HANDOFF)/$(1)/$(1)_$(FLAT_RC_$(3)).spef -nt $(FLAT_DEF_$(1)) && \
 	ln -sfn $(abspath $(CHECK_HANDOFF)/$(1)/$(1)_$(FLAT_RC_$(3)).spef) $(2)
 
 # $(call flat_spefs,FOLDER,REPORT)
@@ -127,7 +131,7 @@ define flat_spefs
 	@mkdir -p $(1)/spef
 	@if ! { $(foreach corner,slow fast,$(call flat_spef,dpt_lane,$(1)/spef/lane_$(corner).spef,$(corner)) && \
 		$(call flat_spef,kiewa_dpt,$(1)/spef/top_$(corner).spef,$(corner)) &&) true; }; then \
-		echo "$(notdir $(basename $(2))) FAIL parasitics not found in $(CHECK_HANDOFF), run make handoff" > $(2); \
+		echo "$(notdir $(basename $(2))) FAIL parasitics missing or older than the final DEF in $(CHECK_HANDOFF), run make handoff" > $(2); \
 		cat $(2); exit 1; fi
 endef
 
