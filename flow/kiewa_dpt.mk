@@ -138,8 +138,8 @@ signoff-top-quick: $(TOP_LAYOUT)/final.def
 		status=$$?; tail -3 $(TOP_LAYOUT)/signoff_quick.log; exit $$status
 
 # Every level from its sources to GDS, the lane first, then the command on
-# both levels, the project's own checks, the hand-off views and the reports.
-# Each step is a make of its own, so that the top's synthesis and layout
+# both levels, the hand-off views, whose parasitics the flat timing check
+# reads, the project's own checks and the reports. Each step is a make of its own, so that the top's synthesis and layout
 # find the lane views that the step before it wrote.
 .PHONY: signoff
 signoff:
@@ -148,8 +148,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -f tools/checks.mk BUILD=$(BUILD) checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -f tools/checks.mk BUILD=$(BUILD) checks || status=1; \
 	$(MAKE) --no-print-directory clock-windows || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory path-classes || status=1; \
