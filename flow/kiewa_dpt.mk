@@ -139,8 +139,9 @@ signoff-top-quick: $(TOP_LAYOUT)/final.def
 
 # Every level from its sources to GDS, the lane first, then the command on
 # both levels, the hand-off views, whose parasitics the flat timing check
-# reads, the project's own checks and the reports. Each step is a make of its own, so that the top's synthesis and layout
-# find the lane views that the step before it wrote.
+# reads, the project's own checks and the reports. Each step is a make of
+# its own, so that the top's synthesis and layout find the lane views that
+# the step before it wrote.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory route-lane gds-lane views-lane
