@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -24,6 +25,25 @@ def expected_files(level):
     names += [f"{level}_{rc}.spef" for rc in RC.values()]
     names += [f"{level}.{mode}.{corner}.sdc" for mode in MODES for corner in CORNERS]
     return names
+
+
+# Hand-off copies whose checksum sign-off must have recorded as its input
+SIGNED_INPUTS = {
+    "dpt_lane": {"dpt_lane/dpt_lane.gds": "build/dpt_lane/final.gds"},
+    "kiewa_dpt": {
+        "kiewa_dpt/kiewa_dpt.gds": "build/kiewa_dpt/final.gds",
+        "dpt_lane/dpt_lane.lef": "build/dpt_lane/dpt_lane.lef",
+        **{f"dpt_lane/dpt_lane_{corner}.lib": f"build/dpt_lane/dpt_lane_{corner}.lib" for corner in CORNERS},
+    },
+}
+
+
+def checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def least_slack(report):
@@ -65,6 +85,13 @@ def main():
         except (OSError, ValueError, KeyError, IndexError) as error:
             failures.append(f"no sign-off figures for {level}: {error}")
             continue
+
+        # Sign-off must have timed the same layout and lane views
+        recorded = signoff.get("inputs", {})
+        for copy, source in SIGNED_INPUTS[level].items():
+            path = args.handoff / copy
+            if path.is_file() and recorded.get(source) != checksum(path):
+                failures.append(f"{copy} is not the {source} that sign-off of {level} read")
         for mode in MODES:
             for corner, full in CORNERS.items():
                 session = f"{level}.{mode}.{corner}"
@@ -125,7 +152,7 @@ def main():
         print(f"handoff FAIL {len(failures)} findings, first: {failures[0]}")
     else:
         print(f"handoff PASS {len(rows)} sessions read with no unmatched object or unannotated net, "
-              f"worst slack within {THRESHOLD_NS * 1000:.0f} ps of sign-off")
+              f"worst slack within {THRESHOLD_NS * 1000:.0f} ps of sign-off on the same layouts")
     print()
     header = ("level", "mode", "corner", "rc", "unmatched", "unannotated", "setup", "signoff", "diff_ps",
               "hold", "signoff", "diff_ps", "out_setup_ps", "out_hold_ps")
