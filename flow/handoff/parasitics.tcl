@@ -24,9 +24,10 @@ write_spef $nominal
 # Maximum and minimum RC
 # --------------------------------------------------------------------------
 
-# The kit's maximum and minimum rule sets lie about 12% either side of
-# nominal in capacitance. Both corners scale the capacitance unit of the
-# nominal file by that spread and keep its resistance, as sign-off does.
+# The kit's maximum and minimum rule sets lie about 11% either side of
+# nominal in capacitance on the routed lane. The corners scale the
+# capacitance unit of the nominal file by 1.12 and 0.88 and keep its
+# resistance, as sign-off does.
 set stream [open $nominal]
 set text [read $stream]
 close $stream
