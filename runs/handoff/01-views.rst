@@ -192,6 +192,4 @@ pin, so the models may be tighter than the netlist on the two clock
 crossings. The lane views are those that the top was signed off with,
 written from the flow's own extraction. The resistance spread of the kit's
 rule sets is not applied, as at sign-off. The clock reports still scale the
-flow's nominal SPEF by the measured factors. ``make signoff`` runs the own
-checks before ``make handoff``, so on a fresh build the flat check finds no
-hand-off SPEF and fails until the hand-off runs first.
+flow's nominal SPEF by the measured factors.
