@@ -21,14 +21,20 @@ report-inputs:
 # Corner parasitics
 # --------------------------------------------------------------------------
 
-# Slow takes maximum RC and fast minimum, scaled from the nominal SPEF by
-# the factors that the flat timing check uses.
+# Slow takes maximum RC and fast minimum, from the hand-off parasitics,
+# which repeat sign-off's extraction. A file older than its level's final
+# DEF belongs to an earlier layout and stops the report.
 report-spefs: report-inputs
-	@test -n "$(RC_SCALE_slow)" && test -n "$(RC_SCALE_fast)" || \
-		{ echo "reports: no RC scale factors for the corners"; exit 1; }
 	@rm -rf $(REPORTS_DIR)/spef && mkdir -p $(REPORTS_DIR)/spef
-	@$(foreach corner,slow fast,$(call corner_spef,$(REPORT_LANE_DIR)/final.spef,$(REPORTS_DIR)/spef/lane_$(corner).spef,$(corner)) && \
-		$(call corner_spef,$(REPORT_TOP_DIR)/final.spef,$(REPORTS_DIR)/spef/top_$(corner).spef,$(corner)) &&) true
+	@for level in "lane dpt_lane $(REPORT_LANE_DIR)" "top kiewa_dpt $(REPORT_TOP_DIR)"; do \
+		set -- $$level; \
+		for corner in slow:max fast:min; do \
+			source=$(BUILD)/handoff/$$2/$$2_$${corner#*:}.spef; \
+			if [ ! -s $$source ] || [ ! $$source -nt $$3/final.def ]; then \
+				echo "reports: no current hand-off SPEF $$source, make handoff first"; exit 1; fi; \
+			ln -sf $$(realpath $$source) $(REPORTS_DIR)/spef/$$1_$${corner%:*}.spef; \
+		done; \
+	done
 
 # --------------------------------------------------------------------------
 # Clock windows
