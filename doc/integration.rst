@@ -19,7 +19,8 @@ another run is given.
 The chip team receives the GDS, the abstract, the timing models, the netlists,
 the parasitics and the constraints of both levels from ``make handoff``
 (section 11), together with the clock and hold report and the lane's port
-budgets with its published clock.
+budgets with its clock published as earliest and latest arrival at its pins
+(Kiewa-DPT lane port budgets, section 4).
 
 2 Outline and orientation
 =========================
@@ -171,19 +172,42 @@ document gives the frame format and the register map.
 11 Hand-off files
 =================
 
-``make handoff`` writes the views below into ``build/handoff/`` from the final
-databases, and ``make signoff`` runs it after the layouts.
+``make handoff`` writes the views below into ``build/handoff/LEVEL/`` for
+both levels (``dpt_lane`` and ``kiewa_dpt``) from their final databases, and
+``make signoff`` runs it after the sign-off runs. It then loads each mode and
+corner in a fresh timing session with these files alone and stops on an
+unmatched object, an unannotated net or a slack more than 5 ps from
+sign-off's.
 
-======================= ============================================================
-View                    Content
-======================= ============================================================
-GDS                     merged block with lanes, memories and filler cells
-LEF                     abstracts of both levels, pins, supply pins and obstructions
-Liberty                 timing models of both levels at slow, typical and fast
-Verilog                 final netlists of both levels
-SPEF                    parasitics of both levels at maximum, nominal and minimum RC
-SDC                     constraints of both levels by mode and corner, standalone
-======================= ============================================================
+=============================== ===============================================
+File                            Content
+=============================== ===============================================
+``LEVEL.gds``                   layout; the top merges lanes, memories and
+                                filler cells
+``LEVEL.lef``                   abstract with signal pins, supply pins and
+                                obstructions on Metal1 to TopMetal2
+``LEVEL_{slow,typ,fast}.lib``   timing model, one corner a session
+``LEVEL.v``                     final netlist
+``LEVEL_{max,nom,min}.spef``    parasitics for slow, typical and fast
+``LEVEL.MODE.CORNER.sdc``       constraints by mode (``func``, ``shift``) and
+                                corner, standalone
+=============================== ===============================================
+
+The parasitics are extracted with the PDK's reference rules, which are
+nominal. Maximum RC scales the capacitance by 1.12 and minimum RC by 0.88,
+with resistance at nominal, which is what sign-off applies. The PDK's own
+maximum and minimum rule sets differ from nominal by +11.4% and -11.3% in
+capacitance and by 2.5% in resistance on the routed lane (run 01 of the
+hand-off records).
+
+The constraints source no file of an installed tool. Where a port delay
+counts from the mean clock arrival at the registers, each corner's file
+gives that arrival as a number taken from the routed block. A chip that
+times the block from these views uses the file of the corner that it
+analyses.
+
+The top's GDS holds filler cells only. Metal, active and poly fill have not
+been drawn, and the density rules have not been run.
 
 12 Power
 ========
