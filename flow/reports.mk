@@ -40,6 +40,10 @@ report-spefs: report-inputs
 # Clock windows
 # --------------------------------------------------------------------------
 
+# The windows also go into the hand-off timing views of the lane as a
+# comment at their head, so the views carry the figures that the budget
+# document publishes.
+
 # The top's sessions go first, because the lane alone is timed with the
 # slew that the top delivers at its clk pin. Two sessions run side by side.
 WINDOWS_DIR    = $(REPORTS_DIR)/windows
@@ -70,6 +74,9 @@ clock-windows: report-spefs
 	@$(call window_status,lane_func_slow lane_func_fast)
 	@python3 scripts/clock_windows.py --sessions $(WINDOWS_DIR) \
 		--windows $(REPORTS_DIR)/clock_windows.txt --check $(REPORTS_DIR)/clock_windows_check.txt
+	@python3 scripts/window_comment.py --windows $(REPORTS_DIR)/clock_windows.txt \
+		--run "make clock-windows at commit $$(git rev-parse --short HEAD)" \
+		$(foreach corner,slow typ fast,$(BUILD)/handoff/dpt_lane/dpt_lane_$(corner).lib)
 
 # --------------------------------------------------------------------------
 # Clock and hold report
