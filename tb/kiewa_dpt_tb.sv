@@ -82,6 +82,10 @@ module kiewa_dpt_tb;
   localparam int  RESET_PENALTY  = 8;
   localparam int  RESET_SHIFT    = 8;
 
+  localparam int  RESET_CORE     = 0;
+  localparam int  RESET_RING     = 1;
+  localparam int  RESET_BOTH     = 2;
+
   localparam int  MODE_DROP      = 0;
   localparam int  MODE_FORWARD   = 1;
   localparam int  MODE_EITHER    = 2;
@@ -99,6 +103,7 @@ module kiewa_dpt_tb;
 
   real   clk_period = 8.70;
   string test_name  = "workload";
+  string transfer   = "config";
   int    seed       = 1;
   int    max_errors = 12;
 
@@ -318,6 +323,8 @@ module kiewa_dpt_tb;
   int           lines_out        = 0;
   int           ambiguous_lines  = 0;
   bit           latency_check_on = 1'b0;
+  realtime      line_end_time    = 0.0;
+  event         line_ended;
   int           order_faults     = 0;
 
   // framing of accepted beats
@@ -501,6 +508,8 @@ module kiewa_dpt_tb;
       void'(expected.pop_front());
       lines_out++;
       line_count++;
+      line_end_time = $realtime;
+      -> line_ended;
       note_status();
     end
   endfunction
@@ -743,6 +752,7 @@ module kiewa_dpt_tb;
   logic         prev_first;
   logic [127:0] prev_data;
   bit           release_watch     = 1'b0;
+  realtime      core_release_time = 0.0;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -767,6 +777,9 @@ module kiewa_dpt_tb;
       end
 
       if (release_watch && rf_ready === 1'b1) begin
+        if ($realtime < core_release_time + RING_PERIOD + 2.0 * clk_period)
+          fail($sformatf("rf_ready rose %0.1f ns after the core reset ended, before the file could have arrived",
+                         $realtime - core_release_time));
         release_watch = 1'b0;
         configured    = 1'b1;
         note_status();
@@ -1008,8 +1021,9 @@ module kiewa_dpt_tb;
 
   // The ring node sends the file again once it has seen the core reset end.
   task automatic core_reset_release();
-    rst_n         = 1'b1;
-    release_watch = 1'b1;
+    rst_n             = 1'b1;
+    release_watch     = 1'b1;
+    core_release_time = $realtime;
     queue_transfer($realtime + 2.0 * RING_PERIOD);
   endtask
 
@@ -1432,68 +1446,6 @@ module kiewa_dpt_tb;
     expect_read(REG_COST_SHIFT, RESET_SHIFT, "end of run");
   endtask
 
-  task automatic test_reset_both();
-    realtime offsets [12] = '{1.0, 9.0, 17.0, 25.0, 37.0, 49.0, 61.0, 77.0, 93.0, 109.0, 127.0, 149.0};
-    watchdog_limit = 40000;
-    config_write(200, 2);
-    for (int i = 0; i < 3; i++)
-      push_line(speckle_line());
-    wait_accepted(300);
-    @(posedge clk);
-    #1.9;
-    core_reset_assert();
-    ring_reset_assert();
-    #(RESET_NS);
-    ring_reset_release();
-    core_reset_release();
-    wait_input_sent();
-
-    // Ring resets at every offset after a pair of writes, timed so that the
-    // next line starts just after the pulse.
-    for (int i = 0; i < 12; i++) begin
-      int       writes_before;
-      longint   start;
-      int       lead;
-      stim_line line;
-      line  = speckle_line();
-      start = in_accepted;
-      push_line(line);
-      lead = int'((300.0 + offsets[i] + 2.0 * RESET_NS) / clk_period);
-      wait_accepted(start + LINE_BEATS - lead);
-      writes_before = writes_seen;
-      ring_write(REG_PENALTY, (i % 2 == 0) ? 8'hff : 8'h00);
-      ring_write(REG_COST_SHIFT, (i % 2 == 0) ? 4'hf : 4'h0);
-      while (writes_seen < writes_before + 2)
-        @(posedge ring_clk);
-      #(offsets[i]);
-      pulse_ring_reset();
-    end
-    push_line(speckle_line());
-    wait_drain(3000);
-
-    // Core resets at the same offsets in mid-line, each followed by one line
-    // that must come out before the next pulse.
-    for (int i = 0; i < 12; i++) begin
-      int     writes_before;
-      longint start;
-      start = in_accepted;
-      push_beats(speckle_line(), 250, 1'b1);
-      wait_accepted(start + 200);
-      writes_before = writes_seen;
-      ring_write(REG_PENALTY, (i % 2 == 0) ? 8'hff : 8'h00);
-      ring_write(REG_COST_SHIFT, (i % 2 == 0) ? 4'hf : 4'h0);
-      while (writes_seen < writes_before + 2)
-        @(posedge ring_clk);
-      #(offsets[i]);
-      pulse_core_reset();
-      push_line(speckle_line());
-      wait_drain(3000);
-    end
-    $display("reset_both: %0d lines out, %0d started inside a configuration window", lines_out, ambiguous_lines);
-    if (lines_out < 24)
-      fail($sformatf("reset_both: %0d lines out, expected at least 24", lines_out));
-  endtask
-
   task automatic test_config();
     realtime targets  [8] = '{0.0, -1500.0, -170.0, -90.0, -30.0, 0.0, 35.0, 1500.0};
     int      penalty  [8] = '{8, 0, 4, 15, 40, 255, 1, 90};
@@ -1785,6 +1737,187 @@ module kiewa_dpt_tb;
   endtask
 
   // ==========================================================================
+  // Reset sweeps over the clock crossings
+  // ==========================================================================
+
+  // A write's configuration transfer requests 3 ring cycles after the
+  // frame's last nibble and is idle on both sides 6 ring cycles later. A
+  // status transfer requests 2 core cycles after output beat 511 and is idle
+  // within 180 ns. Each window starts before the request and ends after the
+  // return to idle.
+  localparam real CONFIG_START      = 40.0;
+  localparam int  CONFIG_CORE_STEPS = 19;
+  localparam int  CONFIG_RING_STEPS = 8;
+  localparam int  STATUS_CORE_STEPS = 21;
+  localparam int  STATUS_RING_STEPS = 9;
+
+  int pulses     [3] = '{0, 0, 0};
+  int sweep_step     = 0;
+
+  task automatic wait_until(realtime at);
+    if (at < $realtime)
+      fail($sformatf("bench: pulse due at %0.2f ns came too late", at));
+    else
+      #(at - $realtime);
+  endtask
+
+  // a third of a period after edge STEP of the grid, counted from the first
+  // edge at or after FROM
+  function automatic realtime grid_time(realtime from, bit ring_grid, int step);
+    realtime period;
+    realtime first;
+    realtime edge_at;
+    period  = ring_grid ? RING_PERIOD : clk_period;
+    first   = ring_grid ? RING_PHASE : clk_period / 2.0;
+    edge_at = first + period * $ceil((from - first) / period - 1.0e-6);
+    return edge_at + period * step + period / 3.0;
+  endfunction
+
+  // The core keeps taking beats through a ring reset, and the ring keeps
+  // forwarding through a core reset, so a core pulse carries a read frame.
+  task automatic pulse_reset(int kind);
+    longint accepted_before;
+    pulses[kind]++;
+    accepted_before = in_accepted;
+    if (kind == RESET_CORE)
+      ring_frame(NODE_ADDRESS, REG_PENALTY, int'(ring_random() % 65536), 6);
+    if (kind != RESET_RING)
+      core_reset_assert();
+    if (kind != RESET_CORE)
+      ring_reset_assert();
+    #(RESET_NS);
+    if (kind != RESET_CORE)
+      ring_reset_release();
+    if (kind != RESET_RING)
+      core_reset_release();
+    if (kind == RESET_RING && in_queue.size() != 0 && in_accepted - accepted_before < longint'(RESET_NS / clk_period) - 2)
+      fail($sformatf("only %0d beats taken during a ring reset", in_accepted - accepted_before));
+  endtask
+
+  // Each transfer carries one changed register, penalty 0x0f and 0xf0 or
+  // cost shift 5 and 10 in turn, so every bit of the file flips.
+  task automatic write_for_sweep(output realtime last_nibble);
+    int writes_before;
+    writes_before = writes_seen;
+    case (sweep_step % 4)
+      0:       ring_write(REG_PENALTY, 8'h0f);
+      1:       ring_write(REG_COST_SHIFT, 5);
+      2:       ring_write(REG_PENALTY, 8'hf0);
+      default: ring_write(REG_COST_SHIFT, 10);
+    endcase
+    sweep_step++;
+    while (writes_seen == writes_before)
+      @(posedge ring_clk);
+    last_nibble = write_time;
+  endtask
+
+  // Ring resets meet lines in flight. Each write is timed so that the pulse
+  // ends a few cycles before the next line starts, while the core may hold
+  // the cut transfer and before the file sent after the reset arrives.
+  task automatic sweep_config_ring(bit ring_grid, int steps);
+    for (int step = 0; step < steps; step++) begin
+      longint  boundary;
+      realtime offset;
+      realtime last_nibble;
+      int      lead;
+      boundary = in_accepted + in_queue.size();
+      push_line(speckle_line());
+      offset = CONFIG_START + (step + 1) * (ring_grid ? RING_PERIOD : clk_period);
+      lead   = int'((8.0 * RING_PERIOD + offset + RESET_NS) / clk_period) + 2;
+      wait_accepted(boundary - lead);
+      write_for_sweep(last_nibble);
+      wait_until(grid_time(last_nibble + CONFIG_START, ring_grid, step));
+      pulse_reset(RESET_RING);
+    end
+  endtask
+
+  task automatic sweep_config_core(int kind, bit ring_grid, int steps);
+    for (int step = 0; step < steps; step++) begin
+      realtime last_nibble;
+      write_for_sweep(last_nibble);
+      wait_until(grid_time(last_nibble + CONFIG_START, ring_grid, step));
+      pulse_reset(kind);
+      push_line(speckle_line());
+      wait_drain(3000);
+    end
+  endtask
+
+  task automatic read_status();
+    int value;
+    bit found;
+    ring_read(REG_LINE_COUNT, value, found);
+    if (!found)
+      fail("LINE_COUNT read got no answer");
+    ring_read(REG_STATUS, value, found);
+    if (!found)
+      fail("STATUS read got no answer");
+  endtask
+
+  // Lines run back to back, and each ring pulse follows beat 511 of a line.
+  task automatic sweep_status_ring(bit ring_grid, int steps);
+    push_line(speckle_line());
+    for (int step = 0; step < steps; step++) begin
+      push_line(speckle_line());
+      @(line_ended);
+      wait_until(grid_time(line_end_time, ring_grid, step));
+      pulse_reset(RESET_RING);
+      repeat (4) @(posedge ring_clk);
+      read_status();
+    end
+    wait_drain(3000);
+  endtask
+
+  task automatic sweep_status_core(int kind, bit ring_grid, int steps);
+    for (int step = 0; step < steps; step++) begin
+      push_line(speckle_line());
+      @(line_ended);
+      wait_until(grid_time(line_end_time, ring_grid, step));
+      pulse_reset(kind);
+      settle_config();
+      read_status();
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    int lines_before;
+    watchdog_limit = 200000;
+    config_write(8'hf0, 10);
+
+    if (transfer == "config") begin
+      lines_before = lines_completed;
+      push_line(speckle_line());
+      sweep_config_ring(1'b0, CONFIG_CORE_STEPS);
+      sweep_config_ring(1'b1, CONFIG_RING_STEPS);
+      wait_drain(3000);
+      if (lines_out != lines_completed || lines_completed - lines_before != CONFIG_CORE_STEPS + CONFIG_RING_STEPS + 1)
+        fail($sformatf("ring resets: %0d of %0d lines out", lines_out, lines_completed - lines_before));
+      sweep_config_core(RESET_CORE, 1'b0, CONFIG_CORE_STEPS);
+      sweep_config_core(RESET_CORE, 1'b1, CONFIG_RING_STEPS);
+      sweep_config_core(RESET_BOTH, 1'b0, CONFIG_CORE_STEPS);
+      sweep_config_core(RESET_BOTH, 1'b1, CONFIG_RING_STEPS);
+    end else if (transfer == "status") begin
+      sweep_status_ring(1'b0, STATUS_CORE_STEPS);
+      sweep_status_ring(1'b1, STATUS_RING_STEPS);
+      sweep_status_core(RESET_CORE, 1'b0, STATUS_CORE_STEPS);
+      sweep_status_core(RESET_CORE, 1'b1, STATUS_RING_STEPS);
+      sweep_status_core(RESET_BOTH, 1'b0, STATUS_CORE_STEPS);
+      sweep_status_core(RESET_BOTH, 1'b1, STATUS_RING_STEPS);
+      push_line(speckle_line());
+      wait_drain(3000);
+    end else
+      fail($sformatf("unknown transfer %s", transfer));
+
+    settle_config();
+    repeat (20) @(posedge clk);
+    expect_read(REG_PENALTY, ring_penalty, "end of sweep");
+    expect_read(REG_COST_SHIFT, ring_shift, "end of sweep");
+    expect_read(REG_LINE_COUNT, line_count, "end of sweep");
+    expect_read(REG_STATUS, 2, "end of sweep");
+    $display("reset_sweep %s: %0d core, %0d ring and %0d joint pulses of %0.0f ns, %0d lines out, %0d inside a configuration window",
+             transfer, pulses[RESET_CORE], pulses[RESET_RING], pulses[RESET_BOTH], RESET_NS, lines_out, ambiguous_lines);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1804,6 +1937,7 @@ module kiewa_dpt_tb;
     file_t reset_file;
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("transfer=%s", transfer));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     data_state        = 32'h1234_5678 ^ (seed * 32'h9e37_79b9);
@@ -1837,17 +1971,17 @@ module kiewa_dpt_tb;
 
     start_up();
     case (test_name)
-      "workload":   test_workload();
-      "stalls":     test_stalls();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
-      "config":     test_config();
-      "edges":      test_edges();
-      "framing":    test_framing();
-      "tail":       test_tail();
-      "ring":       test_ring();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "workload":    test_workload();
+      "stalls":      test_stalls();
+      "reset_core":  test_reset_core();
+      "reset_ring":  test_reset_ring();
+      "reset_sweep": test_reset_sweep();
+      "config":      test_config();
+      "edges":       test_edges();
+      "framing":     test_framing();
+      "tail":        test_tail();
+      "ring":        test_ring();
+      default:       fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
   end
