@@ -101,11 +101,12 @@ module kiewa_dpt_tb;
   localparam int  KIND_RANDOM    = 4;
   localparam int  KIND_EXTREME   = 5;
 
-  real   clk_period = 8.70;
-  string test_name  = "workload";
-  string transfer   = "config";
-  int    seed       = 1;
-  int    max_errors = 12;
+  real   clk_period    = 8.70;
+  string test_name     = "workload";
+  string transfer      = "config";
+  int    seed          = 1;
+  int    max_errors    = 12;
+  int    clocked_start = 0;
 
   // ==========================================================================
   // Ports and design
@@ -761,7 +762,7 @@ module kiewa_dpt_tb;
       if (core_checks_on && out_valid !== 1'b0)
         fail($sformatf("out_valid is %b while rst_n is low", out_valid));
       prev_held = 1'b0;
-    end else begin
+    end else if (core_checks_on) begin
       if ($isunknown(rf_ready))
         fail("rf_ready unknown after reset");
       if ($isunknown(out_valid))
@@ -1051,8 +1052,13 @@ module kiewa_dpt_tb;
     ring_reset_release();
   endtask
 
+  // A run may let the clocks run on the start state before the first reset,
+  // as they do at power-up, so a random start state is clocked.
   task automatic start_up();
+    repeat (clocked_start) @(posedge clk);
     #1.1;
+    $display("start state: rf_ready %b out_valid %b ring_out_valid %b out_data %h",
+             rf_ready, out_valid, ring_out_valid, out_data);
     core_reset_assert();
     ring_reset_assert();
     fork
@@ -1940,6 +1946,7 @@ module kiewa_dpt_tb;
     void'($value$plusargs("transfer=%s", transfer));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("clocked_start=%d", clocked_start));
     data_state        = 32'h1234_5678 ^ (seed * 32'h9e37_79b9);
     input_state       = 32'h2545_f491 ^ (seed * 32'h85eb_ca6b);
     output_state      = 32'h6d2b_79f5 ^ (seed * 32'hc2b2_ae35);
