@@ -6,9 +6,9 @@ POPPY_DIR  = $(BENCH_DIR)/poppy
 POPPY_SEED ?= 1
 POPPY_SIM  = poppy sim -f $(POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) --cache $(POPPY_DIR)/cache
 
-$(POPPY_DIR)/files.f: $(BENCH_SOURCES) tb/bench.mk tools/sim.mk
+$(POPPY_DIR)/files.f: $(BENCH_SOURCES) $(BENCH_PROBES) tb/bench.mk tools/sim.mk
 	@mkdir -p $(POPPY_DIR)
-	@printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps -nospecify $(BENCH_MODELS) $(BENCH_SOURCES) > $@
+	@printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps -nospecify $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_PROBES) > $@
 
 .PHONY: bench-poppy bench-poppy-one
 bench-poppy: $(POPPY_DIR)/files.f $(BENCH_RUNS)
@@ -21,3 +21,31 @@ bench-poppy: $(POPPY_DIR)/files.f $(BENCH_RUNS)
 
 bench-poppy-one: $(POPPY_DIR)/files.f
 	@$(call bench_run,$(RUN),$(POPPY_SIM),$(POPPY_DIR)/logs)
+
+# --------------------------------------------------------------------------
+# Reset runs from random start states
+# --------------------------------------------------------------------------
+
+# Each seed draws the start state of every register and memory in the
+# design, two-state. Each run starts once with the resets applied before the
+# first clock edge and once after 16 core cycles on the drawn state.
+RANDOM_SEEDS  = 11 12 13 14 15
+RANDOM_STARTS = 0 16
+RANDOM_RUNS   = "+test=reset_core" "+test=reset_ring" \
+                "+test=reset_sweep +transfer=config" "+test=reset_sweep +transfer=status"
+RANDOM_SIM    = poppy sim -f $(POPPY_DIR)/files.f --top $(BENCH_TOP) --cache $(POPPY_DIR)/cache \
+                --two-state-module kiewa_dpt
+
+.PHONY: bench-random
+bench-random: $(POPPY_DIR)/files.f
+	@failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+		for run in $(RANDOM_RUNS); do \
+			for clocked in $(RANDOM_STARTS); do \
+				( $(call bench_run,$$run +clocked_start=$$clocked,$(RANDOM_SIM) --seed $$seed --two-state=random:$$seed,$(POPPY_DIR)/random/seed$$seed) ) || \
+					failed=$$((failed + 1)); \
+			done; \
+		done; \
+	done; \
+	echo "$$failed runs failed"; \
+	[ $$failed -eq 0 ]
