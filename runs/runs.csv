@@ -23,3 +23,4 @@ kiewa_dpt,07-eco-stress-trial,6d70af6,eco,0.111,0.000,-0.390,,0,509032
 kiewa_dpt,08-eco-hold-margin,d190cc2,eco,0.116,0.000,0.104,,0,439330
 dpt_lane,handoff/01-views,7e1772e,handoff,0.504,0.000,0.102,,,
 kiewa_dpt,handoff/01-views,7e1772e,handoff,0.142,0.000,0.016,,,
+kiewa_dpt,09-pre-release,1aeeda2,signoff,0.142,0.000,0.122,,0,439330

@@ -15,16 +15,16 @@ dpt_lane,timed_endpoints,11742
 dpt_lane,wire_length_um,1.35623e+06
 kiewa_dpt,bench_latency_cycles,551
 kiewa_dpt,bench_samples_per_cycle,3.765
-kiewa_dpt,cell_area_um2,439101
+kiewa_dpt,cell_area_um2,439330
 kiewa_dpt,core_area_um2,1.37752e+06
 kiewa_dpt,die_area_um2,6.90799e+06
 kiewa_dpt,excepted_endpoints,568
 kiewa_dpt,exceptions,12
-kiewa_dpt,hold_slack_ns,0.015881
+kiewa_dpt,hold_slack_ns,0.121565
 kiewa_dpt,max_delays_ns,8.7
 kiewa_dpt,period_ns,8.7
-kiewa_dpt,power_mw,232.357
-kiewa_dpt,setup_slack_ns,0.141833
+kiewa_dpt,power_mw,232.36
+kiewa_dpt,setup_slack_ns,0.141817
 kiewa_dpt,synth_cells,16864
 kiewa_dpt,timed_endpoints,17309
-kiewa_dpt,wire_length_um,1.7078e+06
+kiewa_dpt,wire_length_um,1.70802e+06
