@@ -49,3 +49,32 @@ bench-random: $(POPPY_DIR)/files.f
 	done; \
 	echo "$$failed runs failed"; \
 	[ $$failed -eq 0 ]
+
+# --------------------------------------------------------------------------
+# Gate check on the netlists
+# --------------------------------------------------------------------------
+
+# The synthesized and the routed netlists of both levels run together with
+# the kit's cell models, in the runs that judge the lane clock gates. The
+# netlists are read from LAYOUT_DIR, and a missing one fails the run.
+NETLIST_RUNS   = "+test=tail" "+test=stalls +seed=1" "+test=stalls +seed=2"
+LAYOUT_DIR    ?= build
+NETLIST_SYNTH  = $(LAYOUT_DIR)/dpt_lane/synth.v $(LAYOUT_DIR)/synth/kiewa_dpt.v
+NETLIST_FINAL  = $(LAYOUT_DIR)/dpt_lane/final.v $(LAYOUT_DIR)/kiewa_dpt/final.v
+
+.PHONY: bench-netlist
+bench-netlist:
+	@mkdir -p $(POPPY_DIR)/netlist
+	@failed=0; \
+	for stage in synth final; do \
+		if [ $$stage = synth ]; then nets="$(NETLIST_SYNTH)"; else nets="$(NETLIST_FINAL)"; fi; \
+		printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps -nospecify $(BENCH_MODELS) rtl/dpt_pkg.sv $$nets \
+			$(filter-out $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(BENCH_SOURCES)) \
+			$(BENCH_PROBES) > $(POPPY_DIR)/netlist/$$stage.f; \
+		for run in $(NETLIST_RUNS); do \
+			( $(call bench_run,$$run,poppy sim -f $(POPPY_DIR)/netlist/$$stage.f --top $(BENCH_TOP) --seed 1 --cache $(POPPY_DIR)/netlist/cache-$$stage,$(POPPY_DIR)/netlist/$$stage) ) || \
+				failed=$$((failed + 1)); \
+		done; \
+	done; \
+	echo "$$failed runs failed"; \
+	[ $$failed -eq 0 ]
