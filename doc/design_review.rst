@@ -24,15 +24,15 @@ R1    A fit that repeats the edge cost beyond lag 0 and lag        serious   Off
 R2    A configuration change at a line boundary reached the ACS    serious   Configuration travels with beat 0, and cost compression and  ``config`` (penalty and shift changed at every
       while samples 510 and 511 of the previous line were still              ACS load it when sample 0 reaches them.                      boundary, checked against the model)
       there.
-R3    A reset of one domain left the core and the ring file        serious   The ring file is the master, sent again after either reset;  ``reset_core``, ``reset_ring``, ``reset_both``
+R3    A reset of one domain left the core and the ring file        serious   The ring file is the master, sent again after either reset;  ``reset_core``, ``reset_ring``, ``reset_sweep``
       disagreeing, so lines used values that readback did not                ``rf_ready`` stays low until it arrives.
       show.
 R4    A ring reset released mid-frame took a data nibble as a      serious   The decoder waits for ``ring_in_valid`` low after reset.     ``reset_ring`` (release in each nibble),
       header, and a core reset mid-line misframed every later                Line flags, dropped beats until ``rf_first``, sticky error.  ``framing``, ``reset_core``
       line.
 R5    A forward enable tied to input beats stranded the last       serious   Later stages move on their own valid bits, and each clock    ``tail`` (one line then 5,000 idle cycles, and
-      samples of a line, and a closed backtrack gate stranded                gate stays open while its stage holds data.                  ``out_ready`` low over the last beats)
-      samples 1 and 0.
+      samples of a line, and a closed backtrack gate stranded                gate stays open while its stage holds data.                  ``out_ready`` low over the last beats), and the
+      samples 1 and 0.                                                                                                                    gate check of both gates in ``tail`` and ``stalls``
 R6    Strain at sample 0 needs samples 0 to 8, so the latency      minor     Latency table corrected to 561 cycles.                       ``workload`` (latency measured and asserted at 600)
       table was 4 cycles short.
 R7    Unshared clock tree on both sides of a top-to-lane path      serious   Lane budgets carry 0.26 ns of OCV in each direction, and     flat setup and hold through the lane pins at both
@@ -64,8 +64,10 @@ S2    After an abandoned line, the replacement wrote in the        serious   Add
 S3    The output bus was said to miss its 4.3 ns budget once       wrong     The budget counts from the mean clock arrival at the         top sign-off run 05, commit 17c9686     
       clock insertion is counted.                                            registers, so insertion does not use it. The output stage
                                                                              still has its own register at the column's east side.
-S4    A ring reset during a configuration transfer could load a    serious   Held data without reset, a change only while both sides are  ``reset_both`` (each reset in each cycle of a
-      mix of old and cleared bits into the core.                             idle, and a side leaving reset waits for the other.          transfer)
+S4    A ring reset during a configuration transfer could load a    serious   Held data without reset, a change only while both sides are  ``reset_sweep``: each reset alone and both at 40 ns
+      mix of old and cleared bits into the core.                             idle, and a side leaving reset waits for the other.          in every core and ring cycle of a configuration
+                                                                                                                                          and a status transfer (171 pulses). Random starts
+                                                                                                                                          of seeds 11 to 15 in the verification document 1.4
 S5    A registered ``trk_ready`` at the lane pin loses or          serious   ``trk_ready`` drives the output skid buffer's enables        ``stalls`` (``out_ready`` stalls reach the lanes)
       repeats track samples.                                                 directly. It keeps the common 3.00 ns input budget,          and the lane sign-off slack from ``trk_ready``
                                                                              whose inside share holds its longer path.

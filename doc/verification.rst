@@ -9,6 +9,9 @@ Kiewa-DPT verification
 1 Testbench
 ===========
 
+1.1 Runs
+--------
+
 The self-checking testbench drives the top level ``kiewa_dpt`` through its
 ports and compares every output beat with the bit-exact reference model,
 which was written from the specification. The lanes are tested in place.
@@ -16,51 +19,198 @@ The runs below are selected by plusargs and run in Verilator and in the
 four-state simulator. Each run has a watchdog, so a line that fails to come
 out fails the run.
 
-=================== ==============================================================================
-Run                 Content
-=================== ==============================================================================
-``workload``        back-to-back lines, no stall, rate and latency figures
-``stalls`` (2)      random ``rf_valid`` gaps and ``out_ready`` stalls, configuration near boundaries
-``reset_core``      core reset alone in mid-traffic at its minimum length, access right after it
-``reset_ring``      ring reset alone in mid-traffic, released in each nibble of a passing frame
-``reset_both``      both resets together, and each reset at twelve offsets after a configuration write
-``config``          penalty and cost shift changed over the ring in mid-line and at every boundary
-``edges``           cost saturation, tracks at both edge lags, strain at both line ends, a 0 to 2
-                    sample displacement ramp
-``framing``         ``rf_first`` at beats 300, 541, 542 and 543, a missing flag, a replacement line
-                    while the previous backtrack runs, beats dropped after reset
-``tail``            one line followed by 5,000 idle cycles, and ``out_ready`` low over the last beats
-``ring``            reads and writes of every register, frames for other nodes, short and long frames
-=================== ==============================================================================
+=================================== ==============================================================================
+Run                                 Content
+=================================== ==============================================================================
+``workload``                        back-to-back lines, no stall, rate and latency figures
+``stalls`` (2)                      random ``rf_valid`` gaps and ``out_ready`` stalls, configuration near boundaries
+``reset_core``                      core reset alone in mid-traffic at its minimum length, access right after it
+``reset_ring``                      ring reset alone in mid-traffic, released in each nibble of a passing frame
+``reset_sweep +transfer=config``    each reset alone and both together in every core and ring cycle of a
+                                    configuration transfer (section 1.3)
+``reset_sweep +transfer=status``    the same over a status transfer
+``config``                          penalty and cost shift changed over the ring in mid-line and at every boundary
+``edges``                           cost saturation, tracks at both edge lags, strain at both line ends, a 0 to 2
+                                    sample displacement ramp
+``framing``                         ``rf_first`` at beats 300, 541, 542 and 543, a missing flag, a replacement line
+                                    while the previous backtrack runs, beats dropped after reset
+``tail``                            one line followed by 5,000 idle cycles, and ``out_ready`` low over the last beats
+``ring``                            reads and writes of every register, frames for other nodes, short and long frames
+=================================== ==============================================================================
 
 The bench also asserts that no port accepts a transfer while its logic is in
 reset, that ``out_data`` and ``out_first`` hold while ``out_valid`` is high and
 ``out_ready`` low, that ``rf_ready`` does not follow ``rf_valid`` within a cycle,
-and, in the four-state simulator, that no control output is unknown after
-reset. The RTL asserts on every memory that no write reaches an address before
-its read and that no port A write meets a port B read of the same address.
+that ``rf_ready`` stays low for at least one ring period and two core periods
+after a core reset ends, and, in the four-state simulator, that no control
+output is unknown after reset. The RTL asserts on every memory that no write
+reaches an address before its read and that no port A write meets a port B
+read of the same address.
 
 The workload run gives 3.765 samples a cycle and a latency of 551 cycles
 (lane sign-off run 07 of the layout records, commit ff9e24d).
 
+1.2 Lane clock gates
+--------------------
+
+The gate check holds both clock gates of all four lanes to the gate rule of
+the specification (section 3.1). A probe is bound to every instance of the
+kit's clock gate cell and counts the rising edges of its gated clock. The
+lane and the gate are taken from the instance path, which keeps
+``u_laneN`` and ``u_forward_gate`` or ``u_backtrack_gate`` in RTL, in the
+flattened design of the mutant runs and in the lane's routed netlist. The
+bench then judges the edges against bounds that it derives from its ports.
+
+================== ==================================================================================
+Gate               Bound checked
+================== ==================================================================================
+forward            No edge in an input gap after the later of two bounds: 14 cycles after the last
+                   beat taken at ``rf_*`` (or after beat 0 of the line before left, if that is
+                   later), and 509 cycles before beat 0 of the gap's own line leaves.
+backtrack          No edge after beat 0 of a line leaves, until a later line's beat 541 is taken.
+================== ==================================================================================
+
+The 14 cycles are the 8 of the rule plus 6 for a beat to pass the input split
+and the feed bank, which hold at most four beats. The interlock can hold the
+last beats back until the backtrack of the line before has read its samples,
+which happens before beat 0 of that line leaves. The backtrack reads 512
+samples after it takes a track start and before beat 0 of the line can
+leave, so the start lies at least 512 cycles before beat 0. A gate that
+opens late loses a beat or a track sample, which the output comparison
+catches. A gap that ends before its bound is counted as not judged.
+
+The check runs in every run of ``make bench`` and of ``make bench-poppy``,
+which bind the probes, and in the extra bench of the top's sign-off
+configuration (``tail`` and both ``stalls`` runs), which counts for coverage
+and mutants. ``make bench-netlist`` runs ``tail`` and both ``stalls`` runs on
+the synthesized netlists of both levels together and on the routed netlists
+of both levels together, with the kit's cell models. The sign-off bench
+itself must not reach inside the design, so it carries no probe, and every
+run of it prints ``gate check not run``. The bench build of ``make bench``
+fails a run that prints this line. ``tail`` and ``stalls`` also fail when no
+idle gap was judged.
+
+The table gives the figures of ``make bench`` at commit 5b154c8. The
+netlist runs of ``make bench-netlist`` at commit 22c5e57 gave the same
+figures on both netlists.
+
+=============== ============= =========== ================================ ==============================
+Run             Gaps judged   Not judged  Last forward edge after beat     Backtrack closed before beat 0
+=============== ============= =========== ================================ ==============================
+``tail``        2             0           9 cycles                         27 cycles
+``stalls`` 1    1             40          9 cycles                         27 cycles
+``stalls`` 2    1             36          7 cycles                         27 cycles
+=============== ============= =========== ================================ ==============================
+
+The gaps not judged in ``stalls`` are input stops of the interlock and of
+output stalls, which end before the bound is known. Both failing inputs of
+the check are in the run record of the gate check and the reset sweeps.
+
+1.3 Reset sweeps
+----------------
+
+Each reset is pulsed for its minimum of 40 ns, alone and both together, once
+in every core cycle and once in every ring cycle of a window that holds a
+whole four-phase transfer. The pulse is asserted a third of a period after an
+edge of the grid's clock. The windows start from a port event, as below.
+
+=============== =============================================== ============ ============ ==========
+Transfer        Window                                          Core steps   Ring steps   Pulses
+=============== =============================================== ============ ============ ==========
+configuration   40 to 205 ns after the ring edge that takes     19           8            81
+                the last nibble of a write
+status          0 to 180 ns after output beat 511 is taken      21           9            90
+=============== =============================================== ============ ============ ==========
+
+A configuration request rises 3 ring cycles after the last nibble, the
+acknowledge returns 3 ring cycles later, and the handshake is idle on both
+sides 6 ring cycles after the request. A status request rises 2 core cycles
+after beat 511 and the handshake is idle within 170 ns. Each write changes one
+register, penalty 0x0f and 0xf0 or cost shift 5 and 10 in turn, so every bit
+of the file flips in some transfer.
+
+Ring pulses meet lines in flight. In the configuration sweep each write is
+timed so that the pulse ends a few cycles before the next line starts, while
+the core may hold the cut transfer and before the file sent after the reset
+arrives. Core and joint pulses are each followed by one line. After every
+pulse the sweep checks what the specification says of the reset:
+
+- every line against the model, with the files that the configuration window
+  allows, so a half-loaded file fails the line
+- no line lost to a ring reset, and beats taken at ``rf_*`` throughout it
+- ring frames forwarded and a register read answered during a core reset
+- ``rf_ready`` low while ``rst_n`` is low and for the time the file needs to
+  come back
+- LINE_COUNT and STATUS read over the ring after each status pulse, against
+  the values that the core held in the allowed window
+- every register read back at the end of the run
+
+The table gives the runs of ``make bench`` at commit cd94a88.
+
+=================================== ======== ========= ============ =======
+Run                                 Pulses   Lines     Cycles       Time
+=================================== ======== ========= ============ =======
+``reset_sweep +transfer=config``    81       82        105,697      0.80 s
+``reset_sweep +transfer=status``    90       93        131,768      0.91 s
+=================================== ======== ========= ============ =======
+
+1.4 Random start states
+-----------------------
+
+``make bench-random`` runs ``reset_core``, ``reset_ring`` and both sweeps in
+the simulator with every variable of the design drawn at random, two-state,
+for seeds 11 to 15. Each run starts once with both resets asserted
+before the first clock edge (``+clocked_start=0``) and once after 16 core
+cycles on the drawn state (``+clocked_start=16``). The results of commit
+df3a0c8 are given below.
+
+============ ===================== ====================================================================
+Seed         Start                 Result
+============ ===================== ====================================================================
+11, 12, 13,  before the first edge pass, all four runs
+15
+14           before the first edge ``reset_core`` passes. ``reset_ring`` and both sweeps fail in lane 3
+                                   from line 0 on.
+12, 14       after 16 cycles       pass, all four runs
+11, 13, 15   after 16 cycles       fail, all four runs, on the track start assertion
+                                   (``dpt_track_start.sv`` line 127) before the first reset
+============ ===================== ====================================================================
+
+Both failures lie in how the RTL is simulated from a drawn state, and
+neither is a fault of the function. Seed 14 draws the core reset
+synchronizer's output low, so asserting ``rst_n`` gives no falling edge
+inside the core. The lane's backtrack gate is closed, so the output buffer's
+valid flags, which are reset asynchronously on the gated clock, keep their
+drawn values through the reset, and lane 3 later sends four track samples
+that no line wrote. A flop whose clear acts on its level has no such hole.
+The lane's assertions wait for ``rst_n`` high, which a clocked start gives
+before any reset. No run here depended on the SRAM wrapper's wait for an edge
+with both ports idle (commit dc29932), because a copy of the wrapper without
+it gave the same result in every run.
+
 2 Coverage and mutants
 ======================
 
-Coverage over all runs is 100% of RTL lines (762 of 762) and 100% of branches
-(358 of 358), by the sign-off coverage check of the top at commit 6a8b117. Mutant testing caught 29 of 30 mutants over all
-modules and 17 of 20 in control logic (CI run of commit a722e9d). The four
-survivors are listed below with the reason that no test catches them.
+Coverage over all runs, the extra bench included, is 100% of RTL lines (766
+of 766) and 100% of branches (360 of 360), the same by the main bench alone
+(sign-off coverage check of commit df3a0c8). Mutant testing caught 30 of 30
+mutants over all modules and 17 of 20 in control logic (sign-off mutants
+check of commit 6fca45e). The mutant that ties
+``u_track_start.busy`` high in the forward clock enable is caught by the gate
+check in ``tail`` of the extra bench. By the main bench alone, which is what
+counts at a release, the figures stay at 29 of 30 and 17 of 20. The three
+survivors are listed below with the reason that no port shows them.
 
 =========================================== ============================================================
 Survivor                                    Reason
 =========================================== ============================================================
-``u_track_start.busy`` stuck at 1 in the    Only keeps the forward clock gate open longer. No output
-forward clock enable                        changes, only power.
-Status resend flag inverted                 The status crossing then sends continuously. Readback is
-                                            unchanged, which the specification allows.
+Status resend flag inverted                 The status crossing then sends continuously. Each transfer
+                                            carries the current word, so readback is unchanged and
+                                            stays within the trailing time that the interface allows.
 ``status_word != status_sent`` stuck at 1   The same continuous sending.
-``u_sad.sum_valid`` left out of reset       After a reset the lane waits for ``in_first``, which restarts
-                                            the sums, so a stale flag changes no output.
+``u_sad.sum_valid`` left out of reset       The flag is reloaded from the reset ``term_valid`` at every
+                                            edge, and a stale flag keeps the forward gate open, so the
+                                            first edge inside a 40 ns reset clears it.
 =========================================== ============================================================
 
 3 Own checks
@@ -88,11 +238,18 @@ The weaknesses below are known and not covered.
 
 - Scan mode is never exercised by the testbench. The scan shift check covers
   chain connection and order without cell delays.
-- Verilator runs are two-state and start from zero. Random start states are
-  run only by the sign-off gate-level simulation.
-- A reset in each cycle of a configuration transfer is approximated by twelve
-  offsets of each reset. A mixed file would show only if a line started while
-  the core held it.
+- The gate check does not run in sign-off's gate-level runs, which use the
+  main bench, and at a release the mutant that it catches counts as a
+  survivor again. In the lane's own gate-level runs the clock gate cells are
+  written out as latches with no instance name, so no probe can find them.
+  ``make bench-netlist`` runs the check on the same netlists outside sign-off.
+- Sign-off's Verilator runs of the RTL start from zero. Random start states
+  are run by ``make bench-random`` and by sign-off's gate-level simulation,
+  and the random runs of seed 14 and the clocked starts fail as section 1.4
+  says.
+- A torn configuration shows in a line only where the penalty or the cost
+  shift moves a track or an offset. The files of the sweep differ in every
+  bit, which makes that likely but not certain.
 - The LINE_COUNT wrap at 2^16 is not reached, and status reads are checked
   exactly only in quiet periods.
 - The fit's clamp at plus or minus one half is reached only in the model's
