@@ -110,39 +110,42 @@ Mechanisms in High-Speed Clock Delivery, section on clock tolerance). Two
 sets of windows are given. The first is at the lane's ``clk`` pin, from the
 flat timing of the routed top with all four lanes and their parasitics, and
 covers every placement. The second is inside the lane, from its ``clk`` pin
-to its sinks, from the routed lane alone timed with the slew that the top
-delivers at the pin (0.062 ns at slow, 0.025 ns at fast). Both take the 5%
-derates of the constraints, early 0.95 and late 1.05 on cells and nets,
-with maximum RC at slow and minimum RC at fast. Arrivals of the trailing
-edge count from the ideal falling edge at the core pin.
+to its sinks, from the routed lane alone timed with the transition that the
+top delivers at the pin (0.064 ns rising and 0.060 ns falling at slow,
+0.029 ns and 0.028 ns at fast). Both take the 5% derates of the
+constraints, early 0.95 and late 1.05 on cells and nets. The parasitics are
+the hand-off SPEFs of both levels, whose capacitance is scaled by 1.12 at
+slow and 0.88 at fast with resistance at nominal, as sign-off does.
+Arrivals of the trailing edge count from the ideal falling edge at the core
+pin.
 
 ``make clock-windows`` writes the figures to build/reports/clock_windows.txt,
 which the lane's timing views and the integration notes take as they stand.
-The table below gives them from run 01 of the report records (scripts of
-commit f922025 on the layouts of commit e6d11a3).
+The table below gives them from run 09 of the top records, the full
+``make signoff`` of commit 1aeeda2 (run 03 of the report records).
 
 =================================== ======== ================ ================
 Place                               Corner   Leading (ns)     Trailing (ns)
 =================================== ======== ================ ================
-``clk`` pin, all four lanes         slow     1.169 to 1.317   1.163 to 1.307
-Inside, registers on input ports    slow     1.345 to 1.600   1.311 to 1.547
-Inside, registers on output ports   slow     1.349 to 1.600   1.315 to 1.544
-Inside, all 2,798 flops             slow     1.341 to 1.608   1.307 to 1.560
-Inside, 8 macro clock pins          slow     1.353 to 1.581   1.324 to 1.538
-``clk`` pin, all four lanes         fast     0.476 to 0.543   0.479 to 0.546
-Inside, registers on input ports    fast     0.550 to 0.662   0.536 to 0.641
-Inside, registers on output ports   fast     0.550 to 0.662   0.536 to 0.641
-Inside, all 2,798 flops             fast     0.550 to 0.662   0.536 to 0.643
-Inside, 8 macro clock pins          fast     0.541 to 0.632   0.534 to 0.622
+``clk`` pin, all four lanes         slow     1.198 to 1.354   1.194 to 1.345
+Inside, registers on input ports    slow     1.369 to 1.626   1.335 to 1.576
+Inside, registers on output ports   slow     1.375 to 1.626   1.335 to 1.571
+Inside, all 2,798 flops             slow     1.364 to 1.634   1.332 to 1.587
+Inside, 8 macro clock pins          slow     1.371 to 1.608   1.340 to 1.565
+``clk`` pin, all four lanes         fast     0.521 to 0.598   0.527 to 0.604
+Inside, registers on input ports    fast     0.573 to 0.697   0.558 to 0.677
+Inside, registers on output ports   fast     0.573 to 0.697   0.558 to 0.677
+Inside, all 2,798 flops             fast     0.573 to 0.704   0.558 to 0.686
+Inside, 8 macro clock pins          fast     0.565 to 0.664   0.556 to 0.654
 =================================== ======== ================ ================
 
-The four pins lie within 0.005 ns of one another at either corner, so one
-window serves every placement. The trailing edge keeps within 0.015 ns of
-the leading edge at the pin and within 0.05 ns inside, because the tree
-holds only non-inverting buffers and two clock gates. The mean arrival of
-the lane's flops from its pin, from which the budgets count, is 1.469 ns at
-slow and 0.609 ns at fast. Shift mode uses the same tree, so its leading
-windows are the same and its trailing edge counts from 20 ns.
+The four pins lie within 0.007 ns of one another at slow and 0.005 ns at
+fast, so one window serves every placement. The trailing edge keeps within
+0.01 ns of the leading edge at the pin and within 0.06 ns inside, because
+the tree holds only non-inverting buffers and two clock gates. The mean
+arrival of the lane's flops from its pin, from which the budgets count, is
+1.497 ns at slow and 0.645 ns at fast. Shift mode uses the same tree, so its
+leading windows are the same and its trailing edge counts from 20 ns.
 
 4.2 Window arithmetic
 ---------------------
@@ -175,21 +178,21 @@ Output hold     D\ :sub:`min` - output min - A
 The column windows are those of the 140 or 141 registers on each lane's
 ports, the worst over the four banks, and D is the worst over the paths
 through the lane pins in the same flat sessions. The table below gives the
-result from run 01 of the report records.
+result of run 09 of the top records (commit 1aeeda2).
 
 ====== ====== ======= ======= =========== ========== ============ ===========
 Mode   Corner A (ns)  B (ns)  Input setup Input hold Output setup Output hold
 ====== ====== ======= ======= =========== ========== ============ ===========
-func   slow   0.367   0.203   0.985       0.280      0.474        0.323
-func   fast   0.156   0.113   2.170       0.173      1.991        0.300
-shift  slow   0.367   0.203   14.615      0.280      13.474       0.323
-shift  fast   0.156   0.113   15.463      0.173      14.991       0.300
+func   slow   0.336   0.252   1.006       0.228      0.394        0.351
+func   fast   0.137   0.160   2.177       0.125      1.923        0.319
+shift  slow   0.336   0.252   14.630      0.228      13.394       0.351
+shift  fast   0.137   0.160   15.477      0.125      14.923       0.319
 ====== ====== ======= ======= =========== ========== ============ ===========
 
 Every margin is positive, so the budgets of section 3 hold in both modes
 for every arrival inside the published windows. The thinnest are input hold
-at fast (0.173 ns) and output setup at slow (0.474 ns). The top's share of
-that output path is 2.32 ns, which uses 1.39 ns of the 1.51 ns that
+at fast (0.125 ns) and output setup at slow (0.394 ns). The top's share of
+that output path is 2.35 ns, which uses 1.42 ns of the 1.51 ns that
 section 2.1 leaves to the top beyond its estimate of 0.93 ns. The target
 fails when a margin is negative.
 
@@ -198,25 +201,51 @@ fails when a margin is negative.
 
 The windows carry no credit for the tree that both registers share, so
 each side counts its own insertion from the core pin. At slow the column
-registers arrive at 2.80 ns on average and the lane's flops at 1.24 ns plus
-1.47 ns. The 5% derate moves each side by 5% of its insertion in opposite
+registers arrive at 2.81 ns on average and the lane's flops at 1.28 ns plus
+1.50 ns. The 5% derate moves each side by 5% of its insertion in opposite
 directions, 0.14 ns on the column and 0.14 ns on the lane, or 0.28 ns in
 each direction, which is the 0.26 ns of section 1 for about 2.6 ns on each
 side. Of the lane's share, 0.07 ns lies inside the lane and is carried by
 its own timing against the mean arrival, so 0.06 ns reaches the top at the
 pin. The rest of A is spread and balance, as the table below shows for
-slow.
+slow in run 09 of the top records. The column mean is the mean of the four
+banks, and the lane mean is the middle of the pin window plus M.
 
 ===================================================== ==========
 Part of A at slow                                     Value (ns)
 ===================================================== ==========
-Column late derate and bank spread above the mean     0.208
-Column mean against the lane mean (2.797 - 2.712)     0.085
-Lane pin mean against its early arrival               0.074
-A                                                     0.367
+Column late derate and bank spread above the mean     0.219
+Column mean against the lane mean (2.812 - 2.773)     0.039
+Lane pin mean against its early arrival               0.078
+A                                                     0.336
 ===================================================== ==========
 
-At fast the same parts give 0.105, 0.018 and 0.033 ns, or 0.156 ns. Both
-fit the 0.56 ns that section 2.1 allows for the unshared tree and the port
-register spread, and A at fast stays under the 0.26 ns that the output
-minimum of section 2.2 assumes.
+At fast the same parts give 0.113, -0.015 and 0.039 ns, or 0.137 ns. The
+column registers arrive slightly ahead of the lane's mean at fast. Both
+values of A fit the 0.56 ns that section 2.1 allows for the unshared tree
+and the port register spread, and A at fast stays under the 0.26 ns that
+the output minimum of section 2.2 assumes.
+
+4.4 Earlier figures
+-------------------
+
+Run 01 of the report records published the windows from the release
+layouts (commit e6d11a3), with the flow's SPEF scaled to maximum and minimum
+RC. Run 09 reads the hand-off parasitics, and its top carries the 29 hold
+buffers of the ECO stage (run 08 of the top records). The clock tree holds
+the same 3,071 cells in both runs, so the pin windows, which moved later by
+0.03 to 0.04 ns at slow and by 0.05 to 0.06 ns at fast, follow from the
+change of parasitics. The table below sets the main figures of the two runs
+side by side.
+
+============================================ ================ ================
+Figure                                       Run 01           Run 09
+============================================ ================ ================
+``clk`` pin, leading, slow (ns)              1.169 to 1.317   1.198 to 1.354
+``clk`` pin, leading, fast (ns)              0.476 to 0.543   0.521 to 0.598
+Mean arrival of lane flops, slow, fast (ns)  1.469, 0.609     1.497, 0.645
+A and B at slow (ns)                         0.367, 0.203     0.336, 0.252
+A and B at fast (ns)                         0.156, 0.113     0.137, 0.160
+Input hold margin at fast (ns)               0.173            0.125
+Output setup margin at slow (ns)             0.474            0.394
+============================================ ================ ================
