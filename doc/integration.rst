@@ -92,16 +92,23 @@ must arrive at ``clk`` with a transition no slower than that of a
 ``sg13g2_buf_4`` driving the pin, which the constraints assume.
 
 The table below gives the block's insertion delay from the edge at ``clk`` to
-its sinks, flops and the 36 macro clock pins together, without derates. The
-chip's tree balances against these figures. They include the delay of the
-assumed driver (about 0.15 ns at slow).
+its sinks, flops and the 36 macro clock pins together, without derates, from
+run 09 of the top records (commit 1aeeda2). The chip's tree balances against
+these figures. They include the delay of the assumed driver (about 0.15 ns at
+slow), and they are timed on the hand-off parasitics of section 11.
 
 ======== ============= ============ ========== ==============
 Corner   Earliest (ns) Latest (ns)  Skew (ns)  Limit
 ======== ============= ============ ========== ==============
-slow     2.638         2.862        0.224      5.1 insertion, 0.7 skew
-fast     1.070         1.182        0.113
+slow     2.692         2.887        0.195      5.1 insertion, 0.7 skew
+fast     1.136         1.241        0.105
 ======== ============= ============ ========== ==============
+
+With the 5% derates the arrivals spread from 2.557 to 3.031 ns at slow and
+from 1.080 to 1.303 ns at fast. The release layouts (run 06 of the top
+records) gave 2.638 to 2.862 ns at slow and 1.070 to 1.182 ns at fast on the
+flow's parasitics scaled to each corner. The clock tree is the same in both
+runs.
 
 The ring clock ``ring_clk`` (50 MHz, asynchronous to ``clk``) enters on the
 north edge and clocks the ring node alone through the clock mux
