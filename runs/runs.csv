@@ -24,3 +24,6 @@ kiewa_dpt,08-eco-hold-margin,d190cc2,eco,0.116,0.000,0.104,,0,439330
 dpt_lane,handoff/01-views,7e1772e,handoff,0.504,0.000,0.102,,,
 kiewa_dpt,handoff/01-views,7e1772e,handoff,0.142,0.000,0.016,,,
 kiewa_dpt,09-pre-release,1aeeda2,signoff,0.142,0.000,0.122,,0,439330
+kiewa_dpt,reports/04-clock-report,1aeeda2,clock-report,,,0.082,,,
+dpt_lane,reports/paths-02,1aeeda2,paths,0.504,,0.102,,,
+kiewa_dpt,reports/paths-02,1aeeda2,paths,0.142,,0.122,,,
