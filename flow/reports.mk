@@ -104,7 +104,7 @@ clock-report: report-spefs
 			exit 1; fi; done
 	@{ echo "Kiewa-DPT clock and hold report, written by scripts/clock_report.tcl (make clock-report)"; \
 	   echo; echo "Inputs, SHA-256"; \
-	   sha256sum $(REPORT_INPUTS) | sed 's/^\(.\{16\}\)[0-9a-f]*/\1/'; \
+	   sha256sum $(REPORT_LANE_DIR)/final.v $(REPORT_TOP_DIR)/final.v $(foreach level,dpt_lane kiewa_dpt,$(foreach rc,max min,$(BUILD)/handoff/$(level)/$(level)_$(rc).spef)) | sed 's/^\(.\{16\}\)[0-9a-f]*/\1/'; \
 	   echo; echo "Summary by session"; cat $(foreach session,$(REPORT_SESSIONS),$(REPORT_DIR)/$(session).summary); \
 	   cat $(foreach session,$(REPORT_SESSIONS),$(REPORT_DIR)/$(session).txt); } > $(REPORTS_DIR)/clock_report.txt
 	@echo "clock report written to $(REPORTS_DIR)/clock_report.txt"
