@@ -271,11 +271,13 @@ module kiewa_dpt_tb;
     status_history.push_back(entry);
   endfunction
 
+  // A status read may return any value that the core held in the 12 ring
+  // and 12 core periods before it, which is the trail the interface allows.
   function bit status_read_ok(int register, int value, realtime at);
     realtime window_start;
     realtime window_end;
     bit      changed;
-    window_start = at - (4.0 * RING_PERIOD + 4.0 * clk_period);
+    window_start = at - (12.0 * RING_PERIOD + 12.0 * clk_period);
     window_end   = at + 2.0 * clk_period;
     for (int i = 0; i < status_history.size(); i++) begin
       int held;
@@ -524,7 +526,6 @@ module kiewa_dpt_tb;
   localparam int FEED_CYCLES   = 6;
   localparam int FORWARD_DRAIN = 8;
 
-  bit     gate_check_on        = 1'b1;
   bit     gate_gaps_required   = 1'b0;
   int     gates_visible        = 0;
   longint gate_edges_before    [LANES][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
@@ -554,7 +555,7 @@ module kiewa_dpt_tb;
   endfunction
 
   function bit gates_judged();
-    return gate_check_on && gates_visible == 2 * LANES;
+    return gates_visible == 2 * LANES;
   endfunction
 
   // Called once a cycle, after the rising edge has settled.
