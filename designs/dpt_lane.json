@@ -51,7 +51,8 @@
       "+test=stalls +seed=2",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset_sweep +transfer=config",
+      "+test=reset_sweep +transfer=status",
       "+test=config",
       "+test=edges",
       "+test=framing",
