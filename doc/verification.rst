@@ -161,8 +161,9 @@ Run                                 Pulses   Lines     Cycles       Time
 the simulator with every variable of the design drawn at random, two-state,
 for seeds 11 to 15. Each run starts once with both resets asserted
 before the first clock edge (``+clocked_start=0``) and once after 16 core
-cycles on the drawn state (``+clocked_start=16``). The results of commit
-df3a0c8 are given below.
+cycles on the drawn state (``+clocked_start=16``). The draw depends on the
+build of the bench as well as on the seed, so results belong to a commit.
+The results of commit cef5caa are given below.
 
 ============ ===================== ====================================================================
 Seed         Start                 Result
@@ -171,9 +172,11 @@ Seed         Start                 Result
 15
 14           before the first edge ``reset_core`` passes. ``reset_ring`` and both sweeps fail in lane 3
                                    from line 0 on.
-12, 14       after 16 cycles       pass, all four runs
-11, 13, 15   after 16 cycles       fail, all four runs, on the track start assertion
-                                   (``dpt_track_start.sv`` line 127) before the first reset
+12, 13, 14,  after 16 cycles       pass, all four runs
+15
+11           after 16 cycles       fail, all four runs, before the first reset: three on the track
+                                   start assertion (``dpt_track_start.sv`` line 127), the status sweep
+                                   on the SRAM wrapper's same-address assertion at 30.45 ns
 ============ ===================== ====================================================================
 
 Both failures lie in how the RTL is simulated from a drawn state, and
@@ -184,18 +187,20 @@ valid flags, which are reset asynchronously on the gated clock, keep their
 drawn values through the reset, and lane 3 later sends four track samples
 that no line wrote. A flop whose clear acts on its level has no such hole.
 The lane's assertions wait for ``rst_n`` high, which a clocked start gives
-before any reset. No run here depended on the SRAM wrapper's wait for an edge
-with both ports idle (commit dc29932), because a copy of the wrapper without
-it gave the same result in every run.
+before any reset. The SRAM wrapper's assertion waits for an edge with both
+ports idle (commit dc29932), which a clocked start can also give before any
+reset. With the resets before the first edge every run passes through reset
+before any edge, and in these runs the wait changed no result, since a copy
+of the wrapper without it gave the same results at commit df3a0c8.
 
 2 Coverage and mutants
 ======================
 
 Coverage over all runs, the extra bench included, is 100% of RTL lines (766
 of 766) and 100% of branches (360 of 360), the same by the main bench alone
-(sign-off coverage check of commit df3a0c8). Mutant testing caught 30 of 30
+(sign-off coverage check of commit cef5caa). Mutant testing caught 30 of 30
 mutants over all modules and 17 of 20 in control logic (sign-off mutants
-check of commit 6fca45e). The mutant that ties
+check of commit cef5caa). The mutant that ties
 ``u_track_start.busy`` high in the forward clock enable is caught by the gate
 check in ``tail`` of the extra bench. By the main bench alone, which is what
 counts at a release, the figures stay at 29 of 30 and 17 of 20. The three
@@ -245,8 +250,7 @@ The weaknesses below are known and not covered.
   ``make bench-netlist`` runs the check on the same netlists outside sign-off.
 - Sign-off's Verilator runs of the RTL start from zero. Random start states
   are run by ``make bench-random`` and by sign-off's gate-level simulation,
-  and the random runs of seed 14 and the clocked starts fail as section 1.4
-  says.
+  and seed 14 and the clocked start of seed 11 fail as section 1.4 says.
 - A torn configuration shows in a line only where the penalty or the cost
   shift moves a track or an offset. The files of the sweep differ in every
   bit, which makes that likely but not certain.

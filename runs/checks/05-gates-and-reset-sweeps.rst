@@ -60,7 +60,8 @@ enable pin tied high failed ``tail``.
    BENCH FAIL lane 0: forward clock gate passed an edge 5001 cycles after the last beat, 4959 cycles past its bound
 
 The sign-off mutants check (``--only mutants -j 4``) of commit 6fca45e then
-caught the mutant.
+caught the mutant, and the check of commit cef5caa, with the sweeps and the
+status window below, gave the same result.
 
 .. code-block:: text
 
@@ -106,13 +107,36 @@ A copy whose acknowledge synchronizer leaves reset at 0 passed both sweeps,
 ``reset_core`` and ``reset_ring``, so the wait of a source that leaves
 reset is not shown by any run.
 
+Status reads
+============
+
+The mutants check of commit 505fb75, the first with the sweeps, caught the
+two survivors that make the status crossing send continuously.
+
+.. code-block:: text
+
+   98,control,caught,"test=reset_sweep,transfer=status","rtl/kiewa_dpt.sv:156: the value after
+     'end else if (status_valid && status_ready) begin' inverted, in the logic of status_resend"
+   BENCH FAIL register 2 read 00000001, which the core never held in the allowed window (line count 2, status 2)
+
+The bench accepted a status read only if the core held the value in the 4
+ring and 4 core periods before it, while the interface lets a read trail the
+core by 12 ring and 12 core periods. After a ring reset that cuts a status
+transfer, a crossing that sends continuously delivers the newer count one
+transfer later, within the interface's trail. The window was widened to the
+interface's figure (commit cef5caa). A local copy of the top with the resend
+flag inverted then passed both sweeps, ``reset_core``, ``reset_ring``,
+``ring`` and ``framing``, so both mutants stay survivors with their reason.
+
 Random start states
 ===================
 
-``make bench-random`` (commit df3a0c8) ran the four reset runs from seeds 11
-to 15, each with the resets before the first clock edge and after 16 clocked
-cycles. 25 of 40 runs passed. Seed 14, reset before the first edge, failed
-``reset_ring`` and both sweeps.
+``make bench-random`` ran the four reset runs from seeds 11 to 15, each with
+the resets before the first clock edge and after 16 clocked cycles. At
+commit df3a0c8 25 of 40 runs passed, and at commit cef5caa 33 of 40. The draw
+of a seed changes with the bench build, so seeds 13 and 15, which failed
+with clocked starts at df3a0c8, pass at cef5caa. Seed 14, reset before the
+first edge, failed ``reset_ring`` and both sweeps at both commits.
 
 .. code-block:: text
 
@@ -121,45 +145,53 @@ cycles. 25 of 40 runs passed. Seed 14, reset before the first edge, failed
    BENCH FAIL line 1: 512 samples mismatched in all
 
 Drawing only ``u_lane3.u_backtrack`` at random gave the same failure, and
-the input stage, windows, SAD, ACS and track start of lane 3 did not. The seed draws the core reset synchronizer's
-output low, so ``rst_n`` falling gives no edge inside the core. The
-backtrack gate stayed closed through the reset (no gated edge in the first
-150 ns), and the output buffer's valid flags kept their drawn value. Lane 3
-then sent four extra track samples at the start of line 0. The same seed passes with a
-clocked start, which raises the synchronizer output before the reset falls.
-The fault lies in the simulation of an edge-triggered clear, which a real
-flop applies by level.
+the input stage, windows, SAD, ACS and track start of lane 3 did not. The
+seed draws the core reset synchronizer's output low, so ``rst_n`` falling
+gives no edge inside the core. The backtrack gate stayed closed through the
+reset (no gated edge in the first 150 ns), and the output buffer's valid
+flags kept their drawn value. Lane 3 then sent four extra track samples at
+the start of line 0. The same seed passes with a clocked start, which raises
+the synchronizer output before the reset falls. The fault lies in the
+simulation of an edge-triggered clear, which a real flop applies by level.
 
-Seeds 11, 13 and 15 with a clocked start failed every run at the track start
-assertion before the first reset, because the lane's assertions wait only
-for ``rst_n`` high.
+Clocked starts failed before the first reset on the lane's assertions,
+which wait only for ``rst_n`` high, and at cef5caa once on the SRAM
+wrapper's same-address assertion, whose wait for an idle edge (commit
+dc29932) a clocked start also meets before reset.
 
 .. code-block:: text
 
    ERROR: rtl/dpt_track_start.sv:127: [ProcAssertFail] immediate assertion failed
           Time: 13050  Scope: kiewa_dpt_tb.dut.u_lane3.u_track_start
+   seed 11, reset_sweep +transfer=status, clocked start, commit cef5caa
+   ERROR: rtl/dpt_sram_512x32.sv:33: [ProcAssertFail] immediate assertion failed
+          Time: 30450  Scope: kiewa_dpt_tb.dut.u_lane1.g_memory[0].u_sram
 
-A copy of the SRAM wrapper without the wait of commit dc29932 gave the same
-result in every run with reset before the first edge, and in ``reset_core``
-with clocked starts. No run here depended on that wait.
+With resets before the first edge, every random-start run passes through
+reset before any clock edge. A copy of the SRAM wrapper without the wait of
+commit dc29932 gave the same result as the committed wrapper in each of those
+runs, and in ``reset_core`` with clocked starts, at commit df3a0c8. No
+passing run depended on the wait, and the clocked start of seed 11 shows
+where it does not hold.
 
 Results
 =======
 
 The sign-off coverage check (``--only bench,coverage -j 4``) of commit
-df3a0c8 passed the bench and reached every line and branch.
+cef5caa passed the bench and reached every line and branch, as it had at
+commit df3a0c8.
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 550 s
-   PASS  coverage     3 of 3 items passed, 551 s
+   PASS  bench        16 of 16 items passed, 520 s
+   PASS  coverage     3 of 3 items passed, 521 s
    lines pass 100 % (at least 90), 766 of 766 covered
    branches pass 100 % (at least 90), 360 of 360 covered
 
 The table compares the bench before and after, on RTL in Verilator.
 
 ============================================ ========================== ==============================
-Item                                         Before (commit f9c3109)    After (commit df3a0c8)
+Item                                         Before (commit f9c3109)    After (commit cef5caa)
 ============================================ ========================== ==============================
 Runs                                         11                         12
 Clock gates checked                          none                       both gates of every lane
@@ -180,6 +212,7 @@ Open
   stands at 29 of 30 with the gate mutant a survivor again.
 - No run shows the wait of a handshake source that leaves reset, since a
   copy without it passes.
-- Seed 14 from reset before the first edge, and seeds 11, 13 and 15 from a
-  clocked start, fail ``make bench-random``. Both causes are in the RTL, which
-  is frozen, so they stay with its owner.
+- Seed 14 from reset before the first edge, and seed 11 from a clocked
+  start, fail ``make bench-random`` at commit cef5caa. Both causes are in the
+  RTL and its assertions, which are frozen, so they stay with the RTL's
+  owner.
