@@ -213,12 +213,24 @@ module dpt_backtrack
     end
   end
 
+`ifndef SYNTHESIS
+  // The check below waits until the reset has been seen low, because a
+  // random start state that is clocked before any reset holds flags that no
+  // line wrote.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    wait (rst_n == 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // a word is read only when its entry is free
   always_ff @(posedge gated_clk) begin
-    if (rst_n && word_valid) begin
+    if (reset_seen && rst_n && word_valid) begin
       assert (|fill);
     end
   end
+`endif
 
   assign trk_valid     = entry_valid[0];
   assign trk_lag       = entry[0].lag;

@@ -214,12 +214,31 @@ module dpt_lane
   // Memory
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // The check below waits until the reset has been seen low, because a
+  // random start state that is clocked before any reset holds flags that no
+  // line wrote.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    wait (rst_n == 1'b0);
+    reset_seen = 1'b1;
+  end
+
   // writes trail the backtrack reads of the line before
   always_ff @(posedge clk) begin
-    if (rst_n && write_enable) begin
+    if (reset_seen && rst_n && write_enable) begin
       assert (read_count > {1'b0, write_address ^ {ADDR_BITS{write_parity}}});
     end
   end
+
+  // no write meets a read of the same word in any macro
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && write_enable && read_enable) begin
+      assert (write_address != read_address);
+    end
+  end
+`endif
 
   for (genvar index = 0; index < MACROS; index++) begin : g_memory
     dpt_sram_512x32 u_sram (

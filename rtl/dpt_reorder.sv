@@ -61,7 +61,6 @@ module dpt_reorder
       write_count  <= '0;
       write_parity <= 1'b0;
     end else if (write_valid) begin
-      assert (({1'b0, write_count} < read_limit) !== 1'b0);
       write_count <= write_count + ADDR_BITS'(1);
       if (line_written) begin
         write_parity <= !write_parity;
@@ -209,6 +208,32 @@ module dpt_reorder
     .rd_data (south_read)
   );
 
+`ifndef SYNTHESIS
+  // The checks wait until the reset has been seen low, because a random
+  // start state that is clocked before any reset holds counts and flags
+  // that no line wrote.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    wait (rst_n == 1'b0);
+    reset_seen = 1'b1;
+  end
+
+  // writes trail the reads of the line before
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && write_valid) begin
+      assert (({1'b0, write_count} < read_limit) !== 1'b0);
+    end
+  end
+
+  // no write meets a read of the same word
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && write_valid && read_enable) begin
+      assert (write_address != read_address);
+    end
+  end
+`endif
+
   // The read arc leaves little of the period, so the macro outputs go
   // straight into these registers. They load every cycle because the macro
   // holds its output until the next read.
@@ -262,7 +287,6 @@ module dpt_reorder
       partial_valid <= 1'b0;
       scaled_valid  <= 1'b0;
     end else begin
-      assert (fetch_valid !== 1'b1 || advance !== 1'b0);
       fetch_valid <= step_issue;
       if (advance) begin
         capture_valid <= fetch_valid;
@@ -273,6 +297,15 @@ module dpt_reorder
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // a fetched word is always taken on the next edge
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (fetch_valid !== 1'b1 || advance !== 1'b0);
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     fetch_flags <= step_flags;

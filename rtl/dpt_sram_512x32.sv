@@ -15,25 +15,9 @@ module dpt_sram_512x32 (
   logic [31:0] unused_write_port_data;
 
   // The macro has no same-address handling between its ports, so the
-  // address schedule must keep a write and a read of one word apart.
-`ifndef SYNTHESIS
-  // The check waits for a clock edge with both ports idle, which the reset
-  // of the driving logic gives, because a random start state can hold a
-  // colliding pair until the first edge applies that reset.
-  bit reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!wr_en && !rd_en) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_seen && wr_en && rd_en) begin
-      assert (wr_addr != rd_addr);
-    end
-  end
-`endif
+  // address schedule must keep a write and a read of one word apart. Each
+  // user asserts that on the pins below once its reset has been seen, since
+  // the wrapper has no reset of its own.
 
   // port A writes, port B reads, BIST off
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (

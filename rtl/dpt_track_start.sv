@@ -119,14 +119,24 @@ module dpt_track_start
     end
   end
 
-  // a new line completes only after the backtrack took the last start. The
-  // check waits for reset, since a random start state may hold both flags
-  // until the first edge applies the reset.
+`ifndef SYNTHESIS
+  // The check below waits until the reset has been seen low, because a
+  // random start state that is clocked before any reset holds flags that no
+  // line wrote.
+  bit reset_seen = 1'b0;
+
+  initial begin
+    wait (rst_n == 1'b0);
+    reset_seen = 1'b1;
+  end
+
+  // a new line completes only after the backtrack took the last start
   always_ff @(posedge clk) begin
-    if (rst_n && quarter_valid) begin
+    if (reset_seen && rst_n && quarter_valid) begin
       assert (!start_valid);
     end
   end
+`endif
 
   assign busy = quarter_valid | start_valid;
 
