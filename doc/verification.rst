@@ -45,7 +45,8 @@ that ``rf_ready`` stays low for at least one ring period and two core periods
 after a core reset ends, and, in the four-state simulator, that no control
 output is unknown after reset. The RTL asserts on every memory that no write
 reaches an address before its read and that no port A write meets a port B
-read of the same address.
+read of the same address, once the module that drives the memory has seen its
+reset.
 
 The workload run gives 3.765 samples a cycle and a latency of 551 cycles
 (lane sign-off run 07 of the layout records, commit ff9e24d).
@@ -163,7 +164,7 @@ for seeds 11 to 15. Each run starts once with both resets asserted
 before the first clock edge (``+clocked_start=0``) and once after 16 core
 cycles on the drawn state (``+clocked_start=16``). The draw depends on the
 build of the bench as well as on the seed, so results belong to a commit.
-The results of commit cef5caa are given below.
+The results of commit 599d609 are given below.
 
 ============ ===================== ====================================================================
 Seed         Start                 Result
@@ -172,26 +173,26 @@ Seed         Start                 Result
 15
 14           before the first edge ``reset_core`` passes. ``reset_ring`` and both sweeps fail in lane 3
                                    from line 0 on.
-12, 13, 14,  after 16 cycles       pass, all four runs
-15
-11           after 16 cycles       fail, all four runs, before the first reset: three on the track
-                                   start assertion (``dpt_track_start.sv`` line 127), the status sweep
-                                   on the SRAM wrapper's same-address assertion at 30.45 ns
+11 to 15     after 16 cycles       pass, all four runs
 ============ ===================== ====================================================================
 
-Both failures lie in how the RTL is simulated from a drawn state, and
-neither is a fault of the function. Seed 14 draws the core reset
-synchronizer's output low, so asserting ``rst_n`` gives no falling edge
-inside the core. The lane's backtrack gate is closed, so the output buffer's
-valid flags, which are reset asynchronously on the gated clock, keep their
-drawn values through the reset, and lane 3 later sends four track samples
-that no line wrote. A flop whose clear acts on its level has no such hole.
-The lane's assertions wait for ``rst_n`` high, which a clocked start gives
-before any reset. The SRAM wrapper's assertion waits for an edge with both
-ports idle (commit dc29932), which a clocked start can also give before any
-reset. With the resets before the first edge every run passes through reset
-before any edge, and in these runs the wait changed no result, since a copy
-of the wrapper without it gave the same results at commit df3a0c8.
+Seed 14 fails in how the RTL is simulated from a drawn state, not in the
+function. It draws the core reset synchronizer's output low, so asserting
+``rst_n`` gives no falling edge inside the core. The lane's backtrack gate is
+closed, so the output buffer's valid flags, which are reset asynchronously on
+the gated clock, keep their drawn values through the reset, and lane 3 later
+sends four track samples that no line wrote. A flop whose clear acts on its
+level has no such hole. The failing runs stay in ``make bench-random``.
+
+Every assertion of the RTL waits until its module has seen its reset low
+(commit 599d609). Before that, the clocked starts of seed 11 stopped before
+the first reset, three on the track start assertion and the status sweep on
+the SRAM wrapper's same-address assertion at 30.45 ns (commit cef5caa). The
+wrapper has no reset, so the same-address check now stands in the lane and
+in the reorder buffer on the wrapper's pins. With it, the status sweep of
+seed 11 from a clocked start passes through reset and on to the end. A copy
+of the reorder buffer that reads the address it writes stops on that check
+in the workload run.
 
 2 Coverage and mutants
 ======================
@@ -250,7 +251,7 @@ The weaknesses below are known and not covered.
   ``make bench-netlist`` runs the check on the same netlists outside sign-off.
 - Sign-off's Verilator runs of the RTL start from zero. Random start states
   are run by ``make bench-random`` and by sign-off's gate-level simulation,
-  and seed 14 and the clocked start of seed 11 fail as section 1.4 says.
+  and seed 14 fails as section 1.4 says.
 - A torn configuration shows in a line only where the penalty or the cost
   shift moves a track or an offset. The files of the sweep differ in every
   bit, which makes that likely but not certain.
