@@ -19,6 +19,6 @@ The table below gives the layout that each picture shows.
 =================== ============================= ====================================
 Picture             Layout                        GDS
 =================== ============================= ====================================
-``kiewa_dpt.png``   top run 04, commit 1cc075d    ``build/kiewa_dpt/final.gds``, 900
-``dpt_lane.png``    lane run 07, commit ff9e24d   ``build/dpt_lane/final.gds``, 700
+``kiewa_dpt.png``   top run 10, commit eeb9044    ``build/kiewa_dpt/final.gds``, 900
+``dpt_lane.png``    top run 10, commit eeb9044    ``build/dpt_lane/final.gds``, 700
 =================== ============================= ====================================
