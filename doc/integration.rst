@@ -13,8 +13,9 @@ Kiewa-DPT is delivered as one hard block, ``kiewa_dpt``, that holds four
 placements of the hardened lane ``dpt_lane`` and a central column. The block
 is timed in IHP SG13G2 at 115 MHz (8.70 ns) with 5% OCV at the slow corner
 (1.08 V, 125 C) for setup and at the slow and fast (1.32 V, -40 C) corners for
-hold. Every figure below comes from the release run named in the README unless
-another run is given.
+hold. The figures below come from run 09 of the top records (commit
+1aeeda2), whose layouts release 1.0 (run 10, commit eeb9044) rebuilt byte
+for byte, unless another run is given.
 
 The chip team receives the GDS, the abstract, the timing models, the netlists,
 the parasitics and the constraints of both levels from ``make handoff``
@@ -105,8 +106,8 @@ fast     1.136         1.241        0.105
 ======== ============= ============ ========== ==============
 
 With the 5% derates the arrivals spread from 2.557 to 3.031 ns at slow and
-from 1.080 to 1.303 ns at fast. The release layouts (run 06 of the top
-records) gave 2.638 to 2.862 ns at slow and 1.070 to 1.182 ns at fast on the
+from 1.080 to 1.303 ns at fast. The earlier clean-checkout run (run 06 of the
+top records), before the ECO stage, gave 2.638 to 2.862 ns at slow and 1.070 to 1.182 ns at fast on the
 flow's parasitics scaled to each corner. The clock tree is the same in both
 runs.
 
@@ -230,6 +231,12 @@ document shares out as 1.5% to the lane and 1.5% to the top.
 The items below are open at hand-off.
 
 - Metal fill and the density rules have not been run on the block.
-- The thinnest hold margin is at the fast corner inside the ring reset
-  synchronizer.
-- Port 39 mixes the ring-domain flops with core flops in one chain.
+- The top's timing models and abstract are written from the routed top but
+  not timed against its netlist. The model writer leaves out exceptions that
+  end on a clock pin, so the models can be tighter than the block on the two
+  clock-domain crossings.
+- Port 39 mixes the ring-domain flops with core flops in one chain, and so
+  crosses from the ring domain into the core domain once.
+- The least hold margin at the fast corner is +0.102 ns inside the lanes and
+  +0.122 ns at the top, on memory write data and on the first stage of the
+  ring reset synchronizer from ``scan_in[39]``.
