@@ -114,5 +114,14 @@ Not run
 
 Metal fill and the density rules were not run. The typical corner is timed
 by sign-off and by the hand-off check, not by the clock windows or the path
-classes. The release bars of the sign-off command (``--release``) were run
-separately, as given in the README.
+classes. The release bars of the sign-off command were run afterwards on the same
+build, each level in a run of its own, and passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpt_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults    (676 s)
+   SIGNOFF PASS kiewa_dpt: 31 passed; not applicable: frozen, rebuilt, faults           (849 s)
+
+At the release bar the mutants check counts the main bench alone, which
+gives 29 of 30 mutants and 17 of 20 in control logic. The lane clock-gate
+mutant that the extra bench catches is the one more survivor there.
