@@ -13,9 +13,11 @@ The lane ``dpt_lane`` is hardened once and placed four times, so one set of
 port budgets must hold at all four placements. Every lane input except
 ``trk_ready`` goes straight to a register, and every output comes from
 one. On the top side each lane port is served by a column register that
-branches from the lane's clock feed close to the lane pins. A path across
-the lane boundary therefore joins two registers that share only the clock
-trunk.
+branches from the lane's clock feed close to the lane pins. The budgets
+are derived as if a path across the lane boundary joined two registers that
+share only the clock trunk. The built tree also shares the lane feed down to
+that branch, so the derivation overstates the unshared tree, and the
+published windows of section 4 give no credit for the shared part either.
 
 Budgets count from the mean clock arrival at the lane's registers, as the
 constraints write them with ``at_mean_arrival``. The 5% derate slows one
