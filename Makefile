@@ -19,6 +19,7 @@ help:
 -include flow/handoff.mk
 -include flow/reports.mk
 -include flow/paths.mk
+-include flow/eco.mk
 
 # ==========================================================================
 # Continuous integration

@@ -72,6 +72,13 @@ fractional bits (samples) and strain twelve. ``out_first`` marks beat 0 of a
 512-beat line, which is sample 0, the shallowest. ``out_valid`` is low while
 ``rst_n`` is low.
 
+From release 1.1 a sample tracked at lag 0 carries a displacement from 0 to
++128 (half a sample), and one tracked at lag ``LAGS``-1 a displacement from
+``256*(LAGS-1) - 128`` to ``256*(LAGS-1)``, by the edge rule of the
+specification's section 2.5. Release 1.0 gave exactly 0 and
+``256*(LAGS-1)`` there. The range of displacement, the beat order and the
+latency are unchanged.
+
 3 Register ring
 ===============
 
@@ -186,9 +193,9 @@ Port                  Dir   Width   Function
 ``trk_valid``         out   1       track sample valid
 ``trk_ready``         in    1       track sample ready
 ``trk_lag``           out   4       lag ``t(s)``
-``trk_cost_prev``     out   6       ``C(s,t-1)``, 0 at lag 0
+``trk_cost_prev``     out   6       ``C(s,t-1)``, ``C(s,2)`` at lag 0
 ``trk_cost``          out   6       ``C(s,t)``
-``trk_cost_next``     out   6       ``C(s,t+1)``, 0 at lag ``LAGS``-1
+``trk_cost_next``     out   6       ``C(s,t+1)``, ``C(s,LAGS-3)`` at ``LAGS``-1
 ``scan_en``           in    1       scan shift enable
 ``scan_mode``         in    1       scan mode
 ``scan_in``           in    8       scan chain inputs
@@ -196,4 +203,7 @@ Port                  Dir   Width   Function
 ===================== ===== ======= ============================================
 
 Track samples leave in the order 511 down to 0 for each complete line, and a
-line that is abandoned by ``in_first`` produces none.
+line that is abandoned by ``in_first`` produces none. At an edge lag the slot
+of the missing neighbour carries the cost two lags inward, as section 2.4 of
+the specification gives. This is the change of release 1.1, and release 1.0
+carried 0 there. Port names, widths and timing are those of release 1.0.

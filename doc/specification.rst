@@ -115,29 +115,83 @@ order, the lowest lag on a tie. It follows the pointers back to sample 0.
 
    t(s-1) = t(s) + { 0, -1, +1 }[ ptr(s, t(s)) ]     for s = 511 down to 1
 
-For each sample the lane reports ``t(s)``, ``C(s,t(s))`` and the costs of the
-two neighbouring lags. A neighbour outside 0 to ``LAGS``-1 reports cost 0.
-Samples leave the lane from 511 down to 0.
+For each sample the lane reports ``t(s)``, ``C(s,t(s))`` and the costs of
+two more lags, which the table below lists. Samples leave the lane from 511
+down to 0.
+
+================== ====================== ======================
+Track lag          ``trk_cost_prev``      ``trk_cost_next``
+================== ====================== ======================
+0                  ``C(s,2)``             ``C(s,1)``
+1 to ``LAGS``-2    ``C(s,t-1)``           ``C(s,t+1)``
+``LAGS``-1         ``C(s,LAGS-2)``        ``C(s,LAGS-3)``
+================== ====================== ======================
+
+At an edge lag the slot of the missing neighbour carries the cost two lags
+inward. This is the change of release 1.1. Release 1.0 reported cost 0 in that
+slot.
 
 2.5 Subsample fit
 -----------------
 
-The fit places the minimum of a parabola through the three costs
-``c0 = C(s,t-1)``, ``c1 = C(s,t)`` and ``c2 = C(s,t+1)``. The offset is held in
-units of 1/256 sample and lies between -128 and +128.
+At an inner lag the fit places the minimum of a parabola through the three
+costs ``c0 = C(s,t-1)``, ``c1 = C(s,t)`` and ``c2 = C(s,t+1)``. The offset is
+held in units of 1/256 sample and lies between -128 and +128.
 
 .. code-block:: text
 
    den = c0 - 2*c1 + c2
    num = c0 - c2
-   off = 0                                   if t = 0, t = LAGS-1 or den <= 0
+   off = 0                                   if den <= 0
    off = +128                                else if num >= den
    off = -128                                else if -num >= den
    off = sign(num) * floor(128*|num| / den)  otherwise
 
-The quotient is truncated toward zero. The offset is zero at both edge lags and
-wherever ``den`` is not positive, because the parabola there has no minimum
-between the neighbours.
+The quotient is truncated toward zero. The offset is zero wherever ``den`` is
+not positive, because the parabola there has no minimum between the
+neighbours.
+
+At an edge lag the fit uses the costs of the edge lag and the two lags inward
+of it, ``e0 = C(s,t)``, ``e1`` one lag inward and ``e2`` two lags inward
+(release 1.1). It places the vertex of two lines of equal and opposite slope,
+the inner line through ``e1`` and ``e2`` and the outer one through ``e0``.
+The offset points inward (positive at lag 0, negative at lag ``LAGS``-1) and
+is held between 0 and half a sample.
+
+.. code-block:: text
+
+   den = e2 - e1
+   num = e0 - 2*e1 + e2
+   m   = 0                                   if den <= 0 or num <= 0
+   m   = 128                                 else if num >= den
+   m   = floor(128*num / den)                otherwise
+   off = +m at t = 0, -m at t = LAGS-1
+
+A cost that falls or stays level going inward (``den`` not positive) leaves
+the lines without a vertex inward of the edge, and a vertex at or beyond the
+edge lag (``num`` not positive) lies outside the range, so both give offset
+0. For costs ``m + k*|x - d|`` with ``0 <= d <= 0.5`` the rule returns
+``d`` exactly, because ``den = k`` and ``num = 2*k*d``. Release 1.0 gave
+offset 0 at both edge lags.
+
+The equal-slope rule was chosen with the reference model on the displacement
+ramp of the ``edges`` run, where post is pre delayed by linear interpolation
+and the cost is therefore close to a V about the true delay. A one-sided
+parabola through the same three costs was the other candidate. The table
+below gives the worst error over every sample of the ramp, edge lags
+included.
+
+==================================== ==================== ====================
+Edge rule                            Displacement error   Strain deviation
+==================================== ==================== ====================
+Offset 0 (release 1.0)               0.501 sample         368/4096
+One-sided parabola                   0.435 sample         166/4096
+Equal-slope lines (release 1.1)      0.295 sample         85/4096
+==================================== ==================== ====================
+
+The fit keeps its pipeline of release 1.0. The edge rule selects the
+numerator, the divisor and the sign ahead of the same divider, so the line
+latency does not change.
 
 2.6 Displacement
 ----------------
