@@ -54,6 +54,7 @@ handoff:
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-spef.,$(HANDOFF_LEVELS))
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-sdc.,$(HANDOFF_SESSIONS))
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-model.,$(HANDOFF_CORNERS))
+	@$(MAKE) --no-print-directory handoff-models
 	@$(MAKE) --no-print-directory handoff-check
 	@cd $(HANDOFF_DIR) && ls -l dpt_lane kiewa_dpt > files.txt
 
@@ -115,6 +116,35 @@ $(addprefix handoff-model.,$(HANDOFF_CORNERS)): handoff-model.%:
 		HANDOFF_LANE_DIR=$(HANDOFF_DIR)/dpt_lane HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) \
 		$(call layout_threads,flow/handoff/model.tcl,$(HANDOFF_LOGS)/model.$*.log,1) || \
 		{ tail -5 $(HANDOFF_LOGS)/model.$*.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Top models against the top netlist
+# --------------------------------------------------------------------------
+
+# Each mode and corner is timed port by port twice, on the top netlist with
+# the lane models and on a wrapper of the top model, both under the hand-off
+# constraints. A session that fails leaves no result, which the comparison
+# then fails on.
+HANDOFF_MODEL_SESSIONS := $(foreach side,netlist model,$(foreach mode,$(HANDOFF_MODES),\
+                          $(foreach corner,$(HANDOFF_CORNERS),$(side).$(mode).$(corner))))
+
+# $(call handoff_model_lib,MODE,CORNER): the top model that a mode is timed with
+handoff_model_lib = $(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt_$(2).lib
+
+.PHONY: handoff-models $(addprefix handoff-model-session.,$(HANDOFF_MODEL_SESSIONS))
+$(addprefix handoff-model-session.,$(HANDOFF_MODEL_SESSIONS)): handoff-model-session.%:
+	-@rm -f $(HANDOFF_DIR)/models/$*.tsv
+	-@HANDOFF_SIDE=$(call handoff_part,$*,1) HANDOFF_MODE=$(call handoff_part,$*,2) \
+		HANDOFF_CORNER=$(call handoff_part,$*,3) HANDOFF_ROOT=$(HANDOFF_DIR) \
+		HANDOFF_MODEL=$(call handoff_model_lib,$(call handoff_part,$*,2),$(call handoff_part,$*,3)) \
+		HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_RESULT=$(HANDOFF_DIR)/models/$*.tsv \
+		sta -no_init -no_splash -exit flow/handoff/model_check.tcl > $(HANDOFF_LOGS)/models.$*.log 2>&1
+
+handoff-models:
+	@mkdir -p $(HANDOFF_DIR)/models $(HANDOFF_LOGS) $(HANDOFF_SCRATCH)
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-model-session.,$(HANDOFF_MODEL_SESSIONS))
+	@python3 flow/handoff/model_check.py --results $(HANDOFF_DIR)/models \
+		> $(HANDOFF_DIR)/model_check.txt 2>&1; status=$$?; head -1 $(HANDOFF_DIR)/model_check.txt; exit $$status
 
 # --------------------------------------------------------------------------
 # Check in fresh sessions
