@@ -41,7 +41,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
 .PHONY: handoff handoff-inputs handoff-check
 .PHONY: $(addprefix handoff-spef.,$(HANDOFF_LEVELS)) $(addprefix handoff-sdc.,$(HANDOFF_SESSIONS))
-.PHONY: $(addprefix handoff-model.,$(HANDOFF_CORNERS)) $(addprefix handoff-session.,$(HANDOFF_SESSIONS))
+.PHONY: $(addprefix handoff-session.,$(HANDOFF_SESSIONS))
 
 # --------------------------------------------------------------------------
 # All views and their check
@@ -53,7 +53,8 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-inputs
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-spef.,$(HANDOFF_LEVELS))
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-sdc.,$(HANDOFF_SESSIONS))
-	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-model.,$(HANDOFF_CORNERS))
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-model.,$(HANDOFF_MODEL_VIEWS))
+	@$(MAKE) --no-print-directory handoff-margins
 	@$(MAKE) --no-print-directory handoff-models
 	@$(MAKE) --no-print-directory handoff-check
 	@cd $(HANDOFF_DIR) && ls -l dpt_lane kiewa_dpt > files.txt
@@ -65,8 +66,10 @@ handoff:
 handoff-inputs:
 	@missing=""; for file in $(HANDOFF_INPUTS); do test -s $$file || missing="$$missing $$file"; done; \
 		if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; exit 1; fi
-	@rm -rf $(HANDOFF_DIR)/dpt_lane $(HANDOFF_DIR)/kiewa_dpt $(HANDOFF_DIR)/check $(HANDOFF_SCRATCH) $(HANDOFF_LOGS)
-	@mkdir -p $(HANDOFF_DIR)/dpt_lane $(HANDOFF_DIR)/kiewa_dpt $(HANDOFF_DIR)/check $(HANDOFF_SCRATCH) $(HANDOFF_LOGS)
+	@rm -rf $(HANDOFF_DIR)/dpt_lane $(HANDOFF_DIR)/kiewa_dpt $(HANDOFF_DIR)/check $(HANDOFF_DIR)/models \
+		$(HANDOFF_SCRATCH) $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF_DIR)/dpt_lane $(HANDOFF_DIR)/kiewa_dpt $(HANDOFF_DIR)/check $(HANDOFF_DIR)/models \
+		$(HANDOFF_SCRATCH) $(HANDOFF_LOGS)
 	cp $(HANDOFF_LANE_IN)/final.gds $(HANDOFF_DIR)/dpt_lane/dpt_lane.gds
 	cp $(HANDOFF_LANE_IN)/final.v $(HANDOFF_DIR)/dpt_lane/dpt_lane.v
 	cp $(HANDOFF_LANE_IN)/dpt_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_IN)/dpt_lane_$(corner).lib) \
@@ -111,9 +114,17 @@ $(addprefix handoff-sdc.,$(HANDOFF_SESSIONS)): handoff-sdc.%:
 # Top-level timing models and abstract
 # --------------------------------------------------------------------------
 
-$(addprefix handoff-model.,$(HANDOFF_CORNERS)): handoff-model.%:
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR)/kiewa_dpt HANDOFF_DB=$(HANDOFF_TOP_IN)/final.odb \
+# Each mode and corner gets its own model, written to the scratch folder
+HANDOFF_MODEL_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+HANDOFF_RAW_MODELS  := $(HANDOFF_SCRATCH)/models
+
+.PHONY: $(addprefix handoff-model.,$(HANDOFF_MODEL_VIEWS))
+$(addprefix handoff-model.,$(HANDOFF_MODEL_VIEWS)): handoff-model.%:
+	@mkdir -p $(HANDOFF_RAW_MODELS)
+	HANDOFF_MODE=$(call handoff_part,$*,1) HANDOFF_CORNER=$(call handoff_part,$*,2) \
+		HANDOFF_DIR=$(HANDOFF_DIR)/kiewa_dpt HANDOFF_DB=$(HANDOFF_TOP_IN)/final.odb \
 		HANDOFF_LANE_DIR=$(HANDOFF_DIR)/dpt_lane HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) \
+		HANDOFF_MODEL_DIR=$(HANDOFF_RAW_MODELS) \
 		$(call layout_threads,flow/handoff/model.tcl,$(HANDOFF_LOGS)/model.$*.log,1) || \
 		{ tail -5 $(HANDOFF_LOGS)/model.$*.log; exit 1; }
 
@@ -128,17 +139,33 @@ $(addprefix handoff-model.,$(HANDOFF_CORNERS)): handoff-model.%:
 HANDOFF_MODEL_SESSIONS := $(foreach side,netlist model,$(foreach mode,$(HANDOFF_MODES),\
                           $(foreach corner,$(HANDOFF_CORNERS),$(side).$(mode).$(corner))))
 
-# $(call handoff_model_lib,MODE,CORNER): the top model that a mode is timed with
-handoff_model_lib = $(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt_$(2).lib
+# The written models (raw) are timed first. Each port check on which a raw
+# model is optimistic gets that difference as a margin in the hand-off
+# model, and the hand-off models are then timed again.
+HANDOFF_RAW_SESSIONS := $(addprefix raw.,$(HANDOFF_MODEL_VIEWS))
 
-.PHONY: handoff-models $(addprefix handoff-model-session.,$(HANDOFF_MODEL_SESSIONS))
-$(addprefix handoff-model-session.,$(HANDOFF_MODEL_SESSIONS)): handoff-model-session.%:
-	-@rm -f $(HANDOFF_DIR)/models/$*.tsv
-	-@HANDOFF_SIDE=$(call handoff_part,$*,1) HANDOFF_MODE=$(call handoff_part,$*,2) \
+# $(call handoff_model_name,MODE,CORNER): file name of a top model
+handoff_model_name = $(if $(filter shift,$(1)),kiewa_dpt_shift_$(2).lib,kiewa_dpt_$(2).lib)
+
+.PHONY: handoff-margins handoff-models
+.PHONY: $(addprefix handoff-model-session.,$(HANDOFF_MODEL_SESSIONS) $(HANDOFF_RAW_SESSIONS))
+$(addprefix handoff-model-session.,$(HANDOFF_MODEL_SESSIONS) $(HANDOFF_RAW_SESSIONS)): handoff-model-session.%:
+	$(eval side := $(call handoff_part,$*,1))
+	$(eval results := $(if $(filter raw,$(side)),$(HANDOFF_RAW_MODELS),$(HANDOFF_DIR)/models))
+	$(eval models := $(if $(filter raw,$(side)),$(HANDOFF_RAW_MODELS),$(HANDOFF_DIR)/kiewa_dpt))
+	-@rm -f $(results)/$(subst raw.,model.,$*).tsv
+	-@HANDOFF_SIDE=$(subst raw,model,$(side)) HANDOFF_MODE=$(call handoff_part,$*,2) \
 		HANDOFF_CORNER=$(call handoff_part,$*,3) HANDOFF_ROOT=$(HANDOFF_DIR) \
-		HANDOFF_MODEL=$(call handoff_model_lib,$(call handoff_part,$*,2),$(call handoff_part,$*,3)) \
-		HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_RESULT=$(HANDOFF_DIR)/models/$*.tsv \
+		HANDOFF_MODEL=$(models)/$(call handoff_model_name,$(call handoff_part,$*,2),$(call handoff_part,$*,3)) \
+		HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_RESULT=$(results)/$(subst raw.,model.,$*).tsv \
 		sta -no_init -no_splash -exit flow/handoff/model_check.tcl > $(HANDOFF_LOGS)/models.$*.log 2>&1
+
+handoff-margins:
+	@mkdir -p $(HANDOFF_DIR)/models $(HANDOFF_LOGS) $(HANDOFF_RAW_MODELS)
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-model-session.,\
+		$(filter netlist.%,$(HANDOFF_MODEL_SESSIONS)) $(HANDOFF_RAW_SESSIONS))
+	python3 flow/handoff/model_check.py --results $(HANDOFF_DIR)/models --raw-results $(HANDOFF_RAW_MODELS) \
+		--raw-models $(HANDOFF_RAW_MODELS) --models $(HANDOFF_DIR)/kiewa_dpt
 
 handoff-models:
 	@mkdir -p $(HANDOFF_DIR)/models $(HANDOFF_LOGS) $(HANDOFF_SCRATCH)

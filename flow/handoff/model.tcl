@@ -1,9 +1,10 @@
 # ==========================================================================
-# model.tcl  Top-level timing model and abstract of one corner
+# model.tcl  Top-level timing model of one mode and corner
 # ==========================================================================
 
 source flow/handoff/corners.tcl
 set corner  $::env(HANDOFF_CORNER)
+set mode    $::env(HANDOFF_MODE)
 set out_dir $::env(HANDOFF_DIR)
 set rc      [dict get $corner_rc $corner]
 
@@ -17,11 +18,11 @@ read_spef $out_dir/kiewa_dpt_$rc.spef
 
 # The model would count the port driver into every arc, so it is written
 # from a copy of the hand-off constraints without it.
-set sdc $out_dir/kiewa_dpt.func.$corner.sdc
+set sdc $out_dir/kiewa_dpt.$mode.$corner.sdc
 set stream [open $sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $stream] \n] {^\s*set_driving_cell}]
 close $stream
-set model_sdc $::env(HANDOFF_SCRATCH)/kiewa_dpt.model.$corner.sdc
+set model_sdc $::env(HANDOFF_SCRATCH)/kiewa_dpt.model.$mode.$corner.sdc
 set stream [open $model_sdc w]
 puts $stream [join $lines \n]
 close $stream
@@ -31,8 +32,13 @@ read_sdc $model_sdc
 # Views
 # --------------------------------------------------------------------------
 
-write_timing_model -library_name kiewa_dpt_$corner -cell_name kiewa_dpt $out_dir/kiewa_dpt_$corner.lib
+# Shift mode gets models of its own, because the ring domain then runs on
+# clk through the clock mux and its ports have no arc from ring_clk. The
+# models go to the scratch folder, and the margins of the port check turn
+# them into the hand-off files.
+set name [expr {$mode eq "func" ? "kiewa_dpt_$corner" : "kiewa_dpt_shift_$corner"}]
+write_timing_model -library_name $name -cell_name kiewa_dpt $::env(HANDOFF_MODEL_DIR)/$name.lib
 
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/kiewa_dpt.lef
 }

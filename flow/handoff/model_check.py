@@ -45,10 +45,111 @@ FIGURES = {
 }
 
 
+# --------------------------------------------------------------------------
+# Margins on the written models
+# --------------------------------------------------------------------------
+
+# Model pin that each clock of the constraints is defined on
+CLOCK_PINS = {"clk": "clk", "ring_core": "ring_clk"}
+
+
+def block_end(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise ValueError("unbalanced group")
+
+
+def shift_values(group, tables, offset):
+    def shift_table(match):
+        body = re.sub(r"-?\d+(\.\d*)?(e-?\d+)?", lambda number: f"{float(number.group(0)) + offset:.5f}",
+                      match.group(2))
+        return match.group(1) + body + match.group(3)
+    pattern = r"((?:%s)\s*\([^)]*\)\s*\{[^}]*?values\s*\()([^)]*)(\))" % "|".join(tables)
+    return re.subn(pattern, shift_table, group)
+
+
+def add_margins(raw, netlist, model, output):
+    text = raw.read_text()
+    margins = 0
+    for key, (direction, net_slack, _, _) in sorted(netlist.items()):
+        port, check, clock, kind = key
+        if key not in model or check == "none":
+            continue
+        difference = model[key][1] - net_slack
+        if difference <= 0:
+            continue
+
+        # Round up to the next picosecond. Input checks grow, early output
+        # arcs shrink and late output arcs grow.
+        offset = (int(difference * 1000) + 1) / 1000
+        pin_match = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(port), text)
+        if clock not in CLOCK_PINS or not pin_match:
+            raise ValueError(f"no model arc for {port} {check} {clock}")
+        pin_start, pin_end = pin_match.start(), block_end(text, pin_match.start())
+        pin_text = text[pin_start:pin_end]
+        if direction == "input":
+            timing_type = "setup_rising" if check == "max" else "hold_rising"
+            tables, sign = ("rise_constraint", "fall_constraint"), 1
+        else:
+            timing_type = "rising_edge"
+            tables, sign = ("cell_rise", "cell_fall"), (1 if check == "max" else -1)
+        groups = []
+        position = 0
+        while True:
+            found = re.compile(r"\btiming\s*\(\s*\)\s*\{").search(pin_text, position)
+            if not found:
+                break
+            end = block_end(pin_text, found.start())
+            group = pin_text[found.start():end]
+            related = re.search(r'related_pin\s*:\s*"?(\w+)"?', group)
+            kind_match = re.search(r"timing_type\s*:\s*(\w+)", group)
+            if related and kind_match and related.group(1) == CLOCK_PINS[clock] and kind_match.group(1) == timing_type:
+                groups.append((found.start(), end, "sdf_cond" in group))
+            position = end
+
+        # The early times of an output stand in the group with an sdf_cond
+        if direction == "output" and any(early for _, _, early in groups):
+            groups = [item for item in groups if item[2] == (check == "min")]
+        if not groups:
+            raise ValueError(f"no {timing_type} arc from {CLOCK_PINS[clock]} at {port}")
+        for start, end, _ in reversed(groups):
+            shifted, count = shift_values(pin_text[start:end], tables, sign * offset)
+            if not count:
+                raise ValueError(f"no table in the {timing_type} arc at {port}")
+            pin_text = pin_text[:start] + shifted + pin_text[end:]
+        text = text[:pin_start] + pin_text + text[pin_end:]
+        margins += 1
+    output.write_text(text)
+    return margins
+
+
+def write_models(args):
+    for mode in MODES:
+        for corner in CORNERS:
+            session = f"{mode}.{corner}"
+            name = f"kiewa_dpt_{corner}.lib" if mode == "func" else f"kiewa_dpt_shift_{corner}.lib"
+            netlist = read_result(args.results / f"netlist.{session}.tsv", "netlist", mode, corner)
+            model = read_result(args.raw_results / f"model.{session}.tsv", "model", mode, corner)
+            margins = add_margins(args.raw_models / name, netlist, model, args.models / name)
+            print(f"model_check: {name} takes margins on {margins} port checks")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", type=Path, required=True)
+    parser.add_argument("--raw-results", type=Path)
+    parser.add_argument("--raw-models", type=Path)
+    parser.add_argument("--models", type=Path)
     args = parser.parse_args()
+    if args.raw_models:
+        return write_models(args)
 
     failures = []
     notes = []
