@@ -12,6 +12,8 @@ HANDOFF_JOBS    ?= 3
 
 HANDOFF_LANE_IN := $(BUILD)/dpt_lane
 HANDOFF_TOP_IN  := $(BUILD)/kiewa_dpt
+HANDOFF_IN_dpt_lane  = $(HANDOFF_LANE_IN)
+HANDOFF_IN_kiewa_dpt = $(HANDOFF_TOP_IN)
 HANDOFF_INPUTS  := $(foreach level,$(HANDOFF_LANE_IN) $(HANDOFF_TOP_IN),$(addprefix $(level)/final.,odb def v gds)) \
                    $(HANDOFF_LANE_IN)/dpt_lane.lef $(foreach corner,slow typ fast,$(HANDOFF_LANE_IN)/dpt_lane_$(corner).lib)
 
@@ -36,8 +38,11 @@ HANDOFF_RC_slow := max
 HANDOFF_RC_typ  := nom
 HANDOFF_RC_fast := min
 
-# Sign-off runs whose slack the fresh sessions must reproduce
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+# Sign-off runs whose slack the fresh sessions must reproduce. An ECO's runs
+# have folders of their own, named apart from the level.
+HANDOFF_SIGNOFF      ?= $(BUILD)/signoff
+HANDOFF_SIGNOFF_LANE ?= $(HANDOFF_SIGNOFF)/dpt_lane
+HANDOFF_SIGNOFF_TOP  ?= $(HANDOFF_SIGNOFF)/kiewa_dpt
 
 .PHONY: handoff handoff-inputs handoff-check
 .PHONY: $(addprefix handoff-spef.,$(HANDOFF_LEVELS)) $(addprefix handoff-sdc.,$(HANDOFF_SESSIONS))
@@ -85,7 +90,7 @@ handoff-inputs:
 # router's own extractor, on the same rules, gave the lane 0.10 ns less
 # setup slack at slow than sign-off.
 $(addprefix handoff-spef.,$(HANDOFF_LEVELS)): handoff-spef.%:
-	HANDOFF_LEVEL=$* HANDOFF_DIR=$(HANDOFF_DIR)/$* HANDOFF_DEF=$(BUILD)/$*/final.def \
+	HANDOFF_LEVEL=$* HANDOFF_DIR=$(HANDOFF_DIR)/$* HANDOFF_DEF=$(HANDOFF_IN_$*)/final.def \
 		HANDOFF_LEFS="$(call handoff_lefs,$*)" \
 		openroad -no_splash -no_init -threads 1 -exit flow/handoff/parasitics.tcl \
 		> $(HANDOFF_LOGS)/spef.$*.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/spef.$*.log; exit 1; }
@@ -103,7 +108,7 @@ $(addprefix handoff-spef.,$(HANDOFF_LEVELS)): handoff-spef.%:
 $(addprefix handoff-sdc.,$(HANDOFF_SESSIONS)): handoff-sdc.%:
 	HANDOFF_LEVEL=$(call handoff_part,$*,1) HANDOFF_MODE=$(call handoff_part,$*,2) \
 		HANDOFF_CORNER=$(call handoff_part,$*,3) HANDOFF_DIR=$(HANDOFF_DIR)/$(call handoff_part,$*,1) \
-		HANDOFF_DEF=$(BUILD)/$(call handoff_part,$*,1)/final.def HANDOFF_LANE_DIR=$(HANDOFF_DIR)/dpt_lane \
+		HANDOFF_DEF=$(HANDOFF_IN_$(call handoff_part,$*,1))/final.def HANDOFF_LANE_DIR=$(HANDOFF_DIR)/dpt_lane \
 		HANDOFF_LEFS="$(call handoff_lefs,$(call handoff_part,$*,1))" \
 		HANDOFF_SPEF=$(HANDOFF_DIR)/$(call handoff_part,$*,1)/$(call handoff_part,$*,1)_$(HANDOFF_RC_$(call handoff_part,$*,3)).spef \
 		openroad -no_splash -no_init -threads 1 -exit flow/handoff/constraints.tcl > $(HANDOFF_LOGS)/sdc.$*.log 2>&1 || \
@@ -190,5 +195,7 @@ $(addprefix handoff-session.,$(HANDOFF_SESSIONS)): handoff-session.%:
 handoff-check:
 	@mkdir -p $(HANDOFF_DIR)/check $(HANDOFF_LOGS)
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-session.,$(HANDOFF_SESSIONS))
-	@python3 flow/handoff/compare.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
+	@python3 flow/handoff/compare.py --handoff $(HANDOFF_DIR) \
+		--run dpt_lane=$(HANDOFF_SIGNOFF_LANE) --run kiewa_dpt=$(HANDOFF_SIGNOFF_TOP) \
+		--source dpt_lane=$(HANDOFF_LANE_IN) --source kiewa_dpt=$(HANDOFF_TOP_IN) \
 		> $(HANDOFF_DIR)/check.txt 2>&1; status=$$?; cat $(HANDOFF_DIR)/check.txt; exit $$status

@@ -6,6 +6,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -28,14 +29,25 @@ def expected_files(level):
 
 
 # Hand-off copies whose checksum sign-off must have recorded as its input
-SIGNED_INPUTS = {
-    "dpt_lane": {"dpt_lane/dpt_lane.gds": "build/dpt_lane/final.gds"},
-    "kiewa_dpt": {
-        "kiewa_dpt/kiewa_dpt.gds": "build/kiewa_dpt/final.gds",
-        "dpt_lane/dpt_lane.lef": "build/dpt_lane/dpt_lane.lef",
-        **{f"dpt_lane/dpt_lane_{corner}.lib": f"build/dpt_lane/dpt_lane_{corner}.lib" for corner in CORNERS},
-    },
-}
+def signed_inputs(lane, top):
+    return {
+        "dpt_lane": {"dpt_lane/dpt_lane.gds": f"{lane}/final.gds"},
+        "kiewa_dpt": {
+            "kiewa_dpt/kiewa_dpt.gds": f"{top}/final.gds",
+            "dpt_lane/dpt_lane.lef": f"{lane}/dpt_lane.lef",
+            **{f"dpt_lane/dpt_lane_{corner}.lib": f"{lane}/dpt_lane_{corner}.lib" for corner in CORNERS},
+        },
+    }
+
+
+def level_paths(pairs, default):
+    paths = dict(default)
+    for pair in pairs:
+        level, _, path = pair.partition("=")
+        if level not in LEVELS or not path:
+            raise SystemExit(f"handoff: bad level path {pair}")
+        paths[level] = path
+    return paths
 
 
 def checksum(path):
@@ -56,8 +68,14 @@ def least_slack(report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", type=Path, required=True)
-    parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--signoff", type=Path, default=Path("build/signoff"))
+    parser.add_argument("--run", action="append", default=[], help="LEVEL=FOLDER of a sign-off run")
+    parser.add_argument("--source", action="append", default=[], help="LEVEL=FOLDER of the final files")
     args = parser.parse_args()
+    runs = {level: Path(path) for level, path in
+            level_paths(args.run, {level: args.signoff / level for level in LEVELS}).items()}
+    sources = level_paths(args.source, {level: f"build/{level}" for level in LEVELS})
+    signed_copies = signed_inputs(os.path.normpath(sources["dpt_lane"]), os.path.normpath(sources["kiewa_dpt"]))
 
     failures = []
     rows = []
@@ -77,7 +95,7 @@ def main():
 
     # Sessions against sign-off
     for level in LEVELS:
-        report = args.signoff / level / "report.json"
+        report = runs[level] / "report.json"
         try:
             signoff = json.loads(report.read_text())
             figures = signoff["figures"]
@@ -88,7 +106,7 @@ def main():
 
         # Sign-off must have timed the same layout and lane views
         recorded = signoff.get("inputs", {})
-        for copy, source in SIGNED_INPUTS[level].items():
+        for copy, source in signed_copies[level].items():
             path = args.handoff / copy
             if path.is_file() and recorded.get(source) != checksum(path):
                 failures.append(f"{copy} is not the {source} that sign-off of {level} read")
@@ -110,7 +128,7 @@ def main():
                 for line in lines[1:]:
                     failures.append(f"{session} {line.replace(chr(9), ' ')}")
 
-                timing = args.signoff / level / "timing" / mode / full
+                timing = runs[level] / "timing" / mode / full
                 try:
                     signed = {
                         "setup": figures[f"setup_slack_{mode}_{full}_ns"],
