@@ -194,7 +194,10 @@ File                            Content
                                 filler cells
 ``LEVEL.lef``                   abstract with signal pins, supply pins and
                                 obstructions on Metal1 to TopMetal2
-``LEVEL_{slow,typ,fast}.lib``   timing model, one corner a session
+``LEVEL_{slow,typ,fast}.lib``   timing model, one corner a session, for
+                                ``func`` (section 12)
+``kiewa_dpt_shift_{slow,typ,``  top timing model for ``shift``
+``fast}.lib``
 ``LEVEL.v``                     final netlist
 ``LEVEL_{max,nom,min}.spef``    parasitics for slow, typical and fast
 ``LEVEL.MODE.CORNER.sdc``       constraints by mode (``func``, ``shift``) and
@@ -217,7 +220,48 @@ analyses.
 The top's GDS holds filler cells only. Metal, active and poly fill have not
 been drawn, and the density rules have not been run.
 
-12 Power
+12 Top timing models
+====================
+
+The top's Liberty models hold one cell, ``kiewa_dpt``, with setup and hold
+arcs at every input and clock-to-output arcs at every output, written from
+the routed top with the lane models and the hand-off parasitics. Each mode
+has models of its own. In ``shift`` the ring ports are timed from ``clk``,
+because the clock mux then clocks the ring domain from the core pin, and the
+``func`` models have no arc from ``clk`` at those ports. A chip that times
+scan shift must therefore load ``kiewa_dpt_shift_CORNER.lib``.
+
+``make handoff`` times every port of the top twice in each mode and corner,
+once on the top netlist with the lane models and once on the model placed in
+a wrapper, both with the hand-off constraints and parasitics of that
+corner. The ring's generated clock is then defined on the model's
+``ring_clk`` pin. A model written by the router is optimistic at several
+ports, so each port check on which it gives more slack than the netlist
+takes that difference, rounded up to the next picosecond, as a margin in the
+hand-off model. The check then fails on any port check that a hand-off model
+makes more than 5 ps easier than the netlist, and on any check that the
+model lacks. The causes of the margins are given below, from run 02 of the
+hand-off records on release 1.0's hand-off.
+
+========================================= ==================== ===================
+Cause                                     Ports                Margin at slow (ns)
+========================================= ==================== ===================
+A bound that ignores clock latency        ``rst_n``,           up to 2.49 (func),
+(resets, clock-domain crossing) meets an  ``ring_rst_n``,      2.83 (shift)
+arc that has the latency taken off        ``scan_in[39]``
+The model's pin loads and arcs stand in   ``rf_*``, outputs,   up to 0.131
+for the port nets and the clock tree,     ``scan_in``
+which the netlist times with their
+parasitics
+========================================= ==================== ===================
+
+The margins hold at the drivers and loads of the hand-off constraints
+(section 7). With them the models are at most 1.6 ps optimistic and up to
+169 ps pessimistic, on the latest ``rf_data`` arrival at slow. A chip that
+drives or loads a port differently, or that times a reset as a synchronous
+input, should time that port from the netlist.
+
+13 Power
 ========
 
 At the activity of the sustained workload run, the sign-off power check
@@ -225,16 +269,15 @@ gives 232 mW for the block at the typical corner, of which the 18 memories take 
 VSS over both levels, against the limit of 3% a rail, which the floorplan
 document shares out as 1.5% to the lane and 1.5% to the top.
 
-13 Open items
+14 Open items
 =============
 
 The items below are open at hand-off.
 
 - Metal fill and the density rules have not been run on the block.
-- The top's timing models and abstract are written from the routed top but
-  not timed against its netlist. The model writer leaves out exceptions that
-  end on a clock pin, so the models can be tighter than the block on the two
-  clock-domain crossings.
+- The top's abstract is not checked against its layout beyond its outline
+  and pins. The timing models' margins are checked only at the drivers and
+  loads of the hand-off constraints.
 - Port 39 mixes the ring-domain flops with core flops in one chain, and so
   crosses from the ring domain into the core domain once.
 - The least hold margin at the fast corner is +0.102 ns inside the lanes and
