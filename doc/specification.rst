@@ -162,24 +162,34 @@ is held between 0 and half a sample.
 
    den = e2 - e1
    num = e0 - 2*e1 + e2
-   m   = 0                                   if den <= 0 or num <= 0
+   m   = 128                                 if den <= 0 and e0 > e1
+   m   = 0                                   else if den <= 0 or num <= 0
    m   = 128                                 else if num >= den
    m   = floor(128*num / den)                otherwise
    off = +m at t = 0, -m at t = LAGS-1
 
-A cost that falls or stays level going inward (``den`` not positive) leaves
-the lines without a vertex inward of the edge, and a vertex at or beyond the
+The quotient is truncated toward the edge lag. Where the cost falls from the
+edge lag inward and does not rise again by the second lag (``den`` not
+positive, ``e0 > e1``), the minimum lies inward of the range and the offset
+takes the full half sample. Where the cost is level or rises from the edge
+lag and the inner line does not rise (``den`` not positive, ``e0 <= e1``),
+the lines have no vertex inward of the edge, and a vertex at or beyond the
 edge lag (``num`` not positive) lies outside the range, so both give offset
-0. For costs ``m + k*|x - d|`` with ``0 <= d <= 0.5`` the rule returns
-``d`` exactly, because ``den = k`` and ``num = 2*k*d``. Release 1.0 gave
+0. For costs ``f + k*|x - d|`` with ``0 <= d <= 0.5`` the rule returns
+``floor(256*d)``, because ``den = k`` and ``num = 2*k*d``. Release 1.0 gave
 offset 0 at both edge lags.
+
+Three costs on one side of the minimum cannot tell a cost floor (noise, or
+the truncation of ``cost_shift``) from an offset. At a true delay of 0 the
+rule can therefore return a positive offset where release 1.0 returned 0
+(costs 0, 1 and 3 give +64, a quarter sample).
 
 The equal-slope rule was chosen with the reference model on the displacement
 ramp of the ``edges`` run, where post is pre delayed by linear interpolation
-and the cost is therefore close to a V about the true delay. A one-sided
-parabola through the same three costs was the other candidate. The table
-below gives the worst error over every sample of the ramp, edge lags
-included.
+and the cost between adjacent lags is therefore close to a V about the true
+delay. A one-sided parabola through the same three costs was the other
+candidate. The table below gives the worst sample of that one stimulus over
+the whole ramp, edge lags included. These figures are not bounds.
 
 ==================================== ==================== ====================
 Edge rule                            Displacement error   Strain deviation
