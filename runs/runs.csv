@@ -28,3 +28,4 @@ kiewa_dpt,reports/04-clock-report,1aeeda2,clock-report,,,0.082,,,
 dpt_lane,reports/paths-02,1aeeda2,paths,0.504,,0.102,,,
 kiewa_dpt,reports/paths-02,1aeeda2,paths,0.142,,0.122,,,
 kiewa_dpt,10-release-1.0,eeb9044,signoff,0.142,0.000,0.122,,0,439330
+kiewa_dpt,handoff/02-models,6d5bfae,handoff,0.142,0.000,0.123,,,
