@@ -142,8 +142,8 @@ signoff-top-quick: $(TOP_LAYOUT)/final.def
 # reads, the project's own checks and the reports. Each step is a make of
 # its own, so that the top's synthesis and layout find the lane views that
 # the step before it wrote.
-.PHONY: signoff
-signoff:
+.PHONY: signoff-release
+signoff-release:
 	$(MAKE) --no-print-directory route-lane gds-lane views-lane
 	$(MAKE) --no-print-directory gds-top image-top
 	@status=0; \
