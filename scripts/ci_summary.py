@@ -5,6 +5,7 @@
 import sys
 
 path = sys.argv[1]
+expected = int(sys.argv[2]) if len(sys.argv) > 2 else 0
 passed = 0
 failed = 0
 with open(path) as results:
@@ -23,6 +24,9 @@ with open(path) as results:
 if passed + failed == 0:
     print("no result was written")
     failed = 1
+if expected and passed + failed != expected:
+    print(f"{passed + failed} results for {expected} steps")
+    failed += max(expected - passed - failed, 1)
 
 print(f"ci: {passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)
