@@ -160,6 +160,7 @@ signoff-top-eco: $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.gds
 signoff-eco:
 	$(MAKE) --no-print-directory eco-layouts
 	@status=0; \
+	$(MAKE) --no-print-directory release-1.0-check || status=1; \
 	$(MAKE) --no-print-directory signoff-lane-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) handoff || status=1; \
@@ -183,6 +184,19 @@ eco-frozen: $(ECO_LANE_DIR)/final.def $(ECO_TOP_DIR)/final.def
 	python3 scripts/eco_frozen.py --start $(TOP_LAYOUT)/final.def --removed $(ECO_TOP_DIR)/reports/removed_cells.txt \
 		--reason "the release 1.1 edge-fit ECO removes the gates of the fits' first stage that it replaces, and no other start cell moves" \
 		--out signoff/kiewa_dpt_eco.frozen.toml
+
+# --------------------------------------------------------------------------
+# Release 1.0 rebuilt
+# --------------------------------------------------------------------------
+
+# The final DEFs of run 10 of the top records, which the ECO starts from.
+# A rebuild of release 1.0 must give them byte for byte.
+.PHONY: release-1.0-check
+release-1.0-check:
+	@sed 's|  build/|  $(BUILD)/|' runs/eco/release-1.0-final.sha256 | sha256sum -c - > $(ECO_DIR)/release-1.0-check.txt 2>&1; \
+		status=$$?; cat $(ECO_DIR)/release-1.0-check.txt; \
+		[ $$status -eq 0 ] && echo "release 1.0 final DEFs PASS, equal to run 10" || echo "release 1.0 final DEFs FAIL, not those of run 10"; \
+		exit $$status
 
 # --------------------------------------------------------------------------
 # Both releases
