@@ -74,3 +74,41 @@ S5    A registered ``trk_ready`` at the lane pin loses or          serious   ``t
 S6    An ``rf_first`` at beat 542 or 543 abandoned a line that     minor     A line is complete once beat 541 is accepted. A later flag   ``framing`` (flags at beats 541, 542 and 543)
       may already have been sent.                                            sets the error bit and the line is still output.
 ===== ============================================================ ========= ============================================================ ====================================================
+
+3 Release 1.1 edge fit
+======================
+
+The edge-lag fit of release 1.1 (specification, sections 2.4 and 2.5) was
+reviewed before its RTL was written, by working the track moving between
+the edge lag and two lags inward, lag ``LAGS``-1 at 13 lags, zero and
+negative denominators, ties, saturated costs, the clamp, abandoned lines,
+configuration changes at the line boundary and each reset in mid-line
+through the rule and the release 1.0 pipeline. Abandoned lines,
+configuration changes and resets gave no fault, because the change adds no
+state and no memory read. The table below lists the faults that were shown
+and the test that covers each. Tests of the ``edges`` run and the model
+self-test are those of the release 1.1 testbench.
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+E1    At lag 0 the costs 20, 10, 10 gave offset 0 while 20, 10,    moderate  The full half sample where the inner line does not rise and  model self-test (20,10,10), (20,10,0), (20,10,11)
+      11 gave +128, so one count of cost moved the output by half            the cost falls from the edge lag inward.                     and (63,40,40) at both edges, 16 and 13 lags;
+      a sample, although the lower costs lay inward.                                                                                      ``edges`` (lanes held at penalty 255 reach the case
+                                                                                                                                          at lag 0 and at the top edge)
+E2    A cost floor reads as an offset: costs 0, 1 and 3 at a true  minor     None, since three costs on one side cannot tell a floor      model self-test (0,1,3) gives 64 at both edges;
+      delay of 0 give +64, where release 1.0 gave exactly 0.                 from an offset. The limit is stated in section 2.5.          ``edges`` reports the worst error of a lane held
+                                                                                                                                          at delay 0 under noise (not bounded)
+E3    The rule's figures were single draws of one stimulus and     minor     The run record of the choice gives the commit, the seed and  run 01 of the ECO records; the ECO sign-off goals
+      named no run. Other seeds give other worst samples.                    the copy of the model, and section 2.5 calls the figures     on the ``edges`` figures
+                                                                             worst samples, not bounds.
+E4    The text used one name for the offset and for the cost       minor     The floor is named ``f``, and a V returns ``floor(256*d)``.  text only
+      floor, and claimed an exact result where the quotient is
+      truncated.
+E5    The release 1.0 documents still said that both edge lags     minor     Finding R1, the verification summary and the README name     text only
+      give offset 0.                                                         release 1.1's rule.
+===== ============================================================ ========= ============================================================ ====================================================
+
+Finding R1 of the first review holds for release 1.0. From release 1.1 the
+edge lags follow the rule of section 2.5, and the parabola's zero case stays
+for the inner lags.
