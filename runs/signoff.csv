@@ -13,6 +13,22 @@ dpt_lane,setup_slack_ns,0.504107
 dpt_lane,synth_cells,18420
 dpt_lane,timed_endpoints,11742
 dpt_lane,wire_length_um,1.35623e+06
+dpt_lane_eco,bench_latency_cycles,551
+dpt_lane_eco,bench_ramp_error_samples,0.295
+dpt_lane_eco,bench_ramp_strain_deviation,85
+dpt_lane_eco,bench_samples_per_cycle,3.765
+dpt_lane_eco,cell_area_um2,374949
+dpt_lane_eco,core_area_um2,1.27713e+06
+dpt_lane_eco,die_area_um2,1.29664e+06
+dpt_lane_eco,excepted_endpoints,0
+dpt_lane_eco,exceptions,4
+dpt_lane_eco,hold_slack_ns,0.105153
+dpt_lane_eco,period_ns,8.7
+dpt_lane_eco,power_mw,47.0748
+dpt_lane_eco,setup_slack_ns,0.494855
+dpt_lane_eco,synth_cells,18650
+dpt_lane_eco,timed_endpoints,11742
+dpt_lane_eco,wire_length_um,1.37463e+06
 kiewa_dpt,bench_latency_cycles,551
 kiewa_dpt,bench_samples_per_cycle,3.765
 kiewa_dpt,cell_area_um2,439330
@@ -28,3 +44,20 @@ kiewa_dpt,setup_slack_ns,0.141817
 kiewa_dpt,synth_cells,16864
 kiewa_dpt,timed_endpoints,17309
 kiewa_dpt,wire_length_um,1.70802e+06
+kiewa_dpt_eco,bench_latency_cycles,551
+kiewa_dpt_eco,bench_ramp_error_samples,0.295
+kiewa_dpt_eco,bench_ramp_strain_deviation,85
+kiewa_dpt_eco,bench_samples_per_cycle,3.765
+kiewa_dpt_eco,cell_area_um2,444675
+kiewa_dpt_eco,core_area_um2,1.37752e+06
+kiewa_dpt_eco,die_area_um2,6.90799e+06
+kiewa_dpt_eco,excepted_endpoints,568
+kiewa_dpt_eco,exceptions,12
+kiewa_dpt_eco,hold_slack_ns,0.121438
+kiewa_dpt_eco,max_delays_ns,8.7
+kiewa_dpt_eco,period_ns,8.7
+kiewa_dpt_eco,power_mw,232.986
+kiewa_dpt_eco,setup_slack_ns,0.14155
+kiewa_dpt_eco,synth_cells,17433
+kiewa_dpt_eco,timed_endpoints,17317
+kiewa_dpt_eco,wire_length_um,1.72785e+06
