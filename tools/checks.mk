@@ -65,7 +65,8 @@ check-scan: check-netlist
 # pass line.
 XPROP_DIR  = $(CHECKS_DIR)/xprop
 XPROP_SIM  = timeout 900 poppy sim -nospecify --timescale 1ns/1ps --top xprop_tb --seed 1 --cache $(XPROP_DIR)/cache
-XPROP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_DESIGN ?= design.json
+XPROP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(XPROP_DESIGN)"))["files"]))')
 
 check-xprop: check-netlist
 	@rm -rf $(CHECKS_DIR)/xprop.txt $(XPROP_DIR)/*.log $(XPROP_DIR)/*.status && mkdir -p $(XPROP_DIR)
