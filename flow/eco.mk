@@ -164,7 +164,7 @@ signoff-eco:
 	$(MAKE) --no-print-directory signoff-lane-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) handoff || status=1; \
-	$(MAKE) --no-print-directory -f tools/checks.mk BUILD=$(ECO_DIR) checks || status=1; \
+	$(MAKE) --no-print-directory -f tools/checks.mk BUILD=$(ECO_DIR) XPROP_DESIGN=$(ECO_SRC)/design.json checks || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) clock-windows || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) clock-report || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) path-classes || status=1; \
