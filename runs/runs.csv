@@ -29,3 +29,5 @@ dpt_lane,reports/paths-02,1aeeda2,paths,0.504,,0.102,,,
 kiewa_dpt,reports/paths-02,1aeeda2,paths,0.142,,0.122,,,
 kiewa_dpt,10-release-1.0,eeb9044,signoff,0.142,0.000,0.122,,0,439330
 kiewa_dpt,handoff/02-models,6d5bfae,handoff,0.142,0.000,0.123,,,
+dpt_lane,eco/02-edge-fit-eco,9d0014c,signoff,0.495,0.000,0.105,,0,374949
+kiewa_dpt,eco/02-edge-fit-eco,9d0014c,signoff,0.142,0.000,0.121,,0,444675
