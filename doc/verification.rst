@@ -259,8 +259,82 @@ The weaknesses below are known and not covered.
   exactly only in quiet periods.
 - The fit's clamp at plus or minus one half is reached only in the model's
   self-test, not through the RF input.
-- The edge rule of review finding R1 still leaves a step in the ramp run. While
-  the true delay is below half a sample the track stays at lag 0 with offset
-  0, and displacement then steps by about half a sample when the track leaves
-  lag 0, which gives a strain deviation of about 368/4096. The run bounds the
-  error at 0.55 samples and 450/4096 over the whole line.
+- In release 1.0 the edge rule of review finding R1 leaves a step in the
+  ramp run. While the true delay is below half a sample the track stays at
+  lag 0 with offset 0, and displacement then steps by about half a sample
+  when the track leaves lag 0, which gives a strain deviation of 368/4096.
+  The release 1.0 run bounds the error at 0.55 samples and 450/4096 over the
+  whole line. Release 1.1 removes the step (section 5).
+
+5 Release 1.1
+=============
+
+Release 1.1 changes the edge lags of the fit (specification, sections 2.4
+and 2.5). Its RTL, model and testbench changes are patches that ``make
+eco-source`` applies to a copy of the release 1.0 sources, and its sign-off
+configurations run that copy. The release 1.0 files above stay as they are.
+
+5.1 Testbench changes
+---------------------
+
+The model reports the cost two lags inward at an edge lag and applies the
+edge rule. Its self-test works every branch of the rule at both edges for 16
+and for 13 lags (edge lag 12, two lags inward 10): a denominator that is zero
+or negative with the cost falling, rising and level, a numerator that is zero
+or negative, the clamp at and above ``num = den``, truncation, ties, costs at
+63, and a held track through the backtrack that gives ``256*12 - 128``. The
+``edges`` run holds every sample of the ramp, edge lags included, to 0.35
+samples and 150/4096, taken from the design's own output words, and prints
+both as ``FIGURE`` lines, on which the release 1.1 sign-off configurations set
+their goals. It counts each outcome of the edge rule at both edge lags (the
+full half sample for a cost falling inward, zero for each of the two zero
+conditions, the clamp and a quotient) and the track stepping to two lags
+inward and back at both edges, and fails if any is never reached. Each line
+of the run now starts on its own configuration; in release 1.0 some lines of
+the run queued behind later configuration writes and ran on another one.
+
+The table gives the run's figures in sign-off's bench (ECO run 02, commit
+9d0014c, and release 1.0's run 10).
+
+================================== ============ ============
+Figure                             Release 1.0  Release 1.1
+================================== ============ ============
+Ramp error, every sample           0.501        0.295
+Ramp error, off lag 0              0.274        0.274
+Ramp strain deviation              368/4096     85/4096
+Strain deviation, off lag 0        82/4096      82/4096
+================================== ============ ============
+
+With the release 1.0 RTL the patched testbench fails ``edges`` at 0.501 and
+368 and ten of its other eleven runs, because their speckle lines reach the
+edge lags, where the two releases differ. With the model's edge offset set
+back to 0 in a scratch copy, those ten runs pass on the release 1.0 RTL, so
+the edge rule is the only difference.
+
+5.2 Coverage, mutants and equivalence
+-------------------------------------
+
+Sign-off's checks of ECO run 02 give 100% of lines (793 of 793) and branches
+(380 of 380) at the top, 30 of 30 mutants over all modules and 17 of 20 in
+control logic, with the three survivors of section 2. The lane's own run
+caught 29 of 30 and 19 of 20, with the two survivors of release 1.0's lane
+run in the backtracker's issue and fill logic (section 5.3). Each final
+netlist was proved equal to the patched synthesis and matched to the patched
+RTL by sign-off's ``equiv`` and ``rtl`` checks.
+
+5.3 Weaknesses
+--------------
+
+- The ramp bounds hold for the run's one stimulus (seed 1), which sign-off
+  runs. Over seeds 1 to 8 of ``edges`` on the patched RTL the design matched
+  the model every time, but the worst ramp error was 0.295 to 0.398 samples
+  and the strain deviation 85 to 172/4096, so seeds 2 to 6 exceed 0.35 or
+  150. The worst samples come from the inner lags' parabola as well as from
+  the edges (release 1.0's own bound off lag 0 was also exceeded by one seed
+  of an independent port of the model).
+- At a true delay of 0 a cost floor reads as an offset (review finding E2).
+  A lane of ``edges`` held at delay 0 under noise reports a worst error of
+  0.191 samples, which is reported and not bounded.
+- The lane survivors of mutant testing, ``'!armed' stuck at 1`` in the
+  backtracker's start and ``'!kept_valid[index]' stuck at 1`` in its fill,
+  survived in release 1.0's lane run as well.
