@@ -318,7 +318,8 @@ Sign-off's checks of ECO run 02 give 100% of lines (793 of 793) and branches
 (380 of 380) at the top, 30 of 30 mutants over all modules and 17 of 20 in
 control logic, with the three survivors of section 2. The lane's own run
 caught 29 of 30 and 19 of 20, with the two survivors of release 1.0's lane
-run in the backtracker's issue and fill logic (section 5.3). Each final
+run in the backtracker's start and fill logic, which no port can show
+(section 5.3). Each final
 netlist was proved equal to the patched synthesis and matched to the patched
 RTL by sign-off's ``equiv`` and ``rtl`` checks.
 
@@ -335,6 +336,21 @@ RTL by sign-off's ``equiv`` and ``rtl`` checks.
 - At a true delay of 0 a cost floor reads as an offset (review finding E2).
   A lane of ``edges`` held at delay 0 under noise reports a worst error of
   0.191 samples, which is reported and not bounded.
-- The lane survivors of mutant testing, ``'!armed' stuck at 1`` in the
-  backtracker's start and ``'!kept_valid[index]' stuck at 1`` in its fill,
-  survived in release 1.0's lane run as well.
+- Two lane mutants survive in release 1.0's and release 1.1's lane runs,
+  and no sequence at the top's ports can show either, so no test was added.
+  ``'!kept_valid[index]' stuck at 1`` reaches only the fill of the last of
+  the five output entries. It would show only if a word arrived while all
+  five entries were held, but the backtracker issues a read only while fewer
+  than five reads are in flight or held, and that count falls only by a pop.
+  An unbounded property check of ``dpt_backtrack`` with every input free
+  proved that the case never occurs, and failed on the legal fill of entry 4
+  when the property was weakened (a scratch harness, not in the repository).
+  ``'!armed' stuck at 1`` in ``start_take`` would show only with a track
+  start pending while the backtrack is armed. The lane's input takes beat 541,
+  which completes sample 511 and the next line's track start, only once the
+  read count has reached 512, and the read that brings it there disarms the
+  backtrack. The same property check on the whole lane did not finish in 12
+  minutes, so this one rests on that argument and on 22 probed runs (the
+  twelve runs and ``stalls`` seeds 3 to 12) in which the case never occurred,
+  while the armed state with no credit and no read in flight was reached
+  8,064 to 8,892 times in each ``stalls`` run.
