@@ -251,3 +251,30 @@ A and B at fast (ns)                         0.156, 0.113     0.137, 0.160
 Input hold margin at fast (ns)               0.173            0.125
 Output setup margin at slow (ns)             0.474            0.394
 ============================================ ================ ================
+
+4.5 Release 1.1
+---------------
+
+The edge-fit ECO of release 1.1 kept the lane's and the top's clock trees
+(sign-off's frozen check). Rerouted nets beside the tree and the ECO's new
+loads and buffers still move the extracted arrivals by a few picoseconds,
+so the windows and margins were taken again from the release 1.1 layouts,
+in run 03 of the ECO records. The windows of the hand-off lane views of
+release 1.1 are these. The table gives the figures that moved.
+
+============================================ ================ ================
+Figure                                       Release 1.0      Release 1.1
+============================================ ================ ================
+``clk`` pin, leading, slow (ns)              1.198 to 1.354   1.196 to 1.354
+``clk`` pin, leading, fast (ns)              0.521 to 0.598   0.520 to 0.598
+Inside, all flops, leading, slow (ns)        1.364 to 1.634   1.364 to 1.648
+Inside, all flops, leading, fast (ns)        0.573 to 0.704   0.573 to 0.704
+A and B at slow (ns)                         0.336, 0.252     0.333, 0.254
+A and B at fast (ns)                         0.137, 0.160     0.137, 0.160
+Input hold margin at fast (ns)               0.125            0.125
+Output setup margin at slow (ns)             0.394            0.391
+============================================ ================ ================
+
+Every margin stays positive, and the budgets of section 3 hold for release
+1.1 as they stand.
+

@@ -15,7 +15,9 @@ is timed in IHP SG13G2 at 115 MHz (8.70 ns) with 5% OCV at the slow corner
 (1.08 V, 125 C) for setup and at the slow and fast (1.32 V, -40 C) corners for
 hold. The figures below come from run 09 of the top records (commit
 1aeeda2), whose layouts release 1.0 (run 10, commit eeb9044) rebuilt byte
-for byte, unless another run is given.
+for byte, unless another run is given. Release 1.1 changes the fit at the
+edge lags as a logic ECO on release 1.0's layouts, and section 15 gives what
+changes for the chip.
 
 The chip team receives the GDS, the abstract, the timing models, the netlists,
 the parasitics and the constraints of both levels from ``make handoff``
@@ -283,3 +285,42 @@ The items below are open at hand-off.
 - The least hold margin at the fast corner is +0.102 ns inside the lanes and
   +0.122 ns at the top, on memory write data and on the first stage of the
   ring reset synchronizer from ``scan_in[39]``.
+
+15 Release 1.1
+==============
+
+Release 1.1 gives the subsample fit an offset at the edge lags
+(specification, section 2.5). A sample tracked at lag 0 now carries a
+displacement from 0 to +128 and one at lag ``LAGS``-1 one from
+``256*(LAGS-1) - 128`` to ``256*(LAGS-1)``. Ports, widths, beat order and
+line latency (551 cycles) are those of release 1.0. The change was made as a
+logic ECO on the routed databases of release 1.0, so the outline, the pins
+and their order, the clock tree and the placement of every cell that the
+change did not touch are kept, which sign-off's frozen check confirms at both
+levels. ``make signoff`` rebuilds release 1.0, applies the ECO and writes the
+hand-off of release 1.1 into ``build/eco/handoff/``, with the same files as
+section 11, checked in fresh timing sessions and with the top models timed
+against the top netlist as section 12 gives.
+
+The table gives the block's main figures in both releases (release 1.0 from
+run 10 of the top records, release 1.1 from run 03 of the ECO records).
+
+=================================== ============== ==============
+Figure                              Release 1.0    Release 1.1
+=================================== ============== ==============
+Setup slack, slow, lane and top     +0.504, +0.142 +0.495, +0.142
+Hold slack, fast, lane and top      +0.102, +0.122 +0.105, +0.121
+Insertion delay, slow and fast      2.887, 1.241   2.884, 1.240
+Skew, slow and fast                 0.195, 0.105   0.194, 0.104
+Hold-buffer share of cell area      1.62%          1.72%
+Thinnest lane input hold margin     +0.125         +0.125
+Power, workload, typical corner     232.4 mW       233.0 mW
+=================================== ============== ==============
+
+The ECO kept the clock trees of both levels. The lane's published clock
+windows moved by at most 0.022 ns, from the extraction of rerouted nets
+beside the tree, and the clock windows check passes on the release 1.1
+layouts (Kiewa-DPT lane port budgets, section 4.5). The chip's integration of
+release 1.0 therefore stands for release 1.1, with the new GDS, netlists,
+parasitics and timing models in place of the old ones.
+
