@@ -31,3 +31,5 @@ kiewa_dpt,10-release-1.0,eeb9044,signoff,0.142,0.000,0.122,,0,439330
 kiewa_dpt,handoff/02-models,6d5bfae,handoff,0.142,0.000,0.123,,,
 dpt_lane,eco/02-edge-fit-eco,9d0014c,signoff,0.495,0.000,0.105,,0,374949
 kiewa_dpt,eco/02-edge-fit-eco,9d0014c,signoff,0.142,0.000,0.121,,0,444675
+dpt_lane,eco/03-release-1.1,b67c0b3,signoff,0.495,0.000,0.105,,0,374949
+kiewa_dpt,eco/03-release-1.1,b67c0b3,signoff,0.142,0.000,0.121,,0,444675
