@@ -52,7 +52,9 @@ Power, workload (mW)                 47.03        47.07        232.36       232.
 Release 1.0's ramp figures are those of its ``edges`` run, which printed no
 ``FIGURE`` line. The top's mutant figures count the extra bench, and by the
 main bench alone they are 29 of 30 and 17 of 20 in both releases. The
-release bars (``signoff run --release``) were not run on release 1.1.
+release bars (``signoff run --release``, each in its own folder) then passed
+on this build at both levels: ``SIGNOFF PASS dpt_lane_eco: 31 passed`` and
+``SIGNOFF PASS kiewa_dpt_eco: 32 passed``.
 
 Not run here: metal fill and the density rules, ``make bench-random`` and
 ``make bench-netlist`` (release 1.0's testbench), and the typical corner in

@@ -22,6 +22,8 @@ levels and its final DEFs byte for byte those of release 1.0, applied the
 ECO at both levels, gave SIGNOFF PASS on both ECO configurations with
 release 1.0's limits, the frozen tables and the ramp goals, passed every own
 check on the ECO layouts, and wrote and checked the hand-off of release 1.1.
+The sign-off command's release bars (`signoff run --release`) also pass on
+both ECO configurations on that build.
 
 Release 1.0 is commit eeb9044 (run 10 of the top records). The RTL, model,
 testbench and flow scripts of release 1.0 stay in the tree as they were.
