@@ -20,6 +20,8 @@ help:
 -include flow/reports.mk
 -include flow/paths.mk
 -include flow/eco.mk
+-include tests/formal.mk
+-include flow/grade.mk
 
 # ==========================================================================
 # Continuous integration

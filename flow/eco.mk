@@ -197,16 +197,3 @@ release-1.0-check:
 		status=$$?; cat $(ECO_DIR)/release-1.0-check.txt; \
 		[ $$status -eq 0 ] && echo "release 1.0 final DEFs PASS, equal to run 10" || echo "release 1.0 final DEFs FAIL, not those of run 10"; \
 		exit $$status
-
-# --------------------------------------------------------------------------
-# Both releases
-# --------------------------------------------------------------------------
-
-# Release 1.0 from its sources, with its own sign-off, checks and reports,
-# then the ECO of release 1.1 on its routed databases
-.PHONY: signoff
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status

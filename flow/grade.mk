@@ -1,0 +1,102 @@
+# ==========================================================================
+# grade.mk  The 125 MHz grade of release 1.1
+# ==========================================================================
+
+# The grade is built in a tree of its own: the committed flow and sources,
+# release 1.1's patches, and the grade's files from grade/ laid over them.
+# Its stages are release 1.0's make targets run in that tree, so releases
+# 1.0 and 1.1 keep their files and folders as they are.
+GRADE_DIR    := $(BUILD)/g125
+GRADE_TREE   := $(GRADE_DIR)/tree
+GRADE_OUT    := $(GRADE_TREE)/build
+GRADE_MAKE   = $(MAKE) --no-print-directory -C $(GRADE_TREE) BUILD=build NPROC=$(NPROC)
+GRADE_INPUTS := $(shell git ls-files Makefile design.json designs rtl model tb flow scripts constraints \
+                  tests tools signoff eco grade 2>/dev/null)
+
+# --------------------------------------------------------------------------
+# Tree
+# --------------------------------------------------------------------------
+
+.PHONY: grade-source
+grade-source: $(GRADE_DIR)/design.json
+
+$(GRADE_DIR)/source.sum: FORCE
+	$(call stamp,$@,$(GRADE_INPUTS))
+
+$(GRADE_DIR)/design.json: $(GRADE_DIR)/source.sum
+	python3 scripts/grade_source.py --tree $(GRADE_TREE) --designs $(GRADE_DIR) \
+		--overlay grade=. --overlay tools/grade=tools $(ECO_PATCHES)
+
+# --------------------------------------------------------------------------
+# Layouts
+# --------------------------------------------------------------------------
+
+.PHONY: grade-place-lane grade-lane grade-top grade-layouts
+grade-place-lane: grade-source
+	$(GRADE_MAKE) place-lane image-lane
+
+grade-lane: grade-source
+	$(GRADE_MAKE) route-lane gds-lane views-lane
+
+grade-top: grade-lane
+	$(GRADE_MAKE) gds-top image-top
+
+grade-layouts: grade-top
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# Each level's run goes to the tree's sign-off folder, where the hand-off,
+# the own checks and the reports of the tree look for it
+.PHONY: signoff-lane-125 signoff-top-125 signoff-125
+signoff-lane-125:
+	$(SIGNOFF) run signoff/dpt_lane_125.toml -j 8 $(SIGNOFF_ARGS) --out $(GRADE_OUT)/signoff/dpt_lane \
+		> $(GRADE_DIR)/signoff_lane.log 2>&1; status=$$?; tail -3 $(GRADE_DIR)/signoff_lane.log; exit $$status
+
+signoff-top-125:
+	$(SIGNOFF) run signoff/kiewa_dpt_125.toml -j 8 $(SIGNOFF_ARGS) --out $(GRADE_OUT)/signoff/kiewa_dpt \
+		> $(GRADE_DIR)/signoff_top.log 2>&1; status=$$?; tail -3 $(GRADE_DIR)/signoff_top.log; exit $$status
+
+# Both levels from the grade's sources, the command on both, then the
+# hand-off, the own checks and the reports on the grade's layouts
+signoff-125:
+	$(MAKE) --no-print-directory grade-layouts
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane-125 || status=1; \
+	$(MAKE) --no-print-directory signoff-top-125 || status=1; \
+	$(GRADE_MAKE) handoff || status=1; \
+	$(GRADE_MAKE) -f tools/checks.mk checks || status=1; \
+	$(GRADE_MAKE) clock-windows || status=1; \
+	$(GRADE_MAKE) clock-report || status=1; \
+	$(GRADE_MAKE) path-classes || status=1; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Release 1.1 rebuilt
+# --------------------------------------------------------------------------
+
+# The final DEFs of ECO run 03. A rebuild of release 1.1 must give them
+# byte for byte.
+.PHONY: release-1.1-check
+release-1.1-check:
+	@mkdir -p $(ECO_DIR)
+	@sed 's|  build/|  $(BUILD)/|' runs/eco/release-1.1-final.sha256 | sha256sum -c - > $(ECO_DIR)/release-1.1-check.txt 2>&1; \
+		status=$$?; cat $(ECO_DIR)/release-1.1-check.txt; \
+		[ $$status -eq 0 ] && echo "release 1.1 final DEFs PASS, equal to ECO run 03" || echo "release 1.1 final DEFs FAIL, not those of ECO run 03"; \
+		exit $$status
+
+# --------------------------------------------------------------------------
+# Every release
+# --------------------------------------------------------------------------
+
+# Release 1.0 from its sources with its own sign-off, checks and reports,
+# release 1.1's ECO on its routed databases, and the grade from its tree
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory release-1.1-check || status=1; \
+	$(MAKE) --no-print-directory signoff-125 || status=1; \
+	exit $$status
