@@ -1,0 +1,66 @@
+# ==========================================================================
+# formal.mk  Property checks of the lane RTL
+# ==========================================================================
+
+BUILD      ?= build
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_JOB := tests/formal/backtrack_fill.sby
+
+# Release 1.0 reads the tree, release 1.1 its patched copy
+FORMAL_RTL_1.0 := rtl
+FORMAL_RTL_1.1 := $(BUILD)/eco/src/rtl
+
+# The prover gives up after 1,200 s of its own, and the outer limit also
+# catches a hung front end. Only exit 0 with a PASS status file passes.
+FORMAL_TIMEOUT := 1500
+FORMAL_PROVER  := timeout $(FORMAL_TIMEOUT) sby -j 1 -f
+
+# $(call formal_run,RELEASE,TASK) runs one task of the job on one release
+# and keeps its exit status beside its folder
+formal_run = FORMAL_RTL=$(FORMAL_RTL_$(1)) $(FORMAL_PROVER) -d $(FORMAL_DIR)/backtrack_$(2)_$(1) $(FORMAL_JOB) $(2) \
+	> $(FORMAL_DIR)/backtrack_$(2)_$(1).log 2>&1; echo $$? > $(FORMAL_DIR)/backtrack_$(2)_$(1).status
+
+.PHONY: prove-backtrack prove-backtrack-negative
+
+# --------------------------------------------------------------------------
+# Fill property, both releases
+# --------------------------------------------------------------------------
+
+prove-backtrack: eco-source
+	@rm -rf $(FORMAL_DIR)/backtrack_proof_* $(FORMAL_DIR)/backtrack.txt && mkdir -p $(FORMAL_DIR)
+	-@$(call formal_run,1.0,proof)
+	-@$(call formal_run,1.1,proof)
+	@failed=""; \
+	for release in 1.0 1.1; do \
+		run=$(FORMAL_DIR)/backtrack_proof_$$release; \
+		if [ "$$(cat $$run.status)" != 0 ] || [ ! -f $$run/PASS ]; then failed="$$failed $$release"; fi; \
+	done; \
+	{ if [ -z "$$failed" ]; then echo "prove-backtrack PASS fill property proved unbounded on release 1.0 and 1.1"; \
+	  else echo "prove-backtrack FAIL on release$$failed, see below"; fi; \
+	  for release in 1.0 1.1; do \
+		run=$(FORMAL_DIR)/backtrack_proof_$$release; \
+		echo; echo "release $$release (exit $$(cat $$run.status))"; \
+		grep -E 'engine_0: (Property proved|Status returned)|summary: |DONE|ERROR' $$run.log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+	  done; } > $(FORMAL_DIR)/backtrack.txt
+	@cat $(FORMAL_DIR)/backtrack.txt
+	@head -1 $(FORMAL_DIR)/backtrack.txt | grep -q ' PASS'
+
+# --------------------------------------------------------------------------
+# Weakened property, must fail
+# --------------------------------------------------------------------------
+
+# The weakened job claims that entry 4 is never filled. It passes only
+# when the prover ends in FAIL (exit 2) with a counterexample trace, so a
+# missing prover, an error or a time-out fails it too.
+prove-backtrack-negative:
+	@rm -rf $(FORMAL_DIR)/backtrack_weakened_* $(FORMAL_DIR)/backtrack-negative.txt && mkdir -p $(FORMAL_DIR)
+	-@$(call formal_run,1.0,weakened)
+	@run=$(FORMAL_DIR)/backtrack_weakened_1.0; \
+	{ if [ "$$(cat $$run.status)" = 2 ] && [ -f $$run/FAIL ] && [ -s $$run/engine_0/trace.vcd ]; then \
+		echo "prove-backtrack-negative PASS weakened property refuted with a counterexample"; \
+	  else echo "prove-backtrack-negative FAIL the weakened property was not refuted"; fi; \
+	  echo; echo "release 1.0 weakened (exit $$(cat $$run.status))"; \
+	  grep -E 'engine_0: .*(Assert failed|Status)|summary: |DONE|ERROR' $$run.log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+	} > $(FORMAL_DIR)/backtrack-negative.txt
+	@cat $(FORMAL_DIR)/backtrack-negative.txt
+	@head -1 $(FORMAL_DIR)/backtrack-negative.txt | grep -q ' PASS'
