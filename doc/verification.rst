@@ -342,15 +342,17 @@ RTL by sign-off's ``equiv`` and ``rtl`` checks.
   the five output entries. It would show only if a word arrived while all
   five entries were held, but the backtracker issues a read only while fewer
   than five reads are in flight or held, and that count falls only by a pop.
-  An unbounded property check of ``dpt_backtrack`` with every input free
-  proved that the case never occurs, and failed on the legal fill of entry 4
-  when the property was weakened (a scratch harness, not in the repository).
+  ``make prove-backtrack`` proves without a bound, on ``dpt_backtrack``
+  with every input and both clocks free, that a word never arrives while
+  entries 3 and 4 are both kept, on the release 1.0 RTL and on release 1.1's
+  patched copy. Its weakened job, ``make prove-backtrack-negative``, is
+  refuted on the legal fill of entry 4 (record 07 of the checks).
   ``'!armed' stuck at 1`` in ``start_take`` would show only with a track
   start pending while the backtrack is armed. The lane's input takes beat 541,
   which completes sample 511 and the next line's track start, only once the
   read count has reached 512, and the read that brings it there disarms the
-  backtrack. The same property check on the whole lane did not finish in 12
-  minutes, so this one rests on that argument and on 22 probed runs (the
+  backtrack. A property check of the same kind on the whole lane did not
+  finish in 12 minutes, so this one rests on that argument and on 22 probed runs (the
   twelve runs and ``stalls`` seeds 3 to 12) in which the case never occurred,
   while the armed state with no credit and no read in flight was reached
   8,064 to 8,892 times in each ``stalls`` run.
