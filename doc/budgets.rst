@@ -278,3 +278,119 @@ Output setup margin at slow (ns)             0.394            0.391
 Every margin stays positive, and the budgets of section 3 hold for release
 1.1 as they stand.
 
+
+5 125 MHz grade
+===============
+
+5.1 Design
+----------
+
+The 125 MHz grade implements release 1.1's function again at a core period
+of 8.00 ns, with the outline, pins, macros and the four lane placements of
+releases 1.0 and 1.1. The ring clock (20 ns), the shift clock (40 ns), the
+uncertainty (0.26 ns setup, 0.05 ns hold), the 5% derates and the outside
+budgets of the RF ports (3.5 ns), the output bus (4.3 ns) and the ring ports
+(9.0 ns) do not change. The other top ports get half the core period,
+4.00 ns in place of 4.35 ns, and the crossings and the reset ports are
+bounded to one core period, 8.00 ns in place of 8.70 ns.
+
+5.2 Lane port budgets
+---------------------
+
+Every term of the outside shares in section 2.1 is a delay of the top's
+column registers, wires and tree, none of which depends on the period. The
+lane therefore keeps the budgets of section 3 in both modes, and the whole
+0.70 ns comes off the inside share, which falls from 5.44 ns to
+8.00 - 0.26 - 3.00 = 4.74 ns. The hold figures of section 2.2 hold unchanged,
+because hold does not depend on the period either. The table below gives
+the inside paths at the slow corner from release 1.1's sign-off layouts
+(run 03 of the ECO records), with the slack that each keeps at 8.00 ns.
+
+============================ ============ ============ ==========================
+Lane path                    8.70 ns      8.00 ns      Path
+============================ ============ ============ ==========================
+Input, worst (``trk_ready``) +1.220       +0.520       to the skid buffer entries
+Input to a register          +1.780       +1.080       release 1.0, run 10
+Output                       +2.418       +1.718       ``trk_cost_prev[0]``
+============================ ============ ============ ==========================
+
+A shift of the budgets towards the lane was considered and not taken. The
+window margins of section 4.2 contain the budgets but not the period, so
+they keep their values at 8.00 ns, and the thinnest of them (output setup
+at slow, 0.391 ns in release 1.1) would shrink by any time moved to the
+lane's outputs.
+
+5.3 Published clock
+-------------------
+
+The clock tree is built again for the grade, but neither its targets nor
+the loads it drives depend on the period, so the windows are expected
+within a few tens of picoseconds of those in section 4.5. They are taken
+from the grade's routed layouts by ``make clock-windows`` in the grade's
+build, and the grade's lane views carry them. The margins of section 4.2
+apply with the same budgets, so a window that moves by less than the
+thinnest margin (0.125 ns, input hold at fast) keeps every margin positive.
+
+5.4 Resets and crossings
+------------------------
+
+The top's reset ports and both handshake crossings are bounded to 8.00 ns
+without clock latency. In release 1.1 they kept +5.347 ns (reset) and
++7.074 ns (crossing) at slow, which become +4.647 ns and +6.374 ns. The
+reset into the lanes keeps its functional bound, which is the lane's
+outside share less 0.35 ns plus the reset setup of the lane view. Its shift
+bound is one core period less the lane's own tree and 0.35 ns, about
+8.00 - 1.50 - 0.35 = 6.15 ns, where the shift mode's top reset paths kept
++3.548 ns against 8.70 ns and keep about +2.85 ns.
+
+5.5 Binding classes at 8.00 ns
+------------------------------
+
+A path between two registers on the core clock loses the whole 0.70 ns. A
+path from or to a top port with a half-period budget loses 0.35 ns, since
+its outside share falls by the other 0.35 ns. Ports with fixed budgets lose
+0.70 ns, the ring ports nothing, and hold and shift setup nothing. The
+table below applies these rules to the classes that bind at 8.70 ns, at the
+slow corner, from release 1.0's path classes (run 10 of the top records)
+and release 1.1's (run 03 of the ECO records).
+
+====================================== ======== ======== ======== ==================================
+Class                                  1.0      1.1      8.00 ns  Worst path
+====================================== ======== ======== ======== ==================================
+Lane, add-compare-select loop          +0.504   +0.495   -0.205   ``u_acs.metric`` to ``u_acs.metric``
+Lane, memory read                      +0.927   +0.927   +0.227   macro 3 to ``u_backtrack.word``
+Top, reorder memory read               +0.829   +0.829   +0.129   north macro to ``u_reorder.read_data``
+Top, ``scan_in[39]`` in func           +0.142   +0.141   -0.209   to the ring reset synchronizer
+Top, scan outputs in func              +0.538   +0.538   +0.188   ``u_lane0/scan_out[2]``
+Top, register to register              +2.149   +2.149   +1.449   the fits' divider
+Top, RF inputs                         +1.873   +1.874   +1.174   ``rf_valid``
+Top, ``out_ready``                     +1.774   +1.774   +1.074   to the output register
+Top, output bus                        +2.432   +2.432   +1.732   ``out_data[11]``
+Top, lane inputs (column side)         +3.071   +3.029   +2.329   ``intake_room`` to ``trk_ready``
+Top, lane outputs (column side)        +3.257   +3.247   +2.547   ``in_ready`` to the feed head
+====================================== ======== ======== ======== ==================================
+
+The memory reads keep positive slack because the macros' clock pins sit
+behind their internal clock buffers, which the tree balances with the
+flops. Two classes fail when implemented as before, and both are fixed in
+the layout, not the RTL.
+
+* The add-compare-select loop is a chain of about 30 cells from the metric
+  registers through the adder, the comparison and the selection back to the
+  metric registers. Synthesis at 8.00 ns maps it for the tighter clock, the
+  metric and cost registers of each lag group stay beside the macro that
+  stores their lags, and setup repair after the tree sizes it. The lane placed with that synthesis keeps +0.81 ns on the loop
+  with ideal clocks, against +1.00 ns for release 1.0 at 8.70 ns, a gain of
+  about 0.51 ns over the same placement scaled to 8.00 ns.
+* ``scan_in[39]`` times against the ring reset synchronizer's scan data pin
+  in functional mode, because the scan enable does not remove the pin's
+  setup check. The input delay counts from the core clock's mean arrival
+  (about 2.94 ns at slow), while the crossing's bound of one core period
+  ignores the ring flop's clock latency, so the path has 8.00 - 4.00 -
+  2.94 ns less the flop's setup. Of the path's 0.92 ns, 0.81 ns is hold
+  delay for shift mode, where the ring flops are clocked through the clock
+  mux after the core flops. The flop already sits at the pin, so placement
+  alone cannot help. The ring chain therefore starts on the core flop
+  nearest ``scan_in[39]``. Its input path is then timed on the core clock
+  with latency on both sides, and the ring flop behind it is reached from a
+  register, whose crossing bound carries no clock reference.
