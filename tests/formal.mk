@@ -20,7 +20,7 @@ FORMAL_PROVER  := timeout $(FORMAL_TIMEOUT) sby -j 1 -f
 formal_run = FORMAL_RTL=$(FORMAL_RTL_$(1)) $(FORMAL_PROVER) -d $(FORMAL_DIR)/backtrack_$(2)_$(1) $(FORMAL_JOB) $(2) \
 	> $(FORMAL_DIR)/backtrack_$(2)_$(1).log 2>&1; echo $$? > $(FORMAL_DIR)/backtrack_$(2)_$(1).status
 
-.PHONY: prove-backtrack prove-backtrack-negative
+.PHONY: prove-backtrack prove-backtrack-negative prove-lane-start
 
 # --------------------------------------------------------------------------
 # Fill property, both releases
@@ -64,3 +64,23 @@ prove-backtrack-negative:
 	} > $(FORMAL_DIR)/backtrack-negative.txt
 	@cat $(FORMAL_DIR)/backtrack-negative.txt
 	@head -1 $(FORMAL_DIR)/backtrack-negative.txt | grep -q ' PASS'
+
+# --------------------------------------------------------------------------
+# Track start property, whole lane
+# --------------------------------------------------------------------------
+
+# The lane job has not been decided within the prover's 1,500 s, so this
+# target fails on its time-out until it is.
+prove-lane-start:
+	@rm -rf $(FORMAL_DIR)/lane_start* && mkdir -p $(FORMAL_DIR)
+	-@FORMAL_RTL=$(FORMAL_RTL_1.0) $(FORMAL_PROVER) -d $(FORMAL_DIR)/lane_start tests/formal/lane_start.sby \
+		> $(FORMAL_DIR)/lane_start.log 2>&1; echo $$? > $(FORMAL_DIR)/lane_start.status
+	@run=$(FORMAL_DIR)/lane_start; \
+	{ if [ "$$(cat $$run.status)" = 0 ] && [ -f $$run/PASS ]; then \
+		echo "prove-lane-start PASS track start property proved unbounded on release 1.0"; \
+	  else echo "prove-lane-start FAIL not proved, exit $$(cat $$run.status)"; fi; \
+	  echo; grep -E 'engine_0: [0-9]+ :' $$run.log | tail -1 | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+	  grep -E 'summary: |DONE|ERROR' $$run.log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+	} > $(FORMAL_DIR)/lane-start.txt
+	@cat $(FORMAL_DIR)/lane-start.txt
+	@head -1 $(FORMAL_DIR)/lane-start.txt | grep -q ' PASS'
