@@ -351,8 +351,9 @@ RTL by sign-off's ``equiv`` and ``rtl`` checks.
   start pending while the backtrack is armed. The lane's input takes beat 541,
   which completes sample 511 and the next line's track start, only once the
   read count has reached 512, and the read that brings it there disarms the
-  backtrack. A property check of the same kind on the whole lane did not
-  finish in 12 minutes, so this one rests on that argument and on 22 probed runs (the
-  twelve runs and ``stalls`` seeds 3 to 12) in which the case never occurred,
-  while the armed state with no credit and no read in flight was reached
-  8,064 to 8,892 times in each ``stalls`` run.
+  backtrack. ``make prove-lane-start`` states the case as a property of
+  the whole lane, but its prover did not decide it within 25 minutes
+  (record 07 of the checks), so this one rests on that argument and on 22
+  probed runs (the twelve runs and ``stalls`` seeds 3 to 12) in which the
+  case never occurred, while the armed state with no credit and no read in
+  flight was reached 8,064 to 8,892 times in each ``stalls`` run.

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. 07-backtrack-property.rst  Backtrack fill property, both releases
+.. 07-backtrack-property.rst  Backtrack fill and track start property checks
 .. ===========================================================================
 
-=============================
-07 Backtrack fill property
-=============================
+==============================
+07 Backtrack property checks
+==============================
 
 The lane's mutants check keeps one survivor in the backtracker's output
 buffer, in release 1.0's run and in release 1.1's ECO run alike.
@@ -89,10 +89,38 @@ counterexample. With the prover's name changed to one that is not installed
 ``make prove-backtrack-negative`` failed, and with the outer time limit set
 to 0.2 s ``make prove-backtrack`` failed on both releases.
 
-2 Not proved
+2 Track start in the lane
+=========================
+
+The lane's other survivor, ``'!armed' stuck at 1`` in ``start_take``, can
+only show in a state with a track start pending, the backtrack armed and no
+read in flight. That state cannot be ruled out in ``dpt_backtrack`` alone,
+because its start input is free, so ``make prove-lane-start`` (commit
+2f117fa) states it on the whole lane. All lane inputs are free, scan is held
+off, the clock gates are latch models and the memory read data is free in
+every step. The prover did not decide it.
+
+.. code-block:: text
+
+   engine_0: 214 : ... 39 70 36 86 48 88 46 70 45 104 62 100 73 84 70 1544 ~1485  0  112  1092.59 sec
+   summary: Elapsed clock time [H:MM:SS (secs)]: 0:25:01 (1501)
+   summary: engine_0 (abc pdr) did not return a status
+   DONE (TIMEOUT, rc=8)
+
+PDR reached frame 214 in 1,501 s on release 1.0's RTL, with no
+counterexample up to that depth. The clock is a free input, so every clock
+cycle takes at least two prover steps, and that bound covers at most 107
+cycles, far short of a line of 544. It says nothing about the mutant. The
+run was made from a scratch copy of the job with the same harness,
+stand-ins and script. The committed target was run only with the outer
+limit set to 60 s, and it failed on that time-out (exit 124). The attempt
+stopped there, and the reason for this survivor remains the argument and
+the probed runs of the verification summary.
+
+3 Not proved
 ============
 
-The property is proved on ``dpt_backtrack`` alone, not on the lane or on
-any netlist. It states the unreachable state, not that the mutant and the
-RTL are equal at the ports, which follows from it as above. Neither target
-is part of CI.
+The fill property is proved on ``dpt_backtrack`` alone, not on the lane or
+on any netlist. It states the unreachable state, not that the mutant and
+the RTL are equal at the ports, which follows from it as above. The track
+start property is not proved. None of the three targets is part of CI.
