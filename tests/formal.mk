@@ -10,9 +10,10 @@ FORMAL_JOB := tests/formal/backtrack_fill.sby
 FORMAL_RTL_1.0 := rtl
 FORMAL_RTL_1.1 := $(BUILD)/eco/src/rtl
 
-# The prover gives up after 1,200 s of its own, and the outer limit also
-# catches a hung front end. Only exit 0 with a PASS status file passes.
-FORMAL_TIMEOUT := 1500
+# The jobs carry their own limits of 1,200 s (backtrack) and 1,500 s (lane),
+# and the outer limit also catches a hung front end. Only exit 0 with a PASS
+# status file passes.
+FORMAL_TIMEOUT := 1600
 FORMAL_PROVER  := timeout $(FORMAL_TIMEOUT) sby -j 1 -f
 
 # $(call formal_run,RELEASE,TASK) runs one task of the job on one release
