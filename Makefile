@@ -30,15 +30,16 @@ help:
 CI_DIR = $(BUILD)/ci
 SIGNOFF = signoff
 
-.PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top
-# The ECO's function run goes side by side with the rest, since the two
-# function runs in turn would pass the 20 minutes that CI aims at.
-CI_STEPS = 7
+.PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade
+# The ECO's function run and the grade's steps go side by side with the
+# rest, since all of them in turn would pass the 20 minutes that CI aims at.
+CI_STEPS = 11
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@( $(MAKE) --no-print-directory ci-eco-function > $(CI_DIR)/eco-function.log 2>&1 \
 		&& echo "eco-function pass" >> $(CI_DIR)/results || echo "eco-function fail" >> $(CI_DIR)/results ) & \
+	( $(MAKE) --no-print-directory ci-grade > $(CI_DIR)/grade.log 2>&1 ) & \
 	$(MAKE) --no-print-directory ci-function     && echo "function pass" >> $(CI_DIR)/results || echo "function fail" >> $(CI_DIR)/results; \
 	$(MAKE) --no-print-directory ci-lane-function && echo "lane-function pass" >> $(CI_DIR)/results || echo "lane-function fail" >> $(CI_DIR)/results; \
 	$(MAKE) --no-print-directory ci-lane          && echo "lane-flow pass" >> $(CI_DIR)/results || echo "lane-flow fail" >> $(CI_DIR)/results; \
@@ -46,7 +47,7 @@ ci:
 	$(MAKE) --no-print-directory ci-early-lane    && echo "lane-early pass" >> $(CI_DIR)/results || echo "lane-early fail" >> $(CI_DIR)/results; \
 	$(MAKE) --no-print-directory ci-early-top     && echo "top-early pass" >> $(CI_DIR)/results || echo "top-early fail" >> $(CI_DIR)/results; \
 	wait; \
-	cat $(CI_DIR)/eco-function.log
+	cat $(CI_DIR)/eco-function.log $(CI_DIR)/grade.log
 	@python3 scripts/ci_summary.py $(CI_DIR)/results $(CI_STEPS)
 
 ci-function:
@@ -64,3 +65,15 @@ ci-early-lane:
 
 ci-early-top: synth-top
 	$(SIGNOFF) run signoff/kiewa_dpt.toml --early $(BUILD)/synth/kiewa_dpt.v -j $(NPROC) --out $(CI_DIR)/kiewa_dpt-early
+
+# The grade's lane through placement with the floorplan and scan checks,
+# its placed netlist against its RTL, and the early checks of both grade
+# configurations, each with its own result line
+ci-grade:
+	@$(MAKE) --no-print-directory grade-source || true
+	@$(GRADE_MAKE) ci-lane && echo "grade-lane-flow pass" >> $(CI_DIR)/results || echo "grade-lane-flow fail" >> $(CI_DIR)/results
+	@$(GRADE_MAKE) equivalence && echo "grade-lane-equivalence pass" >> $(CI_DIR)/results || echo "grade-lane-equivalence fail" >> $(CI_DIR)/results
+	@$(SIGNOFF) run signoff/dpt_lane_125.toml --early $(GRADE_OUT)/dpt_lane/3_3_place.def -j 4 --out $(CI_DIR)/dpt_lane_125-early \
+		&& echo "grade-lane-early pass" >> $(CI_DIR)/results || echo "grade-lane-early fail" >> $(CI_DIR)/results
+	@$(GRADE_MAKE) synth-top && $(SIGNOFF) run signoff/kiewa_dpt_125.toml --early $(GRADE_OUT)/synth/kiewa_dpt.v -j 4 --out $(CI_DIR)/kiewa_dpt_125-early \
+		&& echo "grade-top-early pass" >> $(CI_DIR)/results || echo "grade-top-early fail" >> $(CI_DIR)/results

@@ -9,7 +9,8 @@ patience = 3
 # The grade's tree holds release 1.1's sources with the grade's constraints,
 # and its build folder holds the grade's synthesis and layout
 [vars]
-g = "build/g125/tree/build"
+tree = "build/g125/tree"
+g    = "build/g125/tree/build"
 
 [files]
 synth = "$g/dpt_lane/synth.v"
@@ -19,11 +20,11 @@ gds   = "$g/dpt_lane/final.gds"
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["grade/constraints/dpt_lane.func.sdc"]
+sdc  = ["$tree/constraints/dpt_lane.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/dpt_lane.shift.sdc"]
+sdc  = ["$tree/constraints/dpt_lane.shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
 # One set for all four placements, derived for the grade in the lane budget

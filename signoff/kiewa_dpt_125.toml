@@ -20,11 +20,11 @@ gds   = "$g/kiewa_dpt/final.gds"
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["grade/constraints/kiewa_dpt.func.sdc"]
+sdc  = ["$tree/constraints/kiewa_dpt.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["grade/constraints/kiewa_dpt.shift.sdc"]
+sdc  = ["$tree/constraints/kiewa_dpt.shift.sdc"]
 
 # ---------------------------------------------------------------- clocks
 # Generated clocks at the ring clock mux
