@@ -22,6 +22,7 @@ help:
 -include flow/eco.mk
 -include tests/formal.mk
 -include flow/grade.mk
+-include tools/grade.mk
 
 # ==========================================================================
 # Continuous integration

@@ -48,14 +48,19 @@ grade-layouts: grade-top
 # --------------------------------------------------------------------------
 
 # Each level's run goes to the tree's sign-off folder, where the hand-off,
-# the own checks and the reports of the tree look for it
+# the own checks and the reports of the tree look for it. The tree's
+# folders are given as absolute paths, so that the hand-off, which runs in
+# the tree, finds the files that sign-off read under the same names.
+GRADE_VARS     = -D tree=$(abspath $(GRADE_TREE)) -D g=$(abspath $(GRADE_OUT))
+GRADE_HANDOFF  = HANDOFF_LANE_IN=$(abspath $(GRADE_OUT))/dpt_lane HANDOFF_TOP_IN=$(abspath $(GRADE_OUT))/kiewa_dpt
+
 .PHONY: signoff-lane-125 signoff-top-125 signoff-125
 signoff-lane-125:
-	$(SIGNOFF) run signoff/dpt_lane_125.toml -j 8 $(SIGNOFF_ARGS) --out $(GRADE_OUT)/signoff/dpt_lane \
+	$(SIGNOFF) run signoff/dpt_lane_125.toml $(GRADE_VARS) -j 8 $(SIGNOFF_ARGS) --out $(GRADE_OUT)/signoff/dpt_lane \
 		> $(GRADE_DIR)/signoff_lane.log 2>&1; status=$$?; tail -3 $(GRADE_DIR)/signoff_lane.log; exit $$status
 
 signoff-top-125:
-	$(SIGNOFF) run signoff/kiewa_dpt_125.toml -j 8 $(SIGNOFF_ARGS) --out $(GRADE_OUT)/signoff/kiewa_dpt \
+	$(SIGNOFF) run signoff/kiewa_dpt_125.toml $(GRADE_VARS) -j 8 $(SIGNOFF_ARGS) --out $(GRADE_OUT)/signoff/kiewa_dpt \
 		> $(GRADE_DIR)/signoff_top.log 2>&1; status=$$?; tail -3 $(GRADE_DIR)/signoff_top.log; exit $$status
 
 # Both levels from the grade's sources, the command on both, then the
@@ -65,7 +70,7 @@ signoff-125:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane-125 || status=1; \
 	$(MAKE) --no-print-directory signoff-top-125 || status=1; \
-	$(GRADE_MAKE) handoff || status=1; \
+	$(GRADE_MAKE) $(GRADE_HANDOFF) handoff || status=1; \
 	$(GRADE_MAKE) -f tools/checks.mk checks || status=1; \
 	$(GRADE_MAKE) clock-windows || status=1; \
 	$(GRADE_MAKE) clock-report || status=1; \
