@@ -292,7 +292,9 @@ uncertainty (0.26 ns setup, 0.05 ns hold), the 5% derates and the outside
 budgets of the RF ports (3.5 ns), the output bus (4.3 ns) and the ring ports
 (9.0 ns) do not change. The other top ports get half the core period,
 4.00 ns in place of 4.35 ns, and the crossings and the reset ports are
-bounded to one core period, 8.00 ns in place of 8.70 ns.
+bounded to one core period, 8.00 ns in place of 8.70 ns. The figures of the
+grade below come from its first complete build (run 01 of the grade
+records), whose layouts the release run rebuilds.
 
 5.2 Lane port budgets
 ---------------------
@@ -303,94 +305,137 @@ lane therefore keeps the budgets of section 3 in both modes, and the whole
 0.70 ns comes off the inside share, which falls from 5.44 ns to
 8.00 - 0.26 - 3.00 = 4.74 ns. The hold figures of section 2.2 hold unchanged,
 because hold does not depend on the period either. The table below gives
-the inside paths at the slow corner from release 1.1's sign-off layouts
-(run 03 of the ECO records), with the slack that each keeps at 8.00 ns.
+the lane's worst inside paths at the slow corner in release 1.1 (run 03 of
+the ECO records), the same paths moved to 8.00 ns, and the grade's own
+routed lane.
 
-============================ ============ ============ ==========================
-Lane path                    8.70 ns      8.00 ns      Path
-============================ ============ ============ ==========================
-Input, worst (``trk_ready``) +1.220       +0.520       to the skid buffer entries
-Input to a register          +1.780       +1.080       release 1.0, run 10
-Output                       +2.418       +1.718       ``trk_cost_prev[0]``
-============================ ============ ============ ==========================
+============================ ========== ========== ========== =================================
+Lane path                    1.1        1.1 moved  Grade      Worst path in the grade
+============================ ========== ========== ========== =================================
+Input                        +1.220     +0.520     +0.697     ``rst_n`` to the input counters
+Output                       +2.418     +1.718     +2.026     ``trk_cost_next[3]``
+============================ ========== ========== ========== =================================
 
 A shift of the budgets towards the lane was considered and not taken. The
-window margins of section 4.2 contain the budgets but not the period, so
-they keep their values at 8.00 ns, and the thinnest of them (output setup
-at slow, 0.391 ns in release 1.1) would shrink by any time moved to the
-lane's outputs.
+window margins of section 4.2 contain the budgets but not the period, and
+the thinnest of them (output setup at slow, 0.391 ns in release 1.1) would
+shrink by any time moved to the lane's outputs.
 
 5.3 Published clock
 -------------------
 
-The clock tree is built again for the grade, but neither its targets nor
-the loads it drives depend on the period, so the windows are expected
-within a few tens of picoseconds of those in section 4.5. They are taken
-from the grade's routed layouts by ``make clock-windows`` in the grade's
-build, and the grade's lane views carry them. The margins of section 4.2
-apply with the same budgets, so a window that moves by less than the
-thinnest margin (0.125 ns, input hold at fast) keeps every margin positive.
+The grade's lane and top are synthesized, placed and clocked again, so the
+windows and the margins of section 4.2 are taken afresh from the grade's
+routed layouts by ``make clock-windows`` in the grade's build, at all four
+placements and both corners. The table below gives the windows.
+
+=================================== ======== ================ ================
+Place                               Corner   Leading (ns)     Trailing (ns)
+=================================== ======== ================ ================
+``clk`` pin, all four lanes         slow     1.194 to 1.346   1.191 to 1.338
+Inside, registers on input ports    slow     1.372 to 1.618   1.321 to 1.563
+Inside, registers on output ports   slow     1.373 to 1.618   1.322 to 1.562
+Inside, all flops                   slow     1.357 to 1.657   1.278 to 1.591
+Inside, 8 macro clock pins          slow     1.348 to 1.620   1.268 to 1.575
+``clk`` pin, all four lanes         fast     0.522 to 0.601   0.528 to 0.607
+Inside, registers on input ports    fast     0.572 to 0.697   0.553 to 0.678
+Inside, registers on output ports   fast     0.573 to 0.696   0.554 to 0.677
+Inside, all flops                   fast     0.565 to 0.706   0.534 to 0.689
+Inside, 8 macro clock pins          fast     0.557 to 0.669   0.530 to 0.659
+=================================== ======== ================ ================
+
+The margins follow from A, B and the top's shares D of the same flat
+sessions, as section 4.2 defines them. Every margin is positive, so the
+budgets hold for every arrival inside the windows. Against release 1.1 the
+thinnest margins are input hold at fast (0.123 ns against 0.125 ns) and
+output setup at slow (0.290 ns against 0.391 ns, since the top's share of
+that path grew by 0.12 ns).
+
+====== ====== ======= ======= =========== ========== ============ ===========
+Mode   Corner A (ns)  B (ns)  Input setup Input hold Output setup Output hold
+====== ====== ======= ======= =========== ========== ============ ===========
+func   slow   0.358   0.237   0.355       0.236      0.290        0.358
+func   fast   0.149   0.160   1.977       0.123      1.907        0.312
+shift  slow   0.358   0.237   14.737      0.236      13.290       0.358
+shift  fast   0.149   0.160   15.505      0.123      14.907       0.312
+====== ====== ======= ======= =========== ========== ============ ===========
 
 5.4 Resets and crossings
 ------------------------
 
-The top's reset ports and both handshake crossings are bounded to 8.00 ns
-without clock latency. In release 1.1 they kept +5.347 ns (reset) and
-+7.074 ns (crossing) at slow, which become +4.647 ns and +6.374 ns. The
-reset into the lanes keeps its functional bound, which is the lane's
-outside share less 0.35 ns plus the reset setup of the lane view. Its shift
-bound is one core period less the lane's own tree and 0.35 ns, about
-8.00 - 1.50 - 0.35 = 6.15 ns, where the shift mode's top reset paths kept
-+3.548 ns against 8.70 ns and keep about +2.85 ns.
+Every bound of one core period moves with the period, in both modes: the
+top's reset ports, both handshake crossings, and the reset into the lanes
+in shift mode, whose bound is one core period less the lane's own tree and
+0.35 ns, about 8.00 - 1.50 - 0.35 = 6.15 ns. The reset into the lanes in
+functional mode keeps its bound, the lane's outside share less 0.35 ns plus
+the reset setup of the lane view. The table below gives the slow corner.
+
+================================ ========== ========== ==========
+Path                             1.1        1.1 moved  Grade
+================================ ========== ========== ==========
+Reset ports, func                +5.347     +4.647     +6.696
+Reset ports, shift               +3.548     +2.848     +2.045
+Handshake crossings, func        +7.074     +6.374     +5.683
+================================ ========== ========== ==========
 
 5.5 Binding classes at 8.00 ns
 ------------------------------
 
-A path between two registers on the core clock loses the whole 0.70 ns. A
-path from or to a top port with a half-period budget loses 0.35 ns, since
-its outside share falls by the other 0.35 ns. Ports with fixed budgets lose
-0.70 ns, the ring ports nothing, and hold and shift setup nothing. The
+A path between two registers on the core clock loses the whole 0.70 ns, as
+does every bound of one core period (section 5.4). A path from or to a top
+port with a half-period budget loses 0.35 ns, since its outside share falls
+by the other 0.35 ns. Ports with fixed budgets lose 0.70 ns, the ring ports
+nothing, and hold and shift setup against the shift clock nothing. The
 table below applies these rules to the classes that bind at 8.70 ns, at the
 slow corner, from release 1.0's path classes (run 10 of the top records)
-and release 1.1's (run 03 of the ECO records).
+and release 1.1's (run 03 of the ECO records), and gives the grade's own
+figures from ``make path-classes`` in its build.
 
-====================================== ======== ======== ======== ==================================
-Class                                  1.0      1.1      8.00 ns  Worst path
-====================================== ======== ======== ======== ==================================
-Lane, add-compare-select loop          +0.504   +0.495   -0.205   ``u_acs.metric`` to ``u_acs.metric``
-Lane, memory read                      +0.927   +0.927   +0.227   macro 3 to ``u_backtrack.word``
-Top, reorder memory read               +0.829   +0.829   +0.129   north macro to ``u_reorder.read_data``
-Top, ``scan_in[39]`` in func           +0.142   +0.141   -0.209   to the ring reset synchronizer
-Top, scan outputs in func              +0.538   +0.538   +0.188   ``u_lane0/scan_out[2]``
-Top, register to register              +2.149   +2.149   +1.449   the fits' divider
-Top, RF inputs                         +1.873   +1.874   +1.174   ``rf_valid``
-Top, ``out_ready``                     +1.774   +1.774   +1.074   to the output register
-Top, output bus                        +2.432   +2.432   +1.732   ``out_data[11]``
-Top, lane inputs (column side)         +3.071   +3.029   +2.329   ``intake_room`` to ``trk_ready``
-Top, lane outputs (column side)        +3.257   +3.247   +2.547   ``in_ready`` to the feed head
-====================================== ======== ======== ======== ==================================
+====================================== ======== ======== ======== ======== ====================================
+Class                                  1.0      1.1      moved    Grade    Worst path in the grade
+====================================== ======== ======== ======== ======== ====================================
+Lane, add-compare-select loop          +0.504   +0.495   -0.205   +0.546   ``u_acs.metric`` to ``u_acs.metric``
+Lane, memory read                      +0.927   +0.927   +0.227   +0.253   macro 2 to ``u_backtrack.word``
+Top, reorder memory read               +0.829   +0.829   +0.129   +0.341   north macro to ``u_reorder.read_data``
+Top, scan inputs in func               +0.142   +0.141   -0.209   +1.166   ``scan_in[4]`` to ``u_lane0``
+Top, scan outputs in func              +0.538   +0.538   +0.188   +0.430   ``u_lane1/scan_out[3]``
+Top, register to register              +2.149   +2.149   +1.449   +1.458   the output stage's read index
+Top, RF inputs                         +1.873   +1.874   +1.174   +1.081   ``rf_valid``
+Top, ``out_ready``                     +1.774   +1.774   +1.074   +1.249   to the output stage's fill count
+Top, output bus                        +2.432   +2.432   +1.732   +1.667   ``out_data[107]``
+Top, lane inputs (column side)         +3.071   +3.029   +2.329   +1.251   core reset into ``u_lane3``
+Top, lane outputs (column side)        +3.257   +3.247   +2.547   +2.908   ``in_ready`` to the feed head
+====================================== ======== ======== ======== ======== ====================================
 
-The memory reads keep positive slack because the macros' clock pins sit
-behind their internal clock buffers, which the tree balances with the
-flops. Two classes fail when implemented as before, and both are fixed in
-the layout, not the RTL.
+The memory reads keep positive slack only because they had more than the
+0.70 ns to lose. The macro's clock to output of about 7.0 ns at slow (the
+lane's placed path with ideal clocks) leaves about 0.4 ns at 8.00 ns for the
+wire and the capture flop's setup, so the memory reads bind the grade at
+both levels. The tree balances the macro clock pins with the flops, as at
+8.70 ns. Two classes fail when
+implemented as before, and both are fixed in the layout, not the RTL.
 
 * The add-compare-select loop is a chain of about 30 cells from the metric
   registers through the adder, the comparison and the selection back to the
   metric registers. Synthesis at 8.00 ns maps it for the tighter clock, the
   metric and cost registers of each lag group stay beside the macro that
-  stores their lags, and setup repair after the tree sizes it. The lane placed with that synthesis keeps +0.81 ns on the loop
-  with ideal clocks, against +1.00 ns for release 1.0 at 8.70 ns, a gain of
-  about 0.51 ns over the same placement scaled to 8.00 ns.
+  stores their lags, and setup repair after the tree sizes it. Placed with
+  ideal clocks the loop keeps +0.81 ns, against +1.00 ns for release 1.0 at
+  8.70 ns, and routed and extracted it keeps +0.546 ns at slow, so it no
+  longer binds the lane.
 * ``scan_in[39]`` times against the ring reset synchronizer's scan data pin
   in functional mode, because the scan enable does not remove the pin's
   setup check. The input delay counts from the core clock's mean arrival
-  (about 2.94 ns at slow), while the crossing's bound of one core period
+  (about 2.9 ns at slow), while the crossing's bound of one core period
   ignores the ring flop's clock latency, so the path has 8.00 - 4.00 -
-  2.94 ns less the flop's setup. Of the path's 0.92 ns, 0.81 ns is hold
-  delay for shift mode, where the ring flops are clocked through the clock
-  mux after the core flops. The flop already sits at the pin, so placement
-  alone cannot help. The ring chain therefore starts on the core flop
-  nearest ``scan_in[39]``. Its input path is then timed on the core clock
-  with latency on both sides, and the ring flop behind it is reached from a
-  register, whose crossing bound carries no clock reference.
+  2.9 ns less the flop's setup. In release 1.1, 0.81 ns of its 0.92 ns was
+  hold delay for shift mode, where the ring flops are clocked through the
+  clock mux after the core flops, and the flop already sat at the pin. The
+  ring chain therefore starts on the core flop nearest ``scan_in[39]``. Its
+  input path is timed on the core clock with latency on both sides, and the
+  ring flop behind it is reached from a register, whose crossing bound
+  carries no clock reference. The same top laid out with the chain as in
+  release 1.1 closed at +0.096 ns on this path, the top's worst, because
+  repair traded part of the hold delay for setup. With the chain's new head
+  the path is off the list of worst paths, and the scan inputs bind at
+  +1.166 ns on a lane's scan input (run 01 of the grade records).

@@ -112,3 +112,43 @@ E5    The release 1.0 documents still said that both edge lags     minor     Fin
 Finding R1 of the first review holds for release 1.0. From release 1.1 the
 edge lags follow the rule of section 2.5, and the parabola's zero case stays
 for the inner lags.
+
+4 125 MHz grade budgets
+=======================
+
+The derivation of the 125 MHz grade (Kiewa-DPT lane port budgets, section 5)
+was reviewed against the requirements and the implementation plan alone,
+before the grade's figures were known, by working ordinary operation at 8.00 ns, the
+resets, the crossings, the change between shift and functional mode, and
+the budgets across the lane boundary at all four placements and both
+corners. Ordinary operation (line rate, latency and rate are counted in
+cycles), the inside share, the port classes, the hold budgets and the
+crossing bounds gave no fault. The table below lists the faults that were
+shown, as the section stood at commit fe9e132, and what covers each.
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+G1    The windows were to be accepted if each moved by less than   moderate  The rule was dropped. The windows, A, B and all four         ``make clock-windows`` in the grade's build (run 01
+      the thinnest margin (0.125 ns). Lane latest and column                 margins of section 4.2 are taken from the grade's routed     of the grade records and the release run), which
+      earliest each moving 0.07 ns, or a lane window widening by             layouts at all four placements and both corners (section     fails on a negative margin
+      0.30 ns, makes input hold at fast -0.015 or -0.025 ns. The             5.3).
+      premise that the tree does not change was also wrong, since
+      the grade is synthesized and placed again.
+G2    Starting the ring chain on a core flop puts a second domain  moderate  Kept, with the cause measured. Port 39 already mixed 106     sign-off crossings and shift-mode hold; ``check-scan``
+      boundary into chain 39, where the implementation plan                  ring flops with 388 core flops in releases 1.0 and 1.1       shifts every chain; scratch layout without the head
+      (section 7) gives the ring flops chains of their own, and              (open item). The head flop moves the check onto the core     (+0.096 ns, the top's worst path) against the
+      the check could instead take an exception on a path that               clock with latency on both sides and keeps the port's        grade (path off the worst list), run 01 of the
+      carries no data while scan_en is low.                                  budget timed. An exception would stop timing a port that     grade records
+                                                                             the requirements budget.
+G3    The memory reads were said to keep slack through the         minor     The text gives the read time and the arithmetic, and says    text only
+      macros' internal clock buffers, which read as if the tree              that the tree balances the macro clock pins.
+      balanced the macros' internal nodes. The slack is positive
+      because 0.927 and 0.829 ns exceed 0.70 ns.
+G4    The loop was called fixed from an ideal-clock placement      minor     Section 5.5 gives the routed and extracted +0.546 ns, and    ``make path-classes`` in the grade's build
+      figure, and the inside-path table of section 5.2 gave                  section 5.2 gives the grade's own lane paths beside the      (run 01 of the grade records)
+      release 1.1's lane with one row from release 1.0.                      moved release 1.1 figures.
+G5    The rules of section 5.5 said shift setup loses nothing,     minor     Section 5.4 states that every bound of one core period       ``make path-classes`` (shift reset +2.045 ns at
+      while the shift reset bound into the lanes moves from                  moves with the period in both modes, and gives the shift     slow), run 01 of the grade records
+      +3.548 to +2.848 ns with the core period.                              reset figures.
+===== ============================================================ ========= ============================================================ ====================================================
