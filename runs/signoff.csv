@@ -13,6 +13,22 @@ dpt_lane,setup_slack_ns,0.504107
 dpt_lane,synth_cells,18420
 dpt_lane,timed_endpoints,11742
 dpt_lane,wire_length_um,1.35623e+06
+dpt_lane_125,bench_latency_cycles,551
+dpt_lane_125,bench_ramp_error_samples,0.295
+dpt_lane_125,bench_ramp_strain_deviation,85
+dpt_lane_125,bench_samples_per_cycle,3.765
+dpt_lane_125,cell_area_um2,376526
+dpt_lane_125,core_area_um2,1.27713e+06
+dpt_lane_125,die_area_um2,1.29664e+06
+dpt_lane_125,excepted_endpoints,0
+dpt_lane_125,exceptions,4
+dpt_lane_125,hold_slack_ns,0.100682
+dpt_lane_125,period_ns,8
+dpt_lane_125,power_mw,51.8494
+dpt_lane_125,setup_slack_ns,0.253019
+dpt_lane_125,synth_cells,18388
+dpt_lane_125,timed_endpoints,11742
+dpt_lane_125,wire_length_um,1.46122e+06
 dpt_lane_eco,bench_latency_cycles,551
 dpt_lane_eco,bench_ramp_error_samples,0.295
 dpt_lane_eco,bench_ramp_strain_deviation,85
@@ -44,6 +60,23 @@ kiewa_dpt,setup_slack_ns,0.141817
 kiewa_dpt,synth_cells,16864
 kiewa_dpt,timed_endpoints,17309
 kiewa_dpt,wire_length_um,1.70802e+06
+kiewa_dpt_125,bench_latency_cycles,551
+kiewa_dpt_125,bench_ramp_error_samples,0.295
+kiewa_dpt_125,bench_ramp_strain_deviation,85
+kiewa_dpt_125,bench_samples_per_cycle,3.765
+kiewa_dpt_125,cell_area_um2,444475
+kiewa_dpt_125,core_area_um2,1.37752e+06
+kiewa_dpt_125,die_area_um2,6.90799e+06
+kiewa_dpt_125,excepted_endpoints,568
+kiewa_dpt_125,exceptions,12
+kiewa_dpt_125,hold_slack_ns,0.127595
+kiewa_dpt_125,max_delays_ns,8
+kiewa_dpt_125,period_ns,8
+kiewa_dpt_125,power_mw,256.232
+kiewa_dpt_125,setup_slack_ns,0.340836
+kiewa_dpt_125,synth_cells,17402
+kiewa_dpt_125,timed_endpoints,17317
+kiewa_dpt_125,wire_length_um,1.70674e+06
 kiewa_dpt_eco,bench_latency_cycles,551
 kiewa_dpt_eco,bench_ramp_error_samples,0.295
 kiewa_dpt_eco,bench_ramp_strain_deviation,85
