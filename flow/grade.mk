@@ -9,7 +9,8 @@
 GRADE_DIR    := $(BUILD)/g125
 GRADE_TREE   := $(GRADE_DIR)/tree
 GRADE_OUT    := $(GRADE_TREE)/build
-GRADE_MAKE   = $(MAKE) --no-print-directory -C $(GRADE_TREE) BUILD=build NPROC=$(NPROC)
+GRADE_MAKE   = $(MAKE) --no-print-directory -C $(GRADE_TREE) BUILD=build NPROC=$(NPROC) \
+               REPORT_COMMIT=$(shell git rev-parse --short HEAD)
 GRADE_INPUTS := $(shell git ls-files Makefile design.json designs rtl model tb flow scripts constraints \
                   tests tools signoff eco grade 2>/dev/null)
 
@@ -52,7 +53,8 @@ grade-layouts: grade-top
 # folders are given as absolute paths, so that the hand-off, which runs in
 # the tree, finds the files that sign-off read under the same names.
 GRADE_VARS     = -D tree=$(abspath $(GRADE_TREE)) -D g=$(abspath $(GRADE_OUT))
-GRADE_HANDOFF  = HANDOFF_LANE_IN=$(abspath $(GRADE_OUT))/dpt_lane HANDOFF_TOP_IN=$(abspath $(GRADE_OUT))/kiewa_dpt
+GRADE_HANDOFF  = HANDOFF_LANE_IN=$(abspath $(GRADE_OUT))/dpt_lane HANDOFF_TOP_IN=$(abspath $(GRADE_OUT))/kiewa_dpt \
+                 HANDOFF_SIGNOFF_ROOT=$(CURDIR)
 
 .PHONY: signoff-lane-125 signoff-top-125 signoff-125
 signoff-lane-125:
@@ -75,6 +77,19 @@ signoff-125:
 	$(GRADE_MAKE) clock-windows || status=1; \
 	$(GRADE_MAKE) clock-report || status=1; \
 	$(GRADE_MAKE) path-classes || status=1; \
+	exit $$status
+
+# The release bars on both levels of the grade, each run in a folder of its
+# own beside the sign-off runs that the reports read. Run after signoff-125.
+.PHONY: release-bars-125
+release-bars-125:
+	@$(SIGNOFF) run signoff/dpt_lane_125.toml $(GRADE_VARS) -j 8 --release --out $(GRADE_DIR)/release/dpt_lane \
+		> $(GRADE_DIR)/release_lane.log 2>&1; echo $$? > $(GRADE_DIR)/release_lane.status & \
+	$(SIGNOFF) run signoff/kiewa_dpt_125.toml $(GRADE_VARS) -j 8 --release --out $(GRADE_DIR)/release/kiewa_dpt \
+		> $(GRADE_DIR)/release_top.log 2>&1; echo $$? > $(GRADE_DIR)/release_top.status & \
+	wait; status=0; \
+	for level in lane top; do tail -1 $(GRADE_DIR)/release_$$level.log; \
+		[ "$$(cat $(GRADE_DIR)/release_$$level.status)" = 0 ] || status=1; done; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -43,6 +43,8 @@ HANDOFF_RC_fast := min
 HANDOFF_SIGNOFF      ?= $(BUILD)/signoff
 HANDOFF_SIGNOFF_LANE ?= $(HANDOFF_SIGNOFF)/dpt_lane
 HANDOFF_SIGNOFF_TOP  ?= $(HANDOFF_SIGNOFF)/kiewa_dpt
+# The folder that sign-off ran from, against which it records its inputs
+HANDOFF_SIGNOFF_ROOT ?= .
 
 .PHONY: handoff handoff-inputs handoff-check
 .PHONY: $(addprefix handoff-spef.,$(HANDOFF_LEVELS)) $(addprefix handoff-sdc.,$(HANDOFF_SESSIONS))
@@ -197,5 +199,5 @@ handoff-check:
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-session.,$(HANDOFF_SESSIONS))
 	@python3 flow/handoff/compare.py --handoff $(HANDOFF_DIR) \
 		--run dpt_lane=$(HANDOFF_SIGNOFF_LANE) --run kiewa_dpt=$(HANDOFF_SIGNOFF_TOP) \
-		--source dpt_lane=$(HANDOFF_LANE_IN) --source kiewa_dpt=$(HANDOFF_TOP_IN) \
+		--source dpt_lane=$(HANDOFF_LANE_IN) --source kiewa_dpt=$(HANDOFF_TOP_IN) --root $(HANDOFF_SIGNOFF_ROOT) \
 		> $(HANDOFF_DIR)/check.txt 2>&1; status=$$?; cat $(HANDOFF_DIR)/check.txt; exit $$status

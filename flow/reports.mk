@@ -63,6 +63,10 @@ window_status = for session in $(1); do \
 		echo "windows FAIL $$session exit $$(cat $(WINDOWS_DIR)/$$session.status): $$(grep -m1 -i error $(WINDOWS_DIR)/$$session.log)"; \
 		exit 1; fi; done
 
+# The commit that the windows come from; a tree outside the repository
+# is given it by its caller
+REPORT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
 clock-windows: report-spefs
 	@rm -rf $(WINDOWS_DIR) $(REPORTS_DIR)/clock_windows.txt $(REPORTS_DIR)/clock_windows_check.txt
 	@mkdir -p $(WINDOWS_DIR)
@@ -75,7 +79,7 @@ clock-windows: report-spefs
 	@python3 scripts/clock_windows.py --sessions $(WINDOWS_DIR) \
 		--windows $(REPORTS_DIR)/clock_windows.txt --check $(REPORTS_DIR)/clock_windows_check.txt
 	@python3 scripts/window_comment.py --windows $(REPORTS_DIR)/clock_windows.txt \
-		--run "make clock-windows at commit $$(git rev-parse --short HEAD)" \
+		--run "make clock-windows at commit $(REPORT_COMMIT)" \
 		$(foreach corner,slow typ fast,$(BUILD)/handoff/dpt_lane/dpt_lane_$(corner).lib)
 
 # --------------------------------------------------------------------------

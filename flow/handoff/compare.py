@@ -40,6 +40,17 @@ def signed_inputs(lane, top):
     }
 
 
+# Sign-off records an input under the root by its path from the root, and
+# any other by its absolute path. Symbolic links are kept, as sign-off keeps
+# them.
+def signed_name(folder, root):
+    path = os.path.abspath(folder)
+    base = os.path.abspath(root)
+    if os.path.commonpath([path, base]) == base:
+        return os.path.relpath(path, base)
+    return path
+
+
 def level_paths(pairs, default):
     paths = dict(default)
     for pair in pairs:
@@ -50,12 +61,16 @@ def level_paths(pairs, default):
     return paths
 
 
+# The published clock windows that make clock-windows writes into the lane's
+# timing views after sign-off, as a comment
+WINDOW_COMMENT = re.compile(rb"/\* published clock of the lane.*?   end of published clock \*/\n", re.S)
+
+
 def checksum(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
+    data = path.read_bytes()
+    if path.suffix == ".lib":
+        data = WINDOW_COMMENT.sub(b"", data, count=1)
+    return hashlib.sha256(data).hexdigest()
 
 
 def least_slack(report):
@@ -71,11 +86,13 @@ def main():
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"))
     parser.add_argument("--run", action="append", default=[], help="LEVEL=FOLDER of a sign-off run")
     parser.add_argument("--source", action="append", default=[], help="LEVEL=FOLDER of the final files")
+    parser.add_argument("--root", type=Path, default=Path("."),
+                        help="folder that sign-off ran from, against which it records its inputs")
     args = parser.parse_args()
     runs = {level: Path(path) for level, path in
             level_paths(args.run, {level: args.signoff / level for level in LEVELS}).items()}
     sources = level_paths(args.source, {level: f"build/{level}" for level in LEVELS})
-    signed_copies = signed_inputs(os.path.normpath(sources["dpt_lane"]), os.path.normpath(sources["kiewa_dpt"]))
+    signed_copies = signed_inputs(*(signed_name(sources[level], args.root) for level in LEVELS))
 
     failures = []
     rows = []
