@@ -33,3 +33,13 @@ dpt_lane,eco/02-edge-fit-eco,9d0014c,signoff,0.495,0.000,0.105,,0,374949
 kiewa_dpt,eco/02-edge-fit-eco,9d0014c,signoff,0.142,0.000,0.121,,0,444675
 dpt_lane,eco/03-release-1.1,b67c0b3,signoff,0.495,0.000,0.105,,0,374949
 kiewa_dpt,eco/03-release-1.1,b67c0b3,signoff,0.142,0.000,0.121,,0,444675
+dpt_lane,grade/01-first-build,a70d132,place,0.133,0.000,-0.670,,,
+dpt_lane,grade/01-first-build,a70d132,cts,0.129,0.000,0.102,,,
+dpt_lane,grade/01-first-build,a70d132,route,0.235,0.000,0.094,,,
+kiewa_dpt,grade/01-first-build,a70d132,place,0.342,0.000,-0.656,,,
+kiewa_dpt,grade/01-first-build,a70d132,cts,-0.072,-0.185,0.130,,,
+kiewa_dpt,grade/01-first-build,a70d132,groute,-0.069,,0.011,,,
+kiewa_dpt,grade/01-first-build,a70d132,route,0.295,0.000,0.029,,,
+dpt_lane,grade/01-first-build,756e212,signoff,0.253,0.000,0.101,,0,376530
+kiewa_dpt,grade/01-first-build,756e212,signoff,0.341,0.000,0.128,,0,444480
+kiewa_dpt,grade/01-first-build,31f0846,handoff,0.341,0.000,0.128,,,
