@@ -40,6 +40,6 @@ kiewa_dpt,grade/01-first-build,a70d132,place,0.342,0.000,-0.656,,,
 kiewa_dpt,grade/01-first-build,a70d132,cts,-0.072,-0.185,0.130,,,
 kiewa_dpt,grade/01-first-build,a70d132,groute,-0.069,,0.011,,,
 kiewa_dpt,grade/01-first-build,a70d132,route,0.295,0.000,0.029,,,
-dpt_lane,grade/01-first-build,756e212,signoff,0.253,0.000,0.101,,0,376530
-kiewa_dpt,grade/01-first-build,756e212,signoff,0.341,0.000,0.128,,0,444480
+dpt_lane,grade/01-first-build,756e212,signoff,0.253,0.000,0.101,,0,376526
+kiewa_dpt,grade/01-first-build,756e212,signoff,0.341,0.000,0.128,,0,444475
 kiewa_dpt,grade/01-first-build,31f0846,handoff,0.341,0.000,0.128,,,

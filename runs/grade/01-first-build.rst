@@ -54,7 +54,7 @@ Figure                              Lane         Top
 Setup slack, slow (ns)              +0.253       +0.341
 Hold slack, fast (ns)               +0.101       +0.128
 Synthesized cells                   18,388       17,402
-Cell area (um2)                     376,530      444,480
+Cell area (um2)                     376,526      444,475
 Wire length (um)                    1,461,200    1,706,700
 Power, workload, typical (mW)       51.85        256.23
 Timed endpoints                     11,742       17,317
