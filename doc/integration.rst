@@ -324,3 +324,80 @@ layouts (Kiewa-DPT lane port budgets, section 4.5). The chip's integration of
 release 1.0 therefore stands for release 1.1, with the new GDS, netlists,
 parasitics and timing models in place of the old ones.
 
+
+16 Release 2.0, the 125 MHz grade
+=================================
+
+Release 2.0 is a speed grade of release 1.1: the same function, ports, pin
+sides and order, outline (top 3740.64 x 1846.74 um, lane 1465.92 x
+884.52 um), 18 memories and four lane placements, the same line rate (a line
+per 544 cycles) and latency (551 cycles), implemented again at both levels
+for a core clock of 125 MHz (8.00 ns). ``make signoff`` builds it after
+releases 1.0 and 1.1, in a tree of its own under ``build/g125/tree``, and
+writes its hand-off into ``build/g125/tree/build/handoff/``, with the files
+of section 11, checked in fresh timing sessions, and the top models timed
+against the top netlist as section 12 gives. The chip's integration of
+release 1.1 stands for the grade, with the grade's views in place of the old
+ones and the differences below. The figures are those of run 01 of the grade
+records, whose layouts the release run rebuilds.
+
+What differs from release 1.1
+-----------------------------
+
+- Core clock 8.00 ns in functional mode. The ring clock (20 ns), the shift
+  clock (40 ns from the core pin), the uncertainty (0.26 ns setup, 0.05 ns
+  hold) and the 5% derates are those of release 1.1.
+- Port budgets (section 7): the ports that had half the core period get
+  4.00 ns in place of 4.35 ns. The RF inputs (3.5 ns), the output bus
+  (4.3 ns) and the ring ports (9.0 ns) keep their budgets. The reset ports
+  and the crossings are bounded to one core period, 8.00 ns in place of
+  8.70 ns.
+- Lane port budgets: unchanged. The 0.70 ns came off the lane's inside share
+  (Kiewa-DPT lane port budgets, section 5.2).
+- Published lane clock: new windows, from the grade's routed layouts at all
+  four placements (Kiewa-DPT lane port budgets, section 5.3). At the lane's
+  ``clk`` pin the leading edge arrives from 1.194 to 1.346 ns at slow and
+  from 0.522 to 0.601 ns at fast. The windows are written into the lane's
+  Liberty views as a comment, as in release 1.1.
+- Window margins (ns), the least of each kind over both corners: input
+  setup 0.355, input hold 0.123, output setup 0.290, output hold 0.312. In
+  release 1.1 the input hold margin was 0.125 and the output setup margin
+  0.391 (Kiewa-DPT lane port budgets, section 4.5), and release 1.0's input
+  setup margin 1.006. The input setup margin fell because the top's share
+  of the lane inputs, set by the core reset's path from its synchronizer
+  to ``u_lane3``, is 2.29 ns at slow against 1.66 ns in release 1.0, of
+  the 3.00 ns outside share.
+- Scan: chain 39 starts on the core flop nearest ``scan_in[39]`` and then
+  runs through the ring-domain flops, so that port's input path is timed on
+  the core clock (Kiewa-DPT lane port budgets, section 5.5). The chain
+  lengths are those of section 9 (longest 496).
+- Power: 256.23 mW for the block at the typical corner from the sustained
+  workload run at 125 MHz, against 233.0 mW for release 1.1 at 115 MHz. Each
+  lane takes 51.85 mW (47.07 mW in release 1.1). The static drop is 0.09% of
+  the supply on VDD and 0.07% on VSS over both levels.
+- Partition utilization: 53.3% of the lane's core, against the 54% that set
+  the outline at RTL freeze (release 1.1: 53.1%). The lane's cell area grew
+  from 374,949 to 376,526 um2, because synthesis maps for the tighter clock
+  and repair sizes the memory read and the add-compare-select loop up.
+
+Timing at sign-off
+------------------
+
+====================================== ============== ==============
+Figure                                 Release 1.1    Release 2.0
+====================================== ============== ==============
+Core period (ns)                       8.70           8.00
+Setup slack, slow, lane and top        +0.495, +0.142 +0.253, +0.341
+Hold slack, fast, lane and top         +0.105, +0.121 +0.101, +0.128
+Insertion delay, slow and fast         2.884, 1.240   2.902, 1.252
+Skew, slow and fast                    0.194, 0.104   0.239, 0.118
+Hold-buffer share of cell area         1.72%          1.66%
+Least lane window margin               +0.125         +0.123
+Power, workload, typical corner        233.0 mW       256.2 mW
+====================================== ============== ==============
+
+At 8.00 ns the memory reads bind: the lane's read of macro 2 into the
+backtracker (+0.253 ns) and the top's read of the north reorder macro
+(+0.341 ns). A chip that delays the lane's clock or the reorder macros'
+clock against the flops that capture their data takes it from these
+margins.

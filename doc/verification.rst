@@ -357,3 +357,61 @@ RTL by sign-off's ``equiv`` and ``rtl`` checks.
   probed runs (the twelve runs and ``stalls`` seeds 3 to 12) in which the
   case never occurred, while the armed state with no credit and no read in
   flight was reached 8,064 to 8,892 times in each ``stalls`` run.
+
+6 Release 2.0, the 125 MHz grade
+================================
+
+The grade keeps release 1.1's RTL, model and testbench: its tree holds the
+committed sources with release 1.1's patches, and only constraints, flow
+settings and configurations come from the grade's own files. The figures
+below are those of run 01 of the grade records.
+
+6.1 Testbench, coverage and mutants
+-----------------------------------
+
+Release 1.1's testbench, unchanged, runs on the grade's RTL at 8.00 ns
+(sign-off's ``bench`` check applied 8.0 ns and 20.0 ns): all twelve runs
+pass at both levels, and sign-off's ``gatesim`` passes all twelve on the
+synthesized and the final netlists of both levels from four start states
+each. The top's run gives 100% of lines (793 of 793) and branches (380 of
+380), 30 of 30 mutants over all modules and 17 of 20 in control logic, with
+the survivors of section 2. The lane's run gives 100% of lines (290) and
+branches (141), 29 of 30 and 19 of 20 mutants, with the two lane survivors
+of section 5.3.
+
+6.2 Equivalence
+---------------
+
+- ``make grade-rtl-equivalence`` compares the grade tree's RTL byte for
+  byte with release 1.1's patched copy (no difference), and the
+  equivalence checker proves both synthesized netlists of the grade equal
+  to that patched RTL, with ``scan_en`` held at 0 and, at the top, the lane
+  as a black box compared at its pins: EQUIVALENT at both levels. The
+  same job reports NOT-EQUIVALENT, exit 1, on a copy of the grade's lane
+  netlist in which one ``sg13g2_and2_1`` (``_17412_``) is made an
+  ``sg13g2_or2_1``.
+- Sign-off's ``equiv`` check proves each final netlist equal to its
+  synthesized netlist: every output, register, clock, reset and memory
+  input at both levels (2,798 registers in the lane, 3,966 at the top).
+- Sign-off's ``rtl`` check against the RTL proves the lane in full. At the
+  top it proves 3,954 of 3,966 registers' next states, and 12 compare
+  points in the strain accumulators (``g_strain[0].u_strain.sum``) rest on
+  64 random runs of 20,000 cycles with no difference. For those 12 the
+  full proof is the chain of the two items above: final netlist equal to
+  the synthesized one, and that equal to the RTL.
+
+6.3 Own checks on the grade
+---------------------------
+
+``check-scan`` (48 chains, longest 496 flops), ``check-xprop``,
+``check-flat`` (func and shift at slow and fast, lane budgets at all four
+placements), ``check-targets`` and ``clock-windows`` pass on the grade's
+layouts, and ``make handoff`` passes on its hand-off. ``make ci`` runs the
+grade's lane through placement with the floorplan and scan checks, proves
+that placed netlist equal to the grade's lane RTL, and runs sign-off's
+early checks on both grade configurations.
+
+Not run on the grade: ``make bench-random`` and ``make bench-netlist``
+(release 1.0's testbench), and the property checks of ``tests/formal``,
+which run on release 1.0's and release 1.1's RTL, to which the grade's RTL
+is byte for byte equal.

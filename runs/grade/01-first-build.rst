@@ -62,7 +62,9 @@ Timed endpoints                     11,742       17,317
 
 The lane's worst setup path is the memory read from macro 2 into
 ``u_backtrack.word``. The top's is the read of the north reorder macro into
-``u_reorder.read_data``. Both hold slacks are on memory write data.
+``u_reorder.read_data``. The least hold slacks are on scan data pins: the
+lane's into ``u_track_start.quarter_metric[23]`` and the top's into a
+configuration crossing register.
 
 Own checks and reports
 ======================
