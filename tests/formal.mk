@@ -85,3 +85,52 @@ prove-lane-start:
 	} > $(FORMAL_DIR)/lane-start.txt
 	@cat $(FORMAL_DIR)/lane-start.txt
 	@head -1 $(FORMAL_DIR)/lane-start.txt | grep -q ' PASS'
+
+# --------------------------------------------------------------------------
+# Lane mutant 107, both releases
+# --------------------------------------------------------------------------
+
+# The array and its copy with mutant 107 (tests/formal/mutate_acs.py, which
+# stops unless it finds the one enable that the mutant holds at 1) must
+# give the same outputs, the write data counted only with write_enable. The
+# weakened job also compares the write data without it, and must be
+# refuted, which shows that the mutant does change the design.
+acs_run = mkdir -p $(FORMAL_DIR)/acs_$(1) && \
+	python3 tests/formal/mutate_acs.py $(FORMAL_RTL_$(1))/dpt_acs.sv $(FORMAL_DIR)/acs_$(1)/dpt_acs_mutant.sv \
+	> $(FORMAL_DIR)/acs_$(2)_$(1).log 2>&1 && \
+	FORMAL_RTL=$(FORMAL_RTL_$(1)) FORMAL_MUTANT_DIR=$(abspath $(FORMAL_DIR)/acs_$(1)) $(FORMAL_PROVER) \
+	-d $(FORMAL_DIR)/acs_$(2)_$(1)_job tests/formal/acs_prep.sby $(2) >> $(FORMAL_DIR)/acs_$(2)_$(1).log 2>&1; \
+	echo $$? > $(FORMAL_DIR)/acs_$(2)_$(1).status
+
+.PHONY: prove-acs-mutant prove-acs-mutant-negative
+prove-acs-mutant: eco-source
+	@rm -rf $(FORMAL_DIR)/acs_* $(FORMAL_DIR)/acs.txt && mkdir -p $(FORMAL_DIR)
+	-@$(call acs_run,1.0,proof)
+	-@$(call acs_run,1.1,proof)
+	@failed=""; \
+	for release in 1.0 1.1; do \
+		run=$(FORMAL_DIR)/acs_proof_$$release; \
+		if [ "$$(cat $$run.status)" != 0 ] || [ ! -f $${run}_job/PASS ]; then failed="$$failed $$release"; fi; \
+	done; \
+	{ if [ -z "$$failed" ]; then echo "prove-acs-mutant PASS mutant 107 gives the array's outputs, proved unbounded on release 1.0 and 1.1"; \
+	  else echo "prove-acs-mutant FAIL on release$$failed, see below"; fi; \
+	  for release in 1.0 1.1; do \
+		run=$(FORMAL_DIR)/acs_proof_$$release; \
+		echo; echo "release $$release (exit $$(cat $$run.status))"; \
+		grep -E 'mutate_acs|engine_0: (Property proved|Status returned)|summary: |DONE|ERROR' $$run.log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+	  done; } > $(FORMAL_DIR)/acs.txt
+	@cat $(FORMAL_DIR)/acs.txt
+	@head -1 $(FORMAL_DIR)/acs.txt | grep -q ' PASS'
+
+prove-acs-mutant-negative:
+	@rm -rf $(FORMAL_DIR)/acs_weakened_* $(FORMAL_DIR)/acs_1.0 $(FORMAL_DIR)/acs-negative.txt && mkdir -p $(FORMAL_DIR)
+	-@$(call acs_run,1.0,weakened)
+	@run=$(FORMAL_DIR)/acs_weakened_1.0; \
+	{ if [ "$$(cat $$run.status)" = 2 ] && [ -f $${run}_job/FAIL ] && [ -s $${run}_job/engine_0/trace.vcd ]; then \
+		echo "prove-acs-mutant-negative PASS weakened comparison refuted with a counterexample"; \
+	  else echo "prove-acs-mutant-negative FAIL the weakened comparison was not refuted"; fi; \
+	  echo; echo "release 1.0 weakened (exit $$(cat $$run.status))"; \
+	  grep -E 'mutate_acs|engine_0: .*(Assert failed|Status)|summary: |DONE|ERROR' $$run.log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+	} > $(FORMAL_DIR)/acs-negative.txt
+	@cat $(FORMAL_DIR)/acs-negative.txt
+	@head -1 $(FORMAL_DIR)/acs-negative.txt | grep -q ' PASS'
