@@ -16,11 +16,13 @@ properties, with the command below.
 
 The table below gives the layout that each picture shows.
 
-======================= ============================ ========================================
+======================= ============================ ==============================================
 Picture                 Layout                       GDS
-======================= ============================ ========================================
+======================= ============================ ==============================================
 ``kiewa_dpt.png``       top run 10, commit eeb9044   ``build/kiewa_dpt/final.gds``, 900
 ``dpt_lane.png``        top run 10, commit eeb9044   ``build/dpt_lane/final.gds``, 700
 ``kiewa_dpt_1.1.png``   ECO run 03, commit b67c0b3   ``build/eco/kiewa_dpt/final.gds``, 900
 ``dpt_lane_1.1.png``    ECO run 03, commit b67c0b3   ``build/eco/dpt_lane/final.gds``, 700
-======================= ============================ ========================================
+``kiewa_dpt_2.0.png``   grade run 02, commit 31f0846 ``build/g125/tree/build/kiewa_dpt/final.gds``, 900
+``dpt_lane_2.0.png``    grade run 02, commit 31f0846 ``build/g125/tree/build/dpt_lane/final.gds``, 700
+======================= ============================ ==============================================
