@@ -43,3 +43,5 @@ kiewa_dpt,grade/01-first-build,a70d132,route,0.295,0.000,0.029,,,
 dpt_lane,grade/01-first-build,756e212,signoff,0.253,0.000,0.101,,0,376526
 kiewa_dpt,grade/01-first-build,756e212,signoff,0.341,0.000,0.128,,0,444475
 kiewa_dpt,grade/01-first-build,31f0846,handoff,0.341,0.000,0.128,,,
+dpt_lane,grade/02-release-2.0,31f0846,signoff,0.253,0.000,0.101,,0,376526
+kiewa_dpt,grade/02-release-2.0,31f0846,signoff,0.341,0.000,0.128,,0,444475
