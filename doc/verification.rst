@@ -225,17 +225,24 @@ Status resend flag inverted                 The status crossing then sends conti
 Short scripts cover what the sign-off command does not measure. Their
 results stand in the run records of the checks.
 
-=================== ==================================================================================
-Check               Content
-=================== ==================================================================================
-``check-scan``      shifts a pattern through every chain of both final netlists in shift mode
-``check-xprop``     four-state simulation, no control output unknown after reset, RTL and netlist
-``check-flat``      flat setup and hold across both levels, both modes, slow and fast, lane budgets
-                    at all four placements
-``check-targets``   insertion delay, skew with all 36 macro clock pins, hold-buffer share,
-                    utilization, lane plus top IR drop
-``ci-lane``         placed lane against the floorplan and scan targets
-=================== ==================================================================================
+========================= ===================================================================================
+Check                     Content
+========================= ===================================================================================
+``check-scan``            shifts a pattern through every chain of both final netlists in shift mode
+``check-xprop``           four-state simulation, no control output unknown after reset, RTL and netlist
+``check-flat``            flat setup and hold across both levels, both modes, slow and fast, lane budgets
+                          at all four placements
+``check-targets``         insertion delay, skew with all 36 macro clock pins, hold-buffer share,
+                          utilization, lane plus top IR drop
+``ci-lane``               placed lane against the floorplan and scan targets
+``prove-backtrack``       property check: the backtracker never fills a sixth entry (lane mutant 110),
+                          release 1.0 and 1.1 RTL, outside CI; its weakened job must be refuted
+``prove-acs-mutant``      property check: lane mutant 107 gives the add-compare-select array's outputs,
+                          release 1.0 and 1.1 RTL, outside CI; its weakened job must be refuted
+``prove-lane-start``      property check of the track start (lane mutant 1), undecided, fails on its time-out
+``grade-rtl-equivalence`` the grade's RTL against release 1.1's patched copy, both grade synthesized
+                          netlists proved equal to it
+========================= ===================================================================================
 
 4 Known weaknesses
 ==================
@@ -377,7 +384,11 @@ each. The top's run gives 100% of lines (793 of 793) and branches (380 of
 380), 30 of 30 mutants over all modules and 17 of 20 in control logic, with
 the survivors of section 2. The lane's run gives 100% of lines (290) and
 branches (141), 29 of 30 and 19 of 20 mutants, with the two lane survivors
-of section 5.3.
+of section 5.3. In the clean-checkout run of release 2.0 (run 02 of the
+grade records) the lane's draw also kept mutant 107 in all three lane runs,
+18 of 20, where the other runs set it aside by the command's rule; it loads
+the array's prep registers on every edge, and ``make prove-acs-mutant``
+proves it unseen at the array's outputs (record 08 of the checks).
 
 6.2 Equivalence
 ---------------

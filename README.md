@@ -2,7 +2,8 @@
 
 Kiewa-DPT is the four-lane dynamic-programming displacement tracker of an
 ultrafast strain-imaging ultrasound processor, built in IHP SG13G2 at
-115 MHz (8.70 ns). Each lane tracks axial displacement between a pre- and a
+115 MHz (8.70 ns) and, from release 2.0, as a 125 MHz (8.00 ns) grade of the
+same block. Each lane tracks axial displacement between a pre- and a
 post-compression RF line of 512 samples, over 13 lags, with a sliding SAD, an
 add-compare-select array and a backtracker over four two-port 512x32 SRAMs.
 The lane `dpt_lane` is hardened once and placed four times in the top level
@@ -10,66 +11,85 @@ The lane `dpt_lane` is hardened once and placed four times in the top level
 buffer of two more SRAMs, least-squares strain, the output stage and the
 register-ring node. The design holds about 90,000 cells and 18 SRAM macros.
 
-![Routed top level of release 1.1](runs/images/kiewa_dpt_1.1.png)
+![Routed top level of release 2.0](runs/images/kiewa_dpt_2.0.png)
 
-**Status: release 1.1, signed off at both levels.** Release 1.1 is commit
-b67c0b3. It changes the subsample fit at the edge lags (specification,
-section 2.5), as a logic ECO on the routed databases of release 1.0, so that
-displacement no longer steps by half a sample where the track leaves lag 0.
-A `make signoff` run from a clean checkout of b67c0b3 (run 03 of the
-[ECO records](runs/eco/)) rebuilt release 1.0 with SIGNOFF PASS on both
-levels and its final DEFs byte for byte those of release 1.0, applied the
-ECO at both levels, gave SIGNOFF PASS on both ECO configurations with
-release 1.0's limits, the frozen tables and the ramp goals, passed every own
-check on the ECO layouts, and wrote and checked the hand-off of release 1.1.
-The sign-off command's release bars (`signoff run --release`) also pass on
-both ECO configurations on that build.
+**Status: release 2.0, the 125 MHz grade, signed off at both levels;
+releases 1.0 and 1.1 (115 MHz) stay signed off and buildable.** Release 2.0
+is commit 31f0846. It implements release 1.1's function again at both levels
+for a core clock of 125 MHz (8.00 ns), with the same ports, pin sides,
+outline, 18 memories and four lane placements, line rate and latency. Only
+the core clock and the budgets that follow from it change (integration
+notes, section 16; lane port budgets, section 5). A `make signoff` run from a
+clean checkout of 31f0846 (run 02 of the [grade records](runs/grade/))
+rebuilt release 1.0 with its final DEFs byte for byte those of release 1.0,
+release 1.1 with its final DEFs byte for byte those of release 1.1, and the
+grade, with SIGNOFF PASS on all six configurations (`dpt_lane`, `kiewa_dpt`,
+`dpt_lane_eco`, `kiewa_dpt_eco`, `dpt_lane_125`, `kiewa_dpt_125`) and every
+own check, hand-off check and report passing for each release. The release
+bars (`signoff run --release`, `make release-bars-125`) then passed on both
+grade configurations on that build.
 
-Release 1.0 is commit eeb9044 (run 10 of the top records). The RTL, model,
-testbench and flow scripts of release 1.0 stay in the tree as they were.
-Release 1.1's RTL, model and testbench changes are the patches in `eco/`,
-which `make eco-source` applies to a copy in `build/eco/src/`.
+Release 1.1 is commit b67c0b3 (run 03 of the [ECO records](runs/eco/)). It
+changes the subsample fit at the edge lags (specification, section 2.5), as
+a logic ECO on the routed databases of release 1.0. Release 1.0 is commit
+eeb9044 (run 10 of the top records). The RTL, model, testbench and flow
+scripts of release 1.0 stay in the tree as they were. Release 1.1's RTL,
+model and testbench changes are the patches in `eco/`, which
+`make eco-source` applies to a copy in `build/eco/src/`. The grade keeps
+release 1.1's RTL, model and testbench: `make grade-source` copies the
+committed sources into `build/g125/tree/`, applies the patches of `eco/` and
+lays the grade's own files from `grade/` over them (constraints at 8.00 ns,
+the design description, the top's budgets and placement script), and the
+grade's stages are the release targets run in that tree.
 
-The chip team's hand-off is written by `make handoff` (release 1.0, into
-`build/handoff/`) and by `make signoff` for release 1.1 (into
-`build/eco/handoff/`): GDS, abstracts, Liberty at three corners and two
-modes, netlists, SPEF by RC corner and standalone constraints by mode and
-corner, for both levels. The [integration notes](doc/integration.rst)
-describe the block for the chip (section 15 for release 1.1), the
-[lane port budgets](doc/budgets.rst) publish the lane's clock as earliest and
-latest arrival at its pins, and the [clock and hold report](doc/clock_report.rst)
-holds the clock tree and hold figures.
+The chip team's hand-off is written by `make signoff` for each release:
+release 1.0 into `build/handoff/`, release 1.1 into `build/eco/handoff/` and
+release 2.0 into `build/g125/tree/build/handoff/`. Each holds GDS,
+abstracts, Liberty at three corners and two modes, netlists, SPEF by RC
+corner and standalone constraints by mode and corner, for both levels,
+checked in fresh timing sessions. The [integration notes](doc/integration.rst)
+describe the block for the chip (section 15 for release 1.1, section 16 for
+release 2.0), the [lane port budgets](doc/budgets.rst) publish the lane's
+clock as earliest and latest arrival at its pins, and the
+[clock and hold report](doc/clock_report.rst) holds the clock tree and hold
+figures.
 
 ## Targets
 
 The table gives each target of the requirements against the measured results
-of release 1.0 (run 10 of the top records, commit eeb9044) and release 1.1
-(run 03 of the ECO records, commit b67c0b3). Slacks are sign-off's, in ns.
+of release 1.0 (run 10 of the top records, commit eeb9044), release 1.1
+(run 03 of the ECO records, commit b67c0b3) and release 2.0 (runs 01 and 02
+of the grade records, commit 31f0846). Slacks are sign-off's, in ns.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Measured by |
-|---|---|---|---|---|
-| Clock | 8.70 ns | setup +0.504 lane, +0.142 top | +0.495 lane, +0.142 top | sign-off slack |
-| Hold, slow and fast | >= 0 | +0.102 lane, +0.122 top | +0.105 lane, +0.121 top | sign-off slack |
-| Flat setup and hold, both levels | >= 0 | pass | pass | `check-flat` |
-| One lane budget set at all four placements | held | held, least margin 0.125 ns | held, least margin 0.125 ns | `check-flat`, `clock-windows` |
-| Insertion delay, clk pin to any flop or macro | <= 5.1 ns | 2.89 ns | 2.88 ns | `check-targets` |
-| Skew, core domain with 36 macro clock pins | <= 0.7 ns | 0.19 ns (0.47 derated) | 0.19 ns (0.47 derated) | `check-targets` |
-| Hold buffers | <= 10% of cell area | 1.62% | 1.72% | `check-targets` |
-| Static IR drop, lane plus top | <= 3% per rail | 0.07% VDD, 0.10% VSS | 0.07% VDD, 0.10% VSS | sign-off ir, `check-targets` |
-| Latency, last input beat to first output | <= 600 cycles | 551 | 551 | testbench `workload` |
-| Sustained rate | >= 3.7 samples/cycle | 3.765 | 3.765 | testbench `workload` |
-| Ramp error, every sample (release 1.1 goal) | <= 0.35 samples | 0.501 | 0.295 | testbench `edges` |
-| Ramp strain deviation (release 1.1 goal) | <= 150/4096 | 368 | 85 | testbench `edges` |
-| Scan chains | <= 500 flops | 48 chains, longest 496 | 48 chains, longest 496 | `check-scan` |
-| No unknown control output after reset | none | none | none | `check-xprop` |
-| Partition utilization | 54% | 53.1% | 53.1% | `check-targets` |
-| Outline, about 2:1, plain channels <= 40 um | die <= 6,910,000 um2, lane <= 1,297,000 um2 | 3740.64 x 1846.74 um (6,907,990 um2, 2.03:1), lane 1465.92 x 884.52 um (1,296,635 um2), widest plain channel 39.90 um | the same (kept by the ECO) | sign-off goals, frozen |
-| DRC, LVS, antennas | clean | clean at both levels | clean at both levels | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0, 125 MHz | Measured by |
+|---|---|---|---|---|---|
+| Clock | 8.70 ns; 8.00 ns for release 2.0 | setup +0.504 lane, +0.142 top | +0.495 lane, +0.142 top | +0.253 lane, +0.341 top | sign-off slack |
+| Hold, slow and fast | >= 0 | +0.102 lane, +0.122 top | +0.105 lane, +0.121 top | +0.101 lane, +0.128 top | sign-off slack |
+| Flat setup and hold, both levels | >= 0 | pass | pass | pass | `check-flat` |
+| One lane budget set at all four placements | held | held, least margin 0.125 ns | held, least margin 0.125 ns | held, least margin 0.123 ns | `check-flat`, `clock-windows` |
+| Insertion delay, clk pin to any flop or macro | <= 5.1 ns | 2.89 ns | 2.88 ns | 2.90 ns | `check-targets` |
+| Skew, core domain with 36 macro clock pins | <= 0.7 ns | 0.19 ns (0.47 derated) | 0.19 ns (0.47 derated) | 0.24 ns (0.52 derated) | `check-targets` |
+| Hold buffers | <= 10% of cell area | 1.62% | 1.72% | 1.66% | `check-targets` |
+| Static IR drop, lane plus top | <= 3% per rail | 0.07% VDD, 0.10% VSS | 0.07% VDD, 0.10% VSS | 0.09% VDD, 0.07% VSS | sign-off ir, `check-targets` |
+| Latency, last input beat to first output | <= 600 cycles | 551 | 551 | 551 | testbench `workload` |
+| Sustained rate | >= 3.7 samples/cycle | 3.765 | 3.765 | 3.765 | testbench `workload` |
+| Ramp error, every sample (release 1.1 goal) | <= 0.35 samples | 0.501 | 0.295 | 0.295 | testbench `edges` |
+| Ramp strain deviation (release 1.1 goal) | <= 150/4096 | 368 | 85 | 85 | testbench `edges` |
+| Scan chains | <= 500 flops | 48 chains, longest 496 | 48 chains, longest 496 | 48 chains, longest 496 | `check-scan` |
+| No unknown control output after reset | none | none | none | none | `check-xprop` |
+| Partition utilization | 54% | 53.1% | 53.1% | 53.3% | `check-targets` |
+| Outline, about 2:1, plain channels <= 40 um | die <= 6,910,000 um2, lane <= 1,297,000 um2 | 3740.64 x 1846.74 um (6,907,990 um2, 2.03:1), lane 1465.92 x 884.52 um (1,296,635 um2), widest plain channel 39.90 um | the same (kept by the ECO) | the same | sign-off goals, frozen |
+| DRC, LVS, antennas | clean | clean at both levels | clean at both levels | clean at both levels | sign-off |
+| Power, workload, typical corner | reported | 232.4 mW | 233.0 mW | 256.2 mW at 125 MHz | sign-off power |
 
-The ECO added 311 cells and removed 181 in the lane, and added 605 and
-removed 36 at the top. No other cell was resized or moved, and 1,015 and
-1,062 nets were rerouted (sign-off's frozen check). Release 1.0's ramp
-figures are those of its own `edges` run, which bounded them at 0.55 and 450.
+The ECO of release 1.1 added 311 cells and removed 181 in the lane, and
+added 605 and removed 36 at the top. No other cell was resized or moved, and
+1,015 and 1,062 nets were rerouted (sign-off's frozen check). Release 1.0's
+ramp figures are those of its own `edges` run, which bounded them at 0.55
+and 450. The grade's lane utilization is 0.2 points above release 1.1's,
+because synthesis maps for the tighter clock and repair sizes the memory
+read and the add-compare-select loop up (cell area 376,526 against
+374,949 um2).
 
 ## Open items
 
@@ -87,14 +107,33 @@ The items below are open. None fails a check of the sign-off command.
   survivor, with two status resend mutants and one reset mutant at the top
   and two lane mutants that no port can show, whose reasons are in the
   verification summary.
+- The sign-off command's mutant draw is not repeatable here: lane mutant
+  107 was set aside by its rule in most runs and kept as a survivor in the
+  lane runs of release 2.0's clean-checkout run (18 of 20 control mutants,
+  above the bar of 70%). `make prove-acs-mutant` proves that mutant unseen
+  at the add-compare-select array's outputs (record 08 of the checks).
 - Random start states: seed 14 of `make bench-random` fails from resets before
   the first clock edge, in the simulation of an edge-triggered clear
   (verification summary, section 1.4). The other 37 runs pass. These runs
   use release 1.0's testbench.
-- Port 39 holds the 106 ring-domain flops followed by 388 core flops. The
-  plan gave the ring flops a chain of their own, which needs a ninth top chain.
+- Port 39 holds the 106 ring-domain flops and 388 core flops in one chain.
+  The plan gave the ring flops a chain of their own, which needs a ninth top
+  chain. In release 2.0 the chain starts on the core flop nearest
+  `scan_in[39]`, then runs through the ring flops (lane port budgets,
+  section 5.5; design review, finding G2).
 - Cells above the plan: 18,650 a lane against 16,000 and 17,433 at the top
-  against 12,000 in release 1.1, within the locked limits.
+  against 12,000 in release 1.1, and 18,388 and 17,402 in release 2.0,
+  within the locked limits.
+- Sign-off's `rtl` check proves the top against its RTL with 12 compare
+  points in the strain accumulators left to 64 random runs, in every
+  release. The full proof for them is the chain of sign-off's `equiv`
+  (final netlist against synthesis) and, for release 2.0,
+  `make grade-rtl-equivalence` (synthesis against release 1.1's RTL)
+  (verification summary, section 6.2).
+- Not run on release 2.0: `make bench-random` and `make bench-netlist`
+  (release 1.0's testbench) and the property checks, which run on release
+  1.0's and 1.1's RTL, to which the grade's RTL is byte for byte equal. The
+  lane-start property (`make prove-lane-start`) stays undecided.
 - Metal fill and the density rules have not been run. The top's abstract is
   checked only by its outline and pins, the top's timing models carry
   measured margins that hold at the hand-off's drivers and loads, and the
@@ -107,13 +146,22 @@ command on the design description, testbench, coverage and mutants of the
 top for release 1.0 and, side by side, for release 1.1's patched copy, on the
 lane's design and bench, takes the lane through placement with its
 floorplan and scan checks, proves the placed lane netlist equal to the RTL,
-and runs the sign-off command's early checks on both levels.
+and runs the sign-off command's early checks on both levels. Beside these it
+takes the grade's lane through placement with its floorplan and scan checks
+in the grade's tree, proves that placed netlist equal to the grade's lane
+RTL, and runs the early checks of both grade configurations: eleven steps,
+which the summary line counts. From a fresh clone with an empty home it took
+16 minutes 50 seconds on this machine beside other runs (commit d8b3e86).
 
-Either release builds from this tree. `make signoff-release` rebuilds
-release 1.0 alone, and checks nothing of release 1.1. `make signoff` rebuilds
-release 1.0 and then release 1.1 on it, since the ECO starts from release
-1.0's routed databases. A checkout of eeb9044 builds release 1.0 as it was
-released, with `make signoff`.
+Every release builds from this tree, and `make signoff` builds all three
+from a clean checkout: release 1.0 (`make signoff-release`, checked against
+run 10's final DEFs by `release-1.0-check`), release 1.1 on release 1.0's
+routed databases (`make signoff-eco`, checked against ECO run 03's final
+DEFs by `release-1.1-check`) and release 2.0 (`make signoff-125`). The
+release bars of the grade then run with `make release-bars-125`. A
+checkout of eeb9044 builds release 1.0 as it was released, and one of
+b67c0b3 releases 1.0 and 1.1, each with `make signoff`. Runs repeat exactly
+at a fixed thread count: the records use `NPROC=8`.
 
 | Command | What it does |
 |---|---|
@@ -130,9 +178,17 @@ released, with `make signoff`.
 | `make signoff-release` | release 1.0: every level from a clean checkout to GDS, sign-off, hand-off, own checks and reports |
 | `make eco-lane`, `make eco-top` | release 1.0's final views of each level, then release 1.1's patched synthesis and logic ECO on them, with views, GDS and picture |
 | `make signoff-eco` | release 1.1: the ECO layouts, sign-off of both ECO configurations, hand-off, own checks and reports in `build/eco/` |
-| `make signoff` | both releases: `signoff-release`, then `signoff-eco` |
+| `make grade-source` | the grade's tree in `build/g125/tree/`: committed sources, release 1.1's patches, the grade's files |
+| `make grade-place-lane`, `make grade-lane`, `make grade-top`, `make grade-layouts` | the grade's stages, as the release targets run in its tree |
+| `make signoff-lane-125`, `make signoff-top-125` | the sign-off command on each level of the grade |
+| `make signoff-125` | release 2.0: the grade's layouts, sign-off of both grade configurations, hand-off, own checks and reports in the tree |
+| `make release-bars-125` | `signoff run --release` on both grade configurations, each in its own folder |
+| `make grade-rtl-equivalence` | the grade's RTL against release 1.1's patched copy, and both grade synthesized netlists proved equal to it |
+| `make prove-backtrack`, `make prove-lane-start` | property checks of the backtracker and the lane start (`tests/formal`) |
+| `make signoff` | every release: `signoff-release`, `signoff-eco`, `release-1.1-check`, then `signoff-125` |
 
-The project needs the sign-off command `signoff`, the synthesis, layout,
+The project needs the sign-off command `signoff` (version 1.6d for the
+figures above), the synthesis, layout,
 simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout,
 Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`. Every command line that
@@ -145,6 +201,7 @@ names a flow tool is in `tools/`.
 | `doc/` | specification, interface, floorplan and clocking, port budgets, design review, verification, integration notes, clock and hold report |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module a file |
 | `eco/` | release 1.1 patches of the RTL, model and testbench |
+| `grade/` | release 2.0's own files, laid over the tree: constraints, design description, top budgets and placement |
 | `model/`, `tb/` | bit-exact reference model and self-checking testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout and ECO scripts by level, hand-off and reports, shared library |
