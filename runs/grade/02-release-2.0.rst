@@ -66,6 +66,32 @@ Power, workload, typical (mW)       47.07        51.85        232.99       256.2
 Mutants caught, all and control     29/30, 19/20 29/30, 18/20 30/30, 17/20 30/30, 17/20
 =================================== ============ ============ ============ ============
 
+Sign-off report excerpts
+========================
+
+Items of the grade's two ``report.json`` files from this run, cut at the
+end of the line.
+
+.. code-block:: text
+
+   dpt_lane  slack setup/func/slow_1p08V_125C  0.25302 ns (at least 0), g_memory[2].u_sram.u_macro/B_DOUT[3] to u_backtrack.word[67]$_DFF_P_/D
+   dpt_lane  slack hold/func/fast_1p32V_m40C   0.10068 ns (at least 0), u_input.port_penalty[2]$_DFF_P_/Q to u_track_start.quarter_metric[23]$_DFFE_PP_/SCD
+   dpt_lane  slack setup/shift/slow_1p08V_125C 20.586 ns (at least 0), trk_ready to u_backtrack.entry[28]$_DFFE_PP_/D
+   dpt_lane  drc   deck                        ran 862 KLayout rules
+   dpt_lane  lvs   top/dpt_lane                compared 45920 instances, 25724 nets and 93 ports
+   dpt_lane  ir    drop/VDD                    0.054 % (at most 1.5), 0.648 mV
+   dpt_lane  ir    drop/VSS                    0.037917 % (at most 1.5), 0.455 mV
+   dpt_lane  power total                       51.85 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   kiewa_dpt slack setup/func/slow_1p08V_125C  0.34084 ns (at least 0), u_reorder.u_north.u_macro/B_DOUT[6] to u_reorder.read_data[6]$_DFF_P_/D
+   kiewa_dpt slack hold/func/fast_1p32V_m40C   0.12759 ns (at least 0), u_config_crossing.held_data[1]$_DFFE_PP_/Q to u_config_crossing.held_data[8]$_DFFE_PP_/SCD
+   kiewa_dpt slack setup/shift/slow_1p08V_125C 2.0454 ns (at least 0), rst_n to u_config_crossing.held_data[9]$_DFFE_PP_/D
+   kiewa_dpt slack hold/shift/fast_1p32V_m40C  0.12952 ns (at least 0), g_fit[0].u_fit.displacement[12]$_DFF_P_/Q to u_reorder.u_north.u_macro/A_DIN[12]
+   kiewa_dpt drc   deck                        ran 862 KLayout rules
+   kiewa_dpt lvs   top/kiewa_dpt               compared 80248 instances, 26545 nets and 360 ports
+   kiewa_dpt ir    drop/VDD                    0.03375 % (at most 1.5), 0.405 mV
+   kiewa_dpt ir    drop/VSS                    0.033583 % (at most 1.5), 0.403 mV
+   kiewa_dpt power total                       256.2 mW on the run test=workload, mode func, corner typ_1p20V_25C
+
 Mutants
 =======
 
