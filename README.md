@@ -151,7 +151,7 @@ takes the grade's lane through placement with its floorplan and scan checks
 in the grade's tree, proves that placed netlist equal to the grade's lane
 RTL, and runs the early checks of both grade configurations: eleven steps,
 which the summary line counts. From a fresh clone with an empty home it took
-16 minutes 50 seconds on this machine beside other runs (commit d8b3e86).
+17 minutes 16 seconds on this machine (commit 54aa4b6).
 
 Every release builds from this tree, and `make signoff` builds all three
 from a clean checkout: release 1.0 (`make signoff-release`, checked against
