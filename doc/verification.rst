@@ -80,8 +80,8 @@ leave, so the start lies at least 512 cycles before beat 0. A gate that
 opens late loses a beat or a track sample, which the output comparison
 catches. A gap that ends before its bound is counted as not judged.
 
-The check runs in every run of ``make bench`` and of ``make bench-poppy``,
-which bind the probes, and in the extra bench of the top's sign-off
+The check runs in every run of ``make bench`` and of the simulator's own
+bench target (tools/README.rst), which bind the probes, and in the extra bench of the top's sign-off
 configuration (``tail`` and both ``stalls`` runs), which counts for coverage
 and mutants. ``make bench-netlist`` runs ``tail`` and both ``stalls`` runs on
 the synthesized netlists of both levels together and on the routed netlists
