@@ -18,6 +18,10 @@ GRADE_INPUTS := $(shell git ls-files Makefile design.json designs rtl model tb f
 # Tree
 # --------------------------------------------------------------------------
 
+# The grade's limits take the place of release 1.0's inside the tree
+GRADE_RENAMES = --rename signoff/dpt_lane_125.limits.toml=signoff/dpt_lane.limits.toml \
+                --rename signoff/kiewa_dpt_125.limits.toml=signoff/kiewa_dpt.limits.toml
+
 .PHONY: grade-source
 grade-source: $(GRADE_DIR)/design.json
 
@@ -26,7 +30,7 @@ $(GRADE_DIR)/source.sum: FORCE
 
 $(GRADE_DIR)/design.json: $(GRADE_DIR)/source.sum
 	python3 scripts/grade_source.py --tree $(GRADE_TREE) --designs $(GRADE_DIR) \
-		--overlay grade=. --overlay tools/grade=tools $(ECO_PATCHES)
+		--overlay grade=. $(GRADE_RENAMES) $(ECO_PATCHES)
 
 # --------------------------------------------------------------------------
 # Layouts

@@ -20,9 +20,6 @@ COPIED = ["Makefile", "design.json", "designs", "rtl", "model", "tb", "flow", "s
           "constraints", "tests", "tools", "signoff"]
 PATCHED_DIRS = ("rtl/", "model/", "tb/", "constraints/")
 
-# The grade's limits take the place of release 1.0's inside the tree
-RENAMED = {"signoff/dpt_lane_125.limits.toml": "signoff/dpt_lane.limits.toml",
-           "signoff/kiewa_dpt_125.limits.toml": "signoff/kiewa_dpt.limits.toml"}
 
 
 def tracked(names):
@@ -47,6 +44,8 @@ def main():
     parser.add_argument("--tree", required=True, help="the grade's tree, whose build folder is kept")
     parser.add_argument("--designs", required=True, help="folder for the design descriptions read from the project root")
     parser.add_argument("--overlay", action="append", default=[], help="OVERLAY=TARGET, a folder laid over the tree")
+    parser.add_argument("--rename", action="append", default=[],
+                        help="SOURCE=TARGET, a file copied to another name in the tree, such as a grade's limits over release 1.0's")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
@@ -66,15 +65,24 @@ def main():
                 print(result.stdout + result.stderr, end="", file=sys.stderr)
                 sys.exit(f"grade_source: {patch} does not apply cleanly")
 
+        # An overlay that lays nothing is a mistake in the call, not a no-op
         laid = 0
         for item in args.overlay:
             source, _, target = item.partition("=")
-            for path in tracked([source]):
+            if not source or not target:
+                sys.exit(f"grade_source: overlay {item!r} is not OVERLAY=TARGET")
+            paths = tracked([source])
+            if not paths:
+                sys.exit(f"grade_source: overlay {source} holds no tracked file")
+            for path in paths:
                 destination = staging / target / path.relative_to(source)
                 destination.parent.mkdir(parents=True, exist_ok=True)
                 shutil.copy2(path, destination)
                 laid += 1
-        for source, target in RENAMED.items():
+        for item in args.rename:
+            source, _, target = item.partition("=")
+            if not Path(source).is_file() or not target:
+                sys.exit(f"grade_source: rename {item!r} names no file to copy")
             shutil.copy2(source, staging / target)
 
         # Copy changed files only, and remove files that left the tree
