@@ -36,8 +36,11 @@ regexp {max_clock_tree_path;[^\}]*?values\("([0-9]+\.[0-9]+)[,"]} $lane_view_tex
 set lane_resets [get_pins u_lane*/rst_n]
 set_max_delay [expr {$lane_outside - $budget_margin + $reset_setup}] -ignore_clock_latency \
     -to $lane_resets
+# One period of the core clock of functional mode, from its constraints,
+# rounded to the picosecond as the timer keeps it in single precision
+set core_period [format %.3f [get_property [get_clocks clk] period]]
 set_mode shift
-set_max_delay [expr {8.70 - $lane_tree - $budget_margin}] -ignore_clock_latency \
+set_max_delay [expr {$core_period - $lane_tree - $budget_margin}] -ignore_clock_latency \
     -from [get_ports rst_n] -to $lane_resets
 set_mode func
 
@@ -58,4 +61,4 @@ proc lane_output_budgets {state} {
         unset_path_exceptions -from $outputs
     }
 }
-puts [format "budgets: reset setup %.3f ns, lane tree %.3f ns" $reset_setup $lane_tree]
+puts [format "budgets: reset setup %.3f ns, lane tree %.3f ns, core period %.2f ns" $reset_setup $lane_tree $core_period]
