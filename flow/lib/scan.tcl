@@ -77,9 +77,11 @@ proc scan_swap {plain_master scan_master enable} {
 # Stitch
 # --------------------------------------------------------------------------
 
+# Spare flops (spare_*) stay out of the chains: their clock is tied low
 proc scan_flops {scan_master} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[[$inst getMaster] getName] eq $scan_master} { lappend flops $inst }
     }
     return $flops
