@@ -23,6 +23,7 @@ help:
 -include tests/formal.mk
 -include flow/grade.mk
 -include tools/grade.mk
+-include flow/r2p1.mk
 
 # ==========================================================================
 # Continuous integration
