@@ -60,6 +60,22 @@ def def_components(path):
     return units, components, rows
 
 
+def def_placements(path):
+    """Each component's name, master and placed origin in microns."""
+    text = read_text(path)
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    body = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not body:
+        raise Missing(f"no COMPONENTS section in {path}")
+    placed = []
+    for entry in body.group(1).split(";"):
+        match = re.search(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry, re.S)
+        if match:
+            name, master, x, y = match.groups()
+            placed.append((name, master, int(x) / units, int(y) / units))
+    return placed
+
+
 def cell_areas(path, sizes, macros):
     _, components, _ = def_components(path)
     cells = hold = macro = 0.0
@@ -138,7 +154,7 @@ def hold_buffers(lane_def, top_def, sizes, macros):
     return lines, failures
 
 
-def utilization(placed_def, sizes, macros, target, tolerance):
+def utilization(placed_def, sizes, macros, target, tolerance, spare_prefix="spare_"):
     lines, failures = [], []
     units, components, rows = def_components(placed_def)
     if not rows:
@@ -149,14 +165,58 @@ def utilization(placed_def, sizes, macros, target, tolerance):
     south = min(float(row[1]) for row in rows) / units
     north = max(float(row[1]) for row in rows) / units + row_height
     cells, _, macro = cell_areas(placed_def, sizes, macros)
+    spare = sum(sizes[master] for name, master in components if name.startswith(spare_prefix))
     core = (east - west) * (north - south)
     value = 100.0 * cells / (core - macro)
     FIGURES.append(f"lane utilization {value:.1f}%")
     lines.append("Lane utilization after placement, before the clock tree")
     lines.append(f"core {east - west:.2f} x {north - south:.2f} um, macros {macro:.0f} um2, cells {cells:.0f} um2")
+    if spare:
+        lines.append(f"spare cells {spare:.0f} um2 of them, {100.0 * (cells - spare) / (core - macro):.2f}% without")
     lines.append(f"utilization {value:.2f}% (target {target:.0f}, tolerance {tolerance:.0f} points)")
     if abs(value - target) > tolerance:
         failures.append(f"lane utilization {value:.2f}% (target {target:.0f} +- {tolerance:.0f})")
+    return lines, failures
+
+
+def spare_cells(levels, sizes, macros, prefix):
+    """Clusters of spare cells at each level, their share of the standard-cell
+    area and the largest distance from a standard cell to the nearest
+    cluster, measured between cell origins and cluster centres."""
+    lines, failures = [], []
+    lines.append(f"Spare cells ({prefix}*), fill left out; distance is Manhattan, cell origin to cluster centre")
+    lines.append(f"{'level':<10} {'clusters':>8} {'cells':>6} {'um2':>8} {'share':>7} {'largest um':>10}  farthest cell")
+    pattern = re.compile(re.escape(prefix) + r"(\d+)_")
+    for level, path in levels:
+        clusters, cells = {}, []
+        spare_area = cell_area = 0.0
+        for name, master, x, y in def_placements(path):
+            if master in macros or master.startswith(NOT_CELLS):
+                continue
+            if master not in sizes:
+                raise Missing(f"{path}: no LEF size for {master}")
+            cell_area += sizes[master]
+            match = pattern.match(name)
+            if match:
+                clusters.setdefault(int(match.group(1)), []).append((x, y))
+                spare_area += sizes[master]
+            else:
+                cells.append((name, x, y))
+        if not clusters:
+            failures.append(f"no spare cells at {level}")
+            lines.append(f"{level:<10} {0:>8}")
+            continue
+        centres = [(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                   for points in clusters.values()]
+        largest, farthest = 0.0, ""
+        for name, x, y in cells:
+            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+            if distance > largest:
+                largest, farthest = distance, name
+        share = 100.0 * spare_area / cell_area
+        count = sum(len(points) for points in clusters.values())
+        FIGURES.append(f"{level} spares {len(clusters)} clusters {share:.2f}% within {largest:.0f} um")
+        lines.append(f"{level:<10} {len(clusters):>8} {count:>6} {spare_area:>8.0f} {share:>6.2f}% {largest:>10.1f}  {farthest}")
     return lines, failures
 
 
@@ -229,6 +289,7 @@ def main():
     parser.add_argument("--lane-setup", required=True)
     parser.add_argument("--signoff", required=True, help="folder of the sign-off reports")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares", help="name prefix of the spare cells, which both levels must hold")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -242,6 +303,9 @@ def main():
                                             float(setup["utilization_target"]), float(setup["utilization_tolerance"]))),
         ("ir drop", lambda: ir_drop(args.signoff, args.lane_def, args.top_def)),
     ]
+    if args.spares:
+        sections.append(("spare cells", lambda: spare_cells((("dpt_lane", args.lane_def), ("kiewa_dpt", args.top_def)),
+                                                            sizes, macros, args.spares)))
     body, failures = [], []
     for name, section in sections:
         try:

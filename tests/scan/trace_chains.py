@@ -41,10 +41,10 @@ def instances(body):
 
 def trace(body, chains, lane_lengths):
     readers = {}
-    flops = 0
+    flops = []
     for master, name, pins in instances(body):
         if SCAN_FLOP.fullmatch(master):
-            flops += 1
+            flops.append(name.lstrip("\\"))
             readers.setdefault(pins.get("SCD", "").strip(), []).append(("flop", name, pins["Q"].strip()))
         elif master == "assign":
             readers.setdefault(pins["A"], []).append(("pass", "buf", pins["Y"]))
@@ -61,6 +61,7 @@ def trace(body, chains, lane_lengths):
                     readers.setdefault(pins[input_pin].strip(), []).append(("pass", kind, pins[output_pin].strip()))
 
     lengths = {}
+    chained = set()
     for chain in chains:
         net = f"scan_in[{chain}]"
         target = f"scan_out[{chain}]"
@@ -94,9 +95,10 @@ def trace(body, chains, lane_lengths):
                     break
                 length += inside
             elif kind == "flop":
+                chained.add(name.lstrip("\\"))
                 length += 1
         lengths[chain] = (length, inverted)
-    return flops, lengths
+    return [flop for flop in flops if flop not in chained], lengths
 
 
 def simulated(log_path, status_path):
@@ -124,18 +126,28 @@ def main():
     parser.add_argument("--top", required=True, help="top netlist")
     parser.add_argument("--results", required=True, help="folder of the simulation logs")
     parser.add_argument("--max-length", type=int, default=500)
+    parser.add_argument("--spare-prefix", default="spare_", help="names of spare flops, which stay off the chains")
     args = parser.parse_args()
 
     failures = []
     rows = []
+    off_chain = []
     lane_lengths = {}
     levels = (("dpt_lane", args.lane, 8, "lane"), ("kiewa_dpt", args.top, 40, "top"))
     for module, netlist, chains, name in levels:
         try:
-            flops, traced = trace(module_body(open(netlist).read(), module), range(chains), lane_lengths)
+            unchained, traced = trace(module_body(open(netlist).read(), module), range(chains), lane_lengths)
         except OSError as error:
             failures.append(f"{name}: {error.strerror}: {error.filename}")
             continue
+
+        # Scan flops on no chain may only be spare cells
+        spares = [flop for flop in unchained if flop.startswith(args.spare_prefix)]
+        others = [flop for flop in unchained if not flop.startswith(args.spare_prefix)]
+        off_chain.append(f"{name}: {len(spares)} spare flops ({args.spare_prefix}*) on no chain, "
+                         f"{len(others)} other flops on no chain")
+        if others:
+            failures.append(f"{name}: {len(others)} scan flops on no chain, first {others[0]}")
         if module == "dpt_lane":
             lane_lengths = {chain: length for chain, (length, _) in traced.items()}
         sim, problem = simulated(f"{args.results}/{name}.log", f"{args.results}/{name}.status")
@@ -164,6 +176,9 @@ def main():
         print(f"scan FAIL {len(failures)} faults, first: {failures[0]}")
     else:
         print(f"scan PASS {len(rows)} chains shifted, longest {max(measured_all)} flops (limit {args.max_length})")
+    print()
+    for line in off_chain:
+        print(line)
     print()
     print(f"{'level':<6} {'chain':>5} {'netlist':>8} {'simulated':>9}  verdict")
     for row in rows:
