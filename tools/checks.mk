@@ -7,6 +7,9 @@ BUILD      ?= build
 CHECKS_DIR := $(BUILD)/checks
 CHECK_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+# CHECK_SPARES names the prefix of spare cells where a release has them
+CHECK_SPARES ?=
+
 # Final netlists and layouts of both levels. The top is read from its
 # routed database until its flow writes a netlist of its own. No check
 # names another stage's output as a prerequisite, so that a check never
@@ -186,7 +189,7 @@ check-targets: check-netlist
 	done; wait
 	@python3 scripts/targets.py --arrivals $(TARGETS_DIR) --lane-def $(CHECK_LANE_DIR)/final.def \
 		--lane-placed-def $(CHECK_LANE_DIR)/3_3_place.def --top-def $(CHECK_TOP_DEF) \
-		--lane-setup flow/dpt_lane/setup.tcl --signoff $(BUILD)/signoff \
+		--lane-setup flow/dpt_lane/setup.tcl --signoff $(BUILD)/signoff $(if $(CHECK_SPARES),--spares $(CHECK_SPARES)) \
 		$(foreach lef,$(TARGETS_LEF),--lef $(lef)) > $(CHECKS_DIR)/targets.txt 2>&1; true
 	@$(call check_verdict,$(CHECKS_DIR)/targets.txt)
 

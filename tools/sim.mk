@@ -78,3 +78,24 @@ bench-netlist:
 	done; \
 	echo "$$failed runs failed"; \
 	[ $$failed -eq 0 ]
+
+# --------------------------------------------------------------------------
+# Backtrack read profile
+# --------------------------------------------------------------------------
+
+# The workload run with a probe in every backtracker that counts read steps,
+# reads of each macro and the lag at each step. READ_PROFILE_FLAGS takes
+# -DREAD_PROFILE_UNGATED for a release without read gating. The summary
+# fails if the run fails or prints no profile.
+READ_PROFILE_DIR   = $(BUILD)/read_profile
+READ_PROFILE_FLAGS ?=
+
+.PHONY: bench-read-profile
+bench-read-profile:
+	@rm -rf $(READ_PROFILE_DIR) && mkdir -p $(READ_PROFILE_DIR)
+	@printf '%s\n' -DFUNCTIONAL $(READ_PROFILE_FLAGS) --timescale 1ns/1ps -nospecify $(BENCH_MODELS) $(BENCH_SOURCES) \
+		tests/power/read_profile.sv > $(READ_PROFILE_DIR)/files.f
+	@timeout 1200 poppy sim -f $(READ_PROFILE_DIR)/files.f --top $(BENCH_TOP) --seed 1 --cache $(READ_PROFILE_DIR)/cache \
+		+test=workload +period_ns=8.00 > $(READ_PROFILE_DIR)/workload.log 2>&1; echo $$? > $(READ_PROFILE_DIR)/status
+	@python3 tests/power/read_profile.py $(READ_PROFILE_DIR)/workload.log $(READ_PROFILE_DIR)/status \
+		> $(READ_PROFILE_DIR)/profile.txt; status=$$?; cat $(READ_PROFILE_DIR)/profile.txt; exit $$status
