@@ -349,6 +349,83 @@ follows global routing. The rows are filled with ``sg13g2_fill_*`` cells
 alone before detailed routing, because the decap cells break Metal1
 spacing.
 
+8.1 Spare cells (release 2.1)
+-----------------------------
+
+From release 2.1 both levels carry spare cells in their base layers, so that a
+later logic fix can be made in metal alone. They stand in clusters. Each
+cluster holds the cells below in one row, left to right, 16 cells of
+223.2 um2 and 59.04 um in all.
+
+=================== ====== ===================================================
+Cell                Count  Inputs and output
+=================== ====== ===================================================
+``sg13g2_inv_2``    1      input low, output open
+``sg13g2_buf_4``    1      input low, output open
+``sg13g2_nand2_2``  1      inputs low, output open
+``sg13g2_nor2_2``   1      inputs low, output open
+``sg13g2_nand3_1``  1      inputs low, output open
+``sg13g2_a21oi_2``  1      inputs low, output open
+``sg13g2_o21ai_1``  1      inputs low, output open
+``sg13g2_xor2_1``   1      inputs low, output open
+``sg13g2_mux2_2``   1      inputs low, output open
+``sg13g2_sdfrbp_1`` 1      ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B``
+                           low, so the flop is held in reset; outputs open
+``sg13g2_tielo``    5      25 inputs, at most 6 to a tie cell
+``sg13g2_tiehi``    1      no load, the cluster's constant 1
+=================== ====== ===================================================
+
+The scan flop is the design's own flop type, so a fix can add a register that
+scan and reset treat as every other. It is not clocked and not on a chain.
+A clock pin tied low keeps it off the clock tree, adds no clock power and no
+skew, and a fix that uses it connects its clock to the nearest leaf net of the
+tree and stitches it into a chain in metal. The tie cells limit each constant
+net to 6 loads, inside the Liberty fanout limit of 8.
+
+The number of clusters is 1.6% of the synthesized standard-cell area of the
+level, rounded up. The clusters are spread on a square grid over the bounding
+box of the rows, with a pitch that puts at least that many tile centres on
+rows, and each goes to the free row sites nearest its tile centre. A
+standard cell lies within half a pitch of a tile centre in x and in y, so its
+Manhattan distance to the nearest cluster is at most about one pitch plus the
+cluster's move to free sites. The table below gives the plan for both levels
+from the first layouts of release 2.1 (run 02 of the release 2.1 records).
+
+============ ======== ========== ============ ========================
+Level        Clusters Grid pitch Bound        Synthesized cells
+============ ======== ========== ============ ========================
+``dpt_lane`` 30       158.8 um   about 190 um 340,672 um2
+Top          32       185.6 um   about 215 um 395,525 um2, lanes aside
+============ ======== ========== ============ ========================
+
+The grid gives more clusters than the share asks for where its rows end in
+fractions of a tile, 1.97% in the lane and 1.81% at the top. At these
+distances a wire from a spare cell to the cell that it serves adds well under
+0.1 ns at the slow corner.
+
+The clusters are placed and fixed in the placement script of each level
+before the first global placement, so the placer, the clock tree and every
+repair work around them. The gates and tie cells and their nets carry
+``dont_touch``. The flops do not, since the tree builder must be free to read
+them. The project's own scripts treat them as follows.
+
+====================== =======================================================
+Script                 Treatment
+====================== =======================================================
+Scan stitching         ``spare_*`` flops are left out of the chains.
+``check-scan``         Counts the scan flops on no chain. Only spare flops may
+                       be there.
+``check-targets``      Reports the clusters, their share of the standard-cell
+                       area and the largest distance from a standard cell to
+                       the nearest cluster at each level. Utilization and the
+                       hold-buffer share count the spare cells as cells.
+Clock report, windows  Leave the spare flops out, since they have no clock.
+====================== =======================================================
+
+The lane's utilization after placement counts the spare cells too. They add
+about one point to the 53.3% of release 2.0, within the tolerance of 6 points
+about the 54% that set the outline.
+
 9 Flow and results
 ==================
 

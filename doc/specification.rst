@@ -444,6 +444,120 @@ spare cycles absorb. The workload run of the testbench measures 551 cycles.
 The sustained rate with no stall is 4 x 512 / 544 = 3.76 output samples per
 cycle, against 3.7 required. A unit that adds one cycle a line costs 0.007.
 
+3.7 Backtrack read gating (release 2.1)
+---------------------------------------
+
+From release 2.1 a backtrack step reads only the lane macros that can hold a
+field that the step uses. The backtracker drives one read enable a macro
+(``read_select``), and each wrapper's ``rd_en``, which drives ``B_MEN`` and
+``B_REN``, takes its own bit. ``read_enable`` still marks the step, and the
+read address, the read count, the credit and the capture register are those of
+release 2.0.
+
+The selection is made in the cycle in which ``read_enable`` is high, which
+ends with the macro's capture edge and lies two cycles ahead of the cycle in
+which the loop uses the word. It is decoded from the lag that the lag register
+holds after that edge:
+
+::
+
+    window_lag = word_valid ? next_lag : lag_q
+
+``next_lag`` comes from the word that the loop holds in that cycle, so the
+selection depends on the capture register, the lag register and
+``word_valid``, and on no macro output pin. A macro is read when its lags meet
+lags ``window_lag - 2`` to ``window_lag + 2``. The table below gives the result
+for ``LAGS`` = 13.
+
+======= =========== =========================
+Macro   Lags held   Read when ``window_lag``
+======= =========== =========================
+0       0 to 3      0 to 5
+1       4 to 7      2 to 9
+2       8 to 11     6 to 13
+3       12          10 or more
+======= =========== =========================
+
+The window holds every field that the step can use, for the reasons below.
+
+- One read at most is in flight ahead of this one when it is selected: the
+  word in the macro's output stage (``data_valid``). It moves the lag by at
+  most one, so the step's lag ``u`` lies in ``window_lag - 1`` to
+  ``window_lag + 1``.
+- The step uses the pointer and cost at ``u`` and the costs at ``u - 1`` and
+  ``u + 1``, or at lag 2 for ``u`` = 0 and at lag ``LAGS - 3`` for
+  ``u`` = ``LAGS - 1`` (section 2.4). Each lies within two lags of
+  ``window_lag``.
+- The pipeline from ``read_enable`` through ``data_valid`` to ``word_valid``
+  never stalls, so the bound holds whatever ``trk_ready`` does.
+
+A macro that is not read keeps the data of its last read on ``B_DOUT``, and
+the capture register, which stays on the free-running clock, takes it again.
+Fields from such a macro belong to an earlier sample, and no step uses them.
+The cases below follow from the same rule.
+
+=============================== ==============================================
+Case                            Read selection
+=============================== ==============================================
+First step of a line            ``start_take`` loads ``lag_q`` with the track
+                                start at the edge that raises ``read_enable``
+                                for sample 511, and no word is in flight, so
+                                ``window_lag`` is the track start.
+Stall on ``trk_ready``          The credit stops new reads. Reads already
+                                issued reach the loop one cycle apart, each
+                                selected as above. The first read after the
+                                stall is selected from ``lag_q`` or from the
+                                last word in flight.
+Read credit                     Unchanged. It counts steps, not macros.
+Abandoned line                  The track start comes only from a complete
+                                line (section 2.9), so the backtrack never
+                                starts on an abandoned line and the backtrack
+                                in progress completes.
+Configuration change            ``penalty`` and ``cost_shift`` act ahead of
+                                the memory, so the selection does not depend
+                                on them.
+``rst_n`` in mid-line           ``read_enable``, ``data_valid`` and
+                                ``word_valid`` clear at once, so every
+                                ``read_select`` bit is low from the assertion.
+                                ``lag_q`` has no reset and is loaded by the
+                                next track start.
+``ring_rst_n`` in mid-line      No effect on the lane.
+=============================== ==============================================
+
+The selection adds paths from the capture register, the lag register and
+``word_valid`` through the pointer selector, the lag adder and the window
+decode to ``B_MEN`` and ``B_REN`` of every lane macro. They are timed for setup
+at the slow corner against the macro's enable setup, and for hold at the fast
+corner, where the shortest path runs from ``read_enable`` through one gate.
+The capture register already feeds the lag loop, so the new paths share its
+start and end within the cycle before the macro's edge.
+
+The expected read power follows from the read energy of the macro, 36.01 pJ at
+the typical corner (``B_CLK`` with ``B_MEN`` and ``B_REN`` high, kit Liberty),
+and from the lags of the workload. The table below gives the share of the
+workload's steps at each lag and the macros that the window touches there,
+from the read profile of the workload run (``make bench-read-profile`` in
+release 2.1's tree, run 01 of the release 2.1 records).
+
+===== ======= ======= ===== ===== ======= ======= =======
+Lag   Share   Macros  Lag   Share Macros  Lag     Share
+===== ======= ======= ===== ===== ======= ======= =======
+0     0.014   1       5     0.038 2       10      0.131
+1     0.028   1       6     0.130 2       11      0.081
+2     0.027   2       7     0.128 2       12      0.058
+3     0.055   2       8     0.133 2
+4     0.038   2       9     0.139 2
+===== ======= ======= ===== ===== ======= ======= =======
+
+A step therefore reads 1.958 macros on average against 4, and the run counts
+the same, 1.958. At 8.00 ns that is 6.25 mW of read energy a lane in place of
+12.76 mW, 6.5 mW less. From release 2.0's sign-off power of 51.85 mW a lane and
+256.2 mW for the block, the estimate is 45.3 mW a lane and 230.2 mW for the
+block, against goals of 46.0 and 235.0 mW. A window of three lags either side,
+decoded from ``lag_q`` alone a cycle earlier, would read 2.42 macros a step
+(46.8 mW a lane) and miss the lane's goal, which is why the selection looks
+at the word in the loop.
+
 4 Clocks, resets and modes
 ==========================
 
