@@ -34,6 +34,16 @@ estimate_parasitics -placement
 with_output_to_variable setup_report {
     check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
 }
+
+# Spare flops have their clock tied low. Their clock pins are the only
+# unclocked pins allowed, and the count line goes once every pin is spare.
+set spare_pins [regexp -all -line {^\s+spare_\S+/CLK$} $setup_report]
+set setup_report [regsub -all -line {^\s+spare_\S+/CLK\n?} $setup_report ""]
+if {$spare_pins} {
+    set pattern "Warning: There are $spare_pins unclocked register/latch pins.\n?"
+    set setup_report [regsub -line $pattern $setup_report ""]
+    puts "checks: $spare_pins spare flop clock pins tied low"
+}
 if {[string trim $setup_report] ne ""} { lappend failures "check_setup:\n$setup_report" }
 with_output_to_variable unconstrained_report { report_checks -unconstrained -path_delay max -format end }
 if {[regexp {Unconstrained|unconstrained} $unconstrained_report]} { lappend failures "unconstrained paths:\n$unconstrained_report" }
