@@ -134,3 +134,50 @@ prove-acs-mutant-negative:
 	} > $(FORMAL_DIR)/acs-negative.txt
 	@cat $(FORMAL_DIR)/acs-negative.txt
 	@head -1 $(FORMAL_DIR)/acs-negative.txt | grep -q ' PASS'
+
+# --------------------------------------------------------------------------
+# Read gating, release 2.1
+# --------------------------------------------------------------------------
+
+# Release 2.1's backtracker is read from its own folder, the package from
+# the tree. The weakened job runs a copy whose window is one lag narrower
+# on each side (tests/formal/mutate_read_gating.py, which stops unless it
+# finds the four lines of the window) and must be refuted.
+FORMAL_RTL_2.1   := r2p1/rtl
+READ_GATING_JOB  := tests/formal/read_gating.sby
+READ_GATING_COPY := $(FORMAL_DIR)/read_gating_mutant
+
+read_gating_run = FORMAL_RTL=$(FORMAL_RTL_2.1) FORMAL_MUTANT_DIR=$(abspath $(READ_GATING_COPY)) $(FORMAL_PROVER) \
+	-d $(FORMAL_DIR)/read_gating_$(1) $(READ_GATING_JOB) $(1) >> $(FORMAL_DIR)/read_gating_$(1).log 2>&1
+
+.PHONY: prove-read-gating prove-read-gating-negative
+prove-read-gating:
+	@rm -rf $(FORMAL_DIR)/read_gating_proof* && mkdir -p $(FORMAL_DIR)
+	-@$(call read_gating_run,proof); echo $$? > $(FORMAL_DIR)/read_gating_proof.status
+	@run=$(FORMAL_DIR)/read_gating_proof; \
+	{ if [ "$$(cat $$run.status)" = 0 ] && [ -f $$run/PASS ]; then \
+		echo "prove-read-gating PASS every field of a step is in a macro read for it, proved unbounded on release 2.1"; \
+	  else echo "prove-read-gating FAIL not proved on release 2.1, exit $$(cat $$run.status)"; fi; \
+	  echo; echo "release 2.1 (exit $$(cat $$run.status))"; \
+	  grep -E 'engine_0: (Property proved|Status returned)|summary: |DONE|ERROR' $$run.log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+	} > $(FORMAL_DIR)/read_gating_proof.txt
+	@cat $(FORMAL_DIR)/read_gating_proof.txt
+	@head -1 $(FORMAL_DIR)/read_gating_proof.txt | grep -q ' PASS'
+
+# The narrowed copy passes only when the prover ends in FAIL (exit 2) with
+# a counterexample trace, so a copy that was not written, an error or a
+# time-out fails it too.
+prove-read-gating-negative:
+	@rm -rf $(FORMAL_DIR)/read_gating_weakened* $(READ_GATING_COPY) && mkdir -p $(READ_GATING_COPY)
+	-@python3 tests/formal/mutate_read_gating.py $(FORMAL_RTL_2.1)/dpt_backtrack.sv $(READ_GATING_COPY)/dpt_backtrack_narrowed.sv \
+		> $(FORMAL_DIR)/read_gating_weakened.log 2>&1 && $(call read_gating_run,weakened); \
+		echo $$? > $(FORMAL_DIR)/read_gating_weakened.status
+	@run=$(FORMAL_DIR)/read_gating_weakened; \
+	{ if [ "$$(cat $$run.status)" = 2 ] && [ -f $$run/FAIL ] && [ -s $$run/engine_0/trace.vcd ]; then \
+		echo "prove-read-gating-negative PASS narrowed window refuted with a counterexample"; \
+	  else echo "prove-read-gating-negative FAIL the narrowed window was not refuted"; fi; \
+	  echo; echo "release 2.1 narrowed (exit $$(cat $$run.status))"; \
+	  grep -E 'mutate_read_gating|engine_0: .*(Assert failed|Status)|summary: |DONE|ERROR' $$run.log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+	} > $(FORMAL_DIR)/read_gating_weakened.txt
+	@cat $(FORMAL_DIR)/read_gating_weakened.txt
+	@head -1 $(FORMAL_DIR)/read_gating_weakened.txt | grep -q ' PASS'
