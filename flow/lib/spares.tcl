@@ -169,6 +169,26 @@ proc spares_place {share} {
         set pitch [expr {$pitch * 0.97}]
     }
 
+    # Row sites that the grid leaves beyond 1.2 pitches of every point, such
+    # as the margins and channels of a top level, get points of their own
+    set reach [expr {1.2 * $pitch}]
+    foreach row $rows spans $taken {
+        lassign $row y x0 x1 - - height
+        set sy [expr {$y + $height / 2.0}]
+        for {set sx $x0} {$sx < $x1} {set sx [expr {$sx + $pitch / 4}]} {
+            set blocked 0
+            foreach span $spans {
+                if {$sx >= [lindex $span 0] && $sx < [lindex $span 1]} { set blocked 1; break }
+            }
+            if {$blocked} continue
+            set near 0
+            foreach point $points {
+                if {abs([lindex $point 0] - $sx) + abs([lindex $point 1] - $sy) <= $reach} { set near 1; break }
+            }
+            if {!$near} { lappend points [list $sx $sy] }
+        }
+    }
+
     # Each cluster on the nearest row piece with room, counted as the sum
     # of the vertical and horizontal moves from its grid point
     set index 0
