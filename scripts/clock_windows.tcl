@@ -148,9 +148,9 @@ proc clock_pins_of {pins} {
     foreach cell [dict values $cells] {
         set master [get_property $cell ref_name]
         if {$master eq $::macro_master || [string match *lgcp* $master]} continue
-        # Spare flops have their clock tied low
-        if {[string match spare_* [get_full_name $cell]]} continue
         set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        # Unused spare flops have their clock tied low
+        if {[string match spare_* [get_full_name $cell]] && $clock_pin ne "" && ![llength [get_property $clock_pin clocks]]} continue
         if {$clock_pin ne ""} { lappend found $clock_pin }
     }
     return $found

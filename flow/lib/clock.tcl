@@ -26,8 +26,8 @@ proc clock_report {file macro_master capture} {
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set inst [$pin instance]
         if {[get_property $inst is_macro] || [string match *lgcp* [get_property $inst ref_name]]} continue
-        # Spare flops have their clock tied low
-        if {[string match spare_* [get_full_name $inst]]} continue
+        # Unused spare flops have their clock tied low
+        if {[string match spare_* [get_full_name $inst]] && ![llength [get_property $pin clocks]]} continue
         lappend flops $pin
     }
     set macros [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $macro_master"] { get_full_name $cell }]]

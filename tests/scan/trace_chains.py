@@ -42,10 +42,15 @@ def instances(body):
 def trace(body, chains, lane_lengths):
     readers = {}
     flops = []
+    clocks = {}
+    tied_low = set()
     for master, name, pins in instances(body):
+        if master.startswith("sg13g2_tielo") and "L_LO" in pins:
+            tied_low.add(pins["L_LO"].strip())
         if SCAN_FLOP.fullmatch(master):
             flops.append(name.lstrip("\\"))
-            readers.setdefault(pins.get("SCD", "").strip(), []).append(("flop", name, pins["Q"].strip()))
+            clocks[flops[-1]] = pins.get("CLK", "").strip()
+            readers.setdefault(pins.get("SCD", "").strip(), []).append(("flop", name, pins.get("Q", "").strip()))
         elif master == "assign":
             readers.setdefault(pins["A"], []).append(("pass", "buf", pins["Y"]))
         elif master == "dpt_lane":
@@ -98,7 +103,8 @@ def trace(body, chains, lane_lengths):
                 chained.add(name.lstrip("\\"))
                 length += 1
         lengths[chain] = (length, inverted)
-    return [flop for flop in flops if flop not in chained], lengths
+    unchained = [flop for flop in flops if flop not in chained]
+    return [(flop, clocks[flop] in tied_low) for flop in unchained], lengths
 
 
 def simulated(log_path, status_path):
@@ -141,10 +147,11 @@ def main():
             failures.append(f"{name}: {error.strerror}: {error.filename}")
             continue
 
-        # Scan flops on no chain may only be spare cells
-        spares = [flop for flop in unchained if flop.startswith(args.spare_prefix)]
-        others = [flop for flop in unchained if not flop.startswith(args.spare_prefix)]
-        off_chain.append(f"{name}: {len(spares)} spare flops ({args.spare_prefix}*) on no chain, "
+        # Scan flops on no chain may only be unused spare flops, whose clock
+        # is tied low
+        spares = [flop for flop, tied in unchained if flop.startswith(args.spare_prefix) and tied]
+        others = [flop for flop, tied in unchained if not (flop.startswith(args.spare_prefix) and tied)]
+        off_chain.append(f"{name}: {len(spares)} spare flops ({args.spare_prefix}*) with the clock tied low on no chain, "
                          f"{len(others)} other flops on no chain")
         if others:
             failures.append(f"{name}: {len(others)} scan flops on no chain, first {others[0]}")
