@@ -152,3 +152,44 @@ G5    The rules of section 5.5 said shift setup loses nothing,     minor     Sec
       while the shift reset bound into the lanes moves from                  moves with the period in both modes, and gives the shift     slow), run 01 of the grade records
       +3.548 to +2.848 ns with the core period.                              reset figures.
 ===== ============================================================ ========= ============================================================ ====================================================
+
+5 Release 2.1 read gating and spare cells
+=========================================
+
+The read gating (specification, section 3.7) and the spare-cell plan
+(floorplan, section 8.1) were reviewed against the requirements and the
+implementation plan alone, as the sections stood at commit 23460fc, by
+working concrete cases through them. Steady reads, the first step of a line,
+stalls of one and two cycles, the edge lags with their inward costs, a reset
+in mid-line, the macro table for 13 lags, the mean of 1.958 macros a step,
+the cluster's cells, width, area and tie fanout, and the utilization gave no
+fault. The table below lists the faults that were shown and what covers each.
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+H1    The power estimate gave 12.76 and 6.25 mW of reads at        moderate  Section 3.7 gives the workload's step rate (3,072 steps a    sign-off power of the routed lane, 44.77 mW against
+      "8.00 ns" without the step rate. Four macros at 36.01 pJ               lane in 4,336 cycles, 0.709 a cycle), the grade's clock      51.85 mW (run 02 of the release 2.1 records), and
+      every cycle give 18.0 mW, so the figures did not follow                and the source of the goals (release 2.1's limits), and      ``make bench-read-profile`` (run 01)
+      from the section's inputs, and the choice of the wider                 derives 6.25 and 7.73 mW from them. The wider window
+      decode could not be judged. The goals had no source in the             misses the lane's goal (46.8 mW).
+      section.
+H2    At the top, tile centres fall on rows only in the column,    moderate  The placement script adds clusters where free row sites      ``check-targets`` spare-cell section on the routed
+      while margins and channels hold port buffers and                       lie beyond 1.2 pitches of every point. The top's farthest    top (run 02)
+      repeaters. The first layout had a cell 375 um from the                 cell moved from 375 to 251 um, against a derived bound of
+      nearest cluster against the 215 um given.                              252 um. The lane is unchanged.
+H3    Spare flops were recognised by name alone, so a used spare   minor     Section 8.1 lists the five inputs a fix must reconnect.      ``check-scan`` on a netlist copy with one spare
+      flop left off the chains, or clocked but skipped by the                ``check-scan`` accepts a spare flop off the chains only      flop's clock moved to ``clk``, which fails
+      clock reports, would pass. The fix procedure named only                when its clock is on a tie-low net, and the clock reports    (run 02)
+      the clock and the chain, and left ``RESET_B`` and ``SCE``              skip a spare flop only when it carries no clock.
+      on the tie-low net.
+H4    The new enable paths were said to be timed for hold at the   minor     Section 3.7 times hold at both corners and notes that the    sign-off slack at slow and fast on the routed lane
+      fast corner. The requirements time hold at slow too, and               enable pins' requirement is largest at slow. Hold repair     (run 02), and the hold-buffer share of
+      the macro's enable hold (0.45 to 0.50 ns at slow) exceeds              on them counts in the hold-buffer share.                     ``check-targets``
+      the one-gate path from ``read_enable``.
+H5    Section 8.1 said a wire from a spare cell adds well under    minor     Section 8.1 gives 0.15 to 0.35 ns at slow for the            text only
+      0.1 ns at slow. At 17.7 to 33 fF (190 um of Metal2) the                single-drive gates at the measured distances, and drives
+      kit's slow Liberty gives +0.19 to +0.35 ns for                         the long leg of a fix from the cluster's buffer.
+      ``sg13g2_o21ai_1`` and +0.17 to +0.31 ns for
+      ``sg13g2_xor2_1``.
+===== ============================================================ ========= ============================================================ ====================================================

@@ -378,30 +378,41 @@ Cell                Count  Inputs and output
 The scan flop is the design's own flop type, so a fix can add a register that
 scan and reset treat as every other. It is not clocked and not on a chain.
 A clock pin tied low keeps it off the clock tree, adds no clock power and no
-skew, and a fix that uses it connects its clock to the nearest leaf net of the
-tree and stitches it into a chain in metal. The tie cells limit each constant
-net to 6 loads, inside the Liberty fanout limit of 8.
+skew. A fix that uses it must move all five inputs off their tie nets in
+metal: ``CLK`` to the nearest leaf net of the tree, ``RESET_B`` to the
+synchronized reset of its domain, ``SCE`` to ``scan_en``, ``SCD`` into a chain
+(the next flop's ``SCD`` then takes its ``Q``) and ``D`` to its logic. The
+tie cells limit each constant net to 6 loads, inside the Liberty fanout limit
+of 8.
 
 The number of clusters is 1.6% of the synthesized standard-cell area of the
 level, rounded up. The clusters are spread on a square grid over the bounding
 box of the rows, with a pitch that puts at least that many tile centres on
-rows, and each goes to the free row sites nearest its tile centre. A
-standard cell lies within half a pitch of a tile centre in x and in y, so its
-Manhattan distance to the nearest cluster is at most about one pitch plus the
-cluster's move to free sites. The table below gives the plan for both levels
-from the first layouts of release 2.1 (run 02 of the release 2.1 records).
+rows. Free row sites that the grid leaves farther than 1.2 pitches from every
+point, such as the margins and channels of the top, get points of their own.
+Each cluster then goes to the free row sites nearest its point. A standard
+cell therefore lies within 1.2 pitches of a point, and within that plus half a
+cluster (29.5 um) and the cluster's move to free sites of the cluster's centre,
+in Manhattan distance. The table below gives the plan for both levels and the
+distance that the targets script measures on the routed layouts (run 02 of
+the release 2.1 records).
 
-============ ======== ========== ============ ========================
-Level        Clusters Grid pitch Bound        Synthesized cells
-============ ======== ========== ============ ========================
-``dpt_lane`` 30       158.8 um   about 190 um 340,672 um2
-Top          32       185.6 um   about 215 um 395,525 um2, lanes aside
-============ ======== ========== ============ ========================
+============ ======== ========== ============ ========== ======================
+Level        Clusters Grid pitch Bound        Measured   Synthesized cells
+============ ======== ========== ============ ========== ======================
+``dpt_lane`` 30       158.8 um   220 um       179 um     340,672 um2
+Top          36       185.6 um   252 um       251 um     395,525 um2, lanes aside
+============ ======== ========== ============ ========== ======================
 
 The grid gives more clusters than the share asks for where its rows end in
-fractions of a tile, 1.97% in the lane and 1.81% at the top. At these
-distances a wire from a spare cell to the cell that it serves adds well under
-0.1 ns at the slow corner.
+fractions of a tile, and the top gets four more in its margins, so the
+clusters hold 1.97% of the synthesized cell area in the lane and 2.03% at the
+top, and 1.74% and 1.89% of the routed cell area. A wire to the farthest cell
+loads a spare output with about 30 to 45 fF (at about 0.17 fF/um). At the slow
+corner that adds about 0.15 to 0.35 ns to the single-drive gates
+(``sg13g2_nand3_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``) and less to the
+others. A fix on a path with little slack drives the long leg from the
+cluster's ``sg13g2_buf_4``.
 
 The clusters are placed and fixed in the placement script of each level
 before the first global placement, so the placer, the clock tree and every
@@ -413,13 +424,16 @@ them. The project's own scripts treat them as follows.
 Script                 Treatment
 ====================== =======================================================
 Scan stitching         ``spare_*`` flops are left out of the chains.
-``check-scan``         Counts the scan flops on no chain. Only spare flops may
-                       be there.
+``check-scan``         Counts the scan flops on no chain. Only ``spare_*``
+                       flops whose clock is on a tie-low net may be there, so
+                       a used spare flop left off the chains fails.
 ``check-targets``      Reports the clusters, their share of the standard-cell
                        area and the largest distance from a standard cell to
                        the nearest cluster at each level. Utilization and the
                        hold-buffer share count the spare cells as cells.
-Clock report, windows  Leave the spare flops out, since they have no clock.
+Clock report, windows  Leave out ``spare_*`` flops that carry no clock. A used
+                       spare flop is measured as every other.
+Placed-level checks    Accept unclocked clock pins on ``spare_*`` flops alone.
 ====================== =======================================================
 
 The lane's utilization after placement counts the spare cells too. They add

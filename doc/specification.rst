@@ -527,17 +527,24 @@ Configuration change            ``penalty`` and ``cost_shift`` act ahead of
 The selection adds paths from the capture register, the lag register and
 ``word_valid`` through the pointer selector, the lag adder and the window
 decode to ``B_MEN`` and ``B_REN`` of every lane macro. They are timed for setup
-at the slow corner against the macro's enable setup, and for hold at the fast
-corner, where the shortest path runs from ``read_enable`` through one gate.
-The capture register already feeds the lag loop, so the new paths share its
-start and end within the cycle before the macro's edge.
+at the slow corner against the macro's enable setup, and for hold at both
+corners. The shortest path runs from ``read_enable`` through one gate, and the
+hold requirement of the enable pins is largest at the slow corner, where the
+backtracker's clock arrives after the gate cell and the macro's does not. Hold
+repair on these pins counts in the hold-buffer share like any other.
 
 The expected read power follows from the read energy of the macro, 36.01 pJ at
 the typical corner (``B_CLK`` with ``B_MEN`` and ``B_REN`` high, kit Liberty),
-and from the lags of the workload. The table below gives the share of the
-workload's steps at each lag and the macros that the window touches there,
-from the read profile of the workload run (``make bench-read-profile`` in
-release 2.1's tree, run 01 of the release 2.1 records).
+from the rate of steps in the workload and from its lags. The power goals are
+those of release 2.1's limits, 46.0 mW for the lane and 235.0 mW for the block
+on the workload at the typical corner, at the grade's core clock of 8.00 ns
+(125 MHz, from release 2.0). The workload run takes 4,336 core cycles, in
+which each lane makes 3,072 steps (six lines of 512), or 0.709 steps a cycle,
+since the run holds gaps and a partial first and last line. The table below
+gives the share of the workload's steps at each lag and the macros that the
+window touches there, from the read profile of the workload run
+(``make bench-read-profile`` in release 2.1's tree, run 01 of the release 2.1
+records).
 
 ===== ======= ======= ===== ===== ======= ======= =======
 Lag   Share   Macros  Lag   Share Macros  Lag     Share
@@ -550,13 +557,20 @@ Lag   Share   Macros  Lag   Share Macros  Lag     Share
 ===== ======= ======= ===== ===== ======= ======= =======
 
 A step therefore reads 1.958 macros on average against 4, and the run counts
-the same, 1.958. At 8.00 ns that is 6.25 mW of read energy a lane in place of
-12.76 mW, 6.5 mW less. From release 2.0's sign-off power of 51.85 mW a lane and
+the same, 1.958. At 0.709 steps a cycle and 8.00 ns that is
+36.01 pJ x 1.958 x 0.709 / 8.00 ns = 6.25 mW of read energy a lane, in place of
+12.76 mW with four macros a step, 6.5 mW less. From release 2.0's sign-off power of 51.85 mW a lane and
 256.2 mW for the block, the estimate is 45.3 mW a lane and 230.2 mW for the
 block, against goals of 46.0 and 235.0 mW. A window of three lags either side,
 decoded from ``lag_q`` alone a cycle earlier, would read 2.42 macros a step
-(46.8 mW a lane) and miss the lane's goal, which is why the selection looks
-at the word in the loop.
+(7.73 mW of reads, 46.8 mW a lane) and miss the lane's goal, which is why the
+selection looks at the word in the loop.
+
+Sign-off's power check of release 2.1's routed lane gives 44.77 mW, against
+51.85 mW for release 2.0 (run 02 of the release 2.1 records). The four lane
+macros fall from 19.73 to 13.53 mW, 6.19 mW against the 6.5 mW estimated
+above, and the registers from 22.00 to 21.16 mW, since the fields of a macro
+that is not read hold still in the capture register.
 
 4 Clocks, resets and modes
 ==========================
