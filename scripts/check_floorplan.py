@@ -180,8 +180,14 @@ def main():
             failures.append(f"chain {chain} holds {count} flops, more than {longest}")
         lengths.append(count)
     print(f"chains {lengths}")
-    if flops - chained:
-        failures.append(f"{len(flops - chained)} scan flops are on no chain")
+
+    # Off the chains only unused spare flops, whose clock is tied low
+    tied_low = {connection.get((inst, "L_LO")) for inst, master in master_of.items() if master.startswith("sg13g2_tielo")}
+    spares = {flop for flop in flops - chained if flop.startswith("spare_") and connection.get((flop, "CLK")) in tied_low}
+    if spares:
+        print(f"spare flops {len(spares)} on no chain, clock tied low")
+    if flops - chained - spares:
+        failures.append(f"{len(flops - chained - spares)} scan flops are on no chain")
 
     for failure in failures[:50]:
         print(f"FAIL {failure}")
