@@ -32,16 +32,18 @@ help:
 CI_DIR = $(BUILD)/ci
 SIGNOFF = signoff
 
-.PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade
-# The ECO's function run and the grade's steps go side by side with the
-# rest, since all of them in turn would pass the 20 minutes that CI aims at.
-CI_STEPS = 11
+.PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade ci-r2p1
+# The ECO's function run and the steps of the grade and of release 2.1 go
+# side by side with the rest, since all of them in turn would pass the 20
+# minutes that CI aims at.
+CI_STEPS = 15
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@( $(MAKE) --no-print-directory ci-eco-function > $(CI_DIR)/eco-function.log 2>&1 \
 		&& echo "eco-function pass" >> $(CI_DIR)/results || echo "eco-function fail" >> $(CI_DIR)/results ) & \
 	( $(MAKE) --no-print-directory ci-grade > $(CI_DIR)/grade.log 2>&1 ) & \
+	( $(MAKE) --no-print-directory ci-r2p1 > $(CI_DIR)/r2p1.log 2>&1 ) & \
 	$(MAKE) --no-print-directory ci-function     && echo "function pass" >> $(CI_DIR)/results || echo "function fail" >> $(CI_DIR)/results; \
 	$(MAKE) --no-print-directory ci-lane-function && echo "lane-function pass" >> $(CI_DIR)/results || echo "lane-function fail" >> $(CI_DIR)/results; \
 	$(MAKE) --no-print-directory ci-lane          && echo "lane-flow pass" >> $(CI_DIR)/results || echo "lane-flow fail" >> $(CI_DIR)/results; \
@@ -49,7 +51,7 @@ ci:
 	$(MAKE) --no-print-directory ci-early-lane    && echo "lane-early pass" >> $(CI_DIR)/results || echo "lane-early fail" >> $(CI_DIR)/results; \
 	$(MAKE) --no-print-directory ci-early-top     && echo "top-early pass" >> $(CI_DIR)/results || echo "top-early fail" >> $(CI_DIR)/results; \
 	wait; \
-	cat $(CI_DIR)/eco-function.log $(CI_DIR)/grade.log
+	cat $(CI_DIR)/eco-function.log $(CI_DIR)/grade.log $(CI_DIR)/r2p1.log
 	@python3 scripts/ci_summary.py $(CI_DIR)/results $(CI_STEPS)
 
 ci-function:
@@ -79,3 +81,15 @@ ci-grade:
 		&& echo "grade-lane-early pass" >> $(CI_DIR)/results || echo "grade-lane-early fail" >> $(CI_DIR)/results
 	@$(GRADE_MAKE) synth-top && $(SIGNOFF) run signoff/kiewa_dpt_125.toml --early $(GRADE_OUT)/synth/kiewa_dpt.v -j 4 --out $(CI_DIR)/kiewa_dpt_125-early \
 		&& echo "grade-top-early pass" >> $(CI_DIR)/results || echo "grade-top-early fail" >> $(CI_DIR)/results
+
+# Release 2.1's lane through placement with the floorplan and scan checks,
+# spare cells included, its placed netlist against its RTL, and the early
+# checks of both release 2.1 configurations
+ci-r2p1:
+	@$(MAKE) --no-print-directory r2p1-source || true
+	@$(R21_MAKE) ci-lane && echo "r2p1-lane-flow pass" >> $(CI_DIR)/results || echo "r2p1-lane-flow fail" >> $(CI_DIR)/results
+	@$(R21_MAKE) equivalence && echo "r2p1-lane-equivalence pass" >> $(CI_DIR)/results || echo "r2p1-lane-equivalence fail" >> $(CI_DIR)/results
+	@$(SIGNOFF) run signoff/dpt_lane_2p1.toml --early $(R21_OUT)/dpt_lane/3_3_place.def -j 4 --out $(CI_DIR)/dpt_lane_2p1-early \
+		&& echo "r2p1-lane-early pass" >> $(CI_DIR)/results || echo "r2p1-lane-early fail" >> $(CI_DIR)/results
+	@$(R21_MAKE) synth-top && $(SIGNOFF) run signoff/kiewa_dpt_2p1.toml --early $(R21_OUT)/synth/kiewa_dpt.v -j 4 --out $(CI_DIR)/kiewa_dpt_2p1-early \
+		&& echo "r2p1-top-early pass" >> $(CI_DIR)/results || echo "r2p1-top-early fail" >> $(CI_DIR)/results

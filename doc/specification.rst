@@ -543,7 +543,7 @@ which each lane makes 3,072 steps (six lines of 512), or 0.709 steps a cycle,
 since the run holds gaps and a partial first and last line. The table below
 gives the share of the workload's steps at each lag and the macros that the
 window touches there, from the read profile of the workload run
-(``make bench-read-profile`` in release 2.1's tree, run 01 of the release 2.1
+(``make read-profile-2p1``, run 01 of the release 2.1
 records).
 
 ===== ======= ======= ===== ===== ======= ======= =======
@@ -562,7 +562,7 @@ the same, 1.958. At 0.709 steps a cycle and 8.00 ns that is
 12.76 mW with four macros a step, 6.5 mW less. From release 2.0's sign-off power of 51.85 mW a lane and
 256.2 mW for the block, the estimate is 45.3 mW a lane and 230.2 mW for the
 block, against goals of 46.0 and 235.0 mW. A window of three lags either side,
-decoded from ``lag_q`` alone a cycle earlier, would read 2.42 macros a step
+decoded from ``lag_q`` alone a cycle earlier, would read about 2.42 macros a step
 (7.73 mW of reads, 46.8 mW a lane) and miss the lane's goal, which is why the
 selection looks at the word in the loop.
 

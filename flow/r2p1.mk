@@ -90,3 +90,17 @@ release-bars-2p1:
 	for level in lane top; do tail -1 $(R21_DIR)/release_$$level.log; \
 		[ "$$(cat $(R21_DIR)/release_$$level.status)" = 0 ] || status=1; done; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Read profile
+# --------------------------------------------------------------------------
+
+# The workload's read steps, macro reads and lags, on release 2.0's
+# backtracker, which reads every macro, and on release 2.1's
+.PHONY: read-profile-2p1
+read-profile-2p1: grade-source r2p1-source
+	@status=0; \
+	$(GRADE_MAKE) READ_PROFILE_FLAGS=-DREAD_PROFILE_UNGATED bench-read-profile > $(R21_DIR)/read_profile_2.0.txt || status=1; \
+	$(R21_MAKE) bench-read-profile > $(R21_DIR)/read_profile_2.1.txt || status=1; \
+	for release in 2.0 2.1; do echo "release $$release: $$(head -1 $(R21_DIR)/read_profile_$$release.txt)"; done; \
+	exit $$status
