@@ -46,7 +46,10 @@ HANDOFF_SIGNOFF_TOP  ?= $(HANDOFF_SIGNOFF)/kiewa_dpt
 # The folder that sign-off ran from, against which it records its inputs
 HANDOFF_SIGNOFF_ROOT ?= .
 
-.PHONY: handoff handoff-inputs handoff-check
+# Prefix of the spare cells, for a release whose layouts hold them
+HANDOFF_SPARES ?=
+
+.PHONY: handoff handoff-inputs handoff-check handoff-spares
 .PHONY: $(addprefix handoff-spef.,$(HANDOFF_LEVELS)) $(addprefix handoff-sdc.,$(HANDOFF_SESSIONS))
 .PHONY: $(addprefix handoff-session.,$(HANDOFF_SESSIONS))
 
@@ -64,6 +67,7 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-margins
 	@$(MAKE) --no-print-directory handoff-models
 	@$(MAKE) --no-print-directory handoff-check
+	@$(if $(HANDOFF_SPARES),$(MAKE) --no-print-directory handoff-spares)
 	@cd $(HANDOFF_DIR) && ls -l dpt_lane kiewa_dpt > files.txt
 
 # --------------------------------------------------------------------------
@@ -201,3 +205,14 @@ handoff-check:
 		--run dpt_lane=$(HANDOFF_SIGNOFF_LANE) --run kiewa_dpt=$(HANDOFF_SIGNOFF_TOP) \
 		--source dpt_lane=$(HANDOFF_LANE_IN) --source kiewa_dpt=$(HANDOFF_TOP_IN) --root $(HANDOFF_SIGNOFF_ROOT) \
 		> $(HANDOFF_DIR)/check.txt 2>&1; status=$$?; cat $(HANDOFF_DIR)/check.txt; exit $$status
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# One list a level, in the level's own coordinates
+handoff-spares:
+	@python3 flow/handoff/spares.py --def $(HANDOFF_LANE_IN)/final.def --prefix $(HANDOFF_SPARES) \
+		--out $(HANDOFF_DIR)/dpt_lane/dpt_lane_spares.csv
+	@python3 flow/handoff/spares.py --def $(HANDOFF_TOP_IN)/final.def --prefix $(HANDOFF_SPARES) \
+		--out $(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt_spares.csv

@@ -57,7 +57,7 @@ r2p1-layouts: r2p1-top
 # the layouts hold spare cells.
 R21_VARS    = -D tree=$(abspath $(R21_TREE)) -D g=$(abspath $(R21_OUT))
 R21_HANDOFF = HANDOFF_LANE_IN=$(abspath $(R21_OUT))/dpt_lane HANDOFF_TOP_IN=$(abspath $(R21_OUT))/kiewa_dpt \
-              HANDOFF_SIGNOFF_ROOT=$(CURDIR)
+              HANDOFF_SIGNOFF_ROOT=$(CURDIR) HANDOFF_SPARES=spare_
 
 .PHONY: signoff-lane-2p1 signoff-top-2p1 signoff-2p1
 signoff-lane-2p1:

@@ -12,7 +12,7 @@ lane's 51.85 mW in the four lane macros and 22.00 mW in the registers. Every
 backtrack step reads all four macros, although a step uses the fields of at
 most two. ``make read-profile-2p1`` ran the workload with a probe in each
 backtracker (``tests/power/read_profile.sv``) on release 2.0's RTL and on
-release 2.1's, at commit e88f37e with release 2.1's RTL of commit 5ff774b.
+release 2.1's, at commit 72118b2 with release 2.1's RTL of commit 5ff774b.
 
 .. code-block:: text
 
