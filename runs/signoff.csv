@@ -29,6 +29,22 @@ dpt_lane_125,setup_slack_ns,0.253019
 dpt_lane_125,synth_cells,18388
 dpt_lane_125,timed_endpoints,11742
 dpt_lane_125,wire_length_um,1.46122e+06
+dpt_lane_2p1,bench_latency_cycles,551
+dpt_lane_2p1,bench_ramp_error_samples,0.295
+dpt_lane_2p1,bench_ramp_strain_deviation,85
+dpt_lane_2p1,bench_samples_per_cycle,3.765
+dpt_lane_2p1,cell_area_um2,384070
+dpt_lane_2p1,core_area_um2,1.27713e+06
+dpt_lane_2p1,die_area_um2,1.29664e+06
+dpt_lane_2p1,excepted_endpoints,0
+dpt_lane_2p1,exceptions,4
+dpt_lane_2p1,hold_slack_ns,0.107133
+dpt_lane_2p1,period_ns,8
+dpt_lane_2p1,power_mw,44.7696
+dpt_lane_2p1,setup_slack_ns,0.202721
+dpt_lane_2p1,synth_cells,18444
+dpt_lane_2p1,timed_endpoints,11742
+dpt_lane_2p1,wire_length_um,1.34899e+06
 dpt_lane_eco,bench_latency_cycles,551
 dpt_lane_eco,bench_ramp_error_samples,0.295
 dpt_lane_eco,bench_ramp_strain_deviation,85
@@ -77,6 +93,23 @@ kiewa_dpt_125,setup_slack_ns,0.340836
 kiewa_dpt_125,synth_cells,17402
 kiewa_dpt_125,timed_endpoints,17317
 kiewa_dpt_125,wire_length_um,1.70674e+06
+kiewa_dpt_2p1,bench_latency_cycles,551
+kiewa_dpt_2p1,bench_ramp_error_samples,0.295
+kiewa_dpt_2p1,bench_ramp_strain_deviation,85
+kiewa_dpt_2p1,bench_samples_per_cycle,3.765
+kiewa_dpt_2p1,cell_area_um2,455081
+kiewa_dpt_2p1,core_area_um2,1.37752e+06
+kiewa_dpt_2p1,die_area_um2,6.90799e+06
+kiewa_dpt_2p1,excepted_endpoints,570
+kiewa_dpt_2p1,exceptions,12
+kiewa_dpt_2p1,hold_slack_ns,0.129061
+kiewa_dpt_2p1,max_delays_ns,8
+kiewa_dpt_2p1,period_ns,8
+kiewa_dpt_2p1,power_mw,227.841
+kiewa_dpt_2p1,setup_slack_ns,0.317927
+kiewa_dpt_2p1,synth_cells,17402
+kiewa_dpt_2p1,timed_endpoints,17318
+kiewa_dpt_2p1,wire_length_um,1.80565e+06
 kiewa_dpt_eco,bench_latency_cycles,551
 kiewa_dpt_eco,bench_ramp_error_samples,0.295
 kiewa_dpt_eco,bench_ramp_strain_deviation,85
