@@ -392,22 +392,23 @@ rows. Free row sites that the grid leaves farther than 1.2 pitches from every
 point, such as the margins and channels of the top, get points of their own.
 Each cluster then goes to the free row sites nearest its point. A standard
 cell therefore lies within 1.2 pitches of a point, and within that plus half a
-cluster (29.5 um) and the cluster's move to free sites of the cluster's centre,
-in Manhattan distance. The table below gives the plan for both levels and the
-distance that the targets script measures on the routed layouts (run 02 of
-the release 2.1 records).
+cluster (29.5 um) of the cluster's centre, in Manhattan distance, and the
+cluster's move to free sites comes on top. The table below gives the plan
+for both levels and the distance that the targets script measures on the
+routed layouts (run 02 of the release 2.1 records). The top's farthest cell
+lies 3 um beyond the bound, by that move.
 
 ============ ======== ========== ============ ========== ======================
 Level        Clusters Grid pitch Bound        Measured   Synthesized cells
 ============ ======== ========== ============ ========== ======================
 ``dpt_lane`` 30       158.8 um   220 um       179 um     340,672 um2
-Top          36       185.6 um   252 um       251 um     395,525 um2, lanes aside
+Top          36       185.6 um   252 um       255 um     395,525 um2, lanes aside
 ============ ======== ========== ============ ========== ======================
 
 The grid gives more clusters than the share asks for where its rows end in
 fractions of a tile, and the top gets four more in its margins, so the
 clusters hold 1.97% of the synthesized cell area in the lane and 2.03% at the
-top, and 1.74% and 1.89% of the routed cell area. A wire to the farthest cell
+top, and 1.74% and 1.77% of the routed cell area. A wire to the farthest cell
 loads a spare output with about 30 to 45 fF (at about 0.17 fF/um). At the slow
 corner that adds about 0.15 to 0.35 ns to the single-drive gates
 (``sg13g2_nand3_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``) and less to the
@@ -436,9 +437,13 @@ Clock report, windows  Leave out ``spare_*`` flops that carry no clock. A used
 Placed-level checks    Accept unclocked clock pins on ``spare_*`` flops alone.
 ====================== =======================================================
 
+The sign-off command needs no setting for the spare cells. Its ``equiv``,
+``rtl``, ``structure``, ``constrained``, ``clocks`` and ``crossings`` checks
+pass on both levels with them in place (run 02 of the release 2.1 records).
+
 The lane's utilization after placement counts the spare cells too. They add
-about one point to the 53.3% of release 2.0, within the tolerance of 6 points
-about the 54% that set the outline.
+one point, 54.31% against 53.32% without them (release 2.0: 53.3%), within
+the tolerance of 6 points about the 54% that set the outline.
 
 9 Flow and results
 ==================

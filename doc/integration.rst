@@ -401,3 +401,83 @@ backtracker (+0.253 ns) and the top's read of the north reorder macro
 (+0.341 ns). A chip that delays the lane's clock or the reorder macros'
 clock against the flops that capture their data takes it from these
 margins.
+
+17 Release 2.1, read gating and spare cells
+===========================================
+
+Release 2.1 is the next base-layer implementation of the 125 MHz grade and
+a drop-in for release 2.0: the same ports, pin sides and order, outline,
+18 memories, four lane placements, clocks, modes, port budgets, line rate
+and latency. ``make signoff`` builds it after releases 1.0, 1.1 and 2.0, in
+a tree of its own under ``build/r2p1/tree``, and writes its hand-off into
+``build/r2p1/tree/build/handoff/``, with the files of section 11, a list of
+the spare cells of each level, the fresh-session check and the top models
+timed against the top netlist as section 12 gives. The figures are those of
+run 02 of the release 2.1 records.
+
+What differs from release 2.0
+-----------------------------
+
+- Power: each lane reads only the macros that a backtrack step can use
+  (Kiewa-DPT specification, section 3.7). Sign-off's workload power at the
+  typical corner is 44.77 mW a lane (51.85 mW in release 2.0) and
+  227.84 mW for the block (256.23 mW), against release 2.1's goals of 46.0
+  and 235.0 mW. The table below gives the lane by group.
+- Spare cells: 30 clusters in the lane and 36 at the top, each of 16 cells
+  (nine gates, a scan flop with reset, five tie-low cells and a tie-high
+  cell, 223.2 um2), fixed in the base layers with their inputs tied low
+  (Kiewa-DPT floorplan, section 8.1). ``dpt_lane_spares.csv`` and
+  ``kiewa_dpt_spares.csv`` in the hand-off give every spare cell by cluster,
+  cell, origin, orientation and the nets of its pins, in the level's own
+  coordinates. A lane's spare cells appear at the top through the lane's
+  placement transform (section 2).
+- Utilization: the lane's placed utilization is 54.3% with the spare cells
+  and 53.3% without them (release 2.0: 53.3%), against the 54% that set the
+  outline. The lane's cell area at
+  sign-off is 384,070 um2 (376,526 um2).
+- Scan: the spare flops are on no chain and have their clock tied low. The
+  chains and their lengths are those of section 9.
+
+The table below gives the lane's sign-off power by group, from sign-off's
+power figures by instance.
+
+=============================== ============ ============ ==========
+Lane group, workload, typical   Release 2.0  Release 2.1  Change
+=============================== ============ ============ ==========
+Lane macros, reads and writes   19.73 mW     13.53 mW     -6.19 mW
+Clock tree and clock gates      5.06 mW      5.23 mW      +0.17 mW
+Registers                       22.00 mW     21.16 mW     -0.84 mW
+Other logic                     5.07 mW      4.85 mW      -0.22 mW
+Spare cells                     0            0.00 mW
+Lane total                      51.85 mW     44.77 mW     -7.08 mW
+=============================== ============ ============ ==========
+
+The top's own cells take 48.76 mW (48.84 mW in release 2.0), of which the
+two reorder macros take 9.88 mW. The writes of the lane macros are those of
+release 2.0, so the macros' fall is the reads that the window leaves out.
+
+Timing at sign-off
+------------------
+
+====================================== ============== ==============
+Figure                                 Release 2.0    Release 2.1
+====================================== ============== ==============
+Core period (ns)                       8.00           8.00
+Setup slack, slow, lane and top        +0.253, +0.341 +0.203, +0.318
+Hold slack, fast, lane and top         +0.101, +0.128 +0.107, +0.129
+Insertion delay, slow and fast         2.902, 1.252   3.035, 1.310
+Skew, slow and fast                    0.239, 0.118   0.249, 0.154
+Hold-buffer share of cell area         1.66%          1.83%
+Least lane window margin               +0.123         +0.099
+Power, workload, typical corner        256.2 mW       227.8 mW
+====================================== ============== ==============
+
+The window margins (ns), the least of each kind over both corners, are
+1.250 for input setup, 0.099 for input hold, 0.145 for output setup and
+0.296 for output hold (release 2.0: 0.355, 0.123, 0.290 and 0.312). The
+published lane clock windows are those that ``make clock-windows`` wrote
+into the lane's Liberty views from release 2.1's layouts. At 8.00 ns the
+lane's worst setup path is in the SAD (+0.203 ns) and its memory read
+follows (+0.231 ns), and the top's worst is the scan output of lane 1 to
+``scan_out[14]`` (+0.318 ns) beside the north reorder read (+0.324 ns).
+The new read enables close at +1.829 ns at slow (paths 04).

@@ -426,3 +426,71 @@ Not run on the grade: ``make bench-random`` and ``make bench-netlist``
 (release 1.0's testbench), and the property checks of ``tests/formal``,
 which run on release 1.0's and release 1.1's RTL, to which the grade's RTL
 is byte for byte equal.
+
+7 Release 2.1, read gating and spare cells
+==========================================
+
+Release 2.1 changes the backtracker and the lane's memory wiring (read
+enables a macro, Kiewa-DPT specification, section 3.7) and adds spare cells
+to both layouts. The testbench is release 1.1's, unchanged. The figures
+below are those of run 02 of the release 2.1 records.
+
+7.1 Testbench, coverage and mutants
+-----------------------------------
+
+The locked testbench passes on release 2.1's RTL in sign-off's ``bench``
+check at both levels, and sign-off's ``gatesim`` passes it on the
+synthesized and the final netlists of both levels from four start states
+each. ``make bench-netlist`` (the runs that judge the lane clock gates, with
+the gate probes bound) passes all six runs on release 2.1's synthesized and
+final netlists, at 8.00 ns. The lane's mutant run caught 29 of 30 and 19 of
+20. One drawn mutant lay in the new logic, ``read_enable`` inverted in the
+read enable of a macro, and the bench caught it. The survivors are release
+2.0's logic with the reasons of section 5.3 (``'!armed' stuck at 1`` in
+``start_take`` and ``'!kept_valid[index]' stuck at 1``). The top's run
+caught 30 of 30 and 18 of 20, with the status resend and ``sum_valid``
+survivors of section 2. A mutant of the new logic that only reads more
+macros changes power alone, and no port can show it. One that reads fewer
+is refuted by the read gating property below.
+
+7.2 Property and equivalence
+----------------------------
+
+- ``make prove-read-gating`` proves unbounded that every field that a step
+  uses comes from a macro read for that step, on release 2.1's
+  backtracker, and ``make prove-read-gating-negative`` refutes a copy with
+  the window one lag narrower on each side (record 09 of the checks).
+- Sign-off's ``equiv`` proves each final netlist equal to its synthesized
+  netlist at both levels, and its ``rtl`` check proves the lane against the
+  RTL, spare cells included, which have no path to an output or register.
+  At the top the 12 strain-accumulator points rest on the random runs, as
+  in every release.
+- CI proves the placed lane netlist of release 2.1 equal to its RTL.
+
+7.3 Own checks
+--------------
+
+``check-scan`` (48 chains, longest 496, the spare flops on no chain with
+their clock tied low), ``check-xprop``, ``check-flat``, ``check-targets``
+(with the spare-cell section) and ``clock-windows`` pass on release 2.1's
+layouts, and ``make handoff`` passes on its hand-off (12 fresh sessions,
+model check on 183 port groups, spare lists of both levels).
+``make bench-random`` ran on release 2.1's RTL with release 1.1's testbench
+at 8.00 ns: 37 of 40 runs pass, and seed 14 fails from a start before the
+first edge in ``reset_ring`` and both sweeps, in lane 3 from line 0, as
+section 1.4 describes for release 1.0.
+
+7.4 What ran on each release
+----------------------------
+
+The table below gives the runs beside sign-off that each release had, as
+the sections above record them.
+
+=================================== ============ ============ ============ ============
+Run                                 Release 1.0  Release 1.1  Release 2.0  Release 2.1
+=================================== ============ ============ ============ ============
+``make bench-random``               yes          not recorded no           yes
+``make bench-netlist``              yes          not recorded no           yes
+Property checks of ``tests/formal`` yes          yes          RTL of 1.1   read gating
+``make read-profile-2p1``           no           no           yes          yes
+=================================== ============ ============ ============ ============
