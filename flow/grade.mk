@@ -111,16 +111,38 @@ release-1.1-check:
 		exit $$status
 
 # --------------------------------------------------------------------------
+# Release 2.0 rebuilt
+# --------------------------------------------------------------------------
+
+# The final DEFs of grade run 02. A rebuild of release 2.0 must give them
+# byte for byte.
+.PHONY: release-2.0-check
+release-2.0-check:
+	@mkdir -p $(GRADE_DIR)
+	@sed 's|  build/|  $(BUILD)/|' runs/grade/release-2.0-final.sha256 | sha256sum -c - > $(GRADE_DIR)/release-2.0-check.txt 2>&1; \
+		status=$$?; cat $(GRADE_DIR)/release-2.0-check.txt; \
+		[ $$status -eq 0 ] && echo "release 2.0 final DEFs PASS, equal to grade run 02" || echo "release 2.0 final DEFs FAIL, not those of grade run 02"; \
+		exit $$status
+
+# --------------------------------------------------------------------------
 # Every release
 # --------------------------------------------------------------------------
 
 # Release 1.0 from its sources with its own sign-off, checks and reports,
-# release 1.1's ECO on its routed databases, and the grade from its tree
+# release 1.1's ECO on its routed databases, and the grade from its tree.
+# Release 2.1 builds in its own tree beside them, since the whole chain in
+# turn would pass four hours; its log is printed at the end.
 .PHONY: signoff
 signoff:
+	@mkdir -p $(R21_DIR)
 	@status=0; \
+	( $(MAKE) --no-print-directory signoff-2p1 > $(R21_DIR)/signoff-2p1.log 2>&1; echo $$? > $(R21_DIR)/signoff-2p1.status ) & \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory release-1.1-check || status=1; \
 	$(MAKE) --no-print-directory signoff-125 || status=1; \
+	$(MAKE) --no-print-directory release-2.0-check || status=1; \
+	wait; \
+	echo "release 2.1:"; tail -20 $(R21_DIR)/signoff-2p1.log; \
+	[ "$$(cat $(R21_DIR)/signoff-2p1.status 2>/dev/null)" = 0 ] || { echo "release 2.1 FAIL"; status=1; }; \
 	exit $$status

@@ -25,4 +25,6 @@ Picture                 Layout                       GDS
 ``dpt_lane_1.1.png``    ECO run 03, commit b67c0b3   ``build/eco/dpt_lane/final.gds``, 700
 ``kiewa_dpt_2.0.png``   grade run 02, commit 31f0846 ``build/g125/tree/build/kiewa_dpt/final.gds``, 900
 ``dpt_lane_2.0.png``    grade run 02, commit 31f0846 ``build/g125/tree/build/dpt_lane/final.gds``, 700
+``kiewa_dpt_2.1.png``   2.1 run 02, commit 8ff671a   ``build/r2p1/tree/build/kiewa_dpt/final.gds``, 900
+``dpt_lane_2.1.png``    2.1 run 02, commit 8ff671a   ``build/r2p1/tree/build/dpt_lane/final.gds``, 700
 ======================= ============================ ==============================================
