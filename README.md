@@ -136,8 +136,8 @@ The items below are open. None fails a check of the sign-off command.
   `scan_in[39]`, then runs through the ring flops (lane port budgets,
   section 5.5; design review, finding G2).
 - Cells above the plan: 18,650 a lane against 16,000 and 17,433 at the top
-  against 12,000 in release 1.1, and 18,388 and 17,402 in release 2.0,
-  within the locked limits.
+  against 12,000 in release 1.1, 18,388 and 17,402 in release 2.0, and
+  18,444 and 17,402 in release 2.1, within the locked limits.
 - Sign-off's `rtl` check proves the top against its RTL with 12 compare
   points in the strain accumulators left to 64 random runs, in every
   release. The full proof for them is the chain of sign-off's `equiv`
