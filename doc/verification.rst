@@ -448,8 +448,8 @@ final netlists, at 8.00 ns. The lane's mutant run caught 29 of 30 and 19 of
 read enable of a macro, and the bench caught it. The survivors are release
 2.0's logic with the reasons of section 5.3 (``'!armed' stuck at 1`` in
 ``start_take`` and ``'!kept_valid[index]' stuck at 1``). The top's run
-caught 30 of 30 and 18 of 20, with the status resend and ``sum_valid``
-survivors of section 2. A mutant of the new logic that only reads more
+caught 30 of 30 and 17 of 20, with the two status resend survivors and the
+``sum_valid`` reset survivor of section 2. A mutant of the new logic that only reads more
 macros changes power alone, and no port can show it. One that reads fewer
 is refuted by the read gating property below.
 
