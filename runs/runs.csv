@@ -47,3 +47,5 @@ dpt_lane,grade/02-release-2.0,31f0846,signoff,0.253,0.000,0.101,,0,376526
 kiewa_dpt,grade/02-release-2.0,31f0846,signoff,0.341,0.000,0.128,,0,444475
 dpt_lane,r2p1/02-first-build,8ff671a,signoff,0.203,0.000,0.107,,0,384070
 kiewa_dpt,r2p1/02-first-build,8ff671a,signoff,0.318,0.000,0.129,,0,455080
+dpt_lane,r2p1/03-release-2.1,fa00d15,signoff,0.203,0.000,0.107,,0,384070
+kiewa_dpt,r2p1/03-release-2.1,fa00d15,signoff,0.318,0.000,0.129,,0,455080

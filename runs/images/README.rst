@@ -28,3 +28,7 @@ Picture                 Layout                       GDS
 ``kiewa_dpt_2.1.png``   2.1 run 02, commit 8ff671a   ``build/r2p1/tree/build/kiewa_dpt/final.gds``, 900
 ``dpt_lane_2.1.png``    2.1 run 02, commit 8ff671a   ``build/r2p1/tree/build/dpt_lane/final.gds``, 700
 ======================= ============================ ==============================================
+
+Release 2.1's clean-checkout build (run 03 of the release 2.1 records,
+commit fa00d15) gave final DEFs byte for byte those of run 02, which the
+pictures of release 2.1 show.

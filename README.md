@@ -25,9 +25,14 @@ Both levels carry spare-cell clusters in their base layers for later
 metal-only fixes (floorplan, section 8.1). Sign-off gives SIGNOFF PASS on
 `dpt_lane_2p1` and `kiewa_dpt_2p1` (run 02 of the
 [release 2.1 records](runs/r2p1/), layouts of commit 8ff671a), and every own
-check, the hand-off check and the reports pass. The clean-checkout release
-run of all four releases and the release bars of 2.1 are recorded in run 03
-of the release 2.1 records.
+check, the hand-off check and the reports pass. Release 2.1 is commit
+fa00d15. A `make signoff` from a clean checkout of that commit (run 03 of
+the release 2.1 records, 135 minutes) rebuilt releases 1.0, 1.1 and 2.0 with
+their final DEFs byte for byte those of their releases, and release 2.1 with
+its final DEFs byte for byte those of run 02, with SIGNOFF PASS on all eight
+configurations and every own check, hand-off check and report passing. The
+release bars (`make release-bars-2p1`) then passed on both release 2.1
+configurations.
 
 Release 2.0 is commit 31f0846 (run 02 of the [grade records](runs/grade/)).
 It implements release 1.1's function again at both levels for a core clock
@@ -69,8 +74,8 @@ figures.
 The table gives each target of the requirements against the measured results
 of release 1.0 (run 10 of the top records, commit eeb9044), release 1.1
 (run 03 of the ECO records, commit b67c0b3), release 2.0 (runs 01 and 02
-of the grade records, commit 31f0846) and release 2.1 (run 02 of the
-release 2.1 records, layouts of commit 8ff671a). Slacks are sign-off's, in
+of the grade records, commit 31f0846) and release 2.1 (runs 02 and 03 of the
+release 2.1 records, commit fa00d15). Slacks are sign-off's, in
 ns.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 2.0, 125 MHz | Release 2.1, 125 MHz | Measured by |
@@ -178,8 +183,9 @@ in the grade's tree, proves that placed netlist equal to the grade's lane
 RTL, and runs the early checks of both grade configurations, and does the
 same for release 2.1's lane, spare cells included, in release 2.1's tree,
 with the early checks of both release 2.1 configurations: fifteen steps,
-which the summary line counts. Release 2.1's steps run from a fresh clone
-with an empty home, as CI runs.
+which the summary line counts. From a fresh clone with an empty home it
+took 15 minutes 12 seconds on this machine (commit 0c0c212, whose later
+commits change documents only).
 
 Every release builds from this tree, and `make signoff` builds all four
 from a clean checkout: release 1.0 (`make signoff-release`, checked against
