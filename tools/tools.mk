@@ -11,6 +11,10 @@ synthesize = mkdir -p $(dir $(2)) && \
 	SYNTH_BLACKBOX="$(6)" SYNTH_EXTRA_LIBS="$(7)" \
 	gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2:.v=.log) 2>&1
 
+# Maps an ECO's logic cone onto the spare gates' Liberty: {lib}, {out} and
+# {cone} are filled in by the ECO's patch script
+SPARE_MAP = gatesyn --top eco_cone --lib {lib} --threads 1 -o {out} {cone}
+
 # --------------------------------------------------------------------------
 # Place and route
 # --------------------------------------------------------------------------
