@@ -6,7 +6,9 @@
 # tree as it stands.
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.1's patches. Release 2.2's lie beside them and are applied in
+# its own tree only.
+ECO_PATCHES := eco/bench.patch eco/rtl.patch
 ECO_SOURCES := $(shell find rtl model tb designs -type f 2>/dev/null | sort) design.json
 
 # --------------------------------------------------------------------------
