@@ -24,6 +24,7 @@ help:
 -include flow/grade.mk
 -include tools/grade.mk
 -include flow/r2p1.mk
+-include flow/r2p2.mk
 
 # ==========================================================================
 # Continuous integration
@@ -32,11 +33,11 @@ help:
 CI_DIR = $(BUILD)/ci
 SIGNOFF = signoff
 
-.PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade ci-r2p1
+.PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade ci-r2p1 ci-r2p2
 # The ECO's function run and the steps of the grade and of release 2.1 go
 # side by side with the rest, since all of them in turn would pass the 20
 # minutes that CI aims at.
-CI_STEPS = 15
+CI_STEPS = 17
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
@@ -44,6 +45,7 @@ ci:
 		&& echo "eco-function pass" >> $(CI_DIR)/results || echo "eco-function fail" >> $(CI_DIR)/results ) & \
 	( $(MAKE) --no-print-directory ci-grade > $(CI_DIR)/grade.log 2>&1 ) & \
 	( $(MAKE) --no-print-directory ci-r2p1 > $(CI_DIR)/r2p1.log 2>&1 ) & \
+	( $(MAKE) --no-print-directory ci-r2p2 > $(CI_DIR)/r2p2.log 2>&1 ) & \
 	$(MAKE) --no-print-directory ci-function     && echo "function pass" >> $(CI_DIR)/results || echo "function fail" >> $(CI_DIR)/results; \
 	$(MAKE) --no-print-directory ci-lane-function && echo "lane-function pass" >> $(CI_DIR)/results || echo "lane-function fail" >> $(CI_DIR)/results; \
 	$(MAKE) --no-print-directory ci-lane          && echo "lane-flow pass" >> $(CI_DIR)/results || echo "lane-flow fail" >> $(CI_DIR)/results; \
@@ -51,7 +53,7 @@ ci:
 	$(MAKE) --no-print-directory ci-early-lane    && echo "lane-early pass" >> $(CI_DIR)/results || echo "lane-early fail" >> $(CI_DIR)/results; \
 	$(MAKE) --no-print-directory ci-early-top     && echo "top-early pass" >> $(CI_DIR)/results || echo "top-early fail" >> $(CI_DIR)/results; \
 	wait; \
-	cat $(CI_DIR)/eco-function.log $(CI_DIR)/grade.log $(CI_DIR)/r2p1.log
+	cat $(CI_DIR)/eco-function.log $(CI_DIR)/grade.log $(CI_DIR)/r2p1.log $(CI_DIR)/r2p2.log
 	@python3 scripts/ci_summary.py $(CI_DIR)/results $(CI_STEPS)
 
 ci-function:
@@ -93,3 +95,14 @@ ci-r2p1:
 		&& echo "r2p1-lane-early pass" >> $(CI_DIR)/results || echo "r2p1-lane-early fail" >> $(CI_DIR)/results
 	@$(R21_MAKE) synth-top && $(SIGNOFF) run signoff/kiewa_dpt_2p1.toml --early $(R21_OUT)/synth/kiewa_dpt.v -j 4 --out $(CI_DIR)/kiewa_dpt_2p1-early \
 		&& echo "r2p1-top-early pass" >> $(CI_DIR)/results || echo "r2p1-top-early fail" >> $(CI_DIR)/results
+
+# Release 2.2's patched copy through the sign-off command's function
+# checks, mutants included, and the early check of its top on the patched
+# synthesis. The ECO itself needs release 2.1's routed top and runs in
+# make signoff.
+ci-r2p2:
+	@$(MAKE) --no-print-directory r2p2-source || true
+	@$(SIGNOFF) run signoff/kiewa_dpt_2p2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/kiewa_dpt_2p2-function \
+		&& echo "r2p2-function pass" >> $(CI_DIR)/results || echo "r2p2-function fail" >> $(CI_DIR)/results
+	@$(R22_MAKE) synth-top && $(SIGNOFF) run signoff/kiewa_dpt_2p2.toml --early $(R22_OUT)/synth/kiewa_dpt.v -j 4 --out $(CI_DIR)/kiewa_dpt_2p2-early \
+		&& echo "r2p2-top-early pass" >> $(CI_DIR)/results || echo "r2p2-top-early fail" >> $(CI_DIR)/results

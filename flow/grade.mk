@@ -131,12 +131,15 @@ release-2.0-check:
 # Release 1.0 from its sources with its own sign-off, checks and reports,
 # release 1.1's ECO on its routed databases, and the grade from its tree.
 # Release 2.1 builds in its own tree beside them, since the whole chain in
-# turn would pass four hours; its log is printed at the end.
+# turn would pass four hours, and release 2.2's ECO follows it there once
+# its final DEFs match their checksums. Both logs are printed at the end.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(R21_DIR)
 	@status=0; \
-	( $(MAKE) --no-print-directory signoff-2p1 > $(R21_DIR)/signoff-2p1.log 2>&1; echo $$? > $(R21_DIR)/signoff-2p1.status ) & \
+	( $(MAKE) --no-print-directory signoff-2p1 > $(R21_DIR)/signoff-2p1.log 2>&1; echo $$? > $(R21_DIR)/signoff-2p1.status; \
+	  mkdir -p $(R22_DIR); \
+	  $(MAKE) --no-print-directory signoff-2p2 > $(R22_DIR)/signoff-2p2.log 2>&1; echo $$? > $(R22_DIR)/signoff-2p2.status ) & \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory release-1.1-check || status=1; \
@@ -145,4 +148,6 @@ signoff:
 	wait; \
 	echo "release 2.1:"; tail -20 $(R21_DIR)/signoff-2p1.log; \
 	[ "$$(cat $(R21_DIR)/signoff-2p1.status 2>/dev/null)" = 0 ] || { echo "release 2.1 FAIL"; status=1; }; \
+	echo "release 2.2:"; tail -20 $(R22_DIR)/signoff-2p2.log; \
+	[ "$$(cat $(R22_DIR)/signoff-2p2.status 2>/dev/null)" = 0 ] || { echo "release 2.2 FAIL"; status=1; }; \
 	exit $$status

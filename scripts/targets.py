@@ -179,11 +179,32 @@ def utilization(placed_def, sizes, macros, target, tolerance, spare_prefix="spar
     return lines, failures
 
 
+def spare_usage(path, prefix):
+    """Spare gates and flops that carry a net other than their cluster's
+    tie-low nets, against all of them; tie cells are left out."""
+    text = open(path).read()
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        raise Missing(f"{path}: no NETS section")
+    low = re.compile(re.escape(prefix) + r"\d+_low_\d+$")
+    used = set()
+    for net, body in re.findall(r"^\s*- (\S+)(.*?);", nets.group(1), re.M | re.S):
+        if low.match(net):
+            continue
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body):
+            if inst.startswith(prefix) and "_tie" not in inst:
+                used.add(inst)
+    names = [name for name, master, x, y in def_placements(path) if name.startswith(prefix) and "_tie" not in name]
+    flops = [name for name in names if "sdfrbp" in name]
+    return len([name for name in names if name in used]), len(names), \
+        len([name for name in flops if name in used]), len(flops)
+
+
 def spare_cells(levels, sizes, macros, prefix):
     """Clusters of spare cells at each level, their share of the standard-cell
     area and the largest distance from a standard cell to the nearest
     cluster, measured between cell origins and cluster centres."""
-    lines, failures = [], []
+    lines, failures, usage = [], [], []
     lines.append(f"Spare cells ({prefix}*), fill left out; distance is Manhattan, cell origin to cluster centre")
     lines.append(f"{'level':<10} {'clusters':>8} {'cells':>6} {'um2':>8} {'share':>7} {'largest um':>10}  farthest cell")
     pattern = re.compile(re.escape(prefix) + r"(\d+)_")
@@ -217,6 +238,12 @@ def spare_cells(levels, sizes, macros, prefix):
         count = sum(len(points) for points in clusters.values())
         FIGURES.append(f"{level} spares {len(clusters)} clusters {share:.2f}% within {largest:.0f} um")
         lines.append(f"{level:<10} {len(clusters):>8} {count:>6} {spare_area:>8.0f} {share:>6.2f}% {largest:>10.1f}  {farthest}")
+        usage.append((level,) + spare_usage(path, prefix))
+    lines.append("")
+    lines.append(f"{'level':<10} {'gates and flops used':>22} {'left':>6} {'flops used':>11} {'left':>6}")
+    for level, used, total, flops_used, flops in usage:
+        FIGURES.append(f"{level} spares used {used} of {total}, flops {flops_used} of {flops}")
+        lines.append(f"{level:<10} {used:>22} {total - used:>6} {flops_used:>11} {flops - flops_used:>6}")
     return lines, failures
 
 

@@ -3,12 +3,24 @@
 # spares.py  Spare-cell list of a level for the hand-off
 # ==========================================================================
 """Writes one row a spare cell of a final DEF: cluster, instance, cell,
-origin in microns, orientation and the net on each pin. Fails when the
-DEF holds no spare cell."""
+state (free, used or tie), origin in microns, orientation and the net on
+each pin. Fails when the DEF holds no spare cell."""
 
 import argparse
 import re
 import sys
+
+
+def spare_state(name, cell, pins, prefix):
+    """A gate or flop is free while every pin it has a net on sits on its cluster's tie-low nets."""
+    if cell.endswith(("_tielo", "_tiehi")):
+        return "tie"
+    low = re.compile(re.escape(prefix) + r"\d+_low_\d+$")
+    for entry in pins:
+        net = entry.split("=", 1)[1]
+        if not low.match(net):
+            return "used"
+    return "free"
 
 
 def main():
@@ -42,17 +54,18 @@ def main():
             continue
         name, cell, x, y, orient = match.groups()
         cluster = pattern.match(name)
-        rows.append((int(cluster.group(1)) if cluster else -1, name, cell, int(x) / units, int(y) / units, orient,
-                     " ".join(sorted(pins.get(name, []))) or "none"))
+        rows.append((int(cluster.group(1)) if cluster else -1, name, cell, spare_state(name, cell, pins.get(name, []), args.prefix),
+                     int(x) / units, int(y) / units, orient, " ".join(sorted(pins.get(name, []))) or "none"))
     if not rows:
         sys.exit(f"spares: no {args.prefix}* cell in {args.def_path}")
     rows.sort()
     with open(args.out, "w") as out:
-        out.write("cluster,instance,cell,x_um,y_um,orientation,pins\n")
+        out.write("cluster,instance,cell,state,x_um,y_um,orientation,pins\n")
         for row in rows:
-            out.write("{},{},{},{:.3f},{:.3f},{},{}\n".format(*row))
+            out.write("{},{},{},{},{:.3f},{:.3f},{},{}\n".format(*row))
     clusters = len({row[0] for row in rows})
-    print(f"spares: {len(rows)} cells in {clusters} clusters from {args.def_path}")
+    used = sum(1 for row in rows if row[3] == "used")
+    print(f"spares: {len(rows)} cells in {clusters} clusters, {used} used, from {args.def_path}")
     return 0
 
 

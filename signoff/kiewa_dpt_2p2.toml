@@ -1,0 +1,106 @@
+# ==========================================================================
+# kiewa_dpt_2p2.toml  Sign-off of the top level, release 2.2 spare-cell ECO
+# ==========================================================================
+
+include = ["signoff/kiewa_dpt_2p1.limits.toml", "signoff/kiewa_dpt_2p2.eco.toml"]
+design  = "build/r2p2/design.json"
+patience = 4
+
+# Release 2.2's tree holds release 2.1's sources with the framing-error
+# clear patched in. Its synthesis is the patched RTL's, and its top is
+# release 2.1's routed top after the spare-cell ECO. The lane is release
+# 2.1's, with its views and sign-off report from release 2.1's tree.
+[vars]
+tree = "build/r2p2/tree"
+g    = "build/r2p2/tree/build"
+g21  = "build/r2p1/tree/build"
+
+[files]
+synth = "$g/synth/kiewa_dpt.v"
+def   = "$g/kiewa_dpt/final.def"
+gds   = "$g/kiewa_dpt/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["$tree/constraints/kiewa_dpt.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["$tree/constraints/kiewa_dpt.shift.sdc"]
+
+# ---------------------------------------------------------------- clocks
+# Generated clocks at the ring clock mux
+[[timing.clock]]
+name           = "ring_core"
+modes          = ["func"]
+period_ns      = 20.0
+uncertainty_ns = [0.6, 0.6]
+
+[[timing.clock]]
+name           = "ring_shift"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# ---------------------------------------------------------------- bench
+# The same testbench with the lane clock gate probes bound. It runs for
+# coverage and mutants only, because the main bench must not reach inside.
+[[extra_bench]]
+top      = "kiewa_dpt_tb"
+files    = ["$tree/model/dpt_model.sv", "$tree/tb/kiewa_dpt_tb.sv", "$tree/tb/kiewa_dpt_gate_bind.sv"]
+plusargs = ["+test=tail", "+test=stalls +seed=1", "+test=stalls +seed=2"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "dpt_lane"
+lef    = "$g21/dpt_lane/dpt_lane.lef"
+gds    = "$g21/dpt_lane/final.gds"
+lib    = { slow = "$g21/dpt_lane/dpt_lane_slow.lib", typical = "$g21/dpt_lane/dpt_lane_typ.lib", fast = "$g21/dpt_lane/dpt_lane_fast.lib" }
+report = "$g21/signoff/dpt_lane/report.json"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after the floorplan"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_crossing.request", "u_config_crossing.acknowledge",
+          "u_status_crossing.request", "u_status_crossing.acknowledge"]
+reason = "handshake request and acknowledge, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_crossing.held_data", "u_status_crossing.held_data"]
+reason = "held handshake data, loaded by the destination once the synchronized request arrives"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "resets asserted asynchronously and released through a reset synchronizer in each domain"
+
+# ---------------------------------------------------------------- frozen
+# Release 2.1's final top is the start, in the included ECO file that make
+# spare-eco-toml writes from the ECO's mapping. The ECO wires spare cells in
+# metal alone, so the base layers, the pins, the outline and the clock tree
+# keep their start, with the spare flops taken into use, which join leaf
+# nets of the tree, as the tree's exceptions. TopMetal2 and TopVia2 carry
+# only the power grid at the top and must not change. The used spare flop
+# that holds the new held-data bit is listed there with its crossing.
+
+# ---------------------------------------------------------------- goals
+# Every ramp sample, edge lags included, in the edges run, as in release 1.1
+[[goal]]
+figure = "bench_ramp_error_samples"
+max    = 0.35
+
+[[goal]]
+figure = "bench_ramp_strain_deviation"
+max    = 150
