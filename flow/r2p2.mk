@@ -153,3 +153,20 @@ spare-eco-toml-check:
 	@$(R22_ECO_TOML) --out $(R22_DIR)/kiewa_dpt_2p2.eco.toml > /dev/null
 	@cmp -s $(R22_DIR)/kiewa_dpt_2p2.eco.toml signoff/kiewa_dpt_2p2.eco.toml && echo "spare-eco-toml PASS the committed file matches the ECO" \
 		|| { echo "spare-eco-toml FAIL signoff/kiewa_dpt_2p2.eco.toml differs from the ECO's mapping, run make spare-eco-toml"; exit 1; }
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+
+# The whole ECO'd top, and a close-up of the used spares (blue) with the
+# wires of every net that the ECO rewired (red) over the rest in grey
+.PHONY: r2p2-pictures
+r2p2-pictures:
+	@mkdir -p $(R22_DIR)/pictures
+	python3 scripts/eco_marks.py $(R21_OUT)/kiewa_dpt/final.def $(R22_OUT)/kiewa_dpt/final.def \
+		--out $(R22_DIR)/pictures/marks.txt --area-out $(R22_DIR)/pictures/area.txt
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(R22_OUT)/kiewa_dpt/final.gds \
+		-rd png=$(R22_DIR)/pictures/kiewa_dpt_2.2.png -rd width=900
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(R22_OUT)/kiewa_dpt/final.gds \
+		-rd png=$(R22_DIR)/pictures/kiewa_dpt_2.2_spares.png -rd width=600 \
+		-rd area="$$(cat $(R22_DIR)/pictures/area.txt)" -rd marks=$(R22_DIR)/pictures/marks.txt
