@@ -99,12 +99,13 @@ r2p2-top: r2p2-synth
 # Sign-off
 # --------------------------------------------------------------------------
 
-# The command's run of the top goes to the tree's sign-off folder, beside
-# release 2.1's lane run copied in, so that the hand-off and the checks read
-# both from there. The own checks are told that the layouts hold spares.
+# The command's run of the top goes to the tree's sign-off folder. The
+# hand-off takes the lane, its views and its sign-off run from release 2.1's
+# tree, which the top's run read, and the own checks are told that the
+# layouts hold spare cells.
 R22_VARS    = -D tree=$(abspath $(R22_TREE)) -D g=$(abspath $(R22_OUT)) -D g21=$(abspath $(R21_OUT))
-R22_HANDOFF = HANDOFF_LANE_IN=$(abspath $(R22_OUT))/dpt_lane HANDOFF_TOP_IN=$(abspath $(R22_OUT))/kiewa_dpt \
-              HANDOFF_SIGNOFF_ROOT=$(CURDIR) HANDOFF_SPARES=spare_
+R22_HANDOFF = HANDOFF_LANE_IN=$(abspath $(R21_OUT))/dpt_lane HANDOFF_SIGNOFF_LANE=$(abspath $(R21_OUT))/signoff/dpt_lane \
+              HANDOFF_TOP_IN=$(abspath $(R22_OUT))/kiewa_dpt HANDOFF_SIGNOFF_ROOT=$(CURDIR) HANDOFF_SPARES=spare_
 
 .PHONY: signoff-top-2p2 spare-eco-compare signoff-2p2 release-bars-2p2
 signoff-top-2p2:

@@ -469,6 +469,22 @@ foreach register $eco_registers {
 # Reroute
 # --------------------------------------------------------------------------
 
+# Every signal net outside the list gets dont_touch for one detailed route,
+# so that only the changed nets are routed. Without it the router rewires
+# the two lane scan outputs that hold Metal1 rings, and one of them then
+# runs beside another lane's scan output.
+proc hold_other_nets {touched} {
+    set names [lsort [lmap net $touched { $net getName }]]
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+        if {[lsearch -exact -sorted $names [$net getName]] >= 0} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    return $held
+}
+
 global_route -start_incremental
 set touched [eco_touched_nets $snapshot]
 foreach net $touched {
@@ -476,9 +492,11 @@ foreach net $touched {
 }
 puts "spare_eco: [llength $touched] nets rerouted"
 global_route -end_incremental
+set held_nets [hold_other_nets $touched]
 detailed_route -output_drc $build_dir/reports/5_5_spare_eco_drc.rpt \
     -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
     -droute_end_iter $route_iterations -verbose 1
+foreach net $held_nets { $net setDoNotTouch 0 }
 
 # --------------------------------------------------------------------------
 # Hold on the new paths
@@ -572,9 +590,11 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "spare_eco: [llength $again] nets rerouted in hold round $round"
     global_route -end_incremental
+    set held_nets [hold_other_nets $again]
     detailed_route -output_drc $build_dir/reports/5_5_spare_eco_drc.rpt \
         -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
         -droute_end_iter $route_iterations -verbose 1
+    foreach net $held_nets { $net setDoNotTouch 0 }
     set touched [lsort -unique [concat $touched $again]]
 }
 
