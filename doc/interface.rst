@@ -123,7 +123,7 @@ Addr  Name           Access Reset   Content
 0     PENALTY        RW     0x0008  bits 7:0, step penalty ``P``
 1     COST_SHIFT     RW     0x0008  bits 3:0, ``cost_shift``
 2     LINE_COUNT     RO     0x0000  bits 15:0, output lines sent since the core reset, modulo 2^16
-3     STATUS         RO     0x0000  bit 0 framing error, bit 1 core configured
+3     STATUS         RW1C   0x0000  bit 0 framing error (write 1 to clear), bit 1 core configured
 4-7   (none)         RO     0x0000  reads as 0
 ===== ============== ====== ======= ========================================================
 
@@ -134,13 +134,26 @@ come from the core through the status handshake and trail the core by at most
 until the next status transfer, and after a core reset until the core has
 sent its new state.
 
+A write to STATUS with data bit 0 at 1 clears the framing error bit in the
+core. A write with bit 0 at 0 has no effect, and the other data bits of a
+write to STATUS are ignored, bit 1 included. Writes to LINE_COUNT and to
+addresses 4 to 7 are ignored. The clear travels to the core with the
+configuration file, which is sent again with the values that PENALTY and
+COST_SHIFT hold. LINE_COUNT, STATUS bit 1 and the configuration are unchanged
+by a clear. Section 2.11 of the specification gives the time after which a
+read returns bit 0 as 0 and the errors that a clear removes.
+
 3.3 Reset behaviour of the ring
 -------------------------------
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low and received nibbles
 are dropped. After release the decoder drops nibbles until it has seen
 ``ring_in_valid`` low, so it never starts inside a frame. A frame in progress
-at the release is neither forwarded nor acted on.
+at the release is neither forwarded nor acted on. The decoder leaves reset at
+the second or third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A
+frame whose nibble 0 is taken at one of the first three edges is therefore
+dropped, and a frame whose nibble 0 is taken at the fifth edge or later is
+handled. A frame that starts at the fourth edge can go either way.
 
 4 Requests that meet
 ====================
@@ -162,13 +175,75 @@ Configuration write in mid-line            The line in progress keeps its file, 
 Two writes close together                  The file is sent after each write. A line uses a file that
                                            existed, and the last write wins.
 Ring frame during a ring reset             Dropped, not forwarded, no register changes.
-Ring frame during a core reset             Handled as usual. The file is sent when the core leaves reset.
+Ring frame during a core reset             Handled as usual, except a STATUS clear (below). The file is
+                                           sent when the core leaves reset.
 Core reset during a configuration transfer The core loads the whole file or nothing, and the ring node
                                            sends the file again after the reset.
 Ring reset during a transfer               The core loads the whole file or nothing, then receives the
                                            reset values.
 Misplaced ``rf_first``                     Specification section 2.9.
 LINE_COUNT read as a line completes        The old or the new count.
+Framing error in the cycle of a clear      The error wins and bit 0 stays set. Specification section 2.11
+                                           gives the outcome at the ports from the edge at which the beat
+                                           leaves the skid buffer, or with no stall from the edge that
+                                           accepts it.
+STATUS clear during a core reset           Dropped. The core reset has cleared bit 0, which reads 0 once
+                                           the core has sent its new state, and an error found after
+                                           ``rf_ready`` rises is kept. A clear on its way when the reset is
+                                           asserted gives the same result.
+STATUS clear after ``rst_n`` rises         Edges are rising edges of ``ring_clk`` after ``rst_n`` rises. A
+                                           clear whose last nibble is taken at the first edge or earlier is
+                                           dropped, one taken at the third edge or later is handled, and
+                                           one taken at the second edge can go either way. A beat that sets
+                                           the bit after ``rf_ready`` rises is kept if the clear was
+                                           dropped. If the clear was handled, the error is removed when its
+                                           beat leaves the skid buffer within the time after the rise of
+                                           ``rf_ready`` that specification section 2.11 gives, and
+                                           otherwise follows the windows of that section. For a clear at
+                                           the second edge both outcomes are allowed. Without such a beat,
+                                           bit 0 reads 0, the configuration is unchanged and ``rf_ready``
+                                           rises as after any core reset.
+STATUS clear during a ring reset           Dropped with its frame. A clear written before the reset that
+                                           the handshake has not taken is dropped too. Bit 0 keeps its
+                                           value in the core and reads it again after the status transfer
+                                           that follows the reset.
+STATUS clear after ``ring_rst_n`` rises    A clear frame in progress when the decoder leaves reset is
+                                           dropped, and bit 0 keeps its value. A clear frame that starts
+                                           after ``ring_in_valid`` has been low is handled as usual.
+                                           Section 3.3 gives the edges.
+Ring reset during a clear's transfer       The clear acts with its file or is lost with it, and either
+                                           outcome is allowed. The file sent after the reset carries the
+                                           reset values and no clear.
+Clear while a file transfer is in flight   The clear waits for that transfer and goes with the next file.
+                                           The bound of specification section 2.11 counts this case, and
+                                           bit 0 reads 0 within it on the conditions given there.
+Two clears close together                  One file carries both if the later write takes effect before the
+                                           handshake has taken the earlier clear, and otherwise a second
+                                           file follows. Bit 0 reads 0 within the bound counted from the
+                                           later frame, on the conditions of specification section 2.11.
+Clear next to a configuration write        One file carries both if the later write takes effect before the
+                                           handshake has taken the file of the earlier, and otherwise two
+                                           files follow in the order written. The lines take the new values
+                                           within the window of specification section 2.10, counted from
+                                           the configuration write. Bit 0 reads 0 within the bound of
+                                           section 2.11, counted from the clear and on the conditions given
+                                           there.
+Clear while flagless beats are dropped     A beat without ``rf_first`` after beat 543 sets the bit once,
+                                           when it leaves the skid buffer. The beats dropped after it, and
+                                           the beat with ``rf_first`` that ends the dropping, do not set it
+                                           again. A clear removes that error as specification section 2.11
+                                           gives for the beat that set it, and bit 0 then reads 0 within
+                                           the bound of that section while beats are still dropped, on the
+                                           conditions given there.
+STATUS read as a clear lands               The old or the new value of bit 0. Once a read whose nibble 1 is
+                                           taken at or after the bound of specification section 2.11
+                                           returns bit 0 as 0, every later read does too, until a reset is
+                                           asserted or a beat that sets the bit leaves the skid buffer
+                                           after the last nibble of the clearing frame (with no stall, a
+                                           beat accepted after it). Every status word that lands after the
+                                           bound was taken after the clear acted. An earlier read can
+                                           return 0 and a later one 1, when a status word taken before the
+                                           clear acted lands between them.
 ========================================== ================================================================
 
 5 Lane ports

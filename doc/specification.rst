@@ -252,10 +252,29 @@ beats. The rules below define every case.
   beat 0 of a new line.
 - A beat with ``rf_first`` at beat 542 or 543 sets the framing error bit and
   starts a new line. The completed line is still output.
-- The beat after beat 543 must carry ``rf_first``. If it does not, the framing
-  error bit is set and beats are dropped until one carries ``rf_first``.
+- The beat after beat 543 must carry ``rf_first``. If it does not, that beat
+  sets the framing error bit and is dropped, and the beats after it are
+  dropped until one carries ``rf_first``.
 
-The framing error bit is sticky and clears only at a core reset. The lane
+Only the beat that breaks the framing sets the bit. Beats that are dropped
+while the input split looks for ``rf_first``, after a core reset or after a
+missing flag, do not set it, and neither does the beat with ``rf_first`` that
+ends the search.
+
+The input split holds accepted beats in a two-entry skid buffer, and a beat
+sets the bit at the core edge at which it leaves that buffer. A beat for the
+lanes leaves once all four lanes have taken it, and a dropped beat leaves as
+soon as it reaches the head. When every lane has room (no stall), a beat
+leaves at the edge after the one that accepts it, so the bit is set one
+core-clock period after the acceptance. A lane without room holds the beat,
+and the beat behind it, for as long as the stall lasts. A testbench can check
+this at the ports, since a beat accepted at one edge has left at the next if
+the next beat is accepted at that edge and ``rf_ready`` is still high at the
+edge after it.
+
+The framing error bit is sticky. It clears at a core reset and when a clear
+written to STATUS reaches the core (section 2.11). The clear acts in one core
+cycle. An error found in that same cycle wins, and the bit stays set. The lane
 receives the line start as ``in_first`` with the beat, so a restarted line
 restarts every lane's beat count, window, sums and path metrics together with
 the top.
@@ -279,6 +298,128 @@ plus 12 core-clock periods or more after that nibble uses the new values. A
 line in between uses either, the same in all four lanes. The window allows for
 a transfer that is already under way when the write ends, since the new file
 waits for its round trip.
+
+2.11 Framing error clear (release 2.2)
+--------------------------------------
+
+The framing error bit is held by the input split in the core, and a write of 1
+to STATUS bit 0 clears it. The write sets a clear request in the ring node and
+marks the file pending, as a write to ``penalty`` or ``cost_shift`` does. The
+next file crosses the held-data handshake as 13 bits, the 12 bits of the file
+and the clear flag, and the request drops when the handshake takes the file.
+The core loads the word as usual, and in the next core cycle the flag clears
+the bit. An error that the input split finds in that cycle wins and keeps the
+bit set. The clear removes every error found before its cycle, including one
+found while the clear was on its way, and an error found in any later cycle
+sets the bit again.
+
+The file that carries the clear holds the current values of the register
+file, which is the master copy. The core therefore receives the ``penalty``
+and ``cost_shift`` that it already holds as pending, and no line changes its
+configuration because of a clear. Where a configuration write is pending as
+well, the file carries its values, and the lines take them within the window
+of section 2.10, counted from the last nibble of that write. STATUS bit 1
+stays high, since any file sets it.
+
+After every file load the core sends its status (LINE_COUNT and STATUS) to the
+ring node again. This resend can take the status word in the cycle in which
+the clear acts, while bit 0 is still set, and it does whenever the status
+handshake is idle. The cleared bit then differs from the word sent and goes
+with the next status transfer.
+
+A STATUS read returns the value that the ring node's copy held when nibble 1
+of the read arrived (interface section 3.1). A read whose nibble 1 is taken 21
+ring-clock periods plus 21 core-clock periods or more after the last nibble of
+the clearing frame returns bit 0 as 0 (602.7 ns at 20.0 and 8.70 ns). This
+holds when neither reset is asserted between the clearing frame and the read,
+when the clear is not one that a reset drops (below, and interface sections
+3.3 and 4), and when no beat that sets the bit leaves the skid buffer in the
+cycle of the clear or later. The bound counts the worst case, in which a
+configuration transfer took the previous file at the edge that writes STATUS
+and the status resend takes its word in the cycle of the clear. A synchronizer
+counts as three periods of its clock, because the first edge after a change
+can resolve to the old value, and the register that it drives as one more. The
+table below gives the steps from the ring edge that takes the last nibble.
+
+===================================================================== ====== ======
+Step                                                                  Ring   Core
+===================================================================== ====== ======
+Write takes effect, file pending and clear request set                1      0
+Transfer under way, request to the core, acknowledge rises            0      4
+Acknowledge to the ring, request falls                                4      0
+Request low to the core, acknowledge falls                            0      4
+Acknowledge low to the ring, request rises with the clear's file      4      0
+Request to the core, file and flag loaded                             0      4
+Clear acts on the framing error bit                                   0      1
+Resend with bit 0 set, request to the ring, acknowledge rises         4      0
+Acknowledge to the core, request falls                                0      4
+Request low to the ring, acknowledge falls                            4      0
+Acknowledge low to the core, request rises with bit 0 clear           0      4
+Request to the ring, status copy loaded                               4      0
+Read whose nibble 1 is taken at that edge or later                    0      0
+Total                                                                 21     21
+===================================================================== ====== ======
+
+The cycle of the clear cannot be seen at the ports. It ends at most 9
+ring-clock periods plus 13 core-clock periods after the last nibble, the first
+seven rows above. It ends more than 2 ring-clock periods plus 3 core-clock
+periods after it, because the handshake takes the file at the second ring edge
+at the earliest. An error that STATUS showed before the clearing frame is
+therefore cleared. For a beat that sets the bit, the outcome follows from the
+edge at which the beat leaves the skid buffer (section 2.9), and with no stall
+from the edge that accepts it, one core-clock period earlier. The table below
+gives the windows, counted from the ring edge that takes the last nibble.
+
+======================================= ======================================= ============
+Beat leaves the skid buffer             Beat accepted, with no stall            Bit 0
+======================================= ======================================= ============
+Up to 2 ring plus 3 core periods after  Up to 2 ring plus 2 core periods after  Cleared
+the last nibble                         the last nibble
+Later, and less than 9 ring plus 13     Later, and less than 9 ring plus 12     Set or clear
+core periods after it                   core periods after it
+9 ring plus 13 core periods after it,   9 ring plus 12 core periods after it,   Set
+or later                                or later
+======================================= ======================================= ============
+
+A stall can keep a beat that was accepted before the clearing frame in the
+skid buffer until after the clear has acted, and that beat then leaves the bit
+set.
+
+A reset of either domain drops the clear request, through the reset that also
+marks the file pending. A clear that the handshake has not taken is therefore
+dropped, and the file sent after the reset carries none. A clear written while
+``rst_n`` is low is dropped the same way. The ring node sees the end of a core
+reset through its own two-flop copy of ``rst_n`` on ``ring_clk``
+(``u_core_reset_ring``), which leaves reset at the second or third rising edge
+of ``ring_clk`` after ``rst_n`` rises. A write that takes effect at or before
+that edge finds the request still held in reset and is dropped. The ring node
+takes the first file at the next edge, the third or fourth, while the clear
+request is still 0. A transfer cut by the reset delays that file, and the core
+then loads the word of that transfer first. A clear written after the reset
+therefore does not ride in the first file that the core loads, which is the
+one that raises ``rf_ready``. It rides in a later file, which the ring node
+takes only after the first file has made its round trip. The clear then acts
+more than 4 ring-clock periods plus 4 core-clock periods after the edge at
+which ``rf_ready`` rises, and it removes the error of a beat that leaves the
+skid buffer within that time. Interface section 4 gives the outcome at the
+ports by ring edge.
+
+The flag is a held-data bit of the configuration handshake like the other
+twelve, without reset, so a clear already taken is loaded with its file or
+lost with it (section 4.2). The core's load flag, which delays the clear by
+one cycle, is cleared by the core reset, so the flag left in the core's copy
+of the file does not act after a reset. A clear dropped at a core reset, or
+one that the core loads with the first file after it, removes nothing,
+because the reset has cleared the bit and the input split takes no beat
+before that file has arrived. An error found after ``rf_ready`` rises is then
+kept. A clear dropped at a ring reset leaves the bit as the core holds it, and
+STATUS shows it again after the status transfer that follows the reset.
+
+The minimum low times of section 4.2 still cover this state. The clear
+request shares the asynchronous reset of the pending file and the load flag
+that of the framing error bit, and both are cleared when the reset is
+asserted. The flag uses the request, acknowledge and synchronizer flops that
+carry the file, and adds only a held-data bit, which has no reset.
 
 3 Pipeline
 ==========
