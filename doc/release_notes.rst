@@ -1,0 +1,410 @@
+.. ===========================================================================
+.. release_notes.rst  Releases of Kiewa-DPT, their runs and figures
+.. ===========================================================================
+
+=======================
+Kiewa-DPT release notes
+=======================
+
+1 Releases
+==========
+
+Kiewa-DPT is the four-lane displacement tracker of an ultrafast
+strain-imaging ultrasound processor, built in IHP SG13G2. Releases 1.0 and
+1.1 run the core clock at 115 MHz (8.70 ns), and releases 2.0 and 2.1 are a
+125 MHz (8.00 ns) grade of the same block. Every release stays signed off and
+buildable from the one tree (section 7).
+
+The table below gives each release with its commit and its release run.
+
+======= ========== ======= ================================= ==============================================
+Release Core clock Commit  Release run                       Change
+======= ========== ======= ================================= ==============================================
+1.0     115 MHz    eeb9044 run 10 of the top records         first release
+1.1     115 MHz    b67c0b3 run 03 of the ECO records         subsample fit at the edge lags, as a logic ECO
+2.0     125 MHz    31f0846 run 02 of the grade records       release 1.1's function at 8.00 ns
+2.1     125 MHz    fa00d15 run 03 of the release 2.1 records backtrack read gating and spare cells
+======= ========== ======= ================================= ==============================================
+
+2 Release 1.0
+=============
+
+Release 1.0 is commit eeb9044, and its figures are those of run 10 of the top
+records. Its RTL, model, testbench and flow scripts stay in the tree as they
+were, and every later release is built from them. The ramp figures of
+section 6 (0.501 samples and 368/4096) come from release 1.0's own ``edges``
+run, which bounded them at 0.55 and 450.
+
+3 Release 1.1
+=============
+
+Release 1.1 is commit b67c0b3, with the figures of run 03 of the ECO records.
+It changes the subsample fit at the edge lags (Kiewa-DPT specification,
+section 2.5), which brings the ramp error to 0.295 samples and the strain
+deviation to 85/4096 against the goals of 0.35 and 150/4096. The change is a
+logic ECO on the routed databases of release 1.0, and the RTL, model and
+testbench changes are the patches in ``eco/``.
+
+The table below gives the size of the ECO, as sign-off's frozen check reports
+it. No other cell was resized or moved.
+
+==================== ======== ========
+ECO change           Lane     Top
+==================== ======== ========
+Cells added          311      605
+Cells removed        181      36
+Nets rerouted        1,015    1,062
+==================== ======== ========
+
+4 Release 2.0, the 125 MHz grade
+================================
+
+Release 2.0 is commit 31f0846. Its figures come from runs 01 and 02 of the
+grade records, and run 02 is its build from a clean checkout. It implements
+release 1.1's function again at both levels for a core clock of 125 MHz
+(8.00 ns), with the budgets that follow from it (Kiewa-DPT integration notes,
+section 16, and Kiewa-DPT lane port budgets, section 5). The grade's own files
+are the constraints at 8.00 ns, the design description and the top's
+placement script.
+
+The workload power at the typical corner is 256.2 mW for the block and
+51.85 mW a lane. The lane's utilization is 0.2 points above release 1.1's,
+because synthesis maps for the tighter clock and repair sizes the memory read
+and the add-compare-select loop up (cell area 376,526 against 374,949 um2).
+
+5 Release 2.1, read gating and spare cells
+==========================================
+
+Release 2.1 is commit fa00d15. It is a drop-in for release 2.0, with the same
+ports, pin sides, outline, 18 memories, four lane placements, clocks, line
+rate and latency, and it makes two changes.
+
+- A lane macro is read only in a backtrack step whose fields the loop can use
+  (Kiewa-DPT specification, section 3.7).
+- Both levels carry spare-cell clusters in their base layers for later
+  metal-only fixes (Kiewa-DPT floorplan and clocking, section 8.1). The lane
+  holds 30 clusters (1.74% of cell area, farthest cell 179 um) and the top 36
+  (1.77%, 255 um). The spare flops are off the scan chains, and the lane's
+  utilization is 54.3% with the spare cells and 53.3% without.
+
+The read gating lowers the workload power at the typical corner, as the table
+below gives, and both power goals of release 2.1 are met.
+
+============================== ============ ============ ================
+Workload power, typical corner Release 2.0  Release 2.1  Release 2.1 goal
+============================== ============ ============ ================
+Lane                           51.85 mW     44.77 mW     46.0 mW
+Block                          256.2 mW     227.8 mW     235.0 mW
+============================== ============ ============ ================
+
+Sign-off gave SIGNOFF PASS on ``dpt_lane_2p1`` and ``kiewa_dpt_2p1`` in run 02
+of the release 2.1 records, on the layouts of commit 8ff671a, and every own
+check, the hand-off check and the reports passed. A ``make signoff`` from a
+clean checkout of commit fa00d15 (run 03, 135 minutes) then rebuilt releases
+1.0, 1.1 and 2.0 with their final DEFs byte for byte those of their releases,
+and release 2.1 with its final DEFs byte for byte those of run 02. It gave
+SIGNOFF PASS on all eight configurations, and every own check, hand-off check
+and report passed. The release bars (``make release-bars-2p1``) then passed on
+both release 2.1 configurations.
+
+6 Targets and results
+=====================
+
+6.1 Targets
+-----------
+
+The table below gives each target of the requirements with its limit and the
+check that measures it.
+
+============================================= ============================== ==================================
+Target                                        Limit                          Measured by
+============================================= ============================== ==================================
+Clock                                         8.70 ns, 8.00 ns from release  sign-off slack
+                                              2.0
+Hold, slow and fast                           >= 0                           sign-off slack
+Flat setup and hold, both levels              >= 0                           ``check-flat``
+One lane budget set at all four placements    held                           ``check-flat``, ``clock-windows``
+Insertion delay, clk pin to any flop or macro <= 5.1 ns                      ``check-targets``
+Skew, core domain with 36 macro clock pins    <= 0.7 ns                      ``check-targets``
+Hold buffers                                  <= 10% of cell area            ``check-targets``
+Static IR drop, lane plus top                 <= 3% per rail                 sign-off ir, ``check-targets``
+Latency, last input beat to first output      <= 600 cycles                  testbench ``workload``
+Sustained rate                                >= 3.7 samples/cycle           testbench ``workload``
+Ramp error, every sample (release 1.1 goal)   <= 0.35 samples                testbench ``edges``
+Ramp strain deviation (release 1.1 goal)      <= 150/4096                    testbench ``edges``
+Scan chains                                   <= 500 flops                   ``check-scan``
+No unknown control output after reset         none                           ``check-xprop``
+Partition utilization                         54%                            ``check-targets``
+Outline, about 2:1, plain channels <= 40 um   die <= 6,910,000 um2, lane <=  sign-off goals, frozen
+                                              1,297,000 um2
+DRC, LVS, antennas                            clean                          sign-off
+Power, workload, typical corner               reported, release 2.1 goals    sign-off power
+                                              46.0 mW lane, 235.0 mW block
+Spare cells, both levels                      about 1 to 2% of cell area     ``check-targets``
+============================================= ============================== ==================================
+
+6.2 Results at 115 MHz
+----------------------
+
+The table below gives the results of release 1.0 (run 10 of the top records,
+commit eeb9044) and release 1.1 (run 03 of the ECO records, commit b67c0b3).
+Slacks are sign-off's, in ns.
+
+============================================= ============================== ==============================
+Target                                        Release 1.0                    Release 1.1
+============================================= ============================== ==============================
+Clock                                         setup +0.504 lane, +0.142 top  +0.495 lane, +0.142 top
+Hold, slow and fast                           +0.102 lane, +0.122 top        +0.105 lane, +0.121 top
+Flat setup and hold, both levels              pass                           pass
+One lane budget set at all four placements    held, least margin 0.125 ns    held, least margin 0.125 ns
+Insertion delay, clk pin to any flop or macro 2.89 ns                        2.88 ns
+Skew, core domain with 36 macro clock pins    0.19 ns (0.47 derated)         0.19 ns (0.47 derated)
+Hold buffers                                  1.62%                          1.72%
+Static IR drop, lane plus top                 0.07% VDD, 0.10% VSS           0.07% VDD, 0.10% VSS
+Latency, last input beat to first output      551                            551
+Sustained rate                                3.765                          3.765
+Ramp error, every sample (release 1.1 goal)   0.501                          0.295
+Ramp strain deviation (release 1.1 goal)      368                            85
+Scan chains                                   48 chains, longest 496         48 chains, longest 496
+No unknown control output after reset         none                           none
+Partition utilization                         53.1%                          53.1%
+Outline, about 2:1, plain channels <= 40 um   3740.64 x 1846.74 um           the same (kept by the ECO)
+                                              (6,907,990 um2, 2.03:1), lane
+                                              1465.92 x 884.52 um (1,296,635
+                                              um2), widest plain channel
+                                              39.90 um
+DRC, LVS, antennas                            clean at both levels           clean at both levels
+Power, workload, typical corner               232.4 mW                       233.0 mW
+Spare cells, both levels                      none                           none
+============================================= ============================== ==============================
+
+6.3 Results at 125 MHz
+----------------------
+
+The table below gives the results of release 2.0 (runs 01 and 02 of the grade
+records, commit 31f0846) and release 2.1 (runs 02 and 03 of the release 2.1
+records, commit fa00d15). Slacks are sign-off's, in ns.
+
+============================================= ============================== ==============================
+Target                                        Release 2.0                    Release 2.1
+============================================= ============================== ==============================
+Clock                                         +0.253 lane, +0.341 top        +0.203 lane, +0.318 top
+Hold, slow and fast                           +0.101 lane, +0.128 top        +0.107 lane, +0.129 top
+Flat setup and hold, both levels              pass                           pass
+One lane budget set at all four placements    held, least margin 0.123 ns    held, least margin 0.099 ns
+Insertion delay, clk pin to any flop or macro 2.90 ns                        3.04 ns
+Skew, core domain with 36 macro clock pins    0.24 ns (0.52 derated)         0.25 ns (0.54 derated)
+Hold buffers                                  1.66%                          1.83%
+Static IR drop, lane plus top                 0.09% VDD, 0.07% VSS           0.08% VDD, 0.07% VSS
+Latency, last input beat to first output      551                            551
+Sustained rate                                3.765                          3.765
+Ramp error, every sample (release 1.1 goal)   0.295                          0.295
+Ramp strain deviation (release 1.1 goal)      85                             85
+Scan chains                                   48 chains, longest 496         48 chains, longest 496, spare
+                                                                             flops off the chains
+No unknown control output after reset         none                           none
+Partition utilization                         53.3%                          54.3% with spare cells, 53.3%
+                                                                             without
+Outline, about 2:1, plain channels <= 40 um   the same as release 1.0        the same as release 1.0
+DRC, LVS, antennas                            clean at both levels           clean at both levels
+Power, workload, typical corner               256.2 mW at 125 MHz (lane      227.8 mW (lane 44.77)
+                                              51.85)
+Spare cells, both levels                      none                           lane 30 clusters (1.74%,
+                                                                             farthest cell 179 um), top 36
+                                                                             (1.77%, 255 um)
+============================================= ============================== ==============================
+
+7 Building the releases
+=======================
+
+7.1 Source trees
+----------------
+
+The RTL, model, testbench and flow scripts of release 1.0 stay in the tree
+as they were. Release 1.1's RTL, model and testbench changes are the patches
+in ``eco/``, which ``make eco-source`` applies to a copy in
+``build/eco/src/``.
+
+The grade and release 2.1 are built in trees of their own.
+``make grade-source`` copies the committed sources into
+``build/g125/tree/``, applies the patches of ``eco/`` and lays the grade's
+own files from ``grade/`` over them (the constraints at 8.00 ns, the design description and
+the top's placement script). ``make r2p1-source`` does the same into
+``build/r2p1/tree/`` and then lays release 2.1's files from ``r2p1/`` over
+them (the backtracker and lane RTL, and the placement scripts that add the
+spare cells). Each tree's stages are the release targets run in it.
+
+7.2 Make targets
+----------------
+
+The table below gives the make targets by group.
+
+============ ======================================== ======================================================
+Group        Make target                              What it does
+============ ======================================== ======================================================
+Testbench    ``bench``                                all testbench runs in Verilator, with the lane
+                                                      clock-gate check
+Testbench    ``bench-random``, ``bench-netlist``      reset runs from random start states, gate check on
+                                                      both netlists
+Stages       ``synth-lane``, ``synth-top``            synthesis of each level
+Stages       ``place-lane``, ``route-lane``,          lane layout stages and timing views
+             ``gds-lane``, ``views-lane``
+Stages       ``floorplan-top`` ... ``route-top``,     top layout stages
+             ``gds-top``
+Stages       ``route-lane``, ``route-top``            also run each level's repair stage on its routed
+                                                      database, writing release 1.0's final views
+Sign-off     ``signoff-lane``, ``signoff-top``        the sign-off command on each level
+Hand-off     ``handoff``                              hand-off views of both levels and their check in fresh
+                                                      timing sessions
+Checks       ``checks``                               own checks: scan shift, four-state reset, flat timing,
+                                                      targets
+Reports      ``clock-windows``, ``clock-report``,     published lane clock, clock and hold report, worst
+             ``path-classes``                         path of each class
+Release 1.0  ``signoff-release``                      release 1.0: every level from a clean checkout to GDS,
+                                                      sign-off, hand-off, own checks and reports
+Release 1.1  ``eco-lane``, ``eco-top``                release 1.0's final views of each level, then release
+                                                      1.1's patched synthesis and logic ECO on them, with
+                                                      views, GDS and picture
+Release 1.1  ``signoff-eco``                          release 1.1: the ECO layouts, sign-off of both ECO
+                                                      configurations, hand-off, own checks and reports in
+                                                      ``build/eco/``
+Release 2.0  ``grade-source``                         the grade's tree in ``build/g125/tree/``: committed
+                                                      sources, release 1.1's patches, the grade's files
+Release 2.0  ``grade-place-lane``, ``grade-lane``,    the grade's stages, as the release targets run in its
+             ``grade-top``, ``grade-layouts``         tree
+Release 2.0  ``signoff-lane-125``,                    the sign-off command on each level of the grade
+             ``signoff-top-125``
+Release 2.0  ``signoff-125``                          release 2.0: the grade's layouts, sign-off of both
+                                                      grade configurations, hand-off, own checks and reports
+                                                      in the tree
+Release 2.0  ``release-bars-125``                     ``signoff run --release`` on both grade
+                                                      configurations, each in its own folder
+Release 2.0  ``grade-rtl-equivalence``                the grade's RTL against release 1.1's patched copy,
+                                                      and both grade synthesized netlists proved equal to it
+Proofs       ``prove-backtrack``,                     property checks of the backtracker and the lane start
+             ``prove-lane-start``                     (``tests/formal``)
+Release 2.1  ``prove-read-gating``,                   release 2.1's read gating property, and its narrowed
+             ``prove-read-gating-negative``           copy that must be refuted
+Release 2.1  ``r2p1-source``                          release 2.1's tree in ``build/r2p1/tree/``: committed
+                                                      sources, release 1.1's patches, the grade's files,
+                                                      ``r2p1/``
+Release 2.1  ``r2p1-place-lane``, ``r2p1-lane``,      release 2.1's stages in its tree
+             ``r2p1-top``, ``r2p1-layouts``
+Release 2.1  ``signoff-lane-2p1``,                    the sign-off command on each level of release 2.1
+             ``signoff-top-2p1``
+Release 2.1  ``signoff-2p1``                          release 2.1: layouts, sign-off of both configurations,
+                                                      hand-off with the spare lists, own checks and reports
+                                                      in its tree
+Release 2.1  ``release-bars-2p1``                     ``signoff run --release`` on both release 2.1
+                                                      configurations
+Release 2.1  ``read-profile-2p1``                     the workload's backtrack reads by macro and lag on
+                                                      releases 2.0 and 2.1
+All releases ``signoff``                              every release: ``signoff-release``, ``signoff-eco``,
+                                                      ``release-1.1-check``, ``signoff-125``,
+                                                      ``release-2.0-check``, and ``signoff-2p1`` beside them
+============ ======================================== ======================================================
+
+7.3 Sign-off of every release
+-----------------------------
+
+``make signoff`` builds all four releases from a clean checkout. Release 1.0
+is built by ``make signoff-release`` and checked against run 10's final DEFs
+by ``release-1.0-check``. Release 1.1 is built on release 1.0's routed
+databases by ``make signoff-eco`` and checked against ECO run 03's final DEFs
+by ``release-1.1-check``. Release 2.0 is built by ``make signoff-125`` and
+checked against grade run 02's final DEFs by ``release-2.0-check``. Release
+2.1 is built side by side with them by ``make signoff-2p1``. The release bars
+then run with ``make release-bars-125`` and ``make release-bars-2p1``.
+
+A checkout of eeb9044 builds release 1.0 as it was released, and one of
+b67c0b3 builds releases 1.0 and 1.1, each with ``make signoff``. Runs repeat
+exactly at a fixed thread count, and the records use ``NPROC=8``.
+
+8 Hand-off
+==========
+
+``make signoff`` writes the chip team's hand-off of each release into the
+folder that the table below gives.
+
+=========== ===================================
+Release     Hand-off folder
+=========== ===================================
+1.0         ``build/handoff/``
+1.1         ``build/eco/handoff/``
+2.0         ``build/g125/tree/build/handoff/``
+2.1         ``build/r2p1/tree/build/handoff/``
+=========== ===================================
+
+Each hand-off holds GDS, abstracts, Liberty at three corners and two modes,
+netlists, SPEF by RC corner and standalone constraints by mode and corner,
+for both levels, checked in fresh timing sessions. Release 2.1's hand-off
+also holds a list of the spare cells of each level.
+
+The Kiewa-DPT integration notes describe the block for the chip, with
+sections 15 to 17 for releases 1.1, 2.0 and 2.1. The Kiewa-DPT lane port
+budgets publish the lane's clock as earliest and latest arrival at its pins,
+and the Kiewa-DPT clock and hold report holds the clock tree and hold figures.
+
+9 Open items
+============
+
+The items below are open. None of them fails a check of the sign-off command.
+
+- The ramp goals of release 1.1 hold for the ``edges`` run's one stimulus.
+  Over seeds 1 to 8 of that run the worst error was 0.295 to 0.398 samples
+  and the strain deviation 85 to 172/4096, from the inner lags as well as the
+  edges (Kiewa-DPT verification, section 5.3).
+- At a true delay of 0 a cost floor reads as an offset of up to about 0.2
+  samples at lag 0, where release 1.0 gave 0 (Kiewa-DPT design review,
+  finding E2).
+- The main bench reaches no signal inside the design, so the lane clock-gate
+  check runs only in the extra bench, ``make bench`` and
+  ``make bench-netlist``. At the release bar the mutant that holds the
+  forward gate open counts as a survivor, with two status resend mutants and
+  one reset mutant at the top and two lane mutants that no port can show.
+  The Kiewa-DPT verification gives their reasons.
+- The sign-off command's mutant draw is not repeatable here. Lane mutant 107
+  was set aside by its rule in most runs and kept as a survivor in the lane
+  runs of release 2.0's clean-checkout run (18 of 20 control mutants, above
+  the bar of 70%). ``make prove-acs-mutant`` proves that mutant unseen at the
+  add-compare-select array's outputs (record 08 of the checks).
+- In the runs from random start states, seed 14 of ``make bench-random``
+  fails from resets before the first clock edge, in the simulation of an edge-triggered clear
+  (Kiewa-DPT verification, section 1.4). The other 37 runs pass, on release
+  1.0 with its testbench and on release 2.1 with release 1.1's testbench
+  (Kiewa-DPT verification, section 7.3).
+- Port 39 holds the 106 ring-domain flops and 388 core flops in one chain.
+  The plan gave the ring flops a chain of their own, which needs a ninth top
+  chain. In release 2.0 the chain starts on the core flop nearest
+  ``scan_in[39]``, then runs through the ring flops (Kiewa-DPT lane port
+  budgets, section 5.5, and Kiewa-DPT design review, finding G2).
+- The cell counts are above the plan's 16,000 a lane and 12,000 at the top,
+  within the locked limits. Release 1.1 holds 18,650 a lane and 17,433 at
+  the top, release 2.0 18,388 and 17,402, and release 2.1 18,444 and 17,402.
+- Sign-off's ``rtl`` check proves the top against its RTL with 12 compare
+  points in the strain accumulators left to 64 random runs, in every
+  release. The full proof for them is the chain of sign-off's ``equiv``
+  (final netlist against synthesis) and, for release 2.0,
+  ``make grade-rtl-equivalence`` (synthesis against release 1.1's RTL)
+  (Kiewa-DPT verification, section 6.2).
+- ``make bench-random``, ``make bench-netlist`` and the property checks were
+  not run on release 2.0. They run on release 1.0's and 1.1's RTL, to which
+  the grade's RTL is byte for byte equal. They ran on release 2.1, whose read
+  gating has a property check of its own (``make prove-read-gating``, record
+  09 of the checks). The lane-start property (``make prove-lane-start``)
+  stays undecided.
+- Release 2.1's power figures rest on the workload run's activity at the
+  typical corner, with the macros' typical Liberty. Sign-off's power of a
+  macro does not split reads from writes, so the read share is estimated
+  from the read profile (record 01 of the release 2.1 records).
+- The spare flops are not clocked and not on a chain. A fix that uses one
+  connects its clock, reset, scan enable, scan data and data in metal
+  (Kiewa-DPT floorplan and clocking, section 8.1). No trial fix on the spare
+  cells has been made.
+- The top's worst setup path in release 2.1 is the scan output of lane 1 to
+  ``scan_out[14]`` (+0.318 ns), and the lane's input hold margin at the
+  published windows is 0.099 ns, the thinnest of the releases.
+- Metal fill and the density rules have not been run. The top's abstract is
+  checked only by its outline and pins, the top's timing models carry
+  measured margins that hold at the hand-off's drivers and loads, and the
+  typical corner is left out of the clock windows and the path classes.
