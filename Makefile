@@ -33,28 +33,30 @@ help:
 CI_DIR = $(BUILD)/ci
 SIGNOFF = signoff
 
-.PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade ci-r2p1 ci-r2p2
-# The ECO's function run and the steps of the grade and of release 2.1 go
-# side by side with the rest, since all of them in turn would pass the 20
-# minutes that CI aims at.
-CI_STEPS = 17
+.PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade ci-r2p1 ci-r2p2 ci-r2p1-lane-function
+# CI covers the current release: release 2.2's top through the function
+# checks, mutants included, and its early check, side by side with its lane,
+# which is release 2.1's, through placement, equivalence and the early
+# checks. The older releases' steps stay as make targets and run in make
+# signoff, since all of them with release 2.2's would pass the 20 minutes
+# that CI aims at.
+CI_STEPS = 7
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@( $(MAKE) --no-print-directory ci-eco-function > $(CI_DIR)/eco-function.log 2>&1 \
-		&& echo "eco-function pass" >> $(CI_DIR)/results || echo "eco-function fail" >> $(CI_DIR)/results ) & \
-	( $(MAKE) --no-print-directory ci-grade > $(CI_DIR)/grade.log 2>&1 ) & \
-	( $(MAKE) --no-print-directory ci-r2p1 > $(CI_DIR)/r2p1.log 2>&1 ) & \
-	( $(MAKE) --no-print-directory ci-r2p2 > $(CI_DIR)/r2p2.log 2>&1 ) & \
-	$(MAKE) --no-print-directory ci-function     && echo "function pass" >> $(CI_DIR)/results || echo "function fail" >> $(CI_DIR)/results; \
-	$(MAKE) --no-print-directory ci-lane-function && echo "lane-function pass" >> $(CI_DIR)/results || echo "lane-function fail" >> $(CI_DIR)/results; \
-	$(MAKE) --no-print-directory ci-lane          && echo "lane-flow pass" >> $(CI_DIR)/results || echo "lane-flow fail" >> $(CI_DIR)/results; \
-	$(MAKE) --no-print-directory equivalence      && echo "lane-equivalence pass" >> $(CI_DIR)/results || echo "lane-equivalence fail" >> $(CI_DIR)/results; \
-	$(MAKE) --no-print-directory ci-early-lane    && echo "lane-early pass" >> $(CI_DIR)/results || echo "lane-early fail" >> $(CI_DIR)/results; \
-	$(MAKE) --no-print-directory ci-early-top     && echo "top-early pass" >> $(CI_DIR)/results || echo "top-early fail" >> $(CI_DIR)/results; \
+	@$(MAKE) --no-print-directory r2p1-source r2p2-source > $(CI_DIR)/sources.log 2>&1 || true
+	@( $(MAKE) --no-print-directory ci-r2p2 > $(CI_DIR)/r2p2.log 2>&1 ) & \
+	( $(MAKE) --no-print-directory ci-r2p1-lane-function > $(CI_DIR)/r2p1-lane-function.log 2>&1 \
+		&& echo "r2p1-lane-function pass" >> $(CI_DIR)/results || echo "r2p1-lane-function fail" >> $(CI_DIR)/results ) & \
+	$(MAKE) --no-print-directory ci-r2p1 > $(CI_DIR)/r2p1.log 2>&1; \
 	wait; \
-	cat $(CI_DIR)/eco-function.log $(CI_DIR)/grade.log $(CI_DIR)/r2p1.log $(CI_DIR)/r2p2.log
+	cat $(CI_DIR)/r2p1-lane-function.log $(CI_DIR)/r2p1.log $(CI_DIR)/r2p2.log
 	@python3 scripts/ci_summary.py $(CI_DIR)/results $(CI_STEPS)
+
+# Release 2.1's lane, which release 2.2 keeps, through the sign-off
+# command's design and bench checks
+ci-r2p1-lane-function:
+	$(SIGNOFF) run signoff/dpt_lane_2p1.toml --only lock,design,bench -j 2 --out $(CI_DIR)/dpt_lane_2p1-function
 
 ci-function:
 	$(SIGNOFF) run signoff/kiewa_dpt.toml --only lock,design,bench,coverage,mutants -j $(NPROC) --out $(CI_DIR)/kiewa_dpt-function
@@ -102,7 +104,7 @@ ci-r2p1:
 # make signoff.
 ci-r2p2:
 	@$(MAKE) --no-print-directory r2p2-source || true
-	@$(SIGNOFF) run signoff/kiewa_dpt_2p2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_DIR)/kiewa_dpt_2p2-function \
+	@$(SIGNOFF) run signoff/kiewa_dpt_2p2.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/kiewa_dpt_2p2-function \
 		&& echo "r2p2-function pass" >> $(CI_DIR)/results || echo "r2p2-function fail" >> $(CI_DIR)/results
 	@$(R22_MAKE) synth-top && $(SIGNOFF) run signoff/kiewa_dpt_2p2.toml --early $(R22_OUT)/synth/kiewa_dpt.v -j 4 --out $(CI_DIR)/kiewa_dpt_2p2-early \
 		&& echo "r2p2-top-early pass" >> $(CI_DIR)/results || echo "r2p2-top-early fail" >> $(CI_DIR)/results

@@ -12,7 +12,7 @@ R22_TREE    := $(R22_DIR)/tree
 R22_OUT     := $(R22_TREE)/build
 R22_MAKE     = $(MAKE) --no-print-directory -C $(R22_TREE) BUILD=build NPROC=$(NPROC) \
                REPORT_COMMIT=$(shell git rev-parse --short HEAD)
-R22_PATCHES := eco/r2p2-rtl.patch $(wildcard eco/r2p2-bench.patch)
+R22_PATCHES := eco/r2p2-rtl.patch eco/r2p2-bench.patch
 R22_INPUTS  := $(R21_INPUTS)
 
 # --------------------------------------------------------------------------
@@ -171,3 +171,23 @@ r2p2-pictures:
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(R22_OUT)/kiewa_dpt/final.gds \
 		-rd png=$(R22_DIR)/pictures/kiewa_dpt_2.2_spares.png -rd width=600 \
 		-rd area="$$(cat $(R22_DIR)/pictures/area.txt)" -rd marks=$(R22_DIR)/pictures/marks.txt
+
+# --------------------------------------------------------------------------
+# Gate-level and random-start runs
+# --------------------------------------------------------------------------
+
+# The lane clock-gate runs and the clear's runs on the patched synthesis
+# and on the ECO's netlist, with release 2.1's lane netlists, and the reset
+# runs from random start states with the clear's reset runs added
+R22_NETLIST_RUNS = "+test=tail" "+test=stalls +seed=1" "+test=stalls +seed=2" \
+                   "+test=status_clear" "+test=clear_race" "+test=clear_reset"
+R22_RANDOM_RUNS  = "+test=reset_core" "+test=reset_ring" \
+                   "+test=reset_sweep +transfer=config" "+test=reset_sweep +transfer=status" \
+                   "+test=reset_sweep +transfer=clear" "+test=clear_reset"
+
+.PHONY: bench-netlist-2p2 bench-random-2p2
+bench-netlist-2p2:
+	$(R22_MAKE) LAYOUT_DIR=build NETLIST_RUNS='$(R22_NETLIST_RUNS)' bench-netlist
+
+bench-random-2p2:
+	$(R22_MAKE) RANDOM_RUNS='$(R22_RANDOM_RUNS)' bench-random

@@ -96,6 +96,14 @@ reason = "resets asserted asynchronously and released through a reset synchroniz
 # that holds the new held-data bit is listed there with its crossing.
 
 # ---------------------------------------------------------------- goals
+# The clear's latency from the last nibble of the clearing frame to the
+# first STATUS read that returns bit 0 as 0, in the clear run, within the
+# bound of 21 ring-clock periods plus 21 core-clock periods of the
+# specification (section 2.11), 588.0 ns at 20.0 and 8.00 ns
+[[goal]]
+figure = "bench_clear_latency_ns"
+max    = 588.0
+
 # Every ramp sample, edge lags included, in the edges run, as in release 1.1
 [[goal]]
 figure = "bench_ramp_error_samples"
