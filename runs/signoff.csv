@@ -110,6 +110,24 @@ kiewa_dpt_2p1,setup_slack_ns,0.317927
 kiewa_dpt_2p1,synth_cells,17402
 kiewa_dpt_2p1,timed_endpoints,17318
 kiewa_dpt_2p1,wire_length_um,1.80565e+06
+kiewa_dpt_2p2,bench_clear_latency_ns,300
+kiewa_dpt_2p2,bench_latency_cycles,551
+kiewa_dpt_2p2,bench_ramp_error_samples,0.295
+kiewa_dpt_2p2,bench_ramp_strain_deviation,85
+kiewa_dpt_2p2,bench_samples_per_cycle,3.765
+kiewa_dpt_2p2,cell_area_um2,455081
+kiewa_dpt_2p2,core_area_um2,1.37752e+06
+kiewa_dpt_2p2,die_area_um2,6.90799e+06
+kiewa_dpt_2p2,excepted_endpoints,586
+kiewa_dpt_2p2,exceptions,12
+kiewa_dpt_2p2,hold_slack_ns,0.077546
+kiewa_dpt_2p2,max_delays_ns,8
+kiewa_dpt_2p2,period_ns,8
+kiewa_dpt_2p2,power_mw,227.862
+kiewa_dpt_2p2,setup_slack_ns,0.318519
+kiewa_dpt_2p2,synth_cells,17536
+kiewa_dpt_2p2,timed_endpoints,17338
+kiewa_dpt_2p2,wire_length_um,1.81366e+06
 kiewa_dpt_eco,bench_latency_cycles,551
 kiewa_dpt_eco,bench_ramp_error_samples,0.295
 kiewa_dpt_eco,bench_ramp_strain_deviation,85
