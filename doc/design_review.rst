@@ -193,3 +193,40 @@ H5    Section 8.1 said a wire from a spare cell adds well under    minor     Sec
       ``sg13g2_o21ai_1`` and +0.17 to +0.31 ns for
       ``sg13g2_xor2_1``.
 ===== ============================================================ ========= ============================================================ ====================================================
+
+6 Release 2.2 framing-error clear
+=================================
+
+The clear's sections (specification, sections 2.9 to 2.11, and interface
+specification, sections 3 and 4) were reviewed against the requirements and
+the implementation plan alone, by working concrete cases through them cycle
+by cycle. The review recomputed the bound of 21 ring-clock plus 21
+core-clock periods (602.7 ns at 8.70 ns) and found it and its worst case
+right. The time by which the clear acts (9 ring plus 13 core periods), the
+window of section 2.10, LINE_COUNT, the 40 ns reset lengths and the ring
+port's edges after a ring reset gave no fault. The table below lists the
+faults that were shown and what covers each.
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+J1    A clear written while the status handshake is idle lets the  serious   The claim that a read never returns to 1 holds only for      ``framing``: 102 timed STATUS reads as a clear
+      resend take the word with bit 0 still set, so reads before             reads at or after the bound of section 2.11, until a reset   lands, alone, behind one or two configuration
+      the bound went 0, 1, 0 with no reset, against the row that             or a beat that sets the bit leaves the skid buffer after     transfers and next to a line end's status
+      said a read never returns to 1.                                        the clearing frame.                                          transfer
+J2    A clear right after ``rst_n`` rises was dropped or handled   serious   The row gives the windows in ring edges after ``rst_n``      ``reset_core``: a clear whose last nibble lands at
+      by the resolution of the ring node's reset synchronizer                rises (dropped up to edge 1, either at edge 2, handled from  edges 1 to 6 after ``rst_n`` rises, with errors
+      alone, so an error found after ``rf_ready`` rose was kept              edge 3), and what a handled clear removes, and "the same     from the first beats
+      or removed for the same stimulus, against "the same result             result at the ports" is gone.
+      at the ports".
+J3    No section gave when a beat sets the bit, so "any other      moderate  Section 2.9 sets the bit when the beat leaves the skid       ``framing``: the same-cycle race, an ``rf_first``
+      error can leave the bit set or clear" let a design that                buffer (one core period after acceptance without a stall),   beat swept from 3 cycles before to 36 after the
+      cleared only the ring's copy pass.                                     and section 2.11 tables the windows in which an error is     clear's last nibble in six phase groups, against a
+                                                                             removed, either or kept.                                     configuration write at the same phase
+J4    Whether the beats dropped after a missing ``rf_first`` set   moderate  Section 2.9 says that only the beat that breaks the          ``framing``: the missing-flag error cleared while
+      the bit again was not stated, and the clear makes the                  framing sets the bit, and interface section 4 has a row      beats are still dropped, and read as 0 afterwards
+      difference visible.                                                    for a clear while beats are dropped.
+J5    The bound sentence and three rows claimed bit 0 reads 0      minor     The bound holds only with neither reset asserted between     ``reset_sweep +transfer=config``: ring, core and
+      within the bound with no condition, while a reset of 40 ns             the clearing frame and the read, and the rows refer to it.   joint 40 ns resets swept over the span to the read
+      right after the write drops the clear.                                                                                              bound; ``reset_ring`` (a clear cut by a reset)
+===== ============================================================ ========= ============================================================ ====================================================

@@ -445,6 +445,45 @@ The lane's utilization after placement counts the spare cells too. They add
 one point, 54.31% against 53.32% without them (release 2.0: 53.3%), within
 the tolerance of 6 points about the 54% that set the outline.
 
+8.2 Spares used by release 2.2
+------------------------------
+
+Release 2.2 adds the framing-error clear (Kiewa-DPT specification, section
+2.11) to release 2.1's routed top in metal alone. The ECO stage maps the new
+logic onto free spare gates and flops nearest the pins they drive and read,
+and it wires the new flops as section 8.1 gives. The clock of each comes
+from the nearest leaf net of its domain's tree with room for one more load,
+its reset from the reset net of its register (a tie-high cell of its own
+cluster where the register has no reset), its scan enable from the nearest
+enable net with room, and its scan data from a chain flop beside it. A flop
+of the ring domain joins a chain between two core flops, so that both of its
+scan links are clock crossings in functional mode, which keep no hold check,
+since a link inside the ring domain would need a delay cell for the ring's
+0.60 ns of hold uncertainty. The new ring-domain paths that missed hold get
+free spare gates in front of their flop, each wired as a buffer. The lane's
+spares are not used. The table below gives the top's spares used and left
+(run 02 of the release 2.2 records).
+
+=================== ==== ========================================= ====== =====
+Cell                Used For                                       Left   Of
+=================== ==== ========================================= ====== =====
+``sg13g2_nand2_2``  3    logic                                     33     36
+``sg13g2_nor2_2``   2    logic                                     34     36
+``sg13g2_nand3_1``  3    logic                                     33     36
+``sg13g2_o21ai_1``  3    logic                                     33     36
+``sg13g2_inv_2``    1    logic                                     35     36
+``sg13g2_mux2_2``   4    logic 2, hold delay 2                     32     36
+``sg13g2_xor2_1``   2    hold delay                                34     36
+``sg13g2_buf_4``    3    hold delay                                33     36
+``sg13g2_a21oi_2``  0                                              36     36
+``sg13g2_sdfrbp_1`` 4    the four new registers                    32     36
+``sg13g2_tiehi``    2    reset of the two registers without one    34     36
+=================== ==== ========================================= ====== =====
+
+The 25 gates and flops come from six clusters (21, 25, 26, 29, 30 and 31),
+which leaves 335 of 360 and 30 clusters untouched. The scan chains hold 496
+and 497 flops after the ECO, within the 500 of the requirements.
+
 9 Flow and results
 ==================
 

@@ -481,3 +481,64 @@ lane's worst setup path is in the SAD (+0.203 ns) and its memory read
 follows (+0.231 ns), and the top's worst is the scan output of lane 1 to
 ``scan_out[14]`` (+0.318 ns) beside the north reorder read (+0.324 ns).
 The new read enables close at +1.829 ns at slow (paths 04).
+
+18 Release 2.2, framing-error clear
+===================================
+
+Release 2.2 is a metal-only fix of release 2.1's top. STATUS bit 0, the
+framing error, becomes write-one-to-clear (Kiewa-DPT interface
+specification, section 3.2), and the clear reaches the core with the
+configuration file (Kiewa-DPT specification, section 2.11). The base layers,
+pins, outline, lane placements, clock tree, power grid and TopMetal2 of
+release 2.1's top are unchanged, and the lane is release 2.1's, with its
+views, sign-off run and hand-off files. The change is in metal and vias on
+Metal1 to Metal5 alone. ``make signoff`` builds it after release 2.1 in a
+tree of its own under ``build/r2p2/tree`` and writes its hand-off into
+``build/r2p2/tree/build/handoff/``, with the files of section 11, the spare
+lists with each spare's state (free, used or tie), the fresh-session check
+and the top models timed against the top netlist as section 12 gives. The
+figures are those of run 02 of the release 2.2 records.
+
+What differs from release 2.1
+-----------------------------
+
+- Register map: a ring write to address 3 with data bit 0 at 1 clears the
+  framing error. STATUS bit 1 and the other registers are unchanged, and
+  LINE_COUNT and the configuration are unchanged by a clear.
+- Configuration crossing: 13 bits of held data in place of 12. The flag
+  crosses under the crossing's existing scheme (held data, loaded once the
+  synchronized request arrives).
+- Spare cells: 25 of the top's 360 spare gates and flops are in use, in six
+  clusters (Kiewa-DPT floorplan, section 8.2). ``kiewa_dpt_spares.csv``
+  marks them ``used``. The lane's spares are all free.
+- Scan: the four new flops are on chains 32, 33, 34 and 39, which hold 496,
+  497, 497 and 496 flops. The other chains are those of section 9.
+- Power: 227.86 mW for the block at the typical corner on the workload
+  (227.84 mW in release 2.1).
+
+Timing at sign-off
+------------------
+
+The table below gives the top's figures beside release 2.1's. The lane's
+are release 2.1's.
+
+====================================== ============== ==============
+Figure                                 Release 2.1    Release 2.2
+====================================== ============== ==============
+Setup slack, slow, top                 +0.318         +0.319
+Hold slack, fast, top                  +0.129         +0.078
+Flat setup, slow, and hold, fast       +0.021, +0.092 +0.051, +0.062
+Insertion delay, slow and fast         3.035, 1.310   3.04, 1.31
+Skew, slow and fast                    0.249, 0.154   0.25, 0.15
+Hold-buffer share of cell area         1.83%          1.8%
+Power, workload, typical corner        227.84 mW      227.86 mW
+====================================== ============== ==============
+
+The new paths are those of the clear. The ring node's write decode and the
+clear request run in the ring domain at 20.0 ns with more than 3.9 ns of
+setup slack, and the core's new paths into the framing error bit and the
+load flag have more than 3.5 ns. The top's least hold slack is now on the
+ring-domain paths of the clear. In the ECO stage's own timing at fast, the
+paths into the file-pending flag and the new flops hold +0.064 to +0.186
+ns, those into the two ring flops after their spare gates wired as buffers. The lane
+clock windows of release 2.1 hold unchanged within 1 ps.

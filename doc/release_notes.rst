@@ -11,9 +11,9 @@ Kiewa-DPT release notes
 
 Kiewa-DPT is the four-lane displacement tracker of an ultrafast
 strain-imaging ultrasound processor, built in IHP SG13G2. Releases 1.0 and
-1.1 run the core clock at 115 MHz (8.70 ns), and releases 2.0 and 2.1 are a
+1.1 run the core clock at 115 MHz (8.70 ns), and releases 2.0 to 2.2 are a
 125 MHz (8.00 ns) grade of the same block. Every release stays signed off and
-buildable from the one tree (section 7).
+buildable from the one tree (section 8).
 
 The table below gives each release with its commit and its release run.
 
@@ -24,6 +24,8 @@ Release Core clock Commit  Release run                       Change
 1.1     115 MHz    b67c0b3 run 03 of the ECO records         subsample fit at the edge lags, as a logic ECO
 2.0     125 MHz    31f0846 run 02 of the grade records       release 1.1's function at 8.00 ns
 2.1     125 MHz    fa00d15 run 03 of the release 2.1 records backtrack read gating and spare cells
+2.2     125 MHz    b476fdc run 03 of the release 2.2 records framing-error clear, as a metal-only ECO on
+                                                             release 2.1's spare cells
 ======= ========== ======= ================================= ==============================================
 
 2 Release 1.0
@@ -32,7 +34,7 @@ Release Core clock Commit  Release run                       Change
 Release 1.0 is commit eeb9044, and its figures are those of run 10 of the top
 records. Its RTL, model, testbench and flow scripts stay in the tree as they
 were, and every later release is built from them. The ramp figures of
-section 6 (0.501 samples and 368/4096) come from release 1.0's own ``edges``
+section 7 (0.501 samples and 368/4096) come from release 1.0's own ``edges``
 run, which bounded them at 0.55 and 450.
 
 3 Release 1.1
@@ -107,10 +109,35 @@ SIGNOFF PASS on all eight configurations, and every own check, hand-off check
 and report passed. The release bars (``make release-bars-2p1``) then passed on
 both release 2.1 configurations.
 
-6 Targets and results
+6 Release 2.2, framing-error clear
+==================================
+
+Release 2.2 makes STATUS bit 0, the sticky framing error, write-one-to-clear
+(Kiewa-DPT specification, sections 2.9 and 2.11, and interface
+specification, sections 3.2 and 4) as a metal-only fix of release 2.1's
+routed top. Release 2.1's RTL, scripts and databases stay as they are. The
+RTL and testbench changes are the patches ``eco/r2p2-rtl.patch`` and
+``eco/r2p2-bench.patch``, which ``make r2p2-source`` applies to a copy of
+release 2.1's tree in ``build/r2p2/tree/``. The ECO stage
+(``flow/kiewa_dpt/spare_eco.tcl``) starts once ``release-2.1-check`` has
+found release 2.1's final DEFs equal to ``runs/r2p1/release-2.1-final.sha256``.
+It finds the logic that differs from the patched synthesis by register name
+and signatures, maps it onto spare gates, wires 25 of the top's 360 spare
+gates and flops in metal on Metal1 to Metal5, and reroutes only the changed
+nets (Kiewa-DPT floorplan and clocking, section 8.2). No cell is added,
+removed, moved or resized, and the lane is release 2.1's.
+
+The sign-off configuration ``kiewa_dpt_2p2`` includes release 2.1's locked
+limits and a frozen table from release 2.1's final top (base layers, pins,
+pin order, outline and clock tree, with the four used spare flops excepted,
+and TopMetal2 and TopVia2 held), which ``make spare-eco-toml`` writes from
+the ECO's mapping. Its own goal is the clear's latency of the testbench
+within the specification's bound. The runs are in the release 2.2 records.
+
+7 Targets and results
 =====================
 
-6.1 Targets
+7.1 Targets
 -----------
 
 The table below gives each target of the requirements with its limit and the
@@ -143,7 +170,7 @@ Power, workload, typical corner               reported, release 2.1 goals    sig
 Spare cells, both levels                      about 1 to 2% of cell area     ``check-targets``
 ============================================= ============================== ==================================
 
-6.2 Results at 115 MHz
+7.2 Results at 115 MHz
 ----------------------
 
 The table below gives the results of release 1.0 (run 10 of the top records,
@@ -178,7 +205,15 @@ Power, workload, typical corner               232.4 mW                       233
 Spare cells, both levels                      none                           none
 ============================================= ============================== ==============================
 
-6.3 Results at 125 MHz
+Release 2.2 keeps release 2.1's lane and changes the top in metal alone, so
+its figures are release 2.1's except those below (run 02 of the release 2.2
+records): top setup +0.319 ns and hold +0.078 ns, flat setup +0.051 ns and
+hold +0.062 ns, power 227.86 mW, the longest scan chain 497 flops with the
+four used spare flops on chains, and 25 of the top's 360 spare gates and
+flops used. The clear's latency in the ``framing`` run is 300 ns against
+its goal of 588 ns.
+
+7.3 Results at 125 MHz
 ----------------------
 
 The table below gives the results of release 2.0 (runs 01 and 02 of the grade
@@ -214,10 +249,10 @@ Spare cells, both levels                      none                           lan
                                                                              (1.77%, 255 um)
 ============================================= ============================== ==============================
 
-7 Building the releases
+8 Building the releases
 =======================
 
-7.1 Source trees
+8.1 Source trees
 ----------------
 
 The RTL, model, testbench and flow scripts of release 1.0 stay in the tree
@@ -234,7 +269,7 @@ the top's placement script). ``make r2p1-source`` does the same into
 them (the backtracker and lane RTL, and the placement scripts that add the
 spare cells). Each tree's stages are the release targets run in it.
 
-7.2 Make targets
+8.2 Make targets
 ----------------
 
 The table below gives the make targets by group.
@@ -299,28 +334,68 @@ Release 2.1  ``release-bars-2p1``                     ``signoff run --release`` 
                                                       configurations
 Release 2.1  ``read-profile-2p1``                     the workload's backtrack reads by macro and lag on
                                                       releases 2.0 and 2.1
+Release 2.2  ``r2p2-source``                          release 2.2's tree in ``build/r2p2/tree/``: release
+                                                      2.1's tree with release 2.2's patches
+Release 2.2  ``release-2.1-check``                    release 2.1's final DEFs against their checksums
+Release 2.2  ``r2p2-synth``, ``r2p2-top``             the patched synthesis, and the spare-cell ECO on
+                                                      release 2.1's final top, with its GDS
+Release 2.2  ``spare-eco-compare``,                   the DEF comparison with release 2.1's top, and the
+             ``spare-eco-toml``,                      frozen table from the ECO's mapping, written or
+             ``spare-eco-toml-check``                 checked against the committed file
+Release 2.2  ``signoff-2p2``                          release 2.2: the ECO, its checks, sign-off, hand-off,
+                                                      own checks and reports in its tree
+Release 2.2  ``bench-netlist-2p2``,                   gate-level runs on the ECO's netlist, and the reset
+             ``bench-random-2p2``                     runs from random start states
+Release 2.2  ``r2p2-pictures``, ``release-bars-2p2``  pictures of the ECO, and ``signoff run --release``
 All releases ``signoff``                              every release: ``signoff-release``, ``signoff-eco``,
                                                       ``release-1.1-check``, ``signoff-125``,
-                                                      ``release-2.0-check``, and ``signoff-2p1`` beside them
+                                                      ``release-2.0-check``, and ``signoff-2p1`` then
+                                                      ``signoff-2p2`` beside them
 ============ ======================================== ======================================================
 
-7.3 Sign-off of every release
+8.3 Sign-off of every release
 -----------------------------
 
-``make signoff`` builds all four releases from a clean checkout. Release 1.0
+``make signoff`` builds all five releases from a clean checkout. Release 1.0
 is built by ``make signoff-release`` and checked against run 10's final DEFs
 by ``release-1.0-check``. Release 1.1 is built on release 1.0's routed
 databases by ``make signoff-eco`` and checked against ECO run 03's final DEFs
 by ``release-1.1-check``. Release 2.0 is built by ``make signoff-125`` and
 checked against grade run 02's final DEFs by ``release-2.0-check``. Release
-2.1 is built side by side with them by ``make signoff-2p1``. The release bars
-then run with ``make release-bars-125`` and ``make release-bars-2p1``.
+2.1 is built side by side with them by ``make signoff-2p1``, and release 2.2
+follows it there with ``make signoff-2p2`` once ``release-2.1-check`` has
+found release 2.1's final DEFs equal to their checksums. The release bars
+then run with ``make release-bars-125``, ``make release-bars-2p1`` and
+``make release-bars-2p2``.
 
 A checkout of eeb9044 builds release 1.0 as it was released, and one of
 b67c0b3 builds releases 1.0 and 1.1, each with ``make signoff``. Runs repeat
 exactly at a fixed thread count, and the records use ``NPROC=8``.
 
-8 Hand-off
+8.4 Folders
+-----------
+
+The table below gives the folders of the repository.
+
+=============================== =========================================================================
+Folder                          Content
+=============================== =========================================================================
+``doc/``                        specification, interface, floorplan and clocking, port budgets, design
+                                review, verification, integration notes, clock and hold report, release
+                                notes
+``rtl/``                        SystemVerilog RTL of release 1.0, one module a file
+``eco/``, ``grade/``, ``r2p1/`` own files of releases 1.1, 2.0, 2.1 and 2.2 (release 2.2's patches are in
+                                ``eco/``), laid over release 1.0's (section 8.1)
+``model/``, ``tb/``             bit-exact reference model and self-checking testbench
+``constraints/``                SDC by level and mode
+``flow/``                       layout and ECO scripts by level, hand-off and reports, shared library
+``tools/``                      tool command lines, synthesis script, versions
+``scripts/``, ``tests/``        own checks, reports and their testbenches
+``signoff/``                    sign-off configurations, locked limits and open items
+``runs/``                       table of runs (``runs.csv``), run records and layout pictures
+=============================== =========================================================================
+
+9 Hand-off
 ==========
 
 ``make signoff`` writes the chip team's hand-off of each release into the
@@ -333,20 +408,23 @@ Release     Hand-off folder
 1.1         ``build/eco/handoff/``
 2.0         ``build/g125/tree/build/handoff/``
 2.1         ``build/r2p1/tree/build/handoff/``
+2.2         ``build/r2p2/tree/build/handoff/``
 =========== ===================================
 
 Each hand-off holds GDS, abstracts, Liberty at three corners and two modes,
 netlists, SPEF by RC corner and standalone constraints by mode and corner,
-for both levels, checked in fresh timing sessions. Release 2.1's hand-off
-also holds a list of the spare cells of each level.
+for both levels, checked in fresh timing sessions. Release 2.1's and 2.2's
+hand-offs also hold a list of the spare cells of each level, and release
+2.2's marks each spare free, used or tie. Release 2.2's lane files are
+release 2.1's.
 
 The Kiewa-DPT integration notes describe the block for the chip, with
-sections 15 to 17 for releases 1.1, 2.0 and 2.1. The Kiewa-DPT lane port
+sections 15 to 18 for releases 1.1, 2.0, 2.1 and 2.2. The Kiewa-DPT lane port
 budgets publish the lane's clock as earliest and latest arrival at its pins,
 and the Kiewa-DPT clock and hold report holds the clock tree and hold figures.
 
-9 Open items
-============
+10 Open items
+=============
 
 The items below are open. None of them fails a check of the sign-off command.
 

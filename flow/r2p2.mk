@@ -169,7 +169,7 @@ r2p2-pictures:
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(R22_OUT)/kiewa_dpt/final.gds \
 		-rd png=$(R22_DIR)/pictures/kiewa_dpt_2.2.png -rd width=900
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(R22_OUT)/kiewa_dpt/final.gds \
-		-rd png=$(R22_DIR)/pictures/kiewa_dpt_2.2_spares.png -rd width=600 \
+		-rd png=$(R22_DIR)/pictures/kiewa_dpt_2.2_s.png -rd width=600 \
 		-rd area="$$(cat $(R22_DIR)/pictures/area.txt)" -rd marks=$(R22_DIR)/pictures/marks.txt
 
 # --------------------------------------------------------------------------

@@ -27,8 +27,17 @@ Picture                 Layout                       GDS
 ``dpt_lane_2.0.png``    grade run 02, commit 31f0846 ``build/g125/tree/build/dpt_lane/final.gds``, 700
 ``kiewa_dpt_2.1.png``   2.1 run 02, commit 8ff671a   ``build/r2p1/tree/build/kiewa_dpt/final.gds``, 900
 ``dpt_lane_2.1.png``    2.1 run 02, commit 8ff671a   ``build/r2p1/tree/build/dpt_lane/final.gds``, 700
+``kiewa_dpt_2.2.png``   2.2 run 02, commit 4aacd7a   ``build/r2p2/tree/build/kiewa_dpt/final.gds``, 900
+``kiewa_dpt_2.2_s.png`` 2.2 run 02, commit 4aacd7a   the same, 600, close-up, ``make r2p2-pictures``
 ======================= ============================ ==============================================
 
 Release 2.1's clean-checkout build (run 03 of the release 2.1 records,
 commit fa00d15) gave final DEFs byte for byte those of run 02, which the
 pictures of release 2.1 show.
+
+The close-up of release 2.2 shows the used spare cells in blue and the wires
+of every net that the ECO rewired in red, over the rest of the layout in
+grey, around the used spares with 60 um of margin. ``make r2p2-pictures``
+draws it with the marks that ``scripts/eco_marks.py`` takes from release
+2.1's and release 2.2's final DEFs, and the command of the table with
+``-rd area`` and ``-rd marks`` added.
