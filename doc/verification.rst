@@ -486,11 +486,163 @@ section 1.4 describes for release 1.0.
 The table below gives the runs beside sign-off that each release had, as
 the sections above record them.
 
-=================================== ============ ============ ============ ============
-Run                                 Release 1.0  Release 1.1  Release 2.0  Release 2.1
-=================================== ============ ============ ============ ============
-``make bench-random``               yes          not recorded no           yes
-``make bench-netlist``              yes          not recorded no           yes
-Property checks of ``tests/formal`` yes          yes          RTL of 1.1   read gating
-``make read-profile-2p1``           no           no           yes          yes
-=================================== ============ ============ ============ ============
+=================================== ============ ============ ============ ============ ============
+Run                                 Release 1.0  Release 1.1  Release 2.0  Release 2.1  Release 2.2
+=================================== ============ ============ ============ ============ ============
+``make bench-random``               yes          not recorded no           yes          yes
+``make bench-netlist``              yes          not recorded no           yes          yes
+Property checks of ``tests/formal`` yes          yes          RTL of 1.1   read gating  no
+``make read-profile-2p1``           no           no           yes          yes          no
+=================================== ============ ============ ============ ============ ============
+
+8 Release 2.2, framing-error clear
+==================================
+
+Release 2.2 changes the ring node, the configuration crossing and the input
+split (STATUS bit 0 write-one-to-clear, Kiewa-DPT specification, section
+2.11) and wires the change into release 2.1's top on spare cells. The
+testbench is release 1.1's with release 2.2's patch, and the lane and its
+sign-off are release 2.1's. The figures below are those of run 02 of the
+release 2.2 records.
+
+8.1 Testbench changes
+---------------------
+
+Sign-off allows 12 runs in the design description, and release 1.1's bench
+has 12. The clear's cases therefore continue at the end of the four runs
+that share their subject, with their plusargs unchanged. The table below
+gives them. Each case also runs alone under a name of its own, which the
+gate-level runs use.
+
+================================== ================================================ ==============================
+Run                                Clear cases added                                Alone
+================================== ================================================ ==============================
+``framing``                        each of the four framing errors cleared while    ``status_clear``,
+                                   lines flow, the missing-flag error while beats   ``clear_race``
+                                   are still dropped; a write with bit 0 at 0 and
+                                   the other data bits ignored; two clears back to
+                                   back and with an error between them; a clear
+                                   next to a configuration write in four orders;
+                                   102 timed STATUS reads as a clear lands; the
+                                   same-cycle race
+``reset_core``                     a clear during ``rst_n`` low and one on its      ``clear_reset``
+                                   way when it falls; a clear landing at edges 1
+                                   to 6 after ``rst_n`` rises, with early errors;
+                                   a clear followed by 40 ns core and joint resets
+``reset_ring``                     a clear during a ring reset and one cut before   ``clear_reset``
+                                   the write acts; a clear frame at edges 1 to 7
+                                   after ``ring_rst_n`` rises; a clear followed by
+                                   a 40 ns ring reset
+``reset_sweep +transfer=config``   ring, core and joint 40 ns resets swept over     ``reset_sweep +transfer=clear``
+                                   the clear's transfer to the read bound (70 core
+                                   and 31 ring steps each), each followed by an
+                                   error that must stay set
+================================== ================================================ ==============================
+
+After each case the bench reads STATUS and LINE_COUNT through the ring and
+checks them against the specification, and the model checks every output
+line, so a clear that changed the configuration or a line count would
+fail. The same-cycle race puts each group of clears a whole number of core
+cycles apart and sweeps an ``rf_first`` beat from 3 cycles before to 36
+after the clear's last nibble, one core cycle a step, so that one offset
+lands in the clear's own cycle. A configuration write at the same phase is
+the anchor: the first error kept must come exactly one core cycle before the
+first line that takes the new file. All six groups show that relation at
+8.70 ns and at 8.00 ns, so the error found in the clear's cycle is kept. The
+``framing`` run prints the clear's latency, the last read of bit 0 as 1
+after a clear plus one ring period, as ``FIGURE clear_latency_ns``. It is
+300 ns at sign-off's 8.00 ns against the bound of 588 ns, and 280 ns at
+8.70 ns against 602.7 ns.
+
+Three expectations of release 1.1's bench change with the register map. The
+``ring`` run's write of 0xffff to address 3 is now a clear, and STATUS must
+read 2 after it (interface specification, section 3.2). The ring monitor
+now requires a frame whose nibble 0 arrives at one of the first three edges
+after a ring reset to be dropped (section 3.3), where either outcome passed
+before, and a write frame right after a ring reset counts as acted on
+exactly when the node forwards it.
+
+On release 2.1's RTL, with the same patch applied to a copy of its tree, the
+four extended runs fail and the other eight pass:
+
+.. code-block:: text
+
+   framing:      BENCH FAIL register 3 read 00000003, which the core never held in the allowed window (line count 6, status 2)
+   reset_core:   BENCH FAIL clear at edge 3 after rst_n: STATUS 00000003, a handled clear must remove the errors
+   reset_ring:   BENCH FAIL register 3 read 00000003, which the core never held in the allowed window (line count 8, status 2)
+   reset_sweep:  BENCH FAIL register 3 read 00000003, which the core never held in the allowed window (line count 9, status 2)
+
+8.2 Sign-off, coverage and mutants
+----------------------------------
+
+Sign-off's ``bench`` passes 16 of 16 on release 2.2's RTL, and its
+``gatesim`` passes 24 of 24 on the patched synthesis and on the ECO's final
+netlist from four start states each. Line and branch coverage are 100%. The
+mutant run caught 29 of 30 (one proved equivalent) and 17 of 20 of the
+control draw. One drawn mutant touched the clear, ``write_word[0]`` stuck at
+0, which the ``ring`` run caught. The survivors are release 2.0's logic with
+the reasons of section 2 (the two status resend survivors and the
+``sum_valid`` reset survivor).
+
+``equiv`` proves the ECO's final netlist equal to the patched synthesis with
+``scan_en`` and ``scan_mode`` at 0, spare cells and the spare gates wired as
+buffers included, and ``rtl`` proves it against the patched RTL, with the 12
+strain-accumulator points on the random runs as in every release. The
+crossing check finds the new held-data bit on its spare flop under the
+configuration crossing's scheme. The frozen check finds no change of the
+base layers, pins, pin order, outline, clock tree (the four used spare flops
+excepted), TopMetal2 or TopVia2.
+
+8.3 Own checks
+--------------
+
+``check-scan`` (48 chains, longest 497, the four used spare flops on
+chains), ``check-xprop``, ``check-flat`` (setup +0.051 ns at slow, hold
++0.062 ns at fast), ``check-targets`` (25 of 360 spare gates and flops used
+at the top, 4 of 36 flops) and ``clock-windows`` pass on the ECO'd top with
+release 2.1's lane, and ``make handoff`` passes on its hand-off (12 fresh
+sessions, model check on 183 port groups, spare lists with each spare's
+state). ``make spare-eco-compare`` finds every component, pin, row, the die
+and the supply wiring equal to release 2.1's and the layers that changed,
+Metal1 to Metal5 and Via1 to Via4. ``make spare-eco-toml-check`` finds the
+committed frozen table equal to the one that the ECO's mapping gives. These
+ran after sign-off's run of the layout, timing, logic and deck groups of the
+same layout, which the full run then repeated.
+
+``make bench-netlist-2p2`` passes all 12 runs: the three runs that judge the
+lane clock gates and the clear's three runs of their own
+(``status_clear``, ``clear_race``, ``clear_reset``), on the patched
+synthesis and on the ECO's netlist with release 2.1's lane netlists, at
+8.70 ns. ``make bench-random-2p2`` (seeds 11 to 15, release 1.1's four
+reset runs with the clear's cases, the clear's sweep and ``clear_reset``,
+each from both start points) passes 56 of 60. Seed 14 with the resets
+before the first clock edge fails ``reset_ring``, both of release 1.1's
+sweeps and the clear's sweep, in lane 3 at line 0 before any clear, as
+section 1.4 describes for release 1.0.
+
+8.4 Weaknesses
+--------------
+
+- The same-cycle race rests on the configuration write as an anchor and on
+  the input split taking a new file for the line whose beat 0 it accepts
+  after the load. It runs with idle input, so without a stall.
+- Errors between the clearing frame and 9 ring plus 12 core periods after
+  it may be kept or removed, and the bench resolves them by reading. The
+  rule that errors up to 2 ring plus 2 core periods after the frame are
+  removed is held in the race alone. A period with ``rf_ready`` low since
+  the last error is taken as a possible held beat.
+- A ring reset during the clear's transfer allows either result, since the
+  bench can't see whether the handshake had taken the clear.
+- One file that carries two writes is never told apart from two files. With
+  six-nibble frames back to back the second write always landed after the
+  first file was taken.
+- The specification's worst latency, with a configuration transfer taken at
+  the edge that writes STATUS, was not produced. The nearest cases (one or
+  two writes just before the clear) were, and the figure is sampled on a
+  20 ns read grid.
+- The clear at edge 2 after ``rst_n`` rises and a frame at edge 4 after
+  ``ring_rst_n`` rises accept either result, and every phase seen gave the
+  handled one.
+- Sign-off's random runs and ``make bench-random`` cannot draw the
+  synchronizer resolving late, so the either-way edges rest on the
+  specification's count.
