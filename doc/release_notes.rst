@@ -133,6 +133,12 @@ pin order, outline and clock tree, with the four used spare flops excepted,
 and TopMetal2 and TopVia2 held), which ``make spare-eco-toml`` writes from
 the ECO's mapping. Its own goal is the clear's latency of the testbench
 within the specification's bound. The runs are in the release 2.2 records.
+Run 02 gave SIGNOFF PASS with every own check, the hand-off check and the
+reports passing, and ``make release-bars-2p2`` passed on its build. Run 03,
+a ``make signoff`` from a clean checkout of commit b476fdc, rebuilt release
+2.1 with its DEF check and release 2.2 with SIGNOFF PASS, the record check
+and every own check passing, and its final DEF byte for byte that of run 02
+(``runs/r2p2/release-2.2-final.sha256``).
 
 7 Targets and results
 =====================

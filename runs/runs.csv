@@ -52,3 +52,4 @@ kiewa_dpt,r2p1/03-release-2.1,fa00d15,signoff,0.318,0.000,0.129,,0,455080
 kiewa_dpt,r2p2/01-eco-trials-first-route,ad55856,eco,0.066,0.000,-0.392,,0,455081
 kiewa_dpt,r2p2/01-eco-trials-signoff,ad55856,signoff,0.310,0.000,0.110,,0,455081
 kiewa_dpt,r2p2/02-eco-signoff,4aacd7a,signoff,0.319,0.000,0.078,,0,455081
+kiewa_dpt,r2p2/03-release-2.2,b476fdc,signoff,0.319,0.000,0.078,,0,455081

@@ -24,9 +24,10 @@ uses 25 of the top's 360 spare gates and flops, changes Metal1 to Metal5 and
 Via1 to Via4 alone, and adds, removes, moves or resizes no cell. Its lane is
 release 2.1's. Release 2.1 (commit fa00d15, run 03 of the
 [release 2.1 records](runs/r2p1/)) and releases 1.0, 1.1 and 2.0 stay signed
-off and buildable. A `make signoff` of all five releases from a clean
-checkout of commit b476fdc (run 03 of the release 2.2 records) had not ended
-at this commit. Metal fill and the density rules have not been run.
+off and buildable. In a `make signoff` of all five releases from a clean
+checkout of commit b476fdc (run 03 of the release 2.2 records), release 2.1
+and release 2.2 passed in full, release 2.2's final DEF equal to run 02's,
+and releases 1.0, 1.1 and 2.0 had passed sign-off while the run went on. Metal fill and the density rules have not been run.
 
 ## Targets
 
