@@ -138,7 +138,10 @@ reports passing, and ``make release-bars-2p2`` passed on its build. Run 03,
 a ``make signoff`` from a clean checkout of commit b476fdc, rebuilt release
 2.1 with its DEF check and release 2.2 with SIGNOFF PASS, the record check
 and every own check passing, and its final DEF byte for byte that of run 02
-(``runs/r2p2/release-2.2-final.sha256``).
+(``runs/r2p2/release-2.2-final.sha256``). The same run rebuilt releases 1.0,
+1.1 and 2.0 with their DEF checks, with SIGNOFF PASS on all nine
+configurations in 131 minutes, and the release bars passed on
+``kiewa_dpt_2p2`` in that clone.
 
 7 Targets and results
 =====================

@@ -35,8 +35,18 @@ latency 300 ns, 84 nets rerouted), which the record check confirmed. Its
 checksum is kept in ``runs/r2p2/release-2.2-final.sha256`` for the next
 release.
 
-Release 2.1 ended at 07:32 and release 2.2 at 08:00, both with status 0. In the other
-chain, releases 1.0 and 1.1 passed with their DEF checks (``release 1.1
-final DEFs PASS, equal to ECO run 03``), and release 2.0 had passed sign-off
-on both levels. At this record's commit the chain was in release 2.0's reports and its
-``release-2.0-check`` had not run, so the run's end is not recorded here.
+Release 2.1 ended at 07:32 and release 2.2 at 08:00, both with status 0.
+The other chain rebuilt releases 1.0, 1.1 and 2.0 with SIGNOFF PASS on all
+six of their configurations and their DEF checks.
+
+.. code-block:: text
+
+   release 1.0 final DEFs PASS, equal to run 10
+   release 1.1 final DEFs PASS, equal to ECO run 03
+   release 2.0 final DEFs PASS, equal to grade run 02
+
+The whole run ended with status 0 after 7,886 s (131 minutes), with SIGNOFF
+PASS on all nine configurations of the five releases and every own check,
+hand-off check and report passing. ``make release-bars-2p2`` then passed in
+the same clone (``SIGNOFF PASS kiewa_dpt_2p2: 31 passed``). CI in a fresh
+clone of commit f221375 with an empty home passed its 7 steps in 623 s.

@@ -24,10 +24,11 @@ uses 25 of the top's 360 spare gates and flops, changes Metal1 to Metal5 and
 Via1 to Via4 alone, and adds, removes, moves or resizes no cell. Its lane is
 release 2.1's. Release 2.1 (commit fa00d15, run 03 of the
 [release 2.1 records](runs/r2p1/)) and releases 1.0, 1.1 and 2.0 stay signed
-off and buildable. In a `make signoff` of all five releases from a clean
-checkout of commit b476fdc (run 03 of the release 2.2 records), release 2.1
-and release 2.2 passed in full, release 2.2's final DEF equal to run 02's,
-and releases 1.0, 1.1 and 2.0 had passed sign-off while the run went on. Metal fill and the density rules have not been run.
+off and buildable. A `make signoff` of all five releases from a clean
+checkout of commit b476fdc (run 03 of the release 2.2 records, 131 minutes)
+gave SIGNOFF PASS on all nine configurations with every DEF check, own
+check, hand-off check and report passing, release 2.2's final DEF byte for
+byte run 02's, and the release bars passed on `kiewa_dpt_2p2`. Metal fill and the density rules have not been run.
 
 ## Targets
 
@@ -92,8 +93,9 @@ needs Verilator, OpenROAD, KLayout, Python 3 and the IHP SG13G2 PDK under
 ## CI
 
 `make ci` covers the current release in seven steps, which its summary line
-counts. From a fresh clone with an empty home it passed in 13 minutes 3
-seconds on this machine (commit 4aacd7a), with a sign-off run beside it.
+counts. From a fresh clone with an empty home it passed in 10 minutes 23
+seconds on this machine (commit f221375, whose later commits change records
+and documents only).
 
 - the sign-off command on release 2.2's design description, testbench,
   coverage and mutants, in its patched tree, and its early check on the
