@@ -25,6 +25,7 @@ help:
 -include tools/grade.mk
 -include flow/r2p1.mk
 -include flow/r2p2.mk
+-include flow/r3p0.mk
 
 # ==========================================================================
 # Continuous integration

@@ -269,7 +269,11 @@ if {$level eq "lane"} {
             lappend macro_pins [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
         }
     }
-    if {[llength $macro_pins] != 8} { error "windows: [llength $macro_pins] macro clock pins, not 8" }
+    set package [open rtl/dpt_pkg.sv]
+    regexp {LAGS\s*=\s*(\d+)} [read $package] -> lags
+    close $package
+    set expected [expr {2 * (($lags + 3) / 4)}]
+    if {[llength $macro_pins] != $expected} { error "windows: [llength $macro_pins] macro clock pins, not $expected" }
 
     set stream [open $out_dir/lane_mean_${mode}_$corner.txt w]
     foreach place {input_registers output_registers flops macro_pins all_sinks} \

@@ -15,6 +15,11 @@ SKEW_LIMIT_NS = 0.7
 HOLD_SHARE_LIMIT_PCT = 10.0
 RAIL_LIMIT_PCT = 3.0
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
+
+# Two clock pins a macro: one macro for four lags in each lane, and the two
+# reorder macros of the top
+LAG_COUNT = int(re.search(r"LAGS\s*=\s*(\d+)", open("rtl/dpt_pkg.sv").read()).group(1))
+MACRO_CLOCK_PINS = 2 * (len(LANES) * ((LAG_COUNT + 3) // 4) + 2)
 NOT_CELLS = ("sg13g2_fill", "sg13g2_decap", "sg13g2_tap")
 
 
@@ -103,8 +108,8 @@ def clock_tree(folder, corners):
         path = os.path.join(folder, f"arrivals_{corner}.tsv")
         rows = list(csv.DictReader(read_text(path).splitlines(), delimiter="\t"))
         macros = sum(1 for row in rows if row["kind"] == "macro")
-        if macros != 36:
-            failures.append(f"{corner}: {macros} macro clock pins found, not 36")
+        if macros != MACRO_CLOCK_PINS:
+            failures.append(f"{corner}: {macros} macro clock pins found, not {MACRO_CLOCK_PINS}")
         lanes = {lane: sum(1 for row in rows if row["pin"].startswith(lane + "/")) for lane in LANES}
         if min(lanes.values()) == 0:
             failures.append(f"{corner}: no sinks in {', '.join(lane for lane, count in lanes.items() if not count)}")

@@ -1,0 +1,83 @@
+# ==========================================================================
+# r3p0.mk  Release 3.0: the 12-lag derivative in its own outline
+# ==========================================================================
+
+# The derivative is built in a tree of its own: release 2.2's sources, the
+# clear as RTL, the lag count set to 12, and the derivative's floorplan
+# settings from r3p0/ laid over them. rtl/ keeps 13 lags, so releases 1.0
+# to 2.2 build as before.
+R30_DIR     := $(BUILD)/r3p0
+R30_TREE    := $(R30_DIR)/tree
+R30_OUT     := $(R30_TREE)/build
+R30_MAKE     = $(MAKE) --no-print-directory -C $(R30_TREE) BUILD=build NPROC=$(NPROC) \
+               REPORT_COMMIT=$(shell git rev-parse --short HEAD)
+R30_PATCHES := $(R22_PATCHES) eco/r3p0-lags.patch
+R30_INPUTS  := $(R21_INPUTS) $(shell git ls-files r3p0 2>/dev/null)
+
+R30_RENAMES = --rename signoff/dpt_lane_3p0.limits.toml=signoff/dpt_lane.limits.toml \
+              --rename signoff/kiewa_dpt_3p0.limits.toml=signoff/kiewa_dpt.limits.toml
+
+# --------------------------------------------------------------------------
+# Tree
+# --------------------------------------------------------------------------
+
+.PHONY: r3p0-source
+r3p0-source: $(R30_DIR)/design.json
+
+$(R30_DIR)/source.sum: FORCE
+	$(call stamp,$@,$(R30_INPUTS))
+
+$(R30_DIR)/design.json: $(R30_DIR)/source.sum
+	python3 scripts/grade_source.py --tree $(R30_TREE) --designs $(R30_DIR) \
+		--overlay grade=. --overlay r2p1=. --overlay r3p0=. $(R30_RENAMES) $(ECO_PATCHES) $(R30_PATCHES)
+
+# --------------------------------------------------------------------------
+# Layouts
+# --------------------------------------------------------------------------
+
+.PHONY: r3p0-synth r3p0-place-lane r3p0-lane r3p0-top r3p0-layouts
+r3p0-synth: r3p0-source
+	$(R30_MAKE) synth-lane synth-top
+
+r3p0-place-lane: r3p0-source
+	$(R30_MAKE) place-lane image-lane
+
+r3p0-lane: r3p0-source
+	$(R30_MAKE) route-lane gds-lane views-lane
+
+r3p0-top: r3p0-lane
+	$(R30_MAKE) gds-top image-top
+
+r3p0-layouts: r3p0-top
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# Each level's run goes to the tree's sign-off folder, and the own checks
+# are told that the layouts hold spare cells
+R30_VARS    = -D tree=$(abspath $(R30_TREE)) -D g=$(abspath $(R30_OUT))
+R30_HANDOFF = HANDOFF_LANE_IN=$(abspath $(R30_OUT))/dpt_lane HANDOFF_TOP_IN=$(abspath $(R30_OUT))/kiewa_dpt \
+              HANDOFF_SIGNOFF_ROOT=$(CURDIR) HANDOFF_SPARES=spare_
+
+.PHONY: signoff-lane-3p0 signoff-top-3p0 signoff-3p0
+signoff-lane-3p0:
+	$(SIGNOFF) run signoff/dpt_lane_3p0.toml $(R30_VARS) -j 8 $(SIGNOFF_ARGS) --out $(R30_OUT)/signoff/dpt_lane \
+		> $(R30_DIR)/signoff_lane.log 2>&1; status=$$?; tail -3 $(R30_DIR)/signoff_lane.log; exit $$status
+
+signoff-top-3p0:
+	$(SIGNOFF) run signoff/kiewa_dpt_3p0.toml $(R30_VARS) -j 8 $(SIGNOFF_ARGS) --out $(R30_OUT)/signoff/kiewa_dpt \
+		> $(R30_DIR)/signoff_top.log 2>&1; status=$$?; tail -3 $(R30_DIR)/signoff_top.log; exit $$status
+
+signoff-3p0:
+	$(MAKE) --no-print-directory r3p0-layouts
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane-3p0 || status=1; \
+	$(MAKE) --no-print-directory signoff-top-3p0 || status=1; \
+	$(R30_MAKE) $(R30_HANDOFF) handoff || status=1; \
+	$(R30_MAKE) -f tools/checks.mk CHECK_SPARES=spare_ checks || status=1; \
+	$(R30_MAKE) clock-windows || status=1; \
+	$(R30_MAKE) clock-report || status=1; \
+	$(R30_MAKE) path-classes || status=1; \
+	$(R30_MAKE) ci-lane || status=1; \
+	exit $$status
