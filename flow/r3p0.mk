@@ -81,3 +81,25 @@ signoff-3p0:
 	$(R30_MAKE) path-classes || status=1; \
 	$(R30_MAKE) ci-lane || status=1; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+# The derivative's function checks with mutants and coverage, its lane
+# through placement with the floorplan and scan checks, the placed lane
+# netlist against its RTL, and the early checks of both levels, each with
+# its own result line
+.PHONY: ci-r3p0 ci-r3p0-function
+ci-r3p0-function:
+	@$(SIGNOFF) run signoff/kiewa_dpt_3p0.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/kiewa_dpt_3p0-function \
+		&& echo "r3p0-function pass" >> $(CI_DIR)/results || echo "r3p0-function fail" >> $(CI_DIR)/results
+
+ci-r3p0:
+	@$(MAKE) --no-print-directory r3p0-source || true
+	@$(R30_MAKE) ci-lane && echo "r3p0-lane-flow pass" >> $(CI_DIR)/results || echo "r3p0-lane-flow fail" >> $(CI_DIR)/results
+	@$(R30_MAKE) equivalence && echo "r3p0-lane-equivalence pass" >> $(CI_DIR)/results || echo "r3p0-lane-equivalence fail" >> $(CI_DIR)/results
+	@$(SIGNOFF) run signoff/dpt_lane_3p0.toml --early $(R30_OUT)/dpt_lane/3_3_place.def -j 4 --out $(CI_DIR)/dpt_lane_3p0-early \
+		&& echo "r3p0-lane-early pass" >> $(CI_DIR)/results || echo "r3p0-lane-early fail" >> $(CI_DIR)/results
+	@$(R30_MAKE) synth-top && $(SIGNOFF) run signoff/kiewa_dpt_3p0.toml --early $(R30_OUT)/synth/kiewa_dpt.v -j 4 --out $(CI_DIR)/kiewa_dpt_3p0-early \
+		&& echo "r3p0-top-early pass" >> $(CI_DIR)/results || echo "r3p0-top-early fail" >> $(CI_DIR)/results

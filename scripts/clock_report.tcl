@@ -248,8 +248,14 @@ set order {u_lane0 u_lane1 u_lane2 u_lane3 column column_macros macros ring}
 foreach group $order {
     if {![dict exists $groups $group]} { error "report: no sinks in group $group" }
 }
+# Two clock pins a memory, one memory for four lags in each lane and two in
+# the column
+set package [open rtl/dpt_pkg.sv]
+regexp {LAGS\s*=\s*(\d+)} [read $package] -> lags
+close $package
+set expected [expr {2 * (4 * (($lags + 3) / 4) + 2)}]
 set macro_count [llength [dict get $groups macros]]
-if {$macro_count != 36} { error "report: $macro_count macro clock pins, not 36" }
+if {$macro_count != $expected} { error "report: $macro_count macro clock pins, not $expected" }
 
 set derated [dict create]
 foreach group $order { dict set derated $group [arrivals [dict get $groups $group]] }
