@@ -132,7 +132,8 @@ release-2.0-check:
 # release 1.1's ECO on its routed databases, and the grade from its tree.
 # Release 2.1 builds in its own tree beside them, since the whole chain in
 # turn would pass four hours, and release 2.2's ECO follows it there once
-# its final DEFs match their checksums. Both logs are printed at the end.
+# its final DEFs match their checksums. The 12-lag derivative of release 3.0
+# follows release 2.0 in its own tree. Their logs are printed at the end.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(R21_DIR)
@@ -145,9 +146,13 @@ signoff:
 	$(MAKE) --no-print-directory release-1.1-check || status=1; \
 	$(MAKE) --no-print-directory signoff-125 || status=1; \
 	$(MAKE) --no-print-directory release-2.0-check || status=1; \
+	mkdir -p $(R30_DIR); \
+	$(MAKE) --no-print-directory signoff-3p0 > $(R30_DIR)/signoff-3p0.log 2>&1; echo $$? > $(R30_DIR)/signoff-3p0.status; \
 	wait; \
 	echo "release 2.1:"; tail -20 $(R21_DIR)/signoff-2p1.log; \
 	[ "$$(cat $(R21_DIR)/signoff-2p1.status 2>/dev/null)" = 0 ] || { echo "release 2.1 FAIL"; status=1; }; \
 	echo "release 2.2:"; tail -20 $(R22_DIR)/signoff-2p2.log; \
 	[ "$$(cat $(R22_DIR)/signoff-2p2.status 2>/dev/null)" = 0 ] || { echo "release 2.2 FAIL"; status=1; }; \
+	echo "release 3.0, first pass:"; tail -20 $(R30_DIR)/signoff-3p0.log; \
+	[ "$$(cat $(R30_DIR)/signoff-3p0.status 2>/dev/null)" = 0 ] || { echo "release 3.0 FAIL"; status=1; }; \
 	exit $$status

@@ -159,16 +159,21 @@ def hold_buffers(lane_def, top_def, sizes, macros):
     return lines, failures
 
 
-def utilization(placed_def, sizes, macros, target, tolerance, spare_prefix="spare_"):
+def utilization(placed_def, sizes, macros, target, tolerance, margins, spare_prefix="spare_"):
     lines, failures = [], []
-    units, components, rows = def_components(placed_def)
-    if not rows:
-        raise Missing(f"no rows in {placed_def}")
-    row_height = 3.78
-    west = min(float(row[0]) for row in rows) / units
-    east = max(float(row[0]) + float(row[2]) * float(row[3]) for row in rows) / units
-    south = min(float(row[1]) for row in rows) / units
-    north = max(float(row[1]) for row in rows) / units + row_height
+    text = read_text(placed_def)
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not die:
+        raise Missing(f"no DIEAREA in {placed_def}")
+    _, components, _ = def_components(placed_def)
+
+    # Rows are cut around the macros, and a row of macros with a narrow gap
+    # leaves no row at its edge, so the core comes from the die and margins
+    margin_x, margin_y = margins
+    west, south, east, north = (int(value) / units for value in die.groups())
+    west, east = west + margin_x, east - margin_x
+    south, north = south + margin_y, north - margin_y
     cells, _, macro = cell_areas(placed_def, sizes, macros)
     spare = sum(sizes[master] for name, master in components if name.startswith(spare_prefix))
     core = (east - west) * (north - south)
@@ -326,13 +331,14 @@ def main():
 
     sizes = lef_sizes(args.lef)
     macros = {"RM_IHPSG13_2P_512x32_c2_bm_bist", "dpt_lane"}
-    setup = dict(re.findall(r"^set (utilization_\w+)\s+(\S+)", read_text(args.lane_setup), re.M))
+    setup = dict(re.findall(r"^set ((?:utilization|core_margin)_\w+)\s+(\S+)", read_text(args.lane_setup), re.M))
 
     sections = [
         ("clock tree", lambda: clock_tree(args.arrivals, ("slow", "fast"))),
         ("hold buffers", lambda: hold_buffers(args.lane_def, args.top_def, sizes, macros)),
         ("utilization", lambda: utilization(args.lane_placed_def, sizes, macros,
-                                            float(setup["utilization_target"]), float(setup["utilization_tolerance"]))),
+                                            float(setup["utilization_target"]), float(setup["utilization_tolerance"]),
+                                            (float(setup["core_margin_x"]), float(setup["core_margin_y"])))),
         ("ir drop", lambda: ir_drop(args.signoff, args.lane_def, args.top_def)),
     ]
     if args.spares:
