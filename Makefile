@@ -34,24 +34,24 @@ help:
 CI_DIR = $(BUILD)/ci
 SIGNOFF = signoff
 
-.PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade ci-r2p1 ci-r2p2 ci-r2p1-lane-function
-# CI covers the current release: release 2.2's top through the function
-# checks, mutants included, and its early check, side by side with its lane,
-# which is release 2.1's, through placement, equivalence and the early
-# checks. The older releases' steps stay as make targets and run in make
-# signoff, since all of them with release 2.2's would pass the 20 minutes
-# that CI aims at.
-CI_STEPS = 7
+.PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade ci-r2p1 ci-r2p2 ci-r2p2-function ci-r2p1-lane-function
+# CI covers the 12-lag derivative of release 3.0: its function checks with
+# mutants and coverage, its lane through placement with the floorplan and
+# scan checks, the placed lane against its RTL and the early checks of both
+# levels. Release 2.2's function checks, mutants included, run beside it.
+# The flow steps of releases 2.2 and older stay as make targets and run in
+# make signoff, since all of them with the derivative's would pass the 20
+# minutes that CI aims at.
+CI_STEPS = 6
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory r2p1-source r2p2-source > $(CI_DIR)/sources.log 2>&1 || true
-	@( $(MAKE) --no-print-directory ci-r2p2 > $(CI_DIR)/r2p2.log 2>&1 ) & \
-	( $(MAKE) --no-print-directory ci-r2p1-lane-function > $(CI_DIR)/r2p1-lane-function.log 2>&1 \
-		&& echo "r2p1-lane-function pass" >> $(CI_DIR)/results || echo "r2p1-lane-function fail" >> $(CI_DIR)/results ) & \
-	$(MAKE) --no-print-directory ci-r2p1 > $(CI_DIR)/r2p1.log 2>&1; \
+	@$(MAKE) --no-print-directory r2p2-source r3p0-source > $(CI_DIR)/sources.log 2>&1 || true
+	@( $(MAKE) --no-print-directory ci-r2p2-function > $(CI_DIR)/r2p2.log 2>&1 ) & \
+	( $(MAKE) --no-print-directory ci-r3p0-function > $(CI_DIR)/r3p0-function.log 2>&1 ) & \
+	$(MAKE) --no-print-directory ci-r3p0 > $(CI_DIR)/r3p0.log 2>&1; \
 	wait; \
-	cat $(CI_DIR)/r2p1-lane-function.log $(CI_DIR)/r2p1.log $(CI_DIR)/r2p2.log
+	cat $(CI_DIR)/r3p0.log $(CI_DIR)/r3p0-function.log $(CI_DIR)/r2p2.log
 	@python3 scripts/ci_summary.py $(CI_DIR)/results $(CI_STEPS)
 
 # Release 2.1's lane, which release 2.2 keeps, through the sign-off
@@ -103,9 +103,11 @@ ci-r2p1:
 # checks, mutants included, and the early check of its top on the patched
 # synthesis. The ECO itself needs release 2.1's routed top and runs in
 # make signoff.
-ci-r2p2:
-	@$(MAKE) --no-print-directory r2p2-source || true
-	@$(SIGNOFF) run signoff/kiewa_dpt_2p2.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/kiewa_dpt_2p2-function \
-		&& echo "r2p2-function pass" >> $(CI_DIR)/results || echo "r2p2-function fail" >> $(CI_DIR)/results
+ci-r2p2: ci-r2p2-function
 	@$(R22_MAKE) synth-top && $(SIGNOFF) run signoff/kiewa_dpt_2p2.toml --early $(R22_OUT)/synth/kiewa_dpt.v -j 4 --out $(CI_DIR)/kiewa_dpt_2p2-early \
 		&& echo "r2p2-top-early pass" >> $(CI_DIR)/results || echo "r2p2-top-early fail" >> $(CI_DIR)/results
+
+ci-r2p2-function:
+	@$(MAKE) --no-print-directory r2p2-source || true
+	@$(SIGNOFF) run signoff/kiewa_dpt_2p2.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/kiewa_dpt_2p2-function \
+		&& echo "r2p2-function pass" >> $(CI_DIR)/results || echo "r2p2-function fail" >> $(CI_DIR)/results

@@ -11,7 +11,7 @@ R30_TREE    := $(R30_DIR)/tree
 R30_OUT     := $(R30_TREE)/build
 R30_MAKE     = $(MAKE) --no-print-directory -C $(R30_TREE) BUILD=build NPROC=$(NPROC) \
                REPORT_COMMIT=$(shell git rev-parse --short HEAD)
-R30_PATCHES := $(R22_PATCHES) eco/r3p0-lags.patch
+R30_PATCHES := $(R22_PATCHES) eco/r3p0-lags.patch eco/r3p0-bench.patch
 R30_INPUTS  := $(R21_INPUTS) $(shell git ls-files r3p0 2>/dev/null)
 
 R30_RENAMES = --rename signoff/dpt_lane_3p0.limits.toml=signoff/dpt_lane.limits.toml \
@@ -103,3 +103,15 @@ ci-r3p0:
 		&& echo "r3p0-lane-early pass" >> $(CI_DIR)/results || echo "r3p0-lane-early fail" >> $(CI_DIR)/results
 	@$(R30_MAKE) synth-top && $(SIGNOFF) run signoff/kiewa_dpt_3p0.toml --early $(R30_OUT)/synth/kiewa_dpt.v -j 4 --out $(CI_DIR)/kiewa_dpt_3p0-early \
 		&& echo "r3p0-top-early pass" >> $(CI_DIR)/results || echo "r3p0-top-early fail" >> $(CI_DIR)/results
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+
+.PHONY: r3p0-pictures
+r3p0-pictures:
+	@mkdir -p $(R30_DIR)/pictures
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(R30_OUT)/kiewa_dpt/final.gds \
+		-rd png=$(R30_DIR)/pictures/kiewa_dpt_3.0.png -rd width=900
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(R30_OUT)/dpt_lane/final.gds \
+		-rd png=$(R30_DIR)/pictures/dpt_lane_3.0.png -rd width=700
