@@ -230,3 +230,44 @@ J5    The bound sentence and three rows claimed bit 0 reads 0      minor     The
       within the bound with no condition, while a reset of 40 ns             the clearing frame and the read, and the rows refer to it.   joint 40 ns resets swept over the span to the read
       right after the write drops the clear.                                                                                              bound; ``reset_ring`` (a clear cut by a reset)
 ===== ============================================================ ========= ============================================================ ====================================================
+
+7 Release 3.0, the 12-lag derivative
+====================================
+
+The derivative's plan (specification, section 6, and floorplan, section 10)
+was reviewed against the requirements alone, by working the area, pin,
+clock, budget and edge-lag cases through it. The review recomputed the word
+packing of three macros, the path-metric spread bound (3,498 against 8,192),
+the lane and die arithmetic, the mirror symmetry of the four lane clock pins
+(793.59 um branches), the edge fit and the read gating at lags 0, 1, 10 and
+11, the lane chains, the latency and the rate, and found them right. The
+table below lists the faults that were shown and what covers each.
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+K1    The lane's synthesis misses 8.00 ns by 0.90 ns in the        serious   No RTL change. Placement with ideal clocks met 8.00 ns by    sign-off slack of run 02 of the release 3.0
+      add-compare-select loop (0.65 ns at 13 lags), and the                  0.325 ns, and sign-off by 0.417 ns, where the worst path is  records; the placed timing of run 01
+      floorplan splits lags 7 and 8 across the band, about                   the memory read into ``u_backtrack.word``, not the loop.
+      300 um apart.                                                          Synthesis times with fan-out wire loads before repair. The
+                                                                             0.25 ns between the two lanes' synthesis figures was not
+                                                                             traced.
+K2    The outline choice claimed that 54%, about 2:1 and the       minor     The text gives 2.15:1 as the price of the chosen lane, the   floorplan section 10.2, text only
+      memory width could not all be met, while its own third row             reasons for it (one band for the array, the capture
+      (three stacked memories, about 1333 x 830 um) meets 54%                registers and the pins, as in every earlier release) and
+      and 2:1.                                                               against the stacked lane, which was not laid out.
+K3    The spare bound of 232 um at the top fails for cells in the  minor     The bound is kept as the plan's and the measured distance    ``check-targets`` of run 02 (top 256 um, lane
+      channels outside the column rows, and the lane's 32                    is reported beside it. The grid runs over the bounding box   155 um)
+      clusters at a 154.2 um pitch exceed the placeable area by              of the rows, so the lane's figure holds. The top's farthest
+      tile count.                                                            cell, an output port buffer, lies 24 um beyond the bound.
+K4    The gap between the north memories was given as 9.87 um and  minor     Corrected to 9.55 um and 695.04 um.                          text only
+      the southwest logic corner as 685 um wide; the layout gives
+      9.55 um and 695.04 um.
+K5    The pin fit in the band could not be checked: neither the    minor     Section 10.3 gives the band (347.23 um), the pin count (91), ``ci-lane`` floorplan check: every pin within the
+      band height nor the pitch was stated.                                  the layer and the pitch (3.36 um, 302.4 um in all).          band from 223.6 to 570.8 um
+K6    The block total of about 86,900 cells mixed the top's        minor     Corrected to about 87,100 cells with the 17,721-cell top.    text only
+      black-box synthesis with the 17,721-cell top.
+K7    The top's chains (496 or 497 on ports 32 to 38, 383 core     minor     Section 6.6 gives the split that the layout stitched: 496,   ``check-scan`` of run 01: 48 chains shifted
+      flops after 108 ring flops on port 39) do not add up to the            six of 497, and 108 plus 384 on port 39.
+      3,970 registers.
+===== ============================================================ ========= ============================================================ ====================================================

@@ -541,3 +541,185 @@ Overflow at global route                        6 tracks on 5 edges, with free t
 Router violations and antenna faults            0 and 0
 Static drop at the top, VDD and VSS             0.032% and 0.044%
 =============================================== =================================
+
+10 Release 3.0, the 12-lag derivative
+=====================================
+
+10.1 Design
+-----------
+
+The derivative sets the lag count to 12, so each lane holds three memories
+and the block 14, with 28 macro clock pins. The top keeps the plan of
+section 1: four mirrored lanes in the corners, a column with the two reorder
+memories, and the same pin sides, channels and clock structure. Only the
+lane is laid out afresh. Its three memories are placed from the data flow.
+The add-compare-select array writes every memory on each step, and the
+backtracker reads them inside its lag window, so all three pin edges face
+one logic band. The lane's pin edge turns to the column as before.
+
+10.2 Outline
+------------
+
+The first synthesis of the derivative's lane (run 01 of the release 3.0
+records) holds 17,343 cells in 277,846 um2 beside the three memories
+(451,950 um2). The release 2.1 lane placed 1.242 times its synthesized cell
+area, spare cells, scan and repair included, which gives about 345,000 um2
+at 12 lags. At 54% the lane core then needs about 1,089,000 um2, memories
+included. Two memories side by side are 1370.98 um wide, which is wider than
+the lane of a 2:1 die at that area, so 54%, about 2:1 and the memory width
+cannot all be met. The table below gives the outlines that were weighed.
+
+=========================================== ================== ================== ======= =============
+Lane arrangement                            Lane (um)          Die (um)           Aspect  Utilization
+=========================================== ================== ================== ======= =============
+Two memories in the north row, one south    1390.56 x 797.58   3589.92 x 1672.86  2.15:1  53.8%
+The same, made tall enough for 2:1          1390.56 x 858.63   3589.92 x 1794.96  2.00:1  47.5%
+Three memories stacked beside the logic     about 1333 x 830   about 3475 x 1738  2.00:1  54%
+Three memories in one row                   2086.07 x 531.77   4980.94 x 1141.23  4.36:1  54%
+=========================================== ================== ================== ======= =============
+
+The first arrangement is chosen, although its die is 2.15:1. It keeps the
+54% that sets the outline, the plain channels of section 2 and the lane
+plan of every earlier release, two memory rows whose pin edges face one
+band, in which the add-compare-select array, the capture registers and the
+pins sit together. The second arrangement would leave the lane 6.5 points
+under 54%, outside the tolerance of the floorplan check. The third meets
+54% and 2:1 on area. Its memories, each with its pins on the bottom edge,
+would stand one above another, so the logic splits into three channels under
+the memories, each holding four lags, and the add-compare-select chain
+crosses the height of a memory (219.77 um) twice, where the chosen lane
+keeps lags 0 to 7 in one row under the north pair. It was not laid out. One
+row of three gives a die of over 4:1.
+
+10.3 Lane
+---------
+
+The lane core is 2877 sites by 209 rows, 1380.96 x 790.02 um, with the
+margins of section 2.1, so the lane abstract measures 1390.56 x 797.58 um
+(1,109,083 um2). The table below gives the memories in R0, in the order of
+their lags.
+
+================================= ====== ============= ================= =========
+Instance                          Lags   Orientation   Origin (um)       Pin edge
+================================= ====== ============= ================= =========
+``g_memory[0].u_sram.u_macro``    0-3    R0            (4.80, 570.78)    south
+``g_memory[1].u_sram.u_macro``    4-7    R0            (699.84, 570.78)  south
+``g_memory[2].u_sram.u_macro``    8-11   MX            (699.84, 3.78)    north
+================================= ====== ============= ================= =========
+
+The two north memories face the band from above and the south memory from
+below. The gap of 9.55 um between the north pair gets no cells. The
+southwest corner, 695.04 um wide, holds logic. The band between the memory
+rows is 347.23 um tall (223.55 to 570.78 um), and the 91 lane pins, scan
+pins included, lie on its west edge on Metal3 at a pitch of 3.36 um, so they
+span 302.4 um from the input stream at the top to the track stream at the
+bottom. The add-compare-select
+registers of lags 0 to 7 stay under the north row and those of lags 8 to 11
+over the south memory, each group beside the memory that stores its lags,
+so the cells run as an L along the band. The lane's placed utilization is
+53.79% with spare cells (run 01 of the release 3.0 records).
+
+10.4 Top
+--------
+
+The top's outline follows from the lane abstract by the rules of section 2,
+with the same channels. The die is 3589.92 x 1672.86 um (6,005,434 um2,
+2.15:1), 13% smaller than the 13-lag block. The column runs from 1429.92 to
+2160.00 um across, and the middle channel is 39.90 um. The table below gives
+the placements.
+
+=========== ======= ============= ====================== ==============
+Instance    Corner  Orientation   Origin (um)            Pin edge
+=========== ======= ============= ====================== ==============
+``u_lane0`` NW      MY            (19.68, 856.38)        east
+``u_lane1`` NE      R0            (2179.68, 856.38)      west
+``u_lane2`` SW      R180          (19.68, 18.90)         east
+``u_lane3`` SE      MX            (2179.68, 18.90)       west
+=========== ======= ============= ====================== ==============
+
+Every lane clock pin lies 384.72 um across and 408.87 um upright from the die
+centre (1794.96, 836.43 um), so each branch from the root has the same
+Manhattan length of 793.59 um, 43 um less than at 13 lags. The reorder
+memories sit at (1452.00, 1433.88) in R0 and at (1452.00, 18.90) in MX, both
+pin edges facing the middle of the column.
+
+10.5 Power grid
+---------------
+
+Both levels keep the grids of section 6 with the same widths and pitches.
+The lane's Metal5 straps cross each of its three memories at a pitch of
+20.16 um and join its TopMetal1 straps, and the top's TopMetal2 pairs join
+the lanes' TopMetal1 pins. The 3% limit is shared out as before, 1.5% in the
+lane and 1.5% at the top.
+
+10.6 Clock tree
+---------------
+
+The tree keeps the structure of section 7: a trunk from the southwest pin
+along the south edge channel to a root at the centre of the column, four
+matched branches to the lane clock pins, and the column's own tree from the
+same root. The lane tree drives 2,653 flops and six memory clock pins. The
+branches are 43 um shorter than at 13 lags, and the lanes' clock pins are
+reached at 1.156 to 1.312 ns at slow and 0.501 to 0.582 ns at fast (run 02
+of the release 3.0 records), against release 2.0's 1.194 to 1.346 ns and
+0.522 to 0.607 ns. Insertion is 2.89 ns and skew 0.23 ns at slow over 14,502
+sinks with the 28 memory clock pins. The
+lane is delivered with its clock published as earliest and latest arrival at
+its pins, taken from the routed layouts of both levels at all four
+placements by ``make clock-windows`` in the derivative's build, as for the
+125 MHz grade (Kiewa-DPT lane port budgets, section 5.3). Insertion must stay
+under 5.1 ns and skew across the core domain under 0.7 ns with all 28 memory
+clock pins.
+
+10.7 Port budgets
+-----------------
+
+The lane keeps the budgets of the 125 MHz grade (Kiewa-DPT lane port
+budgets, section 5.2), 3.00 ns outside for inputs and outputs in functional
+mode, with -0.15 ns and -0.30 ns for hold. Their derivation holds at the new
+distances. Each lane pin still faces the column across a side channel of
+19.68 um, and its column register lies in a bank within the pin band, so
+the wire share of up to 500 um stands. The unshared tree that gives the
+0.26 ns of derate is at most the lane's own insertion plus its branch, and
+both are shorter than at 13 lags. The published windows and the flat runs
+of both levels judge the budgets at all four placements.
+
+10.8 Spare cells
+----------------
+
+Spare clusters are counted as in release 2.1 (section 8.1), 1.6% of the
+synthesized cell area of each level, spread on a square grid. The table
+below gives the plan of the derivative's first placement and the bound on
+the Manhattan distance from any standard cell to the nearest cluster, which
+is 1.2 grid pitches plus half a cluster.
+
+============ ======== ========== ========= ==========================
+Level        Clusters Grid pitch Bound     Cell area counted
+============ ======== ========== ========= ==========================
+``dpt_lane`` 32       154.2 um   215 um    321,289 um2
+Top          42       168.4 um   232 um    398,707 um2, lanes aside
+============ ======== ========== ========= ==========================
+
+10.9 Frozen outline
+-------------------
+
+The derivative's RTL was frozen after its first full pass (Kiewa-DPT
+specification, section 6.10). The table below gives the outline that it
+fixes, from the layouts of run 02 of the release 3.0 records (commit
+3660d5b), which later runs leave unchanged.
+
+=============================================== ==========================
+Figure                                          Value
+=============================================== ==========================
+Lane outline                                    1390.56 x 797.58 um
+Lane area                                       1,109,083 um2
+Die                                             3589.92 x 1672.86 um
+Die area                                        6,005,434 um2
+Aspect                                          2.15:1
+Widest plain channel                            39.90 um
+Lane utilization with spare cells               53.79%
+Lane utilization without spare cells            52.67%
+=============================================== ==========================
+
+The outline joins the limits as die-area goals when closure of the
+derivative begins.

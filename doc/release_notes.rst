@@ -26,6 +26,8 @@ Release Core clock Commit  Release run                       Change
 2.1     125 MHz    fa00d15 run 03 of the release 2.1 records backtrack read gating and spare cells
 2.2     125 MHz    b476fdc run 03 of the release 2.2 records framing-error clear, as a metal-only ECO on
                                                              release 2.1's spare cells
+3.0     125 MHz    3660d5b run 02 of the release 3.0 records 12-lag derivative, first pass to RTL freeze,
+                                                             not yet a release
 ======= ========== ======= ================================= ==============================================
 
 2 Release 1.0
@@ -495,3 +497,42 @@ The items below are open. None of them fails a check of the sign-off command.
   checked only by its outline and pins, the top's timing models carry
   measured margins that hold at the hand-off's drivers and loads, and the
   typical corner is left out of the clock windows and the path classes.
+
+11 Release 3.0, the 12-lag derivative
+=====================================
+
+Release 3.0 is a lower-cost derivative with 12 lags, three memories a lane
+and 14 in the block, with release 2.2's function, clock grade and interface
+and the clear built from RTL (Kiewa-DPT specification, section 6). It is
+built in its own tree, ``build/r3p0/tree``, from release 2.2's sources with
+``eco/r3p0-lags.patch``, ``eco/r3p0-bench.patch`` and the floorplan settings
+of ``r3p0/``, by ``make signoff-3p0``, which ``make signoff`` runs after
+release 2.0. Its lane is laid out afresh (Kiewa-DPT floorplan and clocking,
+section 10), and the die is 3589.92 x 1672.86 um (2.15:1).
+
+Its first full pass reached SIGNOFF PASS on ``dpt_lane_3p0`` and
+``kiewa_dpt_3p0`` with every own check passing (run 02 of the release 3.0
+records). The RTL is frozen (specification, section 6.10), and the outline
+is not yet a goal of the limits. The derivative is not a release: closure to
+its release bars, its hand-off and its release run follow. The table below
+gives its main figures (run 02).
+
+=================================== ==================
+Figure                              Release 3.0
+=================================== ==================
+Setup slack, lane and top (ns)      +0.417, +0.320
+Hold slack, lane and top (ns)       +0.102, +0.118
+Flat setup and hold (ns)            +0.049, +0.084
+Insertion and skew, slow (ns)       2.89, 0.23
+Workload power, lane and block (mW) 39.97, 208.92
+Clear latency, worst seen (ns)      420 (run 03)
+Lane utilization                    53.79%
+=================================== ==================
+
+Open items of the derivative: the aspect of 2.15:1 against about 2:1
+(floorplan, section 10.2), the top's spare distance of 256 um against the
+plan's 232 um, metal fill and density, the release bars and the typical
+corner in the own reports, which were not run, and the testbench weaknesses
+of Kiewa-DPT verification, section 9.3. Release 2.2's records gained record
+04, which names the two cells that its frozen figures count as added (spare
+tie-highs that got their first net) and the cause of the four rewired nets.

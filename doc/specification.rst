@@ -816,3 +816,229 @@ The 85 um gap between the two macros of a row carries no cells, because cells
 there crowded its mouth in global routing. The channels keep their planned
 widths (40 um between north and south lanes, 20 um at the die edge and beside
 the column), and no channel is wider than 40 um.
+
+6 Release 3.0, the 12-lag derivative
+====================================
+
+Release 3.0 is a lower-cost derivative of release 2.2 with ``LAGS`` set to
+12, the low end of the accepted range, so each lane holds three macros
+instead of four. The function, the 125 MHz grade (8.00 ns) and the interface
+are those of release 2.2. They include the edge-lag fit of release 1.1
+(section 2.5), the read gating of release 2.1 (section 3.7) and the
+framing-error clear of release 2.2 (section 2.11), which the derivative
+builds from its RTL rather than as an ECO. The derivative's RTL differs from
+release 2.2's only in the value of ``LAGS`` in ``dpt_pkg``. Its outline,
+macro placement, power grid and clock tree are given in Kiewa-DPT floorplan
+and clocking.
+
+6.1 Quantities set by the lag count
+-----------------------------------
+
+The table below compares the quantities that depend on ``LAGS`` with those of
+release 2.2. The sample, SAD, cost and path metric widths, ``LAG_BITS`` and
+the line length do not change.
+
+=================================== ============== ==============
+Quantity                            Release 2.2    Release 3.0
+=================================== ============== ==============
+``LAGS``                            13             12
+Track lag ``t(s)``                  0 to 12        0 to 11
+``LAG_BITS``                        4              4
+Lane macros (``MACROS``)            4              3
+Macros in the block                 18             14
+Macro clock pins in the block       36             28
+Lane memory word                    128 bits       96 bits
+Word bits written as zero           24             0
+Metric spread bound at P = 255      3,816          3,498
+Displacement ``d(s)``               0 to 3,072     0 to 2,816
+Last beat with a used post sample   538            537
+=================================== ============== ==============
+
+Path metrics stay 14 bits wide. The spread bound ``(LAGS-1)(P+63)`` of
+section 2.3 is 11 x 318 = 3,498 at the largest penalty, which is below 2^13.
+The modulo order therefore still equals the true order. The track lag keeps
+its 4-bit field, and codes 12 to 15 do not occur. Displacement keeps the
+format of section 2.6 (signed 16-bit, eight fractional bits) and spans 0 to
+11 samples (0x0000 to 0x0B00). The strain bound of section 2.7 still holds,
+since displacement spans less.
+
+Sample 511 at lag 11 reads ``post[537]``, so beats 538 to 543 carry no sample
+that any output uses. The line stays 544 beats long, and a line is still
+complete at beat 541 (section 2.9).
+
+6.2 Edge lags
+-------------
+
+The track start and the backtrack follow section 2.4 with ``LAGS`` = 12, and
+lag 11 is the upper edge lag. Its add-compare-select cell has no ``up``
+candidate, and its pointer holds only the ``down`` bit. The table below gives
+the costs that the lane reports at each track lag and the fit rule that the
+top applies to them.
+
+=========== ==================== ==================== ====================================================
+Track lag   ``trk_cost_prev``    ``trk_cost_next``    Fit (section 2.5)
+=========== ==================== ==================== ====================================================
+0           ``C(s,2)``           ``C(s,1)``           edge rule, ``e1 = C(s,1)``, ``e2 = C(s,2)``, ``+m``
+1 to 10     ``C(s,t-1)``         ``C(s,t+1)``         parabola through the three costs
+11          ``C(s,10)``          ``C(s,9)``           edge rule, ``e1 = C(s,10)``, ``e2 = C(s,9)``, ``-m``
+=========== ==================== ==================== ====================================================
+
+A sample tracked at lag 0 therefore carries a displacement from 0 to 128, and
+one tracked at lag 11 a displacement from 2,688 to 2,816. The subsample fit
+takes its upper edge lag from ``LAGS - 1`` and needs no other change.
+
+6.3 Lane memory
+---------------
+
+Each lane holds three ``dpt_sram_512x32`` wrappers (``g_memory[0]`` to
+``g_memory[2]``), unchanged from section 3.1. Macro ``m`` holds lags ``4m`` to
+``4m+3`` in the packing of section 3.2. Every field of every word carries a
+lag, and none is written as zero. The write data of the add-compare-select
+array, the read data and the capture register next to the macro pins
+(``u_backtrack.word``) are 96 bits wide. The backtrack loop keeps its
+16-to-1 pointer selector, in which fields 12 to 15 are tied to zero. The lag
+register never selects them, because the track start picks a lag from 0 to 11
+and lag 11 cannot step up. The address schedule and the write interlock of
+section 3.2 do not depend on the macro count, and the three macros share
+every address.
+
+6.4 Read gating
+---------------
+
+The read window of section 3.7 is decoded for each macro from the lags that
+it holds and follows the lag count without change. The table below gives
+the result for ``LAGS`` = 12.
+
+======= =========== =========================
+Macro   Lags held   Read when ``window_lag``
+======= =========== =========================
+0       0 to 3      0 to 5
+1       4 to 7      2 to 9
+2       8 to 11     6 to 11
+======= =========== =========================
+
+The decode of macro 2 also accepts ``window_lag`` 12 and 13, which do not
+occur. A step reads one macro at ``window_lag`` 0, 1, 10 and 11 and two
+macros at 2 to 9. No step reads all three. The read-gating proof of section
+3.7, run on the derivative's sources, holds unbounded, and the copy whose
+window is one lag narrower on each side is refuted.
+
+6.5 Line timing
+---------------
+
+Latency and rate do not depend on the lag count, for the reasons below.
+
+- The windows and the sample timing are sized by ``LAG_BITS``, not by
+  ``LAGS``. The windows hold 32 taps, and the lane computes sample ``s`` when
+  beat ``s+30`` arrives (section 3.2), so the forward pass takes the same
+  cycles at any lag count.
+- The add-compare-select array has one cell a lag and updates every lag of a
+  sample in one cycle.
+- The track start is a tree over 16 leaves with the same register stages, in
+  which lags 12 to 15 are marked absent.
+- The backtrack makes 512 steps, one a cycle, and each step reads one address
+  from all lane macros at once.
+- The fit, reorder, strain and output stages do not see the lag count.
+
+The latency budget of section 3.6 and the rate of 4 x 512 / 544 samples a
+cycle therefore hold. The twelve testbench runs pass on the derivative's RTL
+at 8.00 ns, and its workload run measures a latency of 551 cycles and 3.765
+samples a cycle, the same as at 13 lags. The runs on the synthesized and
+routed netlists have not yet been made at 12 lags.
+
+6.6 Scan chains
+---------------
+
+The lane keeps its 8 chains, and the block its 40 scan port pairs
+(section 4.4). The derivative's synthesized lane holds 2,653 flops, so a lane
+chain holds 331 or 332 flops against 500 allowed (349 or 350 at 13 lags). The
+first placement of the derivative's lane stitched five chains of 332 flops
+and three of 331. The top's registers do not depend on the lag count. The
+top holds 3,862 core-domain and 108 ring-domain flops beside its spare
+flops. The derivative's top stitched port 32 with 496 core flops, ports 33
+to 38 with 497 each, and port 39 with the 108 ring-domain flops followed by
+the 384 core flops left, 492 in all (``check-scan`` of run 01 of the release
+3.0 records, which shifted all 48 chains).
+
+6.7 Size
+--------
+
+At 12 lags the lane's first synthesis (8.00 ns, slow corner) holds 17,343
+cells. That is 8.4% over the 16,000 planned for a partition, against 15.3%
+for release 2.1's lane at 13 lags. The table below gives the synthesized
+sizes. Cells count each macro and each lane box as one cell, and area
+includes the macros.
+
+================================= ========= ========== ============ =======
+Synthesis                         Cells     Registers  Area (um2)   Macros
+================================= ========= ========== ============ =======
+Lane, 12 lags, release 3.0        17,343    2,653      729,796      3
+Lane, 13 lags, release 2.1        18,448    2,798      897,460      4
+Lane, 12 lags, lag-count record   17,371    2,653      729,607      3
+Top, lanes as black boxes         17,548    3,970      633,499      2
+================================= ========= ========== ============ =======
+
+The lag-count record of the synthesis runs synthesized the RTL of commit
+a6751ec at 8.70 ns, before the edge-lag fit, the read gating and the clear.
+The top's synthesis with the lane's timing view, which the layout reads,
+holds 17,721 cells. With four lanes the block thus holds about 87,100 cells
+and 14 macros.
+The lane's worst slack at synthesis is -0.90 ns (-0.65 ns for release 2.1's
+lane), in the add-compare-select metric loop. Synthesis times with ideal
+clocks and with wire loads from fan-out, before any repair, and this slack
+is an early figure. The placed lane met 8.00 ns with ideal clocks by
+0.325 ns (run 01 of the release 3.0 records), and sign-off by 0.417 ns, on
+the memory read into ``u_backtrack.word`` (run 02), so the loop needs no
+change to the RTL.
+
+6.8 Ports and registers
+-----------------------
+
+The ports and the register map of release 3.0 are those of release 2.2
+(interface sections 3.2 and 5). The checks below confirm it.
+
+- The derivative's RTL was compared file by file with release 2.2's patched
+  RTL, and only ``LAGS`` differs.
+- The port names and widths of the derivative's synthesized lane (19 ports,
+  91 bits) and top (20 ports, 358 bits) equal those of release 2.1's lane and
+  release 2.2's top.
+- The ring node, which holds the register map and its reset values, is the
+  same file as in release 2.2.
+
+No register reports the lag count. Software must take it from the release.
+
+6.9 Clear latency
+-----------------
+
+The clear's path and its bound (section 2.11) do not depend on the lag
+count. At 8.00 ns the bound of 21 ring-clock plus 21 core-clock periods is
+588 ns, and it holds, but its worst case cannot occur. Each core-side step
+of the table starts on a ring edge, and the ring side acts only on a later
+ring edge, so a round trip through both synchronizers ends within whole ring
+periods rather than a ring period plus four core periods. Counted that way,
+with every synchronizer resolving late, the steps take 1, 5, 5, 6, 5 and 5
+ring periods: the write, the configuration round trip that is under way,
+the return to idle with the clear's file, the load, the clear and the
+resend's request, the resend's acknowledge, and the status copy. That is 27
+ring periods, 540 ns, for any core period from 8.00 ns to just under 10 ns,
+so at 8.70 ns as well. With every synchronizer resolving at its first edge
+the same case takes 21 ring periods, 420 ns.
+
+The testbench produces that case at 8.00 ns in ``clear_latency`` and in the
+``framing`` run: a train of configuration writes keeps a transfer under way
+at the edge that writes STATUS, and STATUS bit 0 first reads 0 at 420 ns
+(run 03 of the release 3.0 records). Simulation never resolves a
+synchronizer late, so 540 ns is a derived figure and was not produced. The
+sign-off goal stays at release 2.2's 588 ns, which holds with 48 ns to
+spare, and release 2.2's bound is correct for the same reason.
+
+6.10 RTL freeze
+---------------
+
+The first full pass of the derivative (runs 01 to 03 of the release 3.0
+records) met timing at both levels and in flat timing, passed every
+testbench run at 12 lags and called for no change to the RTL. The
+derivative's RTL is frozen as release 2.2's RTL with ``LAGS`` set to 12
+(``eco/r3p0-lags.patch`` on release 2.2's sources), from commit 3660d5b. A
+later change needs a reason from a report, a review or a failing test. The
+frozen outline is given in Kiewa-DPT floorplan and clocking, section 10.9.

@@ -646,3 +646,75 @@ section 1.4 describes for release 1.0.
 - Sign-off's random runs and ``make bench-random`` cannot draw the
   synchronizer resolving late, so the either-way edges rest on the
   specification's count.
+
+9 Release 3.0, the 12-lag derivative
+====================================
+
+9.1 Testbench at 12 lags
+------------------------
+
+The derivative's testbench is release 2.2's with ``eco/r3p0-bench.patch``,
+applied in the derivative's tree. Every run already passed at 12 lags before
+the patch, but two tracks of the ``edges`` run left the lag range, so they
+checked less. The patch changes the following.
+
+- The held track of the penalty-255 line ramps from ``LAGS-1`` to 0 and the
+  free-track sine runs from lag 1 to ``LAGS-2``, in place of 15 to 0 and 1
+  to 14. At 16 lags both are as before.
+- The model's edge self-test covers every lag count from 12 to 16, with
+  three cases at 12 lags, in place of 13 and 16 alone.
+- A directed clear-latency case runs in ``status_clear`` (so in ``framing``)
+  and alone as ``+test=clear_latency``. A train of zero to nine configuration
+  writes precedes the clear, so that a transfer is under way at the edge
+  that writes STATUS, swept over the ring-to-core phases, and each trial
+  reads STATUS one ring edge past the latest read of 1 so far.
+
+The table below gives the runs on the RTL at 12 lags in Verilator, at
+8.00 ns, the period that sign-off gives.
+
+================================ ======= ==================================================
+Run                              Verdict Figures
+================================ ======= ==================================================
+``workload``                     pass    3.765 samples a cycle, latency 551 cycles
+``edges``                        pass    ramp error 0.295 samples, strain deviation 85/4096
+``framing``, ``status_clear``    pass    clear latency 420 ns (300 ns before the patch)
+``clear_latency``                pass    420 ns
+``clear_race``, ``clear_reset``  pass
+``reset_core``, ``reset_ring``   pass
+``reset_sweep``, three transfers pass
+``stalls``, ``config``, ``tail`` pass
+``ring``                         pass
+================================ ======= ==================================================
+
+The same runs pass in the four-state simulator. On the derivative's
+synthesized and routed netlists, release 2.2's gate-level list with
+``clear_latency`` passes 14 of 14, with 420 ns at 8.00 ns. From random start
+states 56 of 60 runs pass, and the four misses are seed 14 before the first
+edge in lane 3 at line 0, as for release 2.2 (section 8.3), the same on the
+unpatched tree. These runs were made in a copy of the derivative's tree and
+are not make targets of their own. The worst latency and why 588 ns cannot
+be reached are in Kiewa-DPT specification, section 6.9.
+
+9.2 Sign-off, coverage and mutants
+----------------------------------
+
+Sign-off's bench, gate-level, coverage and mutant checks passed on both
+levels with the patched testbench (run 03 of the release 3.0 records), as
+they did with release 2.2's (run 02). The mutant runs keep survivors of
+release 2.0's logic only, with the reasons of section 2.
+
+9.3 Weaknesses
+--------------
+
+- The clamp at lag 11 in ``edges`` now occurs in 3 samples in place of 31.
+- The random workload lines still draw delays up to 15 samples, so part of
+  every speckle line sits at lag 11. The model still checks it bit for bit.
+- The reads of the three memories are checked only through the output
+  lines.
+- ``make bench`` runs at 8.70 ns, while sign-off runs the derivative at
+  8.00 ns. Both were run.
+- The late resolution of a synchronizer is never simulated, so the
+  derived worst clear latency of 540 ns was not produced.
+- The read-gating proof at 12 lags was run in a copy and is not a make
+  target. The model's power read profile (``tests/power``) still assumes 13
+  lags and four memories.

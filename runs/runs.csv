@@ -53,3 +53,7 @@ kiewa_dpt,r2p2/01-eco-trials-first-route,ad55856,eco,0.066,0.000,-0.392,,0,45508
 kiewa_dpt,r2p2/01-eco-trials-signoff,ad55856,signoff,0.310,0.000,0.110,,0,455081
 kiewa_dpt,r2p2/02-eco-signoff,4aacd7a,signoff,0.319,0.000,0.078,,0,455081
 kiewa_dpt,r2p2/03-release-2.2,b476fdc,signoff,0.319,0.000,0.078,,0,455081
+dpt_lane,r3p0/01-first-pass,19711a7,signoff,0.417,0.000,0.102,,0,357865
+kiewa_dpt,r3p0/01-first-pass,19711a7,signoff,0.335,0.000,0.079,,0,453760
+dpt_lane,r3p0/02-signoff,3660d5b,signoff,0.417,0.000,0.102,,0,357865
+kiewa_dpt,r3p0/02-signoff,3660d5b,signoff,0.320,0.000,0.118,,0,454273
