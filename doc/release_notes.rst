@@ -532,7 +532,10 @@ Lane utilization                    53.79%
 Open items of the derivative: the aspect of 2.15:1 against about 2:1
 (floorplan, section 10.2), the top's spare distance of 256 um against the
 plan's 232 um, metal fill and density, the release bars and the typical
-corner in the own reports, which were not run, and the testbench weaknesses
-of Kiewa-DPT verification, section 9.3. Release 2.2's records gained record
+corner in the own reports, which were not run, two lane mutants of run 03's
+draw that survive without a better test (Kiewa-DPT verification, section
+9.2), and the testbench weaknesses of section 9.3 of that document. Run 03
+signed off both levels again with the derivative's testbench patch, with the
+same timing, power and area figures. Release 2.2's records gained record
 04, which names the two cells that its frozen figures count as added (spare
 tie-highs that got their first net) and the cause of the four rewired nets.

@@ -700,8 +700,14 @@ be reached are in Kiewa-DPT specification, section 6.9.
 
 Sign-off's bench, gate-level, coverage and mutant checks passed on both
 levels with the patched testbench (run 03 of the release 3.0 records), as
-they did with release 2.2's (run 02). The mutant runs keep survivors of
-release 2.0's logic only, with the reasons of section 2.
+they did with release 2.2's (run 02). The top's mutant run kept the two
+status resend survivors of section 2. The lane's run kept ``'!armed' stuck
+at 1`` of section 5.3 and two control mutants that no earlier draw had
+drawn, ``u_sad.sum_sample_first`` stuck at 1 and ``u_acs.prep_first`` stuck
+at 0 in the stay choice of lag 1. The second changes only the pointer stored
+for sample 0, which the backtrack never follows, but that rests on reasoning
+alone. The first is not explained. Neither has a better test yet, and both
+are open.
 
 9.3 Weaknesses
 --------------

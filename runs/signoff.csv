@@ -45,6 +45,23 @@ dpt_lane_2p1,setup_slack_ns,0.202721
 dpt_lane_2p1,synth_cells,18444
 dpt_lane_2p1,timed_endpoints,11742
 dpt_lane_2p1,wire_length_um,1.34899e+06
+dpt_lane_3p0,bench_clear_latency_ns,420
+dpt_lane_3p0,bench_latency_cycles,551
+dpt_lane_3p0,bench_ramp_error_samples,0.295
+dpt_lane_3p0,bench_ramp_strain_deviation,85
+dpt_lane_3p0,bench_samples_per_cycle,3.765
+dpt_lane_3p0,cell_area_um2,357865
+dpt_lane_3p0,core_area_um2,767344
+dpt_lane_3p0,die_area_um2,1.10908e+06
+dpt_lane_3p0,excepted_endpoints,0
+dpt_lane_3p0,exceptions,4
+dpt_lane_3p0,hold_slack_ns,0.102427
+dpt_lane_3p0,period_ns,8
+dpt_lane_3p0,power_mw,39.9695
+dpt_lane_3p0,setup_slack_ns,0.416645
+dpt_lane_3p0,synth_cells,17340
+dpt_lane_3p0,timed_endpoints,11102
+dpt_lane_3p0,wire_length_um,1.25724e+06
 dpt_lane_eco,bench_latency_cycles,551
 dpt_lane_eco,bench_ramp_error_samples,0.295
 dpt_lane_eco,bench_ramp_strain_deviation,85
@@ -128,6 +145,24 @@ kiewa_dpt_2p2,setup_slack_ns,0.318519
 kiewa_dpt_2p2,synth_cells,17536
 kiewa_dpt_2p2,timed_endpoints,17338
 kiewa_dpt_2p2,wire_length_um,1.81366e+06
+kiewa_dpt_3p0,bench_clear_latency_ns,420
+kiewa_dpt_3p0,bench_latency_cycles,551
+kiewa_dpt_3p0,bench_ramp_error_samples,0.295
+kiewa_dpt_3p0,bench_ramp_strain_deviation,85
+kiewa_dpt_3p0,bench_samples_per_cycle,3.765
+kiewa_dpt_3p0,cell_area_um2,454273
+kiewa_dpt_3p0,core_area_um2,1.24523e+06
+kiewa_dpt_3p0,die_area_um2,6.00543e+06
+kiewa_dpt_3p0,excepted_endpoints,576
+kiewa_dpt_3p0,exceptions,12
+kiewa_dpt_3p0,hold_slack_ns,0.117966
+kiewa_dpt_3p0,max_delays_ns,8
+kiewa_dpt_3p0,period_ns,8
+kiewa_dpt_3p0,power_mw,208.915
+kiewa_dpt_3p0,setup_slack_ns,0.319614
+kiewa_dpt_3p0,synth_cells,17715
+kiewa_dpt_3p0,timed_endpoints,17337
+kiewa_dpt_3p0,wire_length_um,1.66299e+06
 kiewa_dpt_eco,bench_latency_cycles,551
 kiewa_dpt_eco,bench_ramp_error_samples,0.295
 kiewa_dpt_eco,bench_ramp_strain_deviation,85

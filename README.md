@@ -30,6 +30,15 @@ gave SIGNOFF PASS on all nine configurations with every DEF check, own
 check, hand-off check and report passing, release 2.2's final DEF byte for
 byte run 02's, and the release bars passed on `kiewa_dpt_2p2`. Metal fill and the density rules have not been run.
 
+**Release 3.0, a 12-lag derivative with three memories a lane and 14 in
+the block, is at its first pass and is not signed off as a release.** Its
+RTL is frozen, and its first full pass gave SIGNOFF PASS on `dpt_lane_3p0`
+and `kiewa_dpt_3p0` with every own check passing (run 02 of the
+[release 3.0 records](runs/r3p0/), commit 3660d5b), in a die of
+3589.92 x 1672.86 um (2.15:1). Its outline is not yet a goal of the limits,
+and its release bars, hand-off and release run are still to come (release
+notes, section 11).
+
 ## Targets
 
 The table gives each target of the requirements against the measured results
@@ -74,11 +83,12 @@ release notes (section 8) list every stage target.
 |---|---|
 | `make bench` | all testbench runs in Verilator, with the lane clock-gate check |
 | `make ci` | the CI steps below |
-| `make signoff` | every release: `signoff-release`, `signoff-eco`, `release-1.1-check`, `signoff-125`, `release-2.0-check`, and beside them `signoff-2p1` followed by `signoff-2p2` |
+| `make signoff` | every release: `signoff-release`, `signoff-eco`, `release-1.1-check`, `signoff-125`, `release-2.0-check` and `signoff-3p0`, and beside them `signoff-2p1` followed by `signoff-2p2` |
 | `make signoff-release`, `make signoff-eco`, `make signoff-125`, `make signoff-2p1`, `make signoff-2p2` | one release alone (1.0, 1.1, 2.0, 2.1 or 2.2; 2.2 needs 2.1's final layouts) |
 | `make r2p2-top`, `make r2p2-pictures` | release 2.2's spare-cell ECO on release 2.1's final top, and its pictures |
 | `make bench-netlist-2p2`, `make bench-random-2p2` | release 2.2's gate-level runs and its reset runs from random start states |
 | `make release-bars-125`, `make release-bars-2p1`, `make release-bars-2p2` | `signoff run --release` on the configurations of release 2.0, 2.1 or 2.2 |
+| `make signoff-3p0`, `make r3p0-pictures` | the 12-lag derivative of release 3.0 from its tree, both levels, the own checks and reports, and its pictures |
 
 ## Tools
 
@@ -92,23 +102,19 @@ needs Verilator, OpenROAD, KLayout, Python 3 and the IHP SG13G2 PDK under
 
 ## CI
 
-`make ci` covers the current release in seven steps, which its summary line
-counts. From a fresh clone with an empty home it passed in 10 minutes 23
-seconds on this machine (commit f221375, whose later commits change records
-and documents only).
-
-- the sign-off command on release 2.2's design description, testbench,
-  coverage and mutants, in its patched tree, and its early check on the
-  patched synthesis
-- release 2.1's lane, which release 2.2 keeps: the sign-off command on its
-  design and bench, the lane through placement with its floorplan and scan
-  checks, spare cells included, the placed lane netlist proved equal to its
-  RTL, and the early checks of the lane and of release 2.1's top
-
-The steps of releases 1.0, 1.1 and 2.0 left CI for time. They stay as make
-targets (`ci-function`, `ci-eco-function`, `ci-lane-function`, `ci-lane`,
-`equivalence`, `ci-early-lane`, `ci-early-top`, `ci-grade`), and `make
-signoff` rebuilds and signs off those releases in full.
+`make ci` covers the 12-lag derivative of release 3.0 in six steps, which
+its summary line counts: the sign-off command on its design description,
+testbench, coverage and mutants, its lane through placement with the
+floorplan and scan checks, the placed lane netlist proved equal to its RTL,
+the early checks of its lane and top, and beside them the sign-off
+command's function checks, mutants included, on release 2.2's patched tree.
+The flow steps of releases 2.2 and older left CI for time. They stay as make
+targets (`ci-r2p2`, `ci-r2p1`, `ci-r2p1-lane-function`, `ci-function`,
+`ci-eco-function`, `ci-lane-function`, `ci-lane`, `equivalence`,
+`ci-early-lane`, `ci-early-top`, `ci-grade`), and `make signoff` rebuilds
+and signs off those releases in full. From a fresh clone with an empty home it passed in 13 minutes 8 seconds
+on this machine while a sign-off run shared it (commit 91d9d3c, run 03 of
+the release 3.0 records).
 
 ## Open items
 
@@ -133,3 +139,9 @@ command, and the release notes give every item in section 10.
   write as its anchor and without input stalls, and accepts either result at
   the edges where the specification allows both (Kiewa-DPT verification,
   section 8.4).
+- Release 3.0's die is 2.15:1, since two memories side by side set the
+  lane's width at 54% (floorplan, section 10.2). Its testbench produced a
+  clear latency of 420 ns, and the bound's worst case of 588 ns cannot occur
+  (specification, section 6.9).
+- Two lane mutants of release 3.0's draw survive without a better test
+  (Kiewa-DPT verification, section 9.2).
