@@ -80,6 +80,12 @@ min = 3.7
 figure = "bench_latency_cycles"
 max = 600
 
+# Outline fixed at the derivative's RTL freeze from 54% utilization in the
+# lanes: 3589.92 x 1672.86 um, 2.15:1
+[[goal]]
+figure = "die_area_um2"
+max = 6006000
+
 # Release 2.1's workload power at the typical corner, held as a ceiling
 [[goal]]
 figure = "power_mw"
