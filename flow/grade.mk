@@ -133,26 +133,29 @@ release-2.0-check:
 # Release 2.1 builds in its own tree beside them, since the whole chain in
 # turn would pass four hours, and release 2.2's ECO follows it there once
 # its final DEFs match their checksums. The 12-lag derivative of release 3.0
-# follows release 2.0 in its own tree. Their logs are printed at the end.
+# builds in a third tree from the start, its sign-off runs being the release
+# bars. Each release's final DEFs are held to their checksums, and the logs
+# of the side chains are printed at the end.
 .PHONY: signoff
 signoff:
-	@mkdir -p $(R21_DIR)
+	@mkdir -p $(R21_DIR) $(R30_DIR)
 	@status=0; \
 	( $(MAKE) --no-print-directory signoff-2p1 > $(R21_DIR)/signoff-2p1.log 2>&1; echo $$? > $(R21_DIR)/signoff-2p1.status; \
 	  mkdir -p $(R22_DIR); \
-	  $(MAKE) --no-print-directory signoff-2p2 > $(R22_DIR)/signoff-2p2.log 2>&1; echo $$? > $(R22_DIR)/signoff-2p2.status ) & \
+	  $(MAKE) --no-print-directory signoff-2p2 > $(R22_DIR)/signoff-2p2.log 2>&1 && \
+	  $(MAKE) --no-print-directory release-2.2-check >> $(R22_DIR)/signoff-2p2.log 2>&1; echo $$? > $(R22_DIR)/signoff-2p2.status ) & \
+	( $(MAKE) --no-print-directory signoff-3p0 SIGNOFF_ARGS=--release > $(R30_DIR)/signoff-3p0.log 2>&1 && \
+	  $(MAKE) --no-print-directory release-3.0-check >> $(R30_DIR)/signoff-3p0.log 2>&1; echo $$? > $(R30_DIR)/signoff-3p0.status ) & \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory release-1.1-check || status=1; \
 	$(MAKE) --no-print-directory signoff-125 || status=1; \
 	$(MAKE) --no-print-directory release-2.0-check || status=1; \
-	mkdir -p $(R30_DIR); \
-	$(MAKE) --no-print-directory signoff-3p0 > $(R30_DIR)/signoff-3p0.log 2>&1; echo $$? > $(R30_DIR)/signoff-3p0.status; \
 	wait; \
 	echo "release 2.1:"; tail -20 $(R21_DIR)/signoff-2p1.log; \
 	[ "$$(cat $(R21_DIR)/signoff-2p1.status 2>/dev/null)" = 0 ] || { echo "release 2.1 FAIL"; status=1; }; \
 	echo "release 2.2:"; tail -20 $(R22_DIR)/signoff-2p2.log; \
 	[ "$$(cat $(R22_DIR)/signoff-2p2.status 2>/dev/null)" = 0 ] || { echo "release 2.2 FAIL"; status=1; }; \
-	echo "release 3.0, first pass:"; tail -20 $(R30_DIR)/signoff-3p0.log; \
+	echo "release 3.0:"; tail -20 $(R30_DIR)/signoff-3p0.log; \
 	[ "$$(cat $(R30_DIR)/signoff-3p0.status 2>/dev/null)" = 0 ] || { echo "release 3.0 FAIL"; status=1; }; \
 	exit $$status

@@ -131,6 +131,16 @@ signoff-2p2:
 	$(R22_MAKE) path-classes || status=1; \
 	exit $$status
 
+# The final DEF of run 02 of the release 2.2 records. A rebuild of release
+# 2.2 must give it byte for byte.
+.PHONY: release-2.2-check
+release-2.2-check:
+	@mkdir -p $(R22_DIR)
+	@sed 's|  build/|  $(BUILD)/|' runs/r2p2/release-2.2-final.sha256 | sha256sum --check --strict - > $(R22_DIR)/release-2.2-check.txt 2>&1; \
+		status=$$?; cat $(R22_DIR)/release-2.2-check.txt; \
+		[ $$status -eq 0 ] && echo "release 2.2 final DEF PASS, equal to run 02" || echo "release 2.2 final DEF FAIL, not that of run 02"; \
+		exit $$status
+
 release-bars-2p2:
 	@$(SIGNOFF) run signoff/kiewa_dpt_2p2.toml $(R22_VARS) -j 8 --release --out $(R22_DIR)/release/kiewa_dpt \
 		> $(R22_DIR)/release_top.log 2>&1; status=$$?; tail -1 $(R22_DIR)/release_top.log; exit $$status

@@ -82,6 +82,35 @@ signoff-3p0:
 	$(R30_MAKE) ci-lane || status=1; \
 	exit $$status
 
+# The release bars on both levels, each in a folder of its own. The top
+# reads the lane's report from the lane's plain run. The release itself runs
+# signoff-3p0 with SIGNOFF_ARGS=--release, whose runs are the bars.
+.PHONY: release-bars-3p0
+release-bars-3p0:
+	@mkdir -p $(R30_DIR)/release
+	@$(SIGNOFF) run signoff/dpt_lane_3p0.toml $(R30_VARS) -j 8 --release --out $(R30_DIR)/release/dpt_lane \
+		> $(R30_DIR)/release_lane.log 2>&1; echo $$? > $(R30_DIR)/release_lane.status & \
+	$(SIGNOFF) run signoff/kiewa_dpt_3p0.toml $(R30_VARS) -j 8 --release --out $(R30_DIR)/release/kiewa_dpt \
+		> $(R30_DIR)/release_top.log 2>&1; echo $$? > $(R30_DIR)/release_top.status & \
+	wait; status=0; \
+	for level in lane top; do tail -1 $(R30_DIR)/release_$$level.log; \
+		[ "$$(cat $(R30_DIR)/release_$$level.status)" = 0 ] || status=1; done; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Final layouts
+# --------------------------------------------------------------------------
+
+# The final DEFs that runs 02 to 04 of the release 3.0 records signed off.
+# A rebuild of release 3.0 must give them byte for byte.
+.PHONY: release-3.0-check
+release-3.0-check:
+	@mkdir -p $(R30_DIR)
+	@sed 's|  build/|  $(BUILD)/|' runs/r3p0/release-3.0-final.sha256 | sha256sum --check --strict - > $(R30_DIR)/release-3.0-check.txt 2>&1; \
+		status=$$?; cat $(R30_DIR)/release-3.0-check.txt; \
+		[ $$status -eq 0 ] && echo "release 3.0 final DEFs PASS, equal to runs 02 to 04" || echo "release 3.0 final DEFs FAIL, not those of runs 02 to 04"; \
+		exit $$status
+
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
