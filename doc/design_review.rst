@@ -256,10 +256,12 @@ K2    The outline choice claimed that 54%, about 2:1 and the       minor     The
       memory width could not all be met, while its own third row             reasons for it (one band for the array, the capture
       (three stacked memories, about 1333 x 830 um) meets 54%                registers and the pins, as in every earlier release) and
       and 2:1.                                                               against the stacked lane, which was not laid out.
-K3    The spare bound of 232 um at the top fails for cells in the  minor     The bound is kept as the plan's and the measured distance    ``check-targets`` of run 02 (top 256 um, lane
-      channels outside the column rows, and the lane's 32                    is reported beside it. The grid runs over the bounding box   155 um)
-      clusters at a 154.2 um pitch exceed the placeable area by              of the rows, so the lane's figure holds. The top's farthest
-      tile count.                                                            cell, an output port buffer, lies 24 um beyond the bound.
+K3    The spare bound of 232 um at the top fails for cells in the  minor     The grid runs over the bounding box of the rows, so the      ``check-targets`` of run 02 (top 256 um, lane
+      channels outside the column rows, and the lane's 32                    lane's figure holds. The top's bound is corrected with its   155 um); floorplan section 10.8
+      clusters at a 154.2 um pitch exceed the placeable area by              derivation (floorplan section 10.8): 232 um in the rows and
+      tile count.                                                            262 um in the strips beside the reorder memories, where no
+                                                                             cluster fits. The farthest cell, lane 3's antenna diode at
+                                                                             ``scan_out[7]``, lies 256 um from its cluster.
 K4    The gap between the north memories was given as 9.87 um and  minor     Corrected to 9.55 um and 695.04 um.                          text only
       the southwest logic corner as 685 um wide; the layout gives
       9.55 um and 695.04 um.

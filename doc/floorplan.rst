@@ -688,17 +688,41 @@ of both levels judge the budgets at all four placements.
 ----------------
 
 Spare clusters are counted as in release 2.1 (section 8.1), 1.6% of the
-synthesized cell area of each level, spread on a square grid. The table
-below gives the plan of the derivative's first placement and the bound on
-the Manhattan distance from any standard cell to the nearest cluster, which
-is 1.2 grid pitches plus half a cluster.
+synthesized cell area of each level, spread on a square grid. The bound on
+the Manhattan distance from a standard cell to the nearest cluster centre is
+1.2 grid pitches plus half a cluster wherever a cluster fits near its grid
+point.
 
-============ ======== ========== ========= ==========================
-Level        Clusters Grid pitch Bound     Cell area counted
-============ ======== ========== ========= ==========================
-``dpt_lane`` 32       154.2 um   215 um    321,289 um2
-Top          42       168.4 um   232 um    398,707 um2, lanes aside
-============ ======== ========== ========= ==========================
+At the top that is not so beside the two reorder memories. Each memory
+leaves a strip of row sites 42.19 um wide between its side and the next
+lane's edge, side channel included, and 219.77 um tall, which is too narrow
+for a cluster of 59.04 um. The grid point that falls in the southeast strip
+therefore gets its cluster in the first row above the south memory (cluster
+0), and the cells of that strip are served from there. Distances are taken
+as the targets script takes them, from a cell's origin to the mean of the
+cluster's cell origins, which for cluster 0 is x = 2144.25 um, y =
+245.70 um. The farthest origin in the strip lies in the die margin's row
+(y = 18.90 um) one site inside the lane's edge (x = 2179.20 um), so the
+bound in the strips beside the south memory is 226.80 um up plus 34.95 um
+across, 262 um. The strips beside the north memory are 3.78 um shorter. The
+table below gives both bounds of the top and the distances measured on the
+layouts of run 02 of the release 3.0 records, by the targets script for the
+whole level and by the same measure split at the strips' edges.
+
+============ ======== ========== =================== ========== ===========================
+Level        Clusters Grid pitch Bound               Measured   Cell area counted
+============ ======== ========== =================== ========== ===========================
+``dpt_lane`` 32       154.2 um   215 um              155 um     321,289 um2
+Top, rows    42       168.4 um   232 um              182 um     398,707 um2, lanes aside
+Top, strips                      262 um              256 um     as above
+============ ======== ========== =================== ========== ===========================
+
+The farthest cell at the top is lane 3's antenna diode at ``scan_out[7]``
+(``u_lane3_diode_scan_out_7__0``), at the foot of the southeast strip. The
+earlier text of this section gave 232 um as the top's only bound and took
+that cell for an output port buffer. A wire of 256 um adds about 44 fF to a
+spare's output (section 8.1), which a spare ``sg13g2_buf_4`` drives within
+the slew limit, so the clusters are left where they are.
 
 10.9 Frozen outline
 -------------------
