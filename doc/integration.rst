@@ -542,3 +542,279 @@ ring-domain paths of the clear. In the ECO stage's own timing at fast, the
 paths into the file-pending flag and the new flops hold +0.064 to +0.186
 ns, those into the two ring flops after their spare gates wired as buffers. The lane
 clock windows of release 2.1 hold unchanged within 1 ps.
+
+19 Release 3.0, the 12-lag derivative
+=====================================
+
+Release 3.0 is a smaller block with the function, ports, register map,
+clocks and modes of release 2.2, built with 12 lags in place of 13
+(Kiewa-DPT specification, section 6). Each lane holds three memories, so
+the block holds 14 memories with 28 memory clock pins. Both levels are laid
+out again in a smaller outline (Kiewa-DPT floorplan and clocking, section
+10), so the chip must take the new abstracts, layouts and views of both
+levels in place of release 2.2's. ``make signoff`` builds the derivative in
+a tree of its own under ``build/r3p0/tree``, and its hand-off is written
+into ``build/r3p0/tree/build/handoff/``. The figures are those of run 02 of
+the release 3.0 records and of the own checks and reports on its layouts,
+which run 03 left unchanged. Release 3.0 is not yet signed off as a
+release, and the open items at the end of this section say what remains.
+
+What differs from release 2.2
+-----------------------------
+
+- The lag count is 12, so a track lag runs from 0 to 11 and a displacement
+  from 0 to 2,816 (0x0000 to 0x0B00) in place of 0 to 3,072, in the same
+  format. A sample tracked at lag 11 carries 2,688 to 2,816. No register
+  reports the lag count, and software must take it from the release
+  (specification, sections 6.1, 6.2 and 6.8).
+- Each lane holds three memories (``g_memory[0]`` to ``g_memory[2]``), and
+  the block holds 14 with the two reorder memories, in place of 18. The
+  clock tree reaches 28 memory clock pins in place of 36.
+- The block measures 3589.92 x 1672.86 um (6,005,434 um2, 2.15:1) in place
+  of 3740.64 x 1846.74 um, and the lane 1390.56 x 797.58 um (1,109,083 um2)
+  in place of 1465.92 x 884.52 um. The outline is frozen (floorplan,
+  section 10.9).
+- The lanes keep their corners and orientations, and the north and east
+  lanes move with the outline (table below).
+- The pins keep their edges, layers and order at both levels, and their
+  positions follow the smaller outline (tables below).
+- The block's supply straps number 33 a net (release 2.2: 35 on VDD and 36
+  on VSS).
+- The insertion delay and the lane's published clock windows are new, from
+  the derivative's layouts (tables below).
+- A lane chain holds 331 or 332 flops in place of 349 or 350, and the
+  column's chains hold 492 to 497.
+- The lane holds 32 spare clusters and the top 42, and none of their gates
+  or flops is in use. In release 2.2 the top used 25 of its 360.
+- Sign-off's workload power at the typical corner is 39.97 mW a lane and
+  208.92 mW for the block (release 2.2: 44.77 and 227.86 mW), against the
+  goals of 46.0 and 235.0 mW.
+- The hand-off also holds the final DEF of each level, the lane's published
+  clock windows and a scan chain list for each level.
+
+What is unchanged
+-----------------
+
+The ports (19 ports of 91 bits at the lane and 20 of 358 bits at the top),
+the beat order, the register map and the ring protocol are release 2.2's.
+A lane accepts a line every 544 cycles, and the workload run at 12 lags
+measures a latency of 551 cycles and 3.765 samples a cycle (specification,
+section 6.5). The core clock is 8.00 ns in functional mode, the ring clock
+20 ns and the shift clock 40 ns from the core pin, with the uncertainty and
+derates of release 2.0. The block's constraints are release 2.2's, so the
+port timing of section 7 with the changes of release 2.0 stands. The resets
+are those of section 8, each at least 40 ns long, in either order or alone.
+The supply pair, the 6 um TopMetal2 straps in pairs on a 50 um pitch and the
+layers of sections 4 and 5 are kept, and every strap of each net must be
+joined, as before.
+
+Placement and pins
+------------------
+
+The table below gives the lane placements in the top's coordinates, from
+the final DEF of run 02.
+
+=========== ======= ============= ==================== ====================
+Instance    Corner  Orientation   Origin (um)          Release 2.2 (um)
+=========== ======= ============= ==================== ====================
+``u_lane0`` NW      MY            (19.68, 856.38)      (19.68, 943.32)
+``u_lane1`` NE      R0            (2179.68, 856.38)    (2255.04, 943.32)
+``u_lane2`` SW      R180          (19.68, 18.90)       (19.68, 18.90)
+``u_lane3`` SE      MX            (2179.68, 18.90)     (2255.04, 18.90)
+=========== ======= ============= ==================== ====================
+
+The top's pin groups are given below from the same DEF. Each group keeps
+the edge, the layers and the order along the edge of release 2.2's final
+DEF.
+
+========================================== ====== ======================== ====================== =================
+Ports                                      Edge   Position (um)            Release 2.2 (um)       Layers
+========================================== ====== ======================== ====================== =================
+``rf_valid``, ``rf_ready``, ``rf_first``,  west   y 822.78 to 850.08       y 909.72 to 937.02     Metal3, Metal5
+``rf_data[127:0]``
+``out_valid``, ``out_ready``,              east   y 822.78 to 850.08       y 909.72 to 937.02     Metal3, Metal5
+``out_first``, ``out_data[127:0]``
+``clk``, ``rst_n``                         south  x 9.12 and 11.04         x 9.12 and 11.04       Metal2
+``ring_clk``, ``ring_rst_n``,              north  x 1428.48 to 1433.28     x 1503.84 to 1508.64   Metal2, Metal4
+``ring_in_*``, ``ring_out_*``
+``scan_en``, ``scan_mode``                 south  x 1421.28                x 1496.64              Metal2, Metal4
+``scan_in``, ``scan_out`` 0-7, 16-23,      south  x 1422.24 to 1440.48     x 1497.60 to 1515.84   Metal2, Metal4
+32-35
+``scan_in``, ``scan_out`` 8-15, 24-31,     south  x 2149.92 to 2168.16     x 2225.28 to 2243.52   Metal2, Metal4
+36-39
+========================================== ====== ======================== ====================== =================
+
+The lane's 91 pins keep the west edge, Metal3, the 3.36 um pitch and the
+order of release 2.1's lane. They span y 247.80 to 550.20 um in the lane's
+own coordinates (291.06 to 593.46 um at 13 lags), with ``clk`` at y 388.92
+um. The lane's supply pins stay on TopMetal1.
+
+Clock
+-----
+
+The clock keeps the structure of section 6. The table below gives the
+block's insertion delay from the edge at ``clk`` to its 14,502 sinks, flops
+and the 28 memory clock pins together, without derates, from the own
+checks on the layouts of run 02. It includes the delay of the assumed
+driver.
+
+======== ============= ============ ========== ==========================
+Corner   Earliest (ns) Latest (ns)  Skew (ns)  Release 2.2, latest, skew
+======== ============= ============ ========== ==========================
+slow     2.662         2.894        0.231      3.04, 0.25
+fast     1.128         1.239        0.111      1.31, 0.15
+======== ============= ============ ========== ==========================
+
+With the 5% derates the arrivals spread from 2.529 to 3.038 ns at slow and
+from 1.072 to 1.301 ns at fast. The limits of 5.1 ns insertion and 0.7 ns
+skew are unchanged.
+
+The lane's clock is published as the earliest and latest arrival at its
+``clk`` pin, over all four placements, from ``make clock-windows`` on the
+layouts of run 02 (commit 3660d5b). The table below gives the windows with
+the 5% derates.
+
+======== ==================== ====================
+Corner   Leading edge (ns)    Trailing edge (ns)
+======== ==================== ====================
+slow     1.156 to 1.312       1.156 to 1.307
+fast     0.501 to 0.576       0.507 to 0.582
+======== ==================== ====================
+
+The budgets hold for every arrival inside these windows. The least margins
+over both corners are 0.485 ns for input setup, 0.140 ns for input hold,
+0.255 ns for output setup and 0.307 ns for output hold (release 2.1's lane:
+1.250, 0.099, 0.145 and 0.296 ns). The arrivals from the ``clk`` pin to the
+lane's registers and memory pins stay in the comment at the head of the
+lane's Liberty views, as before.
+
+Port budgets
+------------
+
+The lane keeps release 2.1's budgets, one set for all four placements,
+which the sign-off configuration of the derivative's lane applies at every
+port. Each input is driven by a ``sg13g2_buf_4`` and each output drives
+10 fF. The table below gives the delays outside the lane.
+
+====== ================ ================ ================ ================
+Mode   Input max (ns)   Input min (ns)   Output max (ns)  Output min (ns)
+====== ================ ================ ================ ================
+func   3.00             -0.15            3.00             -0.30
+shift  16.0             -0.15            16.0             -0.30
+====== ================ ================ ================ ================
+
+The flat runs through the lane pins passed at slow and fast in both modes
+with these budgets held at all four placements (run 02).
+
+Scan and spare cells
+--------------------
+
+The block keeps its 40 scan port pairs and each lane its 8 chains, with
+lane ``k`` on ports ``8k`` to ``8k+7``. The table gives the chains from the
+scan shift check of run 02, which shifted all 48.
+
+========= ======== ================= ===============
+Ports     Chains   Flops each        Level
+========= ======== ================= ===============
+0 to 31   32       331 or 332        lanes
+32        1        496               column
+33 to 38  6        497               column
+39        1        492               ring and column
+========= ======== ================= ===============
+
+Port 39 holds one core flop, then the 108 ring-domain flops and then 383
+core flops. The spare flops, 32 in each lane and 42 at the top, are on no
+chain and have their clock tied low.
+
+Each spare cluster holds the 16 cells of release 2.1. The own checks of
+run 02 give the figures below.
+
+============ ======== ======= =============== ============== ======================
+Level        Clusters Cells   Share of cells  Farthest cell  Gates and flops used
+============ ======== ======= =============== ============== ======================
+``dpt_lane`` 32       512     2.00%           155 um         0 of 320
+Top          42       672     2.06%           256 um         0 of 420
+============ ======== ======= =============== ============== ======================
+
+The farthest cell is given as its Manhattan distance to the nearest
+cluster.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files of section 11 and the spare lists for
+both levels. ``make handoff-publish``, run in the derivative's tree after
+the hand-off, the own checks and the clock windows, adds the files below.
+It stops when any result that it reads is older than a final DEF, and when
+a traced chain is broken or differs in length from the scan shift check.
+
+================================ ==============================================
+File                             Content
+================================ ==============================================
+``LEVEL.def``                    final layout, byte for byte the DEF that runs
+                                 02 and 03 signed off
+``dpt_lane_clock_windows.txt``   earliest and latest arrival (ns) at the
+                                 ``clk`` pin of each lane placement and over
+                                 all four, both edges, slow and fast
+``LEVEL_scan_chains.txt``        each chain with its ports and length, then its
+                                 flops in shift order from ``scan_in``
+``LEVEL_spares.csv``             spare cells by cluster, as in release 2.2
+================================ ==============================================
+
+In the top's chain list a lane flop carries its lane instance
+(``u_lane0/...``). In run 02 the fresh-session check read the 12 sessions
+of both levels within 5 ps of sign-off, and the check of the top models
+passed on 183 port groups in 6 sessions, typical corner included.
+
+Clear latency
+-------------
+
+The framing-error clear works as in release 2.2. Its bound of 21 ring-clock
+plus 21 core-clock periods is 588 ns at 8.00 ns, and the worst case that can
+occur is 27 ring periods (540 ns), a derived figure that simulation does not
+produce. The testbench's worst case, a clear behind a train of
+configuration writes, reads STATUS bit 0 as 0 after 420 ns (run 03 of the
+release 3.0 records, specification section 6.9).
+
+Timing at sign-off
+------------------
+
+The table below gives the main figures beside release 2.2's, whose lane is
+release 2.1's.
+
+====================================== ================ ================
+Figure                                 Release 2.2      Release 3.0
+====================================== ================ ================
+Setup slack, slow, lane and top        +0.203, +0.319   +0.417, +0.320
+Hold slack, slow and fast, lane, top   +0.107, +0.078   +0.102, +0.118
+Flat setup, slow, and hold, fast       +0.051, +0.062   +0.049, +0.084
+Insertion delay, slow and fast         3.04, 1.31       2.89, 1.24
+Skew, slow and fast                    0.25, 0.15       0.23, 0.11
+Hold-buffer share of cell area         1.8%             1.7%
+Least lane window margin               +0.099           +0.140
+Static IR drop, VDD and VSS            0.08%, 0.07%     0.07%, 0.07%
+Lane utilization with spare cells      54.3%            53.79%
+Power, lane and block                  44.77, 227.86 mW 39.97, 208.92 mW
+====================================== ================ ================
+
+The lane's worst setup path is the read of ``g_memory[1]`` into
+``u_backtrack.word[35]`` (+0.417 ns), where release 2.1's lane was bound
+by its SAD (+0.203 ns).
+
+Open items
+----------
+
+The items below are open for release 3.0.
+
+- The release bars (sign-off with ``--release``) and the release run have
+  not been run, so release 3.0 is not signed off as a release.
+- Metal fill and the density rules have not been run, as for every
+  release.
+- The own reports give the clock and the windows at slow and fast only.
+  The typical views are checked in the fresh sessions and the model check.
+- The lane's mutant run of run 03 keeps two control mutants without a
+  better test (``u_sad.sum_sample_first`` stuck at 1 and
+  ``u_acs.prep_first`` stuck at 0 in lag 1), and the first is not
+  explained.
+- Port 39 crosses from the ring domain into the core domain once, and the
+  top's abstract and the model margins are checked as section 14 gives.

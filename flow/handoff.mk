@@ -216,3 +216,35 @@ handoff-spares:
 		--out $(HANDOFF_DIR)/dpt_lane/dpt_lane_spares.csv
 	@python3 flow/handoff/spares.py --def $(HANDOFF_TOP_IN)/final.def --prefix $(HANDOFF_SPARES) \
 		--out $(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt_spares.csv
+
+# --------------------------------------------------------------------------
+# Layouts, lane clock windows and scan chains
+# --------------------------------------------------------------------------
+
+# Run after handoff, the checks and clock-windows, whose results it reads
+# and never rebuilds. A result older than either final DEF belongs to an
+# earlier layout and stops the target. Of the clock windows only the rows at
+# the lane's clk pin are published, because the lane's budgets are stated
+# against them. The rows inside the lane follow from the lane's own layout,
+# which its timing views already carry.
+HANDOFF_SCAN_CHECK ?= $(BUILD)/checks/scan.txt
+HANDOFF_WINDOWS    ?= $(BUILD)/reports/clock_windows.txt
+HANDOFF_FINAL_DEFS  = $(HANDOFF_LANE_IN)/final.def $(HANDOFF_TOP_IN)/final.def
+
+.PHONY: handoff-publish
+handoff-publish:
+	@for file in $(HANDOFF_DIR)/files.txt $(HANDOFF_SCAN_CHECK) $(HANDOFF_WINDOWS) $(HANDOFF_FINAL_DEFS); do \
+		test -s $$file || { echo "handoff-publish: missing $$file"; exit 1; }; done
+	@for file in $(HANDOFF_DIR)/files.txt $(HANDOFF_SCAN_CHECK) $(HANDOFF_WINDOWS); do \
+		for def in $(HANDOFF_FINAL_DEFS); do \
+			[ $$file -nt $$def ] || { echo "handoff-publish: $$file is older than $$def"; exit 1; }; done; done
+	@head -1 $(dir $(HANDOFF_WINDOWS))clock_windows_check.txt | grep -q ' PASS' || \
+		{ echo "handoff-publish: no passing windows check beside $(HANDOFF_WINDOWS)"; exit 1; }
+	cp $(HANDOFF_LANE_IN)/final.def $(HANDOFF_DIR)/dpt_lane/dpt_lane.def
+	cp $(HANDOFF_TOP_IN)/final.def $(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt.def
+	awk 'NR == 1 || $$2 ~ /^(u_lane[0-9]+|all_lanes)\/clk$$/' $(HANDOFF_WINDOWS) \
+		> $(HANDOFF_DIR)/dpt_lane/dpt_lane_clock_windows.txt
+	@python3 flow/handoff/chains.py --lane $(HANDOFF_DIR)/dpt_lane/dpt_lane.v --top $(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt.v \
+		--scan-check $(HANDOFF_SCAN_CHECK) --lane-list $(HANDOFF_DIR)/dpt_lane/dpt_lane_scan_chains.txt \
+		--top-list $(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt_scan_chains.txt
+	@cd $(HANDOFF_DIR) && ls -l dpt_lane kiewa_dpt > files.txt
