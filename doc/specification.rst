@@ -476,9 +476,12 @@ of acceptance.
 
 Each macro word holds four lags of one sample. Macro ``m`` holds lags ``4m`` to
 ``4m+3``, lag ``4m+j`` in bits ``8j+7:8j`` as ``{ptr[1:0], C[5:0]}``. A lag
-that ``LAGS`` leaves out is written as zero. ``LAGS`` from 13 to 16 uses four macros a
-lane and 12 uses three, since a lane uses ``ceil(LAGS/4)``. The block is built
-with ``LAGS`` = 13, so macro 3 holds lag 12 alone.
+that ``LAGS`` leaves out is written as zero. A lane uses ``ceil(LAGS/4)``
+macros, four for ``LAGS`` from 13 to 16 and three for 12. Releases 1.0 to 2.2
+are built with ``LAGS`` = 13, so macro 3 holds lag 12 alone and the other 24
+bits of its word are written as zero. Release 3.0 is built with ``LAGS`` = 12,
+and its three macros hold four lags each with no field written as zero
+(section 6.3).
 
 Line parity alternates the address direction. A line of even parity writes
 sample ``s`` at address ``s``, one of odd parity at address ``511-s``. The
@@ -504,9 +507,11 @@ which the macro does not handle.
 
 The read address of each step is known from the line's parity and a counter,
 so it does not depend on the lag. Read data is captured in the cycle after the
-read in a 128-bit register next to the macro pins. The loop then holds only the
-lag register, a 16-to-1 selector of the 2-bit pointer in that word, and a
-small adder. The output skid buffer lets ``trk_ready`` drive its enables
+read in a register next to the macro pins, 32 bits a macro (128 bits at 13
+lags, 96 at 12). The loop then holds only the lag register, a 16-to-1 selector
+of the 2-bit pointer in that word, and a small adder. The selector is sized by
+``LAG_BITS`` and keeps 16 inputs at 12 lags, where fields 12 to 15 are tied to
+zero (section 6.3). The output skid buffer lets ``trk_ready`` drive its enables
 directly, without a register at the pin.
 
 3.4 Top level
@@ -546,7 +551,8 @@ registers on the output bus keep the path to the east pins inside its budget.
 
 The first synthesis of the lane at 16 lags held about 21,500 cells against the
 16,000 planned. The lag count is set to 13, the nearest count to the planned
-size that keeps four macros a lane and so the 18 macros of the block. The
+size that keeps four macros a lane and so the 18 macros of the block.
+Release 3.0 sets it to 12, with three macros a lane and 14 in the block. The
 table below gives the sizes synthesized at the slow corner from the RTL of
 commit a6751ec.
 
@@ -554,11 +560,13 @@ commit a6751ec.
 Level            Cells      Registers  Note
 ================ ========== ========== ==========================
 Lane, 16 lags    21,485     3,089      first synthesis
-Lane, 13 lags    18,424     2,798      as built
+Lane, 13 lags    18,424     2,798      four macros, as built
+Lane, 12 lags    17,371     2,653      three macros
 Top              16,309     3,698      lanes as black boxes
 ================ ========== ========== ==========================
 
-The lag-count record of the synthesis runs holds the counts at 12 to 16 lags.
+The lag-count record of the synthesis runs also holds the lane at 14 lags.
+Section 6.7 gives the sizes of release 3.0's own synthesis at 12 lags.
 
 3.6 Latency and rate
 --------------------
@@ -608,7 +616,7 @@ holds after that edge:
 selection depends on the capture register, the lag register and
 ``word_valid``, and on no macro output pin. A macro is read when its lags meet
 lags ``window_lag - 2`` to ``window_lag + 2``. The table below gives the result
-for ``LAGS`` = 13.
+for ``LAGS`` = 13, and section 6.4 gives it for 12.
 
 ======= =========== =========================
 Macro   Lags held   Read when ``window_lag``
@@ -712,6 +720,10 @@ Sign-off's power check of release 2.1's routed lane gives 44.77 mW, against
 macros fall from 19.73 to 13.53 mW, 6.19 mW against the 6.5 mW estimated
 above, and the registers from 22.00 to 21.16 mW, since the fields of a macro
 that is not read hold still in the capture register.
+
+The power figures of this section are those of release 2.1 at 13 lags.
+Section 6.4 gives those of release 3.0 at 12 lags, where a step reads one or
+two of three macros.
 
 4 Clocks, resets and modes
 ==========================
@@ -923,6 +935,13 @@ macros at 2 to 9. No step reads all three. The read-gating proof of section
 3.7, run on the derivative's sources, holds unbounded, and the copy whose
 window is one lag narrower on each side is refuted.
 
+No read profile of the workload (section 3.7) has been recorded at 12 lags,
+so the share of steps at each lag and the mean number of macros read a step
+are not known for the derivative. Sign-off's power check of the derivative's
+routed lane gives 39.97 mW on the workload at the typical corner, and
+208.92 mW for the block, against goals of 46.0 and 235.0 mW (run 02 of the
+release 3.0 records).
+
 6.5 Line timing
 ---------------
 
@@ -956,9 +975,10 @@ first placement of the derivative's lane stitched five chains of 332 flops
 and three of 331. The top's registers do not depend on the lag count. The
 top holds 3,862 core-domain and 108 ring-domain flops beside its spare
 flops. The derivative's top stitched port 32 with 496 core flops, ports 33
-to 38 with 497 each, and port 39 with the 108 ring-domain flops followed by
-the 384 core flops left, 492 in all (``check-scan`` of run 01 of the release
-3.0 records, which shifted all 48 chains).
+to 38 with 497 each, and port 39 with one core flop, the 108 ring-domain
+flops and the 383 core flops left, 492 in all (``check-scan`` of run 01 of
+the release 3.0 records, which shifted all 48 chains, and the hand-off's
+chain list of the same layout).
 
 6.7 Size
 --------

@@ -194,6 +194,77 @@ seed 11 from a clocked start passes through reset and on to the end. A copy
 of the reorder buffer that reads the address it writes stops on that check
 in the workload run.
 
+1.5 Clock period of the runs
+----------------------------
+
+The testbench runs the core clock at the period that ``+period_ns`` gives, or
+at 8.70 ns without one, and the ring clock at 20.0 ns. Sign-off adds the
+period of the first clock in the design description to every run of its bench,
+gate-level, coverage and mutant checks. That is 8.70 ns for releases 1.0 and
+1.1 and the grade's 8.00 ns from release 2.0 on. ``make bench`` and the
+random-start and gate-level targets add 8.70 ns after the plusargs of each
+run, in the trees of releases 2.0 to 2.2 as well. The derivative's own targets
+take the period of its design description, 8.00 ns, and the read profile runs
+the workload at 8.00 ns.
+
+Figures counted in core cycles do not depend on the period. The workload gives
+551 cycles of latency and 3.765 samples a cycle at 8.70 ns (section 1.1) and
+at 8.00 ns (section 9.1). The ``edges`` run gives a ramp error of 0.295
+samples and a strain deviation of 85/4096 at both (sections 5.1 and 9.1). The
+clear latency is measured in ns, and its bound of 21 ring plus 21 core periods
+is 588 ns at 8.00 ns and 602.7 ns at 8.70 ns. The ring-to-core clock ratio is
+2.5 at 8.00 ns and 2.30 at 8.70 ns. The two clocks return to the same phase
+every 2 ring periods (5 core periods) at 8.00 ns and every 87 ring periods
+(200 core periods) at 8.70 ns. The clear's race, its timed reads and the
+clear-latency train therefore meet other phases at each period, and the reset
+sweeps take more core steps over the same windows at 8.00 ns. Workload power
+depends on the period as well, because sign-off takes the activity from the
+workload run at its own period.
+
+The table below gives the period of each release's runs.
+
+======= ======================================= =============== ==========================================
+Release Run                                     Period          Figures that depend on the period
+======= ======================================= =============== ==========================================
+1.0     sign-off bench, gate-level, coverage    8.70 ns         workload power
+        and mutants
+1.0     ``make bench``, ``make bench-random``,  8.70 ns         reset sweep steps (section 1.3)
+        ``make bench-netlist``
+1.1     sign-off bench, gate-level, coverage    8.70 ns         workload power
+        and mutants
+1.1     bench script of the ECO copy            8.70 ns         none
+1.1     ``make bench-random``,                  not recorded
+        ``make bench-netlist``
+2.0     sign-off bench, gate-level, coverage    8.00 ns         workload power
+        and mutants
+2.0     ``make bench`` in the grade's tree      8.70 ns         none
+2.0     ``make read-profile-2p1``, ungated      8.00 ns         read power, 12.76 mW a lane
+2.0     ``make bench-random``,                  not run
+        ``make bench-netlist``
+2.1     sign-off bench, gate-level, coverage    8.00 ns         workload power
+        and mutants
+2.1     ``make bench`` in its tree              8.70 ns         none
+2.1     ``make bench-random``,                  8.70 ns         none
+        ``make bench-netlist`` in its tree
+2.1     ``make read-profile-2p1``               8.00 ns         read power, 6.25 mW a lane
+2.2     sign-off bench, gate-level, coverage    8.00 ns         clear latency 300 ns against 588 ns,
+        and mutants                                             workload power
+2.2     ``make bench`` in its tree              8.70 ns         clear latency 280 ns against 602.7 ns
+2.2     ``make bench-netlist-2p2``,             8.70 ns         phases of the clear's runs
+        ``make bench-random-2p2``
+2.2     read profile                            not run
+3.0     sign-off bench, gate-level, coverage    8.00 ns         clear latency 420 ns against 588 ns,
+        and mutants                                             workload power
+3.0     ``make bench-3p0``,                     8.00 ns         clear latency 420 ns, phases of the
+        ``make bench-netlist-3p0``,                             clear's runs
+        ``make bench-random-3p0``
+3.0     ``make read-profile-3p0``               8.00 ns         read power, no run recorded
+======= ======================================= =============== ==========================================
+
+The make files give 8.70 ns for the random-start and gate-level targets of
+release 2.1, while the runs that sections 7.1 and 7.3 record were made at
+8.00 ns. A rerun from the make files therefore does not repeat them exactly.
+
 2 Coverage and mutants
 ======================
 

@@ -34,7 +34,7 @@ Setup slack, slow (ns)              +0.203       +0.417       +0.319       +0.32
 Hold slack, slow and fast (ns)      +0.107       +0.102       +0.078       +0.118
 Workload power, typical (mW)        44.77        39.97        227.86       208.92
 Die area (um2)                      1,296,635    1,109,083    6,907,990    6,005,434
-Synthesized cells                   18,448       17,340       17,402       17,715
+Synthesized cells, sign-off's count 18,448       17,340       17,402       17,715
 =================================== ============ ============ ============ ============
 
 The lane's worst setup path is the memory read of ``g_memory[1]`` into
