@@ -77,6 +77,7 @@ signoff-3p0:
 	$(R30_MAKE) $(R30_HANDOFF) handoff || status=1; \
 	$(R30_MAKE) -f tools/checks.mk CHECK_SPARES=spare_ checks || status=1; \
 	$(R30_MAKE) clock-windows || status=1; \
+	$(R30_MAKE) $(R30_HANDOFF) handoff-publish || status=1; \
 	$(R30_MAKE) clock-report || status=1; \
 	$(R30_MAKE) path-classes || status=1; \
 	$(R30_MAKE) ci-lane || status=1; \
@@ -144,3 +145,44 @@ r3p0-pictures:
 		-rd png=$(R30_DIR)/pictures/kiewa_dpt_3.0.png -rd width=900
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(R30_OUT)/dpt_lane/final.gds \
 		-rd png=$(R30_DIR)/pictures/dpt_lane_3.0.png -rd width=700
+
+# --------------------------------------------------------------------------
+# Testbench runs beside sign-off
+# --------------------------------------------------------------------------
+
+# Every run takes the core period of the derivative's design description,
+# as sign-off does. The bench's make include gives release 1.0's 8.70 ns,
+# which moves the clear's latency and the ring-to-core phase of every
+# crossing run.
+R30_PERIOD = $(shell python3 -c 'import json; print("%.2f" % json.load(open("$(R30_DIR)/design.json"))["clocks"][0]["period_ns"])')
+R30_BENCH  = $(R30_MAKE) BENCH_PERIOD=+period_ns=$(R30_PERIOD)
+
+# The lane clock-gate runs and the clear's runs with its directed latency
+# case, on the synthesized and the final netlists of both levels, and the
+# reset runs from random start states with the clear's reset runs added
+R30_NETLIST_RUNS = "+test=tail" "+test=stalls +seed=1" "+test=stalls +seed=2" \
+                   "+test=status_clear" "+test=clear_race" "+test=clear_reset" "+test=clear_latency"
+R30_RANDOM_RUNS  = "+test=reset_core" "+test=reset_ring" \
+                   "+test=reset_sweep +transfer=config" "+test=reset_sweep +transfer=status" \
+                   "+test=reset_sweep +transfer=clear" "+test=clear_reset"
+
+.PHONY: bench-3p0 bench-netlist-3p0 bench-random-3p0
+bench-3p0: r3p0-source
+	$(R30_BENCH) bench
+
+bench-netlist-3p0: r3p0-source
+	$(R30_BENCH) LAYOUT_DIR=build NETLIST_RUNS='$(R30_NETLIST_RUNS)' bench-netlist
+
+bench-random-3p0: r3p0-source
+	$(R30_BENCH) RANDOM_RUNS='$(R30_RANDOM_RUNS)' bench-random
+
+# --------------------------------------------------------------------------
+# Read profile
+# --------------------------------------------------------------------------
+
+# The workload's read steps, macro reads and lags on the derivative's
+# backtracker over its three memories
+.PHONY: read-profile-3p0
+read-profile-3p0: r3p0-source
+	@$(R30_BENCH) bench-read-profile > $(R30_DIR)/read_profile_3.0.txt; status=$$?; \
+	echo "release 3.0: $$(head -1 $(R30_DIR)/read_profile_3.0.txt)"; exit $$status

@@ -4,9 +4,9 @@
 
 // Bound into every backtracker for a run of the bench. It counts the read
 // steps, the reads of each macro, and the lag at each step that the loop
-// takes, and prints them when the run ends. With READ_PROFILE_UNGATED the
-// backtracker has no read_select (releases before 2.1) and every step reads
-// every macro.
+// takes, and prints them with the package's lag and macro counts when the
+// run ends. With READ_PROFILE_UNGATED the backtracker has no read_select
+// (releases before 2.1) and every step reads every macro.
 module dpt_read_profile
   import dpt_pkg::*;
 (
@@ -44,8 +44,11 @@ module dpt_read_profile
   end
 
   final begin
-    $display("READ_PROFILE %m cycles %0d steps %0d reads %0d %0d %0d %0d", cycles, steps,
-             reads[0], reads[1], reads[2], reads[3]);
+    string counts;
+    counts = "";
+    foreach (reads[index]) counts = {counts, $sformatf(" %0d", reads[index])};
+    $display("READ_PROFILE_SIZE %m lags %0d macros %0d", LAGS, MACROS);
+    $display("READ_PROFILE %m cycles %0d steps %0d reads%s", cycles, steps, counts);
     for (int lag = 0; lag < LAGS; lag++) begin
       $display("READ_PROFILE_LAG %m lag %0d steps %0d", lag, lags[lag]);
     end
