@@ -181,3 +181,131 @@ prove-read-gating-negative:
 	} > $(FORMAL_DIR)/read_gating_weakened.txt
 	@cat $(FORMAL_DIR)/read_gating_weakened.txt
 	@head -1 $(FORMAL_DIR)/read_gating_weakened.txt | grep -q ' PASS'
+
+# --------------------------------------------------------------------------
+# Release 3.0 jobs
+# --------------------------------------------------------------------------
+
+# The derivative's RTL is read from its tree, which flow/r3p0.mk defines
+# after this file, so the name is expanded late. Every folder and log of
+# these jobs starts with r3p0_, out of reach of the cleaning above.
+FORMAL_RTL_3.0 = $(R30_TREE)/rtl
+
+# $(call r3p0_run,NAME,JOB,TASK) runs one task of a job on the tree, with
+# its copies in r3p0_NAME_TASK_copy, and keeps its exit status beside it.
+r3p0_run = FORMAL_RTL=$(FORMAL_RTL_3.0) FORMAL_MUTANT_DIR=$(abspath $(FORMAL_DIR)/r3p0_$(1)_$(3)_copy) $(FORMAL_PROVER) \
+	-d $(FORMAL_DIR)/r3p0_$(1)_$(3) tests/formal/$(2).sby $(3) >> $(FORMAL_DIR)/r3p0_$(1)_$(3).log 2>&1; \
+	echo $$? > $(FORMAL_DIR)/r3p0_$(1)_$(3).status
+
+# $(call r3p0_copy,NAME,TASK,SCRIPT,SOURCE,COPY) writes a mutant copy
+# into that folder and starts the log
+r3p0_copy = mkdir -p $(FORMAL_DIR)/r3p0_$(1)_$(2)_copy && \
+	python3 tests/formal/$(3) $(FORMAL_RTL_3.0)/$(4) $(FORMAL_DIR)/r3p0_$(1)_$(2)_copy/$(5) \
+	> $(FORMAL_DIR)/r3p0_$(1)_$(2).log 2>&1
+
+# shell tests on one run, and the lines of its log that the reports keep
+r3p0_proved  = [ "$$(cat $(FORMAL_DIR)/r3p0_$(1).status)" = 0 ] && [ -f $(FORMAL_DIR)/r3p0_$(1)/PASS ]
+r3p0_refuted = [ "$$(cat $(FORMAL_DIR)/r3p0_$(1).status)" = 2 ] && [ -f $(FORMAL_DIR)/r3p0_$(1)/FAIL ] && \
+	[ -s $(FORMAL_DIR)/r3p0_$(1)/engine_0/trace.vcd ]
+r3p0_lines   = echo; echo "$(1) (exit $$(cat $(FORMAL_DIR)/r3p0_$(1).status))"; \
+	grep -E 'mutate_|engine_0: (Property proved|.*Assert failed|Status)|summary: |DONE|ERROR' $(FORMAL_DIR)/r3p0_$(1).log | \
+	sed 's/^SBY [0-9:]* \[[^]]*\] //'
+
+# --------------------------------------------------------------------------
+# Lane mutant 92, release 3.0
+# --------------------------------------------------------------------------
+
+# The SAD unit and the array, against the same pair with mutant 92 in the
+# SAD unit (tests/formal/mutate_sad_first.py, which stops unless it finds
+# the one load of sum_sample_first), must give the same outputs, the costs
+# between them counted only with cost_valid and the write data only with
+# write_enable. The weakened job also compares the write data without
+# write_enable, and must be refuted.
+.PHONY: prove-sad-mutant-3p0 prove-sad-mutant-negative-3p0
+prove-sad-mutant-3p0: r3p0-source
+	@rm -rf $(FORMAL_DIR)/r3p0_sad_proof* $(FORMAL_DIR)/$@.txt && mkdir -p $(FORMAL_DIR)
+	-@$(call r3p0_copy,sad,proof,mutate_sad_first.py,dpt_sad.sv,dpt_sad_mutant.sv) && \
+		$(call r3p0_run,sad,sad_first,proof)
+	@{ if $(call r3p0_proved,sad_proof); then \
+		echo "$@ PASS mutant 92 gives the SAD unit's and the array's outputs, proved unbounded on release 3.0"; \
+	  else echo "$@ FAIL mutant 92 not proved equal on release 3.0, see below"; fi; \
+	  $(call r3p0_lines,sad_proof); } > $(FORMAL_DIR)/$@.txt
+	@cat $(FORMAL_DIR)/$@.txt
+	@head -1 $(FORMAL_DIR)/$@.txt | grep -q ' PASS'
+
+prove-sad-mutant-negative-3p0: r3p0-source
+	@rm -rf $(FORMAL_DIR)/r3p0_sad_weakened* $(FORMAL_DIR)/$@.txt && mkdir -p $(FORMAL_DIR)
+	-@$(call r3p0_copy,sad,weakened,mutate_sad_first.py,dpt_sad.sv,dpt_sad_mutant.sv) && \
+		$(call r3p0_run,sad,sad_first,weakened)
+	@{ if $(call r3p0_refuted,sad_weakened); then \
+		echo "$@ PASS weakened comparison refuted with a counterexample"; \
+	  else echo "$@ FAIL the weakened comparison was not refuted"; fi; \
+	  $(call r3p0_lines,sad_weakened); } > $(FORMAL_DIR)/$@.txt
+	@cat $(FORMAL_DIR)/$@.txt
+	@head -1 $(FORMAL_DIR)/$@.txt | grep -q ' PASS'
+
+# --------------------------------------------------------------------------
+# Lane mutant 110, release 3.0
+# --------------------------------------------------------------------------
+
+# Two jobs, both of which must pass. The array against its copy with
+# mutant 110 (tests/formal/mutate_acs_stay.py) differs at most in lag 1's
+# pointer of sample 0's word. Two backtrackers whose read data differ in
+# every pointer of a line's last read, which is sample 0's word, give the
+# same outputs. The weakened jobs drop the sample 0 exception from the
+# first and let the pointers of every read differ in the second, and both
+# must be refuted.
+.PHONY: prove-acs-mutant-3p0 prove-acs-mutant-negative-3p0
+prove-acs-mutant-3p0: r3p0-source
+	@rm -rf $(FORMAL_DIR)/r3p0_acs_proof* $(FORMAL_DIR)/r3p0_last_proof* $(FORMAL_DIR)/$@.txt && mkdir -p $(FORMAL_DIR)
+	-@$(call r3p0_copy,acs,proof,mutate_acs_stay.py,dpt_acs.sv,dpt_acs_mutant.sv) && \
+		$(call r3p0_run,acs,acs_stay,proof)
+	-@$(call r3p0_run,last,backtrack_last,proof)
+	@{ if $(call r3p0_proved,acs_proof) && $(call r3p0_proved,last_proof); then \
+		echo "$@ PASS mutant 110 changes only sample 0's lag 1 pointer, which the backtrack never uses, proved unbounded on release 3.0"; \
+	  else echo "$@ FAIL mutant 110 not proved harmless on release 3.0, see below"; fi; \
+	  $(call r3p0_lines,acs_proof); \
+	  $(call r3p0_lines,last_proof); } > $(FORMAL_DIR)/$@.txt
+	@cat $(FORMAL_DIR)/$@.txt
+	@head -1 $(FORMAL_DIR)/$@.txt | grep -q ' PASS'
+
+prove-acs-mutant-negative-3p0: r3p0-source
+	@rm -rf $(FORMAL_DIR)/r3p0_acs_weakened* $(FORMAL_DIR)/r3p0_last_weakened* $(FORMAL_DIR)/$@.txt && mkdir -p $(FORMAL_DIR)
+	-@$(call r3p0_copy,acs,weakened,mutate_acs_stay.py,dpt_acs.sv,dpt_acs_mutant.sv) && \
+		$(call r3p0_run,acs,acs_stay,weakened)
+	-@$(call r3p0_run,last,backtrack_last,weakened)
+	@{ if $(call r3p0_refuted,acs_weakened) && $(call r3p0_refuted,last_weakened); then \
+		echo "$@ PASS both weakened comparisons refuted with counterexamples"; \
+	  else echo "$@ FAIL a weakened comparison was not refuted, see below"; fi; \
+	  $(call r3p0_lines,acs_weakened); \
+	  $(call r3p0_lines,last_weakened); } > $(FORMAL_DIR)/$@.txt
+	@cat $(FORMAL_DIR)/$@.txt
+	@head -1 $(FORMAL_DIR)/$@.txt | grep -q ' PASS'
+
+# --------------------------------------------------------------------------
+# Read gating, release 3.0
+# --------------------------------------------------------------------------
+
+# The release 2.1 job on the derivative's package and backtracker, at 12
+# lags and three macros, with the narrowed copy made the same way.
+.PHONY: prove-read-gating-3p0 prove-read-gating-negative-3p0
+prove-read-gating-3p0: r3p0-source
+	@rm -rf $(FORMAL_DIR)/r3p0_read_gating_proof* $(FORMAL_DIR)/$@.txt && mkdir -p $(FORMAL_DIR)
+	-@$(call r3p0_run,read_gating,read_gating_3p0,proof)
+	@{ if $(call r3p0_proved,read_gating_proof); then \
+		echo "$@ PASS every field of a step is in a macro read for it, proved unbounded on release 3.0"; \
+	  else echo "$@ FAIL not proved on release 3.0, exit $$(cat $(FORMAL_DIR)/r3p0_read_gating_proof.status)"; fi; \
+	  $(call r3p0_lines,read_gating_proof); } > $(FORMAL_DIR)/$@.txt
+	@cat $(FORMAL_DIR)/$@.txt
+	@head -1 $(FORMAL_DIR)/$@.txt | grep -q ' PASS'
+
+prove-read-gating-negative-3p0: r3p0-source
+	@rm -rf $(FORMAL_DIR)/r3p0_read_gating_weakened* $(FORMAL_DIR)/$@.txt && mkdir -p $(FORMAL_DIR)
+	-@$(call r3p0_copy,read_gating,weakened,mutate_read_gating.py,dpt_backtrack.sv,dpt_backtrack_narrowed.sv) && \
+		$(call r3p0_run,read_gating,read_gating_3p0,weakened)
+	@{ if $(call r3p0_refuted,read_gating_weakened); then \
+		echo "$@ PASS narrowed window refuted with a counterexample"; \
+	  else echo "$@ FAIL the narrowed window was not refuted"; fi; \
+	  $(call r3p0_lines,read_gating_weakened); } > $(FORMAL_DIR)/$@.txt
+	@cat $(FORMAL_DIR)/$@.txt
+	@head -1 $(FORMAL_DIR)/$@.txt | grep -q ' PASS'
