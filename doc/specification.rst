@@ -935,12 +935,13 @@ macros at 2 to 9. No step reads all three. The read-gating proof of section
 3.7, run on the derivative's sources, holds unbounded, and the copy whose
 window is one lag narrower on each side is refuted.
 
-No read profile of the workload (section 3.7) has been recorded at 12 lags,
-so the share of steps at each lag and the mean number of macros read a step
-are not known for the derivative. Sign-off's power check of the derivative's
-routed lane gives 39.97 mW on the workload at the typical corner, and
-208.92 mW for the block, against goals of 46.0 and 235.0 mW (run 02 of the
-release 3.0 records).
+The workload's read profile (section 3.7) at 12 lags reads 1.726 of the
+three macros a step, against 1.958 of four at 13 lags, and its read energy
+is 44.0 pJ a lane a cycle, 5.50 mW at 8.00 ns (run 04 of the release 3.0
+records). Lag 11 takes 10.0% of the steps. Sign-off's power check of the
+derivative's routed lane gives 39.97 mW on the workload at the typical
+corner, and 208.92 mW for the block, against goals of 46.0 and 235.0 mW
+(runs 02 and 04 of the release 3.0 records).
 
 6.5 Line timing
 ---------------

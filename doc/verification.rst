@@ -303,7 +303,7 @@ Check                     Content
 ``check-xprop``           four-state simulation, no control output unknown after reset, RTL and netlist
 ``check-flat``            flat setup and hold across both levels, both modes, slow and fast, lane budgets
                           at all four placements
-``check-targets``         insertion delay, skew with all 36 macro clock pins, hold-buffer share,
+``check-targets``         insertion delay, skew with all macro clock pins (36, or 28 at 12 lags), hold-buffer share,
                           utilization, lane plus top IR drop
 ``ci-lane``               placed lane against the floorplan and scan targets
 ``prove-backtrack``       property check: the backtracker never fills a sixth entry (lane mutant 110),
@@ -313,6 +313,13 @@ Check                     Content
 ``prove-lane-start``      property check of the track start (lane mutant 1), undecided, fails on its time-out
 ``grade-rtl-equivalence`` the grade's RTL against release 1.1's patched copy, both grade synthesized
                           netlists proved equal to it
+``prove-sad-mutant-3p0``  property check: lane mutant 92 of the derivative gives the SAD unit's and the
+                          array's outputs, outside CI; its weakened job must be refuted (section 9.2)
+``prove-acs-mutant-3p0``  property check: lane mutant 110 of the derivative changes only sample 0's lag 1
+                          pointer, which the backtracker never uses, outside CI; its weakened jobs must be
+                          refuted (section 9.2)
+``handoff-publish``       each level's scan chain list traced from the hand-off netlist, every chain
+                          whole and of the scan check's length
 ========================= ===================================================================================
 
 4 Known weaknesses
@@ -757,28 +764,73 @@ Run                              Verdict Figures
 ``ring``                         pass
 ================================ ======= ==================================================
 
-The same runs pass in the four-state simulator. On the derivative's
-synthesized and routed netlists, release 2.2's gate-level list with
-``clear_latency`` passes 14 of 14, with 420 ns at 8.00 ns. From random start
-states 56 of 60 runs pass, and the four misses are seed 14 before the first
-edge in lane 3 at line 0, as for release 2.2 (section 8.3), the same on the
-unpatched tree. These runs were made in a copy of the derivative's tree and
-are not make targets of their own. The worst latency and why 588 ns cannot
-be reached are in Kiewa-DPT specification, section 6.9.
+The same runs pass in the four-state simulator. The derivative's own make
+targets run the bench at 8.00 ns, which they take from its design
+description (section 1.5), and their results are below (run 04 of the
+release 3.0 records). ``make bench-3p0`` repeats the table above, 12 of 12
+runs in 247 s. ``make bench-netlist-3p0`` runs release 2.2's gate-level list
+with ``clear_latency`` on the synthesized and the routed netlists of both
+levels and passes 14 of 14, with 420 ns in each clear-latency figure.
+``make bench-random-3p0`` passes 56 of 60 runs from random start states. Its
+four misses are seed 14 with the resets before the first edge, in
+``reset_ring`` and the three sweeps, failing in lane 3 at line 0 with the
+first line that release 2.2's kept logs show (section 8.3), and they stay in
+the target as listed misses. The worst latency and why 588 ns cannot be
+reached are in Kiewa-DPT specification, section 6.9.
+
+``make read-profile-3p0`` runs the workload with the read profile bound into
+every backtracker, which takes the lag and macro counts from the package.
+A step reads 1.726 of the three memories on average (lanes 1.859, 1.618,
+1.690 and 1.735), 2.060 with a window of 3 lags either side, and the read
+energy comes to 44.0 pJ a lane a cycle, 5.50 mW at 8.00 ns (release 2.1:
+1.958 of four, 6.25 mW). Lag 11 takes 10.0% of the steps, and lags 10 and
+11 read one memory. The profile's check fails on a short log, a simulator
+status of 1, a missing status file and counts that disagree with
+``ceil(LAGS/4)`` memories.
 
 9.2 Sign-off, coverage and mutants
 ----------------------------------
 
 Sign-off's bench, gate-level, coverage and mutant checks passed on both
-levels with the patched testbench (run 03 of the release 3.0 records), as
-they did with release 2.2's (run 02). The top's mutant run kept the two
-status resend survivors of section 2. The lane's run kept ``'!armed' stuck
-at 1`` of section 5.3 and two control mutants that no earlier draw had
-drawn, ``u_sad.sum_sample_first`` stuck at 1 and ``u_acs.prep_first`` stuck
-at 0 in the stay choice of lag 1. The second changes only the pointer stored
-for sample 0, which the backtrack never follows, but that rests on reasoning
-alone. The first is not explained. Neither has a better test yet, and both
-are open.
+levels with the patched testbench (runs 03 and 04 of the release 3.0
+records), as they did with release 2.2's (run 02). The top's mutant run kept
+the two status resend survivors of section 2. The lane's run kept
+``'!armed' stuck at 1`` of section 5.3 and two control mutants that no
+earlier draw had drawn, 92 and 110 below. Neither can change a lane output
+that matters, so no test can catch it. Each is shown so by a property check
+of the derivative's RTL, as mutant 107 was (section 3), and each check has a
+weakened job that the prover must refute, which shows that the mutated copy
+does differ. Every job starts from all registers at 0 with reset free, and
+runs PDR with a limit of 1,200 s, a time-out failing it.
+
+- Mutant 92 holds ``u_sad.sum_sample_first`` at 1 in the cycles in which
+  ``term_valid`` is low (its hold value). ``make prove-sad-mutant-3p0``
+  compares the SAD unit and the array with a copy whose SAD unit carries the
+  mutant. The array's outputs match at every edge, the SAD unit's cost
+  outputs while ``cost_valid`` is high, and the memory write data while
+  ``write_enable`` is high (217 s). The weakened job compares the write data
+  in every cycle and is refuted at step 8, so the mutant reaches the write
+  data pins, but only while no write happens.
+- Mutant 110 holds ``u_acs.prep_first`` at 0 in lag 1's stay choice.
+  ``make prove-acs-mutant-3p0`` proves two halves. The array's outputs
+  match, except bits 15 and 14 (lag 1's pointer) of the word written for
+  sample 0 (95 s). Two backtrackers whose read data may differ in every
+  pointer field, except the fields of the selected memories in every read
+  but the line's last, give the same outputs at every edge (19 s, with
+  lemmas on the internal registers). The word of sample 0 lies at the
+  address that only the line's last read and the next line's first read
+  use, and the first of the next line sees it only if a write passes a read.
+  The weakened jobs drop the exception in the array (refuted at step 4) and
+  let every read differ (refuted at step 5).
+
+The composition for mutant 110 rests on the rule that a write never passes
+a read, which the lane's two assertions check in every run of the testbench
+but which was not proved. The backtracker half assumes the read-gating job's
+input ranges (a track start below ``LAGS`` and the edge lags' pointer
+encodings). ``make prove-read-gating-3p0`` proves the read gating of
+section 3.7 on the derivative's backtracker in 0.7 s, and
+``make prove-read-gating-negative-3p0`` refutes the window narrowed by one
+lag on each side at step 8 (run 04 of the release 3.0 records).
 
 9.3 Weaknesses
 --------------
@@ -788,10 +840,16 @@ are open.
   every speckle line sits at lag 11. The model still checks it bit for bit.
 - The reads of the three memories are checked only through the output
   lines.
-- ``make bench`` runs at 8.70 ns, while sign-off runs the derivative at
-  8.00 ns. Both were run.
+- ``make bench`` run directly in the derivative's tree takes the bench
+  include's 8.70 ns. The derivative's own targets (``bench-3p0`` and the
+  others of section 9.1) run at its 8.00 ns, as sign-off does.
 - The late resolution of a synchronizer is never simulated, so the
   derived worst clear latency of 540 ns was not produced.
-- The read-gating proof at 12 lags was run in a copy and is not a make
-  target. The model's power read profile (``tests/power``) still assumes 13
-  lags and four memories.
+- The proof for mutant 110 leans on the write-never-passes-read rule, which
+  is checked by assertions in simulation and not proved. Its copies start
+  from equal zero states, so an unequal power-up state is not covered.
+- Seed 14 from a start before the first edge fails four random-start runs,
+  as in every release since 1.0 (section 1.4).
+- The testbench build prints a warning that ``train_reads`` is used ahead
+  of its declaration, from the derivative's testbench patch. It is harmless
+  and was left as it is.
