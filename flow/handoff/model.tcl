@@ -41,4 +41,19 @@ write_timing_model -library_name $name -cell_name kiewa_dpt $::env(HANDOFF_MODEL
 
 if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/kiewa_dpt.lef
+
+    # TopMetal2 holds the supply straps alone, which stop 19.68 um inside the
+    # west and east edges. The writer covers the whole layer, pins included,
+    # so that obstruction is taken out, and the chip's straps can then cross
+    # the margin onto the pins.
+    set stream [open $out_dir/kiewa_dpt.lef]
+    set abstract [read $stream]
+    close $stream
+    set cut [regsub -all {\n    LAYER TopMetal2 ;\n     RECT  0 0 [0-9.]+ [0-9.]+ ;} $abstract {} abstract]
+    if {$cut != 1} {
+        error "abstract: $cut whole-die TopMetal2 obstructions in kiewa_dpt.lef, one expected"
+    }
+    set stream [open $out_dir/kiewa_dpt.lef w]
+    puts -nonewline $stream $abstract
+    close $stream
 }
