@@ -660,9 +660,10 @@ along the south edge channel to a root at the centre of the column, four
 matched branches to the lane clock pins, and the column's own tree from the
 same root. The lane tree drives 2,653 flops and six memory clock pins. The
 branches are 43 um shorter than at 13 lags, and the lanes' clock pins are
-reached at 1.156 to 1.312 ns at slow and 0.501 to 0.582 ns at fast (run 02
-of the release 3.0 records), against release 2.0's 1.194 to 1.346 ns and
-0.522 to 0.607 ns. Insertion is 2.89 ns and skew 0.23 ns at slow over 14,502
+reached at 1.156 to 1.312 ns at slow and 0.501 to 0.582 ns at fast over
+both clock edges (run 02 of the release 3.0 records), against release 2.0's
+1.194 to 1.346 ns and 0.522 to 0.607 ns. The integration notes give the
+leading edge alone, which at fast ends at 0.576 ns (release 2.0: 0.601 ns). Insertion is 2.89 ns and skew 0.23 ns at slow over 14,502
 sinks with the 28 memory clock pins. The
 lane is delivered with its clock published as earliest and latest arrival at
 its pins, taken from the routed layouts of both levels at all four

@@ -68,10 +68,12 @@ straight from the west and from the east.
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply
 pins are the horizontal TopMetal2 straps of the block's own grid, 6 um wide,
-in pairs every 50 um across the whole width of the die. The chip's grid joins
-them by continuing its own TopMetal2 straps onto the block's at the east and
-west edges, on the same 50 um pitch, or by a TopMetal2 ring around the block
-that each strap reaches. Every strap of each net must be joined, because the
+in pairs every 50 um across the die. Each strap ends 19.68 um inside the west
+and east edges. The abstract carries no TopMetal2 obstruction, since the
+straps are the only TopMetal2 shapes of the block. The chip's grid joins them
+by continuing its own TopMetal2 straps across that margin onto the block's,
+on the same 50 um pitch, or by a TopMetal2 ring around the block with a stub
+to each strap. Every strap of each net must be joined, because the
 block's static drop figures assume supply at every TopMetal2 pin.
 
 5 Layers
@@ -81,8 +83,10 @@ The block uses every routing layer. The lanes route signals on Metal1 to
 Metal5 and carry their grid on Metal5 and TopMetal1. The column routes
 signals on Metal1 to TopMetal1, and the block's grid uses TopMetal1 and
 TopMetal2. The chip may therefore route no signal over the block. Its abstract
-gives obstructions on every layer up to TopMetal2, with the TopMetal2 supply
-pins left open.
+gives obstructions over the whole die on Metal1 to TopMetal1 and none on
+TopMetal2, where the supply pins are the block's only shapes. Hand-offs made
+before release 3.0 also covered TopMetal2, pins included, and their
+abstracts are made again this way when the release is rebuilt.
 
 6 Clock
 =======
@@ -222,6 +226,11 @@ analyses.
 The top's GDS holds filler cells only. Metal, active and poly fill have not
 been drawn, and the density rules have not been run.
 
+The ``area`` attribute of the Liberty models is the one that the model writer
+gives (5,465,037 um2 for the top and 1,058,691 um2 for the lane at release
+3.0), not the outline. An area roll-up takes the outline from the abstract's
+``SIZE`` (3589.92 x 1672.86 um at release 3.0).
+
 12 Top timing models
 ====================
 
@@ -267,7 +276,7 @@ input, should time that port from the netlist.
 ========
 
 At the activity of the sustained workload run, the sign-off power check
-gives 232 mW for the block at the typical corner, of which the 18 memories take 197 mW. The static drop is 0.07% of the supply on VDD and 0.10% on
+gives 232 mW for the block at the typical corner. The static drop is 0.07% of the supply on VDD and 0.10% on
 VSS over both levels, against the limit of 3% a rail, which the floorplan
 document shares out as 1.5% to the lane and 1.5% to the top.
 
@@ -786,7 +795,7 @@ release 2.1's.
 Figure                                 Release 2.2      Release 3.0
 ====================================== ================ ================
 Setup slack, slow, lane and top        +0.203, +0.319   +0.417, +0.320
-Hold slack, slow and fast, lane, top   +0.107, +0.078   +0.102, +0.118
+Hold slack, fast, lane and top        +0.107, +0.078   +0.102, +0.118
 Flat setup, slow, and hold, fast       +0.051, +0.062   +0.049, +0.084
 Insertion delay, slow and fast         3.04, 1.31       2.89, 1.24
 Skew, slow and fast                    0.25, 0.15       0.23, 0.11
@@ -806,15 +815,17 @@ Open items
 
 The items below are open for release 3.0.
 
-- The release bars (sign-off with ``--release``) and the release run have
-  not been run, so release 3.0 is not signed off as a release.
 - Metal fill and the density rules have not been run, as for every
   release.
 - The own reports give the clock and the windows at slow and fast only.
   The typical views are checked in the fresh sessions and the model check.
-- The lane's mutant run of run 03 keeps two control mutants without a
-  better test (``u_sad.sum_sample_first`` stuck at 1 and
-  ``u_acs.prep_first`` stuck at 0 in lag 1), and the first is not
-  explained.
+- The top models carry the lane models' difference from flat timing. At
+  the top's ``scan_out`` ports in ``func`` the lane's slow arc is about
+  0.09 ns shorter than the flat path (Kiewa-DPT paths record 06). The flat
+  check of both netlists covers it and passes, and the model check does not
+  see it.
+- The lane's mutant draw keeps two control mutants (92 and 110) that no
+  test can catch. Property checks show that neither changes a lane output
+  that matters (Kiewa-DPT verification, section 9.2).
 - Port 39 crosses from the ring domain into the core domain once, and the
   top's abstract and the model margins are checked as section 14 gives.

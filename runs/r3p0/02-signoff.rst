@@ -45,8 +45,11 @@ clock pins, insertion 2.89 ns and skew 0.23 ns at slow. The static drop of
 both levels summed to 0.07% on each rail. The block's power of 208.9 mW and
 the lane's 40.0 mW lie under the ceilings of 235.0 and 46.0 mW. The spare
 clusters lie within 155 um of every lane cell and 256 um of every top cell,
-the plan's bounds being 215 and 232 um. The top's farthest cell is an output
-port buffer beside the east edge.
+the plan's bounds being 215 and 232 um. The top's farthest cell is lane 3's
+antenna diode at ``scan_out[7]`` (``u_lane3_diode_scan_out_7__0``), at the
+foot of the strip beside the south reorder memory, as the targets report
+names it. This record first called it an output port buffer beside the east
+edge, and the bound there is 262 um (Kiewa-DPT floorplan, section 10.8).
 
 The mutant runs kept the three survivors of release 2.0's logic (status
 resend flag inverted, ``status_word != status_sent`` stuck at 1, and the

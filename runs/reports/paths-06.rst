@@ -75,11 +75,15 @@ more of setup at the 40 ns shift period. The functional outputs (``out_*``)
 have +1.663 ns of setup at the top.
 
 The top's sign-off run times the same endpoint at +0.402 ns through the
-lane's slow timing model, 0.353 ns more than flat. About 0.064 ns of it is
-the reference register, which in the flat session is chosen over the
-registers of both levels (a lane window register, early clock 2.604 ns) and
-at the top over the top's own (a strain register, 2.668 ns). The rest,
-about 0.29 ns, lies in the lane's clock-to-``scan_out[1]`` arc, which the
-model gives as about 3.50 ns at the path's slew and load against 3.77 ns
-from the lane's clock pin to its scan pin in the flat session. That part
-was not split further. The flat check is the one that binds, and it passes.
+lane's slow timing model, 0.353 ns more than flat. A fresh session on the
+hand-off files repeats the top's figure and splits it. About 0.26 ns is the
+required time. The top's constraints give the output budget from the mean
+clock arrival of the top's registers with the late derate (2.949 ns, a
+strain register at 2.808 ns), while the flat session takes the early
+arrival of its reference register (2.604 ns, a lane window register) plus
+0.084 ns of common-path credit. The other 0.09 ns lies in the lane's
+clock-to-``scan_out[1]`` arc, 3.70 ns through the model with the derates
+against 3.77 ns from the lane's clock pin to its scan pin in the flat
+session. The model check of the hand-off does not see that part, because
+both of its sides use the lane models. The flat check is the one that
+binds, and it passes.
