@@ -269,7 +269,52 @@ K5    The pin fit in the band could not be checked: neither the    minor     Sec
       band height nor the pitch was stated.                                  the layer and the pitch (3.36 um, 302.4 um in all).          band from 223.6 to 570.8 um
 K6    The block total of about 86,900 cells mixed the top's        minor     Corrected to about 87,100 cells with the 17,721-cell top.    text only
       black-box synthesis with the 17,721-cell top.
-K7    The top's chains (496 or 497 on ports 32 to 38, 383 core     minor     Section 6.6 gives the split that the layout stitched: 496,   ``check-scan`` of run 01: 48 chains shifted
-      flops after 108 ring flops on port 39) do not add up to the            six of 497, and 108 plus 384 on port 39.
-      3,970 registers.
+K7    The top's chains (496 or 497 on ports 32 to 38, 383 core     minor     Section 6.6 gives the split that the layout stitched: 496,   ``check-scan`` of run 01: 48 chains shifted; the
+      flops after 108 ring flops on port 39) do not add up to the            six of 497, and on port 39 one core flop, the 108 ring       hand-off's chain list (run 04)
+      3,970 registers.                                                       flops and 383 core flops.
+===== ============================================================ ========= ============================================================ ====================================================
+
+8 Release 3.0 hand-off
+======================
+
+Before the release, the derivative's hand-off was read as the chip's
+integrator would read it: the integration notes, every hand-off file of both
+levels, the interface, specification, floorplan and release documents, the
+sign-off configurations and the run records. The review loaded the hand-off
+in fresh timing sessions (11 of the 12 modes and corners), compared the top
+abstract with the DEF, the netlist and the Liberty views pin by pin, traced
+the scan chain lists against the stated lengths, matched the spare lists and
+the published clock windows against the DEF and the reports, and recomputed
+the figures of section 19 of the integration notes. Those agreed, and the
+setup and hold of the fresh sessions matched sign-off within 0.1 ps. The
+table below lists the faults that were shown.
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+L1    The top abstract's TopMetal2 supply straps run from x =      serious   The abstract stage takes out the whole-die TopMetal2         the abstract of run 04 and of the release run
+      19.68 to 3570.24 um, but one TopMetal2 obstruction covers              obstruction, and stops unless it finds exactly one. The      (``kiewa_dpt.lef``: no TopMetal2 obstruction, 66
+      the whole die, pins included. A chip strap or ring stub                notes give the strap ends and the joining across the         strap pins); the stage fails on an abstract without
+      must cross 19.68 um of obstruction to reach a pin, while               margin (integration sections 4 and 5). Earlier releases'     the obstruction
+      the notes said the straps ran across the whole width and               abstracts change the same way when rebuilt.
+      left the pins open. Release 2.2's abstract is the same.
+L2    Paths record 06 split the 0.353 ns between flat and the      minor     The record gives the split that a fresh session on the       paths record 06; integration section 19, open
+      top's sign-off at ``scan_out[1]`` as 0.064 ns of reference             hand-off files shows, and the notes list the top models'     items
+      and 0.29 ns of lane arc. The top's budget counts from the              difference from flat as an open item, covered by the flat
+      late-derated mean arrival (2.949 ns), so the split is                  check.
+      0.26 ns and 0.09 ns, and the model check cannot see the
+      0.09 ns because both its sides use the lane models.
+L3    Release notes section 11 called the outline no goal, the     minor     Section 11 rewritten for the release, and run 02 names the   text only
+      top's spare distance open and the hand-off still to come,              cell and the corrected bound.
+      and run 02 called the farthest top cell an output port
+      buffer; it is lane 3's antenna diode at ``scan_out[7]``.
+L4    The Liberty models give an area of 5,465,037 um2 (top) and   minor     Integration section 11 says what the attribute is and that   text only
+      1,058,691 um2 (lane) against outlines of 6,005,434 and                 a roll-up takes the outline from the abstract.
+      1,109,083 um2, so a roll-up from Liberty is 9% low.
+L5    Integration section 13 gave 197 of 232 mW to the 18          minor     The split is removed, since no run record holds it.          text only
+      memories, which the lane figures of sections 16 and 17 rule
+      out.
+L6    Section 19 labelled fast hold figures as slow and fast, and  minor     The row is relabelled. Floorplan 10.6 says its window spans  text only
+      floorplan 10.6 and integration section 16 gave release                 both edges, and the notes give the leading edge.
+      2.0's fast lane window as ending at 0.607 and 0.601 ns.
 ===== ============================================================ ========= ============================================================ ====================================================
