@@ -795,7 +795,7 @@ release 2.1's.
 Figure                                 Release 2.2      Release 3.0
 ====================================== ================ ================
 Setup slack, slow, lane and top        +0.203, +0.319   +0.417, +0.320
-Hold slack, fast, lane and top        +0.107, +0.078   +0.102, +0.118
+Hold slack, fast, lane and top         +0.107, +0.078   +0.102, +0.118
 Flat setup, slow, and hold, fast       +0.051, +0.062   +0.049, +0.084
 Insertion delay, slow and fast         3.04, 1.31       2.89, 1.24
 Skew, slow and fast                    0.25, 0.15       0.23, 0.11

@@ -12,8 +12,9 @@ Kiewa-DPT release notes
 Kiewa-DPT is the four-lane displacement tracker of an ultrafast
 strain-imaging ultrasound processor, built in IHP SG13G2. Releases 1.0 and
 1.1 run the core clock at 115 MHz (8.70 ns), and releases 2.0 to 2.2 are a
-125 MHz (8.00 ns) grade of the same block. Every release stays signed off and
-buildable from the one tree (section 8).
+125 MHz (8.00 ns) grade of the same block. Release 3.0 is a derivative at the
+grade's clock with 12 lags, three memories a lane and its own outline. Every
+release stays signed off and buildable from the one tree (section 8).
 
 The table below gives each release with its commit and its release run.
 
@@ -26,8 +27,8 @@ Release Core clock Commit  Release run                       Change
 2.1     125 MHz    fa00d15 run 03 of the release 2.1 records backtrack read gating and spare cells
 2.2     125 MHz    b476fdc run 03 of the release 2.2 records framing-error clear, as a metal-only ECO on
                                                              release 2.1's spare cells
-3.0     125 MHz    3660d5b run 02 of the release 3.0 records 12-lag derivative, first pass to RTL freeze,
-                                                             not yet a release
+3.0     125 MHz    1e26c75 run 05 of the release 3.0 records 12-lag derivative with three memories a lane,
+                                                             in its own outline
 ======= ========== ======= ================================= ==============================================
 
 2 Release 1.0
@@ -228,37 +229,48 @@ its goal of 588 ns.
 ----------------------
 
 The table below gives the results of release 2.0 (runs 01 and 02 of the grade
-records, commit 31f0846) and release 2.1 (runs 02 and 03 of the release 2.1
-records, commit fa00d15). Slacks are sign-off's, in ns.
+records, commit 31f0846), release 2.1 (runs 02 and 03 of the release 2.1
+records, commit fa00d15) and release 3.0, the 12-lag derivative (sign-off
+figures from run 04 of the release 3.0 records, the own checks from run 02
+on the same layouts, both repeated by run 05). Slacks are sign-off's, in ns.
 
-============================================= ============================== ==============================
-Target                                        Release 2.0                    Release 2.1
-============================================= ============================== ==============================
-Clock                                         +0.253 lane, +0.341 top        +0.203 lane, +0.318 top
-Hold, slow and fast                           +0.101 lane, +0.128 top        +0.107 lane, +0.129 top
-Flat setup and hold, both levels              pass                           pass
-One lane budget set at all four placements    held, least margin 0.123 ns    held, least margin 0.099 ns
-Insertion delay, clk pin to any flop or macro 2.90 ns                        3.04 ns
-Skew, core domain with 36 macro clock pins    0.24 ns (0.52 derated)         0.25 ns (0.54 derated)
-Hold buffers                                  1.66%                          1.83%
-Static IR drop, lane plus top                 0.09% VDD, 0.07% VSS           0.08% VDD, 0.07% VSS
-Latency, last input beat to first output      551                            551
-Sustained rate                                3.765                          3.765
-Ramp error, every sample (release 1.1 goal)   0.295                          0.295
-Ramp strain deviation (release 1.1 goal)      85                             85
-Scan chains                                   48 chains, longest 496         48 chains, longest 496, spare
-                                                                             flops off the chains
-No unknown control output after reset         none                           none
-Partition utilization                         53.3%                          54.3% with spare cells, 53.3%
-                                                                             without
-Outline, about 2:1, plain channels <= 40 um   the same as release 1.0        the same as release 1.0
-DRC, LVS, antennas                            clean at both levels           clean at both levels
-Power, workload, typical corner               256.2 mW at 125 MHz (lane      227.8 mW (lane 44.77)
-                                              51.85)
-Spare cells, both levels                      none                           lane 30 clusters (1.74%,
-                                                                             farthest cell 179 um), top 36
-                                                                             (1.77%, 255 um)
-============================================= ============================== ==============================
+============================================= ========================== ========================== ==============================
+Target                                        Release 2.0                Release 2.1                Release 3.0
+============================================= ========================== ========================== ==============================
+Clock                                         +0.253 lane, +0.341 top    +0.203 lane, +0.318 top    +0.417 lane, +0.320 top
+Hold, slow and fast                           +0.101 lane, +0.128 top    +0.107 lane, +0.129 top    +0.102 lane, +0.118 top
+Flat setup and hold, both levels              pass                       pass                       pass, +0.049 setup, +0.084
+                                                                                                    hold
+One lane budget set at all four placements    held, least margin         held, least margin         held, least margin 0.140 ns
+                                              0.123 ns                   0.099 ns
+Insertion delay, clk pin to any flop or macro 2.90 ns                    3.04 ns                    2.89 ns
+Skew, core domain with every macro clock pin  0.24 ns (0.52 derated),    0.25 ns (0.54 derated),    0.23 ns (0.51 derated), 28
+                                              36 macro pins              36 macro pins              macro pins
+Hold buffers                                  1.66%                      1.83%                      1.68%
+Static IR drop, lane plus top                 0.09% VDD, 0.07% VSS       0.08% VDD, 0.07% VSS       0.07% VDD, 0.07% VSS
+Latency, last input beat to first output      551                        551                        551
+Sustained rate                                3.765                      3.765                      3.765
+Ramp error, every sample (release 1.1 goal)   0.295                      0.295                      0.295
+Ramp strain deviation (release 1.1 goal)      85                         85                         85
+Clear latency (release 2.2 goal, 588 ns)      no clear                   no clear                   420 ns
+Scan chains                                   48 chains, longest 496     48 chains, longest 496,    48 chains, longest 497,
+                                                                         spare flops off the        spare flops off the chains
+                                                                         chains
+No unknown control output after reset         none                       none                       none
+Partition utilization                         53.3%                      54.3% with spare cells,    53.8% with spare cells,
+                                                                         53.3% without              52.7% without
+Outline, about 2:1, plain channels <= 40 um   the same as release 1.0    the same as release 1.0    3589.92 x 1672.86 um
+                                                                                                    (6,005,434 um2, 2.15:1),
+                                                                                                    lane 1390.56 x 797.58 um
+                                                                                                    (1,109,083 um2), widest
+                                                                                                    plain channel 39.90 um
+DRC, LVS, antennas                            clean at both levels       clean at both levels       clean at both levels
+Power, workload, typical corner               256.2 mW at 125 MHz        227.8 mW (lane 44.77)      208.9 mW (lane 39.97)
+                                              (lane 51.85)
+Spare cells, both levels                      none                       lane 30 clusters (1.74%,   lane 32 clusters (2.00%,
+                                                                         farthest cell 179 um),     farthest cell 155 um), top
+                                                                         top 36 (1.77%, 255 um)     42 (2.06%, 256 um)
+============================================= ========================== ========================== ==============================
 
 8 Building the releases
 =======================
@@ -278,7 +290,11 @@ own files from ``grade/`` over them (the constraints at 8.00 ns, the design desc
 the top's placement script). ``make r2p1-source`` does the same into
 ``build/r2p1/tree/`` and then lays release 2.1's files from ``r2p1/`` over
 them (the backtracker and lane RTL, and the placement scripts that add the
-spare cells). Each tree's stages are the release targets run in it.
+spare cells). ``make r3p0-source`` builds release 3.0's tree in
+``build/r3p0/tree/`` from release 2.2's sources, the clear's RTL patch,
+``eco/r3p0-lags.patch`` (12 lags), ``eco/r3p0-bench.patch`` and the
+derivative's floorplan settings in ``r3p0/``. Each tree's stages are the
+release targets run in it.
 
 8.2 Make targets
 ----------------
@@ -358,16 +374,39 @@ Release 2.2  ``signoff-2p2``                          release 2.2: the ECO, its 
 Release 2.2  ``bench-netlist-2p2``,                   gate-level runs on the ECO's netlist, and the reset
              ``bench-random-2p2``                     runs from random start states
 Release 2.2  ``r2p2-pictures``, ``release-bars-2p2``  pictures of the ECO, and ``signoff run --release``
+Release 2.2  ``release-2.2-check``                    release 2.2's final DEF against its checksum
+Release 3.0  ``r3p0-source``                          release 3.0's tree in ``build/r3p0/tree/``
+Release 3.0  ``r3p0-synth``, ``r3p0-place-lane``,     release 3.0's stages in its tree
+             ``r3p0-lane``, ``r3p0-top``,
+             ``r3p0-layouts``
+Release 3.0  ``signoff-lane-3p0``,                    the sign-off command on each level of release 3.0
+             ``signoff-top-3p0``
+Release 3.0  ``signoff-3p0``                          release 3.0: layouts, sign-off of both configurations,
+                                                      hand-off with the published files, own checks,
+                                                      reports and the lane's floorplan check in its tree
+Release 3.0  ``release-bars-3p0``,                    ``signoff run --release`` on both configurations, and
+             ``release-3.0-check``                    the final DEFs against their checksums
+Release 3.0  ``bench-3p0``, ``bench-netlist-3p0``,    the testbench, gate-level and random-start runs at
+             ``bench-random-3p0``,                    8.00 ns, and the read profile
+             ``read-profile-3p0``
+Release 3.0  ``prove-sad-mutant-3p0``,                property checks of lane mutants 92 and 110 and of
+             ``prove-acs-mutant-3p0``,                the read gating at 12 lags, each with its
+             ``prove-read-gating-3p0``                ``-negative-3p0`` job
+Release 3.0  ``r3p0-pictures``                        pictures of both levels
+Hand-off     ``handoff-publish``                      final DEFs, the lane's published clock windows and the
+                                                      scan chain lists into a hand-off
 All releases ``signoff``                              every release: ``signoff-release``, ``signoff-eco``,
                                                       ``release-1.1-check``, ``signoff-125``,
-                                                      ``release-2.0-check``, and ``signoff-2p1`` then
-                                                      ``signoff-2p2`` beside them
+                                                      ``release-2.0-check``, with ``signoff-2p1``,
+                                                      ``signoff-2p2`` and ``release-2.2-check`` beside
+                                                      them, and ``signoff-3p0`` with ``--release`` and
+                                                      ``release-3.0-check`` in a third chain
 ============ ======================================== ======================================================
 
 8.3 Sign-off of every release
 -----------------------------
 
-``make signoff`` builds all five releases from a clean checkout. Release 1.0
+``make signoff`` builds all six releases from a clean checkout. Release 1.0
 is built by ``make signoff-release`` and checked against run 10's final DEFs
 by ``release-1.0-check``. Release 1.1 is built on release 1.0's routed
 databases by ``make signoff-eco`` and checked against ECO run 03's final DEFs
@@ -375,8 +414,13 @@ by ``release-1.1-check``. Release 2.0 is built by ``make signoff-125`` and
 checked against grade run 02's final DEFs by ``release-2.0-check``. Release
 2.1 is built side by side with them by ``make signoff-2p1``, and release 2.2
 follows it there with ``make signoff-2p2`` once ``release-2.1-check`` has
-found release 2.1's final DEFs equal to their checksums. The release bars
-then run with ``make release-bars-125``, ``make release-bars-2p1`` and
+found release 2.1's final DEFs equal to their checksums, and
+``release-2.2-check`` then holds release 2.2's final DEF to its checksum.
+Release 3.0 is built in a third chain from the start by ``make signoff-3p0``
+with ``--release``, so its sign-off runs are its release bars, and
+``release-3.0-check`` holds its final DEFs to the checksums of runs 02 to 04.
+The release bars of the earlier releases run with
+``make release-bars-125``, ``make release-bars-2p1`` and
 ``make release-bars-2p2``.
 
 A checkout of eeb9044 builds release 1.0 as it was released, and one of
@@ -397,6 +441,7 @@ Folder                          Content
 ``rtl/``                        SystemVerilog RTL of release 1.0, one module a file
 ``eco/``, ``grade/``, ``r2p1/`` own files of releases 1.1, 2.0, 2.1 and 2.2 (release 2.2's patches are in
                                 ``eco/``), laid over release 1.0's (section 8.1)
+``r3p0/``                       own floorplan settings of release 3.0, whose patches are in ``eco/``
 ``model/``, ``tb/``             bit-exact reference model and self-checking testbench
 ``constraints/``                SDC by level and mode
 ``flow/``                       layout and ECO scripts by level, hand-off and reports, shared library
@@ -420,6 +465,7 @@ Release     Hand-off folder
 2.0         ``build/g125/tree/build/handoff/``
 2.1         ``build/r2p1/tree/build/handoff/``
 2.2         ``build/r2p2/tree/build/handoff/``
+3.0         ``build/r3p0/tree/build/handoff/``
 =========== ===================================
 
 Each hand-off holds GDS, abstracts, Liberty at three corners and two modes,
@@ -427,10 +473,14 @@ netlists, SPEF by RC corner and standalone constraints by mode and corner,
 for both levels, checked in fresh timing sessions. Release 2.1's and 2.2's
 hand-offs also hold a list of the spare cells of each level, and release
 2.2's marks each spare free, used or tie. Release 2.2's lane files are
-release 2.1's.
+release 2.1's. Release 3.0's hand-off also holds both final DEFs, the lane's
+published clock windows and a scan chain list of each level in shift order
+(``make handoff-publish``), and its top abstract leaves TopMetal2 open for
+the chip's straps (design review, row L1), as every release's does when it
+is rebuilt.
 
 The Kiewa-DPT integration notes describe the block for the chip, with
-sections 15 to 18 for releases 1.1, 2.0, 2.1 and 2.2. The Kiewa-DPT lane port
+sections 15 to 19 for releases 1.1, 2.0, 2.1, 2.2 and 3.0. The Kiewa-DPT lane port
 budgets publish the lane's clock as earliest and latest arrival at its pins,
 and the Kiewa-DPT clock and hold report holds the clock tree and hold figures.
 
@@ -503,39 +553,75 @@ The items below are open. None of them fails a check of the sign-off command.
 
 Release 3.0 is a lower-cost derivative with 12 lags, three memories a lane
 and 14 in the block, with release 2.2's function, clock grade and interface
-and the clear built from RTL (Kiewa-DPT specification, section 6). It is
-built in its own tree, ``build/r3p0/tree``, from release 2.2's sources with
-``eco/r3p0-lags.patch``, ``eco/r3p0-bench.patch`` and the floorplan settings
-of ``r3p0/``, by ``make signoff-3p0``, which ``make signoff`` runs after
-release 2.0. Its lane is laid out afresh (Kiewa-DPT floorplan and clocking,
-section 10), and the die is 3589.92 x 1672.86 um (2.15:1).
+and the clear built from RTL (Kiewa-DPT specification, section 6). Its lane
+is laid out afresh in an outline fixed at the RTL freeze, 1390.56 x
+797.58 um, and the die is 3589.92 x 1672.86 um (2.15:1, Kiewa-DPT floorplan
+and clocking, section 10). The locked limits hold that outline as die-area
+goals of 1,110,000 um2 for the lane and 6,006,000 um2 for the die.
 
-Its first full pass reached SIGNOFF PASS on ``dpt_lane_3p0`` and
-``kiewa_dpt_3p0`` with every own check passing (run 02 of the release 3.0
-records). The RTL is frozen (specification, section 6.10), and the outline
-is not yet a goal of the limits. The derivative is not a release: closure to
-its release bars, its hand-off and its release run follow. The table below
-gives its main figures (run 02).
+11.1 Changes
+------------
 
-=================================== ==================
-Figure                              Release 3.0
-=================================== ==================
-Setup slack, lane and top (ns)      +0.417, +0.320
-Hold slack, lane and top (ns)       +0.102, +0.118
-Flat setup and hold (ns)            +0.049, +0.084
-Insertion and skew, slow (ns)       2.89, 0.23
-Workload power, lane and block (mW) 39.97, 208.92
-Clear latency, worst seen (ns)      420 (run 03)
-Lane utilization                    53.79%
-=================================== ==================
+The table below gives what release 3.0 changes against release 2.2.
 
-Open items of the derivative: the aspect of 2.15:1 against about 2:1
-(floorplan, section 10.2), the top's spare distance of 256 um against the
-plan's 232 um, metal fill and density, the release bars and the typical
-corner in the own reports, which were not run, two lane mutants of run 03's
-draw that survive without a better test (Kiewa-DPT verification, section
-9.2), and the testbench weaknesses of section 9.3 of that document. Run 03
-signed off both levels again with the derivative's testbench patch, with the
-same timing, power and area figures. Release 2.2's records gained record
-04, which names the two cells that its frozen figures count as added (spare
-tie-highs that got their first net) and the cause of the four rewired nets.
+================================= ===============================================================
+Item                              Release 3.0
+================================= ===============================================================
+Lags and memories                 12 lags, three memories a lane and 14 in the block, 28 memory
+                                  clock pins in the core domain
+Outline                           lane 1390.56 x 797.58 um, die 3589.92 x 1672.86 um
+Displacement range                0 to 2,816 (lag 11 is the last)
+Clear                             the framing-error clear as RTL, not as a spare-cell ECO
+Read gating                       one or two of three memories read a step, proved at 12 lags
+Spare cells                       32 clusters in the lane and 42 at the top, none in use
+Hand-off                          final DEFs, the lane's published clock windows and scan chain
+                                  lists added, and the top abstract open on TopMetal2
+Ports, registers, clocks, modes   unchanged
+================================= ===============================================================
+
+11.2 Runs
+---------
+
+The release 3.0 records give the runs. Run 01 was the first pass, run 02
+signed off both levels on the layouts of commit 3660d5b and froze the RTL,
+and run 03 repeated it with the derivative's testbench patch. Run 04 signed
+off both levels again with the die-area goals (``--record``) and passed the
+release bars on both, ran the derivative's own targets and property checks,
+and took in the hand-off review (design review, rows L1 to L6). Run 05 is
+the release run, a ``make signoff`` of all six releases from a clean
+checkout of commit 1e26c75, in which release 3.0's sign-off runs are its
+release bars. The targets table of section 7.3 gives release 3.0's results.
+
+11.3 Build targets
+------------------
+
+``make signoff-3p0`` builds the derivative's layouts in its tree and runs
+sign-off, the hand-off with its published files, the own checks, the clock
+windows and reports, and the lane's floorplan check. ``make signoff`` runs it
+with ``--release`` in a chain of its own, followed by
+``release-3.0-check``. The derivative's own runs are ``bench-3p0``,
+``bench-netlist-3p0``, ``bench-random-3p0``, ``read-profile-3p0`` and the
+property checks of section 8.2. CI runs the derivative's function checks with
+mutants and coverage, its lane flow with the floorplan and scan checks, its
+equivalence and both early checks.
+
+11.4 Open items
+---------------
+
+The items below are open for release 3.0. None fails a check of the sign-off
+command.
+
+- The aspect is 2.15:1 against about 2:1, the price of the one band of the
+  chosen lane (floorplan, section 10.2).
+- Lane mutants 92 and 110 survive the draw, because neither changes a lane
+  output that matters. Property checks show it (Kiewa-DPT verification,
+  section 9.2), and the composition for mutant 110 rests on the rule that a
+  write never passes a read, which the testbench asserts and no proof covers.
+- At the top's ``scan_out`` ports in ``func`` the lane's slow model is about
+  0.09 ns short of flat timing, which the flat check covers (paths record 06).
+- Seed 14 from a start before the first edge fails four of the 60
+  random-start runs, as in every release.
+- The derived worst clear latency of 540 ns (late synchronizer resolution) is
+  not simulated. The testbench gives 420 ns against the goal of 588 ns.
+- Metal fill and the density rules, and the typical corner in the own clock
+  reports and path classes, were not run.
