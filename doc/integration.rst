@@ -565,8 +565,9 @@ levels in place of release 2.2's. ``make signoff`` builds the derivative in
 a tree of its own under ``build/r3p0/tree``, and its hand-off is written
 into ``build/r3p0/tree/build/handoff/``. The figures are those of run 02 of
 the release 3.0 records and of the own checks and reports on its layouts,
-which run 03 left unchanged. Release 3.0 is not yet signed off as a
-release, and the open items at the end of this section say what remains.
+which runs 03 and 04 left unchanged. Run 04 signed off both levels with the
+die-area goals and passed the release bars on both, and the open items at
+the end of this section say what remains.
 
 What differs from release 2.2
 -----------------------------
@@ -761,7 +762,7 @@ a traced chain is broken or differs in length from the scan shift check.
 File                             Content
 ================================ ==============================================
 ``LEVEL.def``                    final layout, byte for byte the DEF that runs
-                                 02 and 03 signed off
+                                 02 to 04 signed off
 ``dpt_lane_clock_windows.txt``   earliest and latest arrival (ns) at the
                                  ``clk`` pin of each lane placement and over
                                  all four, both edges, slow and fast
