@@ -589,8 +589,11 @@ off both levels again with the die-area goals (``--record``) and passed the
 release bars on both, ran the derivative's own targets and property checks,
 and took in the hand-off review (design review, rows L1 to L6). Run 05 is
 the release run, a ``make signoff`` of all six releases from a clean
-checkout of commit 1e26c75, in which release 3.0's sign-off runs are its
-release bars. The targets table of section 7.3 gives release 3.0's results.
+checkout of commit 1e26c75 with an empty home. It ran in 155 minutes and
+gave SIGNOFF PASS on all eleven configurations, with every DEF check, own
+check, hand-off check and report passing. Release 3.0's sign-off runs in it
+were its release bars, and its final DEFs are byte for byte those of runs 02
+to 04. The targets table of section 7.3 gives release 3.0's results.
 
 11.3 Build targets
 ------------------

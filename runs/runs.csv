@@ -59,3 +59,5 @@ dpt_lane,r3p0/02-signoff,3660d5b,signoff,0.417,0.000,0.102,,0,357865
 kiewa_dpt,r3p0/02-signoff,3660d5b,signoff,0.320,0.000,0.118,,0,454273
 dpt_lane,r3p0/04-closure,8197131,release,0.417,0.000,0.102,,0,357865
 kiewa_dpt,r3p0/04-closure,8197131,release,0.320,0.000,0.118,,0,454273
+dpt_lane,r3p0/05-release-3.0,1e26c75,release,0.417,0.000,0.102,,0,357865
+kiewa_dpt,r3p0/05-release-3.0,1e26c75,release,0.320,0.000,0.118,,0,454273

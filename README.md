@@ -6,71 +6,72 @@ ultrafast strain-imaging ultrasound processor, built in IHP SG13G2 at
 same block. Each lane tracks axial displacement between a pre- and a
 post-compression RF line of 512 samples, over 13 lags, with a sliding SAD, an
 add-compare-select array and a backtracker over four two-port 512x32 SRAMs.
+Release 3.0 is a derivative at 125 MHz with 12 lags and three SRAMs a lane,
+in an outline of its own.
 The lane `dpt_lane` is hardened once and placed four times in the top level
 `kiewa_dpt`, whose column holds the input split, subsample fits, a reorder
 buffer of two more SRAMs, least-squares strain, the output stage and the
-register-ring node. The design holds about 90,000 cells and 18 SRAM macros.
+register-ring node. The design holds about 90,000 cells and 18 SRAM macros
+(release 3.0: about 87,000 cells and 14 macros).
 
-![Routed top level of release 2.2](runs/images/kiewa_dpt_2.2.png)
+![Routed top level of release 3.0](runs/images/kiewa_dpt_3.0.png)
 
 ## Status
 
-**Release 2.2, the framing-error clear as a metal-only ECO on release 2.1's
-top, is signed off: SIGNOFF PASS on `kiewa_dpt_2p2`** in run 02 of the
-[release 2.2 records](runs/r2p2/) (commit 4aacd7a, figures recorded in
-commit b476fdc), with every own check, the hand-off check and the reports
-passing on its ECO'd top. STATUS bit 0 is now write-one-to-clear. The ECO
-uses 25 of the top's 360 spare gates and flops, changes Metal1 to Metal5 and
-Via1 to Via4 alone, and adds, removes, moves or resizes no cell. Its lane is
-release 2.1's. Release 2.1 (commit fa00d15, run 03 of the
-[release 2.1 records](runs/r2p1/)) and releases 1.0, 1.1 and 2.0 stay signed
-off and buildable. A `make signoff` of all five releases from a clean
-checkout of commit b476fdc (run 03 of the release 2.2 records, 131 minutes)
-gave SIGNOFF PASS on all nine configurations with every DEF check, own
-check, hand-off check and report passing, release 2.2's final DEF byte for
-byte run 02's, and the release bars passed on `kiewa_dpt_2p2`. Metal fill and the density rules have not been run.
+**Release 3.0, the 12-lag derivative with three memories a lane and 14 in
+the block, is signed off: SIGNOFF PASS on `dpt_lane_3p0` and
+`kiewa_dpt_3p0` with the die-area goals of its frozen outline, and the
+release bars (`signoff run --release`) passing on both** (run 04 of the
+[release 3.0 records](runs/r3p0/), layouts of commit 3660d5b, limits of
+commit 8197131). Every own check passes, the hand-off of both levels is
+written and checked, and an integrator's review of it found one serious
+fault, the top abstract's TopMetal2 obstruction over the supply pins, which
+is fixed (design review, row L1). Release 3.0 is commit 1e26c75. A
+`make signoff` of all six releases from a clean checkout of that commit,
+with an empty build folder and an empty home (run 05, 155 minutes), gave
+SIGNOFF PASS on all eleven configurations with every DEF check, own check,
+hand-off check and report passing. Release 3.0's sign-off runs in it were
+its release bars, and its final DEFs are byte for byte those of runs 02 to
+04, whose figures are recorded in `runs/signoff.csv` (rows of commit
+55a4529, which run 04's `--record` left unchanged).
 
-**Release 3.0, a 12-lag derivative with three memories a lane and 14 in
-the block, is at its first pass and is not signed off as a release.** Its
-RTL is frozen, and its first full pass gave SIGNOFF PASS on `dpt_lane_3p0`
-and `kiewa_dpt_3p0` with every own check passing (run 02 of the
-[release 3.0 records](runs/r3p0/), commit 3660d5b), in a die of
-3589.92 x 1672.86 um (2.15:1). Its outline is not yet a goal of the limits,
-and its release bars, hand-off and release run are still to come (release
-notes, section 11).
+Releases 2.2 (commit b476fdc), 2.1 (fa00d15), 2.0, 1.1 and 1.0 stay signed
+off and buildable. Metal fill and the density rules have not been run on
+any release.
 
 ## Targets
 
 The table gives each target of the requirements against the measured results
-of release 2.2 (run 02 of the release 2.2 records). Its lane is release 2.1's,
-so the lane's figures are those of release 2.1's runs 02 and 03. Slacks are
-sign-off's, in ns. The [release notes](doc/release_notes.rst) (section 7)
-give the table for every release, and each release's changes, runs, build
-targets and open items.
+of release 3.0 and of release 2.2. Release 3.0's sign-off figures come from
+run 04 of the release 3.0 records and its own checks from run 02 on the same
+layouts (commit 3660d5b). Release 2.2's come from run 02 of the release 2.2
+records, with release 2.1's lane. Slacks are sign-off's, in ns. The
+[release notes](doc/release_notes.rst) (section 7) give the table for every
+release, and each release's changes, runs, build targets and open items.
 
-| Target | Limit | Release 2.2, 125 MHz | Measured by |
-|---|---|---|---|
-| Clock | 8.00 ns | setup +0.203 lane, +0.319 top | sign-off slack |
-| Hold, slow and fast | >= 0 | +0.107 lane, +0.078 top | sign-off slack |
-| Flat setup and hold, both levels | >= 0 | pass, +0.051 setup, +0.062 hold | `check-flat` |
-| One lane budget set at all four placements | held | held, least margin 0.099 ns | `check-flat`, `clock-windows` |
-| Insertion delay, clk pin to any flop or macro | <= 5.1 ns | 3.04 ns | `check-targets` |
-| Skew, core domain with 36 macro clock pins | <= 0.7 ns | 0.25 ns (0.54 derated) | `check-targets` |
-| Hold buffers | <= 10% of cell area | 1.83% | `check-targets` |
-| Static IR drop, lane plus top | <= 3% per rail | 0.08% VDD, 0.07% VSS | sign-off ir, `check-targets` |
-| Latency, last input beat to first output | <= 600 cycles | 551 | testbench `workload` |
-| Sustained rate | >= 3.7 samples/cycle | 3.765 | testbench `workload` |
-| Framing-error clear, last nibble to STATUS bit 0 read as 0 (release 2.2 goal) | <= 588 ns at 8.00 ns (21 ring plus 21 core periods) | 300 ns | testbench `framing` |
-| Ramp error, every sample (release 1.1 goal) | <= 0.35 samples | 0.295 | testbench `edges` |
-| Ramp strain deviation (release 1.1 goal) | <= 150/4096 | 85 | testbench `edges` |
-| Scan chains | <= 500 flops | 48 chains, longest 497, the used spare flops on chains | `check-scan` |
-| No unknown control output after reset | none | none | `check-xprop` |
-| Partition utilization | 54% | 54.3% with spare cells, 53.3% without | `check-targets` |
-| Outline, about 2:1, plain channels <= 40 um | die <= 6,910,000 um2, lane <= 1,297,000 um2 | 3740.64 x 1846.74 um (6,907,990 um2, 2.03:1), lane 1465.92 x 884.52 um (1,296,635 um2), widest plain channel 39.90 um | sign-off goals, frozen |
-| DRC, LVS, antennas | clean | clean at both levels | sign-off |
-| Power, workload, typical corner | goals 46.0 mW lane, 235.0 mW block | 227.9 mW (lane 44.77) | sign-off power |
-| Spare cells, both levels | about 1 to 2% of cell area | lane 30 clusters (1.74%, farthest cell 179 um), top 36 (1.77%, 255 um); top 25 of 360 gates and flops used, lane none | `check-targets` |
-| Metal-only ECO | base layers, pins, outline, clock tree and TopMetal2 unchanged | 0 changes, 84 nets rewired on Metal1 to Metal5 | sign-off frozen, `spare-eco-compare` |
+| Target | Limit | Release 3.0, 12 lags | Release 2.2 | Measured by |
+|---|---|---|---|---|
+| Clock | 8.00 ns | setup +0.417 lane, +0.320 top | +0.203 lane, +0.319 top | sign-off slack |
+| Hold, slow and fast | >= 0 | +0.102 lane, +0.118 top | +0.107 lane, +0.078 top | sign-off slack |
+| Flat setup and hold, both levels | >= 0 | pass, +0.049 setup, +0.084 hold | pass, +0.051, +0.062 | `check-flat` |
+| One lane budget set at all four placements | held | held, least margin 0.140 ns | held, 0.099 ns | `check-flat`, `clock-windows` |
+| Insertion delay, clk pin to any flop or macro | <= 5.1 ns | 2.89 ns | 3.04 ns | `check-targets` |
+| Skew, core domain with every macro clock pin | <= 0.7 ns | 0.23 ns (0.51 derated), 28 macro pins | 0.25 ns (0.54 derated), 36 pins | `check-targets` |
+| Hold buffers | <= 10% of cell area | 1.68% | 1.83% | `check-targets` |
+| Static IR drop, lane plus top | <= 3% per rail | 0.07% VDD, 0.07% VSS | 0.08% VDD, 0.07% VSS | sign-off ir, `check-targets` |
+| Latency, last input beat to first output | <= 600 cycles | 551 | 551 | testbench `workload` |
+| Sustained rate | >= 3.7 samples/cycle | 3.765 | 3.765 | testbench `workload` |
+| Framing-error clear, last nibble to STATUS bit 0 read as 0 (release 2.2 goal) | <= 588 ns at 8.00 ns | 420 ns | 300 ns | testbench `framing` |
+| Ramp error, every sample (release 1.1 goal) | <= 0.35 samples | 0.295 | 0.295 | testbench `edges` |
+| Ramp strain deviation (release 1.1 goal) | <= 150/4096 | 85 | 85 | testbench `edges` |
+| Scan chains | <= 500 flops | 48 chains, longest 497 | 48 chains, longest 497 | `check-scan` |
+| No unknown control output after reset | none | none | none | `check-xprop` |
+| Partition utilization | 54% | 53.8% with spare cells, 52.7% without | 54.3%, 53.3% without | `check-targets` |
+| Outline, about 2:1 | die <= 6,006,000 um2, lane <= 1,110,000 um2 (3.0) | 3589.92 x 1672.86 um (6,005,434 um2, 2.15:1), lane 1390.56 x 797.58 um (1,109,083 um2) | 3740.64 x 1846.74 um (2.03:1), lane 1465.92 x 884.52 um | sign-off goals |
+| Plain channels | <= 40 um | widest 39.90 um | widest 39.90 um | floorplan, section 10.9 |
+| DRC, LVS, antennas | clean | clean at both levels | clean at both levels | sign-off |
+| Power, workload, typical corner | goals 46.0 mW lane, 235.0 mW block | 208.9 mW (lane 39.97) | 227.9 mW (lane 44.77) | sign-off power |
+| Spare cells, both levels | about 1 to 2% of cell area | lane 32 clusters (2.00%, farthest cell 155 um), top 42 (2.06%, 256 um against a bound of 262 um), none used | lane 30 (1.74%, 179 um), top 36 (1.77%, 255 um), 25 of 360 used | `check-targets` |
 
 ## Building and testing
 
@@ -83,12 +84,15 @@ release notes (section 8) list every stage target.
 |---|---|
 | `make bench` | all testbench runs in Verilator, with the lane clock-gate check |
 | `make ci` | the CI steps below |
-| `make signoff` | every release: `signoff-release`, `signoff-eco`, `release-1.1-check`, `signoff-125`, `release-2.0-check` and `signoff-3p0`, and beside them `signoff-2p1` followed by `signoff-2p2` |
+| `make signoff` | every release: `signoff-release`, `signoff-eco`, `release-1.1-check`, `signoff-125` and `release-2.0-check`, beside them `signoff-2p1`, `signoff-2p2` and `release-2.2-check`, and in a third chain `signoff-3p0` with `--release` and `release-3.0-check` |
 | `make signoff-release`, `make signoff-eco`, `make signoff-125`, `make signoff-2p1`, `make signoff-2p2` | one release alone (1.0, 1.1, 2.0, 2.1 or 2.2; 2.2 needs 2.1's final layouts) |
 | `make r2p2-top`, `make r2p2-pictures` | release 2.2's spare-cell ECO on release 2.1's final top, and its pictures |
 | `make bench-netlist-2p2`, `make bench-random-2p2` | release 2.2's gate-level runs and its reset runs from random start states |
 | `make release-bars-125`, `make release-bars-2p1`, `make release-bars-2p2` | `signoff run --release` on the configurations of release 2.0, 2.1 or 2.2 |
-| `make signoff-3p0`, `make r3p0-pictures` | the 12-lag derivative of release 3.0 from its tree, both levels, the own checks and reports, and its pictures |
+| `make signoff-3p0`, `make r3p0-pictures` | the 12-lag derivative of release 3.0 from its tree, both levels, the hand-off, the own checks and reports, and its pictures |
+| `make release-bars-3p0`, `make release-3.0-check` | `signoff run --release` on both 3.0 configurations, and its final DEFs against their checksums |
+| `make bench-3p0`, `make bench-netlist-3p0`, `make bench-random-3p0`, `make read-profile-3p0` | release 3.0's testbench, gate-level and random-start runs at 8.00 ns, and its read profile |
+| `make prove-sad-mutant-3p0`, `make prove-acs-mutant-3p0`, `make prove-read-gating-3p0` | property checks of release 3.0 (lane mutants 92 and 110, read gating), each with its `-negative-3p0` job |
 
 ## Tools
 
@@ -112,9 +116,9 @@ The flow steps of releases 2.2 and older left CI for time. They stay as make
 targets (`ci-r2p2`, `ci-r2p1`, `ci-r2p1-lane-function`, `ci-function`,
 `ci-eco-function`, `ci-lane-function`, `ci-lane`, `equivalence`,
 `ci-early-lane`, `ci-early-top`, `ci-grade`), and `make signoff` rebuilds
-and signs off those releases in full. From a fresh clone with an empty home it passed in 13 minutes 8 seconds
-on this machine while a sign-off run shared it (commit 91d9d3c, run 03 of
-the release 3.0 records).
+and signs off those releases in full. From a fresh clone with an empty home
+it passed in 15 minutes 45 seconds on this machine while the release run of
+record 05 shared it (commit 6be76da, run 05 of the release 3.0 records).
 
 ## Open items
 
@@ -143,5 +147,10 @@ command, and the release notes give every item in section 10.
   lane's width at 54% (floorplan, section 10.2). Its testbench produced a
   clear latency of 420 ns, and the bound's worst case of 588 ns cannot occur
   (specification, section 6.9).
-- Two lane mutants of release 3.0's draw survive without a better test
-  (Kiewa-DPT verification, section 9.2).
+- Lane mutants 92 and 110 of release 3.0's draw survive, since neither
+  changes a lane output that matters. Property checks show it, and the one
+  for mutant 110 rests on the write-never-passes-read rule, which the
+  testbench asserts (Kiewa-DPT verification, section 9.2).
+- At release 3.0's top `scan_out` ports in `func`, the lane's slow model is
+  about 0.09 ns short of flat timing, which the flat check covers (paths
+  record 06).
