@@ -26,6 +26,7 @@ help:
 -include flow/r2p1.mk
 -include flow/r2p2.mk
 -include flow/r3p0.mk
+-include flow/r4p0.mk
 
 # ==========================================================================
 # Continuous integration
