@@ -21,6 +21,7 @@ help:
 -include flow/paths.mk
 -include flow/eco.mk
 -include tests/formal.mk
+-include tests/compare/compare.mk
 -include flow/grade.mk
 -include tools/grade.mk
 -include flow/r2p1.mk
