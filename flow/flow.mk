@@ -17,7 +17,7 @@ TOP_RTL  := rtl/dpt_pkg.sv rtl/dpt_clock_gate.sv rtl/dpt_sram_512x32.sv \
 LANE_VIEW := $(wildcard $(LANE_DIR)/dpt_lane_slow.lib)
 
 FLOW_LIB  := flow/lib/open.tcl flow/lib/tracks.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/region.tcl \
-             flow/lib/spares.tcl
+             flow/lib/spares.tcl flow/lib/ties.tcl
 LANE_FLOW := flow/dpt_lane/setup.tcl $(FLOW_LIB) constraints/dpt_lane.func.sdc
 
 # Stages after the tree repair at both corners

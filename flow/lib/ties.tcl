@@ -75,5 +75,6 @@ proc ties_share {macro_master} {
             odb::dbInst_destroy $tie_cell
         }
     }
+    global_connect
     puts "ties: $moved macro pins on $made tie cells of at most $::tie_fanout loads"
 }
