@@ -28,6 +28,7 @@ help:
 -include flow/r2p2.mk
 -include flow/r3p0.mk
 -include flow/r4p0.mk
+-include tools/area.mk
 
 # ==========================================================================
 # Continuous integration
