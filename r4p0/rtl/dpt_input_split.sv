@@ -27,6 +27,8 @@ module dpt_input_split
   output logic [127:0] lane_data,
   output logic [7:0]   cfg_penalty,
   output logic [3:0]   cfg_cost_shift,
+  output logic [3:0]   lane_taken,
+  output logic [11:0]  previous_file,
 
   output logic         framing_error
 );
@@ -83,12 +85,15 @@ module dpt_input_split
 
   // Each beat carries the pending file as it stood when the beat was
   // accepted, so a beat 0 that waits for the lanes keeps its file.
+  // rf_valid arrives late and would fan out to every data enable, so an
+  // entry loads whenever a beat may arrive for it. Its valid bit stays low
+  // when none does.
   always_ff @(posedge clk) begin
     if (pop && spare_valid) begin
       head_first <= spare_first;
       head_data  <= spare_data;
       head_file  <= spare_file;
-    end else if (push && (pop || !head_valid)) begin
+    end else if (rf_ready && (pop || !head_valid)) begin
       head_first <= rf_first;
       head_data  <= rf_data;
       head_file  <= config_file;
@@ -96,7 +101,7 @@ module dpt_input_split
   end
 
   always_ff @(posedge clk) begin
-    if (push && head_valid && (spare_valid || !pop)) begin
+    if (rf_ready && head_valid && !pop) begin
       spare_first <= rf_first;
       spare_data  <= rf_data;
       spare_file  <= config_file;
@@ -104,7 +109,8 @@ module dpt_input_split
   end
 
   // Ready comes from a register. It is high only when an entry is still free
-  // after this edge, so any beat that it lets in has room.
+  // after this edge, so any beat that it lets in has room, and the spare is
+  // always empty while it is high.
   assign fill_next  = 2'(head_valid) + 2'(spare_valid) + 2'(push) - 2'(pop);
   assign ready_next = configured && (fill_next < 2'd2);
 
@@ -182,5 +188,14 @@ module dpt_input_split
       taken <= taken | lane_ready;
     end
   end
+
+  // file of the last beat that every lane has taken, for the lane spares
+  always_ff @(posedge clk) begin
+    if (pop && !drop) begin
+      previous_file <= head_file;
+    end
+  end
+
+  assign lane_taken = taken;
 
 endmodule

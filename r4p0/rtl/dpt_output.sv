@@ -2,43 +2,52 @@
 // dpt_output.sv  Output buffer, east-edge registers and line count
 // ==========================================================================
 
-module dpt_output (
-  input  logic         clk,
-  input  logic         rst_n,
+module dpt_output
+  import dpt_pkg::*;
+#(
+  parameter int DISPLACEMENT_BITS = LAG_BITS + 8,
+  parameter int STRAIN_BITS       = 15,
+  parameter int LANE_BITS         = DISPLACEMENT_BITS + STRAIN_BITS
+)
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
 
-  // strain stream
-  input  logic         stream_valid,
-  input  logic         stream_first,
-  input  logic         stream_last,
-  input  logic [127:0] stream_data,
+  // strain stream, lane k in bits LANE_BITS*k and up, displacement lowest
+  input  logic                   stream_valid,
+  input  logic                   stream_first,
+  input  logic                   stream_last,
+  input  logic [4*LANE_BITS-1:0] stream_data,
 
   // buffer state for the reorder reads and the stream
-  output logic         read_room,
-  output logic         advance,
+  output logic                   read_room,
+  output logic                   advance,
 
   // output port
-  output logic         out_valid,
-  input  logic         out_ready,
-  output logic         out_first,
-  output logic [127:0] out_data,
+  output logic                   out_valid,
+  input  logic                   out_ready,
+  output logic                   out_first,
+  output logic [127:0]           out_data,
 
-  output logic [15:0]  line_count
+  output logic [15:0]            line_count
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH      = 3;
+  localparam int WORD_BITS  = 4 * LANE_BITS;
+  localparam int ENTRY_BITS = WORD_BITS + 2;
 
   // ==========================================================================
   // Buffer
   // ==========================================================================
 
-  logic [129:0] entry [DEPTH];
-  logic [1:0]   write_index;
-  logic [1:0]   read_index;
-  logic [1:0]   fill;
-  logic         push;
-  logic         pop;
-  logic         load_output;
-  logic [129:0] head;
+  logic [ENTRY_BITS-1:0] entry [DEPTH];
+  logic [1:0]            write_index;
+  logic [1:0]            read_index;
+  logic [1:0]            fill;
+  logic                  push;
+  logic                  pop;
+  logic                  load_output;
+  logic [ENTRY_BITS-1:0] head;
 
   // The stream moves while an entry is free. A read may start only while two
   // are free, because its word reaches the capture registers one cycle later
@@ -99,17 +108,33 @@ module dpt_output (
       last      <= 1'b0;
     end else if (load_output) begin
       out_valid <= pop;
-      out_first <= pop && head[128];
-      last      <= pop && head[129];
+      out_first <= pop && head[WORD_BITS];
+      last      <= pop && head[WORD_BITS+1];
     end
   end
 
   // out_ready has little of the period left, so it only enables these
   // registers, and an empty buffer loads a word that out_valid does not cover.
+  logic [WORD_BITS-1:0] out_word;
+
   always_ff @(posedge clk) begin
     if (load_output) begin
-      out_data <= head[127:0];
+      out_word <= head[WORD_BITS-1:0];
     end
+  end
+
+  // Displacement never reaches bit DISPLACEMENT_BITS, so the upper bits of
+  // its field are tied to 0. Strain bits above the stored ones repeat its
+  // sign.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [DISPLACEMENT_BITS-1:0] displacement;
+    logic [STRAIN_BITS-1:0]       strain;
+
+    assign displacement = out_word[LANE_BITS*lane +: DISPLACEMENT_BITS];
+    assign strain       = out_word[LANE_BITS*lane+DISPLACEMENT_BITS +: STRAIN_BITS];
+
+    assign out_data[32*lane +: 16]    = 16'(displacement);
+    assign out_data[32*lane+16 +: 16] = 16'(signed'(strain));
   end
 
   // ==========================================================================

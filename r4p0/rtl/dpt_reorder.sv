@@ -4,32 +4,35 @@
 
 module dpt_reorder
   import dpt_pkg::*;
+#(
+  parameter int DISPLACEMENT_BITS = LAG_BITS + 8
+)
 (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic                           clk,
+  input  logic                           rst_n,
 
   // track intake
-  input  logic        track_take,
-  output logic        track_room,
+  input  logic                           track_take,
+  output logic                           track_room,
 
-  // fit results, lane k in bits 16k+15:16k
-  input  logic        write_valid,
-  input  logic [63:0] write_data,
+  // fit results, lane k in bits DISPLACEMENT_BITS*k and up
+  input  logic                           write_valid,
+  input  logic [4*DISPLACEMENT_BITS-1:0] write_data,
 
   // output buffer state
-  input  logic        read_room,
-  input  logic        advance,
+  input  logic                           read_room,
+  input  logic                           advance,
 
   // strain stream
-  output logic        window_shift,
-  output logic [63:0] read_data,
-  output logic        delay_shift,
-  output logic        strain_load,
-  output logic        strain_take,
-  output logic        strain_hold,
-  output logic        stream_valid,
-  output logic        stream_first,
-  output logic        stream_last
+  output logic                           window_shift,
+  output logic [4*DISPLACEMENT_BITS-1:0] read_data,
+  output logic                           delay_shift,
+  output logic                           strain_load,
+  output logic                           strain_take,
+  output logic                           strain_hold,
+  output logic                           stream_valid,
+  output logic                           stream_first,
+  output logic                           stream_last
 );
 
   localparam int STEP_BITS = 10;
@@ -185,14 +188,25 @@ module dpt_reorder
   // Memories
   // ==========================================================================
 
+  // Each macro holds two lanes in its low bits, and the bits above them are
+  // written as 0 and never captured.
+  localparam int PAIR_BITS = 2 * DISPLACEMENT_BITS;
+
+  logic [31:0] north_write;
+  logic [31:0] south_write;
+  // verilator lint_off UNUSEDSIGNAL
   logic [31:0] north_read;
   logic [31:0] south_read;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign north_write = 32'(write_data[0 +: PAIR_BITS]);
+  assign south_write = 32'(write_data[PAIR_BITS +: PAIR_BITS]);
 
   dpt_sram_512x32 u_north (
     .clk     (clk),
     .wr_en   (write_valid),
     .wr_addr (write_address),
-    .wr_data (write_data[31:0]),
+    .wr_data (north_write),
     .rd_en   (read_enable),
     .rd_addr (read_address),
     .rd_data (north_read)
@@ -202,7 +216,7 @@ module dpt_reorder
     .clk     (clk),
     .wr_en   (write_valid),
     .wr_addr (write_address),
-    .wr_data (write_data[63:32]),
+    .wr_data (south_write),
     .rd_en   (read_enable),
     .rd_addr (read_address),
     .rd_data (south_read)
@@ -238,7 +252,7 @@ module dpt_reorder
   // straight into these registers. They load every cycle because the macro
   // holds its output until the next read.
   always_ff @(posedge clk) begin
-    read_data <= {south_read, north_read};
+    read_data <= {south_read[PAIR_BITS-1:0], north_read[PAIR_BITS-1:0]};
   end
 
   // ==========================================================================

@@ -2,33 +2,46 @@
 // dpt_strain.sv  Nine-sample least-squares strain
 // ==========================================================================
 
-module dpt_strain (
-  input  logic        clk,
-  input  logic        advance,
+module dpt_strain
+  import dpt_pkg::*;
+#(
+  parameter int DISPLACEMENT_BITS = LAG_BITS + 8,
+  parameter int STRAIN_BITS       = 15
+)
+(
+  input  logic                         clk,
+  input  logic                         advance,
 
-  input  logic        window_shift,
-  input  logic [15:0] displacement_in,
+  input  logic                         window_shift,
+  input  logic [DISPLACEMENT_BITS-1:0] displacement_in,
 
-  input  logic        delay_shift,
-  input  logic        strain_load,
-  input  logic        strain_take,
-  input  logic        strain_hold,
+  input  logic                         delay_shift,
+  input  logic                         strain_load,
+  input  logic                         strain_take,
+  input  logic                         strain_hold,
 
-  output logic [15:0] displacement_out,
-  output logic [15:0] strain_out
+  output logic [DISPLACEMENT_BITS-1:0] displacement_out,
+  output logic [STRAIN_BITS-1:0]       strain_out
 );
 
-  localparam logic signed [30:0] ROUNDING = 31'sd8192;
+  // Displacement lies in 0 to 256*(LAGS-1), so |S| stays at or below
+  // 10*256*(LAGS-1) and the sums below are sized from that bound.
+  localparam int SUM_LIMIT    = 10 * 256 * (LAGS - 1);
+  localparam int SUM_BITS     = $clog2(SUM_LIMIT + 1) + 1;
+  localparam int PARTIAL_BITS = $clog2(17 * SUM_LIMIT + 1) + 1;
+  localparam int PRODUCT_BITS = SUM_BITS + 14;
+
+  localparam logic signed [PRODUCT_BITS-1:0] ROUNDING = PRODUCT_BITS'(8192);
 
   // ==========================================================================
   // Window, newest sample in tap 0
   // ==========================================================================
 
-  logic signed [15:0] window [9];
+  logic [DISPLACEMENT_BITS-1:0] window [9];
 
   always_ff @(posedge clk) begin
     if (window_shift) begin
-      window[0] <= signed'(displacement_in);
+      window[0] <= displacement_in;
       for (int tap = 1; tap < 9; tap++) begin
         window[tap] <= window[tap-1];
       end
@@ -39,27 +52,21 @@ module dpt_strain (
   // Weighted sum about the centre tap
   // ==========================================================================
 
-  logic signed [16:0] difference_1;
-  logic signed [16:0] difference_2;
-  logic signed [16:0] difference_3;
-  logic signed [16:0] difference_4;
-  logic signed [17:0] slope_sum;
-  logic signed [17:0] sum;
-  logic        [15:0] sum_displacement;
+  logic signed [SUM_BITS-1:0]   tap [9];
+  logic signed [SUM_BITS-1:0]   slope_sum;
+  logic signed [SUM_BITS-1:0]   sum;
+  logic [DISPLACEMENT_BITS-1:0] sum_displacement;
 
-  // The differences of mirrored taps are registered as the window shifts,
-  // from the taps that are about to move into place, so the weighted sum
-  // starts from registers and fits the period.
-  always_ff @(posedge clk) begin
-    if (window_shift) begin
-      difference_1 <= 17'(window[2]) - 17'(window[4]);
-      difference_2 <= 17'(window[1]) - 17'(window[5]);
-      difference_3 <= 17'(window[0]) - 17'(window[6]);
-      difference_4 <= 17'(signed'(displacement_in)) - 17'(window[7]);
+  always_comb begin
+    for (int index = 0; index < 9; index++) begin
+      tap[index] = signed'(SUM_BITS'(window[index]));
     end
   end
 
-  assign slope_sum    = 18'(difference_1) + (18'(difference_2) <<< 1) + 18'(difference_3) + (18'(difference_3) <<< 1) + (18'(difference_4) <<< 2);
+  // The sum is written as one list of taps, not as differences of mirrored
+  // taps, so that it is built as a single adder tree.
+  assign slope_sum = tap[3] + (tap[2] <<< 1) + tap[1] + (tap[1] <<< 1) + (tap[0] <<< 2)
+                   - tap[5] - (tap[6] <<< 1) - tap[7] - (tap[7] <<< 1) - (tap[8] <<< 2);
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -73,28 +80,28 @@ module dpt_strain (
   // ==========================================================================
 
   // 4369 is 17 times 257, so the product is built in two stages of one adder each.
-  logic signed [22:0] partial;
-  logic        [15:0] partial_displacement;
+  logic signed [PARTIAL_BITS-1:0] partial;
+  logic [DISPLACEMENT_BITS-1:0]   partial_displacement;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      partial              <= (23'(sum) <<< 4) + 23'(sum);
+      partial              <= (PARTIAL_BITS'(sum) <<< 4) + PARTIAL_BITS'(sum);
       partial_displacement <= sum_displacement;
     end
   end
 
   // The low bits of the product only carry into the result.
   // verilator lint_off UNUSEDSIGNAL
-  logic signed [30:0] product;
+  logic signed [PRODUCT_BITS-1:0] product;
   // verilator lint_on UNUSEDSIGNAL
-  logic signed [15:0] scaled;
-  logic        [15:0] scaled_displacement;
+  logic signed [STRAIN_BITS-1:0]  scaled;
+  logic [DISPLACEMENT_BITS-1:0]   scaled_displacement;
 
-  assign product = (31'(partial) <<< 8) + 31'(partial) + ROUNDING;
+  assign product = (PRODUCT_BITS'(partial) <<< 8) + PRODUCT_BITS'(partial) + ROUNDING;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      scaled              <= product[29:14];
+      scaled              <= product[14 +: STRAIN_BITS];
       scaled_displacement <= partial_displacement;
     end
   end
@@ -103,7 +110,7 @@ module dpt_strain (
   // Edge hold and output
   // ==========================================================================
 
-  logic signed [15:0] delayed [4];
+  logic signed [STRAIN_BITS-1:0] delayed [4];
 
   always_ff @(posedge clk) begin
     if (delay_shift) begin

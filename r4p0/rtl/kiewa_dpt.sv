@@ -186,6 +186,8 @@ module kiewa_dpt
   logic [127:0] lane_data;
   logic [7:0]   cfg_penalty;
   logic [3:0]   cfg_cost_shift;
+  logic [3:0]   lane_taken;
+  logic [11:0]  previous_file;
 
   dpt_input_split u_input_split (
     .clk            (clk),
@@ -204,6 +206,8 @@ module kiewa_dpt
     .lane_data      (lane_data),
     .cfg_penalty    (cfg_penalty),
     .cfg_cost_shift (cfg_cost_shift),
+    .lane_taken     (lane_taken),
+    .previous_file  (previous_file),
     .framing_error  (framing_error)
   );
 
@@ -218,6 +222,10 @@ module kiewa_dpt
     logic                   first;
     logic [SAMPLE_BITS-1:0] pre;
     logic [SAMPLE_BITS-1:0] post;
+  } feed_sample_t;
+
+  typedef struct packed {
+    feed_sample_t           sample;
     logic [7:0]             penalty;
     logic [3:0]             cost_shift;
   } feed_beat_t;
@@ -247,21 +255,27 @@ module kiewa_dpt
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
 
     // feed buffer
-    feed_beat_t feed_beat;
-    feed_beat_t feed_head;
-    feed_beat_t feed_spare;
-    logic       feed_head_valid;
-    logic       feed_spare_valid;
-    logic       feed_room;
-    logic       feed_push;
-    logic       feed_pop;
-    logic [1:0] feed_fill_next;
+    feed_beat_t   feed_beat;
+    feed_beat_t   feed_head;
+    feed_sample_t feed_spare;
+    logic [11:0]  spare_file;
+    logic         feed_head_valid;
+    logic         feed_spare_valid;
+    logic         feed_room;
+    logic         feed_push;
+    logic         feed_pop;
+    logic [1:0]   feed_fill_next;
 
-    assign feed_beat.first      = lane_first;
-    assign feed_beat.pre        = lane_data[32*lane +: 16];
-    assign feed_beat.post       = lane_data[32*lane+16 +: 16];
-    assign feed_beat.penalty    = cfg_penalty;
-    assign feed_beat.cost_shift = cfg_cost_shift;
+    assign feed_beat.sample.first = lane_first;
+    assign feed_beat.sample.pre   = lane_data[32*lane +: 16];
+    assign feed_beat.sample.post  = lane_data[32*lane+16 +: 16];
+    assign feed_beat.penalty      = cfg_penalty;
+    assign feed_beat.cost_shift   = cfg_cost_shift;
+
+    // The spare keeps no file of its own. It is always the newest beat of
+    // the lane, which is the split head once the lane has taken it and the
+    // beat before the head until then, so its file is picked from those two.
+    assign spare_file = lane_taken[lane] ? {cfg_cost_shift, cfg_penalty} : previous_file;
 
     assign feed_push = lane_valid[lane] && feed_ready[lane];
     assign feed_pop  = feed_head_valid && lane_in_ready[lane];
@@ -281,7 +295,7 @@ module kiewa_dpt
 
     always_ff @(posedge clk) begin
       if (feed_pop && feed_spare_valid) begin
-        feed_head <= feed_spare;
+        feed_head <= {feed_spare, spare_file[7:0], spare_file[11:8]};
       end else if (feed_push && (feed_pop || !feed_head_valid)) begin
         feed_head <= feed_beat;
       end
@@ -289,7 +303,7 @@ module kiewa_dpt
 
     always_ff @(posedge clk) begin
       if (feed_push && feed_head_valid && (feed_spare_valid || !feed_pop)) begin
-        feed_spare <= feed_beat;
+        feed_spare <= feed_beat.sample;
       end
     end
 
@@ -374,9 +388,9 @@ module kiewa_dpt
     .rst_n          (core_rst_n),
     .in_valid       (lane_in_valid[0]),
     .in_ready       (lane_in_ready[0]),
-    .in_first       (lane_in_beat[0].first),
-    .in_pre         (lane_in_beat[0].pre),
-    .in_post        (lane_in_beat[0].post),
+    .in_first       (lane_in_beat[0].sample.first),
+    .in_pre         (lane_in_beat[0].sample.pre),
+    .in_post        (lane_in_beat[0].sample.post),
     .cfg_penalty    (lane_in_beat[0].penalty),
     .cfg_cost_shift (lane_in_beat[0].cost_shift),
     .trk_valid      (trk_valid[0]),
@@ -396,9 +410,9 @@ module kiewa_dpt
     .rst_n          (core_rst_n),
     .in_valid       (lane_in_valid[1]),
     .in_ready       (lane_in_ready[1]),
-    .in_first       (lane_in_beat[1].first),
-    .in_pre         (lane_in_beat[1].pre),
-    .in_post        (lane_in_beat[1].post),
+    .in_first       (lane_in_beat[1].sample.first),
+    .in_pre         (lane_in_beat[1].sample.pre),
+    .in_post        (lane_in_beat[1].sample.post),
     .cfg_penalty    (lane_in_beat[1].penalty),
     .cfg_cost_shift (lane_in_beat[1].cost_shift),
     .trk_valid      (trk_valid[1]),
@@ -418,9 +432,9 @@ module kiewa_dpt
     .rst_n          (core_rst_n),
     .in_valid       (lane_in_valid[2]),
     .in_ready       (lane_in_ready[2]),
-    .in_first       (lane_in_beat[2].first),
-    .in_pre         (lane_in_beat[2].pre),
-    .in_post        (lane_in_beat[2].post),
+    .in_first       (lane_in_beat[2].sample.first),
+    .in_pre         (lane_in_beat[2].sample.pre),
+    .in_post        (lane_in_beat[2].sample.post),
     .cfg_penalty    (lane_in_beat[2].penalty),
     .cfg_cost_shift (lane_in_beat[2].cost_shift),
     .trk_valid      (trk_valid[2]),
@@ -440,9 +454,9 @@ module kiewa_dpt
     .rst_n          (core_rst_n),
     .in_valid       (lane_in_valid[3]),
     .in_ready       (lane_in_ready[3]),
-    .in_first       (lane_in_beat[3].first),
-    .in_pre         (lane_in_beat[3].pre),
-    .in_post        (lane_in_beat[3].post),
+    .in_first       (lane_in_beat[3].sample.first),
+    .in_pre         (lane_in_beat[3].sample.pre),
+    .in_post        (lane_in_beat[3].sample.post),
     .cfg_penalty    (lane_in_beat[3].penalty),
     .cfg_cost_shift (lane_in_beat[3].cost_shift),
     .trk_valid      (trk_valid[3]),
@@ -464,11 +478,20 @@ module kiewa_dpt
   // Subsample fit
   // ==========================================================================
 
-  logic [3:0]  fit_valid;
-  logic [63:0] fit_displacement;
+  // Displacement lies in 0 to 256*(LAGS-1) and strain within +-8192 at 13
+  // lags (+-10240 at 16), so both are carried at these widths and widened
+  // only at the output port.
+  localparam int DISPLACEMENT_BITS = LAG_BITS + 8;
+  localparam int STRAIN_BITS       = 15;
+  localparam int LANE_BITS         = DISPLACEMENT_BITS + STRAIN_BITS;
+
+  logic [3:0]                     fit_valid;
+  logic [4*DISPLACEMENT_BITS-1:0] fit_displacement;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_fit
-    dpt_subsample_fit u_fit (
+    dpt_subsample_fit #(
+      .DISPLACEMENT_BITS (DISPLACEMENT_BITS)
+    ) u_fit (
       .clk          (clk),
       .rst_n        (core_rst_n),
       .track_valid  (track_take),
@@ -477,7 +500,7 @@ module kiewa_dpt
       .cost         (intake_sample[lane].cost),
       .cost_next    (intake_sample[lane].cost_next),
       .fit_valid    (fit_valid[lane]),
-      .displacement (fit_displacement[16*lane +: 16])
+      .displacement (fit_displacement[DISPLACEMENT_BITS*lane +: DISPLACEMENT_BITS])
     );
   end
 
@@ -485,20 +508,22 @@ module kiewa_dpt
   // Reorder and strain
   // ==========================================================================
 
-  logic         read_room;
-  logic         advance;
-  logic         window_shift;
-  logic [63:0]  read_data;
-  logic         delay_shift;
-  logic         strain_load;
-  logic         strain_take;
-  logic         strain_hold;
-  logic         stream_valid;
-  logic         stream_first;
-  logic         stream_last;
-  logic [127:0] stream_data;
+  logic                           read_room;
+  logic                           advance;
+  logic                           window_shift;
+  logic [4*DISPLACEMENT_BITS-1:0] read_data;
+  logic                           delay_shift;
+  logic                           strain_load;
+  logic                           strain_take;
+  logic                           strain_hold;
+  logic                           stream_valid;
+  logic                           stream_first;
+  logic                           stream_last;
+  logic [4*LANE_BITS-1:0]         stream_data;
 
-  dpt_reorder u_reorder (
+  dpt_reorder #(
+    .DISPLACEMENT_BITS (DISPLACEMENT_BITS)
+  ) u_reorder (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .track_take     (track_take),
@@ -519,17 +544,20 @@ module kiewa_dpt
   );
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_strain
-    dpt_strain u_strain (
+    dpt_strain #(
+      .DISPLACEMENT_BITS (DISPLACEMENT_BITS),
+      .STRAIN_BITS       (STRAIN_BITS)
+    ) u_strain (
       .clk              (clk),
       .advance          (advance),
       .window_shift     (window_shift),
-      .displacement_in  (read_data[16*lane +: 16]),
+      .displacement_in  (read_data[DISPLACEMENT_BITS*lane +: DISPLACEMENT_BITS]),
       .delay_shift      (delay_shift),
       .strain_load      (strain_load),
       .strain_take      (strain_take),
       .strain_hold      (strain_hold),
-      .displacement_out (stream_data[32*lane +: 16]),
-      .strain_out       (stream_data[32*lane+16 +: 16])
+      .displacement_out (stream_data[LANE_BITS*lane +: DISPLACEMENT_BITS]),
+      .strain_out       (stream_data[LANE_BITS*lane+DISPLACEMENT_BITS +: STRAIN_BITS])
     );
   end
 
@@ -537,7 +565,10 @@ module kiewa_dpt
   // Output
   // ==========================================================================
 
-  dpt_output u_output (
+  dpt_output #(
+    .DISPLACEMENT_BITS (DISPLACEMENT_BITS),
+    .STRAIN_BITS       (STRAIN_BITS)
+  ) u_output (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .stream_valid   (stream_valid),
