@@ -28,7 +28,7 @@ CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 # Each check ends in one verdict line at the head of its report
 check_verdict = echo "$$(head -1 $(1))"; head -1 $(1) | grep -q ' PASS'
 
-.PHONY: checks check-scan check-xprop check-flat check-targets check-netlist
+.PHONY: checks check-scan check-xprop check-flat check-targets check-netlist check-views
 
 # --------------------------------------------------------------------------
 # Top netlist
@@ -164,6 +164,34 @@ check-flat: check-netlist
 		echo; echo "$$session"; sed -n '1,/^Path of the least/p' $(FLAT_DIR)/$$session.rpt 2>/dev/null | head -24; \
 	  done; } > $(CHECKS_DIR)/flat.txt
 	@$(call check_verdict,$(CHECKS_DIR)/flat.txt)
+
+# --------------------------------------------------------------------------
+# Lane views against flat timing
+# --------------------------------------------------------------------------
+
+# The hand-off top is timed at slow and fast twice, flat with the routed
+# lanes and with the lane's timing view in their place, and every lane pin
+# of the four placements is compared. The check fails where a view makes
+# setup at slow or hold at fast easier than flat timing. It is not part of
+# the checks below, because views written before release 4.0 fail it.
+VIEWS_DIR      = $(CHECKS_DIR)/views
+VIEWS_SESSIONS = flat.slow flat.fast view.slow view.fast
+VIEWS_INPUTS   = $(foreach corner,slow fast,$(CHECK_HANDOFF)/dpt_lane/dpt_lane_$(corner).lib) \
+                 $(foreach rc,max min,$(CHECK_HANDOFF)/dpt_lane/dpt_lane_$(rc).spef $(CHECK_HANDOFF)/kiewa_dpt/kiewa_dpt_$(rc).spef)
+
+check-views:
+	@rm -rf $(CHECKS_DIR)/views.txt $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	@for file in $(VIEWS_INPUTS); do \
+		if [ ! -s $$file ] || [ ! $$file -nt $(FLAT_DEF_dpt_lane) ]; then \
+			echo "views FAIL $$file missing or older than $(FLAT_DEF_dpt_lane), run make handoff" > $(CHECKS_DIR)/views.txt; \
+			cat $(CHECKS_DIR)/views.txt; exit 1; fi; done
+	@for session in $(VIEWS_SESSIONS); do \
+		( VIEW_SIDE=$${session%.*} VIEW_CORNER=$${session#*.} VIEW_HANDOFF=$(CHECK_HANDOFF) \
+			VIEW_RESULT=$(VIEWS_DIR)/$$session.tsv timeout 900 laypnr -threads 1 -exit scripts/view_timing.tcl \
+			> $(VIEWS_DIR)/$$session.log 2>&1 || rm -f $(VIEWS_DIR)/$$session.tsv ) & \
+	done; wait
+	@python3 scripts/view_check.py --results $(VIEWS_DIR) > $(CHECKS_DIR)/views.txt 2>&1; true
+	@$(call check_verdict,$(CHECKS_DIR)/views.txt)
 
 # --------------------------------------------------------------------------
 # Targets
