@@ -42,8 +42,28 @@ r4p0-synth: r4p0-source
 r4p0-place-lane: r4p0-source
 	$(R40_MAKE) place-lane image-lane
 
+# The lane's views are timed on sign-off's extraction at each corner's RC,
+# which is written beside them from the final DEF before the views stage
+R40_VIEW_DIR = $(R40_OUT)/dpt_lane/views
+
+$(R40_VIEW_DIR)/parasitics.sum: FORCE
+	$(call stamp,$@,$(R40_OUT)/dpt_lane/final.def flow/handoff/parasitics.tcl)
+
+$(R40_VIEW_DIR)/parasitics.done: $(R40_VIEW_DIR)/parasitics.sum
+	@rm -f $@
+	cd $(R40_TREE) && HANDOFF_LEVEL=dpt_lane HANDOFF_DIR=build/dpt_lane/views HANDOFF_DEF=build/dpt_lane/final.def \
+		HANDOFF_LEFS="$(HANDOFF_LEFS)" openroad -no_splash -no_init -threads 1 -exit flow/handoff/parasitics.tcl \
+		> build/dpt_lane/views/parasitics.log 2>&1 || { tail -5 build/dpt_lane/views/parasitics.log; exit 1; }
+	@tail -1 $(R40_VIEW_DIR)/parasitics.log
+	@touch $@
+
+.PHONY: r4p0-lane-parasitics
+r4p0-lane-parasitics: $(R40_VIEW_DIR)/parasitics.done
+
 r4p0-lane: r4p0-source
-	$(R40_MAKE) route-lane gds-lane views-lane
+	$(R40_MAKE) route-lane gds-lane
+	$(MAKE) --no-print-directory r4p0-lane-parasitics
+	$(R40_MAKE) views-lane
 
 r4p0-top: r4p0-lane
 	$(R40_MAKE) gds-top image-top
@@ -76,6 +96,7 @@ signoff-4p0:
 	$(MAKE) --no-print-directory signoff-top-4p0 || status=1; \
 	$(R40_MAKE) $(R40_HANDOFF) handoff || status=1; \
 	$(R40_MAKE) -f tools/checks.mk CHECK_SPARES=spare_ checks || status=1; \
+	$(R40_MAKE) -f tools/checks.mk check-views || status=1; \
 	$(R40_MAKE) clock-windows || status=1; \
 	$(R40_MAKE) $(R40_HANDOFF) handoff-publish || status=1; \
 	$(R40_MAKE) clock-report || status=1; \
