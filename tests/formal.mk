@@ -309,3 +309,53 @@ prove-read-gating-negative-3p0: r3p0-source
 	  $(call r3p0_lines,read_gating_weakened); } > $(FORMAL_DIR)/$@.txt
 	@cat $(FORMAL_DIR)/$@.txt
 	@head -1 $(FORMAL_DIR)/$@.txt | grep -q ' PASS'
+
+# --------------------------------------------------------------------------
+# Lane memory write order, release 4.0
+# --------------------------------------------------------------------------
+
+# The job reads the lane RTL from the folder below, release 4.0's tree by
+# default, which flow/r4p0.mk defines after this file. Set it on the
+# command line to prove another copy of the lane. The proof is a
+# k-induction from any start state with the reset free. The weakened job
+# runs a copy whose interlock takes one sample more
+# (tests/formal/mutate_write_order.py) through random simulation of
+# back-to-back lines, and must end in a counterexample.
+WRITE_ORDER_RTL = $(R40_TREE)/rtl
+WRITE_ORDER_JOB := tests/formal/write_order.sby
+
+# $(call write_order_run,TASK) runs one task, with its copy in
+# write_order_TASK_copy, and keeps its exit status beside it
+write_order_run = FORMAL_RTL=$(WRITE_ORDER_RTL) FORMAL_MUTANT_DIR=$(abspath $(FORMAL_DIR)/write_order_$(1)_copy) $(FORMAL_PROVER) \
+	-d $(FORMAL_DIR)/write_order_$(1) $(WRITE_ORDER_JOB) $(1) >> $(FORMAL_DIR)/write_order_$(1).log 2>&1; \
+	echo $$? > $(FORMAL_DIR)/write_order_$(1).status
+
+write_order_lines = echo; echo "$(1) on $(WRITE_ORDER_RTL) (exit $$(cat $(FORMAL_DIR)/write_order_$(1).status))"; \
+	grep -E 'mutate_|engine_0[.a-z]*: Status returned|failed assertion|summary: Elapsed clock|DONE|ERROR' $(FORMAL_DIR)/write_order_$(1).log | \
+	sed 's/^SBY [0-9:]* \[[^]]*\] //'
+
+.PHONY: prove-write-order-4p0 prove-write-order-negative-4p0
+prove-write-order-4p0: r4p0-source
+	@rm -rf $(FORMAL_DIR)/write_order_proof* $(FORMAL_DIR)/$@.txt && mkdir -p $(FORMAL_DIR)
+	-@: > $(FORMAL_DIR)/write_order_proof.log; $(call write_order_run,proof)
+	@run=$(FORMAL_DIR)/write_order_proof; \
+	{ if [ "$$(cat $$run.status)" = 0 ] && [ -f $$run/PASS ]; then \
+		echo "$@ PASS no lane memory write passes a read or meets it, proved unbounded on $(WRITE_ORDER_RTL)"; \
+	  else echo "$@ FAIL write order not proved, exit $$(cat $$run.status)"; fi; \
+	  $(call write_order_lines,proof); } > $(FORMAL_DIR)/$@.txt
+	@cat $(FORMAL_DIR)/$@.txt
+	@head -1 $(FORMAL_DIR)/$@.txt | grep -q ' PASS'
+
+prove-write-order-negative-4p0: r4p0-source
+	@rm -rf $(FORMAL_DIR)/write_order_weakened* $(FORMAL_DIR)/$@.txt && mkdir -p $(FORMAL_DIR)/write_order_weakened_copy
+	-@python3 tests/formal/mutate_write_order.py $(WRITE_ORDER_RTL)/dpt_lane_input.sv \
+		$(FORMAL_DIR)/write_order_weakened_copy/dpt_lane_input_loosened.sv > $(FORMAL_DIR)/write_order_weakened.log 2>&1 && \
+		$(call write_order_run,weakened)
+	@[ -f $(FORMAL_DIR)/write_order_weakened.status ] || echo 1 > $(FORMAL_DIR)/write_order_weakened.status
+	@run=$(FORMAL_DIR)/write_order_weakened; \
+	{ if [ "$$(cat $$run.status)" = 2 ] && [ -f $$run/FAIL ] && [ -s $$run/engine_0/trace.vcd ]; then \
+		echo "$@ PASS looser interlock refuted with a counterexample"; \
+	  else echo "$@ FAIL the looser interlock was not refuted"; fi; \
+	  $(call write_order_lines,weakened); } > $(FORMAL_DIR)/$@.txt
+	@cat $(FORMAL_DIR)/$@.txt
+	@head -1 $(FORMAL_DIR)/$@.txt | grep -q ' PASS'
