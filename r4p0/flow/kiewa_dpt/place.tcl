@@ -201,6 +201,24 @@ stage_save 3_2_stitch
 # Every port meets a buffer before any logic or register
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# A lane's scan outputs cross up to 1.5 mm of column to the south edge, and
+# in functional mode they are timed to the port budget. Each gets a strong
+# buffer at the lane pin, so that the lane drives one short input and the
+# column wire has a driver sized for it. Repair does not count these paths
+# against the port budget and would shrink the buffers, so they are held.
+set scan_repeaters {}
+foreach pin [get_pins u_lane*/scan_out*] {
+    lassign [split [get_full_name $pin] /] lane_name pin_name
+    set lane_pin [[$block findInst $lane_name] findITerm $pin_name]
+    lassign [$lane_pin getAvgXY] found x y
+    if {!$found} { error "place: [get_full_name $pin] has no shape" }
+    set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
+        -buffer_name scan_repeater]
+    set repeater [$block findInst [get_full_name $repeater]]
+    $repeater setDoNotTouch 1
+    lappend scan_repeaters [list $repeater $x $y]
+}
+
 global_placement -timing_driven -routability_driven -incremental \
     -density $place_density -pad_left 1 -pad_right 1
 
@@ -208,6 +226,12 @@ estimate_parasitics -placement
 repair_design
 source flow/lib/ties.tcl
 ties_share $sram_cell
+
+# Scan repeaters back beside their lane pins
+foreach item $scan_repeaters {
+    lassign $item repeater x y
+    $repeater setLocation $x $y
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
