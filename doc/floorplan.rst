@@ -748,3 +748,47 @@ Lane utilization without spare cells            52.67%
 
 The outline joins the limits as die-area goals when closure of the
 derivative begins.
+
+11 Release 4.0, area recovery
+=============================
+
+11.1 Design
+-----------
+
+Release 4.0 keeps release 2.2's function, its four memories a lane and the
+plan of section 1: four mirrored lanes in the corners, a column with the two
+reorder memories, the same pin sides, channels and clock structure. The lane
+is made narrower and the die follows from it. In the lane, the memory pair of
+each row is placed side by side with no channel between them, as in release
+3.0, in place of release 2.1's lane, in which the 64 um gap between each pair
+got no cells. The add-compare-select array writes all four memories on each
+step and the backtracker reads them inside its lag window, so all four pin
+edges face one logic band, lags 0 to 7 under the north pair and lags 8 to 12
+over the south pair.
+
+11.2 Outline
+------------
+
+Release 2.2's RTL placed 359,600 um2 of cells in a lane core two memories
+wide (59.1% at 232 rows, before the area recovery, with the shared tie
+cells). Release 4.0's synthesis holds 10.0% less standard-cell area than
+release 2.2's (specification, section 7.3), which gives about 323,500 um2
+placed, and about 318,500 um2 with the tie cells that the flow removes. At
+54% the core then needs about 589,800 um2 beside the four memories
+(602,601 um2 with their footprints), 1,192,400 um2 in all, which at the
+width of 1380.96 um is 863.5 um, or 229 rows. The table below gives the
+outlines that were weighed, with the lane's first placement deciding the
+row count (run 02 of the release 4.0 records).
+
+======================================== ================== ================== ======= ==============
+Lane arrangement                         Lane (um)          Die (um)           Aspect  Die area (um2)
+======================================== ================== ================== ======= ==============
+Release 2.1's width, 3034 sites          1465.92 x about    3740.64 x about    2.11:1  about 6,634,000
+                                         847                1773
+Two memories wide, 2877 sites, 229 rows  1390.56 x 873.18   3591.12 x 1826.36  1.97:1  about 6,558,700
+======================================== ================== ================== ======= ==============
+
+The narrower lane is chosen. Its die is 1.1% smaller and closer to 2:1,
+because its rows have no unused gap between the memories, which the wider
+lane must make up with about 28,000 um2 of extra core. The
+widest plain channel stays the middle channel of about 40 um.

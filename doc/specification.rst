@@ -1063,3 +1063,211 @@ derivative's RTL is frozen as release 2.2's RTL with ``LAGS`` set to 12
 (``eco/r3p0-lags.patch`` on release 2.2's sources), from commit 3660d5b. A
 later change needs a reason from a report, a review or a failing test. The
 frozen outline is given in Kiewa-DPT floorplan and clocking, section 10.9.
+
+7 Release 4.0, area recovery
+============================
+
+Release 4.0 is release 2.2 with less standard-cell area. Its function, its
+13 lags, its 18 macros, its ports, its register map and its 125 MHz clock
+(8.00 ns) are those of release 2.2, including the framing-error clear, which
+release 4.0 builds from its RTL. Every output is the same as release 2.2's in
+every cycle. The area comes from registers and logic that the function does
+not need, from narrower values where the values cannot use the width, and
+from the flow's tie cells. Scan, spare cells, clock gating and utilization
+are as in release 2.2. The RTL of release 4.0 is held as whole files in
+``r4p0/rtl``, and its floorplan is given in Kiewa-DPT floorplan and clocking,
+section 11.
+
+7.1 Targets
+-----------
+
+The table below gives the targets that release 4.0 adds. Every other target
+of the requirements and of releases 1.1 and 2.2 is unchanged.
+
+============================== ======================= ====================
+Figure                         Release 2.1 and 2.2     Release 4.0
+============================== ======================= ====================
+Lane standard-cell area        384,070 um2             at most 346,000 um2
+Top standard-cell area         455,081 um2             at most 387,000 um2
+Workload power, typical        44.77 mW lane,          at most 46.0 mW and
+                               227.84 mW block         235.0 mW
+Outline                        3740.64 x 1846.74 um    from 54% lane
+                                                       utilization, about
+                                                       2:1
+============================== ======================= ====================
+
+7.2 Where the area is
+---------------------
+
+Run 01 of the release 4.0 records measured release 2.2's area by cell class
+and module. Scan flops hold half the lane's area and 60% of the top's. The
+table below gives the register area of the largest consumers in the routed
+netlists (the tie cells' own area on its last row) and what each holds that
+the function does not need.
+
+========================= =========== ==========================================
+Consumer                  Area (um2)  Not needed
+========================= =========== ==========================================
+Lane SAD terms            28,682      two 16-bit terms a lag, where their
+                                      difference is enough
+Lane configuration copies 5,300       seven penalty and five cost-shift copies
+Lane path metrics         12,548      one bit more than the spread needs
+Lane read word            8,825       24 bits of macro 3 that hold no lag
+Top strain                113,625     16-bit displacement that spans 12 bits,
+                                      difference registers equal to the
+                                      window's own differences
+Top fit                   42,747      input registers and zero flags
+Top output buffer         35,714      16 constant displacement bits and one
+                                      repeated strain sign a lane
+Macro tie cells           7,620 lane, one tie cell for each tied macro pin
+                          3,716 top
+========================= =========== ==========================================
+
+7.3 Lane changes
+----------------
+
+Each change of the lane is listed below with the registers it removes and
+the synthesized standard-cell area after it, cumulative from release 2.2's
+294,860 um2 and 2,798 registers (8.00 ns, slow corner).
+
+=== ============================================== ========= ============
+No. Change                                         Registers Area (um2)
+=== ============================================== ========= ============
+L1  SAD change register in place of two terms      2,590     288,638
+L2  one configuration copy after the line copy     2,546     284,256
+L3  13-bit path metrics                            2,529     281,766
+L4  lag-12 quarter of the track start from its     2,514     281,232
+    metric
+L5  read word capture of 104 bits                  2,490     278,885
+L6  sums and metrics without load enables          2,490     269,823
+L7  flags and quarters without load enables        2,490     269,279
+L8  cost plus penalty formed in the ACS cycle      2,373     265,255
+=== ============================================== ========= ============
+
+The reasons why no lane output can change are the following.
+
+- L1. Each lag registers ``|e| - |l|`` of its entering and leaving
+  differences as a 17-bit value and a carry, which the sum adds with the
+  carry in. Release 2.2 added the same number modulo 2^20.
+- L2. Cost compression and the ACS read the copy that the window loads with
+  sample 0. Sample 0 of a line enters the window at beat 30 or later, and the
+  pipeline after the window never stalls, so the last sample of the line
+  before has left the ACS at least 24 cycles earlier. A restart at beat 542
+  reloads the line copy while sample 511 is still in flight, so that copy
+  stays.
+- L3. The metric spread between lags of one sample is at most
+  ``(LAGS-1)(P+63)``, 3,816 at 13 lags and ``P`` = 255. With a step penalty
+  added, every compared difference lies in -3,816 to 4,071, inside the
+  13-bit range of -4,096 to 4,095, so every comparison gives the true order.
+  The width is ``clog2((LAGS-1)(255+63) + 256) + 1`` and is 14 at 16 lags.
+  Section 2.3's modulus is 2^13 in release 4.0.
+- L4. The quarter registers are read only in the cycle after the last
+  sample, and the metrics are next written by sample 0 of a later line at
+  least 30 cycles after it.
+- L5. The lag register holds only lags 0 to 12, so fields 13 to 15 are never
+  selected. Macro 3 still writes zero in its bits 31:8.
+- L6 and L7. In every cycle with a valid bit the register takes the value it
+  took in release 2.2, and in every other cycle it takes its own value (a
+  sum adds zero, a metric adds the stay candidate and zero), or it is read
+  only with its stage's valid bit. Addresses, pointers and configuration
+  copies keep their enables, so the macro pins move as in release 2.2.
+- L8. The same sum of cost and penalty is added to the same metrics in the
+  same cycle. The add moves from the stage before into the ACS cycle, beside
+  the loop and not in it.
+
+The memory addressing, the write interlock and both clock gates are those of
+release 2.2. A property check proves at the macro pins that no write passes
+the read of the word that the line before stored there (Kiewa-DPT
+verification, section 10).
+
+7.4 Top changes
+---------------
+
+The top's changes are listed below with the synthesized standard-cell area
+after each, cumulative from release 2.2's 331,221 um2 and 3,970 registers.
+
+=== ============================================== ========= ============
+No. Change                                         Registers Area (um2)
+=== ============================================== ========= ============
+T1  12-bit displacement and 15-bit strain from the 3,338     281,546
+    fit to the output, strain differences from the
+    window, a narrower output buffer
+T2  divider step as two parallel trial             3,338     283,623
+    subtractions
+T3  fit input registers and zero flags removed,    3,242     278,115
+    feed spare entries without a configuration
+T4  input split data registers load without        3,242     278,094
+    ``rf_valid``
+T5  strain sum as one adder tree                   3,242     278,073
+=== ============================================== ========= ============
+
+The reasons why no top output can change are the following.
+
+- T1. Displacement ``256*t + off`` lies in 0 to 3,072 (section 2.6), so
+  release 2.2's bits 15:12 are always 0 and ``out_data`` takes them from a
+  constant. ``|S|`` is at most 10 times 3,072 and strain lies in -8,192 to
+  8,192, so 16-bit ``S``, a 20-bit partial product and 15-bit strain are
+  exact, and the strain's bit 15 repeats its sign. Each difference register
+  of release 2.2 always equalled the difference of two current window taps,
+  so the sum reads the taps.
+- T2. For a remainder below the divisor the two trial subtractions give the
+  two restoring steps of release 2.2, bit for bit.
+- T3. Every data register of the fit loads in every cycle, so the data runs
+  one cycle ahead of its valid bit and a 12-bit output register takes the
+  cycle back. A zero offset enters the divider as 0 divided by 1. A feed's
+  spare entry always holds its lane's newest beat, whose configuration is
+  the input split's head file or the file of the last beat that every lane
+  took, which the split keeps.
+- T4. ``rf_ready`` high means that the spare entry is empty, and an entry
+  loaded without a beat keeps its valid bit low.
+- T5. The sum is the same function written as one list of taps.
+
+The crossings, the clock mux, the reset synchronizers, the ring node and the
+registers on the lane ports are those of release 2.2.
+
+7.5 Flow changes
+----------------
+
+Three changes of the flow serve release 4.0 alone.
+
+- Tie cells. Repair gives every tied input a tie cell of its own, about 250
+  a macro for the BIST and unused inputs. After repair the tied pins of each
+  macro share one tie cell for every eight pins along its edge, and their
+  nets are held from later repair. On release 2.2's RTL this left 316 tie
+  cells in the lane in place of 1,231, and 7,639 um2 less routed cell area.
+- Scan repeaters. A lane's scan outputs cross up to 1.5 mm of the column to
+  the south edge and are held to the functional port budget. Repair does not
+  count these paths against that budget and shrank their buffers to buf_1,
+  which missed it by 0.390 ns. A held buf_8 at each lane scan pin meets it
+  with +0.331 ns.
+- Lane views. The lane's timing views are characterized on sign-off's
+  extraction at each corner's RC, and every arc is made 10 ps harder, so that
+  no view is faster than flat timing (section 7.7).
+
+7.6 Expected area
+-----------------
+
+Release 2.2's sign-off area was 1.303 times the lane's synthesized
+standard-cell area and 1.374 times the top's, which the scan swap, repair
+and the clock tree add. At those ratios release 4.0's synthesis gives about
+345,500 um2 for the lane and 382,000 um2 for the top, and the tie cells take
+about 7,600 um2 and 7,000 um2 off them. Run 02 of the release 4.0 records
+gives the measured figures.
+
+7.7 Lane views
+--------------
+
+The lane's timing views of release 3.0 were characterized on the router's
+extraction at nominal RC for every corner, while flat timing and sign-off
+use the extraction rules with capacitance 1.12 times nominal at the slow
+corner and 0.88 times at the fast. The lane's own clock tree then read
+1.294 to 1.568 ns of latency in the slow view against 1.343 to 1.632 ns on
+sign-off's parasitics, and the slow view's clock-to-output arcs were up to
+229 ps shorter than flat timing (0.09 ns at ``scan_out[1]``). Release 4.0's
+views are timed on the sign-off extraction that the hand-off writes, and a
+guard of 10 ps covers the 4.2 ps by which the view and flat timing still
+differed on the same parasitics. ``make check-views`` compares every lane pin
+of the four placements, flat and with the views, and fails where a view makes
+setup at slow or hold at fast easier than flat timing. On release 3.0's views
+it fails with 478 findings, and on views made by release 4.0's method from
+release 3.0's lane it passes, with the views 5.8 to 12.8 ps harder than flat.
