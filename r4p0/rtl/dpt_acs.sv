@@ -4,6 +4,9 @@
 
 module dpt_acs
   import dpt_pkg::*;
+#(
+  parameter int PATH_BITS = METRIC_BITS
+)
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -18,7 +21,7 @@ module dpt_acs
   output logic [MACROS*32-1:0]                 write_data,
   output logic                                 write_parity,
   output logic                                 line_done,
-  output logic [LAGS-1:0][METRIC_BITS-1:0]     metric,
+  output logic [LAGS-1:0][PATH_BITS-1:0]       metric,
   output logic                                 busy
 );
 
@@ -29,10 +32,7 @@ module dpt_acs
   logic                                   prep_last;
   logic [ADDR_BITS-1:0]                   prep_address;
   logic [LAGS-1:0][COST_BITS-1:0]         prep_cost;
-  logic [LAGS-1:0][PLUS_BITS-1:0]         prep_cost_plus;
 
-  logic [7:0]                             penalty_q;
-  logic [7:0]                             penalty;
   logic [ADDR_BITS-1:0]                   sample_count;
   logic [ADDR_BITS-1:0]                   sample;
 
@@ -41,19 +41,10 @@ module dpt_acs
   logic                                   write_last;
 
   // ==========================================================================
-  // Penalty and sample number
+  // Sample number
   // ==========================================================================
 
-  // The penalty of a line is loaded with its sample 0, so the tail of the
-  // line before keeps its own.
-  assign penalty = cost_first ? cost_penalty : penalty_q;
-  assign sample  = cost_first ? '0 : sample_count;
-
-  always_ff @(posedge clk) begin
-    if (cost_valid) begin
-      penalty_q <= penalty;
-    end
-  end
+  assign sample = cost_first ? '0 : sample_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,19 +74,15 @@ module dpt_acs
 
   // odd lines write in falling address order
   always_ff @(posedge clk) begin
-    if (cost_valid) begin
-      prep_first   <= cost_first;
-      prep_last    <= &sample;
-      prep_address <= sample ^ {ADDR_BITS{write_parity}};
-    end
+    prep_first   <= cost_first;
+    prep_last    <= &sample;
+    prep_address <= sample ^ {ADDR_BITS{write_parity}};
   end
 
-  // data words load on every edge and are read only beside a valid bit
+  // Data words load on every edge and are read only beside a valid bit.
+  // The cost reads zero away from a sample, so a metric that stays holds.
   always_ff @(posedge clk) begin
-    prep_cost <= cost;
-    for (int lag = 0; lag < LAGS; lag++) begin
-      prep_cost_plus[lag] <= PLUS_BITS'(cost[lag]) + PLUS_BITS'(penalty);
-    end
+    prep_cost <= cost_valid ? cost : '0;
   end
 
   // ==========================================================================
@@ -103,27 +90,29 @@ module dpt_acs
   // ==========================================================================
 
   // The candidate sums are formed beside the compares and selected last,
-  // to keep one adder or one compare in the loop. Sample 0 starts from
-  // D(-1,l) = 0.
+  // to keep one adder or one compare in the loop. The cost plus penalty
+  // comes from registers ahead of the metric adders, off the loop. Sample
+  // 0 starts from D(-1,l) = 0, and a cycle without a sample stays.
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_cell
-    logic [METRIC_BITS-1:0] stay;
-    logic [METRIC_BITS-1:0] down;
-    logic [METRIC_BITS-1:0] up;
-    logic [METRIC_BITS-1:0] step;
-    logic [METRIC_BITS-1:0] down_minus_stay;
-    logic [METRIC_BITS-1:0] up_minus_stay;
-    logic [METRIC_BITS-1:0] up_minus_down;
+    logic [PATH_BITS-1:0]   stay;
+    logic [PATH_BITS-1:0]   down;
+    logic [PATH_BITS-1:0]   up;
+    logic [PATH_BITS-1:0]   step;
+    logic [PATH_BITS-1:0]   down_minus_stay;
+    logic [PATH_BITS-1:0]   up_minus_stay;
+    logic [PATH_BITS-1:0]   up_minus_down;
     logic                   down_wins;
     logic                   up_wins;
     logic                   up_beats_down;
     logic                   take_stay;
     logic                   take_down;
-    logic [METRIC_BITS-1:0] stay_sum;
-    logic [METRIC_BITS-1:0] down_sum;
-    logic [METRIC_BITS-1:0] up_sum;
+    logic [PATH_BITS-1:0]   stay_sum;
+    logic [PATH_BITS-1:0]   down_sum;
+    logic [PATH_BITS-1:0]   up_sum;
+    logic [PLUS_BITS-1:0]   cost_plus;
 
     assign stay = metric[lag];
-    assign step = METRIC_BITS'(penalty_q);
+    assign step = PATH_BITS'(cost_penalty);
 
     if (lag > 0) begin : g_down
       assign down = metric[lag-1];
@@ -141,30 +130,29 @@ module dpt_acs
     assign down_minus_stay = down + step - stay;
     assign up_minus_stay   = up + step - stay;
     assign up_minus_down   = up - down;
-    assign down_wins       = lag > 0 && down_minus_stay[METRIC_BITS-1];
-    assign up_wins         = lag < LAGS - 1 && up_minus_stay[METRIC_BITS-1];
-    assign up_beats_down   = lag == 0 || (lag < LAGS - 1 && up_minus_down[METRIC_BITS-1]);
+    assign down_wins       = lag > 0 && down_minus_stay[PATH_BITS-1];
+    assign up_wins         = lag < LAGS - 1 && up_minus_stay[PATH_BITS-1];
+    assign up_beats_down   = lag == 0 || (lag < LAGS - 1 && up_minus_down[PATH_BITS-1]);
 
     // candidate sums
-    assign stay_sum = stay + METRIC_BITS'(prep_cost[lag]);
-    assign down_sum = down + METRIC_BITS'(prep_cost_plus[lag]);
-    assign up_sum   = up + METRIC_BITS'(prep_cost_plus[lag]);
+    assign cost_plus = PLUS_BITS'(prep_cost[lag]) + PLUS_BITS'(cost_penalty);
+    assign stay_sum  = stay + PATH_BITS'(prep_cost[lag]);
+    assign down_sum  = down + PATH_BITS'(cost_plus);
+    assign up_sum    = up + PATH_BITS'(cost_plus);
 
     // ties go to stay, then to down
-    assign take_stay = prep_first || !(down_wins || up_wins);
+    assign take_stay = !prep_valid || prep_first || !(down_wins || up_wins);
     assign take_down = !take_stay && !up_beats_down;
 
     always_ff @(posedge clk) begin
-      if (prep_valid) begin
-        if (prep_first) begin
-          metric[lag] <= METRIC_BITS'(prep_cost[lag]);
-        end else if (take_stay) begin
-          metric[lag] <= stay_sum;
-        end else if (take_down) begin
-          metric[lag] <= down_sum;
-        end else begin
-          metric[lag] <= up_sum;
-        end
+      if (prep_valid & prep_first) begin
+        metric[lag] <= PATH_BITS'(prep_cost[lag]);
+      end else if (take_stay) begin
+        metric[lag] <= stay_sum;
+      end else if (take_down) begin
+        metric[lag] <= down_sum;
+      end else begin
+        metric[lag] <= up_sum;
       end
     end
 

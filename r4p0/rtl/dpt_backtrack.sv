@@ -32,8 +32,9 @@ module dpt_backtrack
 
   // Five entries cover the reads in flight between the issue decision and
   // a registered pop, so the loop runs at one sample a cycle.
-  localparam int DEPTH  = 5;
-  localparam int FIELDS = 1 << LAG_BITS;
+  localparam int DEPTH     = 5;
+  localparam int FIELDS    = 1 << LAG_BITS;
+  localparam int WORD_BITS = 8 * LAGS;
 
   typedef struct packed {
     logic [LAG_BITS-1:0]  lag;
@@ -47,7 +48,7 @@ module dpt_backtrack
   logic                           read_parity;
   logic                           data_valid;
   logic                           word_valid;
-  logic [MACROS*32-1:0]           word;
+  logic [WORD_BITS-1:0]           word;
   logic [LAG_BITS-1:0]            lag_q;
   logic                           issue;
   logic                           last_read;
@@ -130,13 +131,21 @@ module dpt_backtrack
   // Read word and lag loop
   // ==========================================================================
 
-  // capture straight from the macro pins on the free-running clock
+  // Capture straight from the macro pins on the free-running clock. The
+  // lag register never leaves the lags in use, so the fields above the
+  // last lag are not captured and read as zero.
   always_ff @(posedge clk) begin
-    word <= read_data;
+    word <= read_data[WORD_BITS-1:0];
+  end
+
+  if (WORD_BITS < MACROS * 32) begin : g_spare_fields
+    logic unused_fields;
+
+    assign unused_fields = ^read_data[MACROS*32-1:WORD_BITS];
   end
 
   for (genvar index = 0; index < FIELDS; index++) begin : g_field
-    if (index < MACROS * 4) begin : g_used
+    if (index < LAGS) begin : g_used
       assign field[index] = word[8*index +: 8];
     end else begin : g_unused
       assign field[index] = '0;

@@ -29,6 +29,13 @@ module dpt_lane
   output logic [LANE_CHAINS-1:0] scan_out
 );
 
+  // Path metrics are held modulo 2^PATH_BITS, the least width whose half
+  // exceeds the widest spread between lags plus one penalty, so that the
+  // modulo order is the true order (4,071 at 13 lags, 13 bits).
+  localparam int MAX_PENALTY = 255;
+  localparam int MAX_COST    = (1 << COST_BITS) - 1;
+  localparam int PATH_BITS   = $clog2((LAGS - 1) * (MAX_PENALTY + MAX_COST) + MAX_PENALTY + 1) + 1;
+
   logic                                 forward_clk;
   logic                                 backtrack_clk;
   logic                                 forward_enable;
@@ -69,7 +76,7 @@ module dpt_lane
   logic [MACROS*32-1:0]                 write_data;
   logic                                 write_parity;
   logic                                 line_done;
-  logic [LAGS-1:0][METRIC_BITS-1:0]     metric;
+  logic [LAGS-1:0][PATH_BITS-1:0]       metric;
   logic                                 acs_busy;
 
   logic                                 start_valid;
@@ -184,7 +191,9 @@ module dpt_lane
     .busy                (sad_busy)
   );
 
-  dpt_acs u_acs (
+  dpt_acs #(
+    .PATH_BITS (PATH_BITS)
+  ) u_acs (
     .clk           (forward_clk),
     .rst_n         (rst_n),
     .cost_valid    (cost_valid),
@@ -200,7 +209,9 @@ module dpt_lane
     .busy          (acs_busy)
   );
 
-  dpt_track_start u_track_start (
+  dpt_track_start #(
+    .PATH_BITS (PATH_BITS)
+  ) u_track_start (
     .clk         (forward_clk),
     .rst_n       (rst_n),
     .line_done   (line_done),

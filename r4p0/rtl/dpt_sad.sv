@@ -32,40 +32,45 @@ module dpt_sad
   logic                                   term_first;
   logic                                   term_sample;
   logic                                   term_sample_first;
-  logic [7:0]                             term_penalty;
-  logic [3:0]                             term_cost_shift;
-  logic [LAGS-1:0][SAMPLE_BITS-1:0]       enter_term;
-  logic [LAGS-1:0][SAMPLE_BITS-1:0]       leave_term;
-  logic [LAGS-1:0]                        enter_sign;
-  logic [LAGS-1:0]                        leave_sign;
+  logic                                   enter_active;
+  logic                                   leave_active;
+  logic [LAGS-1:0][SAMPLE_BITS:0]         change;
+  logic [LAGS-1:0]                        change_carry;
 
   logic                                   sum_valid;
   logic                                   sum_sample_first;
-  logic [7:0]                             sum_penalty;
-  logic [3:0]                             sum_cost_shift;
   logic [LAGS-1:0][SAD_BITS-1:0]          sum;
-
-  logic [3:0]                             cost_shift_q;
-  logic [3:0]                             cost_shift;
 
   // ==========================================================================
   // Absolute differences
   // ==========================================================================
 
-  // A term is kept as its ones' complement magnitude and its sign, and the
-  // sum adds the sign back, to keep one carry chain a term.
+  // Each lag keeps the entering term less the leaving one, a 17-bit signed
+  // change of its sum. The magnitudes stay in ones' complement and their
+  // signs are added back as carries, so the stage holds one adder. Away
+  // from a beat both terms are zero and the change adds nothing.
+  assign enter_active = window_valid & window_enter;
+  assign leave_active = window_valid & window_leave;
+
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_term
-    logic [SAMPLE_BITS:0] enter_difference;
-    logic [SAMPLE_BITS:0] leave_difference;
+    logic [SAMPLE_BITS:0]   enter_difference;
+    logic [SAMPLE_BITS:0]   leave_difference;
+    logic [SAMPLE_BITS-1:0] enter_magnitude;
+    logic [SAMPLE_BITS-1:0] leave_magnitude;
+    logic                   enter_negative;
+    logic                   leave_negative;
 
     assign enter_difference = {enter_pre[SAMPLE_BITS-1], enter_pre} - {enter_post[lag][SAMPLE_BITS-1], enter_post[lag]};
     assign leave_difference = {leave_pre[SAMPLE_BITS-1], leave_pre} - {leave_post[lag][SAMPLE_BITS-1], leave_post[lag]};
 
+    assign enter_negative  = enter_active & enter_difference[SAMPLE_BITS];
+    assign leave_negative  = leave_active & leave_difference[SAMPLE_BITS];
+    assign enter_magnitude = enter_active ? enter_difference[SAMPLE_BITS-1:0] ^ {SAMPLE_BITS{enter_negative}} : '0;
+    assign leave_magnitude = leave_active ? leave_difference[SAMPLE_BITS-1:0] ^ {SAMPLE_BITS{leave_negative}} : '0;
+
     always_ff @(posedge clk) begin
-      enter_term[lag] <= window_enter ? enter_difference[SAMPLE_BITS-1:0] ^ {SAMPLE_BITS{enter_difference[SAMPLE_BITS]}} : '0;
-      enter_sign[lag] <= window_enter & enter_difference[SAMPLE_BITS];
-      leave_term[lag] <= window_leave ? leave_difference[SAMPLE_BITS-1:0] ^ {SAMPLE_BITS{leave_difference[SAMPLE_BITS]}} : '0;
-      leave_sign[lag] <= window_leave & leave_difference[SAMPLE_BITS];
+      change[lag]       <= {1'b0, enter_magnitude} + {1'b1, ~leave_magnitude} + (SAMPLE_BITS+1)'(enter_negative);
+      change_carry[lag] <= !leave_negative;
     end
   end
 
@@ -78,40 +83,23 @@ module dpt_sad
   end
 
   always_ff @(posedge clk) begin
-    if (window_valid) begin
-      term_first        <= window_first;
-      term_sample       <= window_sample;
-      term_sample_first <= window_sample_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (window_valid & window_sample_first) begin
-      term_penalty    <= window_penalty;
-      term_cost_shift <= window_cost_shift;
-    end
+    term_first        <= window_first;
+    term_sample       <= window_sample;
+    term_sample_first <= window_sample_first;
   end
 
   // ==========================================================================
   // Sliding sums
   // ==========================================================================
 
-  // cleared by the first beat of a line, leaving term as complement plus one
+  // cleared by the first beat of a line, and held by a zero change between beats
   for (genvar lag = 0; lag < LAGS; lag++) begin : g_sum
     logic [SAD_BITS-1:0] sum_base;
-    logic [SAD_BITS-1:0] leave_complement;
 
-    assign sum_base         = term_first ? '0 : sum[lag];
-    assign leave_complement = ~SAD_BITS'(leave_term[lag]);
+    assign sum_base = term_valid & term_first ? '0 : sum[lag];
 
     always_ff @(posedge clk) begin
-      if (term_valid) begin
-        sum[lag] <= sum_base
-                  + SAD_BITS'(enter_term[lag])
-                  + leave_complement
-                  + SAD_BITS'(enter_sign[lag])
-                  + SAD_BITS'(!leave_sign[lag]);
-      end
+      sum[lag] <= sum_base + {{(SAD_BITS-SAMPLE_BITS-1){change[lag][SAMPLE_BITS]}}, change[lag]} + SAD_BITS'(change_carry[lag]);
     end
   end
 
@@ -124,32 +112,17 @@ module dpt_sad
   end
 
   always_ff @(posedge clk) begin
-    if (term_valid) begin
-      sum_sample_first <= term_sample_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (term_valid & term_sample_first) begin
-      sum_penalty    <= term_penalty;
-      sum_cost_shift <= term_cost_shift;
-    end
+    sum_sample_first <= term_sample_first;
   end
 
   // ==========================================================================
   // Cost compression
   // ==========================================================================
 
-  // The shift of a line is loaded when its sample 0 gets here, so the
-  // samples of the line before keep their own.
-  assign cost_shift = sum_sample_first ? sum_cost_shift : cost_shift_q;
-
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      cost_shift_q <= cost_shift;
-    end
-  end
-
+  // The window's copy of the configuration is read here and in the array
+  // without copies of their own. It is loaded as sample 0 of a line enters
+  // the window, and the 30 beats before it carry no sample, so the last
+  // sample of the line before has already left the array.
   // shift by fours, then by ones
   localparam int COARSE_BITS = COST_BITS + 3;
 
@@ -159,10 +132,10 @@ module dpt_sad
     logic                   coarse_saturate;
     logic [COARSE_BITS-1:0] fine;
 
-    assign coarse_full     = sum[lag] >> {cost_shift[3:2], 2'b00};
+    assign coarse_full     = sum[lag] >> {window_cost_shift[3:2], 2'b00};
     assign coarse          = coarse_full[COARSE_BITS-1:0];
     assign coarse_saturate = |coarse_full[SAD_BITS-1:COARSE_BITS];
-    assign fine            = coarse >> cost_shift[1:0];
+    assign fine            = coarse >> window_cost_shift[1:0];
 
     always_ff @(posedge clk) begin
       cost[lag] <= coarse_saturate || |fine[COARSE_BITS-1:COST_BITS] ? '1 : fine[COST_BITS-1:0];
@@ -178,17 +151,10 @@ module dpt_sad
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      cost_first <= sum_sample_first;
-    end
+    cost_first <= sum_sample_first;
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid & sum_sample_first) begin
-      cost_penalty <= sum_penalty;
-    end
-  end
-
+  assign cost_penalty = window_penalty;
   assign busy = term_valid | sum_valid | cost_valid;
 
 endmodule

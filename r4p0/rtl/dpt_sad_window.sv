@@ -60,14 +60,13 @@ module dpt_sad_window
     end
   end
 
+  // the flags are read only beside window_valid
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      window_first        <= beat_first;
-      window_enter        <= beat_enter;
-      window_leave        <= beat_leave;
-      window_sample       <= beat_sample;
-      window_sample_first <= beat_sample_first;
-    end
+    window_first        <= beat_first;
+    window_enter        <= beat_enter;
+    window_leave        <= beat_leave;
+    window_sample       <= beat_sample;
+    window_sample_first <= beat_sample_first;
   end
 
   // configuration rides with sample 0

@@ -4,12 +4,15 @@
 
 module dpt_track_start
   import dpt_pkg::*;
+#(
+  parameter int PATH_BITS = METRIC_BITS
+)
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
 
   input  logic                                 line_done,
-  input  logic [LAGS-1:0][METRIC_BITS-1:0]     metric,
+  input  logic [LAGS-1:0][PATH_BITS-1:0]       metric,
 
   output logic                                 start_valid,
   input  logic                                 start_take,
@@ -17,36 +20,29 @@ module dpt_track_start
   output logic                                 busy
 );
 
-  localparam int LEAVES = 1 << LAG_BITS;
-
   typedef struct packed {
     logic                   present;
     logic [LAG_BITS-1:0]    lag;
-    logic [METRIC_BITS-1:0] metric;
+    logic [PATH_BITS-1:0]   metric;
   } candidate_t;
 
   // The higher lag wins only when strictly less, so ties keep the lowest.
   function automatic logic high_wins(
     logic                   low_present,
-    logic [METRIC_BITS-1:0] low_metric,
+    logic [PATH_BITS-1:0]   low_metric,
     logic                   high_present,
-    logic [METRIC_BITS-1:0] high_metric
+    logic [PATH_BITS-1:0]   high_metric
   );
-    logic [METRIC_BITS-1:0] difference;
+    logic [PATH_BITS-1:0] difference;
     difference = high_metric - low_metric;
-    return high_present && (!low_present || difference[METRIC_BITS-1]);
+    return high_present && (!low_present || difference[PATH_BITS-1]);
   endfunction
 
   function automatic candidate_t pick(candidate_t low, candidate_t high);
     return high_wins(low.present, low.metric, high.present, high.metric) ? high : low;
   endfunction
 
-  candidate_t [LEAVES-1:0]   leaf;
-  candidate_t [LEAVES/2-1:0] level_one;
-  candidate_t [LEAVES/4-1:0] level_two;
-  logic [3:0][METRIC_BITS-1:0] quarter_metric;
-  logic [3:0][1:0]             quarter_lag;
-  candidate_t [LEAVES/4-1:0] quarter;
+  candidate_t [3:0]          quarter;
   candidate_t [1:0]          level_three;
   logic [LAG_BITS-1:0]       winner_lag;
   logic                      quarter_valid;
@@ -54,22 +50,6 @@ module dpt_track_start
   // ==========================================================================
   // First two levels
   // ==========================================================================
-
-  for (genvar lag = 0; lag < LEAVES; lag++) begin : g_leaf
-    if (lag < LAGS) begin : g_used
-      assign leaf[lag] = '{present: 1'b1, lag: LAG_BITS'(lag), metric: metric[lag]};
-    end else begin : g_unused
-      assign leaf[lag] = '{present: 1'b0, lag: LAG_BITS'(lag), metric: '0};
-    end
-  end
-
-  for (genvar pair = 0; pair < LEAVES / 2; pair++) begin : g_one
-    assign level_one[pair] = pick(leaf[2*pair], leaf[2*pair+1]);
-  end
-
-  for (genvar pair = 0; pair < LEAVES / 4; pair++) begin : g_two
-    assign level_two[pair] = pick(level_one[2*pair], level_one[2*pair+1]);
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,18 +59,41 @@ module dpt_track_start
     end
   end
 
-  // the quarter number gives the high lag bits and presence
-  always_ff @(posedge clk) begin
-    if (line_done) begin
-      for (int index = 0; index < 4; index++) begin
-        quarter_metric[index] <= level_two[index].metric;
-        quarter_lag[index]    <= level_two[index].lag[1:0];
-      end
-    end
-  end
-
+  // The quarter number gives the high lag bits and presence. The quarter
+  // registers are read only in the cycle after line_done. A quarter with
+  // one lag reads the array's metric without a register, because the
+  // metrics hold still for at least 30 cycles after line_done.
   for (genvar index = 0; index < 4; index++) begin : g_quarter
-    assign quarter[index] = '{present: 4 * index < LAGS, lag: {2'(index), quarter_lag[index]}, metric: quarter_metric[index]};
+    if (4 * index + 1 == LAGS) begin : g_single
+      assign quarter[index] = '{present: 1'b1, lag: LAG_BITS'(4 * index), metric: metric[4 * index]};
+    end else if (4 * index < LAGS) begin : g_held
+      candidate_t [3:0]     member;
+      candidate_t [1:0]     pair;
+      candidate_t           best;
+      logic [PATH_BITS-1:0] quarter_metric;
+      logic [1:0]           quarter_lag;
+
+      for (genvar slot = 0; slot < 4; slot++) begin : g_member
+        if (4 * index + slot < LAGS) begin : g_used
+          assign member[slot] = '{present: 1'b1, lag: LAG_BITS'(4 * index + slot), metric: metric[4 * index + slot]};
+        end else begin : g_unused
+          assign member[slot] = '{present: 1'b0, lag: LAG_BITS'(4 * index + slot), metric: '0};
+        end
+      end
+
+      assign pair[0] = pick(member[0], member[1]);
+      assign pair[1] = pick(member[2], member[3]);
+      assign best    = pick(pair[0], pair[1]);
+
+      always_ff @(posedge clk) begin
+        quarter_metric <= best.metric;
+        quarter_lag    <= best.lag[1:0];
+      end
+
+      assign quarter[index] = '{present: best.present, lag: {2'(index), quarter_lag}, metric: quarter_metric};
+    end else begin : g_absent
+      assign quarter[index] = '{present: 1'b0, lag: LAG_BITS'(4 * index), metric: '0};
+    end
   end
 
   // ==========================================================================

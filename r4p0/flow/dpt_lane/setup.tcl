@@ -22,11 +22,13 @@ set dont_use {sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg
 # Outline
 # --------------------------------------------------------------------------
 
-# 2877 sites by 232 rows, about 1381 x 877 um of core. Two macros side by
-# side set the width, with no channel between them.
+# 2877 sites by 229 rows, about 1381 x 866 um of core. Two macros side by
+# side set the width, with no channel between them, and release 4.0's lane
+# places about 320,700 um2 of cells, which fills 54% of this core less the
+# four macros.
 set site          CoreSite
 set core_sites    2877
-set core_rows     232
+set core_rows     229
 set core_margin_x 4.80
 set core_margin_y 3.78
 
@@ -93,8 +95,7 @@ set scan_avoid_last {}
 # word registers of each macro join them, since the macro's read binds the
 # clock. The lag count comes from the size package.
 set lag_depth  60.0
-set lag_fields {u_acs.metric u_acs.written_cost u_acs.prep_cost u_acs.prep_cost_plus
-                u_backtrack.word}
+set lag_fields {u_acs.metric u_acs.written_cost u_acs.prep_cost u_backtrack.word}
 set package [open rtl/dpt_pkg.sv]
 regexp {LAGS\s*=\s*(\d+)} [read $package] -> lags
 close $package
