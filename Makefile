@@ -38,23 +38,24 @@ CI_DIR = $(BUILD)/ci
 SIGNOFF = signoff
 
 .PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade ci-r2p1 ci-r2p2 ci-r2p2-function ci-r2p1-lane-function
-# CI covers the 12-lag derivative of release 3.0: its function checks with
-# mutants and coverage, its lane through placement with the floorplan and
-# scan checks, the placed lane against its RTL and the early checks of both
-# levels. Release 2.2's function checks, mutants included, run beside it.
-# The flow steps of releases 2.2 and older stay as make targets and run in
-# make signoff, since all of them with the derivative's would pass the 20
-# minutes that CI aims at.
-CI_STEPS = 6
+# CI covers release 4.0: its function checks with mutants and coverage, the
+# cycle-by-cycle comparison with release 2.2, its lane through placement
+# with the floorplan and scan checks, the placed lane against its RTL and
+# the early checks of both levels. Release 2.2's function checks, mutants
+# included, run beside it. The flow steps of release 3.0 and older stay as
+# make targets and run in make signoff, since all of them with release
+# 4.0's would pass the 20 minutes that CI aims at.
+CI_STEPS = 7
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory r2p2-source r3p0-source > $(CI_DIR)/sources.log 2>&1 || true
+	@$(MAKE) --no-print-directory r2p2-source r4p0-source > $(CI_DIR)/sources.log 2>&1 || true
 	@( $(MAKE) --no-print-directory ci-r2p2-function > $(CI_DIR)/r2p2.log 2>&1 ) & \
-	( $(MAKE) --no-print-directory ci-r3p0-function > $(CI_DIR)/r3p0-function.log 2>&1 ) & \
-	$(MAKE) --no-print-directory ci-r3p0 > $(CI_DIR)/r3p0.log 2>&1; \
+	( $(MAKE) --no-print-directory ci-r4p0-function > $(CI_DIR)/r4p0-function.log 2>&1 ) & \
+	{ $(MAKE) --no-print-directory ci-r4p0 > $(CI_DIR)/r4p0.log 2>&1; \
+	  $(MAKE) --no-print-directory ci-r4p0-compare > $(CI_DIR)/r4p0-compare.log 2>&1; }; \
 	wait; \
-	cat $(CI_DIR)/r3p0.log $(CI_DIR)/r3p0-function.log $(CI_DIR)/r2p2.log
+	cat $(CI_DIR)/r4p0.log $(CI_DIR)/r4p0-compare.log $(CI_DIR)/r4p0-function.log $(CI_DIR)/r2p2.log
 	@python3 scripts/ci_summary.py $(CI_DIR)/results $(CI_STEPS)
 
 # Release 2.1's lane, which release 2.2 keeps, through the sign-off

@@ -141,7 +141,11 @@ release-4.0-check:
 # through placement with the floorplan and scan checks, the placed lane
 # netlist against its RTL, and the early checks of both levels, each with
 # its own result line
-.PHONY: ci-r4p0 ci-r4p0-function
+.PHONY: ci-r4p0 ci-r4p0-function ci-r4p0-compare
+ci-r4p0-compare:
+	@$(MAKE) --no-print-directory compare-4p0 COMPARE_NAME=ci \
+		&& echo "r4p0-compare pass" >> $(CI_DIR)/results || echo "r4p0-compare fail" >> $(CI_DIR)/results
+
 ci-r4p0-function:
 	@$(SIGNOFF) run signoff/kiewa_dpt_4p0.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/kiewa_dpt_4p0-function \
 		&& echo "r4p0-function pass" >> $(CI_DIR)/results || echo "r4p0-function fail" >> $(CI_DIR)/results
