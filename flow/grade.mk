@@ -134,18 +134,19 @@ release-2.0-check:
 # turn would pass four hours, and release 2.2's ECO follows it there once
 # its final DEFs match their checksums. The 12-lag derivative of release 3.0
 # builds in a third tree from the start, its sign-off runs being the release
-# bars. Each release's final DEFs are held to their checksums, and the logs
+# bars, and release 4.0 follows it there. Each release's final DEFs are held to their checksums, and the logs
 # of the side chains are printed at the end.
 .PHONY: signoff
 signoff:
-	@mkdir -p $(R21_DIR) $(R30_DIR)
+	@mkdir -p $(R21_DIR) $(R30_DIR) $(R40_DIR)
 	@status=0; \
 	( $(MAKE) --no-print-directory signoff-2p1 > $(R21_DIR)/signoff-2p1.log 2>&1; echo $$? > $(R21_DIR)/signoff-2p1.status; \
 	  mkdir -p $(R22_DIR); \
 	  $(MAKE) --no-print-directory signoff-2p2 > $(R22_DIR)/signoff-2p2.log 2>&1 && \
 	  $(MAKE) --no-print-directory release-2.2-check >> $(R22_DIR)/signoff-2p2.log 2>&1; echo $$? > $(R22_DIR)/signoff-2p2.status ) & \
 	( $(MAKE) --no-print-directory signoff-3p0 SIGNOFF_ARGS=--release > $(R30_DIR)/signoff-3p0.log 2>&1 && \
-	  $(MAKE) --no-print-directory release-3.0-check >> $(R30_DIR)/signoff-3p0.log 2>&1; echo $$? > $(R30_DIR)/signoff-3p0.status ) & \
+	  $(MAKE) --no-print-directory release-3.0-check >> $(R30_DIR)/signoff-3p0.log 2>&1; echo $$? > $(R30_DIR)/signoff-3p0.status; \
+	  $(MAKE) --no-print-directory signoff-4p0 > $(R40_DIR)/signoff-4p0.log 2>&1; echo $$? > $(R40_DIR)/signoff-4p0.status ) & \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory release-1.1-check || status=1; \
@@ -158,4 +159,6 @@ signoff:
 	[ "$$(cat $(R22_DIR)/signoff-2p2.status 2>/dev/null)" = 0 ] || { echo "release 2.2 FAIL"; status=1; }; \
 	echo "release 3.0:"; tail -20 $(R30_DIR)/signoff-3p0.log; \
 	[ "$$(cat $(R30_DIR)/signoff-3p0.status 2>/dev/null)" = 0 ] || { echo "release 3.0 FAIL"; status=1; }; \
+	echo "release 4.0:"; tail -20 $(R40_DIR)/signoff-4p0.log; \
+	[ "$$(cat $(R40_DIR)/signoff-4p0.status 2>/dev/null)" = 0 ] || { echo "release 4.0 FAIL"; status=1; }; \
 	exit $$status
