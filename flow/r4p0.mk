@@ -143,7 +143,7 @@ release-4.0-check:
 # its own result line
 .PHONY: ci-r4p0 ci-r4p0-function ci-r4p0-compare
 ci-r4p0-compare:
-	@$(MAKE) --no-print-directory compare-4p0 COMPARE_NAME=ci \
+	@$(MAKE) --no-print-directory compare-4p0 COMPARE_NAME=ci && $(MAKE) --no-print-directory compare-fit-4p0 COMPARE_NAME=ci \
 		&& echo "r4p0-compare pass" >> $(CI_DIR)/results || echo "r4p0-compare fail" >> $(CI_DIR)/results
 
 ci-r4p0-function:

@@ -134,3 +134,35 @@ compare-4p0-negative: $(if $(filter $(BUILD)/r2p2/tree/rtl,$(REF_RTL)),r2p2-sour
 		fails=$$(grep -c ' FAIL first difference' $(COMPARE_DIR)/negative/short/results.txt); \
 		echo "$$fails of $$runs runs found the mutant"; \
 		[ $$fails -eq $$runs ]
+
+# --------------------------------------------------------------------------
+# Subsample fit, every cost triple
+# --------------------------------------------------------------------------
+
+# Both fits take every lag with all 262,144 triples of 6-bit costs, so the
+# divider and the edge rules are compared exhaustively. FIT_RTL names the
+# candidate's fit and defaults to the candidate tree's.
+FIT_WORK = $(COMPARE_DIR)/fit-$(COMPARE_NAME)
+FIT_RTL ?= $(NEW_RTL)/dpt_subsample_fit.sv
+
+.PHONY: compare-fit-4p0 compare-fit-4p0-negative
+compare-fit-4p0: $(COMPARE_TREES)
+	@rm -rf $(FIT_WORK) && mkdir -p $(FIT_WORK)
+	@sed 's/^module dpt_subsample_fit/module ref_dpt_subsample_fit/' $(REF_RTL)/dpt_subsample_fit.sv > $(FIT_WORK)/ref_fit.sv
+	@grep -q '^module ref_dpt_subsample_fit' $(FIT_WORK)/ref_fit.sv || (echo "reference fit not found"; false)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module compare_fit_tb \
+		--Mdir $(FIT_WORK)/obj $(NEW_RTL)/dpt_pkg.sv $(FIT_WORK)/ref_fit.sv $(FIT_RTL) tests/compare/compare_fit_tb.sv \
+		> $(FIT_WORK)/build.log 2>&1 || (grep -A3 '%Error' $(FIT_WORK)/build.log | head -20; false)
+	@$(FIT_WORK)/obj/Vcompare_fit_tb > $(FIT_WORK)/run.log 2>&1; true
+	@grep '^COMPARE fit' $(FIT_WORK)/run.log || echo "COMPARE fit FAIL no result line, see $(FIT_WORK)/run.log"
+	@grep -q '^COMPARE fit .* PASS$$' $(FIT_WORK)/run.log
+
+# The mutant fit drops the second divisor of the trial after a one, so
+# only quotient pairs 11 read differently
+FIT_MUTANT = $(COMPARE_DIR)/fit-mutant/dpt_subsample_fit.sv
+compare-fit-4p0-negative: $(COMPARE_TREES)
+	@mkdir -p $(dir $(FIT_MUTANT))
+	@sed 's/ - {2.b00, divisor, 1.b0};/;/' $(NEW_RTL)/dpt_subsample_fit.sv > $(FIT_MUTANT)
+	@[ $$(diff $(NEW_RTL)/dpt_subsample_fit.sv $(FIT_MUTANT) | grep -c '^>') -eq 1 ] || (echo "mutant line not found"; false)
+	@! $(MAKE) --no-print-directory compare-fit-4p0 COMPARE_NAME=negative FIT_RTL=$(FIT_MUTANT)
+	@echo "compare-fit-4p0-negative PASS, the mutant fit was found"
