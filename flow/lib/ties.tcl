@@ -41,8 +41,7 @@ proc ties_share {macro_master} {
             set pins [lsort -integer -index 0 $pins]
             set output [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]
             for {set first 0} {$first < [llength $pins]} {incr first $::tie_fanout} {
-                set name "tie_[$macro getName]_$made"
-                set name [string map {. _ [ _ ] _ / _} $name]
+                set name "tie_macro_$made"
                 set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
                 set net [odb::dbNet_create $block $name]
                 [$tie findITerm $output] connect $net
