@@ -41,9 +41,8 @@ proc ties_share {macro_master} {
             set pins [lsort -integer -index 0 $pins]
             set output [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]
             for {set first 0} {$first < [llength $pins]} {incr first $::tie_fanout} {
-                set name "tie_macro_$made"
-                set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-                set net [odb::dbNet_create $block $name]
+                set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] tie_macro_$made]
+                set net [odb::dbNet_create $block tie_macro_net_$made]
                 [$tie findITerm $output] connect $net
                 foreach item [lrange $pins $first [expr {$first + $::tie_fanout - 1}]] {
                     set iterm [lindex $item 1]
