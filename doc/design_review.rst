@@ -318,3 +318,49 @@ L6    Section 19 labelled fast hold figures as slow and fast, and  minor     The
       floorplan 10.6 and integration section 16 gave release                 both edges, and the notes give the leading edge.
       2.0's fast lane window as ending at 0.607 and 0.601 ns.
 ===== ============================================================ ========= ============================================================ ====================================================
+
+9 Release 4.0 area recovery
+===========================
+
+The plan of release 4.0 (specification, section 7, and floorplan, section
+11) was read against the requirements alone, without the RTL or the runs.
+The review worked the changes through for broken function, lost timing
+margin and budgets, and recomputed the metric spread bound of L3, the
+displacement and strain ranges of T1, the configuration copies after a
+restart, the target and area arithmetic, the clock branches, insertion,
+skew, hold buffers, the IR-drop shares and the scan chains, which it found
+sound. The table below lists the faults that it showed.
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+M1    T2 was described as two trial subtractions, but two          minor     The RTL already forms all three trials (2r-d, 4r-d and       ``make compare-fit-4p0``: every lag with all 262,144
+      restoring steps choose among four quotient pairs, which                4r-3d). The plan's text was wrong and now names the three.   cost triples, 3,407,872 fits equal to release 2.2;
+      needs three tests. Read as written, costs (3,0,2), (3,1,2),                                                                         its negative job (one divisor dropped) differs in
+      (3,0,1) and (8,0,1) at an inner lag would give wrong                                                                                736,690
+      offsets (25, 42, 64 and 99 in release 2.2).
+M2    L8 puts the cost-plus-penalty add in series with the         serious   The lane was timed before the freeze. The add stays, since   lane sign-off of run 02 (setup slack and the ACS
+      candidate add, compare and select into ``u_acs.metric``,               the routed ACS paths keep their margin; it is the change     paths); routed lane of run 02
+      and the one penalty copy of L2 fans out across all 13                  to drop first if closure needs it.
+      lags. The plan gave no slack for L1 to L8, and about 0.4 to
+      0.9 ns of growth against the loop's routed margin was
+      estimated.
+M3    L1's change must hold -65,535 to +65,535, 17 bits, but the   minor     The change is 17 bits and a carry a lag (234 flops in        the cycle-by-cycle comparison, whose samples span the
+      register count fell by 208, which reads as 16 bits. At 16              place of 442), which the count matches. The plan now says    full 16-bit range
+      bits, full-scale samples of opposite sign would leave the              so.
+      sum off by 65,536.
+M4    The die of floorplan 11.2 (3591.12 x 1826.36 um) does not    minor     The figures are taken from the placed top of run 02 and      the floorplan check and the die-area figures of run 02
+      follow the outline rules, which give 3589.92 x 1824.06 um;             the rules, with the lane origins.
+      at the stated height the middle channel would be 42.20 um.
+M5    Floorplan 11.2 took the tie cells off the placed area        minor     The rows come from the first placement of release 4.0's      ``make ci-lane`` utilization of run 02
+      twice, and gave a gap of 64 um for release 2.1's lane where            lane (52.7% at 232 rows gives 229 rows), and the gap figure
+      the specification gives 85 um.                                         is corrected.
+M6    Specification 7.6 took 7,000 um2 of tie cells off the top,   minor     Section 7.6 gives the top's tie cells as they are and the    sign-off area of run 02 against the limits
+      whose macro tie cells hold 3,716 um2 in all, and its ratio             margins from the measured areas.
+      also shrinks cells whose count does not fall (spares,
+      diodes, port buffers, the scan repeaters).
+M7    The 10 ps guard makes the slow view's clock-to-output        minor     ``check-views`` judges hold at slow as well. A slow view     ``make check-views`` of run 02
+      longer, which is harder for setup but easier for hold at               holds one table for both checks, so its hold at slow is
+      slow, and ``check-views`` judged only setup at slow and                listed where the guard exceeds the view's own error.
+      hold at fast.
+===== ============================================================ ========= ============================================================ ====================================================

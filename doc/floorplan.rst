@@ -760,8 +760,8 @@ plan of section 1: four mirrored lanes in the corners, a column with the two
 reorder memories, the same pin sides, channels and clock structure. The lane
 is made narrower and the die follows from it. In the lane, the memory pair of
 each row is placed side by side with no channel between them, as in release
-3.0, in place of release 2.1's lane, in which the 64 um gap between each pair
-got no cells. The add-compare-select array writes all four memories on each
+3.0, in place of release 2.1's lane, in which the 85 um gap between each pair
+(65 um between their halos) got no cells. The add-compare-select array writes all four memories on each
 step and the backtracker reads them inside its lag window, so all four pin
 edges face one logic band, lags 0 to 7 under the north pair and lags 8 to 12
 over the south pair.
@@ -770,25 +770,74 @@ over the south pair.
 ------------
 
 Release 2.2's RTL placed 359,600 um2 of cells in a lane core two memories
-wide (59.1% at 232 rows, before the area recovery, with the shared tie
-cells). Release 4.0's synthesis holds 10.0% less standard-cell area than
-release 2.2's (specification, section 7.3), which gives about 323,500 um2
-placed, and about 318,500 um2 with the tie cells that the flow removes. At
-54% the core then needs about 589,800 um2 beside the four memories
-(602,601 um2 with their footprints), 1,192,400 um2 in all, which at the
-width of 1380.96 um is 863.5 um, or 229 rows. The table below gives the
-outlines that were weighed, with the lane's first placement deciding the
-row count (run 02 of the release 4.0 records).
+wide (59.1% at 232 rows, with the shared tie cells). Release 4.0's synthesis
+holds 10.0% less standard-cell area than release 2.2's (specification,
+section 7.3), which gave about 323,500 um2 placed and 230 rows for 54%. The
+first placement of release 4.0's lane at 232 rows filled 52.7% of its core
+less the memories, 320,700 um2, which at 54% needs 593,900 um2 beside the
+four memories (602,601 um2 with their footprints), 1,196,500 um2 in all, or
+866.4 um of height at the width of 1380.96 um. The lane core is therefore
+229 rows. The table below gives the outlines that were weighed, with the
+figures of the placed top for the chosen one (run 02 of the release 4.0
+records).
 
 ======================================== ================== ================== ======= ==============
 Lane arrangement                         Lane (um)          Die (um)           Aspect  Die area (um2)
 ======================================== ================== ================== ======= ==============
 Release 2.1's width, 3034 sites          1465.92 x about    3740.64 x about    2.11:1  about 6,634,000
                                          847                1773
-Two memories wide, 2877 sites, 229 rows  1390.56 x 873.18   3591.12 x 1826.36  1.97:1  about 6,558,700
+Two memories wide, 2877 sites, 229 rows  1390.56 x 873.18   3589.92 x 1824.06  1.97:1  6,548,229
 ======================================== ================== ================== ======= ==============
 
-The narrower lane is chosen. Its die is 1.1% smaller and closer to 2:1,
+The narrower lane is chosen. Its die is 1.3% smaller and closer to 2:1,
 because its rows have no unused gap between the memories, which the wider
-lane must make up with about 28,000 um2 of extra core. The
-widest plain channel stays the middle channel of about 40 um.
+lane must make up with about 28,000 um2 of extra core. The widest plain
+channel is the middle channel of 39.90 um.
+
+11.3 Lane
+---------
+
+The lane core is 2877 sites by 229 rows, 1380.96 x 865.62 um, with the
+margins of section 2.1, so the lane abstract measures 1390.56 x 873.18 um
+(1,214,209 um2). The table below gives the memories in the order of their
+lags.
+
+================================= ====== ============= ================= =========
+Instance                          Lags   Orientation   Origin (um)       Pin edge
+================================= ====== ============= ================= =========
+``g_memory[0].u_sram.u_macro``    0-3    R0            (4.80, 646.38)    south
+``g_memory[1].u_sram.u_macro``    4-7    R0            (699.84, 646.38)  south
+``g_memory[2].u_sram.u_macro``    8-11   MX            (699.84, 3.78)    north
+``g_memory[3].u_sram.u_macro``    12     MX            (4.80, 3.78)      north
+================================= ====== ============= ================= =========
+
+The band between the memory rows is 422.83 um tall (223.55 to 646.38 um),
+and the lane pins lie on its west edge on Metal3 at a pitch of 3.36 um. The
+add-compare-select registers of lags 0 to 7 stay under the north pair and
+those of lags 8 to 12 over the south pair, each group beside the memory that
+stores its lags, so the cells run as a U along the band. The lane's placed
+utilization is 54.11% with spare cells (run 02 of the release 4.0 records).
+
+11.4 Top
+--------
+
+The top's outline follows from the lane abstract by the rules of section 2,
+with the same channels. The die is 3589.92 x 1824.06 um (6,548,229 um2,
+1.97:1), 5.2% smaller than release 2.2's. The table below gives the
+placements.
+
+=========== ======= ============= ====================== ==============
+Instance    Corner  Orientation   Origin (um)            Pin edge
+=========== ======= ============= ====================== ==============
+``u_lane0`` NW      MY            (19.68, 931.98)        east
+``u_lane1`` NE      R0            (2179.68, 931.98)      west
+``u_lane2`` SW      R180          (19.68, 18.90)         east
+``u_lane3`` SE      MX            (2179.68, 18.90)       west
+=========== ======= ============= ====================== ==============
+
+Every lane clock pin lies 385.08 um across and 446.67 um upright from the
+die centre (1794.96, 912.03 um), so each branch from the root has the same
+Manhattan length of 831.75 um. The reorder memories sit at
+(1452.00, 1585.08) in R0 and at (1452.00, 18.90) in MX, both pin edges
+facing the middle of the column. The power grid, the clock tree's structure
+and the port budgets are those of sections 6 to 8.

@@ -1147,8 +1147,9 @@ L8  cost plus penalty formed in the ACS cycle      2,373     265,255
 The reasons why no lane output can change are the following.
 
 - L1. Each lag registers ``|e| - |l|`` of its entering and leaving
-  differences as a 17-bit value and a carry, which the sum adds with the
-  carry in. Release 2.2 added the same number modulo 2^20.
+  differences, which lies in -65,535 to 65,535, as a 17-bit value and a
+  carry (18 flops in place of 34), which the sum adds with the carry in.
+  Release 2.2 added the same number modulo 2^20.
 - L2. Cost compression and the ACS read the copy that the window loads with
   sample 0. Sample 0 of a line enters the window at beat 30 or later, and the
   pipeline after the window never stalls, so the last sample of the line
@@ -1192,7 +1193,7 @@ No. Change                                         Registers Area (um2)
 T1  12-bit displacement and 15-bit strain from the 3,338     281,546
     fit to the output, strain differences from the
     window, a narrower output buffer
-T2  divider step as two parallel trial             3,338     283,623
+T2  two divider steps at once, from three trial   3,338     283,623
     subtractions
 T3  fit input registers and zero flags removed,    3,242     278,115
     feed spare entries without a configuration
@@ -1210,8 +1211,11 @@ The reasons why no top output can change are the following.
   exact, and the strain's bit 15 repeats its sign. Each difference register
   of release 2.2 always equalled the difference of two current window taps,
   so the sum reads the taps.
-- T2. For a remainder below the divisor the two trial subtractions give the
-  two restoring steps of release 2.2, bit for bit.
+- T2. For a remainder ``r`` below the divisor ``d`` the trials ``2r-d``,
+  ``4r-d`` and ``4r-3d`` are formed at once, and their signs select the
+  quotient pair and the remainder of release 2.2's two restoring steps, bit
+  for bit. Every lag with every triple of costs gives release 2.2's
+  displacement (``make compare-fit-4p0``).
 - T3. Every data register of the fit loads in every cycle, so the data runs
   one cycle ahead of its valid bit and a 12-bit output register takes the
   cycle back. A zero offset enters the divider as 0 divided by 1. A feed's
@@ -1250,9 +1254,12 @@ Three changes of the flow serve release 4.0 alone.
 Release 2.2's sign-off area was 1.303 times the lane's synthesized
 standard-cell area and 1.374 times the top's, which the scan swap, repair
 and the clock tree add. At those ratios release 4.0's synthesis gives about
-345,500 um2 for the lane and 382,000 um2 for the top, and the tie cells take
-about 7,600 um2 and 7,000 um2 off them. Run 02 of the release 4.0 records
-gives the measured figures.
+345,500 um2 for the lane and 382,000 um2 for the top. The shared tie cells
+take about 5,000 um2 off the lane and 2,400 um2 off the top (1,050 and 512
+tied macro pins on 135 and 66 cells). The ratios also scale cells whose
+count does not fall, such as the spare cells, the antenna diodes and the
+port buffers, so the top's estimate is a little low. Run 02 of the release
+4.0 records gives the measured figures.
 
 7.7 Lane views
 --------------

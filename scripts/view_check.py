@@ -12,8 +12,9 @@ from pathlib import Path
 # A view may be this much optimistic at a pin, the rounding of the figures (ns)
 THRESHOLD_NS = 0.0005
 
-# Setup is judged at slow and hold at fast, each on the view of its corner
-SESSIONS = (("slow", "max"), ("fast", "min"))
+# Setup is judged at slow, and hold at slow and at fast, each on the view of
+# its corner
+SESSIONS = (("slow", "max"), ("slow", "min"), ("fast", "min"))
 COLUMNS = ["lane", "pin", "direction", "check", "figure", "slack", "endpoint"]
 
 
@@ -93,7 +94,7 @@ def main():
     if failures:
         print(f"views FAIL {len(failures)} findings, first: {failures[0]}")
     else:
-        print(f"views PASS {pins} lane pin checks at four placements, setup at slow and hold at fast, "
+        print(f"views PASS {pins} lane pin checks at four placements, setup at slow and hold at slow and fast, "
               f"no view more than {THRESHOLD_NS * 1000:.1f} ps optimistic against flat")
     print()
     print("View against flat by pin group (ps); a positive difference is optimistic.")
