@@ -853,3 +853,99 @@ lag on each side at step 8 (run 04 of the release 3.0 records).
 - The testbench build prints a warning that ``train_reads`` is used ahead
   of its declaration, from the derivative's testbench patch. It is harmless
   and was left as it is.
+
+10 Release 4.0
+==============
+
+Release 4.0's RTL must give release 2.2's outputs in every cycle. Its own
+tree runs the locked testbench with release 2.2's bench patch, and four
+checks of its own compare it with release 2.2 or prove what the changes
+rest on. The figures below come from run 02 of the release 4.0 records.
+
+10.1 Comparison with release 2.2
+--------------------------------
+
+``make compare-4p0`` builds release 2.2's RTL with every module renamed and
+release 4.0's RTL into one simulation at each level, drives both with the
+same random legal stimulus and stops at the first cycle in which an output
+differs. At the top it compares ``rf_ready``, ``out_valid``, ``out_first``
+and ``ring_out_valid`` in every cycle, ``out_data`` while ``out_valid`` is
+high and ``ring_out_data`` while ``ring_out_valid`` is high. At the lane it
+compares ``in_ready`` and ``trk_valid`` in every cycle and the track fields
+while ``trk_valid`` is high. The stimulus holds lines with gaps and
+misplaced or missing ``rf_first``, stalls of every length, samples over the
+whole 16-bit range and delayed copies whose tracks cross every lag,
+configuration writes and reads over the ring at random times, the STATUS
+clear, and resets of each domain alone and together. A top run of 4,000,000
+core cycles compares about 1,600 output lines, with about 300 resets of each
+domain and 27,000 ring frames.
+
+The table below gives the runs.
+
+=================================== ================================ =========
+Target                              Runs                             Result
+=================================== ================================ =========
+``make compare-4p0``                both levels, seeds 1 to 4,       8 of 8
+                                    4,000,000 cycles each
+``make compare-4p0-long``           both levels, seeds 101 to 116,   32 of 32
+                                    10,000,000 top and 40,000,000
+                                    lane cycles
+``make compare-4p0-negative``       release 2.2 with one cost-shift  4 of 4
+                                    bit dropped                      found
+``make compare-fit-4p0``            every lag with all 262,144 cost  3,407,872
+                                    triples through both fits        equal
+``make compare-fit-4p0-negative``   one divisor dropped from the     736,690
+                                    divider's trial after a one      differ
+=================================== ================================ =========
+
+The comparison does not reach the following. Ring edges stay 0.4 ns from
+core edges and reset edges 0.3 ns from every clock edge, and metastability
+is not modelled, so where the specification lets a crossing resolve either
+way, release 4.0 must resolve it as release 2.2 does. Both resets fall
+before the first clock edge. Resets meet each cycle of a transfer between
+the clocks only by chance. Scan is never run. ``LINE_COUNT`` does not wrap.
+The comparison finds no fault that both releases share, which the
+testbench and its model must find.
+
+10.2 Testbench and gate-level runs
+----------------------------------
+
+``make bench-4p0`` runs every run of the testbench at 8.00 ns and passes 12
+of 12, with 3.765 samples a cycle, 551 cycles of latency, a ramp error of
+0.295 samples, a strain deviation of 85/4096 and a clear latency of 300 ns,
+each equal to release 2.2's. ``make bench-random-4p0`` passes 56 of 60 runs
+from random start states. Its four misses are seed 14 with the resets before
+the first edge, in ``reset_ring`` and the three sweeps, as in release 3.0
+(section 9.1), and they stay in the target as listed misses.
+
+10.3 Property checks
+--------------------
+
+``make prove-write-order-4p0`` proves at the pins of the four memories that
+a write never passes a read. A word address is chosen freely and a shadow
+bit is set by the write that completes a line (512 writes in one direction
+with no other write among them) and cleared by a read of that address in
+any memory or by the lane's reset. Port A never writes the address while
+the bit is set, ports A and B never meet on one address in one cycle, a read
+happens only while the bit is set, and the four memories write together.
+Reads count per word address, because the read gating of specification
+section 3.7 skips memories, and a word counts as stored only once its line
+completes, because an abandoned line's words are rewritten in the same
+direction without a read and are never read. Every lane input is free in
+every step, resets and ``scan_en`` included, the path metrics are cut, and
+the read data is free except for the two pointer encodings that the array
+always writes. The job proves the 17 assertions by k-induction at depth 12
+with 39 lemmas on the lane's internal registers in 10 s.
+``make prove-write-order-negative-4p0`` runs a copy whose interlock allows
+one more sample and is refuted at step 1195, where port A writes the address
+that port B reads while the backtrack is stalled. The rule is the one that
+the proof of release 3.0's mutant 110 rests on (section 9.2).
+
+10.4 Lane views against flat timing
+-----------------------------------
+
+``make check-views`` times the hand-off top flat, with the routed lanes,
+and with the lane's timing views in their place, at slow and fast, under
+the same constraints and parasitics. For every lane pin at the four
+placements it fails where a view makes setup at slow or hold at slow or
+fast easier than flat timing by more than 0.5 ps.

@@ -62,6 +62,23 @@ dpt_lane_3p0,setup_slack_ns,0.416645
 dpt_lane_3p0,synth_cells,17340
 dpt_lane_3p0,timed_endpoints,11102
 dpt_lane_3p0,wire_length_um,1.25724e+06
+dpt_lane_4p0,bench_clear_latency_ns,300
+dpt_lane_4p0,bench_latency_cycles,551
+dpt_lane_4p0,bench_ramp_error_samples,0.295
+dpt_lane_4p0,bench_ramp_strain_deviation,85
+dpt_lane_4p0,bench_samples_per_cycle,3.765
+dpt_lane_4p0,cell_area_um2,335802
+dpt_lane_4p0,core_area_um2,553323
+dpt_lane_4p0,die_area_um2,1.21421e+06
+dpt_lane_4p0,excepted_endpoints,0
+dpt_lane_4p0,exceptions,4
+dpt_lane_4p0,hold_slack_ns,0.102716
+dpt_lane_4p0,period_ns,8
+dpt_lane_4p0,power_mw,42.2858
+dpt_lane_4p0,setup_slack_ns,0.297341
+dpt_lane_4p0,synth_cells,17315
+dpt_lane_4p0,timed_endpoints,10042
+dpt_lane_4p0,wire_length_um,1.28232e+06
 dpt_lane_eco,bench_latency_cycles,551
 dpt_lane_eco,bench_ramp_error_samples,0.295
 dpt_lane_eco,bench_ramp_strain_deviation,85

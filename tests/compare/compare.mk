@@ -166,3 +166,24 @@ compare-fit-4p0-negative: $(COMPARE_TREES)
 	@[ $$(diff $(NEW_RTL)/dpt_subsample_fit.sv $(FIT_MUTANT) | grep -c '^>') -eq 1 ] || (echo "mutant line not found"; false)
 	@! $(MAKE) --no-print-directory compare-fit-4p0 COMPARE_NAME=negative FIT_RTL=$(FIT_MUTANT)
 	@echo "compare-fit-4p0-negative PASS, the mutant fit was found"
+
+# --------------------------------------------------------------------------
+# Survivor of the lane's mutant draw
+# --------------------------------------------------------------------------
+
+# Sign-off's mutant 30 of release 4.0's lane (a metric bit of lag 9 lost at
+# the track start's first pair in quarter 2) survives the testbench. The
+# comparison must find it in every run.
+COMPARE_SURVIVOR = $(COMPARE_DIR)/survivor-30
+
+.PHONY: compare-4p0-survivor
+compare-4p0-survivor: $(COMPARE_TREES)
+	@rm -rf $(COMPARE_SURVIVOR) && mkdir -p $(COMPARE_SURVIVOR)/rtl
+	@cp $(NEW_RTL)/*.sv $(COMPARE_SURVIVOR)/rtl/
+	@cp $(NEW_RTL)/../design.json $(COMPARE_SURVIVOR)/
+	@python3 tests/compare/mutate_track_start.py $(NEW_RTL)/dpt_track_start.sv $(COMPARE_SURVIVOR)/rtl/dpt_track_start.sv
+	@! $(MAKE) --no-print-directory compare-runs COMPARE_NAME=survivor-30 NEW_RTL=$(COMPARE_SURVIVOR)/rtl COMPARE_SET=short
+	@runs=$$(( $(words $(COMPARE_LEVELS)) * $(words $(COMPARE_SEEDS)) )); \
+		fails=$$(grep -c ' FAIL first difference' $(COMPARE_DIR)/survivor-30/short/results.txt); \
+		echo "$$fails of $$runs runs found lane mutant 30"; \
+		[ $$fails -eq $$runs ]
