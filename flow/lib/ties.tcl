@@ -34,7 +34,7 @@ proc ties_share {macro_master} {
             lassign [$iterm getAvgXY] found x y
             if {!$found} { error "ties: [$macro getName]/[[$iterm getMTerm] getName] has no shape" }
             set tie_cell [$driver getInst]
-            dict lappend tied [[$tie_cell getMaster] getName] [list $x $iterm]
+            dict lappend tied [[$tie_cell getMaster] getName] [list $x $iterm $y]
             if {[lsearch -exact $emptied $tie_cell] < 0} { lappend emptied $tie_cell }
         }
         dict for {master pins} $tied {
@@ -44,12 +44,22 @@ proc ties_share {macro_master} {
                 set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] tie_macro_$made]
                 set net [odb::dbNet_create $block tie_macro_net_$made]
                 [$tie findITerm $output] connect $net
-                foreach item [lrange $pins $first [expr {$first + $::tie_fanout - 1}]] {
-                    set iterm [lindex $item 1]
+                set group [lrange $pins $first [expr {$first + $::tie_fanout - 1}]]
+                set x_sum 0
+                set y_sum 0
+                foreach item $group {
+                    lassign $item x iterm y
                     $iterm disconnect
                     $iterm connect $net
+                    set x_sum [expr {$x_sum + $x}]
+                    set y_sum [expr {$y_sum + $y}]
                     incr moved
                 }
+
+                # Placed at the middle of its pins, which legalization then
+                # moves to the nearest free site
+                $tie setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+                $tie setPlacementStatus PLACED
                 $net setDoNotTouch 1
                 $tie setDoNotTouch 1
                 incr made
