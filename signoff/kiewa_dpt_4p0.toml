@@ -66,6 +66,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan"
 
+# ---------------------------------------------------------------- structure
+# Displacement lies in 0 to 256*(LAGS-1), 3,072 at 13 lags, so its bits
+# 15:12 of each lane are 0 whenever out_valid is high, as in release 2.2
+# (specification, sections 2.6 and 7.4)
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[12]", "out_data[13]", "out_data[14]", "out_data[15]", "out_data[44]", "out_data[45]", "out_data[46]", "out_data[47]", "out_data[76]", "out_data[77]", "out_data[78]", "out_data[79]", "out_data[108]", "out_data[109]", "out_data[110]", "out_data[111]"]
+reason = "displacement bits 15:12 of each lane are always 0 at 13 lags and come from a constant"
+
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"

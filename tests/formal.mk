@@ -9,6 +9,7 @@ FORMAL_JOB := tests/formal/backtrack_fill.sby
 # Release 1.0 reads the tree, release 1.1 its patched copy
 FORMAL_RTL_1.0 := rtl
 FORMAL_RTL_1.1 := $(BUILD)/eco/src/rtl
+FORMAL_RTL_4.0 := $(BUILD)/r4p0/tree/rtl
 
 # The jobs carry their own limits of 1,200 s (backtrack) and 1,500 s (lane),
 # and the outer limit also catches a hung front end. Only exit 0 with a PASS
@@ -359,3 +360,19 @@ prove-write-order-negative-4p0: r4p0-source
 	  $(call write_order_lines,weakened); } > $(FORMAL_DIR)/$@.txt
 	@cat $(FORMAL_DIR)/$@.txt
 	@head -1 $(FORMAL_DIR)/$@.txt | grep -q ' PASS'
+
+# --------------------------------------------------------------------------
+# Fill property on release 4.0's backtracker
+# --------------------------------------------------------------------------
+
+# Release 4.0's lane mutant 104 ('!kept_valid[index]' stuck at 1) survives
+# the testbench for the reason of the fill property, which holds on its
+# backtracker too
+.PHONY: prove-backtrack-4p0
+prove-backtrack-4p0: r4p0-source
+	@rm -rf $(FORMAL_DIR)/backtrack_proof_4.0 && mkdir -p $(FORMAL_DIR)
+	-@$(call formal_run,4.0,proof)
+	@run=$(FORMAL_DIR)/backtrack_proof_4.0; \
+	if [ "$$(cat $$run.status)" = 0 ] && [ -f $$run/PASS ]; then \
+		echo "prove-backtrack-4p0 PASS fill property proved unbounded on release 4.0"; \
+	else echo "prove-backtrack-4p0 FAIL (exit $$(cat $$run.status))"; exit 1; fi
