@@ -182,11 +182,11 @@ r4p0-pictures:
 R40_PERIOD = $(shell python3 -c 'import json; print("%.2f" % json.load(open("$(R40_DIR)/design.json"))["clocks"][0]["period_ns"])')
 R40_BENCH  = $(R40_MAKE) BENCH_PERIOD=+period_ns=$(R40_PERIOD)
 
-# The lane clock-gate runs and the clear's runs with its directed latency
-# case, on the synthesized and the final netlists of both levels, and the
-# reset runs from random start states with the clear's reset runs added
+# The lane clock-gate runs and the clear's runs of release 2.2's testbench,
+# on the synthesized and the final netlists of both levels, and the reset
+# runs from random start states with the clear's reset runs added
 R40_NETLIST_RUNS = "+test=tail" "+test=stalls +seed=1" "+test=stalls +seed=2" \
-                   "+test=status_clear" "+test=clear_race" "+test=clear_reset" "+test=clear_latency"
+                   "+test=status_clear" "+test=clear_race" "+test=clear_reset"
 R40_RANDOM_RUNS  = "+test=reset_core" "+test=reset_ring" \
                    "+test=reset_sweep +transfer=config" "+test=reset_sweep +transfer=status" \
                    "+test=reset_sweep +transfer=clear" "+test=clear_reset"
