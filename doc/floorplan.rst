@@ -841,3 +841,24 @@ Manhattan length of 831.75 um. The reorder memories sit at
 (1452.00, 1585.08) in R0 and at (1452.00, 18.90) in MX, both pin edges
 facing the middle of the column. The power grid, the clock tree's structure
 and the port budgets are those of sections 6 to 8.
+
+11.5 Frozen outline
+-------------------
+
+The outline of release 4.0 is frozen at its RTL freeze with the figures
+below, taken from the layouts of run 02 of the release 4.0 records. The die
+and lane areas are to join the limits as die-area goals for the closure of
+release 4.0.
+
+=============================================== ==========================
+Figure                                          Release 4.0
+=============================================== ==========================
+Lane outline                                    1390.56 x 873.18 um
+Lane area                                       1,214,209 um2
+Die                                             3589.92 x 1824.06 um
+Die area                                        6,548,229 um2
+Aspect                                          1.97:1
+Widest plain channel                            39.90 um
+Lane utilization with spare cells               54.11%
+Lane utilization without spare cells            53.09%
+=============================================== ==========================

@@ -13,7 +13,8 @@ Kiewa-DPT is the four-lane displacement tracker of an ultrafast
 strain-imaging ultrasound processor, built in IHP SG13G2. Releases 1.0 and
 1.1 run the core clock at 115 MHz (8.70 ns), and releases 2.0 to 2.2 are a
 125 MHz (8.00 ns) grade of the same block. Release 3.0 is a derivative at the
-grade's clock with 12 lags, three memories a lane and its own outline. Every
+grade's clock with 12 lags, three memories a lane and its own outline, and
+release 4.0, not yet released, recovers area from release 2.2's block. Every
 release stays signed off and buildable from the one tree (section 8).
 
 The table below gives each release with its commit and its release run.
@@ -29,6 +30,8 @@ Release Core clock Commit  Release run                       Change
                                                              release 2.1's spare cells
 3.0     125 MHz    1e26c75 run 05 of the release 3.0 records 12-lag derivative with three memories a lane,
                                                              in its own outline
+4.0     125 MHz    none    not released, first pass in run   release 2.2's function in less cell area and a
+                           02 of the release 4.0 records     smaller outline (section 12)
 ======= ========== ======= ================================= ==============================================
 
 2 Release 1.0
@@ -626,5 +629,84 @@ command.
   random-start runs, as in every release.
 - The derived worst clear latency of 540 ns (late synchronizer resolution) is
   not simulated. The testbench gives 420 ns against the goal of 588 ns.
+- Metal fill and the density rules, and the typical corner in the own clock
+  reports and path classes, were not run.
+
+12 Release 4.0, area recovery
+=============================
+
+Release 4.0 is release 2.2's block with the same function, cycle for cycle,
+13 lags and 18 macros, in less standard-cell area and a smaller outline
+(Kiewa-DPT specification, section 7). Its RTL is held as whole files in
+``r4p0/rtl`` and is frozen (specification, section 7.8). Its outline is
+1390.56 x 873.18 um for the lane and 3589.92 x 1824.06 um for the die
+(1.97:1, Kiewa-DPT floorplan and clocking, section 11). Its first pass is
+done, and its closure, hand-off and release follow. It is not released.
+
+12.1 Changes
+------------
+
+The table below gives what release 4.0 changes against release 2.2.
+
+================================= ===============================================================
+Item                              Release 4.0
+================================= ===============================================================
+Lane RTL                          one SAD change a lag, one configuration copy after the line
+                                  copy, 13-bit path metrics, a 104-bit read word, registers
+                                  without load enables where their valid bit guards them, cost
+                                  plus penalty formed in the ACS cycle
+Top RTL                           12-bit displacement and 15-bit strain, the strain sum from the
+                                  window, the fit without input registers, the lane feeds' spare
+                                  entries without a configuration copy
+Flow                              macro tie cells shared by eight pins, held buf_8 repeaters at
+                                  the lanes' scan outputs, lane views on sign-off's extraction
+Outline                           lane two memories wide, 229 rows; die 5.2% smaller
+Ports, registers, clocks, modes   unchanged; ``out_data`` bits 15:12 of each lane come from a
+                                  constant
+================================= ===============================================================
+
+12.2 Runs
+---------
+
+The release 4.0 records give the runs. Run 01 measured where release 2.2's
+area lies. Run 02 is the first full pass: both levels laid out and signed
+off with ``--record``, the own checks and the RTL freeze. The specification
+(section 7) holds the plan and the design review (section 9) its review.
+
+12.3 Build targets
+------------------
+
+``make signoff-4p0`` builds release 4.0's layouts in its tree and runs
+sign-off, the hand-off with its published files, the own checks with
+``check-views``, the clock windows and reports, and the lane's floorplan
+check. ``make signoff`` runs it after release 3.0 in the third chain. Its
+own runs are ``bench-4p0``, ``bench-netlist-4p0``, ``bench-random-4p0``,
+``compare-4p0``, ``compare-4p0-long``, ``compare-fit-4p0``,
+``compare-4p0-survivor`` (each comparison with a negative job where it has
+one), ``prove-write-order-4p0`` with its negative job and
+``prove-backtrack-4p0``. ``make area-analysis`` makes the tables of run 01.
+CI runs release 4.0's function checks with mutants and coverage, the
+comparisons with release 2.2, its lane flow with the floorplan and scan
+checks, its equivalence and both early checks.
+
+12.4 Open items
+---------------
+
+The items below are open for release 4.0.
+
+- The die-area goals of the frozen outline are not in the locked limits.
+- Lane mutants 1 and 104 survive the draw as in earlier releases, for the
+  reasons of Kiewa-DPT verification, section 4, and 104's fill property
+  holds on release 4.0's backtracker (``prove-backtrack-4p0``). Mutant 8,
+  the forward gate's test enable stuck at 1, changes no output and is found
+  by the lane clock-gate check of the ``tail`` run in ``make bench``, which
+  the lane's sign-off does not run. Mutant 30 is found by
+  ``compare-4p0-survivor`` and not by the testbench.
+- The comparison with release 2.2 does not model metastability and keeps
+  clock and reset edges apart (verification, section 10.1).
+- Seed 14 from a start before the first edge fails four of the 60
+  random-start runs, as in every release.
+- ``make bench-netlist-4p0`` was not run. The sign-off gate-level check ran
+  the testbench on both levels' netlists.
 - Metal fill and the density rules, and the typical corner in the own clock
   reports and path classes, were not run.

@@ -1193,8 +1193,8 @@ No. Change                                         Registers Area (um2)
 T1  12-bit displacement and 15-bit strain from the 3,338     281,546
     fit to the output, strain differences from the
     window, a narrower output buffer
-T2  two divider steps at once, from three trial   3,338     283,623
-    subtractions
+T2  two divider steps at once, from three          3,338     283,623
+    trial subtractions
 T3  fit input registers and zero flags removed,    3,242     278,115
     feed spare entries without a configuration
 T4  input split data registers load without        3,242     278,094
@@ -1278,3 +1278,14 @@ of the four placements, flat and with the views, and fails where a view makes
 setup at slow or hold at fast easier than flat timing. On release 3.0's views
 it fails with 478 findings, and on views made by release 4.0's method from
 release 3.0's lane it passes, with the views 5.8 to 12.8 ps harder than flat.
+
+7.8 RTL freeze
+--------------
+
+The first full pass of release 4.0 (run 02 of the release 4.0 records)
+signed off the lane and met every target of the top's own checks with the
+RTL of sections 7.3 and 7.4, and its outline meets 54% utilization, about
+2:1 and the 40 um channels. The RTL of release 4.0 is frozen as the files
+of ``r4p0/rtl`` at commit d2ab194. A later change needs a reason from a
+report, a review or a failing test. The frozen outline is given in
+Kiewa-DPT floorplan and clocking, section 11.5.

@@ -949,3 +949,34 @@ and with the lane's timing views in their place, at slow and fast, under
 the same constraints and parasitics. For every lane pin at the four
 placements it fails where a view makes setup at slow or hold at slow or
 fast easier than flat timing by more than 0.5 ps.
+On release 4.0's final layouts every lane pin is 6.8 to 16.1 ps harder in
+the views than flat, and the check passes 1,056 pin checks (run 02 of the
+release 4.0 records). On release 3.0's views it fails with 478 findings.
+
+10.5 Sign-off, coverage and mutants
+-----------------------------------
+
+Sign-off's bench, gate-level, coverage and mutant checks passed on both
+levels with release 2.2's patched testbench. Lines are covered in full at
+both levels and branches in full in the lane. The top covers 371 of 372
+branches. Its miss is the configuration that a feed's spare entry takes
+from the input split's head once its lane has taken the head, which the
+testbench never selects because its lanes stay in step. The comparison with
+release 2.2 drives the same stimulus, and no run of it measures whether the
+branch was taken.
+
+The top's mutant run caught 30 of 30 and 17 of 20 in control logic, with
+release 2.2's three survivors of section 2. The lane's caught 27 of 30 and
+19 of 20. Its survivors are listed below.
+
+=================================================== ============================================================
+Survivor                                            Reason, and the check that finds it
+=================================================== ============================================================
+``'!armed'`` stuck at 1 in ``start_take``           unreachable, for the reason of section 4
+``'!kept_valid[index]'`` stuck at 1 in the fill     unreachable, ``make prove-backtrack-4p0`` proves the fill
+                                                    property on release 4.0's backtracker
+The forward gate's test enable stuck at 1           no output changes; the lane clock-gate check of the ``tail``
+                                                    run fails in every lane (a copy built by hand, run 02)
+A metric bit of lag 9 lost at quarter 2's first     ``make compare-4p0-survivor`` finds it in 8 of 8 runs
+pair of the track start
+=================================================== ============================================================

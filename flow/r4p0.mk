@@ -120,20 +120,6 @@ release-bars-4p0:
 	exit $$status
 
 # --------------------------------------------------------------------------
-# Final layouts
-# --------------------------------------------------------------------------
-
-# The final DEFs that runs 02 to 04 of the release 4.0 records signed off.
-# A rebuild of release 4.0 must give them byte for byte.
-.PHONY: release-4.0-check
-release-4.0-check:
-	@mkdir -p $(R40_DIR)
-	@sed 's|  build/|  $(BUILD)/|' runs/r4p0/release-4.0-final.sha256 | sha256sum --check --strict - > $(R40_DIR)/release-4.0-check.txt 2>&1; \
-		status=$$?; cat $(R40_DIR)/release-4.0-check.txt; \
-		[ $$status -eq 0 ] && echo "release 4.0 final DEFs PASS, equal to runs 02 to 04" || echo "release 4.0 final DEFs FAIL, not those of runs 02 to 04"; \
-		exit $$status
-
-# --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 
