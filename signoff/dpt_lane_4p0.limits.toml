@@ -22,6 +22,12 @@ uncertainty_ns = [0.05, 0.26]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# Lane outline fixed at release 4.0's RTL freeze from 54% utilization:
+# 1390.56 x 873.18 um
+[[goal]]
+figure = "die_area_um2"
+max = 1215000
+
 # Release 2.1's workload power at the typical corner, held as a ceiling
 [[goal]]
 figure = "power_mw"

@@ -72,6 +72,12 @@ load_ff = 10.0
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
+# Outline fixed at release 4.0's RTL freeze from 54% utilization in the
+# lanes: 3589.92 x 1824.06 um, 1.97:1
+[[goal]]
+figure = "die_area_um2"
+max = 6549000
+
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 3.7
