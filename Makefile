@@ -29,6 +29,8 @@ help:
 -include flow/r3p0.mk
 -include flow/r4p0.mk
 -include tools/area.mk
+-include tools/correlation.mk
+-include tests/mutants.mk
 
 # ==========================================================================
 # Continuous integration
