@@ -179,6 +179,14 @@ VIEWS_SESSIONS = flat.slow flat.fast view.slow view.fast
 VIEWS_INPUTS   = $(foreach corner,slow fast,$(CHECK_HANDOFF)/dpt_lane/dpt_lane_$(corner).lib) \
                  $(foreach rc,max min,$(CHECK_HANDOFF)/dpt_lane/dpt_lane_$(rc).spef $(CHECK_HANDOFF)/kiewa_dpt/kiewa_dpt_$(rc).spef)
 
+# Every hand-off file that the sessions read goes into a record, which
+# make handoff-publish compares with the files that it publishes. The digest
+# leaves out the published clock comment, which clock-windows writes into
+# the lane views after this check.
+VIEWS_READ    = $(VIEWS_INPUTS) $(CHECK_HANDOFF)/dpt_lane/dpt_lane.v $(CHECK_HANDOFF)/kiewa_dpt/kiewa_dpt.v \
+                $(foreach corner,slow fast,$(CHECK_HANDOFF)/kiewa_dpt/kiewa_dpt.func.$(corner).sdc)
+VIEWS_COMMENT = /^\/\* published clock of the lane$$/,/^   end of published clock \*\/$$/d
+
 check-views:
 	@rm -rf $(CHECKS_DIR)/views.txt $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	@for file in $(VIEWS_INPUTS); do \
@@ -191,6 +199,8 @@ check-views:
 			> $(VIEWS_DIR)/$$session.log 2>&1 || rm -f $(VIEWS_DIR)/$$session.tsv ) & \
 	done; wait
 	@python3 scripts/view_check.py --results $(VIEWS_DIR) > $(CHECKS_DIR)/views.txt 2>&1; true
+	@for file in $(VIEWS_READ); do \
+		echo "$$(sed '$(VIEWS_COMMENT)' $$file | sha256sum | cut -c1-64)  $$file"; done > $(VIEWS_DIR)/inputs.sha256
 	@$(call check_verdict,$(CHECKS_DIR)/views.txt)
 
 # --------------------------------------------------------------------------
