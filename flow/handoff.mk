@@ -178,9 +178,22 @@ handoff-margins:
 	python3 flow/handoff/model_check.py --results $(HANDOFF_DIR)/models --raw-results $(HANDOFF_RAW_MODELS) \
 		--raw-models $(HANDOFF_RAW_MODELS) --models $(HANDOFF_DIR)/kiewa_dpt
 
+# The hand-off files that the sessions read are recorded, so that
+# handoff-publish can show that it publishes the files judged. Each digest
+# leaves out the published clock comment, which clock-windows writes into
+# the lane views after this check.
+HANDOFF_COMMENT    = /^\/\* published clock of the lane$$/,/^   end of published clock \*\/$$/d
+HANDOFF_MODEL_READ = $(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt.v \
+                     $(foreach rc,max nom min,$(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt_$(rc).spef) \
+                     $(foreach view,$(HANDOFF_MODEL_VIEWS),$(HANDOFF_DIR)/kiewa_dpt/kiewa_dpt.$(view).sdc \
+                       $(HANDOFF_DIR)/kiewa_dpt/$(call handoff_model_name,$(call handoff_part,$(view),1),$(call handoff_part,$(view),2))) \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dpt_lane/dpt_lane_$(corner).lib)
+
 handoff-models:
 	@mkdir -p $(HANDOFF_DIR)/models $(HANDOFF_LOGS) $(HANDOFF_SCRATCH)
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix handoff-model-session.,$(HANDOFF_MODEL_SESSIONS))
+	@for file in $(HANDOFF_MODEL_READ); do \
+		echo "$$(sed '$(HANDOFF_COMMENT)' $$file | sha256sum | cut -c1-64)  $$file"; done > $(HANDOFF_DIR)/models/inputs.sha256
 	@python3 flow/handoff/model_check.py --results $(HANDOFF_DIR)/models \
 		> $(HANDOFF_DIR)/model_check.txt 2>&1; status=$$?; head -1 $(HANDOFF_DIR)/model_check.txt; exit $$status
 
@@ -231,10 +244,19 @@ HANDOFF_SCAN_CHECK ?= $(BUILD)/checks/scan.txt
 HANDOFF_WINDOWS    ?= $(BUILD)/reports/clock_windows.txt
 HANDOFF_FINAL_DEFS  = $(HANDOFF_LANE_IN)/final.def $(HANDOFF_TOP_IN)/final.def
 
+# Every file that the model check or check-views read must still be the
+# file that it judged. The views record stands only where check-views ran.
+HANDOFF_RECORDS     = $(HANDOFF_DIR)/models/inputs.sha256 $(wildcard $(BUILD)/checks/views/inputs.sha256)
+
 .PHONY: handoff-publish
 handoff-publish:
-	@for file in $(HANDOFF_DIR)/files.txt $(HANDOFF_SCAN_CHECK) $(HANDOFF_WINDOWS) $(HANDOFF_FINAL_DEFS); do \
+	@for file in $(HANDOFF_DIR)/files.txt $(HANDOFF_SCAN_CHECK) $(HANDOFF_WINDOWS) $(HANDOFF_FINAL_DEFS) $(HANDOFF_RECORDS); do \
 		test -s $$file || { echo "handoff-publish: missing $$file"; exit 1; }; done
+	@for record in $(HANDOFF_RECORDS); do \
+		while read digest file; do \
+			[ "$$(sed '$(HANDOFF_COMMENT)' $$file | sha256sum | cut -c1-64)" = "$$digest" ] || \
+				{ echo "handoff-publish: $$file is not the file that $$record judged"; exit 1; }; \
+		done < $$record; done
 	@for file in $(HANDOFF_DIR)/files.txt $(HANDOFF_SCAN_CHECK) $(HANDOFF_WINDOWS); do \
 		for def in $(HANDOFF_FINAL_DEFS); do \
 			[ $$file -nt $$def ] || { echo "handoff-publish: $$file is older than $$def"; exit 1; }; done; done
