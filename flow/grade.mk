@@ -146,7 +146,8 @@ signoff:
 	  $(MAKE) --no-print-directory release-2.2-check >> $(R22_DIR)/signoff-2p2.log 2>&1; echo $$? > $(R22_DIR)/signoff-2p2.status ) & \
 	( $(MAKE) --no-print-directory signoff-3p0 SIGNOFF_ARGS=--release > $(R30_DIR)/signoff-3p0.log 2>&1 && \
 	  $(MAKE) --no-print-directory release-3.0-check >> $(R30_DIR)/signoff-3p0.log 2>&1; echo $$? > $(R30_DIR)/signoff-3p0.status; \
-	  $(MAKE) --no-print-directory signoff-4p0 > $(R40_DIR)/signoff-4p0.log 2>&1; echo $$? > $(R40_DIR)/signoff-4p0.status ) & \
+	  $(MAKE) --no-print-directory signoff-4p0 SIGNOFF_ARGS=--release > $(R40_DIR)/signoff-4p0.log 2>&1 && \
+	  $(MAKE) --no-print-directory release-4.0-check >> $(R40_DIR)/signoff-4p0.log 2>&1; echo $$? > $(R40_DIR)/signoff-4p0.status ) & \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory release-1.1-check || status=1; \

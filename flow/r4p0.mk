@@ -76,7 +76,8 @@ r4p0-layouts: r4p0-top
 
 # Each level's run goes to the tree's sign-off folder, and the own checks
 # are told that the layouts hold spare cells
-R40_VARS    = -D tree=$(abspath $(R40_TREE)) -D g=$(abspath $(R40_OUT))
+R40_VARS    = -D tree=$(abspath $(R40_TREE)) -D g=$(abspath $(R40_OUT)) \
+              -D cells=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 R40_HANDOFF = HANDOFF_LANE_IN=$(abspath $(R40_OUT))/dpt_lane HANDOFF_TOP_IN=$(abspath $(R40_OUT))/kiewa_dpt \
               HANDOFF_SIGNOFF_ROOT=$(CURDIR) HANDOFF_SPARES=spare_
 
@@ -118,6 +119,16 @@ release-bars-4p0:
 	for level in lane top; do tail -1 $(R40_DIR)/release_$$level.log; \
 		[ "$$(cat $(R40_DIR)/release_$$level.status)" = 0 ] || status=1; done; \
 	exit $$status
+
+# Release 4.0's final DEFs against the checksums of the layouts it was
+# released with
+.PHONY: release-4.0-check
+release-4.0-check:
+	@mkdir -p $(R40_DIR)
+	@sed 's|  build/|  $(BUILD)/|' runs/r4p0/release-4.0-final.sha256 | sha256sum --check --strict - > $(R40_DIR)/release-4.0-check.txt 2>&1; \
+		status=$$?; cat $(R40_DIR)/release-4.0-check.txt; \
+		[ $$status -eq 0 ] && echo "release 4.0 final DEFs PASS, equal to run 03" || echo "release 4.0 final DEFs FAIL, not those of run 03"; \
+		exit $$status
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -12,6 +12,27 @@ patience = 4
 tree = "build/r4p0/tree"
 g    = "build/r4p0/tree/build"
 
+# The kit's own cell Liberty, revision 0.1.4, which the flow, the views
+# and the own checks read. Its input pins carry capacitance ranges, whose
+# upper ends load late paths. Without these entries sign-off reads the flow
+# platform's copy of revision 0.1.3, which has none.
+cells = "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = "$cells/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = "$cells/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = "$cells/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [files]
 synth = "$g/synth/kiewa_dpt.v"
 def   = "$g/kiewa_dpt/final.def"
