@@ -31,6 +31,7 @@ help:
 -include tools/area.mk
 -include tools/correlation.mk
 -include tests/mutants.mk
+-include tests/formal/spare_file.mk
 
 # ==========================================================================
 # Continuous integration
