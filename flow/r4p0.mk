@@ -81,7 +81,7 @@ R40_VARS    = -D tree=$(abspath $(R40_TREE)) -D g=$(abspath $(R40_OUT)) \
 R40_HANDOFF = HANDOFF_LANE_IN=$(abspath $(R40_OUT))/dpt_lane HANDOFF_TOP_IN=$(abspath $(R40_OUT))/kiewa_dpt \
               HANDOFF_SIGNOFF_ROOT=$(CURDIR) HANDOFF_SPARES=spare_
 
-.PHONY: signoff-lane-4p0 signoff-top-4p0 signoff-4p0
+.PHONY: signoff-lane-4p0 signoff-top-4p0 signoff-4p0 checks-4p0
 signoff-lane-4p0:
 	$(SIGNOFF) run signoff/dpt_lane_4p0.toml $(R40_VARS) -j 8 $(SIGNOFF_ARGS) --out $(R40_OUT)/signoff/dpt_lane \
 		> $(R40_DIR)/signoff_lane.log 2>&1; status=$$?; tail -3 $(R40_DIR)/signoff_lane.log; exit $$status
@@ -95,6 +95,13 @@ signoff-4p0:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane-4p0 || status=1; \
 	$(MAKE) --no-print-directory signoff-top-4p0 || status=1; \
+	$(MAKE) --no-print-directory checks-4p0 || status=1; \
+	exit $$status
+
+# The hand-off, the own checks and the reports, which read both levels'
+# sign-off runs and never rebuild the layouts
+checks-4p0: r4p0-source
+	@status=0; \
 	$(R40_MAKE) $(R40_HANDOFF) handoff || status=1; \
 	$(R40_MAKE) -f tools/checks.mk CHECK_SPARES=spare_ checks || status=1; \
 	$(R40_MAKE) -f tools/checks.mk check-views || status=1; \
@@ -103,6 +110,7 @@ signoff-4p0:
 	$(R40_MAKE) clock-report || status=1; \
 	$(R40_MAKE) path-classes || status=1; \
 	$(R40_MAKE) ci-lane || status=1; \
+	$(MAKE) --no-print-directory correlation-4p0 || status=1; \
 	exit $$status
 
 # The release bars on both levels, each in a folder of its own. The top

@@ -113,6 +113,14 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 reason = "resets asserted asynchronously and released through a reset synchronizer in each domain"
 
+# ---------------------------------------------------------------- coverage
+# The four lanes take every split head together, so a feed's spare never
+# takes its configuration from a head that only its own lane has taken
+[[coverage.exclude]]
+module = "kiewa_dpt"
+text   = ["lane_taken[lane] ? {cfg_cost_shift, cfg_penalty}"]
+reason = "unreachable: lane_taken is zero in every cycle after the first core reset, proved unbounded by make prove-spare-file-4p0"
+
 # ---------------------------------------------------------------- goals
 # The clear's latency from the last nibble of the clearing frame to the
 # first STATUS read that returns bit 0 as 0, within the bound of the

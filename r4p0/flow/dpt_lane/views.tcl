@@ -56,11 +56,11 @@ set raw_view $build_dir/views/dpt_lane_$corner.raw.lib
 write_timing_model -library_name dpt_lane_$corner -cell_name dpt_lane $raw_view
 report_clock_latency -digits 3
 
-# Every check and clock-to-output arc is made 10 ps harder. On the same
-# parasitics the written view still differed from flat timing through the
-# lane by up to 4.2 ps in either direction (the clock pin's load and the
-# slew it is timed at), and the top must never see a lane faster than flat.
-set guard 0.010
+# Every check and clock-to-output arc is made 20 ps harder. On the same
+# parasitics the written view still differed from flat timing at the top's
+# first load by up to 12.6 ps (u_lane3/trk_cost[5] at slow hold, release
+# 4.0's final lane), and the top must never see a lane faster than flat.
+set guard 0.020
 set stream [open $raw_view]
 set text [read $stream]
 close $stream
