@@ -958,12 +958,19 @@ release 4.0 records). On release 3.0's views it fails with 478 findings.
 
 Sign-off's bench, gate-level, coverage and mutant checks passed on both
 levels with release 2.2's patched testbench. Lines are covered in full at
-both levels and branches in full in the lane. The top covers 371 of 372
-branches. Its miss is the configuration that a feed's spare entry takes
-from the input split's head once its lane has taken the head, which the
-testbench never selects because its lanes stay in step. The comparison with
-release 2.2 drives the same stimulus, and no run of it measures whether the
-branch was taken.
+both levels and branches in full in the lane. Before the exclusion below,
+the top covered 371 of 372 branches. Its miss was the configuration that a
+feed's spare entry takes from the input split's head once its lane has
+taken the head and another lane has not. The four lanes take every head
+together, because every register behind their ready and valid signals sees
+the same control inputs and no data. ``make prove-spare-file-4p0`` proves
+by induction, from any state after the first core reset, that no lane takes
+a head alone, so the branch can never be selected. Its weakened job, with
+lane 3's input ready left free, is refuted with a trace at step 12
+(``make prove-spare-file-negative-4p0``). The top's configuration excludes
+the line with that reason, so its branches read 370 of 370. Sign-off
+matches an exclusion by the line's text, which removes the line and both
+of its branches from the count.
 
 The top's mutant run caught 30 of 30 and 17 of 20 in control logic, with
 release 2.2's three survivors of section 2. The lane's caught 27 of 30 and
@@ -975,8 +982,11 @@ Survivor                                            Reason, and the check that f
 ``'!armed'`` stuck at 1 in ``start_take``           unreachable, for the reason of section 4
 ``'!kept_valid[index]'`` stuck at 1 in the fill     unreachable, ``make prove-backtrack-4p0`` proves the fill
                                                     property on release 4.0's backtracker
-The forward gate's test enable stuck at 1           no output changes; the lane clock-gate check of the ``tail``
-                                                    run fails in every lane (a copy built by hand, run 02)
+The forward gate's test enable stuck at 1           no output changes; ``make mutant-8-4p0`` builds the mutant
+                                                    from release 4.0's tree, and the clock-gate check of the
+                                                    ``tail`` run fails on it in all four lanes;
+                                                    ``mutant-8-4p0-negative`` shows the target failing on the
+                                                    unedited tree
 A metric bit of lag 9 lost at quarter 2's first     ``make compare-4p0-survivor`` finds it in 8 of 8 runs
 pair of the track start
 =================================================== ============================================================

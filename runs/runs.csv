@@ -63,3 +63,5 @@ dpt_lane,r3p0/05-release-3.0,1e26c75,release,0.417,0.000,0.102,,0,357865
 kiewa_dpt,r3p0/05-release-3.0,1e26c75,release,0.320,0.000,0.118,,0,454273
 dpt_lane,r4p0/02-first-pass,b3026cb,signoff,0.336,0.000,0.116,,0,335755
 kiewa_dpt,r4p0/02-first-pass,b3026cb,signoff,0.333,0.000,0.126,,0,378143
+dpt_lane,r4p0/03-correlation,956fc6f,signoff,0.078,0.000,0.098,,0,335811
+kiewa_dpt,r4p0/03-correlation,956fc6f,signoff,0.337,0.000,0.100,,0,378417

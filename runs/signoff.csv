@@ -67,18 +67,18 @@ dpt_lane_4p0,bench_latency_cycles,551
 dpt_lane_4p0,bench_ramp_error_samples,0.295
 dpt_lane_4p0,bench_ramp_strain_deviation,85
 dpt_lane_4p0,bench_samples_per_cycle,3.765
-dpt_lane_4p0,cell_area_um2,335755
+dpt_lane_4p0,cell_area_um2,335811
 dpt_lane_4p0,core_area_um2,553323
 dpt_lane_4p0,die_area_um2,1.21421e+06
 dpt_lane_4p0,excepted_endpoints,0
 dpt_lane_4p0,exceptions,4
-dpt_lane_4p0,hold_slack_ns,0.115635
+dpt_lane_4p0,hold_slack_ns,0.097536
 dpt_lane_4p0,period_ns,8
-dpt_lane_4p0,power_mw,42.2583
-dpt_lane_4p0,setup_slack_ns,0.335802
+dpt_lane_4p0,power_mw,42.7176
+dpt_lane_4p0,setup_slack_ns,0.078366
 dpt_lane_4p0,synth_cells,17315
 dpt_lane_4p0,timed_endpoints,10042
-dpt_lane_4p0,wire_length_um,1.18907e+06
+dpt_lane_4p0,wire_length_um,1.18906e+06
 dpt_lane_eco,bench_latency_cycles,551
 dpt_lane_eco,bench_ramp_error_samples,0.295
 dpt_lane_eco,bench_ramp_strain_deviation,85
@@ -185,19 +185,19 @@ kiewa_dpt_4p0,bench_latency_cycles,551
 kiewa_dpt_4p0,bench_ramp_error_samples,0.295
 kiewa_dpt_4p0,bench_ramp_strain_deviation,85
 kiewa_dpt_4p0,bench_samples_per_cycle,3.765
-kiewa_dpt_4p0,cell_area_um2,378143
+kiewa_dpt_4p0,cell_area_um2,378417
 kiewa_dpt_4p0,core_area_um2,1.36026e+06
 kiewa_dpt_4p0,die_area_um2,6.54823e+06
 kiewa_dpt_4p0,excepted_endpoints,576
 kiewa_dpt_4p0,exceptions,12
-kiewa_dpt_4p0,hold_slack_ns,0.126087
+kiewa_dpt_4p0,hold_slack_ns,0.100319
 kiewa_dpt_4p0,max_delays_ns,8
 kiewa_dpt_4p0,period_ns,8
-kiewa_dpt_4p0,power_mw,211.555
-kiewa_dpt_4p0,setup_slack_ns,0.33342
-kiewa_dpt_4p0,synth_cells,15000
+kiewa_dpt_4p0,power_mw,214.058
+kiewa_dpt_4p0,setup_slack_ns,0.337029
+kiewa_dpt_4p0,synth_cells,15007
 kiewa_dpt_4p0,timed_endpoints,14361
-kiewa_dpt_4p0,wire_length_um,1.48235e+06
+kiewa_dpt_4p0,wire_length_um,1.49425e+06
 kiewa_dpt_eco,bench_latency_cycles,551
 kiewa_dpt_eco,bench_ramp_error_samples,0.295
 kiewa_dpt_eco,bench_ramp_strain_deviation,85
