@@ -830,3 +830,398 @@ The items below are open for release 3.0.
   that matters (Kiewa-DPT verification, section 9.2).
 - Port 39 crosses from the ring domain into the core domain once, and the
   top's abstract and the model margins are checked as section 14 gives.
+
+20 Release 4.0, area recovery
+=============================
+
+Release 4.0 is release 2.2's block in less standard-cell area and a smaller
+outline. Its function, cycle for cycle, its 13 lags, its 18 memories, its
+ports, its register map, its clocks and modes and its constraints are those
+of release 2.2 (Kiewa-DPT specification, section 7). Both levels are laid
+out again, and the chip must take the new abstracts, layouts and views of
+both levels in place of release 2.2's. ``make signoff-4p0`` builds the
+release in a tree of its own under ``build/r4p0/tree``, and its hand-off is
+written into ``build/r4p0/tree/build/handoff/``. The figures are those of
+run 03 of the release 4.0 records and of the own checks, reports and
+hand-off on its layouts. Release 4.0 is not released yet (Kiewa-DPT release
+notes, section 12).
+
+What differs from release 2.2
+-----------------------------
+
+- The block measures 3589.92 x 1824.06 um (6,548,229 um2, 1.97:1) in place
+  of 3740.64 x 1846.74 um, and the lane 1390.56 x 873.18 um (1,214,209 um2)
+  in place of 1465.92 x 884.52 um. The outline is frozen (Kiewa-DPT
+  floorplan and clocking, section 11.5).
+- The lanes keep their corners and orientations. The north lanes move
+  11.34 um down and the east lanes 75.36 um west (table below).
+- The pins keep their edges, layers and order at both levels. The stream
+  pins and the lane pins move down, and the ring and scan pins move west
+  (tables below).
+- Displacement bits 15:12 of every lane come from a constant, so 16 pins of
+  ``out_data`` never switch (below).
+- The top's abstract has no TopMetal2 obstruction, as section 5 gives.
+  Release 2.2's hand-off abstract, made before release 3.0, still covered
+  TopMetal2. The supply straps number 35 on ``VDD`` and 36 on ``VSS``, as in
+  release 2.2.
+- The lane's timing views are characterized on sign-off's extraction with a
+  guard of 20 ps (below).
+- Sign-off, the layout flow and every own check read the PDK's cell Liberty
+  (revision 0.1.4). Release 2.2 was signed off on the flow platform's copy
+  (revision 0.1.3), which has no input capacitance ranges (below).
+- The insertion delay and the lane's published clock windows are new, from
+  release 4.0's layouts.
+- A lane chain holds 296 or 297 flops in place of 349 or 350, and the
+  column's chains hold 401 to 406 in place of 496 or 497.
+- The lane holds 27 spare clusters and the top 32, and none of their gates
+  or flops is in use. In release 2.2 the lane held 30 and the top 36, and
+  the top used 25 of its 360 gates and flops.
+- Sign-off's workload power at the typical corner is 42.72 mW a lane and
+  214.06 mW for the block (release 2.2: 44.77 and 227.86 mW), against the
+  goals of 46.0 and 235.0 mW.
+- The hand-off also holds the final DEF of each level, the lane's published
+  clock windows and a scan chain list for each level, as since release 3.0.
+
+What is unchanged
+-----------------
+
+The ports (19 ports of 91 bits at the lane and 20 of 358 bits at the top),
+the beat order, the register map, the ring protocol, the line rate and the
+latency are release 2.2's, because every output is the same as release
+2.2's in every cycle. The block holds 18 memories with 36 memory clock pins.
+The core clock is 8.00 ns in functional mode, the ring clock 20 ns and the
+shift clock 40 ns from the core pin, with the uncertainty and derates of
+release 2.0. The constraints are release 2.2's files, and the hand-off
+constraints of both levels differ from release 2.2's only in the clock
+arrivals that they take from the routed layouts. The port timing of section
+7 with the changes of release 2.0 therefore stands, and the lane keeps
+release 2.1's port budgets, one set for all four placements, as section 19
+gives them. The resets are those of section 8. The supply pair, the 6 um
+TopMetal2 straps in pairs on a 50 um pitch that end 19.68 um inside the
+west and east edges, and the layers of section 5 are kept, and every strap
+of each net must be joined, as before.
+
+Placement and pins
+------------------
+
+The table below gives the lane placements in the top's coordinates, from
+the final DEF of the hand-off.
+
+=========== ======= ============= ==================== ====================
+Instance    Corner  Orientation   Origin (um)          Release 2.2 (um)
+=========== ======= ============= ==================== ====================
+``u_lane0`` NW      MY            (19.68, 931.98)      (19.68, 943.32)
+``u_lane1`` NE      R0            (2179.68, 931.98)    (2255.04, 943.32)
+``u_lane2`` SW      R180          (19.68, 18.90)       (19.68, 18.90)
+``u_lane3`` SE      MX            (2179.68, 18.90)     (2255.04, 18.90)
+=========== ======= ============= ==================== ====================
+
+The top's pin groups are given below from the same DEF, beside those of
+release 2.2's final DEF. Each group keeps its edge, its layers and its
+order along the edge.
+
+========================================== ====== ======================== ====================== =================
+Ports                                      Edge   Position (um)            Release 2.2 (um)       Layers
+========================================== ====== ======================== ====================== =================
+``rf_valid``, ``rf_ready``, ``rf_first``,  west   y 898.38 to 925.68       y 909.72 to 937.02     Metal3, Metal5
+``rf_data[127:0]``
+``out_valid``, ``out_ready``,              east   y 898.38 to 925.68       y 909.72 to 937.02     Metal3, Metal5
+``out_first``, ``out_data[127:0]``
+``clk``, ``rst_n``                         south  x 9.12 and 11.04         x 9.12 and 11.04       Metal2
+``ring_clk``, ``ring_rst_n``,              north  x 1428.48 to 1433.28     x 1503.84 to 1508.64   Metal2, Metal4
+``ring_in_*``, ``ring_out_*``
+``scan_en``, ``scan_mode``                 south  x 1421.28                x 1496.64              Metal2, Metal4
+``scan_in``, ``scan_out`` 0-7, 16-23,      south  x 1422.24 to 1440.48     x 1497.60 to 1515.84   Metal2, Metal4
+32-35
+``scan_in``, ``scan_out`` 8-15, 24-31,     south  x 2149.92 to 2168.16     x 2225.28 to 2243.52   Metal2, Metal4
+36-39
+========================================== ====== ======================== ====================== =================
+
+Every stream pin moves 11.34 um down and every ring and scan pin 75.36 um
+west. Only ``clk`` and ``rst_n`` stay where they were. The ring and scan
+pins sit where release 3.0 placed them, since both releases have the same
+die width.
+
+The lane's 91 pins keep the west edge, Metal3, the 3.36 um pitch and the
+order of release 2.1's lane. They span y 285.60 to 588.00 um in the lane's
+own coordinates (291.06 to 593.46 um in release 2.2), with ``clk`` at
+y 426.72 um (432.18 um). The lane's supply pins stay on TopMetal1.
+
+Constant displacement bits
+--------------------------
+
+Displacement lies between 0 and 256*(``LAGS``-1), which is 3,072 (0x0C00)
+at 13 lags (specification, section 2.6), so its bits 15:12 are 0 in every
+beat, as in release 2.2. Release 2.2 carried them through its output
+registers. Release 4.0 carries 12 displacement bits from the fit to the
+output and drives bits 15:12 of every lane from one tie-low cell through
+buffers (specification, section 7.4). The pins below are therefore low at
+all times, in both modes and during either reset.
+
+====== ========================
+Lane   Constant pins
+====== ========================
+0      ``out_data[15:12]``
+1      ``out_data[47:44]``
+2      ``out_data[79:76]``
+3      ``out_data[111:108]``
+====== ========================
+
+These pins have no timing arc in the top's Liberty models and no timed path
+in the netlist, and a chip's timing run finds no path through them. They
+need no timing. A chip-level test sees them tied low. Sign-off lists the 16 pins
+as allowed constant outputs with this reason. Strain bit 15 of each lane
+(``out_data[32k+31]``) always equals bit 14 (``out_data[32k+30]``), as in
+release 2.2, and both pins are now driven from one output register.
+
+Clock
+-----
+
+The clock keeps the structure of section 6. The table below gives the
+block's insertion delay from the edge at ``clk`` to its 12,662 sinks, flops
+and the 36 memory clock pins together, without derates, from the own
+checks on the layouts of run 03. It includes the delay of the assumed
+driver.
+
+======== ============= ============ ========== ==========================
+Corner   Earliest (ns) Latest (ns)  Skew (ns)  Release 2.2, latest, skew
+======== ============= ============ ========== ==========================
+slow     2.707         3.033        0.325      3.04, 0.25
+fast     1.159         1.299        0.140      1.31, 0.15
+======== ============= ============ ========== ==========================
+
+With the 5% derates the arrivals spread from 2.572 to 3.184 ns at slow and
+from 1.101 to 1.364 ns at fast. The limits of 5.1 ns insertion and 0.7 ns
+skew are unchanged.
+
+The lane's clock is published as the earliest and latest arrival at its
+``clk`` pin, over all four placements, from ``make clock-windows`` on the
+layouts of run 03. The table below gives the windows with the 5% derates,
+beside those of release 2.2's hand-off.
+
+======== ==================== ==================== ====================== ======================
+Corner   Leading edge (ns)    Trailing edge (ns)   Release 2.2, leading   Release 2.2, trailing
+======== ==================== ==================== ====================== ======================
+slow     1.169 to 1.332       1.167 to 1.324       1.196 to 1.353         1.193 to 1.345
+fast     0.511 to 0.587       0.517 to 0.593       0.524 to 0.600         0.530 to 0.605
+======== ==================== ==================== ====================== ======================
+
+The budgets hold for every arrival inside these windows. The least margins
+over both corners are 0.480 ns for input setup, 0.136 ns for input hold,
+0.125 ns for output setup and 0.273 ns for output hold (release 2.2: 1.248,
+0.099, 0.145 and 0.296 ns). Input setup lost most, because the top's share
+of the lane inputs at slow grew from 1.381 to 2.074 ns of the 3.00 ns
+outside share. The windows are published in ``dpt_lane_clock_windows.txt``
+and, with the arrivals inside the lane, as a comment at the head of each
+lane view.
+
+Timing views and cell libraries
+-------------------------------
+
+The lane's timing views are written from the lane's final database, one
+corner in each session with only that corner's libraries loaded, because a
+session that holds several corners gives every view the slow clock to
+output. A chip must likewise load one corner's views in each session. Each
+view is timed on sign-off's extraction of the final DEF at its corner's RC
+(maximum at slow, nominal at typical, minimum at fast), which is written
+beside the views before they are made. These parasitics are the hand-off's
+``dpt_lane_{max,nom,min}.spef`` byte for byte, apart from the date in their
+header. The views are written from the lane's functional constraints without
+the port driver, so that the top times its own drivers. Every setup and
+hold check and every clock-to-output arc is then made 20 ps harder
+(``r4p0/flow/dpt_lane/views.tcl``). The guard was raised from 10 ps
+because, before any guard, the view of one output (``u_lane3/trk_cost[5]``)
+was 12.6 ps optimistic against flat timing at slow hold on the same
+parasitics (specification, section 7.7). ``make check-views`` compared all
+1,056 lane pin checks of the four placements in run 03 and found every view
+13.1 to 26.4 ps harder than flat timing. The top's Liberty models are
+written with these views and carry the same guard.
+
+The views cover ``func`` alone. The top's ``shift`` sessions use them too,
+and ``scan_en`` and ``scan_mode`` have no arc in them, because ``func``
+holds both low.
+
+Two revisions of the PDK's cell Liberty exist at the same three corners.
+Release 4.0 reads the PDK's own copy at every step. Both sign-off
+configurations name it for each corner, and the layout flow, the lane
+views, the hand-off's own sessions (``r4p0/flow/handoff/corners.tcl``),
+flat timing, ``check-views`` and the clock windows read it too. The table
+below gives the two copies.
+
+============= ====================================== ======== ======================================
+Copy          Location                               Revision Read by
+============= ====================================== ======== ======================================
+PDK           ``$PDK_ROOT/ihp-sg13g2/libs.ref/``     0.1.4    every step of release 4.0
+              ``sg13g2_stdcell/lib``
+Flow platform copy in the flow's IHP SG13G2 platform 0.1.3    sign-off when no corner names a file,
+                                                              and the sign-off of release 2.2
+============= ====================================== ======== ======================================
+
+The files are ``sg13g2_stdcell_slow_1p08V_125C.lib``,
+``sg13g2_stdcell_typ_1p20V_25C.lib`` and
+``sg13g2_stdcell_fast_1p32V_m40C.lib`` in both copies. Every step reads the
+memory from the PDK's ``sg13g2_sram`` library
+(``RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``
+and ``_fast_1p32V_m55C``), whose fast corner is at -55 C. Revision 0.1.4
+gives the input pins rise and fall capacitance ranges, and the timer loads
+late paths with the upper end of each range. Revision 0.1.3 gives one value
+for each pin. Apart from the ranges, the two revisions differ by at most
+4.2 ps in a delay table (``sg13g2_a21oi_2`` at slow) and 2.8 ps in a flop's
+setup or hold table, and their pin capacitances agree within 0.1%, except
+at ``RESET_B`` of ``sg13g2_sdfrbp_1`` (-4.2% at slow in 0.1.4) and of
+``sg13g2_sdfrbp_2`` (+5.7% at fast). On the lane's final layout and
+sign-off's extraction, the worst setup path at slow reads +0.078 ns with
+revision 0.1.4 and +0.232 ns with 0.1.3 (run 03). A chip must time
+release 4.0's views and netlists with revision 0.1.4, because revision
+0.1.3 is optimistic on late paths.
+
+The ECO stages of both levels time the routed and the repaired layouts on
+OpenROAD's extraction of their DEFs, with the PDK's rules and the corner
+scaling that sign-off uses, in place of the router's extraction. The ECO's
+last report and sign-off agree within 1 ps at slow (+0.078 ns on both for
+the lane, +0.336 and +0.337 ns for the top).
+
+The ``area`` attribute of the Liberty models is the one that the model
+writer gives (5,968,714 um2 for the top and 1,155,842 um2 for the lane), not
+the outline, which an area roll-up takes from the abstract's ``SIZE``.
+
+Scan and spare cells
+--------------------
+
+The block keeps its 40 scan port pairs and each lane its 8 chains, with
+lane ``k`` on ports ``8k`` to ``8k+7``. The table gives the chains from the
+scan shift check of run 03, which shifted all 48.
+
+========= ======== ================= ===============
+Ports     Chains   Flops each        Level
+========= ======== ================= ===============
+0 to 31   32       296 or 297        lanes
+32        1        405               column
+33 to 38  6        406               column
+39        1        401               ring and column
+========= ======== ================= ===============
+
+Port 39 starts on one core flop and then runs through the ring-domain
+flops, as since release 2.0. The spare flops, 27 in each lane and 32 at the
+top, are on no chain and have their clock tied low.
+
+Each spare cluster holds the 16 cells of release 2.1. The own checks of
+run 03 give the figures below.
+
+============ ======== ======= ================== ============== ======================
+Level        Clusters Cells   Share of cell area Farthest cell  Gates and flops used
+============ ======== ======= ================== ============== ======================
+``dpt_lane`` 27       432     1.79%              159 um         0 of 270
+Top          32       512     1.89%              253 um         0 of 320
+============ ======== ======= ================== ============== ======================
+
+The farthest cell is given as the Manhattan distance from a cell's origin to
+the centre of its cluster. ``LEVEL_spares.csv`` marks each spare ``free`` or ``tie``.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files of section 11 and the spare lists, and
+``make handoff-publish``, run after the own checks, ``check-views`` and the
+clock windows, adds the DEFs, the lane's clock windows and the chain lists.
+The model check and ``check-views`` each record a digest of every hand-off
+file that they read, and ``handoff-publish`` stops when a file no longer
+matches its record. The lane views are compared without the window comment,
+which ``make clock-windows`` writes after both checks. The hand-off of run
+03 was published after this comparison passed. The table
+below lists the set in ``build/r4p0/tree/build/handoff/``.
+
+================================================= ====================================== ===============
+File                                              Content                                Mode or corner
+================================================= ====================================== ===============
+``dpt_lane/dpt_lane.gds``                         lane layout                            all
+``dpt_lane/dpt_lane.lef``                         lane abstract, signal pins on Metal3,  all
+                                                  supply pins on TopMetal1, obstructions
+                                                  on Metal1 to TopMetal1
+``dpt_lane/dpt_lane.def``                         final lane layout                      all
+``dpt_lane/dpt_lane.v``                           final lane netlist                     all
+``dpt_lane/dpt_lane_{slow,typ,fast}.lib``         lane timing views, the published       ``func``, one
+                                                  windows as a comment                   corner each
+``dpt_lane/dpt_lane_{max,nom,min}.spef``          lane parasitics                        slow, typ, fast
+``dpt_lane/dpt_lane.func.{slow,typ,fast}.sdc``    lane constraints with its port budgets ``func``, each
+                                                                                         corner
+``dpt_lane/dpt_lane.shift.{slow,typ,fast}.sdc``   lane constraints with its port budgets ``shift``, each
+                                                                                         corner
+``dpt_lane/dpt_lane_clock_windows.txt``           earliest and latest arrival at the     slow, fast
+                                                  lane's ``clk`` pin, each placement
+                                                  and all four
+``dpt_lane/dpt_lane_scan_chains.txt``             8 chains, flops in shift order         ``shift``
+``dpt_lane/dpt_lane_spares.csv``                  27 spare clusters, 432 cells           all
+``kiewa_dpt/kiewa_dpt.gds``                       block layout with lanes, memories and  all
+                                                  filler cells
+``kiewa_dpt/kiewa_dpt.lef``                       block abstract, supply pins on         all
+                                                  TopMetal2, obstructions on Metal1 to
+                                                  TopMetal1
+``kiewa_dpt/kiewa_dpt.def``                       final top layout                       all
+``kiewa_dpt/kiewa_dpt.v``                         final top netlist, lanes as instances  all
+``kiewa_dpt/kiewa_dpt_{slow,typ,fast}.lib``       top timing models                      ``func``, one
+                                                                                         corner each
+``kiewa_dpt/kiewa_dpt_shift_{slow,typ,fast}.lib`` top timing models                      ``shift``, one
+                                                                                         corner each
+``kiewa_dpt/kiewa_dpt_{max,nom,min}.spef``        top parasitics                         slow, typ, fast
+``kiewa_dpt/kiewa_dpt.func.{slow,typ,fast}.sdc``  top constraints                        ``func``, each
+                                                                                         corner
+``kiewa_dpt/kiewa_dpt.shift.{slow,typ,fast}.sdc`` top constraints                        ``shift``, each
+                                                                                         corner
+``kiewa_dpt/kiewa_dpt_scan_chains.txt``           40 chains, flops in shift order, lane  ``shift``
+                                                  flops with their instance
+``kiewa_dpt/kiewa_dpt_spares.csv``                32 spare clusters, 512 cells           all
+``check.txt``, ``model_check.txt``                fresh-session check and model check    every session
+                                                  reports
+================================================= ====================================== ===============
+
+The published lane views of run 03, without their window comment, are byte
+for byte the views that the top's sign-off read, as its recorded input
+checksums show, and the GDS of both levels and the lane abstract are those
+that sign-off read. In run 03 the fresh-session check read the 12 sessions of
+both levels within 5 ps of sign-off, and the model check passed on 183 port
+groups in 6 sessions, typical corner included.
+
+Timing at sign-off
+------------------
+
+The table below gives the main figures beside release 2.2's, whose lane is
+release 2.1's. Release 2.2's slacks were read with cell Liberty revision
+0.1.3 and release 4.0's with 0.1.4.
+
+====================================== ================== ==================
+Figure                                 Release 2.2        Release 4.0
+====================================== ================== ==================
+Cell area, lane and top (um2)          384,070, 455,081   335,811, 378,417
+Setup slack, slow, lane and top        +0.203, +0.319     +0.078, +0.337
+Hold slack, fast, lane and top         +0.107, +0.078     +0.098, +0.100
+Flat setup, slow, and hold, fast       +0.051, +0.062     +0.078, +0.098
+Insertion delay, slow and fast         3.04, 1.31         3.03, 1.30
+Skew, slow and fast                    0.25, 0.15         0.33, 0.14
+Hold-buffer share of cell area         1.8%               2.0%
+Least lane window margin               +0.099             +0.125
+Static IR drop, VDD and VSS            0.08%, 0.07%       0.06%, 0.08%
+Lane utilization with spare cells      54.3%              54.11%
+Power, lane and block                  44.77, 227.86 mW   42.72, 214.06 mW
+====================================== ================== ==================
+
+Open items
+----------
+
+The items below are open for release 4.0.
+
+- Metal fill and the density rules have not been run, as for every release.
+  The release bars (``--release``) have not been run.
+- Every check of release 4.0 reads cell Liberty revision 0.1.4. No check
+  is run with the flow platform's revision 0.1.3, which gives the lane's
+  worst path 0.154 ns more setup slack at slow.
+- The lane views cover ``func`` alone, and the 16 constant pins have no arc
+  in the top's models.
+- The clock and hold report is written to
+  ``build/r4p0/tree/build/reports/clock_report.txt`` beside the hand-off and
+  not into it. The lane port budgets document gives no windows for release
+  4.0, which this section and ``dpt_lane_clock_windows.txt`` give.
+- The own reports give the clock and the windows at slow and fast only.
+  The typical views are checked in the fresh sessions and the model check.
+- Port 39 crosses from the ring domain into the core domain once, and the
+  top's abstract and the model margins are checked as section 14 gives.

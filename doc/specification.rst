@@ -1245,8 +1245,12 @@ Three changes of the flow serve release 4.0 alone.
   which missed it by 0.390 ns. A held buf_8 at each lane scan pin meets it
   with +0.331 ns.
 - Lane views. The lane's timing views are characterized on sign-off's
-  extraction at each corner's RC, and every arc is made 10 ps harder, so that
+  extraction at each corner's RC, and every arc is made 20 ps harder, so that
   no view is faster than flat timing (section 7.7).
+- One cell Liberty and one extraction. Sign-off of release 4.0 reads the
+  kit's cell Liberty (revision 0.1.4), as the flow, the views and the own
+  checks do, and the ECO stages time on the same extraction as sign-off
+  (run 03 of the release 4.0 records).
 
 7.6 Expected area
 -----------------
@@ -1272,8 +1276,10 @@ corner and 0.88 times at the fast. The lane's own clock tree then read
 sign-off's parasitics, and the slow view's clock-to-output arcs were up to
 229 ps shorter than flat timing (0.09 ns at ``scan_out[1]``). Release 4.0's
 views are timed on the sign-off extraction that the hand-off writes, and a
-guard of 10 ps covers the 4.2 ps by which the view and flat timing still
-differed on the same parasitics. ``make check-views`` compares every lane pin
+guard of 20 ps covers the difference that remains between the view and flat
+timing on the same parasitics. That difference was 4.2 ps on release 3.0's
+lane and 12.6 ps at one output of release 4.0's final lane (run 03 of the
+release 4.0 records), which the first guard of 10 ps did not cover. ``make check-views`` compares every lane pin
 of the four placements, flat and with the views, and fails where a view makes
 setup at slow or hold at fast easier than flat timing. On release 3.0's views
 it fails with 478 findings, and on views made by release 4.0's method from

@@ -61,9 +61,10 @@ each equal to its own tool's figure to the picosecond. Two causes add up.
    own checks read the kit's cell Liberty (revision 0.1.4), while sign-off,
    with no corner named in its configuration, read the flow platform's copy
    of revision 0.1.3. Their delay and check tables agree within 0.5%.
-   Revision 0.1.4 gives each input pin a rise and fall capacitance range
-   (206 pins, on average 27% wide), and the timer takes the upper end of
-   the range on late paths. On this run's layout with sign-off's extraction,
+   Revision 0.1.4 gives input pins rise and fall capacitance ranges (193 of
+   its 206 ranges at slow have two different ends, on average 28% apart),
+   where every range of revision 0.1.3 has two equal ends, and the timer
+   takes the upper end of a range on late paths. On this run's layout with sign-off's extraction,
    the kit's file read +0.078 ns, a copy of it with the ranges taken out
    +0.232 ns, and revision 0.1.3 +0.232 ns, so the ranges are the whole
    difference.
