@@ -161,7 +161,7 @@ check-flat: check-netlist
 		else echo "$$session FAIL no result, exit $$(cat $(FLAT_DIR)/$$session.status), $$(grep -m1 -i error $(FLAT_DIR)/$$session.log)"; fi; \
 	  done; \
 	  for session in $(FLAT_SESSIONS); do \
-		echo; echo "$$session"; sed -n '1,/^Path of the least/p' $(FLAT_DIR)/$$session.rpt 2>/dev/null | head -24; \
+		echo; echo "$$session"; sed -n '1,/^Path of the least/p' $(FLAT_DIR)/$$session.rpt 2>/dev/null; \
 	  done; } > $(CHECKS_DIR)/flat.txt
 	@$(call check_verdict,$(CHECKS_DIR)/flat.txt)
 
