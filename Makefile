@@ -40,6 +40,10 @@ help:
 CI_DIR = $(BUILD)/ci
 SIGNOFF = signoff
 
+# The commit that reports and published views name, marked where the
+# checkout holds changes that are not committed
+GIT_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -dirty)
+
 .PHONY: ci ci-function ci-eco-function ci-lane-function ci-early-lane ci-early-top ci-grade ci-r2p1 ci-r2p2 ci-r2p2-function ci-r2p1-lane-function
 # CI covers release 4.0: its function checks with mutants and coverage, the
 # cycle-by-cycle comparison with release 2.2, its lane through placement

@@ -10,7 +10,7 @@ GRADE_DIR    := $(BUILD)/g125
 GRADE_TREE   := $(GRADE_DIR)/tree
 GRADE_OUT    := $(GRADE_TREE)/build
 GRADE_MAKE   = $(MAKE) --no-print-directory -C $(GRADE_TREE) BUILD=build NPROC=$(NPROC) \
-               REPORT_COMMIT=$(shell git rev-parse --short HEAD)
+               REPORT_COMMIT=$(GIT_COMMIT)
 GRADE_INPUTS := $(shell git ls-files Makefile design.json designs rtl model tb flow scripts constraints \
                   tests tools signoff eco grade 2>/dev/null)
 

@@ -11,7 +11,7 @@ R21_DIR    := $(BUILD)/r2p1
 R21_TREE   := $(R21_DIR)/tree
 R21_OUT    := $(R21_TREE)/build
 R21_MAKE   = $(MAKE) --no-print-directory -C $(R21_TREE) BUILD=build NPROC=$(NPROC) \
-             REPORT_COMMIT=$(shell git rev-parse --short HEAD)
+             REPORT_COMMIT=$(GIT_COMMIT)
 R21_INPUTS := $(GRADE_INPUTS) $(shell git ls-files r2p1 2>/dev/null)
 
 # The release's limits take the place of release 1.0's inside the tree

@@ -11,7 +11,7 @@ R22_DIR     := $(BUILD)/r2p2
 R22_TREE    := $(R22_DIR)/tree
 R22_OUT     := $(R22_TREE)/build
 R22_MAKE     = $(MAKE) --no-print-directory -C $(R22_TREE) BUILD=build NPROC=$(NPROC) \
-               REPORT_COMMIT=$(shell git rev-parse --short HEAD)
+               REPORT_COMMIT=$(GIT_COMMIT)
 R22_PATCHES := eco/r2p2-rtl.patch eco/r2p2-bench.patch
 R22_INPUTS  := $(R21_INPUTS)
 

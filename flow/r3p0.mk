@@ -10,7 +10,7 @@ R30_DIR     := $(BUILD)/r3p0
 R30_TREE    := $(R30_DIR)/tree
 R30_OUT     := $(R30_TREE)/build
 R30_MAKE     = $(MAKE) --no-print-directory -C $(R30_TREE) BUILD=build NPROC=$(NPROC) \
-               REPORT_COMMIT=$(shell git rev-parse --short HEAD)
+               REPORT_COMMIT=$(GIT_COMMIT)
 R30_PATCHES := $(R22_PATCHES) eco/r3p0-lags.patch eco/r3p0-bench.patch
 R30_INPUTS  := $(R21_INPUTS) $(shell git ls-files r3p0 2>/dev/null)
 

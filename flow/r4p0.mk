@@ -10,7 +10,7 @@ R40_DIR     := $(BUILD)/r4p0
 R40_TREE    := $(R40_DIR)/tree
 R40_OUT     := $(R40_TREE)/build
 R40_MAKE     = $(MAKE) --no-print-directory -C $(R40_TREE) BUILD=build NPROC=$(NPROC) \
-               REPORT_COMMIT=$(shell git rev-parse --short HEAD)
+               REPORT_COMMIT=$(GIT_COMMIT)
 R40_PATCHES := $(R22_PATCHES)
 R40_INPUTS  := $(R21_INPUTS) $(shell git ls-files r4p0 2>/dev/null)
 

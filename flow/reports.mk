@@ -65,7 +65,7 @@ window_status = for session in $(1); do \
 
 # The commit that the windows come from; a tree outside the repository
 # is given it by its caller
-REPORT_COMMIT ?= $(shell git rev-parse --short HEAD)
+REPORT_COMMIT ?= $(GIT_COMMIT)
 
 clock-windows: report-spefs
 	@rm -rf $(WINDOWS_DIR) $(REPORTS_DIR)/clock_windows.txt $(REPORTS_DIR)/clock_windows_check.txt
