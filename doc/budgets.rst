@@ -439,3 +439,58 @@ implemented as before, and both are fixed in the layout, not the RTL.
   repair traded part of the hold delay for setup. With the chain's new head
   the path is off the list of worst paths, and the scan inputs bind at
   +1.166 ns on a lane's scan input (run 01 of the grade records).
+
+6 Release 4.0
+=============
+
+6.1 Budgets
+-----------
+
+Release 4.0 keeps the lane port budgets of the grade (section 5.2), one set
+for all four placements, and the lane's constraints are release 2.2's
+files. Its lane and top are laid out again in a smaller outline, so the
+windows and margins are taken afresh from its final layouts (run 03 of the
+release 4.0 records, repeated by the release run 04) by
+``make clock-windows`` in release 4.0's build.
+
+6.2 Published clock
+-------------------
+
+The table below gives the windows with the 5% derates.
+
+=================================== ======== ================ ================
+Place                               Corner   Leading (ns)     Trailing (ns)
+=================================== ======== ================ ================
+``clk`` pin, all four lanes         slow     1.169 to 1.332   1.167 to 1.324
+Inside, registers on input ports    slow     1.440 to 1.673   1.369 to 1.620
+Inside, registers on output ports   slow     1.446 to 1.663   1.374 to 1.620
+Inside, all flops                   slow     1.435 to 1.738   1.368 to 1.626
+Inside, 8 macro clock pins          slow     1.420 to 1.638   1.377 to 1.581
+``clk`` pin, all four lanes         fast     0.511 to 0.587   0.517 to 0.593
+Inside, registers on input ports    fast     0.606 to 0.715   0.583 to 0.700
+Inside, registers on output ports   fast     0.608 to 0.714   0.586 to 0.700
+Inside, all flops                   fast     0.603 to 0.737   0.583 to 0.701
+Inside, 8 macro clock pins          fast     0.596 to 0.692   0.582 to 0.672
+=================================== ======== ================ ================
+
+The margins below follow from A, B and the top's shares D of the same flat
+sessions, as section 4.2 defines them, and every one is positive.
+
+====== ====== ======= ======= =========== ========== ============ ===========
+Mode   Corner A (ns)  B (ns)  Input setup Input hold Output setup Output hold
+====== ====== ======= ======= =========== ========== ============ ===========
+func   slow   0.446   0.294   0.480       0.182      0.125        0.273
+func   fast   0.184   0.148   1.995       0.136      1.755        0.282
+shift  slow   0.446   0.294   14.622      0.182      13.125       0.273
+shift  fast   0.184   0.148   15.461      0.136      14.755       0.282
+====== ====== ======= ======= =========== ========== ============ ===========
+
+Section 4.2 counts the lane's own share from its mean clock arrival M. The
+lane's constraints count it from the arrival at the register nearest that
+mean, taken with the late derate for the maximum and the early derate for
+the minimum delay, and at slow these arrivals lie about 0.09 ns after M in
+``u_lane1``. The output margins above are therefore about 0.09 ns too large
+at slow and 0.04 to 0.05 ns at fast, and the input margins as much too
+small, so the least output setup margin is about 0.03 ns (Kiewa-DPT design
+review, row N2). Flat timing (``make check-flat``) times the true arrivals
+and holds every budget at both corners.

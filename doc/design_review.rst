@@ -364,3 +364,54 @@ M7    The 10 ps guard makes the slow view's clock-to-output        minor     ``c
       slow, and ``check-views`` judged only setup at slow and                listed where the guard exceeds the view's own error.
       hold at fast.
 ===== ============================================================ ========= ============================================================ ====================================================
+
+10 Release 4.0 hand-off
+=======================
+
+Before the release, release 4.0's hand-off was read as the chip's
+integrator would read it: the integration notes (section 20 and the
+sections it leans on), the lane port budgets, the specification and
+floorplan sections of release 4.0, and every delivered file of both levels.
+The review checked the LEF against the DEF pin by pin, the lane placements,
+the supply straps and layers, the pairing of Liberty corners, constraint
+modes and RC corners, traced all 48 scan chains from the netlists, matched
+the spare lists against the DEFs, loaded the delivered views in fresh
+timing sessions and repeated the 12 sessions of the hand-off check and the
+flat setup and hold. Those agreed. The table below lists the faults that
+were shown.
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+N1    ``minimum_period`` of ``kiewa_dpt_slow.lib`` is 7.664 ns,    medium    The notes (integration section 20) give both periods and say flat timing in ``make check-flat`` (+0.078 ns at
+      the column's own, while the lane views give 7.922 ns. A                that the block's margin comes from flat timing. The models'  slow); open for the models
+      model session reads 0.34 ns of margin at ``clk`` where flat            period and a clock-pin check in the model check are left for
+      timing gives +0.078 ns.                                                a later release.
+N2    The published output margins of the lane windows count the   edium     he budgets document (section 6.2) and integration section    `make check-flat``: every lane budget held at all
+      m lane's share from its mean clock arrival (1.569 ns at      T         ` 20 give the correction and the least output setup margin   four placements in both modes and corners
+      slow), but the lane's constraints count from its reference             of about 0.03 ns. The windows report keeps its method, which
+      register's derated arrivals (1.662 ns in ``u_lane1``), so              is open.
+      the output setup margin of 0.125 ns is about 0.03 ns.
+N3    The notes say the chip may route no signal over the block,   medium    Integration section 5 tells the chip to place its own        ext only
+      but the abstract leaves TopMetal2 open, and 243 TopMetal2              t TopMetal2 blockage clear of its straps. Obstructions
+      tracks lie free between the 71 straps.                                 between the straps in the abstract are open.
+N4    The 16 constant ``out_data`` pins carry no arc and no        medium    Integration section 20 asks for ``set_case_analysis 0`` on   ext only; the models' ``function`` is open
+      function in the top's models, so a chip register that they             t the 16 pins of the block instance.
+      drive is an unconstrained endpoint of a session on the
+      models.
+N5    Both modes hold ``scan_en`` and ``scan_mode`` by case        medium    Integration section 20 says that the switch between shift    ext only; open
+      analysis, so no path from either pin is timed in any mode,             t and capture is not timed by the block.
+      and the top's models carry no arc for them.
+N6    The clock and hold report is not in the hand-off folder.     medium    The notes give its location beside the hand-off.             text only; open
+N7    The lane views named commit feee48c, whose ``views.tcl`` has medium    Reports and views now name the commit with ``-dirty`` where  run 04 from a clean checkout of 73236ad, whose views
+      a 10 ps guard, while the views carry 20 ps. They were built            the checkout holds uncommitted changes. The release run      name that commit
+      from a checkout with the guard not yet committed.                      rebuilt the hand-off from the release commit.
+N8    The top GDS holds every shape of 55 standard cells and the   low       Open: the GDS merge must skip or replace cells that it       sign-off DRC and LVS of run 03 and 04 on the same
+      53 memory cells twice, because the merge reads the kit's and           already holds. The geometry is unchanged.                    geometry
+      then the lane's GDS into one layout.
+N9    ``checks/flat.txt`` cut each session's lane budget table     low       The report keeps the whole table.                            ``make check-flat`` on run 03's layouts: all four
+      after 24 lines, leaving out ``u_lane3``.                                                                                            lanes listed
+N10   Integration section 11 gave the abstract's obstructions as   low       Section 11 corrected, and the budgets document has a release text only
+      Metal1 to TopMetal2, and the budgets document had no release           4.0 section.
+      4.0 section.
+===== ============================================================ ========= ============================================================ ====================================================

@@ -84,7 +84,11 @@ Metal5 and carry their grid on Metal5 and TopMetal1. The column routes
 signals on Metal1 to TopMetal1, and the block's grid uses TopMetal1 and
 TopMetal2. The chip may therefore route no signal over the block. Its abstract
 gives obstructions over the whole die on Metal1 to TopMetal1 and none on
-TopMetal2, where the supply pins are the block's only shapes. Hand-offs made
+TopMetal2, where the supply pins are the block's only shapes. A router that
+reads only the abstract can therefore route chip signals on TopMetal2
+between the straps, so the chip must place its own TopMetal2 routing
+blockage over the block, clear of its straps and of the block's supply pins
+(design review, row N3). Hand-offs made
 before release 3.0 also covered TopMetal2, pins included, and their
 abstracts are made again this way when the release is rebuilt.
 
@@ -126,9 +130,11 @@ domains shift from the core pin.
 =============
 
 The constraints give each port group a delay from the chip's clock edge, as
-the requirements state them. The delays count from the mean clock arrival at
-the block's registers, so the block's insertion delay is not charged against
-them. The hand-off constraints give that arrival as a number for each corner.
+the requirements state them. The delays count from the clock arrival at the
+register nearest the mean arrival at the block's registers, taken with the
+late derate for maximum and the early derate for minimum delays, so the
+block's insertion delay is not charged against them. The hand-off
+constraints give those arrivals as numbers for each corner.
 
 ================================= ========== =========== ========================
 Ports                             Max (ns)   Min (ns)    Clock
@@ -199,7 +205,8 @@ File                            Content
 ``LEVEL.gds``                   layout; the top merges lanes, memories and
                                 filler cells
 ``LEVEL.lef``                   abstract with signal pins, supply pins and
-                                obstructions on Metal1 to TopMetal2
+                                obstructions on Metal1 to TopMetal1 (to
+                                TopMetal2 before release 3.0)
 ``LEVEL_{slow,typ,fast}.lib``   timing model, one corner a session, for
                                 ``func`` (section 12)
 ``kiewa_dpt_shift_{slow,typ,``  top timing model for ``shift``
@@ -967,9 +974,12 @@ Lane   Constant pins
 3      ``out_data[111:108]``
 ====== ========================
 
-These pins have no timing arc in the top's Liberty models and no timed path
-in the netlist, and a chip's timing run finds no path through them. They
-need no timing. A chip-level test sees them tied low. Sign-off lists the 16 pins
+These pins have no timing arc and no function in the top's Liberty models
+and no timed path in the netlist. A chip session on the netlist finds no
+path through them, but one on the models lists a chip register that they
+drive as an unconstrained endpoint. The chip should therefore set
+``set_case_analysis 0`` on the 16 pins of its block instance (design
+review, row N4). A chip-level test sees them tied low. Sign-off lists the 16 pins
 as allowed constant outputs with this reason. Strain bit 15 of each lane
 (``out_data[32k+31]``) always equals bit 14 (``out_data[32k+30]``), as in
 release 2.2, and both pins are now driven from one output register.
@@ -1006,9 +1016,14 @@ slow     1.169 to 1.332       1.167 to 1.324       1.196 to 1.353         1.193 
 fast     0.511 to 0.587       0.517 to 0.593       0.524 to 0.600         0.530 to 0.605
 ======== ==================== ==================== ====================== ======================
 
-The budgets hold for every arrival inside these windows. The least margins
-over both corners are 0.480 ns for input setup, 0.136 ns for input hold,
-0.125 ns for output setup and 0.273 ns for output hold (release 2.2: 1.248,
+The budgets hold for every arrival inside these windows. The margins below
+count the lane's own share from its mean clock arrival, while the lane's
+constraints count it from the arrival at its reference register, which lies
+about 0.09 ns later at slow, so the output margins are that much smaller
+than given and the input margins that much larger (design review, row N2).
+Flat timing, which times the true arrivals, holds every budget. The least
+margins over both corners are 0.480 ns for input setup, 0.136 ns for input
+hold, 0.125 ns for output setup and 0.273 ns for output hold (release 2.2: 1.248,
 0.099, 0.145 and 0.296 ns). Input setup lost most, because the top's share
 of the lane inputs at slow grew from 1.381 to 2.074 ns of the 3.00 ns
 outside share. The windows are published in ``dpt_lane_clock_windows.txt``
@@ -1039,7 +1054,17 @@ written with these views and carry the same guard.
 
 The views cover ``func`` alone. The top's ``shift`` sessions use them too,
 and ``scan_en`` and ``scan_mode`` have no arc in them, because ``func``
-holds both low.
+holds both low. At the top both modes hold ``scan_en`` and ``scan_mode`` by
+case analysis, so no path from either pin is timed in any mode, and the
+top's models carry no arc for them either. A chip that switches
+``scan_en`` between shift and capture has no timing for that switch from
+the block (design review, row N5).
+
+The ``minimum_period`` of each top model is the column's own, 7.664 ns at
+slow, and leaves out the lanes, whose views give 7.922 ns. The block's
+shortest core period is the larger of the two, as flat timing gives
+(+0.078 ns of setup slack at 8.00 ns), so a chip must not read the block's
+margin from the top model's clock-pin check (design review, row N1).
 
 Two revisions of the PDK's cell Liberty exist at the same three corners.
 Release 4.0 reads the PDK's own copy at every step. Both sign-off
@@ -1211,16 +1236,24 @@ Open items
 The items below are open for release 4.0.
 
 - Metal fill and the density rules have not been run, as for every release.
-  The release bars (``--release``) have not been run.
 - Every check of release 4.0 reads cell Liberty revision 0.1.4. No check
   is run with the flow platform's revision 0.1.3, which gives the lane's
   worst path 0.154 ns more setup slack at slow.
-- The lane views cover ``func`` alone, and the 16 constant pins have no arc
-  in the top's models.
+- The lane views cover ``func`` alone, the 16 constant pins have no arc
+  and no function in the top's models, ``scan_en`` and ``scan_mode`` are
+  not timed in any mode, and the top models' ``minimum_period`` leaves out
+  the lanes (design review, rows N1, N4 and N5).
+- The published output margins of the lane windows are about 0.09 ns too
+  large at slow (design review, row N2).
+- The top abstract leaves TopMetal2 open between the straps, so the chip
+  places its own blockage there (design review, row N3).
+- The top GDS holds every shape of the cells that the lane also uses twice,
+  which the chip's merge inherits (design review, row N8). The geometry is
+  the same, and sign-off's DRC and LVS passed on it.
 - The clock and hold report is written to
   ``build/r4p0/tree/build/reports/clock_report.txt`` beside the hand-off and
-  not into it. The lane port budgets document gives no windows for release
-  4.0, which this section and ``dpt_lane_clock_windows.txt`` give.
+  not into it. The lane port budgets document gives the windows of release
+  4.0 in its section for it.
 - The own reports give the clock and the windows at slow and fast only.
   The typical views are checked in the fresh sessions and the model check.
 - Port 39 crosses from the ring domain into the core domain once, and the
