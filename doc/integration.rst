@@ -850,8 +850,9 @@ both levels in place of release 2.2's. ``make signoff-4p0`` builds the
 release in a tree of its own under ``build/r4p0/tree``, and its hand-off is
 written into ``build/r4p0/tree/build/handoff/``. The figures are those of
 run 03 of the release 4.0 records and of the own checks, reports and
-hand-off on its layouts. Release 4.0 is not released yet (Kiewa-DPT release
-notes, section 12).
+hand-off on its layouts, which the release run (run 04, a clean checkout of
+commit 73236ad) rebuilt byte for byte. Release 4.0 is signed off and
+released at that commit (Kiewa-DPT release notes, section 12).
 
 What differs from release 2.2
 -----------------------------

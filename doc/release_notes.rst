@@ -14,8 +14,8 @@ strain-imaging ultrasound processor, built in IHP SG13G2. Releases 1.0 and
 1.1 run the core clock at 115 MHz (8.70 ns), and releases 2.0 to 2.2 are a
 125 MHz (8.00 ns) grade of the same block. Release 3.0 is a derivative at the
 grade's clock with 12 lags, three memories a lane and its own outline, and
-release 4.0, not yet released, recovers area from release 2.2's block. Every
-release stays signed off and buildable from the one tree (section 8).
+release 4.0 recovers area from release 2.2's block. Every release stays
+signed off and buildable from the one tree (section 8).
 
 The table below gives each release with its commit and its release run.
 
@@ -30,8 +30,8 @@ Release Core clock Commit  Release run                       Change
                                                              release 2.1's spare cells
 3.0     125 MHz    1e26c75 run 05 of the release 3.0 records 12-lag derivative with three memories a lane,
                                                              in its own outline
-4.0     125 MHz    none    not released, first pass in run   release 2.2's function in less cell area and a
-                           02 of the release 4.0 records     smaller outline (section 12)
+4.0     125 MHz    73236ad run 04 of the release 4.0 records release 2.2's function in less cell area and a
+                                                             smaller outline (section 12)
 ======= ========== ======= ================================= ==============================================
 
 2 Release 1.0
@@ -178,7 +178,11 @@ Scan chains                                   <= 500 flops                   ``c
 No unknown control output after reset         none                           ``check-xprop``
 Partition utilization                         54%                            ``check-targets``
 Outline, about 2:1, plain channels <= 40 um   die <= 6,910,000 um2, lane <=  sign-off goals, frozen
-                                              1,297,000 um2
+                                              1,297,000 um2; release 4.0
+                                              die <= 6,549,000 um2, lane <=
+                                              1,215,000 um2
+Standard-cell area (release 4.0 goals)        lane <= 346,000 um2, top <=    sign-off goals
+                                              387,000 um2
 DRC, LVS, antennas                            clean                          sign-off
 Power, workload, typical corner               reported, release 2.1 goals    sign-off power
                                               46.0 mW lane, 235.0 mW block
@@ -233,47 +237,49 @@ its goal of 588 ns.
 
 The table below gives the results of release 2.0 (runs 01 and 02 of the grade
 records, commit 31f0846), release 2.1 (runs 02 and 03 of the release 2.1
-records, commit fa00d15) and release 3.0, the 12-lag derivative (sign-off
+records, commit fa00d15), release 3.0, the 12-lag derivative (sign-off
 figures from run 04 of the release 3.0 records, the own checks from run 02
-on the same layouts, both repeated by run 05). Slacks are sign-off's, in ns.
+on the same layouts, both repeated by run 05), and release 4.0 (sign-off
+figures and own checks from run 03 of the release 4.0 records, repeated by
+run 04). Slacks are sign-off's, in ns.
 
-============================================= ========================== ========================== ==============================
-Target                                        Release 2.0                Release 2.1                Release 3.0
-============================================= ========================== ========================== ==============================
-Clock                                         +0.253 lane, +0.341 top    +0.203 lane, +0.318 top    +0.417 lane, +0.320 top
-Hold, slow and fast                           +0.101 lane, +0.128 top    +0.107 lane, +0.129 top    +0.102 lane, +0.118 top
-Flat setup and hold, both levels              pass                       pass                       pass, +0.049 setup, +0.084
-                                                                                                    hold
-One lane budget set at all four placements    held, least margin         held, least margin         held, least margin 0.140 ns
+============================================= ========================== ========================== ============================== ==============================
+Target                                        Release 2.0                Release 2.1                Release 3.0                    Release 4.0
+============================================= ========================== ========================== ============================== ==============================
+Clock                                         +0.253 lane, +0.341 top    +0.203 lane, +0.318 top    +0.417 lane, +0.320 top        +0.078 lane, +0.337 top
+Hold, slow and fast                           +0.101 lane, +0.128 top    +0.107 lane, +0.129 top    +0.102 lane, +0.118 top        +0.098 lane, +0.100 top
+Flat setup and hold, both levels              pass                       pass                       pass, +0.049 setup, +0.084     pass, +0.078 setup, +0.098
+                                                                                                    hold                           hold
+One lane budget set at all four placements    held, least margin         held, least margin         held, least margin 0.140 ns    held, least margin 0.125 ns
                                               0.123 ns                   0.099 ns
-Insertion delay, clk pin to any flop or macro 2.90 ns                    3.04 ns                    2.89 ns
-Skew, core domain with every macro clock pin  0.24 ns (0.52 derated),    0.25 ns (0.54 derated),    0.23 ns (0.51 derated), 28
-                                              36 macro pins              36 macro pins              macro pins
-Hold buffers                                  1.66%                      1.83%                      1.68%
-Static IR drop, lane plus top                 0.09% VDD, 0.07% VSS       0.08% VDD, 0.07% VSS       0.07% VDD, 0.07% VSS
-Latency, last input beat to first output      551                        551                        551
-Sustained rate                                3.765                      3.765                      3.765
-Ramp error, every sample (release 1.1 goal)   0.295                      0.295                      0.295
-Ramp strain deviation (release 1.1 goal)      85                         85                         85
-Clear latency (release 2.2 goal, 588 ns)      no clear                   no clear                   420 ns
-Scan chains                                   48 chains, longest 496     48 chains, longest 496,    48 chains, longest 497,
-                                                                         spare flops off the        spare flops off the chains
+Insertion delay, clk pin to any flop or macro 2.90 ns                    3.04 ns                    2.89 ns                        3.03 ns
+Skew, core domain with every macro clock pin  0.24 ns (0.52 derated),    0.25 ns (0.54 derated),    0.23 ns (0.51 derated), 28     0.33 ns (0.61 derated), 36
+                                              36 macro pins              36 macro pins              macro pins                     macro pins
+Hold buffers                                  1.66%                      1.83%                      1.68%                          2.01%
+Static IR drop, lane plus top                 0.09% VDD, 0.07% VSS       0.08% VDD, 0.07% VSS       0.07% VDD, 0.07% VSS           0.06% VDD, 0.08% VSS
+Latency, last input beat to first output      551                        551                        551                            551
+Sustained rate                                3.765                      3.765                      3.765                          3.765
+Ramp error, every sample (release 1.1 goal)   0.295                      0.295                      0.295                          0.295
+Ramp strain deviation (release 1.1 goal)      85                         85                         85                             85
+Clear latency (release 2.2 goal, 588 ns)      no clear                   no clear                   420 ns                         300 ns
+Scan chains                                   48 chains, longest 496     48 chains, longest 496,    48 chains, longest 497,        48 chains, longest 406, spare
+                                                                         spare flops off the        spare flops off the chains     flops off the chains
                                                                          chains
-No unknown control output after reset         none                       none                       none
-Partition utilization                         53.3%                      54.3% with spare cells,    53.8% with spare cells,
-                                                                         53.3% without              52.7% without
-Outline, about 2:1, plain channels <= 40 um   the same as release 1.0    the same as release 1.0    3589.92 x 1672.86 um
-                                                                                                    (6,005,434 um2, 2.15:1),
-                                                                                                    lane 1390.56 x 797.58 um
-                                                                                                    (1,109,083 um2), widest
-                                                                                                    plain channel 39.90 um
-DRC, LVS, antennas                            clean at both levels       clean at both levels       clean at both levels
-Power, workload, typical corner               256.2 mW at 125 MHz        227.8 mW (lane 44.77)      208.9 mW (lane 39.97)
+No unknown control output after reset         none                       none                       none                           none
+Partition utilization                         53.3%                      54.3% with spare cells,    53.8% with spare cells,        54.1% with spare cells, 53.1%
+                                                                         53.3% without              52.7% without                  without
+Outline, about 2:1, plain channels <= 40 um   the same as release 1.0    the same as release 1.0    3589.92 x 1672.86 um           3589.92 x 1824.06 um
+                                                                                                    (6,005,434 um2, 2.15:1),       (6,548,229 um2, 1.97:1), lane
+                                                                                                    lane 1390.56 x 797.58 um       1390.56 x 873.18 um (1,214,209
+                                                                                                    (1,109,083 um2), widest        um2), widest plain channel
+                                                                                                    plain channel 39.90 um         39.90 um
+DRC, LVS, antennas                            clean at both levels       clean at both levels       clean at both levels           clean at both levels
+Power, workload, typical corner               256.2 mW at 125 MHz        227.8 mW (lane 44.77)      208.9 mW (lane 39.97)          214.1 mW (lane 42.72)
                                               (lane 51.85)
-Spare cells, both levels                      none                       lane 30 clusters (1.74%,   lane 32 clusters (2.00%,
-                                                                         farthest cell 179 um),     farthest cell 155 um), top
-                                                                         top 36 (1.77%, 255 um)     42 (2.06%, 256 um)
-============================================= ========================== ========================== ==============================
+Spare cells, both levels                      none                       lane 30 clusters (1.74%,   lane 32 clusters (2.00%,       lane 27 clusters (1.79%,
+                                                                         farthest cell 179 um),     farthest cell 155 um), top     farthest cell 159 um), top 32
+                                                                         top 36 (1.77%, 255 um)     42 (2.06%, 256 um)             (1.89%, 253 um)
+============================================= ========================== ========================== ============================== ==============================
 
 8 Building the releases
 =======================
@@ -403,13 +409,15 @@ All releases ``signoff``                              every release: ``signoff-r
                                                       ``release-2.0-check``, with ``signoff-2p1``,
                                                       ``signoff-2p2`` and ``release-2.2-check`` beside
                                                       them, and ``signoff-3p0`` with ``--release`` and
-                                                      ``release-3.0-check`` in a third chain
+                                                      ``release-3.0-check``, then ``signoff-4p0`` with
+                                                      ``--release`` and ``release-4.0-check``, in a third
+                                                      chain
 ============ ======================================== ======================================================
 
 8.3 Sign-off of every release
 -----------------------------
 
-``make signoff`` builds all six releases from a clean checkout. Release 1.0
+``make signoff`` builds all seven releases from a clean checkout. Release 1.0
 is built by ``make signoff-release`` and checked against run 10's final DEFs
 by ``release-1.0-check``. Release 1.1 is built on release 1.0's routed
 databases by ``make signoff-eco`` and checked against ECO run 03's final DEFs
@@ -422,6 +430,9 @@ found release 2.1's final DEFs equal to their checksums, and
 Release 3.0 is built in a third chain from the start by ``make signoff-3p0``
 with ``--release``, so its sign-off runs are its release bars, and
 ``release-3.0-check`` holds its final DEFs to the checksums of runs 02 to 04.
+Release 4.0 follows in the same chain with ``make signoff-4p0`` with
+``--release``, and ``release-4.0-check`` holds its final DEFs to the
+checksums of run 03.
 The release bars of the earlier releases run with
 ``make release-bars-125``, ``make release-bars-2p1`` and
 ``make release-bars-2p2``.
@@ -469,6 +480,7 @@ Release     Hand-off folder
 2.1         ``build/r2p1/tree/build/handoff/``
 2.2         ``build/r2p2/tree/build/handoff/``
 3.0         ``build/r3p0/tree/build/handoff/``
+4.0         ``build/r4p0/tree/build/handoff/``
 =========== ===================================
 
 Each hand-off holds GDS, abstracts, Liberty at three corners and two modes,
@@ -480,10 +492,12 @@ release 2.1's. Release 3.0's hand-off also holds both final DEFs, the lane's
 published clock windows and a scan chain list of each level in shift order
 (``make handoff-publish``), and its top abstract leaves TopMetal2 open for
 the chip's straps (design review, row L1), as every release's does when it
-is rebuilt.
+is rebuilt. Release 4.0's hand-off holds the same set, and ``handoff-publish``
+stops where a published file is not the one that the model check or
+``check-views`` judged.
 
 The Kiewa-DPT integration notes describe the block for the chip, with
-sections 15 to 19 for releases 1.1, 2.0, 2.1, 2.2 and 3.0. The Kiewa-DPT lane port
+sections 15 to 20 for releases 1.1, 2.0, 2.1, 2.2, 3.0 and 4.0. The Kiewa-DPT lane port
 budgets publish the lane's clock as earliest and latest arrival at its pins,
 and the Kiewa-DPT clock and hold report holds the clock tree and hold figures.
 
@@ -640,8 +654,9 @@ Release 4.0 is release 2.2's block with the same function, cycle for cycle,
 (Kiewa-DPT specification, section 7). Its RTL is held as whole files in
 ``r4p0/rtl`` and is frozen (specification, section 7.8). Its outline is
 1390.56 x 873.18 um for the lane and 3589.92 x 1824.06 um for the die
-(1.97:1, Kiewa-DPT floorplan and clocking, section 11). Its first pass is
-done, and its closure, hand-off and release follow. It is not released.
+(1.97:1, Kiewa-DPT floorplan and clocking, section 11), and both outline
+areas are goals of its limits. It is released at commit 73236ad (run 04 of
+the release 4.0 records).
 
 12.1 Changes
 ------------
@@ -660,6 +675,9 @@ Top RTL                           12-bit displacement and 15-bit strain, the str
                                   entries without a configuration copy
 Flow                              macro tie cells shared by eight pins, held buf_8 repeaters at
                                   the lanes' scan outputs, lane views on sign-off's extraction
+                                  with a 20 ps guard, ECO stages on sign-off's extraction
+Sign-off                          the kit's cell Liberty (revision 0.1.4) at every corner, in
+                                  place of the flow platform's copy of revision 0.1.3
 Outline                           lane two memories wide, 229 rows; die 5.2% smaller
 Ports, registers, clocks, modes   unchanged; ``out_data`` bits 15:12 of each lane come from a
                                   constant
@@ -670,21 +688,34 @@ Ports, registers, clocks, modes   unchanged; ``out_data`` bits 15:12 of each lan
 
 The release 4.0 records give the runs. Run 01 measured where release 2.2's
 area lies. Run 02 is the first full pass: both levels laid out and signed
-off with ``--record``, the own checks and the RTL freeze. The specification
-(section 7) holds the plan and the design review (section 9) its review.
+off with ``--record``, the own checks and the RTL freeze. Run 03 found why
+the flow and sign-off read the lane 0.27 ns apart (sign-off read an older
+cell Liberty, and the flow's extraction differed), put both on one Liberty
+and one extraction, and signed both levels off again with ``--record`` on
+the final layouts. Run 04 is the release run: ``make signoff`` from a clean
+checkout of 73236ad rebuilt all seven releases in 150 minutes, with SIGNOFF
+PASS on all thirteen configurations, the release bars on both release 4.0
+levels and every DEF check passing, and release 4.0's final DEFs equal to
+run 03's. ``make release-bars-4p0`` passed on both levels as well. The specification (section 7)
+holds the plan and the design review (sections 9 and 10) its reviews.
 
 12.3 Build targets
 ------------------
 
 ``make signoff-4p0`` builds release 4.0's layouts in its tree and runs
-sign-off, the hand-off with its published files, the own checks with
-``check-views``, the clock windows and reports, and the lane's floorplan
-check. ``make signoff`` runs it after release 3.0 in the third chain. Its
+sign-off, then ``checks-4p0``: the hand-off with its published files, the
+own checks with ``check-views``, the clock windows and reports, the lane's
+floorplan check and ``correlation-4p0``, which holds the flow's last lane
+figure to sign-off's within 30 ps. ``make signoff`` runs it with
+``--release`` after release 3.0 in the third chain, followed by
+``release-4.0-check``. ``make release-bars-4p0`` runs the release bars of
+both levels on their own. Its
 own runs are ``bench-4p0``, ``bench-netlist-4p0``, ``bench-random-4p0``,
 ``compare-4p0``, ``compare-4p0-long``, ``compare-fit-4p0``,
 ``compare-4p0-survivor`` (each comparison with a negative job where it has
-one), ``prove-write-order-4p0`` with its negative job and
-``prove-backtrack-4p0``. ``make area-analysis`` makes the tables of run 01.
+one), ``prove-write-order-4p0`` with its negative job,
+``prove-backtrack-4p0``, ``prove-spare-file-4p0`` with its negative job,
+and ``mutant-8-4p0`` with ``mutant-8-4p0-negative``. ``make area-analysis`` makes the tables of run 01.
 CI runs release 4.0's function checks with mutants and coverage, the
 comparisons with release 2.2, its lane flow with the floorplan and scan
 checks, its equivalence and both early checks.
@@ -694,19 +725,31 @@ checks, its equivalence and both early checks.
 
 The items below are open for release 4.0.
 
-- The die-area goals of the frozen outline are not in the locked limits.
 - Lane mutants 1 and 104 survive the draw as in earlier releases, for the
   reasons of Kiewa-DPT verification, section 4, and 104's fill property
   holds on release 4.0's backtracker (``prove-backtrack-4p0``). Mutant 8,
   the forward gate's test enable stuck at 1, changes no output and is found
-  by the lane clock-gate check of the ``tail`` run in ``make bench``, which
-  the lane's sign-off does not run. Mutant 30 is found by
-  ``compare-4p0-survivor`` and not by the testbench.
+  only by the lane clock-gate check of the ``tail`` run, which
+  ``make mutant-8-4p0`` runs on it and the lane's sign-off does not. Mutant
+  30 is found by ``compare-4p0-survivor`` and not by the testbench.
+- The top's configuration select of a feed's spare entry from the split head
+  can never be taken (``prove-spare-file-4p0``), so its logic serves no
+  function, and its line is excluded from the branch count with that proof
+  as the reason. The RTL is frozen, and the select stays.
 - The comparison with release 2.2 does not model metastability and keeps
   clock and reset edges apart (verification, section 10.1).
 - Seed 14 from a start before the first edge fails four of the 60
   random-start runs, as in every release.
-- ``make bench-netlist-4p0`` was not run. The sign-off gate-level check ran
-  the testbench on both levels' netlists.
+- The stages before the ECO repair on the router's estimates, which read the
+  lane +0.443 ns after repair on global routes where sign-off's extraction
+  reads -0.369 ns, so the ECO repairs what they leave (run 03).
+- Releases 1.0 to 3.0 were signed off on the flow platform's copy of the cell
+  Liberty (revision 0.1.3) and stay as released. Their own flat checks read
+  the kit's revision 0.1.4.
+- The lane's views cover the functional mode only, so the top's shift-mode
+  timing of the lane's ports takes the functional arcs, and the 16 constant
+  ``out_data`` pins carry no arc and no constant function in the top's
+  models. The clock and hold report is written beside the hand-off, not into
+  it.
 - Metal fill and the density rules, and the typical corner in the own clock
   reports and path classes, were not run.

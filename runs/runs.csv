@@ -65,3 +65,5 @@ dpt_lane,r4p0/02-first-pass,b3026cb,signoff,0.336,0.000,0.116,,0,335755
 kiewa_dpt,r4p0/02-first-pass,b3026cb,signoff,0.333,0.000,0.126,,0,378143
 dpt_lane,r4p0/03-correlation,956fc6f,signoff,0.078,0.000,0.098,,0,335811
 kiewa_dpt,r4p0/03-correlation,956fc6f,signoff,0.337,0.000,0.100,,0,378417
+dpt_lane,r4p0/04-release-4.0,73236ad,release,0.078,0.000,0.098,,0,335811
+kiewa_dpt,r4p0/04-release-4.0,73236ad,release,0.337,0.000,0.100,,0,378417

@@ -31,8 +31,8 @@ Picture                 Layout                       GDS
 ``kiewa_dpt_2.2_s.png`` 2.2 run 02, commit 4aacd7a   the same, 600, close-up, ``make r2p2-pictures``
 ``kiewa_dpt_3.0.png``   3.0 run 02, commit 3660d5b   ``build/r3p0/tree/build/kiewa_dpt/final.gds``, 900
 ``dpt_lane_3.0.png``    3.0 run 02, commit 3660d5b   ``build/r3p0/tree/build/dpt_lane/final.gds``, 700
-``kiewa_dpt_4.0.png``   4.0 run 02, commit b3026cb   ``build/r4p0/tree/build/kiewa_dpt/final.gds``, 900
-``dpt_lane_4.0.png``    4.0 run 02, commit b3026cb   ``build/r4p0/tree/build/dpt_lane/final.gds``, 700
+``kiewa_dpt_4.0.png``   4.0 run 03, commit 956fc6f   ``build/r4p0/tree/build/kiewa_dpt/final.gds``, 900
+``dpt_lane_4.0.png``    4.0 run 03, commit 956fc6f   ``build/r4p0/tree/build/dpt_lane/final.gds``, 700
 ======================= ============================ ==============================================
 
 The pictures of releases 3.0 and 4.0 are drawn by ``make r3p0-pictures``

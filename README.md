@@ -20,47 +20,46 @@ macros).
 
 ## Status
 
-**Release 4.0, the area recovery of the 125 MHz block, has had its first
-full pass and its RTL is frozen** (run 02 of the
-[release 4.0 records](runs/r4p0/), layouts of commit b3026cb, RTL of commit d2ab194). Its function is
-release 2.2's, cycle for cycle, with 13 lags and 18 macros. Both levels were
-laid out and signed off with `--record`: SIGNOFF PASS on `dpt_lane_4p0`
-(cell area 335,755 um2 against the limit of 346,000, 12.6% below release
-2.1's) and SIGNOFF PASS on `kiewa_dpt_4p0` (378,143 um2 against 387,000,
-16.9% below release 2.2's), with every own check passing. The outline is 3589.92 x 1824.06 um
-(1.97:1), 5.2% smaller than release 2.2's. Its die-area goals are not yet
-in the locked limits, so release 4.0 is not released; closure, hand-off
-and release follow.
+**Release 4.0, the area recovery of the 125 MHz block, is signed off and
+released at commit 73236ad** (run 04 of the [release 4.0 records](runs/r4p0/),
+the clean-checkout `make signoff` of all seven releases, with the release
+bars on both release 4.0 levels). Its function is release 2.2's, cycle for
+cycle, with 13 lags and 18 macros. SIGNOFF PASS on `dpt_lane_4p0` (cell area
+335,811 um2 against the limit of 346,000, 12.6% below release 2.1's lane) and
+on `kiewa_dpt_4p0` (378,417 um2 against 387,000, 16.8% below release 2.2's),
+with both outline goals met and every own check passing. Release 4.0's
+sign-off reads the kit's cell Liberty (revision 0.1.4), as its flow does,
+and its flow and sign-off read the lane's worst path alike (run 03).
 
-Release 3.0 (commit 1e26c75) is signed off and released, with SIGNOFF PASS
-on both levels, the release bars and a clean-checkout `make signoff` of all
-six releases (run 05 of the release 3.0 records). Releases 2.2 (commit
-b476fdc), 2.1 (fa00d15), 2.0, 1.1 and 1.0 stay signed off and buildable.
-Metal fill and the density rules have not been run on any release.
+Releases 3.0 (commit 1e26c75), 2.2 (b476fdc), 2.1 (fa00d15), 2.0, 1.1 and
+1.0 stay signed off and buildable, and run 04 rebuilt and signed off each of
+them again. Metal fill and the density rules have not been run on any
+release.
 
 ## Targets
 
 The table gives each target of the requirements against the measured results
-of release 4.0's first pass and of release 2.2. Release 4.0's sign-off
-figures come from run 02 of the release 4.0 records (`signoff run --record`,
-layouts of commit b3026cb) and its own checks from the same layouts.
-Release 2.2's come from run 02 of the release 2.2 records, with release
-2.1's lane. Slacks are sign-off's, in ns. The
+of release 4.0 and release 2.2. Release 4.0's sign-off figures come from run
+03 of the release 4.0 records (`signoff run --record`, layouts of commit
+956fc6f), which the release run 04 repeated, and its own checks from the
+same layouts. Release 2.2's come from run 02 of the release 2.2 records,
+with release 2.1's lane. Slacks are sign-off's, in ns. The
 [release notes](doc/release_notes.rst) (section 7) give the table for every
-release up to 3.0, and each release's changes, runs, build targets and open
-items.
+release, and each release's changes, runs, build targets and open items.
 
-| Target | Limit | Release 4.0, first pass | Release 2.2 | Measured by |
+| Target | Limit | Release 4.0 | Release 2.2 | Measured by |
 |---|---|---|---|---|
-| Standard-cell area (release 4.0 goals) | lane <= 346,000 um2, top <= 387,000 um2 | lane 335,755 um2 (-12.6%), top 378,143 um2 (-16.9%) | lane 384,070 um2, top 455,081 um2 | sign-off goals |
-| Clock | 8.00 ns | setup +0.336 lane, +0.333 top | +0.203 lane, +0.319 top | sign-off slack |
-| Hold, slow and fast | >= 0 | +0.116 lane, +0.126 top | +0.107 lane, +0.078 top | sign-off slack |
-| Flat setup and hold, both levels | >= 0 | pass, +0.171 setup, +0.085 hold | pass, +0.051, +0.062 | `check-flat` |
-| One lane budget set at all four placements | held | held, least margin 0.157 ns | held, 0.099 ns | `check-flat`, `clock-windows` |
-| Lane views against flat timing | never faster | 6.8 to 16.1 ps harder than flat at every lane pin | not checked | `check-views` |
-| Insertion delay, clk pin to any flop or macro | <= 5.1 ns | 3.05 ns | 3.04 ns | `check-targets` |
-| Skew, core domain with every macro clock pin | <= 0.7 ns | 0.35 ns (0.63 derated), 36 macro pins | 0.25 ns (0.54 derated) | `check-targets` |
-| Hold buffers | <= 10% of cell area | 2.00% | 1.83% | `check-targets` |
+| Standard-cell area (release 4.0 goals) | lane <= 346,000 um2, top <= 387,000 um2 | lane 335,811 um2 (-12.6%), top 378,417 um2 (-16.8%) | lane 384,070 um2, top 455,081 um2 | sign-off goals |
+| Outline (release 4.0 goals) | die <= 6,549,000 um2, lane <= 1,215,000 um2 | 3589.92 x 1824.06 um (6,548,229 um2, 1.97:1), lane 1390.56 x 873.18 um (1,214,209 um2) | 3740.64 x 1846.74 um (2.03:1), lane 1465.92 x 884.52 um | sign-off goals |
+| Clock | 8.00 ns | setup +0.078 lane, +0.337 top | +0.203 lane, +0.319 top | sign-off slack |
+| Hold, slow and fast | >= 0 | +0.098 lane, +0.100 top | +0.107 lane, +0.078 top | sign-off slack |
+| Flat setup and hold, both levels | >= 0 | pass, +0.078 setup, +0.098 hold | pass, +0.051, +0.062 | `check-flat` |
+| One lane budget set at all four placements | held | held, least margin 0.125 ns | held, 0.099 ns | `check-flat`, `clock-windows` |
+| Lane views against flat timing | never faster | 13.1 to 26.4 ps harder than flat at every lane pin | not checked | `check-views` |
+| Flow against sign-off, lane worst path | within 30 ps | 0.000 ns apart (+0.078 both) | not measured (0.270 ns on release 4.0's first pass) | `correlation-4p0` |
+| Insertion delay, clk pin to any flop or macro | <= 5.1 ns | 3.03 ns | 3.04 ns | `check-targets` |
+| Skew, core domain with every macro clock pin | <= 0.7 ns | 0.33 ns (0.61 derated), 36 macro pins | 0.25 ns (0.54 derated) | `check-targets` |
+| Hold buffers | <= 10% of cell area | 2.01% | 1.83% | `check-targets` |
 | Static IR drop, lane plus top | <= 3% per rail | 0.06% VDD, 0.08% VSS | 0.08% VDD, 0.07% VSS | sign-off ir, `check-targets` |
 | Latency, last input beat to first output | <= 600 cycles | 551 | 551 | testbench `workload` |
 | Sustained rate | >= 3.7 samples/cycle | 3.765 | 3.765 | testbench `workload` |
@@ -69,11 +68,10 @@ items.
 | Scan chains | <= 500 flops | 48 chains, longest 406 | 48 chains, longest 497 | `check-scan` |
 | No unknown control output after reset | none | none | none | `check-xprop` |
 | Partition utilization | 54% | 54.1% with spare cells, 53.1% without | 54.3%, 53.3% without | `check-targets` |
-| Outline, about 2:1 | fixed at RTL freeze | 3589.92 x 1824.06 um (6,548,229 um2, 1.97:1), lane 1390.56 x 873.18 um (1,214,209 um2), frozen, not yet in the limits | 3740.64 x 1846.74 um (2.03:1), lane 1465.92 x 884.52 um | floorplan, section 11.5 |
 | Plain channels | <= 40 um | widest 39.90 um | widest 39.90 um | floorplan, section 11.2 |
 | DRC, LVS, antennas | clean | clean at both levels | clean at both levels | sign-off |
-| Power, workload, typical corner | goals 46.0 mW lane, 235.0 mW block | 211.6 mW (lane 42.26) | 227.9 mW (lane 44.77) | sign-off power |
-| Spare cells, both levels | about 1 to 2% of cell area | lane 27 clusters (1.79%, farthest cell 159 um), top 32 (1.89%, 254 um), none used | lane 30 (1.74%, 179 um), top 36 (1.77%, 255 um), 25 of 360 used | `check-targets` |
+| Power, workload, typical corner | goals 46.0 mW lane, 235.0 mW block | 214.1 mW (lane 42.72) | 227.9 mW (lane 44.77) | sign-off power |
+| Spare cells, both levels | about 1 to 2% of cell area | lane 27 clusters (1.79%, farthest cell 159 um), top 32 (1.89%, 253 um), none used | lane 30 (1.74%, 179 um), top 36 (1.77%, 255 um), 25 of 360 used | `check-targets` |
 
 ## Building and testing
 
@@ -86,12 +84,14 @@ release.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI steps below |
-| `make signoff` | every release, in three chains: 1.0, 1.1 and 2.0; 2.1 and 2.2; 3.0 with `--release`, then 4.0, each with its DEF check where it has one |
+| `make signoff` | every release, in three chains: 1.0, 1.1 and 2.0; 2.1 and 2.2; 3.0, then 4.0, both with `--release`; each with its DEF check where it has one |
 | `make bench` | all testbench runs in Verilator, with the lane clock-gate check |
-| `make signoff-4p0`, `make r4p0-pictures` | release 4.0 from its tree: both levels, sign-off, the hand-off, the own checks and reports, and its pictures |
+| `make signoff-4p0`, `make r4p0-pictures` | release 4.0 from its tree: both levels, sign-off, then `checks-4p0` (the hand-off, the own checks, reports and `correlation-4p0`), and its pictures |
+| `make release-bars-4p0`, `make release-4.0-check` | release 4.0's release bars on both levels, and its final DEFs against their checksums |
 | `make compare-4p0`, `make compare-fit-4p0` | release 4.0 against release 2.2, cycle by cycle at both levels and over every cost triple of the fit, each with a `-negative` job |
 | `make bench-4p0`, `make bench-random-4p0`, `make bench-netlist-4p0` | release 4.0's testbench, random-start and gate-level runs at 8.00 ns |
-| `make prove-write-order-4p0`, `make prove-backtrack-4p0` | property checks of release 4.0's lane (a write never passes a read, the backtrack fill) |
+| `make prove-write-order-4p0`, `make prove-backtrack-4p0`, `make prove-spare-file-4p0` | property checks of release 4.0 (a write never passes a read, the backtrack fill, the lanes take every split head together) |
+| `make mutant-8-4p0` | lane mutant 8 built from release 4.0's tree, caught by the `tail` run's clock-gate check |
 | `make area-analysis` | release 2.2's cell area by class and module (release 4.0 record 01) |
 | `make signoff-3p0`, `make release-bars-3p0`, `make release-3.0-check` | release 3.0 from its tree, its release bars and its final DEFs against their checksums |
 
@@ -118,21 +118,23 @@ release 3.0 and older left CI for time. They stay as make targets
 (`ci-r3p0`, `ci-r3p0-function`, `ci-r2p2`, `ci-r2p1`, `ci-grade` and the
 older ones), and `make signoff` rebuilds and signs off those releases in
 full. From a fresh clone with an empty home it passed 7 of 7 steps in 15
-minutes 26 seconds on this machine (commit ebb5878).
+minutes 28 seconds on this machine (commit a2c6651), while the release run
+shared it.
 
 ## Open items
 
 The main open items are below. The release notes give every item of every
 release in sections 10 to 12.
 
-- Release 4.0 is not released. Its die-area goals (die 6,548,229 um2, lane
-  1,214,209 um2) are not yet in the locked limits, and its closure,
-  hand-off review and release run follow.
 - Release 4.0's lane mutants 1 (`'!armed'` stuck at 1) and 104
   (`'!kept_valid[index]'` stuck at 1) survive as in earlier releases, shown
   unreachable by argument and by `prove-backtrack-4p0`. Mutant 8 (the
-  forward gate's test enable stuck at 1) is caught only by the clock-gate
-  check of `make bench`, and mutant 30 only by `compare-4p0-survivor`.
+  forward gate's test enable stuck at 1) is caught only by the `tail` run's
+  clock-gate check (`mutant-8-4p0`), and mutant 30 only by
+  `compare-4p0-survivor`.
+- The top's spare configuration select from the split head is proved
+  unreachable (`prove-spare-file-4p0`) and excluded from the branch count,
+  and its logic stays in the frozen RTL.
 - The comparison with release 2.2 keeps clock and reset edges apart and
   does not model metastability, so a crossing that may resolve either way
   must resolve as in release 2.2 (Kiewa-DPT verification, section 10.1).
@@ -142,5 +144,7 @@ release in sections 10 to 12.
   Over seeds 1 to 8 the worst error was 0.295 to 0.398 samples.
 - The derived worst clear latency of 540 ns is not simulated. The testbench
   gives 300 ns (release 4.0) against the goal of 588 ns.
+- Releases 1.0 to 3.0 were signed off on the flow platform's older copy of
+  the cell Liberty (revision 0.1.3).
 - Metal fill, the density rules and the typical corner in the own clock
   reports and path classes were not run on any release.
