@@ -8,6 +8,7 @@ module dpt_handshake #(
   // source side
   input  logic             src_clk,
   input  logic             src_rst_n,
+  input  logic             src_peer_up,
   input  logic             src_valid,
   output logic             src_ready,
   input  logic [WIDTH-1:0] src_data,
@@ -19,10 +20,12 @@ module dpt_handshake #(
   output logic [WIDTH-1:0] dst_data
 );
 
+  logic             taken;
   logic             request;
   logic             request_synced;
   logic             acknowledge;
   logic             acknowledge_synced;
+  logic             armed;
   logic [WIDTH-1:0] held_data;
 
   // ==========================================================================
@@ -40,20 +43,29 @@ module dpt_handshake #(
     .sync_out (acknowledge_synced)
   );
 
-  assign src_ready = !request && !acknowledge_synced;
+  assign src_ready = src_peer_up && !taken && !request && !acknowledge_synced;
 
+  // The request rises one edge after the held data is taken. A source reset
+  // that meets the taking edge can tear the held data, but it also clears
+  // taken, so that word is never requested. While the destination is in
+  // reset the request is withdrawn, and the source sends again afterwards.
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
+      taken   <= 1'b0;
       request <= 1'b0;
-    end else if (src_valid && src_ready) begin
-      request <= 1'b1;
-    end else if (request && acknowledge_synced) begin
+    end else if (!src_peer_up) begin
+      taken   <= 1'b0;
       request <= 1'b0;
+    end else begin
+      taken <= src_valid && src_ready;
+      if (taken) begin
+        request <= 1'b1;
+      end else if (acknowledge_synced) begin
+        request <= 1'b0;
+      end
     end
   end
 
-  // Held data has no reset and changes only while both sides are idle, so a
-  // reset on either side never tears a word.
   always_ff @(posedge src_clk) begin
     if (src_valid && src_ready) begin
       held_data <= src_data;
@@ -64,8 +76,11 @@ module dpt_handshake #(
   // Destination
   // ==========================================================================
 
+  // The request synchronizer leaves reset at 1, and the destination is armed
+  // only once it has seen the request low. A request that was raised before
+  // a destination reset is therefore never loaded.
   dpt_sync #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk      (dst_clk),
     .rst_n    (dst_rst_n),
@@ -75,14 +90,18 @@ module dpt_handshake #(
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
+      armed       <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_synced;
+      if (!request_synced) begin
+        armed <= 1'b1;
+      end
+      acknowledge <= request_synced && armed;
     end
   end
 
   // load on the rising edge of the synchronized request
-  assign dst_load = request_synced && !acknowledge;
+  assign dst_load = request_synced && armed && !acknowledge;
 
   always_ff @(posedge dst_clk) begin
     if (dst_load) begin

@@ -5,7 +5,7 @@
 module dpt_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_up,
 
   // ring
   input  logic        ring_in_valid,
@@ -33,7 +33,6 @@ module dpt_ring_node (
   logic [7:0]  penalty;
   logic [3:0]  cost_shift;
   logic        status_valid;
-  logic        file_reset_n;
   logic        file_pending;
   logic        clear_write;
   logic        clear_request;
@@ -54,17 +53,18 @@ module dpt_ring_node (
     end
   end
 
-  // A reset of either domain leaves the file to be sent again, and the status
-  // copy reads 0 until the core sends its new state.
-  assign file_reset_n = ring_rst_n && core_rst_n;
-
   // STATUS bit 0 is write-one-to-clear. The clear travels to the core as a
   // flag with the next file, so a core or ring reset drops a clear that has
   // not been sent.
   assign clear_write = write_strobe && (register_address == 3'd3) && write_word[0];
 
-  always_ff @(posedge ring_clk or negedge file_reset_n) begin
-    if (!file_reset_n) begin
+  // While the core is in reset, as core_up shows it in this domain, the file
+  // is held pending to be sent again and the status copy reads 0 until the
+  // core sends its new state.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      file_pending <= 1'b1;
+    end else if (!core_up) begin
       file_pending <= 1'b1;
     end else if (write_strobe && ((register_address <= 3'd1) || clear_write)) begin
       file_pending <= 1'b1;
@@ -73,8 +73,10 @@ module dpt_ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge file_reset_n) begin
-    if (!file_reset_n) begin
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      clear_request <= 1'b0;
+    end else if (!core_up) begin
       clear_request <= 1'b0;
     end else if (clear_write) begin
       clear_request <= 1'b1;
@@ -86,8 +88,10 @@ module dpt_ring_node (
   assign file_valid = file_pending;
   assign file_data  = {clear_request, cost_shift, penalty};
 
-  always_ff @(posedge ring_clk or negedge file_reset_n) begin
-    if (!file_reset_n) begin
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_valid <= 1'b0;
+    end else if (!core_up) begin
       status_valid <= 1'b0;
     end else if (status_load) begin
       status_valid <= 1'b1;

@@ -45,7 +45,8 @@ module kiewa_dpt
   logic core_rst_n;
   logic ring_domain_clk;
   logic ring_domain_rst_n;
-  logic core_rst_ring_n;
+  logic core_up_ring;
+  logic ring_up_core;
 
   dpt_reset_sync u_core_reset (
     .clk         (clk),
@@ -68,12 +69,26 @@ module kiewa_dpt
     .sync_rst_n  (ring_domain_rst_n)
   );
 
-  // The ring node sees the end of a core reset through its own copy.
-  dpt_reset_sync u_core_reset_ring (
-    .clk         (ring_domain_clk),
-    .async_rst_n (rst_n),
-    .scan_mode   (scan_mode),
-    .sync_rst_n  (core_rst_ring_n)
+  // Each domain sees the other's synchronized reset through a synchronizer,
+  // so that no reset of one domain reaches a register of the other between
+  // its clock edges. A side of a handshake starts a transfer only once the
+  // other side is out of reset.
+  dpt_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_core_up_ring (
+    .clk      (ring_domain_clk),
+    .rst_n    (ring_domain_rst_n),
+    .async_in (core_rst_n),
+    .sync_out (core_up_ring)
+  );
+
+  dpt_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_ring_up_core (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .async_in (ring_domain_rst_n),
+    .sync_out (ring_up_core)
   );
 
   // ==========================================================================
@@ -97,7 +112,7 @@ module kiewa_dpt
   dpt_ring_node u_ring_node (
     .ring_clk       (ring_domain_clk),
     .ring_rst_n     (ring_domain_rst_n),
-    .core_rst_n     (core_rst_ring_n),
+    .core_up        (core_up_ring),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -112,15 +127,16 @@ module kiewa_dpt
   dpt_handshake #(
     .WIDTH (13)
   ) u_config_crossing (
-    .src_clk   (ring_domain_clk),
-    .src_rst_n (ring_domain_rst_n),
-    .src_valid (file_valid && core_rst_ring_n),
-    .src_ready (file_ready),
-    .src_data  (file_data),
-    .dst_clk   (clk),
-    .dst_rst_n (core_rst_n),
-    .dst_load  (config_load),
-    .dst_data  (config_word)
+    .src_clk     (ring_domain_clk),
+    .src_rst_n   (ring_domain_rst_n),
+    .src_peer_up (core_up_ring),
+    .src_valid   (file_valid),
+    .src_ready   (file_ready),
+    .src_data    (file_data),
+    .dst_clk     (clk),
+    .dst_rst_n   (core_rst_n),
+    .dst_load    (config_load),
+    .dst_data    (config_word)
   );
 
   // The clear flag acts once, in the cycle after its file is loaded
@@ -138,15 +154,16 @@ module kiewa_dpt
   dpt_handshake #(
     .WIDTH (18)
   ) u_status_crossing (
-    .src_clk   (clk),
-    .src_rst_n (core_rst_n),
-    .src_valid (status_valid),
-    .src_ready (status_ready),
-    .src_data  (status_word),
-    .dst_clk   (ring_domain_clk),
-    .dst_rst_n (ring_domain_rst_n),
-    .dst_load  (status_load),
-    .dst_data  (status_data)
+    .src_clk     (clk),
+    .src_rst_n   (core_rst_n),
+    .src_peer_up (ring_up_core),
+    .src_valid   (status_valid),
+    .src_ready   (status_ready),
+    .src_data    (status_word),
+    .dst_clk     (ring_domain_clk),
+    .dst_rst_n   (ring_domain_rst_n),
+    .dst_load    (status_load),
+    .dst_data    (status_data)
   );
 
   // ==========================================================================
