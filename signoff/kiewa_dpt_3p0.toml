@@ -75,6 +75,11 @@ from   = ["u_config_crossing.request", "u_config_crossing.acknowledge",
 reason = "handshake request and acknowledge, each through a two-flop synchronizer in the receiving domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.second_stage", "u_ring_reset.second_stage"]
+reason = "each domain's synchronized reset, seen by the other through a two-flop synchronizer that holds back its side of both handshakes"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_config_crossing.held_data", "u_status_crossing.held_data"]
 reason = "held handshake data, loaded by the destination once the synchronized request arrives"
@@ -86,11 +91,14 @@ reason = "resets asserted asynchronously and released through a reset synchroniz
 
 # ---------------------------------------------------------------- goals
 # The clear's latency from the last nibble of the clearing frame to the
-# first STATUS read that returns bit 0 as 0, within the bound of the
-# specification (section 2.11), as in release 2.2
+# first STATUS read that returns bit 0 as 0, within the bound of 23
+# ring-clock plus 23 core-clock periods of the specification (section
+# 2.11), 644 ns at 20.0 and 8.00 ns. Each transfer requests its word one
+# edge after it takes it, so the bound is two periods of each clock above
+# release 2.2's 588 ns.
 [[goal]]
 figure = "bench_clear_latency_ns"
-max    = 588.0
+max    = 644.0
 
 # Every ramp sample, edge lags included, in the edges run, as in release 1.1
 [[goal]]

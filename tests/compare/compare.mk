@@ -3,7 +3,8 @@
 # ==========================================================================
 
 COMPARE_DIR    = $(BUILD)/compare
-REF_RTL       ?= $(BUILD)/r2p2/tree/rtl
+REF_TREE       = $(COMPARE_DIR)/reference
+REF_RTL       ?= $(REF_TREE)/rtl
 NEW_RTL       ?= $(BUILD)/r4p0/tree/rtl
 COMPARE_NAME  ?= new
 COMPARE_WORK   = $(COMPARE_DIR)/$(COMPARE_NAME)
@@ -13,8 +14,23 @@ COMPARE_JOBS  ?= 4
 
 # The trees are made here only when the defaults are used, so a tree of
 # another working copy is compared as it stands.
-COMPARE_TREES  = $(if $(filter $(BUILD)/r2p2/tree/rtl,$(REF_RTL)),r2p2-source) \
+COMPARE_TREES  = $(if $(filter $(REF_TREE)/rtl,$(REF_RTL)),compare-reference) \
                  $(if $(filter $(BUILD)/r4p0/tree/rtl,$(NEW_RTL)),r4p0-source)
+
+# The default reference is release 2.2's RTL with the reset crossings of
+# releases 3.0 and 4.0 (eco/crossing-resets.patch), which change the cycles
+# of every transfer between the clocks.
+REF_PATCHES = eco/crossing-resets.patch
+
+.PHONY: compare-reference
+compare-reference: r2p2-source
+	@rm -rf $(REF_TREE) && mkdir -p $(REF_TREE)/rtl
+	@cp $(BUILD)/r2p2/tree/rtl/*.sv $(REF_TREE)/rtl/
+	@cp $(BUILD)/r2p2/tree/design.json $(REF_TREE)/
+	@for patch in $(REF_PATCHES); do \
+		patch -p1 --batch --fuzz=0 -d $(REF_TREE) -i $(CURDIR)/$$patch > $(REF_TREE)/patch.log 2>&1 && \
+		! grep -q 'offset\|fuzz' $(REF_TREE)/patch.log || { cat $(REF_TREE)/patch.log; exit 1; }; \
+	done
 
 # Seeds and core cycles a run. The top simulates about 70,000 cycles a
 # second and the lane about 600,000.
@@ -120,7 +136,7 @@ COMPARE_NEGATIVE_SEEDS = 1 2
 COMPARE_MUTANT_FROM    = assign fine            = coarse >> cost_shift\[1:0\];
 COMPARE_MUTANT_TO      = assign fine            = coarse >> {1'b0, cost_shift[0]};
 
-compare-4p0-negative: $(if $(filter $(BUILD)/r2p2/tree/rtl,$(REF_RTL)),r2p2-source)
+compare-4p0-negative: $(if $(filter $(REF_TREE)/rtl,$(REF_RTL)),compare-reference)
 	@rm -rf $(COMPARE_MUTANT)
 	@mkdir -p $(COMPARE_MUTANT)/rtl
 	@cp $(REF_RTL)/*.sv $(COMPARE_MUTANT)/rtl/
