@@ -11,7 +11,7 @@ R30_TREE    := $(R30_DIR)/tree
 R30_OUT     := $(R30_TREE)/build
 R30_MAKE     = $(MAKE) --no-print-directory -C $(R30_TREE) BUILD=build NPROC=$(NPROC) \
                REPORT_COMMIT=$(GIT_COMMIT)
-R30_PATCHES := $(R22_PATCHES) eco/r3p0-lags.patch eco/r3p0-bench.patch eco/crossing-resets.patch
+R30_PATCHES := $(R22_PATCHES) eco/r3p0-lags.patch eco/r3p0-bench.patch eco/crossing-resets.patch eco/r3p0-reset-bench.patch
 R30_INPUTS  := $(R21_INPUTS) $(shell git ls-files r3p0 2>/dev/null)
 
 R30_RENAMES = --rename signoff/dpt_lane_3p0.limits.toml=signoff/dpt_lane.limits.toml \

@@ -11,7 +11,7 @@ R40_TREE    := $(R40_DIR)/tree
 R40_OUT     := $(R40_TREE)/build
 R40_MAKE     = $(MAKE) --no-print-directory -C $(R40_TREE) BUILD=build NPROC=$(NPROC) \
                REPORT_COMMIT=$(GIT_COMMIT)
-R40_PATCHES := $(R22_PATCHES)
+R40_PATCHES := $(R22_PATCHES) eco/r4p0-reset-bench.patch
 R40_INPUTS  := $(R21_INPUTS) $(shell git ls-files r4p0 2>/dev/null)
 
 R40_RENAMES = --rename signoff/dpt_lane_4p0.limits.toml=signoff/dpt_lane.limits.toml \
