@@ -165,17 +165,16 @@ lappend tree_nets [$column_net getName]
 set memory_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_cell} continue
-    set capture {}
+    set captures {}
     foreach iterm [$inst getITerms] {
         if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            set capture [lindex [registers_after [$iterm getNet]] 0]
-            if {$capture ne ""} break
+            lappend captures {*}[registers_after [$iterm getNet]]
         }
     }
     foreach pin {A_CLK B_CLK} {
         set iterm [$inst findITerm $pin]
         $iterm disconnect
-        lappend memory_pins [list $iterm $capture]
+        lappend memory_pins [list $iterm $captures]
     }
 }
 
@@ -215,12 +214,24 @@ if {[info exists ::env(CTS_ARGS)]} {
 clock_tree_synthesis -clk_nets $tree_nets {*}$tree_options
 
 foreach iterm $ring_core_input { $iterm connect $column_net }
+
+# A memory pin joins the first capture register's leaf that is below the
+# cells' fanout limit of 8, since both clock pins of a memory on a leaf of 7
+# would make it 9
+proc leaf_with_room {registers} {
+    foreach register $registers {
+        set net [[$register findITerm CLK] getNet]
+        if {[llength [loads_of $net]] < 8} { return $net }
+    }
+    return [[[lindex $registers 0] findITerm CLK] getNet]
+}
+
 foreach pair $memory_pins {
-    lassign $pair iterm capture
-    if {$capture eq ""} {
+    lassign $pair iterm captures
+    if {[llength $captures] == 0} {
         $iterm connect $column_net
     } else {
-        $iterm connect [[$capture findITerm CLK] getNet]
+        $iterm connect [leaf_with_room $captures]
     }
 }
 
