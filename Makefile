@@ -32,6 +32,7 @@ help:
 -include tools/correlation.mk
 -include tests/mutants.mk
 -include tests/formal/spare_file.mk
+-include tests/formal/crossing_resets.mk
 
 # ==========================================================================
 # Continuous integration
