@@ -109,7 +109,7 @@ release-3.0-check:
 	@mkdir -p $(R30_DIR)
 	@sed 's|  build/|  $(BUILD)/|' runs/r3p0/release-3.0-final.sha256 | sha256sum --check --strict - > $(R30_DIR)/release-3.0-check.txt 2>&1; \
 		status=$$?; cat $(R30_DIR)/release-3.0-check.txt; \
-		[ $$status -eq 0 ] && echo "release 3.0 final DEFs PASS, equal to runs 02 to 04" || echo "release 3.0 final DEFs FAIL, not those of runs 02 to 04"; \
+		[ $$status -eq 0 ] && echo "release 3.0 final DEFs PASS, equal to run 06" || echo "release 3.0 final DEFs FAIL, not those of run 06"; \
 		exit $$status
 
 # --------------------------------------------------------------------------

@@ -135,7 +135,7 @@ release-4.0-check:
 	@mkdir -p $(R40_DIR)
 	@sed 's|  build/|  $(BUILD)/|' runs/r4p0/release-4.0-final.sha256 | sha256sum --check --strict - > $(R40_DIR)/release-4.0-check.txt 2>&1; \
 		status=$$?; cat $(R40_DIR)/release-4.0-check.txt; \
-		[ $$status -eq 0 ] && echo "release 4.0 final DEFs PASS, equal to run 03" || echo "release 4.0 final DEFs FAIL, not those of run 03"; \
+		[ $$status -eq 0 ] && echo "release 4.0 final DEFs PASS, equal to run 05" || echo "release 4.0 final DEFs FAIL, not those of run 05"; \
 		exit $$status
 
 # --------------------------------------------------------------------------

@@ -57,12 +57,12 @@ dpt_lane_3p0,excepted_endpoints,0
 dpt_lane_3p0,exceptions,4
 dpt_lane_3p0,hold_slack_ns,0.102427
 dpt_lane_3p0,period_ns,8
-dpt_lane_3p0,power_mw,39.9695
+dpt_lane_3p0,power_mw,39.9472
 dpt_lane_3p0,setup_slack_ns,0.416645
 dpt_lane_3p0,synth_cells,17340
 dpt_lane_3p0,timed_endpoints,11102
 dpt_lane_3p0,wire_length_um,1.25724e+06
-dpt_lane_4p0,bench_clear_latency_ns,300
+dpt_lane_4p0,bench_clear_latency_ns,320
 dpt_lane_4p0,bench_latency_cycles,551
 dpt_lane_4p0,bench_ramp_error_samples,0.295
 dpt_lane_4p0,bench_ramp_strain_deviation,85
@@ -74,7 +74,7 @@ dpt_lane_4p0,excepted_endpoints,0
 dpt_lane_4p0,exceptions,4
 dpt_lane_4p0,hold_slack_ns,0.097536
 dpt_lane_4p0,period_ns,8
-dpt_lane_4p0,power_mw,42.7176
+dpt_lane_4p0,power_mw,42.6929
 dpt_lane_4p0,setup_slack_ns,0.078366
 dpt_lane_4p0,synth_cells,17315
 dpt_lane_4p0,timed_endpoints,10042
@@ -167,37 +167,37 @@ kiewa_dpt_3p0,bench_latency_cycles,551
 kiewa_dpt_3p0,bench_ramp_error_samples,0.295
 kiewa_dpt_3p0,bench_ramp_strain_deviation,85
 kiewa_dpt_3p0,bench_samples_per_cycle,3.765
-kiewa_dpt_3p0,cell_area_um2,454273
+kiewa_dpt_3p0,cell_area_um2,453455
 kiewa_dpt_3p0,core_area_um2,1.24523e+06
 kiewa_dpt_3p0,die_area_um2,6.00543e+06
-kiewa_dpt_3p0,excepted_endpoints,576
+kiewa_dpt_3p0,excepted_endpoints,562
 kiewa_dpt_3p0,exceptions,12
-kiewa_dpt_3p0,hold_slack_ns,0.117966
+kiewa_dpt_3p0,hold_slack_ns,0.115531
 kiewa_dpt_3p0,max_delays_ns,8
 kiewa_dpt_3p0,period_ns,8
-kiewa_dpt_3p0,power_mw,208.915
-kiewa_dpt_3p0,setup_slack_ns,0.319614
-kiewa_dpt_3p0,synth_cells,17715
-kiewa_dpt_3p0,timed_endpoints,17337
-kiewa_dpt_3p0,wire_length_um,1.66299e+06
-kiewa_dpt_4p0,bench_clear_latency_ns,300
+kiewa_dpt_3p0,power_mw,208.637
+kiewa_dpt_3p0,setup_slack_ns,0.325562
+kiewa_dpt_3p0,synth_cells,17458
+kiewa_dpt_3p0,timed_endpoints,17374
+kiewa_dpt_3p0,wire_length_um,1.73579e+06
+kiewa_dpt_4p0,bench_clear_latency_ns,320
 kiewa_dpt_4p0,bench_latency_cycles,551
 kiewa_dpt_4p0,bench_ramp_error_samples,0.295
 kiewa_dpt_4p0,bench_ramp_strain_deviation,85
 kiewa_dpt_4p0,bench_samples_per_cycle,3.765
-kiewa_dpt_4p0,cell_area_um2,378417
+kiewa_dpt_4p0,cell_area_um2,379391
 kiewa_dpt_4p0,core_area_um2,1.36026e+06
 kiewa_dpt_4p0,die_area_um2,6.54823e+06
-kiewa_dpt_4p0,excepted_endpoints,576
+kiewa_dpt_4p0,excepted_endpoints,562
 kiewa_dpt_4p0,exceptions,12
-kiewa_dpt_4p0,hold_slack_ns,0.100319
+kiewa_dpt_4p0,hold_slack_ns,0.116292
 kiewa_dpt_4p0,max_delays_ns,8
 kiewa_dpt_4p0,period_ns,8
-kiewa_dpt_4p0,power_mw,214.058
-kiewa_dpt_4p0,setup_slack_ns,0.337029
-kiewa_dpt_4p0,synth_cells,15007
-kiewa_dpt_4p0,timed_endpoints,14361
-kiewa_dpt_4p0,wire_length_um,1.49425e+06
+kiewa_dpt_4p0,power_mw,213.778
+kiewa_dpt_4p0,setup_slack_ns,0.336352
+kiewa_dpt_4p0,synth_cells,15006
+kiewa_dpt_4p0,timed_endpoints,14398
+kiewa_dpt_4p0,wire_length_um,1.50045e+06
 kiewa_dpt_eco,bench_latency_cycles,551
 kiewa_dpt_eco,bench_ramp_error_samples,0.295
 kiewa_dpt_eco,bench_ramp_strain_deviation,85
