@@ -387,20 +387,20 @@ N1    ``minimum_period`` of ``kiewa_dpt_slow.lib`` is 7.664 ns,    medium    The
       the column's own, while the lane views give 7.922 ns. A                that the block's margin comes from flat timing. The models'  slow); open for the models
       model session reads 0.34 ns of margin at ``clk`` where flat            period and a clock-pin check in the model check are left for
       timing gives +0.078 ns.                                                a later release.
-N2    The published output margins of the lane windows count the   edium     he budgets document (section 6.2) and integration section    `make check-flat``: every lane budget held at all
-      m lane's share from its mean clock arrival (1.569 ns at      T         ` 20 give the correction and the least output setup margin   four placements in both modes and corners
-      slow), but the lane's constraints count from its reference             of about 0.03 ns. The windows report keeps its method, which
-      register's derated arrivals (1.662 ns in ``u_lane1``), so              is open.
+N2    The published output margins of the lane windows count the   medium    The budgets document (section 6.2) and integration section   ``make check-flat``: every lane budget held at all
+      lane's share from its mean clock arrival (1.569 ns at slow),           20 give the correction and the least output setup margin of  four placements in both modes and corners
+      but the lane's constraints count from its reference                    about 0.03 ns. The windows report keeps its method, which is
+      register's derated arrivals (1.662 ns in ``u_lane1``), so              open.
       the output setup margin of 0.125 ns is about 0.03 ns.
-N3    The notes say the chip may route no signal over the block,   medium    Integration section 5 tells the chip to place its own        ext only
-      but the abstract leaves TopMetal2 open, and 243 TopMetal2              t TopMetal2 blockage clear of its straps. Obstructions
-      tracks lie free between the 71 straps.                                 between the straps in the abstract are open.
-N4    The 16 constant ``out_data`` pins carry no arc and no        medium    Integration section 20 asks for ``set_case_analysis 0`` on   ext only; the models' ``function`` is open
-      function in the top's models, so a chip register that they             t the 16 pins of the block instance.
+N3    The notes say the chip may route no signal over the block,   medium    Integration section 5 tells the chip to place its own        text only
+      but the abstract leaves TopMetal2 open, and 243 TopMetal2              TopMetal2 blockage clear of its straps. Obstructions between
+      tracks lie free between the 71 straps.                                 the straps in the abstract are open.
+N4    The 16 constant ``out_data`` pins carry no arc and no        medium    Integration section 20 asks for ``set_case_analysis 0`` on   text only; the models' ``function`` is open
+      function in the top's models, so a chip register that they             the 16 pins of the block instance.
       drive is an unconstrained endpoint of a session on the
       models.
-N5    Both modes hold ``scan_en`` and ``scan_mode`` by case        medium    Integration section 20 says that the switch between shift    ext only; open
-      analysis, so no path from either pin is timed in any mode,             t and capture is not timed by the block.
+N5    Both modes hold ``scan_en`` and ``scan_mode`` by case        medium    Integration section 20 says that the switch between shift    text only; open
+      analysis, so no path from either pin is timed in any mode,             and capture is not timed by the block.
       and the top's models carry no arc for them.
 N6    The clock and hold report is not in the hand-off folder.     medium    The notes give its location beside the hand-off.             text only; open
 N7    The lane views named commit feee48c, whose ``views.tcl`` has medium    Reports and views now name the commit with ``-dirty`` where  run 04 from a clean checkout of 73236ad, whose views
@@ -414,4 +414,38 @@ N9    ``checks/flat.txt`` cut each session's lane budget table     low       The
 N10   Integration section 11 gave the abstract's obstructions as   low       Section 11 corrected, and the budgets document has a release text only
       Metal1 to TopMetal2, and the budgets document had no release           4.0 section.
       4.0 section.
+===== ============================================================ ========= ============================================================ ====================================================
+
+11 Reset crossings
+==================
+
+The two held-data crossings were read against the reset rules of the
+specification (sections 2.10 and 4.2) and the interface (sections 3.2 and
+4), case by case. The table below lists the three faults that were shown.
+They lie in ``kiewa_dpt``, ``dpt_handshake`` and ``dpt_ring_node``, which
+every release from 1.0 to 4.0 shares, and rows R3 and S4 did not cover them.
+X1 and X2 show at the ports in simulation. X3 needs a reset edge inside a
+flop's timing window and was shown by reading the logic. Releases 3.0 and
+4.0 carry the fix (specification, section 8), and releases 1.0 to 2.2 keep
+the faults (release notes, section 10).
+
+===== ============================================================ ========= ============================================================ ====================================================
+ID    Failing case                                                 Severity  Fix                                                          Covered by
+===== ============================================================ ========= ============================================================ ====================================================
+X1    A core reset that cuts a configuration transfer leaves the   serious   The source withdraws its request while the destination is in ``reset_config_cut``, also in ``reset_core``, failed
+      ring side's request high with the word taken before the                reset, as a synchronizer of the destination's reset shows,   on the earlier logic at 11 of 28 reset positions;
+      reset. When the core leaves reset it loads that word and               and sends again afterwards. The destination's request        ``prove-crossing-resets-4p0``, task ``config``
+      raises ``rf_ready``, so the first line is tracked with a               synchronizer leaves reset at 1, and it loads only after it
+      file that a later write had replaced (PENALTY 64 in place of           has seen the request low.
+      160).
+X2    A ring reset that cuts a status transfer leaves the core's   serious   The fix of X1, in the status direction.                      ``reset_status_cut``, also in ``reset_ring``, failed
+      request high. When the ring domain leaves reset it loads the                                                                        on the earlier logic at 6 of 6 positions;
+      cut word, and a LINE_COUNT read returns a count that the                                                                            ``prove-crossing-resets-4p0``, task ``status``
+      core left microseconds earlier.
+X3    A reset that meets the edge that starts a transfer can tear  serious   The other domain's reset enters only through synchronizers.  ``prove-crossing-resets-4p0`` and ``-3p0``, tasks
+      the held word and leave a runt request. The ring-domain copy           The source takes its word one edge before it raises the      ``async``, ``config`` and ``status``, and
+      of ``rst_n`` gated the configuration source asynchronously,            request, and a reset at the taking edge clears that flag, so ``prove-crossing-resets-negative-4p0``, which fails
+      and the ring reset cleared ``penalty`` and ``cost_shift``              a torn word is never requested. The ring node's status flag  on the earlier logic at steps 23 and 35
+      while the held data sampled them. A read could capture the             clears synchronously.
+      status flag as that copy cleared it.
 ===== ============================================================ ========= ============================================================ ====================================================

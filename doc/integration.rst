@@ -157,8 +157,9 @@ that port again from the hand-off views.
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. Each must stay low for at least
 two ring-clock periods (40 ns). The resets can be applied in either order and
-alone. After ``rst_n`` ends, ``rf_ready`` stays low until the ring node has
-sent its configuration to the core. After ``ring_rst_n`` ends, the ring node
+alone. A reset can be asserted before the first clock edge, and the clocks
+need not run while it is low. After ``rst_n`` ends, ``rf_ready`` stays low
+until the ring node has sent its configuration to the core. After ``ring_rst_n`` ends, the ring node
 waits for ``ring_in_valid`` low before it takes a frame. The specification
 gives the effect of each reset in full.
 
@@ -186,8 +187,9 @@ Ports     Chains   Flops each        Level
 
 The ring carries 4-bit frames with a valid bit in and out on the north edge,
 at 50 MHz with 9 ns input and output delay. The block is ring node 1 and
-forwards every frame that is not its own three cycles later. The interface
-document gives the frame format and the register map.
+forwards every nibble three cycles later, its own frames included (interface
+section 3.1). The interface document gives the frame format and the register
+map.
 
 11 Hand-off files
 =================
@@ -728,7 +730,7 @@ Scan and spare cells
 
 The block keeps its 40 scan port pairs and each lane its 8 chains, with
 lane ``k`` on ports ``8k`` to ``8k+7``. The table gives the chains from the
-scan shift check of run 02, which shifted all 48.
+scan shift check of run 06, which shifted all 48.
 
 ========= ======== ================= ===============
 Ports     Chains   Flops each        Level
@@ -736,10 +738,10 @@ Ports     Chains   Flops each        Level
 0 to 31   32       331 or 332        lanes
 32        1        496               column
 33 to 38  6        497               column
-39        1        492               ring and column
+39        1        498               ring and column
 ========= ======== ================= ===============
 
-Port 39 holds one core flop, then the 108 ring-domain flops and then 383
+Port 39 holds one core flop, then the 110 ring-domain flops and then 387
 core flops. The spare flops, 32 in each lane and 42 at the top, are on no
 chain and have their clock tied low.
 
@@ -842,17 +844,19 @@ The items below are open for release 3.0.
 =============================
 
 Release 4.0 is release 2.2's block in less standard-cell area and a smaller
-outline. Its function, cycle for cycle, its 13 lags, its 18 memories, its
-ports, its register map, its clocks and modes and its constraints are those
-of release 2.2 (Kiewa-DPT specification, section 7). Both levels are laid
+outline. Its function, cycle for cycle once the reset crossings of section
+21 are laid over release 2.2, its 13 lags, its 18 memories, its ports, its
+register map, its clocks and modes and its constraints are those of release
+2.2 (Kiewa-DPT specification, section 7). Both levels are laid
 out again, and the chip must take the new abstracts, layouts and views of
 both levels in place of release 2.2's. ``make signoff-4p0`` builds the
 release in a tree of its own under ``build/r4p0/tree``, and its hand-off is
 written into ``build/r4p0/tree/build/handoff/``. The figures are those of
 run 03 of the release 4.0 records and of the own checks, reports and
 hand-off on its layouts, which the release run (run 04, a clean checkout of
-commit 73236ad) rebuilt byte for byte. Release 4.0 is signed off and
-released at that commit (Kiewa-DPT release notes, section 12).
+commit 73236ad) rebuilt byte for byte. The top level has since been
+replaced with the reset crossings of section 21, which gives its new
+figures, and the lane is unchanged.
 
 What differs from release 2.2
 -----------------------------
@@ -880,7 +884,7 @@ What differs from release 2.2
 - The insertion delay and the lane's published clock windows are new, from
   release 4.0's layouts.
 - A lane chain holds 296 or 297 flops in place of 349 or 350, and the
-  column's chains hold 401 to 406 in place of 496 or 497.
+  column's chains hold 405 to 407 in place of 496 or 497.
 - The lane holds 27 spare clusters and the top 32, and none of their gates
   or flops is in use. In release 2.2 the lane held 30 and the top 36, and
   the top used 25 of its 360 gates and flops.
@@ -896,7 +900,7 @@ What is unchanged
 The ports (19 ports of 91 bits at the lane and 20 of 358 bits at the top),
 the beat order, the register map, the ring protocol, the line rate and the
 latency are release 2.2's, because every output is the same as release
-2.2's in every cycle. The block holds 18 memories with 36 memory clock pins.
+2.2's in every cycle once the crossings of section 21 are laid over it. The block holds 18 memories with 36 memory clock pins.
 The core clock is 8.00 ns in functional mode, the ring clock 20 ns and the
 shift clock 40 ns from the core pin, with the uncertainty and derates of
 release 2.0. The constraints are release 2.2's files, and the hand-off
@@ -1116,7 +1120,7 @@ Scan and spare cells
 
 The block keeps its 40 scan port pairs and each lane its 8 chains, with
 lane ``k`` on ports ``8k`` to ``8k+7``. The table gives the chains from the
-scan shift check of run 03, which shifted all 48.
+scan shift check of run 05, which shifted all 48.
 
 ========= ======== ================= ===============
 Ports     Chains   Flops each        Level
@@ -1124,7 +1128,7 @@ Ports     Chains   Flops each        Level
 0 to 31   32       296 or 297        lanes
 32        1        405               column
 33 to 38  6        406               column
-39        1        401               ring and column
+39        1        407               ring and column
 ========= ======== ================= ===============
 
 Port 39 starts on one core flop and then runs through the ring-domain
@@ -1259,3 +1263,70 @@ The items below are open for release 4.0.
   The typical views are checked in the fresh sessions and the model check.
 - Port 39 crosses from the ring domain into the core domain once, and the
   top's abstract and the model margins are checked as section 14 gives.
+
+21 Reset crossings, releases 3.0 and 4.0
+========================================
+
+Releases 3.0 and 4.0 carry the repaired clock-domain crossings of Kiewa-DPT
+specification, section 8. A reset of either domain no longer lets the block
+complete a transfer with a word taken before the reset, and no reset of one
+domain reaches a register of the other except through a synchronizer. The
+lanes are unchanged, byte for byte in their final DEFs, and so are their
+abstracts, layouts and views. Both top levels are laid out again from
+synthesis in their frozen outlines, so the chip must take the new top
+abstract, layout, netlist, views and parasitics of each release in place of
+those released at commits 1e26c75 (release 3.0) and 73236ad (release 4.0).
+
+What the chip sees
+------------------
+
+- The ports, the register map, the ring protocol, the line rate, the
+  latency, the clocks, the modes and the constraint files are unchanged.
+- After a core reset, ``rf_ready`` rises within 8 ring-clock periods plus 8
+  core-clock periods after the later release of ``rst_n`` and
+  ``ring_rst_n`` (interface section 2.2), and never on a file taken before
+  the reset.
+- After a ring reset, LINE_COUNT and STATUS read 0 until the core's state
+  has arrived, within 12 ring-clock periods plus 6 core-clock periods after
+  ``ring_rst_n`` rises. A read whose nibble 1 is taken at the fifth ring
+  edge after ``rst_n`` falls, or later, returns 0 until the core has sent
+  its new state (interface section 3.2).
+- A line whose beat 0 is accepted 12 ring-clock plus 12 core-clock periods
+  or more after ``ring_rst_n`` rises takes the reset values (specification
+  section 4.2).
+- Each transfer between the clocks starts one source-clock period later.
+  The bound of a STATUS clear becomes 23 ring-clock plus 23 core-clock
+  periods (644 ns at 8.00 ns), and a clear written after ``rst_n`` rises is
+  handled from the fifth ring edge in place of the third (specification
+  section 2.11, interface section 4).
+- The resets keep their minimum low time of 40 ns, and either can be
+  asserted before the first clock edge with the clocks stopped (section 8).
+
+The top level
+-------------
+
+The crossings add six flops in the column and the ring domain, so the
+chains of ports 32 to 39 change length and order. The table below gives
+each release's top against the layout it replaces, from sign-off's
+recorded runs.
+
+===================== ===================== ===================== ===================== =====================
+Figure                Release 4.0           Release 4.0 at        Release 3.0           Release 3.0 at
+                                            73236ad                                     1e26c75
+===================== ===================== ===================== ===================== =====================
+Cell area (um2)       379,391               378,417               453,455               454,273
+Setup, sign-off (ns)  +0.336                +0.337                +0.326                +0.320
+Hold, sign-off (ns)   +0.116                +0.100                +0.116                +0.118
+Workload power (mW)   213.78                214.06                208.64                208.92
+Clear latency         320 ns                300 ns                420 ns                420 ns
+Longest scan chain    407                   406                   498                   497
+Insertion delay (ns)  3.02                  3.03                  2.95                  2.89
+Skew (ns)             0.31 (0.60 derated)   0.33 (0.61 derated)   0.27 (0.55 derated)   0.23 (0.51 derated)
+Least window margin   0.156 ns              0.125 ns              0.142 ns              0.140 ns
+===================== ===================== ===================== ===================== =====================
+
+The own checks and the hand-off of both releases were run again on the new
+tops, and each passed: the model check, the hand-off sessions, scan,
+unknown-state, flat timing, the targets, the clock windows and, for release
+4.0, the lane views and the flow's correlation with sign-off (run 05 of the
+release 4.0 records and run 06 of the release 3.0 records).

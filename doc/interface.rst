@@ -59,9 +59,11 @@ sample from ``rf_data[32k+31:32k+16]``. Samples are 16-bit two's complement.
 gives the framing rules for a missing, early or late flag.
 
 ``rf_ready`` is low while ``rst_n`` is low and after a core reset until the
-configuration file has arrived from the ring node. It also falls when a lane's
-memory interlock holds input back, or when the output stalls far enough to
-fill the pipeline.
+configuration file has arrived from the ring node. After a core reset,
+``rf_ready`` rises within 8 ring-clock periods plus 8 core-clock periods after
+the later release of ``rst_n`` and ``ring_rst_n``, unless a stall holds it. It
+also falls when a lane's memory interlock holds input back, or when the output
+stalls far enough to fill the pipeline.
 
 2.3 Output beats
 ----------------
@@ -100,7 +102,9 @@ Nibble  Content
 5       data bits 15:12
 ======= =================================================================
 
-Every nibble received appears on ``ring_out_*`` three ring-clock cycles later.
+A nibble taken at a rising edge of ``ring_clk`` is driven on ``ring_out_*``
+from the second rising edge after it, so the next node takes it three edges
+after this node did.
 A run whose nibble 0 is 1 and whose nibble 1 asks for a read has its nibbles 2
 to 5, as far as they exist, replaced by the value that the register held when
 nibble 1 arrived. The decision rests on nibbles 0 and 1 alone, because the
@@ -130,9 +134,12 @@ Addr  Name           Access Reset   Content
 LINE_COUNT counts an output line when its beat 511 is taken. STATUS bit 1 is
 high once the core has left reset and received the file. Both read values
 come from the core through the status handshake and trail the core by at most
-12 ring-clock periods plus 12 core-clock periods. Both read 0 after a ring reset
-until the next status transfer, and after a core reset until the core has
-sent its new state.
+12 ring-clock periods plus 12 core-clock periods. After a ring reset both read
+0 until the core's state has reached the ring node, which it does within 12
+ring-clock periods plus 6 core-clock periods after ``ring_rst_n`` rises, and
+they trail the core as above from then on. A read whose nibble 1 is taken at
+the fifth rising edge of ``ring_clk`` after ``rst_n`` falls, or later, returns
+0 until the core has left reset and sent its new state.
 
 A write to STATUS with data bit 0 at 1 clears the framing error bit in the
 core. A write with bit 0 at 0 has no effect, and the other data bits of a
@@ -177,10 +184,14 @@ Two writes close together                  The file is sent after each write. A 
 Ring frame during a ring reset             Dropped, not forwarded, no register changes.
 Ring frame during a core reset             Handled as usual, except a STATUS clear (below). The file is
                                            sent when the core leaves reset.
-Core reset during a configuration transfer The core loads the whole file or nothing, and the ring node
-                                           sends the file again after the reset.
+Core reset during a configuration transfer The core loads the whole file before the reset acts, or
+                                           nothing, and never loads the cut transfer's file after the
+                                           reset. The ring node sends the file again once it sees the core
+                                           out of reset, and that copy raises ``rf_ready``.
 Ring reset during a transfer               The core loads the whole file or nothing, then receives the
-                                           reset values.
+                                           reset values. A status transfer that the reset cuts is
+                                           withdrawn, and both status registers read 0 until the core's
+                                           state has arrived (section 3.2).
 Misplaced ``rf_first``                     Specification section 2.9.
 LINE_COUNT read as a line completes        The old or the new count.
 Framing error in the cycle of a clear      The error wins and bit 0 stays set. Specification section 2.11
@@ -193,14 +204,15 @@ STATUS clear during a core reset           Dropped. The core reset has cleared b
                                            asserted gives the same result.
 STATUS clear after ``rst_n`` rises         Edges are rising edges of ``ring_clk`` after ``rst_n`` rises. A
                                            clear whose last nibble is taken at the first edge or earlier is
-                                           dropped, one taken at the third edge or later is handled, and
-                                           one taken at the second edge can go either way. A beat that sets
-                                           the bit after ``rf_ready`` rises is kept if the clear was
-                                           dropped. If the clear was handled, the error is removed when its
-                                           beat leaves the skid buffer within the time after the rise of
-                                           ``rf_ready`` that specification section 2.11 gives, and
-                                           otherwise follows the windows of that section. For a clear at
-                                           the second edge both outcomes are allowed. Without such a beat,
+                                           dropped, one taken at the fifth edge or later is handled, and
+                                           one taken at the second to fourth edge can go either way. A
+                                           beat that sets the bit after ``rf_ready`` rises is kept if the
+                                           clear was dropped. If the clear was handled, the error is
+                                           removed when its beat leaves the skid buffer within the time
+                                           after the rise of ``rf_ready`` that specification section 2.11
+                                           gives, and otherwise follows the windows of that section. For a
+                                           clear at the second to fourth edge both outcomes are allowed.
+                                           Without such a beat,
                                            bit 0 reads 0, the configuration is unchanged and ``rf_ready``
                                            rises as after any core reset.
 STATUS clear during a ring reset           Dropped with its frame. A clear written before the reset that

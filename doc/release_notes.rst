@@ -28,10 +28,12 @@ Release Core clock Commit  Release run                       Change
 2.1     125 MHz    fa00d15 run 03 of the release 2.1 records backtrack read gating and spare cells
 2.2     125 MHz    b476fdc run 03 of the release 2.2 records framing-error clear, as a metal-only ECO on
                                                              release 2.1's spare cells
-3.0     125 MHz    1e26c75 run 05 of the release 3.0 records 12-lag derivative with three memories a lane,
-                                                             in its own outline
-4.0     125 MHz    73236ad run 04 of the release 4.0 records release 2.2's function in less cell area and a
-                                                             smaller outline (section 12)
+3.0     125 MHz    3700d36 run 06 of the release 3.0 records 12-lag derivative with three memories a lane,
+                                                             in its own outline, with the reset crossings
+                                                             of section 13
+4.0     125 MHz    3700d36 run 05 of the release 4.0 records release 2.2's function in less cell area and a
+                                                             smaller outline (section 12), with the reset
+                                                             crossings of section 13
 ======= ========== ======= ================================= ==============================================
 
 2 Release 1.0
@@ -237,32 +239,32 @@ its goal of 588 ns.
 
 The table below gives the results of release 2.0 (runs 01 and 02 of the grade
 records, commit 31f0846), release 2.1 (runs 02 and 03 of the release 2.1
-records, commit fa00d15), release 3.0, the 12-lag derivative (sign-off
-figures from run 04 of the release 3.0 records, the own checks from run 02
-on the same layouts, both repeated by run 05), and release 4.0 (sign-off
-figures and own checks from run 03 of the release 4.0 records, repeated by
-run 04). Slacks are sign-off's, in ns.
+records, commit fa00d15), release 3.0, the 12-lag derivative (its lane's
+sign-off figures from run 04 of the release 3.0 records, its new top's and
+every own check from run 06), and release 4.0 (its lane's sign-off figures
+from run 03 of the release 4.0 records, its new top's and every own check
+from run 05). Slacks are sign-off's, in ns.
 
 ============================================= ========================== ========================== ============================== ==============================
 Target                                        Release 2.0                Release 2.1                Release 3.0                    Release 4.0
 ============================================= ========================== ========================== ============================== ==============================
-Clock                                         +0.253 lane, +0.341 top    +0.203 lane, +0.318 top    +0.417 lane, +0.320 top        +0.078 lane, +0.337 top
-Hold, slow and fast                           +0.101 lane, +0.128 top    +0.107 lane, +0.129 top    +0.102 lane, +0.118 top        +0.098 lane, +0.100 top
-Flat setup and hold, both levels              pass                       pass                       pass, +0.049 setup, +0.084     pass, +0.078 setup, +0.098
+Clock                                         +0.253 lane, +0.341 top    +0.203 lane, +0.318 top    +0.417 lane, +0.326 top        +0.078 lane, +0.336 top
+Hold, slow and fast                           +0.101 lane, +0.128 top    +0.107 lane, +0.129 top    +0.102 lane, +0.116 top        +0.098 lane, +0.116 top
+Flat setup and hold, both levels              pass                       pass                       pass, +0.308 setup, +0.084     pass, +0.078 setup, +0.098
                                                                                                     hold                           hold
-One lane budget set at all four placements    held, least margin         held, least margin         held, least margin 0.140 ns    held, least margin 0.125 ns
+One lane budget set at all four placements    held, least margin         held, least margin         held, least margin 0.142 ns    held, least margin 0.156 ns
                                               0.123 ns                   0.099 ns
-Insertion delay, clk pin to any flop or macro 2.90 ns                    3.04 ns                    2.89 ns                        3.03 ns
-Skew, core domain with every macro clock pin  0.24 ns (0.52 derated),    0.25 ns (0.54 derated),    0.23 ns (0.51 derated), 28     0.33 ns (0.61 derated), 36
+Insertion delay, clk pin to any flop or macro 2.90 ns                    3.04 ns                    2.95 ns                        3.02 ns
+Skew, core domain with every macro clock pin  0.24 ns (0.52 derated),    0.25 ns (0.54 derated),    0.27 ns (0.55 derated), 28     0.31 ns (0.60 derated), 36
                                               36 macro pins              36 macro pins              macro pins                     macro pins
-Hold buffers                                  1.66%                      1.83%                      1.68%                          2.01%
-Static IR drop, lane plus top                 0.09% VDD, 0.07% VSS       0.08% VDD, 0.07% VSS       0.07% VDD, 0.07% VSS           0.06% VDD, 0.08% VSS
+Hold buffers                                  1.66%                      1.83%                      1.74%                          2.05%
+Static IR drop, lane plus top                 0.09% VDD, 0.07% VSS       0.08% VDD, 0.07% VSS       0.06% VDD, 0.08% VSS           0.07% VDD, 0.08% VSS
 Latency, last input beat to first output      551                        551                        551                            551
 Sustained rate                                3.765                      3.765                      3.765                          3.765
 Ramp error, every sample (release 1.1 goal)   0.295                      0.295                      0.295                          0.295
 Ramp strain deviation (release 1.1 goal)      85                         85                         85                             85
-Clear latency (release 2.2 goal, 588 ns)      no clear                   no clear                   420 ns                         300 ns
-Scan chains                                   48 chains, longest 496     48 chains, longest 496,    48 chains, longest 497,        48 chains, longest 406, spare
+Clear latency (goals 588 ns, 644 ns)          no clear                   no clear                   420 ns                         320 ns
+Scan chains                                   48 chains, longest 496     48 chains, longest 496,    48 chains, longest 498,        48 chains, longest 407, spare
                                                                          spare flops off the        spare flops off the chains     flops off the chains
                                                                          chains
 No unknown control output after reset         none                       none                       none                           none
@@ -274,12 +276,16 @@ Outline, about 2:1, plain channels <= 40 um   the same as release 1.0    the sam
                                                                                                     (1,109,083 um2), widest        um2), widest plain channel
                                                                                                     plain channel 39.90 um         39.90 um
 DRC, LVS, antennas                            clean at both levels       clean at both levels       clean at both levels           clean at both levels
-Power, workload, typical corner               256.2 mW at 125 MHz        227.8 mW (lane 44.77)      208.9 mW (lane 39.97)          214.1 mW (lane 42.72)
+Power, workload, typical corner               256.2 mW at 125 MHz        227.8 mW (lane 44.77)      208.6 mW (lane 39.95)          213.8 mW (lane 42.69)
                                               (lane 51.85)
 Spare cells, both levels                      none                       lane 30 clusters (1.74%,   lane 32 clusters (2.00%,       lane 27 clusters (1.79%,
                                                                          farthest cell 179 um),     farthest cell 155 um), top     farthest cell 159 um), top 32
-                                                                         top 36 (1.77%, 255 um)     42 (2.06%, 256 um)             (1.89%, 253 um)
+                                                                         top 36 (1.77%, 255 um)     42 (2.07%, 256 um)             (1.88%, 255 um)
 ============================================= ========================== ========================== ============================== ==============================
+
+The clear's goal is the bound of the specification's section 2.11, 588 ns at
+8.00 ns for release 2.2's crossings and 644 ns for those of releases 3.0 and
+4.0.
 
 8 Building the releases
 =======================
@@ -506,6 +512,15 @@ and the Kiewa-DPT clock and hold report holds the clock tree and hold figures.
 
 The items below are open. None of them fails a check of the sign-off command.
 
+- Releases 1.0 to 2.2 keep the earlier clock-domain crossings and their
+  three faults (Kiewa-DPT design review, findings X1 to X3). A core reset
+  that cuts a configuration transfer lets the core load the file taken
+  before the reset and raise ``rf_ready`` on it. A ring reset that cuts a
+  status transfer refills the ring node with the word from before the reset.
+  A reset that meets the edge that starts a transfer can tear the held word
+  and leave a runt request. Releases 3.0 and 4.0 carry the fix (section 13),
+  and the older releases are not rebuilt with it.
+
 - The ramp goals of release 1.1 hold for the ``edges`` run's one stimulus.
   Over seeds 1 to 8 of that run the worst error was 0.295 to 0.398 samples
   and the strain deviation 85 to 172/4096, from the inner lags as well as the
@@ -620,8 +635,8 @@ sign-off, the hand-off with its published files, the own checks, the clock
 windows and reports, and the lane's floorplan check. ``make signoff`` runs it
 with ``--release`` in a chain of its own, followed by
 ``release-3.0-check``. The derivative's own runs are ``bench-3p0``,
-``bench-netlist-3p0``, ``bench-random-3p0``, ``read-profile-3p0`` and the
-property checks of section 8.2. CI runs the derivative's function checks with
+``bench-netlist-3p0``, ``bench-random-3p0``, ``read-profile-3p0``, the
+property checks of section 8.2 and ``prove-crossing-resets-3p0``. CI runs the derivative's function checks with
 mutants and coverage, its lane flow with the floorplan and scan checks, its
 equivalence and both early checks.
 
@@ -641,22 +656,24 @@ command.
   0.09 ns short of flat timing, which the flat check covers (paths record 06).
 - Seed 14 from a start before the first edge fails four of the 60
   random-start runs, as in every release.
-- The derived worst clear latency of 540 ns (late synchronizer resolution) is
-  not simulated. The testbench gives 420 ns against the goal of 588 ns.
+- The derived worst clear latency of 600 ns (late synchronizer resolution) is
+  not simulated. The testbench gives 420 ns against the goal of 644 ns.
 - Metal fill and the density rules, and the typical corner in the own clock
   reports and path classes, were not run.
 
 12 Release 4.0, area recovery
 =============================
 
-Release 4.0 is release 2.2's block with the same function, cycle for cycle,
-13 lags and 18 macros, in less standard-cell area and a smaller outline
+Release 4.0 is release 2.2's block with the same function, cycle for cycle
+once the reset crossings of section 13 are laid over release 2.2, with 13
+lags and 18 macros, in less standard-cell area and a smaller outline
 (Kiewa-DPT specification, section 7). Its RTL is held as whole files in
 ``r4p0/rtl`` and is frozen (specification, section 7.8). Its outline is
 1390.56 x 873.18 um for the lane and 3589.92 x 1824.06 um for the die
 (1.97:1, Kiewa-DPT floorplan and clocking, section 11), and both outline
-areas are goals of its limits. It is released at commit 73236ad (run 04 of
-the release 4.0 records).
+areas are goals of its limits. It is released at commit 3700d36 with the
+reset crossings of section 13 (run 05 of the release 4.0 records), in place
+of commit 73236ad (run 04).
 
 12.1 Changes
 ------------
@@ -715,7 +732,8 @@ own runs are ``bench-4p0``, ``bench-netlist-4p0``, ``bench-random-4p0``,
 ``compare-4p0-survivor`` (each comparison with a negative job where it has
 one), ``prove-write-order-4p0`` with its negative job,
 ``prove-backtrack-4p0``, ``prove-spare-file-4p0`` with its negative job,
-and ``mutant-8-4p0`` with ``mutant-8-4p0-negative``. ``make area-analysis`` makes the tables of run 01.
+``prove-crossing-resets-4p0`` with its negative job, and ``mutant-8-4p0``
+with ``mutant-8-4p0-negative``. ``make area-analysis`` makes the tables of run 01.
 CI runs release 4.0's function checks with mutants and coverage, the
 comparisons with release 2.2, its lane flow with the floorplan and scan
 checks, its equivalence and both early checks.
@@ -743,9 +761,9 @@ The items below are open for release 4.0.
 - The stages before the ECO repair on the router's estimates, which read the
   lane +0.443 ns after repair on global routes where sign-off's extraction
   reads -0.369 ns, so the ECO repairs what they leave (run 03).
-- Releases 1.0 to 3.0 were signed off on the flow platform's copy of the cell
-  Liberty (revision 0.1.3) and stay as released. Their own flat checks read
-  the kit's revision 0.1.4.
+- Releases 1.0 to 3.0 are signed off on the flow platform's copy of the cell
+  Liberty (revision 0.1.3), release 3.0's new top level included. Their own
+  flat checks read the kit's revision 0.1.4.
 - The lane's views cover the functional mode only, so the top's shift-mode
   timing of the lane's ports takes the functional arcs, and the 16 constant
   ``out_data`` pins carry no arc and no constant function in the top's
@@ -753,3 +771,68 @@ The items below are open for release 4.0.
   it.
 - Metal fill and the density rules, and the typical corner in the own clock
   reports and path classes, were not run.
+
+13 Reset crossings of releases 3.0 and 4.0
+==========================================
+
+Releases 3.0 and 4.0 carry the repaired clock-domain crossings of Kiewa-DPT
+specification, section 8, which the design review's findings X1 to X3
+(section 11) called for. A reset of either domain can no longer make a side
+complete a transfer with a word taken before the reset, and no reset of one
+domain reaches a register of the other except through a synchronizer.
+
+13.1 Changes
+------------
+
+The table below gives what the change touches in each release.
+
+================================= ===============================================================
+Item                              Releases 3.0 and 4.0
+================================= ===============================================================
+RTL                               ``dpt_handshake``, ``dpt_ring_node`` and ``kiewa_dpt``, in
+                                  ``r4p0/rtl`` for release 4.0 and as
+                                  ``eco/crossing-resets.patch`` for release 3.0; six more flops
+Testbench                         ``reset_config_cut`` and ``reset_status_cut``, inside
+                                  ``reset_core`` and ``reset_ring``, and the timing figures of the
+                                  repaired logic (``eco/r4p0-reset-bench.patch``,
+                                  ``eco/r3p0-reset-bench.patch``)
+Property check                    ``prove-crossing-resets-4p0``, ``-3p0`` and
+                                  ``prove-crossing-resets-negative-4p0``
+Top level                         laid out again from synthesis in the frozen outline; the lanes
+                                  are unchanged
+Clock tree                        a memory clock pin joins a capture register's leaf below the
+                                  fanout limit of 8 (release 3.0's new top had one leaf of 9;
+                                  release 4.0's layout is unchanged by it)
+Clear                             bound 23 ring plus 23 core periods (644 ns at 8.00 ns) in place
+                                  of 21 plus 21, and the sign-off goal with it
+Comparison with release 2.2       against release 2.2 with ``eco/crossing-resets.patch``
+Ports, registers, clocks, modes   unchanged
+================================= ===============================================================
+
+13.2 Runs
+---------
+
+Run 05 of the release 4.0 records and run 06 of the release 3.0 records
+give the runs. The tests written from the specification failed on the
+earlier logic and pass on the repaired logic, the property check passes on
+both releases and its negative job fails the earlier logic, and the
+comparison with release 2.2 carrying the same crossings passes 8 of 8 runs.
+Both top levels were laid out again and signed off with ``--record``, and
+the release bars passed on all four configurations of the two releases, as
+did the own checks, hand-off checks and reports and both releases' DEF
+checks. The runs were made in the development build of this machine, which
+started empty, and CI passed from a fresh clone. The clean-checkout ``make
+signoff`` of all seven releases was not run again, so run 04 of the release
+4.0 records stays the last one.
+
+13.3 Open items
+---------------
+
+- Releases 1.0 to 2.2 keep the earlier crossings with faults X1 to X3 and
+  are not rebuilt. Their hand-offs stay as released.
+- The property check is bounded at 200 prover steps, since k-induction does
+  not close, and it models tearing as any take within one step of the
+  source's reset.
+- The derived late ends of the windows, among them the clear's worst case of
+  600 ns, are not simulated.
+

@@ -89,8 +89,9 @@ penalty ``P`` (``penalty``, 8 bits, unsigned).
 
 Path metrics are held modulo 2^14. A metric ``a`` is less than ``b`` when
 ``(a - b) mod 2^14`` is 2^13 or more. The spread between any two lags of one
-sample is below ``(LAGS-1)(P+63)``, at most 4,770, which is less than 2^13, so
-the modulo order equals the true order and no normalisation is needed.
+sample is at most ``(LAGS-1)(P+63)``, 3,816 at 13 lags and ``P`` = 255, and
+at most 4,770 up to 16 lags, which is less than 2^13, so the modulo order
+equals the true order and no normalisation is needed.
 
 The pointer ``ptr(s,l)`` records the winner. Ties go to ``stay``, and a tie
 between ``down`` and ``up`` goes to ``down``.
@@ -267,8 +268,9 @@ lanes leaves once all four lanes have taken it, and a dropped beat leaves as
 soon as it reaches the head. When every lane has room (no stall), a beat
 leaves at the edge after the one that accepts it, so the bit is set one
 core-clock period after the acceptance. A lane without room holds the beat,
-and the beat behind it, for as long as the stall lasts. A testbench can check
-this at the ports, since a beat accepted at one edge has left at the next if
+and the beat behind it, for as long as the stall lasts. Once ``rf_ready`` has
+risen after a core reset, it is low exactly in the cycles in which both
+entries hold a beat. A testbench can check this at the ports, since a beat accepted at one edge has left at the next if
 the next beat is accepted at that edge and ``rf_ready`` is still high at the
 edge after it.
 
@@ -297,7 +299,9 @@ uses the old values. A line whose beat 0 is accepted 12 ring-clock periods
 plus 12 core-clock periods or more after that nibble uses the new values. A
 line in between uses either, the same in all four lanes. The window allows for
 a transfer that is already under way when the write ends, since the new file
-waits for its round trip.
+waits for its round trip. After a core reset the input split takes no beat
+before the file sent after the reset has arrived, and after a ring reset the
+lines take the reset values within the window of section 4.2.
 
 2.11 Framing error clear (release 2.2)
 --------------------------------------
@@ -328,9 +332,9 @@ handshake is idle. The cleared bit then differs from the word sent and goes
 with the next status transfer.
 
 A STATUS read returns the value that the ring node's copy held when nibble 1
-of the read arrived (interface section 3.1). A read whose nibble 1 is taken 21
-ring-clock periods plus 21 core-clock periods or more after the last nibble of
-the clearing frame returns bit 0 as 0 (602.7 ns at 20.0 and 8.70 ns). This
+of the read arrived (interface section 3.1). A read whose nibble 1 is taken 23
+ring-clock periods plus 23 core-clock periods or more after the last nibble of
+the clearing frame returns bit 0 as 0 (644 ns at 20.0 and 8.00 ns). This
 holds when neither reset is asserted between the clearing frame and the read,
 when the clear is not one that a reset drops (below, and interface sections
 3.3 and 4), and when no beat that sets the bit leaves the skid buffer in the
@@ -338,33 +342,34 @@ cycle of the clear or later. The bound counts the worst case, in which a
 configuration transfer took the previous file at the edge that writes STATUS
 and the status resend takes its word in the cycle of the clear. A synchronizer
 counts as three periods of its clock, because the first edge after a change
-can resolve to the old value, and the register that it drives as one more. The
+can resolve to the old value, and the register that it drives as one more. A
+source takes its word one edge before it raises the request (section 4.2). The
 table below gives the steps from the ring edge that takes the last nibble.
 
 ===================================================================== ====== ======
 Step                                                                  Ring   Core
 ===================================================================== ====== ======
 Write takes effect, file pending and clear request set                1      0
-Transfer under way, request to the core, acknowledge rises            0      4
+Transfer under way, request rises, to the core, acknowledge rises     1      4
 Acknowledge to the ring, request falls                                4      0
 Request low to the core, acknowledge falls                            0      4
-Acknowledge low to the ring, request rises with the clear's file      4      0
+Acknowledge low to the ring, clear's file taken, request rises        5      0
 Request to the core, file and flag loaded                             0      4
 Clear acts on the framing error bit                                   0      1
-Resend with bit 0 set, request to the ring, acknowledge rises         4      0
+Resend's request rises with bit 0 set, to the ring, acknowledge rises 4      1
 Acknowledge to the core, request falls                                0      4
 Request low to the ring, acknowledge falls                            4      0
-Acknowledge low to the core, request rises with bit 0 clear           0      4
+Acknowledge low to the core, bit 0 clear taken, request rises         0      5
 Request to the ring, status copy loaded                               4      0
 Read whose nibble 1 is taken at that edge or later                    0      0
-Total                                                                 21     21
+Total                                                                 23     23
 ===================================================================== ====== ======
 
-The cycle of the clear cannot be seen at the ports. It ends at most 9
+The cycle of the clear cannot be seen at the ports. It ends at most 11
 ring-clock periods plus 13 core-clock periods after the last nibble, the first
-seven rows above. It ends more than 2 ring-clock periods plus 3 core-clock
+seven rows above. It ends more than 3 ring-clock periods plus 3 core-clock
 periods after it, because the handshake takes the file at the second ring edge
-at the earliest. An error that STATUS showed before the clearing frame is
+at the earliest and raises the request at the third. An error that STATUS showed before the clearing frame is
 therefore cleared. For a beat that sets the bit, the outcome follows from the
 edge at which the beat leaves the skid buffer (section 2.9), and with no stall
 from the edge that accepts it, one core-clock period earlier. The table below
@@ -373,11 +378,11 @@ gives the windows, counted from the ring edge that takes the last nibble.
 ======================================= ======================================= ============
 Beat leaves the skid buffer             Beat accepted, with no stall            Bit 0
 ======================================= ======================================= ============
-Up to 2 ring plus 3 core periods after  Up to 2 ring plus 2 core periods after  Cleared
+Up to 3 ring plus 3 core periods after  Up to 3 ring plus 2 core periods after  Cleared
 the last nibble                         the last nibble
-Later, and less than 9 ring plus 13     Later, and less than 9 ring plus 12     Set or clear
+Later, and less than 11 ring plus 13    Later, and less than 11 ring plus 12    Set or clear
 core periods after it                   core periods after it
-9 ring plus 13 core periods after it,   9 ring plus 12 core periods after it,   Set
+11 ring plus 13 core periods after it,  11 ring plus 12 core periods after it,  Set
 or later                                or later
 ======================================= ======================================= ============
 
@@ -385,41 +390,40 @@ A stall can keep a beat that was accepted before the clearing frame in the
 skid buffer until after the clear has acted, and that beat then leaves the bit
 set.
 
-A reset of either domain drops the clear request, through the reset that also
-marks the file pending. A clear that the handshake has not taken is therefore
-dropped, and the file sent after the reset carries none. A clear written while
-``rst_n`` is low is dropped the same way. The ring node sees the end of a core
-reset through its own two-flop copy of ``rst_n`` on ``ring_clk``
-(``u_core_reset_ring``), which leaves reset at the second or third rising edge
-of ``ring_clk`` after ``rst_n`` rises. A write that takes effect at or before
-that edge finds the request still held in reset and is dropped. The ring node
-takes the first file at the next edge, the third or fourth, while the clear
-request is still 0. A transfer cut by the reset delays that file, and the core
-then loads the word of that transfer first. A clear written after the reset
-therefore does not ride in the first file that the core loads, which is the
-one that raises ``rf_ready``. It rides in a later file, which the ring node
-takes only after the first file has made its round trip. The clear then acts
-more than 4 ring-clock periods plus 4 core-clock periods after the edge at
-which ``rf_ready`` rises, and it removes the error of a beat that leaves the
-skid buffer within that time. Interface section 4 gives the outcome at the
-ports by ring edge.
+A reset of either domain drops the clear request and marks the file pending.
+The ring reset does so when it is asserted, and a core reset for as long as
+the ring node sees the core in reset. A clear that the handshake has not taken
+is therefore dropped, and the file sent after the reset carries none. A clear
+written while ``rst_n`` is low is dropped the same way. The ring node sees the
+core's synchronized reset through a two-flop synchronizer on ``ring_clk``
+(``u_core_up_ring``). The core leaves reset at the second or third rising edge
+of ``clk`` after ``rst_n`` rises, and the synchronizer's output rises at the
+second to fifth rising edge of ``ring_clk`` after ``rst_n`` rises, depending
+on the phase of the clocks and on how each synchronizer resolves. A write that takes
+effect at or before that edge is dropped. The ring node takes the first file
+at the next edge, while the clear request is still 0, so a clear written
+after the reset does not ride in the first file, which is the one that raises
+``rf_ready``. It rides in a later file, which the ring node takes only after
+the first file has made its round trip. The clear then acts more than 5
+ring-clock periods plus 4 core-clock periods after the edge at which
+``rf_ready`` rises, and it removes the error of a beat that leaves the skid
+buffer within that time. Interface section 4 gives the outcome at the ports by
+ring edge.
 
 The flag is a held-data bit of the configuration handshake like the other
 twelve, without reset, so a clear already taken is loaded with its file or
 lost with it (section 4.2). The core's load flag, which delays the clear by
 one cycle, is cleared by the core reset, so the flag left in the core's copy
-of the file does not act after a reset. A clear dropped at a core reset, or
-one that the core loads with the first file after it, removes nothing,
-because the reset has cleared the bit and the input split takes no beat
-before that file has arrived. An error found after ``rf_ready`` rises is then
-kept. A clear dropped at a ring reset leaves the bit as the core holds it, and
+of the file does not act after a reset. A clear dropped at a core reset
+removes nothing, because the reset has cleared the bit, the input split takes
+no beat before the first file after the reset has arrived, and that file
+carries no clear. An error found after ``rf_ready`` rises is then kept. A clear dropped at a ring reset leaves the bit as the core holds it, and
 STATUS shows it again after the status transfer that follows the reset.
 
-The minimum low times of section 4.2 still cover this state. The clear
-request shares the asynchronous reset of the pending file and the load flag
-that of the framing error bit, and both are cleared when the reset is
-asserted. The flag uses the request, acknowledge and synchronizer flops that
-carry the file, and adds only a held-data bit, which has no reset.
+The minimum low times of section 4.2 cover this state. The clear request is
+cleared with the setting of the pending file, and the load flag with the
+framing error bit. The flag uses the request, acknowledge and synchronizer
+flops that carry the file, and adds only a held-data bit, which has no reset.
 
 3 Pipeline
 ==========
@@ -734,17 +738,21 @@ two of three macros.
 ``clk`` runs the whole core. ``ring_clk`` runs the ring node's decoder and
 register file, and is asynchronous to ``clk``. Two paths cross: the
 configuration file from ring to core and the status from core to ring, each
-through a ``dpt_handshake``. The core reset also crosses to the ring domain,
-through a ``dpt_reset_sync``, so that the ring node knows when to send the
-file again.
+through a ``dpt_handshake``. Each domain's synchronized reset also crosses to
+the other through a two-flop synchronizer (``u_core_up_ring`` and
+``u_ring_up_core``), so that each side of a handshake knows whether the other
+is out of reset, and the ring node knows when to send the file again.
 
 4.2 Resets
 ----------
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. The minimum low time of each is two
-ring-clock periods (40 ns), which also covers two core-clock periods and the
-ring-domain copy of the core reset.
+ring-clock periods (40 ns), which also covers two core-clock periods and lets
+the other domain's synchronizer see the reset. A reset can be asserted before
+the first clock edge, and the clocks need not run while it is low. Every
+control register clears asynchronously, and each domain leaves reset through
+its synchronizer once its clock runs.
 
 ================= ==========================================================
 Reset             Effect when asserted alone
@@ -757,16 +765,27 @@ Reset             Effect when asserted alone
 ``ring_rst_n``    The register file returns to its reset values and the
                   decoder drops the frame in progress. After release the
                   decoder waits for ``ring_in_valid`` low before it takes a
-                  frame. The ring node sends the file again, so the core takes
-                  the reset values from its next line boundary on. The core
-                  keeps running.
+                  frame. The ring node sends the file again. A line whose
+                  beat 0 is accepted 12 ring-clock periods plus 12 core-clock
+                  periods or more after ``ring_rst_n`` rises uses the reset
+                  values. An earlier line uses either, the same in all four
+                  lanes. The core keeps running.
 ================= ==========================================================
 
-The held-data registers of both handshakes have no reset and change only
-while their handshake is idle on both sides. A side that leaves reset waits
-until the other side is idle before it starts a transfer. A transfer cut by
-either reset therefore loads either the whole word or nothing. No port accepts
-a transfer while the logic behind it is in reset.
+The held-data registers of both handshakes have no reset. The source takes a
+word into them only while both sides are idle and the destination is out of
+reset, as the source's synchronizer of the destination's reset shows, and it
+raises the request at the next edge. A source reset that meets the edge that
+takes the word can tear it, but the reset also clears the flag that would
+raise the request, so a torn word is never requested. While the destination
+is in reset, the source withdraws its request and sends again once the
+destination is out of reset. The destination's request synchronizer leaves
+reset at 1, and the destination takes a request only after it has seen the
+request low, so it never loads a word that was taken before its reset. A
+transfer cut by either reset therefore loads either the whole word or
+nothing. No reset reaches a register of the other domain except through a
+synchronizer, and no port accepts a transfer while the logic behind it is in
+reset.
 
 4.3 Modes
 ---------
@@ -974,12 +993,13 @@ The lane keeps its 8 chains, and the block its 40 scan port pairs
 chain holds 331 or 332 flops against 500 allowed (349 or 350 at 13 lags). The
 first placement of the derivative's lane stitched five chains of 332 flops
 and three of 331. The top's registers do not depend on the lag count. The
-top holds 3,862 core-domain and 108 ring-domain flops beside its spare
-flops. The derivative's top stitched port 32 with 496 core flops, ports 33
-to 38 with 497 each, and port 39 with one core flop, the 108 ring-domain
-flops and the 383 core flops left, 492 in all (``check-scan`` of run 01 of
-the release 3.0 records, which shifted all 48 chains, and the hand-off's
-chain list of the same layout).
+top holds 3,866 core-domain and 110 ring-domain flops beside its spare
+flops, four and two of them for the reset crossings of section 8. The
+derivative's top stitches port 32 with 496 core flops, ports 33 to 38 with
+497 each, and port 39 with one core flop, the 110 ring-domain flops and the
+387 core flops left, 498 in all (``check-scan`` of run 06 of the release 3.0
+records, which shifted all 48 chains, and the hand-off's chain list of the
+same layout).
 
 6.7 Size
 --------
@@ -1019,12 +1039,12 @@ The ports and the register map of release 3.0 are those of release 2.2
 (interface sections 3.2 and 5). The checks below confirm it.
 
 - The derivative's RTL was compared file by file with release 2.2's patched
-  RTL, and only ``LAGS`` differs.
+  RTL, and only ``LAGS`` and the reset crossings of section 8 differ.
 - The port names and widths of the derivative's synthesized lane (19 ports,
   91 bits) and top (20 ports, 358 bits) equal those of release 2.1's lane and
   release 2.2's top.
-- The ring node, which holds the register map and its reset values, is the
-  same file as in release 2.2.
+- The ring node, which holds the register map and its reset values, is
+  release 2.2's with the reset crossings of section 8.
 
 No register reports the lag count. Software must take it from the release.
 
@@ -1032,26 +1052,26 @@ No register reports the lag count. Software must take it from the release.
 -----------------
 
 The clear's path and its bound (section 2.11) do not depend on the lag
-count. At 8.00 ns the bound of 21 ring-clock plus 21 core-clock periods is
-588 ns, and it holds, but its worst case cannot occur. Each core-side step
+count. At 8.00 ns the bound of 23 ring-clock plus 23 core-clock periods is
+644 ns, and it holds, but its worst case cannot occur. Each core-side step
 of the table starts on a ring edge, and the ring side acts only on a later
 ring edge, so a round trip through both synchronizers ends within whole ring
 periods rather than a ring period plus four core periods. Counted that way,
-with every synchronizer resolving late, the steps take 1, 5, 5, 6, 5 and 5
+with every synchronizer resolving late, the steps take 1, 6, 6, 6, 5 and 6
 ring periods: the write, the configuration round trip that is under way,
 the return to idle with the clear's file, the load, the clear and the
-resend's request, the resend's acknowledge, and the status copy. That is 27
-ring periods, 540 ns, for any core period from 8.00 ns to just under 10 ns,
-so at 8.70 ns as well. With every synchronizer resolving at its first edge
-the same case takes 21 ring periods, 420 ns.
+resend's request, the resend's acknowledge, and the status copy. That is 30
+ring periods, 600 ns, for any core period from 8.00 ns to just under 10 ns,
+so at 8.70 ns as well.
 
 The testbench produces that case at 8.00 ns in ``clear_latency`` and in the
 ``framing`` run: a train of configuration writes keeps a transfer under way
 at the edge that writes STATUS, and STATUS bit 0 first reads 0 at 420 ns
-(run 03 of the release 3.0 records). Simulation never resolves a
-synchronizer late, so 540 ns is a derived figure and was not produced. The
-sign-off goal stays at release 2.2's 588 ns, which holds with 48 ns to
-spare, and release 2.2's bound is correct for the same reason.
+(run 06 of the release 3.0 records). Simulation never resolves a
+synchronizer late, so 600 ns is a derived figure and was not produced. The
+sign-off goal is the bound, 644 ns. Release 2.2's logic takes 21 plus 21
+periods and at most 27 ring periods (540 ns) in the same count, within its
+goal of 588 ns.
 
 6.10 RTL freeze
 ---------------
@@ -1060,7 +1080,8 @@ The first full pass of the derivative (runs 01 to 03 of the release 3.0
 records) met timing at both levels and in flat timing, passed every
 testbench run at 12 lags and called for no change to the RTL. The
 derivative's RTL is frozen as release 2.2's RTL with ``LAGS`` set to 12
-(``eco/r3p0-lags.patch`` on release 2.2's sources), from commit 3660d5b. A
+(``eco/r3p0-lags.patch`` on release 2.2's sources) and the reset crossings
+of section 8 (``eco/crossing-resets.patch``), from commit 0a43c2e. A
 later change needs a reason from a report, a review or a failing test. The
 frozen outline is given in Kiewa-DPT floorplan and clocking, section 10.9.
 
@@ -1070,8 +1091,9 @@ frozen outline is given in Kiewa-DPT floorplan and clocking, section 10.9.
 Release 4.0 is release 2.2 with less standard-cell area. Its function, its
 13 lags, its 18 macros, its ports, its register map and its 125 MHz clock
 (8.00 ns) are those of release 2.2, including the framing-error clear, which
-release 4.0 builds from its RTL. Every output is the same as release 2.2's in
-every cycle. The area comes from registers and logic that the function does
+release 4.0 builds from its RTL. With the reset crossings of section 8 laid
+over release 2.2's RTL, every output is the same as release 2.2's in every
+cycle. The area comes from registers and logic that the function does
 not need, from narrower values where the values cannot use the width, and
 from the flow's tie cells. Scan, spare cells, clock gating and utilization
 are as in release 2.2. The RTL of release 4.0 is held as whole files in
@@ -1292,6 +1314,45 @@ The first full pass of release 4.0 (run 02 of the release 4.0 records)
 signed off the lane and met every target of the top's own checks with the
 RTL of sections 7.3 and 7.4, and its outline meets 54% utilization, about
 2:1 and the 40 um channels. The RTL of release 4.0 is frozen as the files
-of ``r4p0/rtl`` at commit d2ab194. A later change needs a reason from a
+of ``r4p0/rtl`` at commit 0a43c2e, which add the reset crossings of
+section 8 to those of commit d2ab194. A later change needs a reason from a
 report, a review or a failing test. The frozen outline is given in
 Kiewa-DPT floorplan and clocking, section 11.5.
+
+8 Reset crossings, releases 3.0 and 4.0
+=======================================
+
+Releases 3.0 and 4.0 carry the two held-data crossings of section 4.2, and
+releases 1.0 to 2.2 keep the earlier logic (Kiewa-DPT release notes, section
+10). The earlier logic let a reset of either domain complete a transfer with
+a word taken before the reset, and let an asynchronously asserted reset reach
+a held-data load enable, the held data and a request between clock edges.
+The table below gives the change by module.
+
+==================== ===========================================================================
+Module               Change
+==================== ===========================================================================
+``dpt_handshake``    The source takes its word into the held data at one edge (``taken``) and
+                     raises the request at the next. It takes a word only while its input
+                     ``src_peer_up`` shows the destination out of reset, and withdraws the
+                     request while it does not. The request synchronizer leaves reset at 1, and
+                     the destination loads only once it has seen the request low (``armed``).
+``dpt_ring_node``    The core's state arrives as ``core_up``, a synchronized signal, in place of
+                     an asynchronous copy of ``rst_n``. While it is low the file is held
+                     pending, the clear request is held at 0 and the status copy reads 0, all
+                     as synchronous clears. The ring reset alone clears them asynchronously.
+``kiewa_dpt``        Two-flop synchronizers carry each domain's synchronized reset to the other
+                     (``u_core_up_ring`` from ``core_rst_n``, ``u_ring_up_core`` from
+                     ``ring_domain_rst_n``). ``u_core_reset_ring`` and the gating of the
+                     configuration source by it are removed.
+==================== ===========================================================================
+
+Each transfer takes one source-clock period longer to start, so the bound of
+the clear in section 2.11 grows from 21 ring-clock plus 21 core-clock periods
+to 23 plus 23 (588 ns to 644 ns at 8.00 ns), and the window of section 2.10
+and the status trail of interface section 3.2 keep their 12 plus 12 periods.
+The logic adds six flops to the top level and none to the lane. Release
+3.0 takes the change as ``eco/crossing-resets.patch`` on release 2.2's
+sources, and release 4.0 in its files in ``r4p0/rtl``. Both top levels were
+laid out again from synthesis, and their lanes are unchanged.
+

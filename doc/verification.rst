@@ -24,8 +24,11 @@ Run                                 Content
 =================================== ==============================================================================
 ``workload``                        back-to-back lines, no stall, rate and latency figures
 ``stalls`` (2)                      random ``rf_valid`` gaps and ``out_ready`` stalls, configuration near boundaries
-``reset_core``                      core reset alone in mid-traffic at its minimum length, access right after it
-``reset_ring``                      ring reset alone in mid-traffic, released in each nibble of a passing frame
+``reset_core``                      core reset alone in mid-traffic at its minimum length, access right after it,
+                                    and in releases 3.0 and 4.0 a reset that cuts a configuration transfer
+                                    (section 11.1)
+``reset_ring``                      ring reset alone in mid-traffic, released in each nibble of a passing frame,
+                                    and in releases 3.0 and 4.0 a reset that cuts a status transfer
 ``reset_sweep +transfer=config``    each reset alone and both together in every core and ring cycle of a
                                     configuration transfer (section 1.3)
 ``reset_sweep +transfer=status``    the same over a status transfer
@@ -212,7 +215,8 @@ Figures counted in core cycles do not depend on the period. The workload gives
 at 8.00 ns (section 9.1). The ``edges`` run gives a ramp error of 0.295
 samples and a strain deviation of 85/4096 at both (sections 5.1 and 9.1). The
 clear latency is measured in ns, and its bound of 21 ring plus 21 core periods
-is 588 ns at 8.00 ns and 602.7 ns at 8.70 ns. The ring-to-core clock ratio is
+is 588 ns at 8.00 ns and 602.7 ns at 8.70 ns, and of 23 plus 23 periods with
+the crossings of releases 3.0 and 4.0, 644 ns and 660.1 ns. The ring-to-core clock ratio is
 2.5 at 8.00 ns and 2.30 at 8.70 ns. The two clocks return to the same phase
 every 2 ring periods (5 core periods) at 8.00 ns and every 87 ring periods
 (200 core periods) at 8.70 ns. The clear's race, its timed reads and the
@@ -253,12 +257,16 @@ Release Run                                     Period          Figures that dep
 2.2     ``make bench-netlist-2p2``,             8.70 ns         phases of the clear's runs
         ``make bench-random-2p2``
 2.2     read profile                            not run
-3.0     sign-off bench, gate-level, coverage    8.00 ns         clear latency 420 ns against 588 ns,
+3.0     sign-off bench, gate-level, coverage    8.00 ns         clear latency 420 ns against 644 ns,
         and mutants                                             workload power
 3.0     ``make bench-3p0``,                     8.00 ns         clear latency 420 ns, phases of the
         ``make bench-netlist-3p0``,                             clear's runs
         ``make bench-random-3p0``
 3.0     ``make read-profile-3p0``               8.00 ns         read power, no run recorded
+4.0     sign-off bench, gate-level, coverage    8.00 ns         clear latency 320 ns against 644 ns,
+        and mutants                                             workload power
+4.0     ``make bench-4p0``, ``make              8.00 ns         clear latency 320 ns, phases of the
+        bench-random-4p0``                                      clear's runs
 ======= ======================================= =============== ==========================================
 
 The make files give 8.70 ns for the random-start and gate-level targets of
@@ -990,3 +998,157 @@ The forward gate's test enable stuck at 1           no output changes; ``make mu
 A metric bit of lag 9 lost at quarter 2's first     ``make compare-4p0-survivor`` finds it in 8 of 8 runs
 pair of the track start
 =================================================== ============================================================
+
+11 Reset crossings, releases 3.0 and 4.0
+========================================
+
+11.1 Testbench
+--------------
+
+The crossings of specification section 8 come with two runs and with the
+testbench's timing figures set to the repaired logic. Both are patches on
+release 2.2's testbench, ``eco/r4p0-reset-bench.patch`` for release 4.0 and
+``eco/r3p0-reset-bench.patch`` for release 3.0. The sign-off bench holds
+twelve runs, so ``reset_core`` and ``reset_ring`` run the new checks after
+their own, and both also run alone.
+
+=================================== ==============================================================================
+Run                                 Content
+=================================== ==============================================================================
+``reset_config_cut``                PENALTY 1 and COST_SHIFT 10 settled, a write of PENALTY 64, ``rst_n`` falling
+                                    5 ps after each core and ring edge from its last nibble to 80 ns later (28
+                                    positions over both clock phases, 14 inside ``reset_core``), a write of
+                                    PENALTY 160 while ``rst_n`` is low, and a line offered from the release. All
+                                    512 beats must match the model at PENALTY 160, and the stimulus must separate
+                                    the model's lines at 160 and 64 in at least 128 beats
+``reset_status_cut``                ``ring_rst_n`` falling 1 to 6 core edges after beat 511 of a line is taken,
+                                    held 6.5 us over the next line's beat 511, and a LINE_COUNT read whose nibble
+                                    0 is taken at the fifth ring edge after the release. The read must return 0
+                                    or a count within the trail of interface section 3.2, and a read 12 ring plus
+                                    6 core periods after the release must return the count
+=================================== ==============================================================================
+
+The figures below changed with the repaired logic, each from the sentence
+of the specification or the interface that gives it.
+
+=========================================== ================ ================ ======================================
+Figure                                      Release 2.2      Releases 3.0,    Source
+                                                             4.0
+=========================================== ================ ================ ======================================
+Clear acts at the latest                    9R + 12C         11R + 12C        specification 2.11, window table
+Clear read bound                            21R + 21C        23R + 23C        specification 2.11
+Clear certain to remove an error            2R + 2C          3R + 2C          specification 2.11, window table
+Configuration transfer in the model         5R + 8C          9R + 8C, at most specification 2.10 and 2.11
+                                                             12R + 12C
+``rf_ready`` after a core reset             after R + 2C     after 3R + 3C,   interface 2.2, specification 2.11
+                                                             within 8R + 8C
+First status after a ring reset             no bound         12R + 6C         interface 3.2
+Status reads after ``rst_n`` falls          not checked      from the fifth   interface 3.2
+                                                             ring edge
+Clear at edge N after ``rst_n`` rises       dropped at 1,    dropped at 1,    interface section 4
+                                            handled from 3   handled from 5
+Errors removed by a clear after a reset     4R + 4C          5R + 4C          specification 2.11
+=========================================== ================ ================ ======================================
+
+Here R is a ring-clock period and C a core-clock period. The earliest rise
+of ``rf_ready`` (3R + 3C) is derived from the synchronizer depths of
+specification section 2.11 and is not stated by the interface.
+
+All twelve runs of the design description and ``reset_sweep
++transfer=clear``, ``clear_reset``, ``reset_config_cut`` and
+``reset_status_cut`` pass on both trees at 8.00 ns, and on release 4.0's
+also at 8.70 ns. ``rf_ready`` rose 98 to 142 ns after the later release at
+8.00 ns against the bound of 224 ns, and the first status after a ring
+reset landed within 9 ring periods against 12R + 6C. The clear latency of
+the ``framing`` run is 320 ns on release 4.0 and 420 ns on release 3.0 at
+8.00 ns, and 340 ns on release 4.0 at 8.70 ns.
+
+With the earlier crossing files in release 4.0's tree, ``reset_core`` fails:
+7 of its 14 cut positions track the line with PENALTY 64, after ``rf_ready``
+rose 40.7 to 48 ns after the release. ``reset_status_cut`` read the
+withdrawn count at 6 of 6 positions, and ``reset_ring`` fails with it. The
+new earliest-``rf_ready`` check also fails the earlier logic's normal path
+of 72 to 88 ns, which the repaired logic's longer start makes too early.
+
+11.2 Property check
+-------------------
+
+``make prove-crossing-resets-4p0`` and ``make prove-crossing-resets-3p0``
+run the top with both clocks and both resets free and the lanes cut away,
+as the spare select's job does. Each clock stays high and low for at least
+two prover steps, with no bound on their ratio, and each reset stays low
+over at least two rising edges of each clock. The prover samples a register
+one step before its clock edge, so a source reset that falls within one
+step of an edge that takes the held data counts as tearing that word. The
+job checks three rules in three tasks.
+
+============= ==================================================================================
+Task          Rule
+============= ==================================================================================
+``async``     No held-data load enable, held-data input or the ring node's read value input
+              changes between edges of its own clock while its domain is out of reset
+``config``    The core never loads a file taken within its source's reset window or while the
+              held data moves, and never one taken before its own reset fell
+``status``    The same for the ring node and the status word
+============= ==================================================================================
+
+The check is bounded at 200 steps, since k-induction fails on unreachable
+states. It passes only when a fourth task (``reach``) finds, within the
+same depth, a load each way, a reset of each domain and another load each
+way. On release 4.0's RTL the three tasks passed in two runs, in 15 s, 718
+to 747 s and 1,061 to 1,320 s, and the reach task finds its sequence at step
+85.
+``prove-crossing-resets-negative-4p0`` takes ``eco/crossing-resets.patch``
+back out of release 4.0's RTL and passes when every rule task ends in a
+counterexample. On that earlier logic ``async`` fails at step 23, where
+``rst_n`` falls between ring edges and the ring-domain copy of the core
+reset drops the configuration source's load enable, and ``config`` and
+``status`` fail at step 35, where a reset one step after the taking edge
+leaves a one-step request that the destination catches and loads. Each of
+the 13 assertions was also seen to fail alone on a copy of the repaired
+logic with one fault put back. On release 3.0's RTL the three tasks pass in
+16, 753 and 1,038 s, and the reach task finds its sequence at step 85.
+The tasks ran with the machine shared, and the status task, the longest,
+has a limit of 3,000 s.
+
+11.3 Comparison with release 2.2
+--------------------------------
+
+``compare-4p0`` compares release 4.0 with release 2.2's RTL patched by
+``eco/crossing-resets.patch``, since the crossings change the cycle of
+every transfer between the clocks. Against that reference all 8 runs pass
+(``make compare-4p0``, 4,000,000 core cycles a run at each level). The comparison keeps clock and reset edges apart, so it
+does not reach the cases of section 11.1.
+
+11.4 Sign-off, coverage and mutants
+-----------------------------------
+
+Sign-off's bench, gate-level, coverage and mutant checks passed on all four
+configurations of releases 3.0 and 4.0 with the new testbenches, in the
+release bars (runs 05 and 06 of the release 4.0 and 3.0 records). Lines and
+branches stay covered in full, release 4.0's top with the spare select left
+out as in section 10.5 (2 of 521 points). Release 4.0's top caught 29 of 30
+mutants and 17 of 20 in control logic by the main bench alone, and its lane
+27 of 30 and 19 of 20, with the survivors of sections 2 and 10.5. Release
+3.0's top caught 30 of 30 and 18 of 20, and its lane 29 of 30 and 18 of 20,
+with the survivors of sections 2 and 9.2. Every
+mutant that the draws placed in the crossing logic was caught, and the draws
+did not include a mutant that undoes the fix itself, which the earlier
+logic's failures of section 11.1 stand for.
+
+11.5 Weaknesses
+---------------
+
+- Simulation resolves every synchronizer at its first edge, so the late
+  ends of the windows (the fifth ring edge for a clear after ``rst_n``
+  rises, 11R + 13C for the clear's cycle, 600 ns for the clear's derived
+  worst case) are derived and were not produced.
+- ``reset_config_cut`` and ``reset_status_cut`` place the reset 5 ps after a
+  clock edge, which a simulator resolves as a clean order of events. The
+  torn words of design review finding X3 are covered by the property check
+  alone.
+- Specification 2.9's statement that ``rf_ready`` is low exactly while both
+  skid buffer entries hold a beat is not checked at the ports, because they
+  do not show when a beat leaves the buffer.
+- The random-start runs of the four-state simulator were not run on the
+  repaired logic.

@@ -67,3 +67,7 @@ dpt_lane,r4p0/03-correlation,956fc6f,signoff,0.078,0.000,0.098,,0,335811
 kiewa_dpt,r4p0/03-correlation,956fc6f,signoff,0.337,0.000,0.100,,0,378417
 dpt_lane,r4p0/04-release-4.0,73236ad,release,0.078,0.000,0.098,,0,335811
 kiewa_dpt,r4p0/04-release-4.0,73236ad,release,0.337,0.000,0.100,,0,378417
+kiewa_dpt,r4p0/05-reset-crossings,0a43c2e,signoff,0.336,0.000,0.116,,0,379391
+dpt_lane,r4p0/05-reset-crossings,7481fcb,release,0.078,0.000,0.098,,0,335811
+kiewa_dpt,r4p0/05-reset-crossings,7481fcb,release,0.336,0.000,0.116,,0,379391
+kiewa_dpt,r3p0/06-reset-crossings,7481fcb,signoff,0.326,0.000,0.116,,0,453455

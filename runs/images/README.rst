@@ -29,9 +29,9 @@ Picture                 Layout                       GDS
 ``dpt_lane_2.1.png``    2.1 run 02, commit 8ff671a   ``build/r2p1/tree/build/dpt_lane/final.gds``, 700
 ``kiewa_dpt_2.2.png``   2.2 run 02, commit 4aacd7a   ``build/r2p2/tree/build/kiewa_dpt/final.gds``, 900
 ``kiewa_dpt_2.2_s.png`` 2.2 run 02, commit 4aacd7a   the same, 600, close-up, ``make r2p2-pictures``
-``kiewa_dpt_3.0.png``   3.0 run 02, commit 3660d5b   ``build/r3p0/tree/build/kiewa_dpt/final.gds``, 900
+``kiewa_dpt_3.0.png``   3.0 run 06, commit 7481fcb   ``build/r3p0/tree/build/kiewa_dpt/final.gds``, 900
 ``dpt_lane_3.0.png``    3.0 run 02, commit 3660d5b   ``build/r3p0/tree/build/dpt_lane/final.gds``, 700
-``kiewa_dpt_4.0.png``   4.0 run 03, commit 956fc6f   ``build/r4p0/tree/build/kiewa_dpt/final.gds``, 900
+``kiewa_dpt_4.0.png``   4.0 run 05, commit 7481fcb   ``build/r4p0/tree/build/kiewa_dpt/final.gds``, 900
 ``dpt_lane_4.0.png``    4.0 run 03, commit 956fc6f   ``build/r4p0/tree/build/dpt_lane/final.gds``, 700
 ======================= ============================ ==============================================
 

@@ -21,57 +21,69 @@ macros).
 ## Status
 
 **Release 4.0, the area recovery of the 125 MHz block, is signed off and
-released at commit 73236ad** (run 04 of the [release 4.0 records](runs/r4p0/),
-the clean-checkout `make signoff` of all seven releases, with the release
-bars on both release 4.0 levels). Its function is release 2.2's, cycle for
-cycle, with 13 lags and 18 macros. SIGNOFF PASS on `dpt_lane_4p0` (cell area
-335,811 um2 against the limit of 346,000, 12.6% below release 2.1's lane) and
-on `kiewa_dpt_4p0` (378,417 um2 against 387,000, 16.8% below release 2.2's),
-with both outline goals met and every own check passing. Release 4.0's
-sign-off reads the kit's cell Liberty (revision 0.1.4), as its flow does,
-and its flow and sign-off read the lane's worst path alike (run 03).
+released at commit 3700d36, with repaired reset crossings** (run 05 of the
+[release 4.0 records](runs/r4p0/), with the release bars on both levels).
+Its function is release 2.2's with the crossings of the specification's
+section 8, cycle for cycle against release 2.2 carrying the same crossings,
+with 13 lags and 18 macros. SIGNOFF PASS on `dpt_lane_4p0` (cell area
+335,811 um2 against the limit of 346,000, 12.6% below release 2.1's lane)
+and on `kiewa_dpt_4p0` (379,391 um2 against 387,000, 16.6% below release
+2.2's), with both outline goals met and every own check passing. Release
+4.0's sign-off reads the kit's cell Liberty (revision 0.1.4), as its flow
+does, and its flow and sign-off read the lane's worst path alike.
 
-Releases 3.0 (commit 1e26c75), 2.2 (b476fdc), 2.1 (fa00d15), 2.0, 1.1 and
-1.0 stay signed off and buildable, and run 04 rebuilt and signed off each of
-them again. Metal fill and the density rules have not been run on any
-release.
+A reset of either clock domain could make the block complete a transfer
+between the clocks with a word taken before the reset, and a reset meeting
+the edge that starts a transfer could tear the word (design review, section
+11). Releases 4.0 and 3.0 carry the fix, with new top levels, testbench runs
+that fail on the earlier logic and a property check, and their lanes are
+unchanged. The hand-offs released earlier at commits 73236ad (release 4.0)
+and 1e26c75 (release 3.0) have the faults, and the chip must take the new
+top levels (integration notes, section 21). Release 3.0 is signed off again
+at commit 3700d36 with the release bars (run 06 of the
+[release 3.0 records](runs/r3p0/)).
+
+Releases 2.2 (b476fdc), 2.1 (fa00d15), 2.0, 1.1 and 1.0 stay signed off and
+buildable with the earlier crossings, whose faults their open items list.
+The last clean-checkout `make signoff` of all seven releases is run 04 of
+the release 4.0 records, before this change. Metal fill and the density
+rules have not been run on any release.
 
 ## Targets
 
 The table gives each target of the requirements against the measured results
 of release 4.0 and release 2.2. Release 4.0's sign-off figures come from run
-03 of the release 4.0 records (`signoff run --record`, layouts of commit
-956fc6f), which the release run 04 repeated, and its own checks from the
-same layouts. Release 2.2's come from run 02 of the release 2.2 records,
-with release 2.1's lane. Slacks are sign-off's, in ns. The
+05 of the release 4.0 records (`signoff run --record`, repeated by the release
+bars), and its own checks from the same layouts. Release 2.2's come from run
+02 of the release 2.2 records, with release 2.1's lane. Slacks are sign-off's, in ns. The
 [release notes](doc/release_notes.rst) (section 7) give the table for every
 release, and each release's changes, runs, build targets and open items.
 
 | Target | Limit | Release 4.0 | Release 2.2 | Measured by |
 |---|---|---|---|---|
-| Standard-cell area (release 4.0 goals) | lane <= 346,000 um2, top <= 387,000 um2 | lane 335,811 um2 (-12.6%), top 378,417 um2 (-16.8%) | lane 384,070 um2, top 455,081 um2 | sign-off goals |
+| Standard-cell area (release 4.0 goals) | lane <= 346,000 um2, top <= 387,000 um2 | lane 335,811 um2 (-12.6%), top 379,391 um2 (-16.6%) | lane 384,070 um2, top 455,081 um2 | sign-off goals |
 | Outline (release 4.0 goals) | die <= 6,549,000 um2, lane <= 1,215,000 um2 | 3589.92 x 1824.06 um (6,548,229 um2, 1.97:1), lane 1390.56 x 873.18 um (1,214,209 um2) | 3740.64 x 1846.74 um (2.03:1), lane 1465.92 x 884.52 um | sign-off goals |
-| Clock | 8.00 ns | setup +0.078 lane, +0.337 top | +0.203 lane, +0.319 top | sign-off slack |
-| Hold, slow and fast | >= 0 | +0.098 lane, +0.100 top | +0.107 lane, +0.078 top | sign-off slack |
+| Clock | 8.00 ns | setup +0.078 lane, +0.336 top | +0.203 lane, +0.319 top | sign-off slack |
+| Hold, slow and fast | >= 0 | +0.098 lane, +0.116 top | +0.107 lane, +0.078 top | sign-off slack |
 | Flat setup and hold, both levels | >= 0 | pass, +0.078 setup, +0.098 hold | pass, +0.051, +0.062 | `check-flat` |
-| One lane budget set at all four placements | held | held, least margin 0.125 ns | held, 0.099 ns | `check-flat`, `clock-windows` |
-| Lane views against flat timing | never faster | 13.1 to 26.4 ps harder than flat at every lane pin | not checked | `check-views` |
+| One lane budget set at all four placements | held | held, least margin 0.156 ns | held, 0.099 ns | `check-flat`, `clock-windows` |
+| Lane views against flat timing | never faster | 17.1 to 23.0 ps harder than flat at every lane pin | not checked | `check-views` |
 | Flow against sign-off, lane worst path | within 30 ps | 0.000 ns apart (+0.078 both) | not measured (0.270 ns on release 4.0's first pass) | `correlation-4p0` |
-| Insertion delay, clk pin to any flop or macro | <= 5.1 ns | 3.03 ns | 3.04 ns | `check-targets` |
-| Skew, core domain with every macro clock pin | <= 0.7 ns | 0.33 ns (0.61 derated), 36 macro pins | 0.25 ns (0.54 derated) | `check-targets` |
-| Hold buffers | <= 10% of cell area | 2.01% | 1.83% | `check-targets` |
-| Static IR drop, lane plus top | <= 3% per rail | 0.06% VDD, 0.08% VSS | 0.08% VDD, 0.07% VSS | sign-off ir, `check-targets` |
+| Insertion delay, clk pin to any flop or macro | <= 5.1 ns | 3.02 ns | 3.04 ns | `check-targets` |
+| Skew, core domain with every macro clock pin | <= 0.7 ns | 0.31 ns (0.60 derated), 36 macro pins | 0.25 ns (0.54 derated) | `check-targets` |
+| Hold buffers | <= 10% of cell area | 2.05% | 1.83% | `check-targets` |
+| Static IR drop, lane plus top | <= 3% per rail | 0.07% VDD, 0.08% VSS | 0.08% VDD, 0.07% VSS | sign-off ir, `check-targets` |
 | Latency, last input beat to first output | <= 600 cycles | 551 | 551 | testbench `workload` |
 | Sustained rate | >= 3.7 samples/cycle | 3.765 | 3.765 | testbench `workload` |
-| Framing-error clear (release 2.2 goal) | <= 588 ns at 8.00 ns | 300 ns | 300 ns | testbench `framing` |
+| Framing-error clear (specification bound, section 2.11) | <= 644 ns at 8.00 ns (release 2.2: 588 ns) | 320 ns | 300 ns | testbench `framing` |
 | Ramp error and strain deviation (release 1.1 goals) | <= 0.35 samples, <= 150/4096 | 0.295, 85 | 0.295, 85 | testbench `edges` |
-| Scan chains | <= 500 flops | 48 chains, longest 406 | 48 chains, longest 497 | `check-scan` |
+| Scan chains | <= 500 flops | 48 chains, longest 407 | 48 chains, longest 497 | `check-scan` |
 | No unknown control output after reset | none | none | none | `check-xprop` |
 | Partition utilization | 54% | 54.1% with spare cells, 53.1% without | 54.3%, 53.3% without | `check-targets` |
 | Plain channels | <= 40 um | widest 39.90 um | widest 39.90 um | floorplan, section 11.2 |
 | DRC, LVS, antennas | clean | clean at both levels | clean at both levels | sign-off |
-| Power, workload, typical corner | goals 46.0 mW lane, 235.0 mW block | 214.1 mW (lane 42.72) | 227.9 mW (lane 44.77) | sign-off power |
-| Spare cells, both levels | about 1 to 2% of cell area | lane 27 clusters (1.79%, farthest cell 159 um), top 32 (1.89%, 253 um), none used | lane 30 (1.74%, 179 um), top 36 (1.77%, 255 um), 25 of 360 used | `check-targets` |
+| Power, workload, typical corner | goals 46.0 mW lane, 235.0 mW block | 213.8 mW (lane 42.69) | 227.9 mW (lane 44.77) | sign-off power |
+| Spare cells, both levels | about 1 to 2% of cell area | lane 27 clusters (1.79%, farthest cell 159 um), top 32 (1.88%, 255 um), none used | lane 30 (1.74%, 179 um), top 36 (1.77%, 255 um), 25 of 360 used | `check-targets` |
 
 ## Building and testing
 
@@ -88,9 +100,10 @@ release.
 | `make bench` | all testbench runs in Verilator, with the lane clock-gate check |
 | `make signoff-4p0`, `make r4p0-pictures` | release 4.0 from its tree: both levels, sign-off, then `checks-4p0` (the hand-off, the own checks, reports and `correlation-4p0`), and its pictures |
 | `make release-bars-4p0`, `make release-4.0-check` | release 4.0's release bars on both levels, and its final DEFs against their checksums |
-| `make compare-4p0`, `make compare-fit-4p0` | release 4.0 against release 2.2, cycle by cycle at both levels and over every cost triple of the fit, each with a `-negative` job |
+| `make compare-4p0`, `make compare-fit-4p0` | release 4.0 against release 2.2 with the reset crossings of releases 3.0 and 4.0, cycle by cycle at both levels and over every cost triple of the fit, each with a `-negative` job |
 | `make bench-4p0`, `make bench-random-4p0`, `make bench-netlist-4p0` | release 4.0's testbench, random-start and gate-level runs at 8.00 ns |
 | `make prove-write-order-4p0`, `make prove-backtrack-4p0`, `make prove-spare-file-4p0` | property checks of release 4.0 (a write never passes a read, the backtrack fill, the lanes take every split head together) |
+| `make prove-crossing-resets-4p0`, `make prove-crossing-resets-3p0`, `make prove-crossing-resets-negative-4p0` | property check of the reset crossings, bounded at 200 steps, and its run on the earlier crossings, which must fail |
 | `make mutant-8-4p0` | lane mutant 8 built from release 4.0's tree, caught by the `tail` run's clock-gate check |
 | `make area-analysis` | release 2.2's cell area by class and module (release 4.0 record 01) |
 | `make signoff-3p0`, `make release-bars-3p0`, `make release-3.0-check` | release 3.0 from its tree, its release bars and its final DEFs against their checksums |
@@ -117,8 +130,9 @@ checks, mutants included, on release 2.2's patched tree. The flow steps of
 release 3.0 and older left CI for time. They stay as make targets
 (`ci-r3p0`, `ci-r3p0-function`, `ci-r2p2`, `ci-r2p1`, `ci-grade` and the
 older ones), and `make signoff` rebuilds and signs off those releases in
-full. From a fresh clone with an empty home it passed 7 of 7 steps in 13
-minutes 47 seconds on this machine (commit 1b5127d).
+full. From a fresh clone with an empty home it passed 7 of 7 steps in 17
+minutes 15 seconds on this machine (commit 3700d36), with sign-off and
+property runs sharing the machine.
 
 ## Open items
 
@@ -137,12 +151,19 @@ release in sections 10 to 12.
 - The comparison with release 2.2 keeps clock and reset edges apart and
   does not model metastability, so a crossing that may resolve either way
   must resolve as in release 2.2 (Kiewa-DPT verification, section 10.1).
+- Releases 1.0 to 2.2 keep the earlier reset crossings with the three faults
+  of design review section 11, and are not rebuilt. The property check of
+  the repaired crossings is bounded at 200 prover steps, and the late ends
+  of the derived windows are not simulated.
+- This change was laid out, signed off and checked in the development build
+  of this machine, which started empty, and CI ran from a fresh clone. The
+  clean-checkout `make signoff` of all seven releases was not run again.
 - Seed 14 of the random-start runs fails four runs from resets before the
   first clock edge, in every release from 1.0 to 4.0.
 - The ramp goals of release 1.1 hold for the `edges` run's one stimulus.
   Over seeds 1 to 8 the worst error was 0.295 to 0.398 samples.
-- The derived worst clear latency of 540 ns is not simulated. The testbench
-  gives 300 ns (release 4.0) against the goal of 588 ns.
+- The derived worst clear latency of 600 ns is not simulated. The testbench
+  gives 320 ns (release 4.0) against the bound of 644 ns.
 - Releases 1.0 to 3.0 were signed off on the flow platform's older copy of
   the cell Liberty (revision 0.1.3).
 - Metal fill, the density rules and the typical corner in the own clock
