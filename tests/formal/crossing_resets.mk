@@ -14,9 +14,13 @@
 CROSSING_RESETS_JOB := tests/formal/crossing_resets.sby
 CROSSING_RESETS_DIR  = $(FORMAL_DIR)/crossing_resets
 
+# The status task took 1,061 to 1,320 s on a shared machine, so the job
+# allows 3,000 s a task and the outer limit a little more
+CROSSING_RESETS_PROVER := timeout 3100 sby -j 1 -f
+
 # $(call crossing_resets_run,NAME,RTL,TASK) runs one task on one copy of the
 # RTL and keeps its exit status
-crossing_resets_run = FORMAL_RTL=$(2) $(FORMAL_PROVER) -d $(CROSSING_RESETS_DIR)/$(1)_$(3) \
+crossing_resets_run = FORMAL_RTL=$(2) $(CROSSING_RESETS_PROVER) -d $(CROSSING_RESETS_DIR)/$(1)_$(3) \
 	$(CROSSING_RESETS_JOB) $(3) > $(CROSSING_RESETS_DIR)/$(1)_$(3).log 2>&1; \
 	echo $$? > $(CROSSING_RESETS_DIR)/$(1)_$(3).status
 
