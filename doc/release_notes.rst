@@ -28,10 +28,10 @@ Release Core clock Commit  Release run                       Change
 2.1     125 MHz    fa00d15 run 03 of the release 2.1 records backtrack read gating and spare cells
 2.2     125 MHz    b476fdc run 03 of the release 2.2 records framing-error clear, as a metal-only ECO on
                                                              release 2.1's spare cells
-3.0     125 MHz    3700d36 run 06 of the release 3.0 records 12-lag derivative with three memories a lane,
+3.0     125 MHz    b4e9b27 run 06 of the release 3.0 records 12-lag derivative with three memories a lane,
                                                              in its own outline, with the reset crossings
                                                              of section 13
-4.0     125 MHz    3700d36 run 05 of the release 4.0 records release 2.2's function in less cell area and a
+4.0     125 MHz    b4e9b27 run 05 of the release 4.0 records release 2.2's function in less cell area and a
                                                              smaller outline (section 12), with the reset
                                                              crossings of section 13
 ======= ========== ======= ================================= ==============================================
@@ -671,7 +671,7 @@ lags and 18 macros, in less standard-cell area and a smaller outline
 ``r4p0/rtl`` and is frozen (specification, section 7.8). Its outline is
 1390.56 x 873.18 um for the lane and 3589.92 x 1824.06 um for the die
 (1.97:1, Kiewa-DPT floorplan and clocking, section 11), and both outline
-areas are goals of its limits. It is released at commit 3700d36 with the
+areas are goals of its limits. It is released at commit b4e9b27 with the
 reset crossings of section 13 (run 05 of the release 4.0 records), in place
 of commit 73236ad (run 04).
 
@@ -809,6 +809,9 @@ Comparison with release 2.2       against release 2.2 with ``eco/crossing-resets
 Ports, registers, clocks, modes   unchanged
 ================================= ===============================================================
 
+Both top levels were laid out by the releases' normal flows, so no ECO script
+or patch of the earlier top levels is left unused.
+
 13.2 Runs
 ---------
 
@@ -820,10 +823,12 @@ comparison with release 2.2 carrying the same crossings passes 8 of 8 runs.
 Both top levels were laid out again and signed off with ``--record``, and
 the release bars passed on all four configurations of the two releases, as
 did the own checks, hand-off checks and reports and both releases' DEF
-checks. The runs were made in the development build of this machine, which
-started empty, and CI passed from a fresh clone. The clean-checkout ``make
-signoff`` of all seven releases was not run again, so run 04 of the release
-4.0 records stays the last one.
+checks. A fresh clone of commit b4e9b27 with an empty home then ran
+``make signoff-3p0`` and ``make signoff-4p0`` with ``--release`` and both DEF
+checks, side by side in 3,422 and 3,483 s, and every configuration, check
+and DEF check passed. CI passed from a fresh clone. The clean-checkout
+``make signoff`` of all seven releases was not run again, so run 04 of the
+release 4.0 records stays the last one.
 
 13.3 Open items
 ---------------

@@ -1095,9 +1095,9 @@ Task          Rule
 The check is bounded at 200 steps, since k-induction fails on unreachable
 states. It passes only when a fourth task (``reach``) finds, within the
 same depth, a load each way, a reset of each domain and another load each
-way. On release 4.0's RTL the three tasks passed in two runs, in 15 s, 718
-to 747 s and 1,061 to 1,320 s, and the reach task finds its sequence at step
-85.
+way. On release 4.0's RTL the three tasks passed in three runs, in 15 to 20
+s, 718 to 832 s and 1,061 to 1,562 s, and the reach task finds its sequence
+at step 85.
 ``prove-crossing-resets-negative-4p0`` takes ``eco/crossing-resets.patch``
 back out of release 4.0's RTL and passes when every rule task ends in a
 counterexample. On that earlier logic ``async`` fails at step 23, where

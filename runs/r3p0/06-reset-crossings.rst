@@ -90,9 +90,20 @@ Insertion delay (ns)           2.89                2.95
 Skew (ns)                      0.23 (0.51 derated) 0.27 (0.55 derated)
 ============================== =================== ===================
 
+Clean checkout
+==============
+
+A fresh clone of commit b4e9b27 with an empty build folder and an empty home
+ran ``make signoff-3p0 NPROC=8 SIGNOFF_ARGS=--release`` and
+``make release-3.0-check``, beside the same for release 4.0. It ended with
+status 0 after 3,422 s, with SIGNOFF PASS on both levels (29 and 30 passed,
+the record checks 19 of 19 and 20 of 20), every own check, hand-off check
+and report passing, and both final DEFs equal to this record's.
+
 Not run
 =======
 
-The clean-checkout ``make signoff`` was not run again. Release 3.0 is still
+The clean-checkout ``make signoff`` of all seven releases was not run
+again. Release 3.0 is still
 signed off on the flow platform's copy of the cell Liberty (revision 0.1.3).
 Metal fill and the density rules were not run.

@@ -66,11 +66,12 @@ runs of the design description and the four clear and cut runs pass at
 its four misses are seed 14 with the resets before the first edge, as in
 every release (verification, section 1.4).
 
-The property check ``make prove-crossing-resets-4p0`` passed in two runs,
-bounded at 200 steps (``async`` in 15 s, ``config`` in 718 and 747 s,
-``status`` in 1,061 and 1,320 s on the shared machine), and its reach task
-found a load each way around a reset of each domain at step 85. The
-status task's time led to a limit of 3,000 s a task in place of 1,500. ``make prove-crossing-resets-negative-4p0`` passed: on the earlier
+The property check ``make prove-crossing-resets-4p0`` passed in three runs,
+bounded at 200 steps (``async`` in 15 to 20 s, ``config`` in 718 to 832 s,
+``status`` in 1,061 to 1,562 s on the shared machine), and its reach task
+found a load each way around a reset of each domain at step 85. The status
+task's time led to a limit of 3,000 s a task in place of 1,500, and the
+third run, at 1,562 s, was made with it. ``make prove-crossing-resets-negative-4p0`` passed: on the earlier
 crossings ``async`` fails at step 23 and ``config`` and ``status`` at step
 35.
 
@@ -143,10 +144,30 @@ Least window margin (ns)       0.125               0.156
 Views against flat (ps)        13.1 to 26.4 harder 17.1 to 23.0 harder
 ============================== =================== ===================
 
+Clean checkout
+==============
+
+A fresh clone of commit b4e9b27 with an empty build folder and an empty home
+ran ``make signoff-4p0 NPROC=8 SIGNOFF_ARGS=--release`` and
+``make release-4.0-check``, beside the same for release 3.0 in a second
+clone. It ended with status 0 after 3,483 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpt_lane_4p0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS kiewa_dpt_4p0: 30 passed; not applicable: lock, frozen, rebuilt, faults          (--release)
+   chains PASS dpt_lane 8 chains, longest 297, kiewa_dpt 40 chains, longest 407, every length equal to the scan check
+   correlation PASS: flow and sign-off 0.000 ns apart (at most 0.030)
+   release 4.0 final DEFs PASS, equal to run 05
+
+Every own check, hand-off check and report passed, and the record checks
+passed on both levels (19 of 19 and 20 of 20). The lock check had nothing to
+compare in the clone. The final DEFs of both levels are byte for byte those
+of this record's development build.
+
 Not run
 =======
 
 The clean-checkout ``make signoff`` of all seven releases was not run
-again, so the layouts, sign-off runs and checks of this record come from the
-development build of this machine, which started empty. Metal fill, the
-density rules and the typical corner of the own clock reports were not run.
+again. Metal fill, the density rules and the typical corner of the own clock
+reports were not run.

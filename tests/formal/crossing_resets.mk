@@ -14,7 +14,7 @@
 CROSSING_RESETS_JOB := tests/formal/crossing_resets.sby
 CROSSING_RESETS_DIR  = $(FORMAL_DIR)/crossing_resets
 
-# The status task took 1,061 to 1,320 s on a shared machine, so the job
+# The status task took 1,061 to 1,562 s on a shared machine, so the job
 # allows 3,000 s a task and the outer limit a little more
 CROSSING_RESETS_PROVER := timeout 3100 sby -j 1 -f
 

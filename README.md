@@ -21,7 +21,7 @@ macros).
 ## Status
 
 **Release 4.0, the area recovery of the 125 MHz block, is signed off and
-released at commit 3700d36, with repaired reset crossings** (run 05 of the
+released at commit b4e9b27, with repaired reset crossings** (run 05 of the
 [release 4.0 records](runs/r4p0/), with the release bars on both levels).
 Its function is release 2.2's with the crossings of the specification's
 section 8, cycle for cycle against release 2.2 carrying the same crossings,
@@ -40,13 +40,15 @@ that fail on the earlier logic and a property check, and their lanes are
 unchanged. The hand-offs released earlier at commits 73236ad (release 4.0)
 and 1e26c75 (release 3.0) have the faults, and the chip must take the new
 top levels (integration notes, section 21). Release 3.0 is signed off again
-at commit 3700d36 with the release bars (run 06 of the
+at commit b4e9b27 with the release bars (run 06 of the
 [release 3.0 records](runs/r3p0/)).
 
-Releases 2.2 (b476fdc), 2.1 (fa00d15), 2.0, 1.1 and 1.0 stay signed off and
-buildable with the earlier crossings, whose faults their open items list.
-The last clean-checkout `make signoff` of all seven releases is run 04 of
-the release 4.0 records, before this change. Metal fill and the density
+A fresh clone of commit b4e9b27 rebuilt both releases side by side with the
+release bars in under an hour, with every check passing and every final DEF
+equal to the records'. Releases 2.2 (b476fdc), 2.1 (fa00d15), 2.0, 1.1 and
+1.0 stay signed off and buildable with the earlier crossings, whose faults
+their open items list. The last clean-checkout `make signoff` of all seven
+releases is run 04 of the release 4.0 records, before this change. Metal fill and the density
 rules have not been run on any release.
 
 ## Targets
@@ -155,9 +157,9 @@ release in sections 10 to 12.
   of design review section 11, and are not rebuilt. The property check of
   the repaired crossings is bounded at 200 prover steps, and the late ends
   of the derived windows are not simulated.
-- This change was laid out, signed off and checked in the development build
-  of this machine, which started empty, and CI ran from a fresh clone. The
-  clean-checkout `make signoff` of all seven releases was not run again.
+- The clean-checkout `make signoff` of all seven releases was not run again
+  after this change. Releases 3.0 and 4.0 were rebuilt and signed off from a
+  fresh clone, each with its own make target.
 - Seed 14 of the random-start runs fails four runs from resets before the
   first clock edge, in every release from 1.0 to 4.0.
 - The ramp goals of release 1.1 hold for the `edges` run's one stimulus.
