@@ -625,7 +625,9 @@ checkout of commit 1e26c75 with an empty home. It ran in 155 minutes and
 gave SIGNOFF PASS on all eleven configurations, with every DEF check, own
 check, hand-off check and report passing. Release 3.0's sign-off runs in it
 were its release bars, and its final DEFs are byte for byte those of runs 02
-to 04. The targets table of section 7.3 gives release 3.0's results.
+to 04. Run 06 lays out and signs off the top level again with the reset
+crossings of section 13. The targets table of section 7.3 gives release
+3.0's results.
 
 11.3 Build targets
 ------------------
@@ -713,7 +715,9 @@ the final layouts. Run 04 is the release run: ``make signoff`` from a clean
 checkout of 73236ad rebuilt all seven releases in 150 minutes, with SIGNOFF
 PASS on all thirteen configurations, the release bars on both release 4.0
 levels and every DEF check passing, and release 4.0's final DEFs equal to
-run 03's. ``make release-bars-4p0`` passed on both levels as well. The specification (section 7)
+run 03's. ``make release-bars-4p0`` passed on both levels as well. Run 05
+lays out and signs off the top level again with the reset crossings of
+section 13. The specification (section 7)
 holds the plan and the design review (sections 9 and 10) its reviews.
 
 12.3 Build targets
