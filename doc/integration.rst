@@ -157,8 +157,10 @@ that port again from the hand-off views.
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. Each must stay low for at least
 two ring-clock periods (40 ns). The resets can be applied in either order and
-alone. A reset can be asserted before the first clock edge, and the clocks
-need not run while it is low. After ``rst_n`` ends, ``rf_ready`` stays low
+alone. The clocks need not run while both resets are low, so both can be
+asserted before the first clock edge. While one reset alone is low, the clock
+of the other domain must run, with at least two rising edges within the low
+time. After ``rst_n`` ends, ``rf_ready`` stays low
 until the ring node has sent its configuration to the core. After ``ring_rst_n`` ends, the ring node
 waits for ``ring_in_valid`` low before it takes a frame. The specification
 gives the effect of each reset in full.
@@ -1299,8 +1301,8 @@ What the chip sees
   periods (644 ns at 8.00 ns), and a clear written after ``rst_n`` rises is
   handled from the fifth ring edge in place of the third (specification
   section 2.11, interface section 4).
-- The resets keep their minimum low time of 40 ns, and either can be
-  asserted before the first clock edge with the clocks stopped (section 8).
+- The resets keep their minimum low time of 40 ns. Section 8 gives when the
+  clocks must run while a reset is low.
 
 The top level
 -------------

@@ -810,6 +810,8 @@ Clock tree                        a memory clock pin joins a capture register's 
 Clear                             bound 23 ring plus 23 core periods (644 ns at 8.00 ns) in place
                                   of 21 plus 21, and the sign-off goal with it
 Comparison with release 2.2       against release 2.2 with ``eco/crossing-resets.patch``
+Clocks during a reset             a limit for a reset of one domain alone, given in Kiewa-DPT
+                                  specification, section 4.2
 Ports, registers, clocks, modes   unchanged
 ================================= ===============================================================
 

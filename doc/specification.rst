@@ -748,11 +748,13 @@ is out of reset, and the ring node knows when to send the file again.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. The minimum low time of each is two
-ring-clock periods (40 ns), which also covers two core-clock periods and lets
-the other domain's synchronizer see the reset. A reset can be asserted before
-the first clock edge, and the clocks need not run while it is low. Every
-control register clears asynchronously, and each domain leaves reset through
-its synchronizer once its clock runs.
+ring-clock periods (40 ns), which also covers two core-clock periods. The
+clocks need not run while both resets are low, so both can be asserted before
+the first clock edge. While one reset alone is low, the clock of the other
+domain must run, with at least two rising edges within the low time, so that
+the other domain's synchronizer (section 4.1) sees the reset. Every control
+register clears asynchronously, and each domain leaves reset through its
+synchronizer once its clock runs.
 
 ================= ==========================================================
 Reset             Effect when asserted alone
