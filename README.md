@@ -132,8 +132,8 @@ checks, mutants included, on release 2.2's patched tree. The flow steps of
 release 3.0 and older left CI for time. They stay as make targets
 (`ci-r3p0`, `ci-r3p0-function`, `ci-r2p2`, `ci-r2p1`, `ci-grade` and the
 older ones), and `make signoff` rebuilds and signs off those releases in
-full. From a fresh clone with an empty home it passed 7 of 7 steps in 20
-minutes 11 seconds on this machine (commit b22e891).
+full. From a fresh clone with an empty home it passed 7 of 7 steps in 15
+minutes 26 seconds on this machine (commit 355d036).
 
 ## Open items
 
