@@ -159,10 +159,10 @@ two-flop synchronizer in their own domain. Each must stay low for at least
 two ring-clock periods (40 ns). The resets can be applied in either order and
 alone. The clocks need not run while both resets are low, so both can be
 asserted before the first clock edge. While one reset alone is low, the clock
-of the other domain must run, with at least two rising edges within the low
-time. After ``rst_n`` ends, ``rf_ready`` stays low
-until the ring node has sent its configuration to the core. After ``ring_rst_n`` ends, the ring node
-waits for ``ring_in_valid`` low before it takes a frame. The specification
+of the other domain must run without a pause. After ``rst_n`` ends,
+``rf_ready`` stays low until the ring node has sent its configuration to the
+core. After ``ring_rst_n`` ends, the ring node waits for ``ring_in_valid`` low
+before it takes a frame. The specification
 gives the effect of each reset in full.
 
 9 Scan

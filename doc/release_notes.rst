@@ -843,7 +843,12 @@ release 4.0 records stays the last one.
   are not rebuilt. Their hand-offs stay as released.
 - The property check is bounded at 200 prover steps, since k-induction does
   not close, and it models tearing as any take within one step of the
-  source's reset.
+  source's reset. Its clocks may pause within a reset, and its ``config``
+  and ``status`` rules do not flag a word taken while the destination is in
+  reset and loaded after the reset ends. The rule of interface section 4
+  that the core never loads a cut transfer's file after a core reset is
+  checked only in simulation, with the clocks running (Kiewa-DPT
+  verification, section 11.2).
 - The derived late ends of the windows, among them the clear's worst case of
   600 ns, are not simulated.
 

@@ -751,8 +751,8 @@ two-flop synchronizer in their own domain. The minimum low time of each is two
 ring-clock periods (40 ns), which also covers two core-clock periods. The
 clocks need not run while both resets are low, so both can be asserted before
 the first clock edge. While one reset alone is low, the clock of the other
-domain must run, with at least two rising edges within the low time, so that
-the other domain's synchronizer (section 4.1) sees the reset. Every control
+domain must run without a pause, so that the other domain's synchronizer
+(section 4.1) sees the reset. Every control
 register clears asynchronously, and each domain leaves reset through its
 synchronizer once its clock runs.
 

@@ -1082,6 +1082,16 @@ one step before its clock edge, so a source reset that falls within one
 step of an edge that takes the held data counts as tearing that word. The
 job checks three rules in three tasks.
 
+These assumptions let a clock pause while one reset alone is low, which
+specification section 4.2 rules out. The ``config`` and ``status`` rules
+count a word as taken before the destination's reset only when it was
+taken at or before the step in which that reset fell, so they do not flag
+a word taken while the destination is in reset and loaded after the reset
+ends, which such a pause allows. The rule of interface section 4 that the
+core never loads a cut transfer's file after a core reset is therefore not
+part of the proof. It is checked in simulation only, by ``reset_core`` and
+``reset_config_cut`` (section 11.1), whose clocks always run.
+
 ============= ==================================================================================
 Task          Rule
 ============= ==================================================================================

@@ -154,8 +154,10 @@ release in sections 10 to 12.
   must resolve as in release 2.2 (Kiewa-DPT verification, section 10.1).
 - Releases 1.0 to 2.2 keep the earlier reset crossings with the three faults
   of design review section 11, and are not rebuilt. The property check of
-  the repaired crossings is bounded at 200 prover steps, and the late ends
-  of the derived windows are not simulated.
+  the repaired crossings is bounded at 200 prover steps and does not flag
+  a word taken while its destination is in reset (Kiewa-DPT verification,
+  section 11.2), and the late ends of the derived windows are not
+  simulated.
 - The clean-checkout `make signoff` of all seven releases was not run again
   after this change. Releases 3.0 and 4.0 were rebuilt and signed off from a
   fresh clone, each with its own make target.
