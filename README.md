@@ -133,7 +133,7 @@ release 3.0 and older left CI for time. They stay as make targets
 (`ci-r3p0`, `ci-r3p0-function`, `ci-r2p2`, `ci-r2p1`, `ci-grade` and the
 older ones), and `make signoff` rebuilds and signs off those releases in
 full. From a fresh clone with an empty home it passed 7 of 7 steps in 15
-minutes 26 seconds on this machine (commit 355d036).
+minutes 51 seconds on this machine (commit 692b5f7).
 
 ## Open items
 
